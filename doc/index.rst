@@ -17,6 +17,8 @@ vireo-tun cabin-display hub
    crossings_lib
    camera_path
    separator
+   reassembler
+   mac_tx
    fragmenter
    register_bus
    supervisor

@@ -106,8 +106,8 @@ Credit, probe and resync messages carry a 6-byte body. Bytes 0 to 4 are the mess
    * - resync
      - opcode: 1 request (hub), 2 acknowledge (module), 3 flush request (module)
      - grant in credits (request and acknowledge), zero otherwise
-     - zero
-     - zero
+     - request and acknowledge: last frame seen in the previous epoch, class 0 (below), zero otherwise
+     - the same for classes 1 and 2
 
 Frame numbers are compared modulo 256: ``a`` is at or after ``b`` when (a - b) mod 256 < 128. At the start of an epoch the retired and last-EOF fields are 255, the number before frame 0, and 255 stays an ordinary frame number after that. Reading it as a special value deadlocks a link whose credit message retires frames 254 and 255 together.
 
@@ -189,7 +189,14 @@ The module follows these rules.
 Counting dropped frames
 -----------------------
 
-A dropped frame is counted once, at the receiving end. A partial frame dropped by a flush, a first fragment cut by a lock loss or a reset, and a frame of another epoch (counted once per frame number) all count there. When a flush finds a fragment already on the wire, the fragment is finished, and a reset cuts it. A frame whose every fragment, or whose first header, is lost just before a flush is counted by neither end, because the resync exchange carries nothing of the old epoch.
+A dropped frame is counted once. A partial frame dropped by a flush, a first fragment cut by a lock loss or a reset, and a frame of another epoch (counted once per frame number) all count at the receiving end. When a flush finds a fragment already on the wire, the fragment is finished, and a reset cuts it.
+
+A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
+
+The count is exact while each flush is followed by one resync exchange. Two limits remain, and both undercount rather than count twice:
+
+- After a flush in RESYNC the hub has sent no data in the epoch that ends, so it counts nothing at the next acknowledge. Frames lost at the first flush are then counted by neither end if the acknowledge of that first exchange was lost.
+- A sender that loses its state in a reset (the hub in LEARN, a module after its own reset) has no started number and counts nothing.
 
 Held frames and the return count
 --------------------------------

@@ -1,0 +1,186 @@
+Upstream reassembler
+====================
+
+Each link has one ``reassembler`` behind its ``separator``. It rebuilds the module's frames per traffic class, checks the fragment sequence and the frame FCS, and hands clean frames to the MAC transmitter through one ``cdc_frame_fifo`` per class (pclk_cam_n to clk_eth). It keeps the retire state of :doc:`tunnel` and publishes the upstream credit state that the link controller sends back in credit and resync messages. Its counting follows ``vireo::Receiver`` of the C++ model (:doc:`cmodel`), and every drop reason below names the model's reason where the two differ.
+
+The unit is parameterized by ``CLASSES`` (2, and 3 for the later change) and by ``WINDOW`` in credits (72, and 96 with three classes). Each class holds one partial frame, so the partial frames and the class count are the same parameter.
+
+Buffer
+------
+
+The reassembly buffer of :doc:`tunnel` is the set of class FIFOs. A fragment's payload goes into its class FIFO as it arrives, uncommitted. A frame whose FCS is good at its last fragment is committed, and a frame that is dropped for any reason is discarded with ``wr_discard``, which rewinds the write pointer to the frame's first word. The partial frame of a class is therefore the uncommitted tail of its FIFO, and a complete frame waits in the FIFO until the MAC transmitter has read its last word and released it.
+
+Each FIFO has 2048 words of 36 bits in four DP16KD. The window bounds what a class can hold: 72 credits of 64 bytes are at most 1,152 words, and 96 credits are 1,536, so one class can hold the whole window in every configuration. Frames are stored in the frame word format of :doc:`units` without a descriptor word, so the last word carries the byte count and the class.
+
+The sender reserves a frame's credits before its first fragment, so with a correct sender the buffer never holds more than ``WINDOW`` credits. The unit still counts its own use (below) and drops a partial frame that would exceed the window, so a wrong sender cannot stall a FIFO with more uncommitted words than it holds.
+
+Fragment input
+--------------
+
+The separator passes every good data header and the payload words behind it on the ports below. The parser and its judgement are those of :doc:`separator`, and a data header is passed whatever its epoch, with ``frag_current`` telling whether the epoch is the link's.
+
+Payload bytes are packed MSB first into the 12-bit words, so two words carry three bytes. The unit extracts one or two bytes per word, runs the CRC-32 of its class over them, and packs them four to a FIFO word. The word holding the latest four bytes is kept in a register until the next byte or the end of the frame arrives, because only then is it known whether it is the last word.
+
+Frame rules
+-----------
+
+The rules are those of ``Receiver::data_fragment`` and are applied at the header of each current-epoch data fragment of class c, with ``next_seq``, ``next_frame`` and the partial frame of that class:
+
+#. A fragment whose ``seq`` is not ``next_seq`` is a sequence break. ``next_seq`` becomes ``seq + 1`` in every case.
+#. A fragment of the partial frame's number continues it, unless it is a break or carries sof. Then the partial frame is dropped (sequence) and the fragment is ignored.
+#. Any other fragment first drops the partial frame (sequence). A ``frame`` before ``next_frame`` belongs to a frame already retired and is ignored. Otherwise every number from ``next_frame`` up to ``frame - 1`` is missing (counted and retired), and ``next_frame`` becomes ``frame + 1``. A fragment without sof is then dropped as a frame whose start was lost (sequence), and one with sof starts a new partial frame.
+#. A frame of more than 1,536 bytes is dropped (over length, the model's sequence).
+#. A fragment that would take the buffer above ``WINDOW`` credits drops its partial frame (overrun).
+#. At eof the frame is complete. A bad FCS drops it (FCS), and a good one is committed.
+
+A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does.
+
+Frame numbers are compared modulo 256 as in :doc:`tunnel`.
+
+Retire and credits
+------------------
+
+Each class keeps ``last_retired`` and a retire queue of committed frames in commit order. An entry holds the FIFO write position just after the frame, the frame's credits and the number up to which the class retires when the entry leaves (``through``). The queues of all classes share one DP16KD, 128 entries per class.
+
+- A committed frame pushes an entry with ``through`` equal to its number.
+- A dropped or missing frame retires at once when its class has no entry of the current epoch waiting. Otherwise the ``through`` of the newest entry becomes its number, so it retires together with that frame and never ahead of it.
+- The oldest entry leaves when the FIFO's release position has reached its write position. The release position is computed on the write side from the words written and ``wr_free`` (written minus depth plus ``wr_free``), which never runs ahead of what the MAC transmitter has released. ``last_retired`` then becomes ``through``.
+- The credits a frame takes are ceil(bytes / 64), counted as its bytes arrive. ``used_credits`` is the sum over partial and waiting frames.
+
+A frame leaves the buffer, and retires, when the MAC transmitter releases its last word. A frame sent with an error (below) is released all the same.
+
+Epochs and held frames
+----------------------
+
+A new epoch is seen when ``link_epoch`` changes or ``new_epoch`` pulses. The unit then, in one cycle:
+
+- drops both partial frames (flush),
+- marks every waiting entry held, and adds their credits to ``held_credits``,
+- restarts ``next_seq`` and ``next_frame`` at zero, ``last_retired`` at 255 and the held return count at zero,
+- keeps ``next_frame - 1`` of the old epoch for each class in ``up_seen``, the last frame number that reached it,
+- sets ``up_epoch`` to ``link_epoch``.
+
+A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits``.
+
+The link controller takes the grant for its resync request only from a state with ``up_epoch`` equal to its own epoch, which it first sees after the unit has dropped the partial frames of the old epoch and marked its held frames. A frame completed in the old epoch after the controller's flush is therefore either held and inside the grant, or dropped. Credit messages also carry only state of the controller's epoch.
+
+FIFO restart
+------------
+
+A reset of clk_eth, or of pclk_cam_n, restarts the class FIFOs through their handshake, and every stored frame is lost. On ``wr_in_reset`` of class c the unit:
+
+- counts every waiting frame as dropped (reset),
+- retires the current-epoch entries up to the newest entry's ``through``,
+- adds the credits of held entries to the held return count, because those frames have left the buffer,
+- drops the partial frame (reset).
+
+Both resets are also flush causes (:doc:`spec`, reset plan), so the link resynchronizes behind them. A fragment that arrives while ``wr_in_reset`` is high, or that finds ``wr_ready`` low, drops its frame (reset).
+
+Probes
+------
+
+A probe of the current epoch names, per class, the last frame whose eof was sent. For each class the partial frame is dropped (sequence) if its number is at or before the named one, and every number from ``next_frame`` up to the named one is missing (counted and retired). ``next_frame`` then follows the named number. Probes come from the separator's ``probe_valid`` and ``probe_frames`` (class c in bits 23 - 8c to 16 - 8c).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Function
+   * - pclk_cam, rst_pcam
+     - in
+     - 1, 1
+     - pclk_cam_n
+     - clock and reset
+   * - link_epoch, new_epoch
+     - in
+     - 2, 1
+     - pclk_cam_n
+     - the separator's epoch inputs
+   * - frag_start, frag_current, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
+     - in
+     - 1, 1, 2, 1, 1, 8, 8, 7
+     - pclk_cam_n
+     - a good data header, one cycle, from the separator
+   * - frag_word_valid, frag_word
+     - in
+     - 1, 12
+     - pclk_cam_n
+     - each payload word of the fragment, at most one a cycle. The last word is padded with zero bits.
+   * - frag_end, frag_cut
+     - in
+     - 1, 1
+     - pclk_cam_n
+     - the fragment's last payload word has been given, or the fragment was cut. Exactly one of them ends every fragment that ``frag_start`` began.
+   * - probe_valid, probe_frames
+     - in
+     - 1, 24
+     - pclk_cam_n
+     - a probe of the current epoch
+   * - up_epoch, up_retired[c], up_held_count, up_grant, up_seen[c]
+     - out
+     - 2, 8 each, 16, 7, 8 each
+     - pclk_cam_n
+     - upstream credit state, all from registers, crossed to clk_pix by a ``cdc_bus`` that sends it again whenever it changes
+   * - counters (below)
+     - out
+     - 32 each
+     - pclk_cam_n
+     - statistics, each stepping by at most one per cycle
+   * - clk_eth, rst_eth
+     - in
+     - 1, 1
+     - clk_eth
+     - read side of the class FIFOs
+   * - tx_valid[c], tx_data[c], tx_ready[c], tx_release[c], tx_in_reset[c]
+     - out, out, in, in, out
+     - 1, 36, 1, 1, 1
+     - clk_eth
+     - the class FIFOs' read ports, to the MAC transmitter
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+     - Model reason
+   * - frames_delivered[c]
+     - frames committed with a good FCS
+     - frames_delivered
+   * - dropped_fcs
+     - frames with a bad FCS
+     - fcs
+   * - dropped_sequence
+     - partial frames ended by a break, a frame without its start, a line cut and a probe
+     - sequence
+   * - dropped_missing
+     - frame numbers never seen, retired by a later number or a probe
+     - missing
+   * - dropped_flush
+     - partial frames dropped by a new epoch or a cut by ``link_up`` falling, and frames of another epoch once per number
+     - flush and stale
+   * - dropped_length
+     - frames over 1,536 bytes
+     - sequence
+   * - dropped_overrun
+     - partial frames that would exceed the window
+     - overrun
+   * - dropped_reset
+     - frames lost to a FIFO restart, waiting or partial
+     - reset
+   * - held_returned
+     - held frames that left the buffer, including those lost to a restart
+     - held_frames_returned
+
+Reset
+-----
+
+A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch 0, retired 255, held count 0, grant ``WINDOW``, seen 255), and restarts the FIFOs. It is a flush cause. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
