@@ -154,7 +154,7 @@ The FIFO holds 2048 words, or 8 KB of frame bytes. That is 5.4 maximum frames, o
 
 ``wr_free`` comes from a register in the FIFO and is a lower bound on the free space. Writes are taken off at once, but released space appears only after it has crossed from clk_q and then trails the release pointer seen on the write side by two rxc edges. Space returned by ``q_release`` reaches ``wr_free`` 2 clk_q edges and 5 rxc edges later, and then at one word per clk_q (see :doc:`crossings_lib`). The lag can only make the request rise earlier or fall later than the true free space would.
 
-XOFF must cover the pause headroom of the hub architecture (section "Queue manager and SRAM"), about 26 us or 3.25 KB at 1 Gb/s. Frames are stored without preamble and gap, so 3328 bytes of line time never fill more than 832 words, and XOFF should be at least 832 free words. Note that ``wr_free`` reads zero while the FIFO is in reset, so the request is asserted during every FIFO reset handshake and drops again two cycles after it ends.
+XOFF must cover the pause headroom of :doc:`queue_manager` (section "Limits and pause"), about 26 us or 3.25 KB at 1 Gb/s. Frames are stored without preamble and gap, so 3328 bytes of line time never fill more than 832 words, and XOFF should be at least 832 free words. Note that ``wr_free`` reads zero while the FIFO is in reset, so the request is asserted during every FIFO reset handshake and drops again two cycles after it ends.
 
 Counters
 --------

@@ -11,7 +11,7 @@ holds the configuration pins and bank 4 is spare.
 Placement
 ---------
 
-We place the interfaces as the hub architecture (Pins and banks) lays them out:
+We place the interfaces by side of the board, with the SoC on the left and the link chips on the right and top:
 
 * Bank 7 holds the SoC pixel clock lane, the 12 display lanes, the SPI host port,
   the board reset and RGMII port 2.
@@ -64,8 +64,8 @@ and each one has a bad-input case in ``tests/cases/pinplan``.
   bank. No pin or reserved complement is used twice.
 * An LVDS output has its positive pin on an A PIO of an A/B pair in a left or
   right bank (2, 3, 6 or 7). Only these pairs have true LVDS drivers.
-* An LVDS input has its positive pin on an A or C PIO. The hub architecture
-  (Pins and banks) limits IDDR71B and ODDR71B to the same sites.
+* An LVDS input has its positive pin on an A or C PIO, because nextpnr
+  places IDDR71B and ODDR71B only at those sites.
 * A clock input (a port with a frequency) is on a PCLKT pin or on the true input
   of a GPLL pair (for example ``ULC_GPLL0T_IN``). We reject the complement pins
   and the ``GR_PCLK`` pins, because the complement is the negative leg of a
@@ -75,10 +75,10 @@ and each one has a bad-input case in ``tests/cases/pinplan``.
   the bank. LVCMOS25 and LVDS count as 2.5 V and LVCMOS18 as 1.8 V. An LVDS
   output needs a bank at 2.5 V.
 
-The PLL inputs that the hub architecture names were checked against the Trellis
+The PLL inputs of the clock plan (:doc:`spec`, Clock plan) were checked against the Trellis
 ``iodb.json`` for the package. ``ULC_GPLL0T_IN`` is ball C5 (PIO A, with
 ``ULC_GPLL0C_IN`` on D5), ``LLC_GPLL0T_IN`` is AD1 and ``URC_GPLL0T_IN`` is C28.
-All three match the architecture. The interface sizes fit the banks as planned,
+All three are the true inputs of their GPLL pairs. The interface sizes fit the banks as planned,
 so no interface had to move between banks.
 
 I/O settings

@@ -318,4 +318,4 @@ Figures that disagree
 Where two figures disagree we keep the external one and record the arithmetic.
 
 - The requirements state that the far end's buffer holds two partial frames per link and sets the credit window. Two maximum frames (48 credits) give 274 to 278 Mb/s for 1045-byte frames, under the external 300 Mb/s bar. We keep the two partial frames and add the frame being forwarded, so the buffer still holds two partial frames and the window is 72 credits.
-- The hub architecture gives the upstream capacity as about 116 Mb/s for 1522-byte frames. Our recount before frame boundaries and credit messages is 119.1 Mb/s, and the model's figure after them is the one we quote.
+- A first estimate of the upstream capacity for 1522-byte frames was about 116 Mb/s. Our recount before frame boundaries and credit messages is 119.1 Mb/s, and the model's figure after them is the one we quote.

@@ -24,7 +24,7 @@ The frequency is counted over windows of 125,000 clk_eth cycles (1 ms). The togg
 Display raster
 --------------
 
-The hub architecture lists a raster measurement for this unit. We measure two figures from the synchronized HS and VS of the link's display path:
+The supervisor also measures the display raster. We measure two figures from the synchronized HS and VS of the link's display path:
 
 - the line period, HS leading edge to HS leading edge, in clk_eth cycles, good to one cycle,
 - the lines per frame, counted between VS leading edges.
