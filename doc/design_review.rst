@@ -107,3 +107,28 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - serious
      - A tunnel end in reset discards everything it receives, and the reset lasts longer than a message takes to cross the link.
      - Murphi tunnel model (assumption stated in the model). Planted: a top-level run with a clk_pix reset alone in mid-traffic.
+   * - R20
+     - Found in the review of the upstream path. The link controller loaded its grant on the clk_pix edge that advanced the epoch, before the reassembler had seen the new epoch. With three 1522-byte frames held behind a received PAUSE and a lock loss, the request granted 72 credits into a full buffer, every new frame was dropped as overrun, and when the held frames left the module held 144 credits.
+     - serious
+     - The reassembler publishes its state with its epoch. The controller takes the grant only from a state of its own epoch and sends no request before it has one.
+     - Fragmenter bench: an old-epoch state arriving after the flush is not taken (planted fault). Top-level R4 with frames held across the flush.
+   * - R21
+     - Found in the review of the upstream path. A pclk_cam_n reset in RESYNC or DOWN lost the frames held in the reassembler while the controller kept the grant that left their credits out. With 72 credits held the grant was 0 and the upstream direction stopped for the whole epoch.
+     - serious
+     - A rise of the separator's rx_in_reset is lost upstream state. In RUN it is a flush cause, outside RUN the controller goes through LEARN, so the next grant is taken after the reset.
+     - Top-level reset_pclk_cam scenario with upstream frames held (planned with the top-level upstream integration).
+   * - R22
+     - Found in the review of the upstream path. A frame whose commit fell on the edge where the new epoch arrived was neither flushed nor held. It was pushed with its old frame number, retired frames of the new epoch that were still buffered, and a second pause overran the buffer.
+     - serious
+     - A commit in the epoch-change cycle, or still in the commit pipeline, is pushed held and never writes a retire number.
+     - Reassembler bench with epoch changes at every offset around a commit (planned).
+   * - R23
+     - Found in the review of the upstream path. The resync request carried no last-seen numbers, so the module counted every frame of the old epoch as lost at the flush, delivered ones included. After a reassembler reset the numbers were 255, which overcounts the same way.
+     - moderate
+     - The request carries the reassembler's last frame seen per class, and bit 7 of byte 1 says when they are unknown, in which case the sender counts nothing.
+     - C++ model tests of the lost-at-flush count. Fragmenter bench checks the request bytes.
+   * - R24
+     - Found in the review of the upstream path. The crossings of the upstream credit state (pclk_cam_n to clk_pix), of the link epoch to the separator (clk_pix to pclk_cam_n) and of the received PAUSE (rxc_n to clk_eth) were not in the crossing list, so the post-route check would fail them as unlisted.
+     - moderate
+     - The three crossings are listed with their bounds in :doc:`spec`.
+     - Post-route crossing check of ``make full`` with every unit in.

@@ -256,7 +256,13 @@ Per-link registers at 0x0100 + 0x100 * n:
      - pclk_cam_n
      - R, write clears
      - 0
-     - header errors, body CRC errors, stale-epoch messages, sequence breaks, frames delivered class 0, class 1, frames dropped for FCS, for sequence, missing frames, frames dropped by flush. 0x44 to 0x49 read 0 until the reassembler is built.
+     - header errors, body CRC errors, stale-epoch messages, sequence breaks, frames delivered class 0, class 1, frames dropped for FCS, for sequence, missing frames, frames dropped by flush or of another epoch
+   * - 0x4A to 0x4D
+     - reassembler counters
+     - pclk_cam_n
+     - R, write clears
+     - 0
+     - frames dropped over length, frames dropped for overrun, frames lost to a FIFO restart, held frames returned (:doc:`reassembler`)
    * - 0x50 to 0x54
      - supervisor
      - clk_eth
@@ -280,7 +286,19 @@ Per-link registers at 0x0100 + 0x100 * n:
      - clk_eth
      - R, write clears
      - 0
-     - frames sent, bytes sent, pause frames sent, pause frames honoured. They read 0 until the MAC transmitter is built.
+     - frames sent, bytes sent, pause frames sent, pause frames honoured (:doc:`mac_tx`)
+   * - 0x64
+     - MAC transmit aborts
+     - clk_eth
+     - R, write clears
+     - 0
+     - frames ended with TX_ER after an underrun or a FIFO restart
+   * - 0x65
+     - PAUSE_QUANTA
+     - clk_eth
+     - RW
+     - 0xFFFF
+     - bits 15:0 quanta of the PAUSE frames sent. Values below 64 act as 64.
 
 Counters are 32 bits and wrap. A write of any value clears a counter. When a clear and a count meet in the same cycle, the count is applied after the clear, so the counter reads 1.
 

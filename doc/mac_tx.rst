@@ -22,7 +22,7 @@ PAUSE frames sent
 
 The pause request is the OR of ``queue_pause_req`` (clk_q, the link's queue above XOFF) and ``fifo_pause_req`` (rxc_n, the RX FIFO below its XOFF mark), each through a two-flop synchronizer.
 
-- When the request rises, a PAUSE with ``pause_quanta`` (register PAUSE_QUANTA, default 0xFFFF) is sent as the next frame, after the frame in progress.
+- When the request rises, a PAUSE with ``pause_quanta`` (register PAUSE_QUANTA, default 0xFFFF) is sent as the next frame, after the frame in progress. Values below 64 are taken as 64, because a refresh can wait behind one maximum frame (1,538 byte times with preamble, 24 quanta), and half of the pause time must cover that wait with margin.
 - While the request stays high, the PAUSE is sent again whenever half of its time has passed (``pause_quanta`` x 32 clk_eth cycles), so the partner never resumes on an expired PAUSE.
 - When the request falls, a PAUSE with quanta zero is sent as the next frame.
 
@@ -109,3 +109,5 @@ Reset
 -----
 
 A reset of clk_eth alone ends a frame on the wire at once (TX_EN low, the partner sees a short frame with a bad FCS), clears the pause timer, the pause state and the counters, and restarts the class FIFOs from the read side. After the release the transmitter waits for 12 idle bytes before it starts a frame, and a request that is still high sends a PAUSE first. The request inputs pass through synchronizers that the reset clears, so a request is seen again two cycles after the release.
+
+The reset also forgets a PAUSE that the partner sent, so data can start again before the partner's pause time is over. A partner whose condition still holds refreshes its PAUSE, so at most the time up to its next refresh is lost. We accept this because every clk_eth reset also flushes all links and restarts the class FIFOs, so only frames that complete after the reset can be sent early.

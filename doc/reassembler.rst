@@ -54,10 +54,10 @@ Epochs and held frames
 
 A new epoch is seen when ``link_epoch`` changes or ``new_epoch`` pulses. The unit then, in one cycle:
 
-- drops both partial frames (flush),
-- marks every waiting entry held, and adds their credits to ``held_credits``,
+- drops every partial frame (flush),
+- marks every waiting entry held, and adds their credits to ``held_credits``. A frame that commits in the same cycle, or whose commit is still in the unit's pipeline, belongs to the old epoch and is pushed held as well. It never writes a retire number of the new epoch.
 - restarts ``next_seq`` and ``next_frame`` at zero, ``last_retired`` at 255 and the held return count at zero,
-- keeps ``next_frame - 1`` of the old epoch for each class in ``up_seen``, the last frame number that reached it,
+- keeps ``next_frame - 1`` of the old epoch for each class in ``up_seen``, the last frame number that reached it, and sets ``up_seen_known`` if the unit saw that epoch begin (it did not when its own reset fell inside the epoch),
 - sets ``up_epoch`` to ``link_epoch``.
 
 A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits``.
@@ -122,16 +122,16 @@ Ports
      - 1, 24
      - pclk_cam_n
      - a probe of the current epoch
-   * - up_epoch, up_retired[c], up_held_count, up_grant, up_seen[c]
+   * - up_epoch, up_retired[c], up_held_count, up_grant, up_seen[c], up_seen_known
      - out
-     - 2, 8 each, 16, 7, 8 each
+     - 2, 8 each, 16, 7, 8 each, 1
      - pclk_cam_n
      - upstream credit state, all from registers, crossed to clk_pix by a ``cdc_bus`` that sends it again whenever it changes
    * - counters (below)
      - out
      - 32 each
      - pclk_cam_n
-     - statistics, each stepping by at most one per cycle
+     - statistics, each stepping by at most one per cycle. A missing range or a restart can drop many frames in one cycle, so those counts go into a pending count that the counter drains one per cycle.
    * - clk_eth, rst_eth
      - in
      - 1, 1
@@ -183,4 +183,4 @@ Counters
 Reset
 -----
 
-A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch 0, retired 255, held count 0, grant ``WINDOW``, seen 255), and restarts the FIFOs. It is a flush cause. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
+A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch from ``link_epoch``, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs, so every frame held or waiting is lost with the counters that would have counted it. The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.

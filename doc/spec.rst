@@ -266,11 +266,21 @@ Every signal that crosses between domains goes through one of the library's sync
      - received credit, acknowledge and flush messages
      - cdc_word_fifo
      - 13.4 ns on each pointer bit
-   * - clk_eth
+   * - pclk_cam_n
      - clk_pix
-     - retired frame numbers and held return count to send
+     - upstream credit state to send (epoch, retired frame numbers, held return count, grant, last frames seen)
      - cdc_bus
      - 13.4 ns on handshake data
+   * - clk_pix
+     - pclk_cam_n
+     - link epoch, link up and new-epoch pulse
+     - cdc_bus, cdc_sync_bit, cdc_pulse
+     - 24.0 ns on handshake data
+   * - rxc_n
+     - clk_eth
+     - received PAUSE quanta and the RX FIFO's pause request
+     - cdc_bus, cdc_sync_bit
+     - 8.0 ns on handshake data
    * - clk_eth
      - every domain
      - registers, soft resets

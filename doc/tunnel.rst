@@ -105,7 +105,7 @@ Credit, probe and resync messages carry a 6-byte body. Bytes 0 to 4 are the mess
      - zero
    * - resync
      - opcode: 1 request (hub), 2 acknowledge (module), 3 flush request (module)
-     - grant in credits (request and acknowledge), zero otherwise
+     - bits 6:0 grant in credits (request and acknowledge), zero otherwise. Bit 7 set: the last-seen numbers are unknown.
      - request and acknowledge: last frame seen in the previous epoch, class 0 (below), zero otherwise
      - the same for classes 1 and 2
 
@@ -172,7 +172,8 @@ The hub owns the epoch. Its link controller has four states.
 
 Rules that the controller follows:
 
-- A flush cause in RUN advances the epoch (modulo 4), drops the partial frames of both directions, abandons the frame being sent (counted), clears the ledger, and sets the credit count to zero. The grant G of the coming request is fixed at that moment as W minus the credits of complete frames still held in the hub's upstream buffer. Those held frames return their credits as a plain count when they leave (below).
+- A flush cause in RUN advances the epoch (modulo 4), drops the partial frames of both directions, abandons the frame being sent (counted), clears the ledger, and sets the credit count to zero. The grant G of the coming request is W minus the credits of complete frames still held in the hub's upstream buffer, taken from the first upstream state that the reassembler publishes for the new epoch, and no request is sent before it arrives. The reassembler publishes it after it has dropped the old epoch's partial frames and marked its waiting frames held, so a frame that completes in between is inside the grant. Those held frames return their credits as a plain count when they leave (below).
+- A reset of the hub's upstream receiving state (pclk_cam_n, seen in clk_pix as a rise of the separator's ``rx_in_reset``) loses the frames held there, so a grant fixed before it would leave their credits out for the whole epoch. In RUN it is a flush cause like any other. Outside RUN the controller treats it as lost state and goes through LEARN, so the next request carries a grant taken after the reset.
 - A flush cause outside RUN drops the partial frames again but keeps the epoch, the grant and the held count. Nothing of the new epoch has reached the module's buffer, so the grant is still a lower bound of the free space.
 - A flush request from the module carrying the hub's current epoch is a flush cause in RUN and in RESYNC (in RESYNC the epoch advances again). One carrying any other epoch is stale and ignored.
 - The epoch advances only from RUN, from a matching flush request or from LEARN. While neither end restarts, the hub is therefore never more than one epoch ahead of the module, so a two-bit epoch does not wrap onto a live one. After a module restart that bound no longer holds, and safety rests on the rules below for a restarted end.
@@ -191,7 +192,7 @@ Counting dropped frames
 
 A dropped frame is counted once. A partial frame dropped by a flush, a first fragment cut by a lock loss or a reset, and a frame of another epoch (counted once per frame number) all count at the receiving end. When a flush finds a fragment already on the wire, the fragment is finished, and a reset cuts it.
 
-A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
+A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). A receiver that did not see the ending epoch begin, because its own reset fell inside it, sets bit 7 of byte 1, and the sender then counts nothing. The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
 
 The count is exact while each flush is followed by one resync exchange. Two limits remain, and both undercount rather than count twice:
 
