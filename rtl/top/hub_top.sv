@@ -198,7 +198,11 @@ module hub_top (
     logic [LINKS-1:0][1:0][31:0] pix_abandoned;
     logic [LINKS-1:0]            pix_flush_toggle, pix_flush_request;
 
-    logic [LINKS-1:0][3:0][31:0] pcam_counters;
+    logic [LINKS-1:0][13:0][31:0] pcam_counters;
+    logic [LINKS-1:0][4:0][31:0]  transmit_counters;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LINKS-1:0][15:0]       pause_quanta;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic [LINKS-1:0]            eth_reg_valid;
     logic                        eth_reg_write;
@@ -678,6 +682,8 @@ module hub_top (
         );
         assign rgmii_tx_ctl[link] = 1'b0;
         assign rgmii_txd[link]    = 4'h0;
+        assign pcam_counters[link][13:4] = '0;
+        assign transmit_counters[link]   = '0;
     end
 
     // REGISTER BUS
@@ -858,11 +864,15 @@ module hub_top (
             .clk(clk_eth),
             .rst(rst_eth),
             .reg_valid(eth_reg_valid[link]),
+            .reg_write(eth_reg_write),
             .reg_offset(eth_reg_offset),
+            .reg_wdata(eth_reg_wdata),
             .reg_rdata(eth_reg_rdata[link]),
             .reg_known(eth_reg_known[link]),
             .supervisor_rdata(supervisor_rdata[link]),
-            .supervisor_known(supervisor_known[link])
+            .supervisor_known(supervisor_known[link]),
+            .transmit_counters(transmit_counters[link]),
+            .pause_quanta(pause_quanta[link])
         );
 
         cdc_pulse flush_irq_cross (

@@ -49,8 +49,10 @@ module tb_reg_blocks;
     logic                        parity_step = 1'b0;
     logic [LINKS-1:0][7:0][31:0] pix_count;
     logic [LINKS-1:0][7:0][31:0] pix_step = '0;
-    logic [3:0][31:0]            pcam_count;
-    logic [3:0][31:0]            pcam_step = '0;
+    logic [13:0][31:0]           pcam_count;
+    logic [13:0][31:0]           pcam_step = '0;
+    logic [4:0][31:0]            eth_count;
+    logic [4:0][31:0]            eth_step = '0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -59,6 +61,7 @@ module tb_reg_blocks;
             parity_count <= '0;
             pix_count    <= '0;
             pcam_count   <= '0;
+            eth_count    <= '0;
         end else begin
             for (int i = 0; i < 8; i++)
                 rx_count[i] <= rx_count[i] + rx_step[i];
@@ -69,8 +72,10 @@ module tb_reg_blocks;
                     pix_count[link][i] <= pix_count[link][i] + pix_step[link][i];
             end
             parity_count <= parity_count + 32'(parity_step);
-            for (int i = 0; i < 4; i++)
+            for (int i = 0; i < 14; i++)
                 pcam_count[i] <= pcam_count[i] + pcam_step[i];
+            for (int i = 0; i < 5; i++)
+                eth_count[i] <= eth_count[i] + eth_step[i];
         end
     end
 
@@ -88,6 +93,7 @@ module tb_reg_blocks;
     logic [LINKS-1:0]            flush_request, flush_event;
     logic [31:0]                 supervisor_rdata = '0;
     logic                        supervisor_known = 1'b0;
+    logic [15:0]                 pause_quanta;
 
     reg_block_rxc u_rxc (
         .clk (clk), .rst (rst),
@@ -124,9 +130,10 @@ module tb_reg_blocks;
 
     reg_block_eth u_eth (
         .clk (clk), .rst (rst),
-        .reg_valid (valid[ETH]), .reg_offset (offset),
+        .reg_valid (valid[ETH]), .reg_write (write), .reg_offset (offset), .reg_wdata (wdata),
         .reg_rdata (rdata[ETH]), .reg_known (known[ETH]),
-        .supervisor_rdata (supervisor_rdata), .supervisor_known (supervisor_known)
+        .supervisor_rdata (supervisor_rdata), .supervisor_known (supervisor_known),
+        .transmit_counters (eth_count), .pause_quanta (pause_quanta)
     );
 
     // ACCESS
@@ -203,10 +210,12 @@ module tb_reg_blocks;
         end
         expect_read(Q, 8'hD0, 32'd7777, "QM_FREE_CELLS");
         expect_read(Q, 8'hD1, 32'd0, "QM_PARITY_ERRORS");
-        for (int i = 8'h40; i <= 8'h49; i++)
+        for (int i = 8'h40; i <= 8'h4D; i++)
             expect_read(PCAM, 8'(i), 32'h0, "upstream counter at reset");
-        for (int i = 8'h60; i <= 8'h63; i++)
+        for (int i = 8'h60; i <= 8'h64; i++)
             expect_read(ETH, 8'(i), 32'h0, "MAC transmit counter");
+        expect_read(ETH, 8'h65, 32'h0000_FFFF, "PAUSE_QUANTA");
+        check(pause_quanta == 16'hFFFF, "pause_quanta at reset");
 
         // offsets next to the map
         expect_unknown(RXC, 8'h04);
@@ -221,9 +230,9 @@ module tb_reg_blocks;
         expect_unknown(PIX, 8'h38);
         expect_unknown(PIX, 8'hC0);
         expect_unknown(PCAM, 8'h3F);
-        expect_unknown(PCAM, 8'h4A);
+        expect_unknown(PCAM, 8'h4E);
         expect_unknown(ETH, 8'h5F);
-        expect_unknown(ETH, 8'h64);
+        expect_unknown(ETH, 8'h66);
 
         // the supervisor's answer passes through the clk_eth block
         supervisor_rdata = 32'h1234_5678;
@@ -266,7 +275,12 @@ module tb_reg_blocks;
         write_register(PIX, 8'h00, 32'hFFFF_FFFF);
         expect_read(PIX, 8'h00, {17'd0, link_credits[0], 4'd0, link_epoch[0], link_state[0]}, "LINK_STATE after write");
 
+        write_register(ETH, 8'h65, 32'hABCD_0123);
+        expect_read(ETH, 8'h65, 32'h0000_0123, "PAUSE_QUANTA after write");
+        check(pause_quanta == 16'h0123, "pause_quanta after write");
+
         domain_reset();
+        expect_read(ETH, 8'h65, 32'h0000_FFFF, "PAUSE_QUANTA after a second reset");
         expect_read(RXC, 8'h06, 32'h0400_0600, "RX_FIFO_MARKS after a second reset");
         expect_read(Q, 8'h82, 32'd2048, "QUEUE_LIMIT of link 2 after a second reset");
     endtask
@@ -280,6 +294,7 @@ module tb_reg_blocks;
             RXC:  rx_count[index] = start;
             Q:    if (link == 3) parity_count = start; else q_count[link][index] = start;
             PIX:  pix_count[link][index] = start;
+            ETH:  eth_count[index] = start;
             default: pcam_count[index] = start;
         endcase
         expect_read(block, where, start, {name, " before its first clear"});
@@ -294,6 +309,7 @@ module tb_reg_blocks;
             RXC:  rx_step[index] = 32'd1;
             Q:    if (link == 3) parity_step = 1'b1; else q_step[link][index] = 32'd1;
             PIX:  pix_step[link][index] = 32'd1;
+            ETH:  eth_step[index] = 32'd1;
             default: pcam_step[index] = 32'd1;
         endcase
         @(negedge clk);
@@ -303,6 +319,7 @@ module tb_reg_blocks;
         parity_step = 1'b0;
         pix_step = '0;
         pcam_step = '0;
+        eth_step = '0;
         repeat (2) @(negedge clk);
         expect_read(block, where, 32'd1, {name, " after a clear with a count in its cycle"});
 
@@ -312,6 +329,7 @@ module tb_reg_blocks;
             RXC:  rx_step[index] = 32'd7;
             Q:    if (link == 3) parity_step = 1'b1; else q_step[link][index] = 32'd7;
             PIX:  pix_step[link][index] = 32'd7;
+            ETH:  eth_step[index] = 32'd7;
             default: pcam_step[index] = 32'd7;
         endcase
         @(negedge clk);
@@ -320,6 +338,7 @@ module tb_reg_blocks;
         parity_step = 1'b0;
         pix_step = '0;
         pcam_step = '0;
+        eth_step = '0;
         valid[block] = 1'b1;
         write        = 1'b1;
         offset       = where;
@@ -334,6 +353,7 @@ module tb_reg_blocks;
             RXC:  rx_count[index] = 32'hFFFF_FFF0;
             Q:    if (link == 3) parity_count = 32'hFFFF_FFF0; else q_count[link][index] = 32'hFFFF_FFF0;
             PIX:  pix_count[link][index] = 32'hFFFF_FFF0;
+            ETH:  eth_count[index] = 32'hFFFF_FFF0;
             default: pcam_count[index] = 32'hFFFF_FFF0;
         endcase
         write_register(block, where, 32'h0);
@@ -342,6 +362,7 @@ module tb_reg_blocks;
             RXC:  rx_count[index] = 32'h0000_0123;
             Q:    if (link == 3) parity_count = 32'h0000_0123; else q_count[link][index] = 32'h0000_0123;
             PIX:  pix_count[link][index] = 32'h0000_0123;
+            ETH:  eth_count[index] = 32'h0000_0123;
             default: pcam_count[index] = 32'h0000_0123;
         endcase
         expect_read(block, where, 32'h0000_0133, {name, " across the wrap"});
@@ -360,8 +381,10 @@ module tb_reg_blocks;
             for (int i = 0; i < 8; i++)
                 counter_round(PIX, 8'(link << 6) | (8'h30 + 8'(i)), link, i, 32'h0400_0000 + 32'(16 * link + i),
                               $sformatf("downstream counter 0x%02x of link %0d", 8'h30 + i, link));
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 14; i++)
             counter_round(PCAM, 8'h40 + 8'(i), 0, i, 32'h0500_0000 + 32'(i), $sformatf("upstream counter 0x%02x", 8'h40 + i));
+        for (int i = 0; i < 5; i++)
+            counter_round(ETH, 8'h60 + 8'(i), 0, i, 32'h0600_0000 + 32'(i), $sformatf("MAC transmit counter 0x%02x", 8'h60 + i));
 
         // a clear of one counter leaves the others alone
         @(negedge clk);
@@ -385,6 +408,7 @@ module tb_reg_blocks;
         q_step = '0;
         pix_step = '0;
         pcam_step = '0;
+        eth_step = '0;
         expect_read(RXC, 8'h12, 32'd3, "RX counter after a domain reset");
         expect_read(Q, 8'h60, 32'd4, "queue counter after a domain reset");
         expect_read(PIX, 8'hB7, 32'd5, "downstream counter after a domain reset");
