@@ -184,3 +184,195 @@ Reset
 -----
 
 A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch from ``link_epoch``, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs, so every frame held or waiting is lost with the counters that would have counted it. The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
+
+Verification
+------------
+
+``make -f mk/reasm_tb.mk reasm-test`` builds the separator and the reassembler together under Verilator, once with two classes and a window of 72 and once with three classes and 96, and runs every case in ``tests/cases/reasm`` in parallel. Cases whose name begins with ``classes3_`` run on the three-class build. The target prints one line per case and ``N passed, M failed``, and exits non-zero on any failure, on a build failure and on a case that prints no ``PASS``. Lint is part of the RTL's own target and is not repeated here.
+
+The testbench (``tb/reasm/tb_reasm.cpp``) was written from this document and has not yet run against the RTL. It was built and run against tied-off stubs with the same ports (``tb/reasm/stub``), where every case fails.
+
+Set-up
+~~~~~~
+
+``tb/reasm/tb_reasm.sv`` connects the separator's ``frag_*`` and probe outputs to the reassembler as the port table says and splits the class ports out for C++. Each case runs a ``vireo::Link`` with the full 800p30 camera raster and upstream traffic, as the separator's testbench does. Every camera word reaches the hub end of the model and the RTL in the same clock, and the epoch inputs are driven from the model's ``HubEnd`` as it stands before that word. The wire taps sit six words ahead of both receivers, so the testbench knows a header before it arrives.
+
+clk_eth runs at 125 MHz, and one period in 50 is one model tick long or short, so its phase drifts against pclk_cam. The testbench plays the MAC transmitter:
+
+- at a frame boundary it takes the lowest class with ``tx_valid`` high,
+- it reads one word every four clk_eth and pulses ``tx_release`` with the last word,
+- it leaves 20 byte times between frames, as the model's port does,
+- it starts no frame during a port pause or while a reset is being prepared,
+- it drops a frame cut by ``tx_in_reset``.
+
+Delivery time
+~~~~~~~~~~~~~
+
+The model's port is paused for good (``Receiver::pause_port``), so the model never forwards a frame by itself. A frame leaves the model only when the RTL's reader has released the same frame, through ``Receiver::deliver_class``, which takes the oldest waiting frame of the class whatever the commit order across classes. The model takes the release when the RTL's ``up_retired`` of that class or ``up_held_count`` next moves, or 64 pclk_cam after the release if neither moves. This matters at a flush. A release that reaches the write side after the new epoch is retired as held by the RTL, and the model then marks it held too.
+
+Checks
+~~~~~~
+
+- Every frame read is whole, has a correct FCS and content, and is the next frame of its class that the sender sent, so no frame is corrupt, duplicated or reordered. It must equal the model's frame that leaves with it.
+- Words that are not last carry zero flags, the last word's class bit is the class's, and its unused bytes are zero. ``tx_valid`` never falls inside a frame.
+- Whenever the model's upstream state has been unchanged for 64 pclk_cam with no release waiting, ``up_epoch``, ``up_retired[c]``, ``up_held_count``, ``up_grant``, ``up_seen[c]`` and ``up_seen_known`` must equal it. The run must make at least one such comparison.
+- At the end the sources stop, the link is drained until the model holds no frame and the FIFOs are empty, and the state and counters are compared once more.
+- Every case names what it must reach (below).
+
+The model's state is taken as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Model
+   * - up_epoch
+     - ``HubEnd::epoch()``
+   * - up_retired[c]
+     - byte c of ``Receiver::credit_body()``, and 255 for a third class
+   * - up_held_count
+     - bytes 3 and 4 of ``Receiver::credit_body()``
+   * - up_grant
+     - ``WINDOW - Receiver::held_credits()``
+   * - up_seen[c]
+     - ``Receiver::next_frame(c) - 1`` sampled before each epoch change, 255 after a pclk_cam reset
+   * - up_seen_known
+     - the testbench has seen an epoch change since the last pclk_cam reset
+
+The counters are compared with the model's counters at the end of the run, summed over the classes and counted from the last pclk_cam reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Model
+   * - frames_delivered[c]
+     - frames_delivered of class c, plus the frames still waiting, plus the waiting frames lost to a clk_eth restart
+   * - dropped_fcs
+     - fcs
+   * - dropped_sequence + dropped_length
+     - sequence
+   * - dropped_length
+     - at most the frames of more than 1,536 bytes sent, and exactly that many in ``long_frames``
+   * - dropped_missing
+     - missing
+   * - dropped_flush
+     - flush + stale
+   * - dropped_overrun
+     - overrun
+   * - dropped_reset
+     - reset
+   * - held_returned
+     - held_frames_returned
+
+Resets
+~~~~~~
+
+For a pclk_cam reset the reader first stops and every release reaches the model. The reset then covers the two zero gap words in front of a data header with sof of the current epoch, so that the header's first word arrives in the first cycle after the release. The model's receiver loses its state at the same word (``Receiver::lose_state``), and its counters are taken as the new base. We expect that fragment to find the FIFO still restarting, because the restart handshake takes longer than the four header words, so the model's parser is cut inside that fragment with reason reset. The link controller's flush follows 40 pclk_cam later, while the link is in RUN.
+
+For a clk_eth reset the reader stops and the reset comes early in an active line, when no fragment is on the wire. ``rst_eth`` is high for 24 clk_eth, the model restarts its buffers at the same moment (``Receiver::restart_buffer``), and the reader raises ``tx_ready`` on every class in the first clk_eth after the release. The flush follows 400 pclk_cam later in the same line.
+
+Cases
+~~~~~
+
+All cases offer the full upstream load of 1 Gb/s unless a lower one is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Must be non-zero
+   * - clean_mix
+     - 20 ms of 1522, 64, 700, 1045, 200 and 71-byte frames, classes 0, 1, 1 in turn
+     - frames of both classes, 64 and 1522-byte frames
+   * - clean_64
+     - 12 ms of 64-byte frames
+     - frames of both classes
+   * - clean_1522
+     - 20 ms of 1522-byte frames
+     - frames of both classes
+   * - bit_errors
+     - 30 ms, bit error rate 2e-5, 12 data hcrc flips, 12 payload flips, 12 control body flips
+     - header and body CRC errors, FCS, sequence and missing drops
+   * - payload_crc
+     - 16 payload flips
+     - FCS drops
+   * - line_cut
+     - LV raised for one word 8 words into 12 data fragments without eof
+     - line cuts, sequence drops
+   * - lost_eof
+     - class 1 of 64 and 130 bytes at full load, class 0 of 1522 bytes at 1%, with the eof header of 4 class 0 frames broken
+     - lost eofs, probes, sequence drops
+   * - held_flush
+     - three port pauses of 600 us with a hub flush in each
+     - held returns, a held count, a grant below the window, known last-seen numbers
+   * - held_lock
+     - three port pauses of 800 us with a lock loss of 150 us in each
+     - held returns, flush drops, a grant below the window
+   * - double_flush
+     - two port pauses of 800 us, each with two flushes, the second as soon as the link is back in RUN
+     - held returns, a grant below the window, known last-seen numbers
+   * - pcam_reset
+     - four pclk_cam resets with a header in the first cycle after each
+     - those headers, reset and missing drops
+   * - eth_reset
+     - four clk_eth resets with a read in the first cycle after each
+     - those reads, reset drops, held returns
+   * - long_frames
+     - 1522, 1537, 64, 1536 and 1600-byte frames
+     - length drops, 1536-byte frames delivered
+   * - overrun
+     - two port pauses of 600 us, with the sender given half a window of credits too many early in each
+     - overrun drops
+   * - random_1
+     - 100 ms, bit error rate 1e-5, 12 events in turn (lock loss, hub flush, module flush, module state reset), four pauses of 300 us with two flushes, line cuts and payload flips
+     - FCS, sequence and flush drops, held returns, lock losses, resyncs
+   * - classes3_mixed
+     - three-class build, window 96, classes 0 and 1 in use, two pauses with a hub flush and an overrun
+     - frames of both classes, held returns, overrun drops
+
+The C++ model has two classes, so the three-class build runs with class 2 idle. Its ports are checked for staying empty, with ``up_retired[2]`` and ``up_seen[2]`` at 255.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make -f mk/reasm_tb.mk reasm-mutants`` is meant to plant one fault at a time in a copy of the RTL and require the named case to fail. The edits are not written yet, because the RTL was not available to this testbench, so the target fails on every fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+   * - the FCS is not checked
+     - payload_crc
+   * - a held entry retires its number instead of adding to the held return count
+     - held_flush
+   * - a drop retires at once although an entry of its class is waiting
+     - line_cut
+   * - up_seen is not kept at an epoch change
+     - double_flush
+   * - missing numbers are counted but not retired
+     - lost_eof
+   * - the window check is off
+     - overrun
+   * - wr_in_reset leaves the retire queue as it was
+     - eth_reset
+   * - the grant ignores held credits
+     - held_flush
+   * - the 1,536-byte limit is not checked
+     - long_frames
+   * - a frame of another epoch is counted at every fragment
+     - held_lock
+
+Not covered
+~~~~~~~~~~~
+
+- No case has passed, because the RTL did not exist when the testbench was written. The separator bench's timing assumptions (model and RTL in the same clock, epoch inputs without their crossing delay) carry over.
+- A third class is never sent, so the three-class build checks only the window of 96 and the idle class.
+- The frame word format has one class bit, so the class of a third-class frame cannot be checked in its last word.
+- Line cuts are made only in fragments without eof. A cut single-fragment frame is a sequence drop in the RTL and a missing frame in the model, which never parsed its header, so the counts would differ.
+- Lock losses and hub flushes are made only while the hub is in RUN. Outside RUN the model drops partial frames at a flush that does not change the epoch, and the reassembler has no input that tells it so.
+- If the write port of the FIFO opens again within four pclk_cam of a pclk_cam reset, the first fragment is stored and the pcam_reset case fails.
+- A fragment that begins with a lock loss after an earlier loss can make the RTL count missing frames that the model does not, because the model never parses the cut header. No case has a bit error rate and lock losses together except random_1.
+- Icarus does not run the testbench, which is C++.

@@ -293,4 +293,48 @@ void Receiver::forward(Tick now) {
     }
 }
 
+// TESTBENCH PORT
+// The oldest waiting frame of the class leaves now, whatever the commit order across classes.
+bool Receiver::deliver_class(int cls) {
+    for (auto it = forward_.begin(); it != forward_.end(); ++it) {
+        if (it->frame.cls != cls || it->started) continue;
+        it->started = true;
+        deliver(*it);
+        forward_.erase(it);
+        return true;
+    }
+    return false;
+}
+
+// The class buffer restarts and loses every frame in it. Waiting frames retire, or return
+// their credits if held, and the partial frame is dropped. Returns the waiting frames lost.
+int Receiver::restart_buffer(int cls) {
+    int lost = 0;
+    for (auto it = forward_.begin(); it != forward_.end();) {
+        if (it->frame.cls != cls || it->started) {
+            ++it;
+            continue;
+        }
+        counters_.frames_dropped[cls][int(DropReason::reset)]++;
+        used_credits_ -= it->credits;
+        if (it->held) {
+            held_credits_ -= it->credits;
+            held_count_ = uint16_t(held_count_ + it->credits);
+            counters_.held_frames_returned++;
+        } else {
+            mark_done(cls, it->number);
+        }
+        it = forward_.erase(it);
+        lost++;
+    }
+    drop_partial(cls, DropReason::reset);
+    return lost;
+}
+
+int Receiver::waiting(int cls) const {
+    int count = 0;
+    for (const Complete& done : forward_) count += done.frame.cls == cls && !done.started;
+    return count;
+}
+
 }  // namespace vireo

@@ -210,6 +210,12 @@ public:
     void pause_port(Tick until);
     void set_delivery(Delivery delivery) { delivery_ = std::move(delivery); }
 
+    // For a testbench that plays the port itself, with the port paused for good
+    bool deliver_class(int cls);
+    int restart_buffer(int cls);
+    int waiting(int cls) const;
+    uint8_t next_frame(int cls) const { return classes_[cls].next_frame; }
+
 private:
     enum class Parse { idle, header, body, skip };
     struct ClassState {
