@@ -51,6 +51,8 @@ TXD[3:0] and TX_CTL leave through ODDRX1F cells clocked by clk_eth, with the low
 Ports
 -----
 
+The parameter ``CLASSES`` (2, or 3 for the later change) sets the number of class FIFOs. The per-class ports are vectors indexed by class, and ``tx_data`` is a packed array ``[CLASSES-1:0][35:0]``.
+
 .. list-table::
    :header-rows: 1
 
@@ -111,3 +113,49 @@ Reset
 A reset of clk_eth alone ends a frame on the wire at once (TX_EN low, the partner sees a short frame with a bad FCS), clears the pause timer, the pause state and the counters, and restarts the class FIFOs from the read side. After the release the transmitter waits for 12 idle bytes before it starts a frame, and a request that is still high sends a PAUSE first. The request inputs pass through synchronizers that the reset clears, so a request is seen again two cycles after the release.
 
 The reset also forgets a PAUSE that the partner sent, so data can start again before the partner's pause time is over. A partner whose condition still holds refreshes its PAUSE, so at most the time up to its next refresh is lost. We accept this because every clk_eth reset also flushes all links and restarts the class FIFOs, so only frames that complete after the reset can be sent early.
+
+Decisions
+---------
+
+These points are not fixed by the sections above. Each is settled the way a user of the hub would expect, and the RTL follows them.
+
+- A word is due when the word ahead of it has sent its last byte. The reader takes the next word as soon as the word ahead has moved into the shifter, so ``tx_valid`` must be high in one of the cycles in which the first three bytes of the word ahead go out. Otherwise the TX_ER byte takes the place of the first byte of the missing word.
+- A restart aborts the frame only while its last word has not been read. Once the last word has been read and released, the whole frame is held in the transmitter and is sent to its end, because the reassembler has already retired it and would not count it as lost.
+- A restart during the preamble of a data frame also ends it with the TX_ER byte, because TX_EN is already high.
+- While the rest of an underrun frame is read and dropped, PAUSE frames can still be sent, but no data frame starts. A drain that waits on a stopped pclk_cam_n ends at the FIFO restart that follows.
+- Every frame, aborted or not, is followed by at least 12 idle bytes. TXD is zero in the gap and during the TX_ER byte.
+- The quanta of a PAUSE frame are chosen when it starts, from the request as it stands then. A request that rises and falls again before its XOFF has gone out cancels the XOFF, so no XON is sent to a partner that was never paused. An XON is sent only after an XOFF.
+- The refresh is due ``pause_quanta`` x 32 cycles after the previous XOFF started (the value of ``pause_quanta`` then, raised to 64 if below). The refresh starts at the next frame boundary, two cycles after it is due at the earliest.
+- A received PAUSE that is reported in the cycle in which a data frame starts does not stop that frame.
+- ``cnt_frames`` and ``cnt_bytes`` step together on the clk_eth edge after the one that loads the frame's last byte into the pin registers. ``cnt_pause_sent`` steps in the same way at the end of a PAUSE frame and ``cnt_aborted`` after the TX_ER byte. ``cnt_pause_honoured`` steps on the second edge after the cycle in which ``pause_rx_valid`` is high.
+- After a reset the pins show at least 13 idle bytes before the first preamble byte.
+
+Resources and timing
+--------------------
+
+``make -f mk/mac_tx.mk mac-tx-synth`` runs Yosys ``synth_ecp5`` and nextpnr out of context (LFE5U-85F, CABGA756, grade 8, seed 1) with ``CLASSES`` at 2, and fails unless clk_eth reaches 167 MHz. nextpnr's out-of-context mode rejects an ODDRX1F whose Q is not on a pad, so the timing run replaces the five cells with a flip-flop stand-in that the make target writes into the build folder. The resource figures use the real primitive. ``make -f mk/mac_tx.mk mac-tx-lint`` checks ``CLASSES`` of 2 and 3 with Verilator ``-Wall``, Icarus ``-g2012`` and ``read_slang``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - LUT4 and CCU2C (Yosys)
+     - 438 and 113
+   * - PFUMX and L6MUX21 (Yosys)
+     - 58 and 14
+   * - flip-flops (Yosys)
+     - 431
+   * - ODDRX1F
+     - 5
+   * - TRELLIS_COMB (nextpnr, with the stand-in)
+     - 697
+   * - DP16KD
+     - 0
+   * - clk_eth Fmax, target 167 MHz
+     - 257.2 MHz
+
+Seeds 2 and 3 of the same netlist gave 237.4 and 252.8 MHz.
+
+The budget of the whole RGMII MAC with its FIFOs, pause and counters is 2,000 LUTs and 4 EBR per link. With the receiver of :doc:`mac` the two units take 1,027 LUT4 and 313 CCU2C in Yosys, or 1,789 TRELLIS_COMB in nextpnr, and four DP16KD, all of them in the RX FIFO. The class FIFOs that feed the transmitter belong to the reassembler and are not counted here.
+
