@@ -111,3 +111,60 @@ Reset
 A reset of clk_eth alone ends a frame on the wire at once (TX_EN low, the partner sees a short frame with a bad FCS), clears the pause timer, the pause state and the counters, and restarts the class FIFOs from the read side. After the release the transmitter waits for 12 idle bytes before it starts a frame, and a request that is still high sends a PAUSE first. The request inputs pass through synchronizers that the reset clears, so a request is seen again two cycles after the release.
 
 The reset also forgets a PAUSE that the partner sent, so data can start again before the partner's pause time is over. A partner whose condition still holds refreshes its PAUSE, so at most the time up to its next refresh is lost. We accept this because every clk_eth reset also flushes all links and restarts the class FIFOs, so only frames that complete after the reset can be sent early.
+
+Verification
+------------
+
+The testbench ``tb/mac_tx/tb_mac_tx.sv`` runs under Verilator 5 (``make -f mk/mac_tx_tb.mk mac-tx-test``). It was written from this note, not from the RTL. Behavioural class FIFOs drive the read ports. A committed frame shows its first word about five clk_eth cycles after the commit and then one more word per pclk_cam period of 41.58 MHz. The FIFOs hold 2048 words each, can restart (``tx_in_reset``) at any point, and stall when pclk_cam stops. The pause requests change at random points of the clk_eth period, and ``pause_rx_valid`` is a one-cycle pulse in clk_eth. The RGMII pins are decoded through the ODDRX1F models of :doc:`sim_models`, with TXC built as in the top level (clk_eth90, ones then zeros), the low nibble and TX_EN taken at its rising edge and the rest at its falling edge.
+
+The testbench keeps its own reference model and checks:
+
+- every data frame on the wire against the frame read from the FIFO, whole and byte for byte, in read order, with a seven-byte 0x55 preamble and the SFD,
+- at least 12 idle bytes before every burst, and exactly 12 between back-to-back frames in the line-rate cases,
+- that no bulk frame is taken while an express frame has been waiting for 8 cycles or more,
+- ``tx_release`` of a class exactly with the read of a word whose bit 35 is set, and at no other time,
+- that a burst ends with TX_ER only after a restart or underrun of its frame, that TX_EN falls on the byte after TX_ER, and that TX_ER never comes with TX_EN low,
+- every PAUSE frame byte for byte (addresses, type, opcode, quanta, padding and FCS from a bit-serial CRC that is checked against the check value 0xCBF43926), with the quanta floor of 64,
+- the XOFF PAUSE as the first burst that starts 20 or more cycles after the request rises, and the XON PAUSE likewise after it falls, each within one maximum frame and gap (1,570 cycles),
+- refreshes between ``pause_quanta`` x 32 - 32 and ``pause_quanta`` x 32 + 1,642 cycles after the previous PAUSE, and no extra PAUSE frames,
+- that no data frame starts while the reference pause timer (quanta x 64 cycles from the pulse) is running, except in the first 8 cycles after the pulse, and that data waiting for 40 cycles is sent once the timer has been zero for 40 cycles,
+- ``paused`` against the reference timer, away from 4 cycles of each edge,
+- all five counters whenever the wire has been idle for 16 cycles, during every reset and at the end,
+- after rst_eth, TX_EN low within two bytes, 12 idle bytes before the first burst, and the PAUSE first when a request is still high.
+
+Latency through the transmitter is not specified, so the checks allow 8 cycles from a decision to the wire and 20 cycles from a request change.
+
+.. list-table:: Test cases (tests/cases/mac_tx)
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - line_rate_64, line_rate_1522
+     - back-to-back frames of one length, bulk FIFO kept full, express at 30% of line rate
+   * - interleave
+     - 800 frames of random length, each class at 45% of line rate
+   * - underrun
+     - six 1522-byte frames whose publication stops for 2 to 8 us while they are on the wire
+   * - restart
+     - eight restarts in a frame on the wire and six between frames
+   * - xoff_refresh
+     - four request episodes with PAUSE_QUANTA 10 (sent as 64), with refreshes, both request inputs and XON
+   * - xoff_default
+     - three episodes with PAUSE_QUANTA 0xFFFF
+   * - pause_rx
+     - received PAUSE in a frame, during a FIFO restart, replaced by a later one and ended by quanta zero, with request episodes at the same time
+   * - eth_reset
+     - rst_eth in a data frame and in a PAUSE frame, six each
+
+Each case also fails when it did not reach what it was set up for, for example no gap of exactly 12 bytes at line rate, an underrun that did not abort its frame, no refresh, or no PAUSE sent while paused. The reset case shows a frame and a received PAUSE in the first clk_eth cycle after the release. For the frame the behavioural FIFO opens with a frame already visible, which is earlier than the real FIFO can show one.
+
+``make -f mk/mac_tx_tb.mk mac-tx-mutants`` plants each fault of ``tests/cases/mac_tx/mutants.txt`` in a copy of the RTL and passes only if the named case fails on every one. The list names a gap of 11 bytes, bulk ahead of express, a refresh after the pause time, PAUSE frames held by a received PAUSE, a timer loaded in bytes, a release one word early, an abort without TX_ER, quanta zero ignored, a wrong PAUSE CRC, no quanta floor and no gap after reset. The sed edits are still to be written against ``rtl/mac/mac_tx.sv``, and the target fails until they are.
+
+Not covered:
+
+- The bench has so far run only against a stand-in of the transmitter, not against ``rtl/mac/mac_tx.sv``.
+- The bench assumes the packed ports ``[1:0]`` and ``[1:0][35:0]`` for the class arrays and no clk_eth90 port.
+- The FIFO restart handshake is modelled only by its effect on the read port, and the real FIFO's output stage is not modelled.
+- A restart or underrun before a frame reaches the wire may either drop the frame silently or send it with TX_ER. The bench accepts both.
+- The request synchronizers are not given metastable inputs, and counter wrap at 2^32 is not simulated.
+- A request that falls before its XOFF PAUSE is sent, or rises again before its XON is sent, is never driven.
