@@ -10,6 +10,8 @@ include mk/lib.mk
 include mk/prims.mk
 include mk/pins.mk
 include mk/mac.mk
+include mk/mac_tx.mk
+include mk/mac_tx_tb.mk
 include mk/qm.mk
 include mk/disp.mk
 include mk/cam.mk

@@ -9,6 +9,7 @@ rtl/lib/cdc_frame_fifo.sv
 rtl/lib/cdc_word_fifo.sv
 rtl/mac/mac_crc_pkg.sv
 rtl/mac/mac_rx.sv
+rtl/mac/mac_tx.sv
 rtl/disp/display_align.sv
 rtl/disp/display_rx.sv
 rtl/cam/camera_capture.sv

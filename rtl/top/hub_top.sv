@@ -200,9 +200,7 @@ module hub_top (
 
     logic [LINKS-1:0][13:0][31:0] pcam_counters;
     logic [LINKS-1:0][4:0][31:0]  transmit_counters;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [LINKS-1:0][15:0]       pause_quanta;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     logic [LINKS-1:0]            eth_reg_valid;
     logic                        eth_reg_write;
@@ -642,6 +640,9 @@ module hub_top (
         );
 
         // RGMII RECEIVER
+        logic        fifo_pause_rxc, pause_rx_valid_rxc;
+        logic [15:0] pause_rx_quanta_rxc;
+
         mac_rx receiver (
             .rgmii_rxc(rgmii_rxc[link]),
             .rgmii_rx_ctl(rgmii_rx_ctl[link]),
@@ -659,9 +660,9 @@ module hub_top (
             .express_pcp_min(rx_express_pcp_min[link]),
             .fifo_xoff_words(rx_fifo_xoff_words[link]),
             .fifo_xon_words(rx_fifo_xon_words[link]),
-            .fifo_pause_req(),
-            .pause_rx_valid(),
-            .pause_rx_quanta(),
+            .fifo_pause_req(fifo_pause_rxc),
+            .pause_rx_valid(pause_rx_valid_rxc),
+            .pause_rx_quanta(pause_rx_quanta_rxc),
             .cnt_frames_ok(rx_counters[link][0]),
             .cnt_bytes_ok(rx_counters[link][1]),
             .cnt_fcs_err(rx_counters[link][2]),
@@ -672,7 +673,62 @@ module hub_top (
             .cnt_rx_err(rx_counters[link][7])
         );
 
-        // RGMII transmitter idle
+        // RECEIVED PAUSE TO clk_eth
+        // A PAUSE that finds the crossing busy is dropped, because the partner's PAUSE frames
+        // come at least 84 byte times apart and the crossing takes about seven rxc cycles.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic        pause_rx_ready;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic        pause_rx_valid_eth;
+        logic [15:0] pause_rx_quanta_eth;
+
+        cdc_bus #(
+            .WIDTH(16)
+        ) pause_rx_cross (
+            .src_clk(rgmii_rxc[link]),
+            .src_rst(rst_rxc[link]),
+            .src_data(pause_rx_quanta_rxc),
+            .src_valid(pause_rx_valid_rxc),
+            .src_ready(pause_rx_ready),
+            .dst_clk(clk_eth),
+            .dst_rst(rst_eth),
+            .dst_data(pause_rx_quanta_eth),
+            .dst_valid(pause_rx_valid_eth)
+        );
+
+        // RGMII TRANSMITTER
+        logic [CLASSES-1:0]       tx_valid, tx_in_reset;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [CLASSES-1:0]       tx_ready, tx_release;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [CLASSES-1:0][35:0] tx_data;
+
+        mac_tx #(
+            .CLASSES(CLASSES)
+        ) transmitter (
+            .clk_eth(clk_eth),
+            .rst_eth(rst_eth),
+            .tx_valid(tx_valid),
+            .tx_data(tx_data),
+            .tx_ready(tx_ready),
+            .tx_release(tx_release),
+            .tx_in_reset(tx_in_reset),
+            .queue_pause_req(queue_pause_req[link]),
+            .fifo_pause_req(fifo_pause_rxc),
+            .pause_rx_valid(pause_rx_valid_eth),
+            .pause_rx_quanta(pause_rx_quanta_eth),
+            .pause_quanta(pause_quanta[link]),
+            .link_index(2'(link)),
+            .rgmii_tx_ctl(rgmii_tx_ctl[link]),
+            .rgmii_txd(rgmii_txd[link]),
+            .paused(),
+            .cnt_frames(transmit_counters[link][0]),
+            .cnt_bytes(transmit_counters[link][1]),
+            .cnt_pause_sent(transmit_counters[link][2]),
+            .cnt_pause_honoured(transmit_counters[link][3]),
+            .cnt_aborted(transmit_counters[link][4])
+        );
+
         ODDRX1F txc_out (
             .SCLK(clk_eth90),
             .RST(rst_eth),
@@ -680,10 +736,11 @@ module hub_top (
             .D1(1'b0),
             .Q(rgmii_txc[link])
         );
-        assign rgmii_tx_ctl[link] = 1'b0;
-        assign rgmii_txd[link]    = 4'h0;
+
         assign pcam_counters[link][13:4] = '0;
-        assign transmit_counters[link]   = '0;
+        assign tx_valid    = '0;
+        assign tx_data     = '0;
+        assign tx_in_reset = '0;
     end
 
     // REGISTER BUS
