@@ -19,6 +19,8 @@ Fragment input
 
 The separator passes every good data header and the payload words behind it on the ports below. The parser and its judgement are those of :doc:`separator`, and a data header is passed whatever its epoch, with ``frag_current`` telling whether the epoch is the link's.
 
+The unit takes ``link_epoch``, ``new_epoch`` and ``link_up`` through the separator's first register and one more, so an epoch change or a fall of ``link_up`` reaches it in the same cycle as the ``frag_*`` pulses that the separator derived from it. A cut in a cycle with a new epoch or with ``link_up`` low is a flush, and any other cut is a line start. While ``link_up`` is low every partial frame is dropped (flush), as the controller's flush does when it goes to DOWN.
+
 Payload bytes are packed MSB first into the 12-bit words, so two words carry three bytes. The unit extracts one or two bytes per word, runs the CRC-32 of its class over them, and packs them four to a FIFO word. The word holding the latest four bytes is kept in a register until the next byte or the end of the frame arrives, because only then is it known whether it is the last word.
 
 Frame rules
@@ -31,7 +33,9 @@ The rules are those of ``Receiver::data_fragment`` and are applied at the header
 #. Any other fragment first drops the partial frame (sequence). A ``frame`` before ``next_frame`` belongs to a frame already retired and is ignored. Otherwise every number from ``next_frame`` up to ``frame - 1`` is missing (counted and retired), and ``next_frame`` becomes ``frame + 1``. A fragment without sof is then dropped as a frame whose start was lost (sequence), and one with sof starts a new partial frame.
 #. A frame of more than 1,536 bytes is dropped (over length, the model's sequence).
 #. A fragment that would take the buffer above ``WINDOW`` credits drops its partial frame (overrun).
-#. At eof the frame is complete. A bad FCS drops it (FCS), and a good one is committed.
+#. At eof the frame is complete. A bad FCS, or a frame of fewer than 5 bytes, drops it (FCS), and a good one is committed.
+
+The length and window rules use ``frag_length`` at the header, so they are decided before the payload arrives. The FCS is checked one clock after ``frag_end``, and the last word is written and committed in that clock.
 
 A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does.
 
@@ -45,7 +49,7 @@ Each class keeps ``last_retired`` and a retire queue of committed frames in comm
 - A committed frame pushes an entry with ``through`` equal to its number.
 - A dropped or missing frame retires at once when its class has no entry of the current epoch waiting. Otherwise the ``through`` of the newest entry becomes its number, so it retires together with that frame and never ahead of it.
 - The oldest entry leaves when the FIFO's release position has reached its write position. The release position is computed on the write side from the words written and ``wr_free`` (written minus depth plus ``wr_free``), which never runs ahead of what the MAC transmitter has released. ``last_retired`` then becomes ``through``.
-- The credits a frame takes are ceil(bytes / 64), counted as its bytes arrive. ``used_credits`` is the sum over partial and waiting frames.
+- The credits a frame takes are ceil(bytes / 64), counted at each fragment's header from its length, as ``Receiver::data_fragment`` does. ``used_credits`` is the sum over partial and waiting frames.
 
 A frame leaves the buffer, and retires, when the MAC transmitter releases its last word. A frame sent with an error (below) is released all the same.
 
@@ -97,11 +101,11 @@ Ports
      - 1, 1
      - pclk_cam_n
      - clock and reset
-   * - link_epoch, new_epoch
+   * - link_epoch, new_epoch, link_up
      - in
-     - 2, 1
+     - 2, 1, 1
      - pclk_cam_n
-     - the separator's epoch inputs
+     - the separator's epoch and link inputs
    * - frag_start, frag_current, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
      - in
      - 1, 1, 2, 1, 1, 8, 8, 7
@@ -116,7 +120,7 @@ Ports
      - in
      - 1, 1
      - pclk_cam_n
-     - the fragment's last payload word has been given, or the fragment was cut. Exactly one of them ends every fragment that ``frag_start`` began.
+     - ``frag_end`` comes with the fragment's last payload word, and ``frag_cut`` without a word when the fragment was cut. Exactly one of them ends every fragment that ``frag_start`` began, except at a reset of pclk_cam_n.
    * - probe_valid, probe_frames
      - in
      - 1, 24
@@ -143,6 +147,8 @@ Ports
      - clk_eth
      - the class FIFOs' read ports, to the MAC transmitter
 
+Per-class ports are packed arrays with class c in element c (``up_retired`` is ``[CLASSES-1:0][7:0]``), as in ``fragmenter_merger``. ``up_*`` are registered one clock after the state they show, so all of them describe the same clock.
+
 Counters
 --------
 
@@ -153,7 +159,7 @@ Counters
      - Counts
      - Model reason
    * - frames_delivered[c]
-     - frames committed with a good FCS
+     - frames with a good FCS that left the buffer, held ones included
      - frames_delivered
    * - dropped_fcs
      - frames with a bad FCS
@@ -183,4 +189,85 @@ Counters
 Reset
 -----
 
-A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch from ``link_epoch``, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs, so every frame held or waiting is lost with the counters that would have counted it. The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
+A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch 0, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs. ``up_epoch`` follows ``link_epoch`` from the third clock edge after the release. The first clock after the release only loads the epoch and is not taken as a new epoch, because the unit did not see that epoch begin. Every frame held or waiting is lost with the counters that would have counted it. The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
+
+Decisions
+---------
+
+Where this note and ``vireo::Receiver`` differed, or this note was silent, we followed the model or settled the point as follows.
+
+- ``frames_delivered`` counts a frame when it leaves the buffer, as ``Receiver::deliver`` does, and held frames are included. A committed frame that is lost to a FIFO restart counts only as dropped (reset).
+- Credits are taken at each fragment's header from ``frag_length``, as the model does, and not byte by byte.
+- The FCS check needs at least 5 bytes, as ``fcs_ok`` does, so a frame of four zero bytes cannot pass on the CRC residue alone.
+- A fragment of another epoch is counted at its ``frag_end``. The model counts it at the end of its body, so a cut fragment of another epoch is not counted.
+- ``link_up`` is an input of the unit, so that a cut by a line start (sequence) can be told from a cut by the link going down (flush), and so that the partial frames are dropped when the controller goes to DOWN, as ``HubEnd::flush`` does.
+- A partial frame that several causes drop in one clock is counted once, by the first of: FIFO restart (reset), new epoch or ``link_up`` low (flush), cut (sequence), header rules, a write refused by the FIFO (reset).
+- A reset of pclk_cam_n gives no ``frag_cut``. Both units share ``rst_pcam``, so the partial frames go with the reset.
+- ``through`` is not stored. ``up_retired`` of a class is the number before its oldest waiting entry of the current epoch, or the last number dropped, missing or committed when no such entry waits. This gives the same value as the ``through`` rule, because every number between two committed frames of a class has been dropped or counted missing before the later frame commits. An entry therefore holds the frame number, its credits and the FIFO position, 25 bits. While the memory read of the next entry is in flight (two clocks) ``up_retired`` keeps its value, which is behind and therefore safe.
+- Held entries are always the oldest of their class, because a new epoch marks every waiting entry. The unit keeps a count of held entries at the head of each queue instead of a flag per entry.
+- ``wr_discard`` is registered and reaches the FIFO one clock after the drop, to keep the frame rules out of the FIFO's pointer path. The next frame of the class writes its first word no sooner than three clocks after its header, so none of it is discarded.
+- The retire queue cannot overflow. Every entry takes at least one credit, and the window rule keeps the credits of all waiting and partial frames at ``WINDOW`` (at most 96) or below, against 128 entries.
+- The sum of credits in use is registered, so at a header it can still include credits released in the two clocks before. The window rule is therefore never looser than the model's.
+- Held frames lost to a FIFO restart add their credits to the held return count and count in ``held_returned``, as listed under "FIFO restart". The model has no reset of the read side alone, so it gives no rule here.
+- Each counter registers its events and drains them through a pending count of 16 bits (1 or 2 bits for counters with at most one event per clock), so a count appears two clocks or more after its event. The pending count saturates, which can lose counts only under a sender that keeps it full for 65,535 clocks.
+- The last word of a frame carries bit 0 of the class in bit 32, because the frame word format of :doc:`units` has one class bit. With three classes, frames of class 2 show class 0 there. Each class has its own FIFO, so the reader knows the class without it.
+
+Lint, resources and timing
+--------------------------
+
+``make -f mk/reasm.mk reasm-lint`` reads the separator and the reassembler together in Verilator (``-Wall``), Icarus (``-g2012``) and Yosys (``read_slang``), once with the defaults and once with ``CLASSES=3`` and ``WINDOW=96``. It runs no simulation.
+
+``make -f mk/reasm.mk reasm-synth`` runs ``synth_ecp5`` on the reassembler in both configurations and places and routes each out of context (LFE5U-85F, CABGA756, grade 8) with pclk_cam at 56 MHz and clk_eth at 167 MHz, the targets of :doc:`spec`. Seeds 1 to 4 run side by side. Seed 1 is recorded, and the target fails unless its routed Fmax meets both clocks. It also synthesizes the separator with Yosys, and the separator's nextpnr figures come from ``make -f mk/sep.mk sep-synth`` (:doc:`separator`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource (seed 1)
+     - CLASSES=2, WINDOW=72
+     - CLASSES=3, WINDOW=96
+   * - LUT4 (Yosys)
+     - 2,475
+     - 3,656
+   * - CCU2C (Yosys)
+     - 576
+     - 745
+   * - TRELLIS_COMB (nextpnr)
+     - 3,997
+     - 5,644
+   * - TRELLIS_FF
+     - 1,721
+     - 2,321
+   * - DP16KD (EBR)
+     - 9
+     - 13
+   * - Fmax pclk_cam, seed 1 (seeds 2 to 4)
+     - 63.0 MHz (64.3 to 65.2)
+     - 59.5 MHz (59.9 to 63.2)
+   * - Fmax clk_eth, seed 1 (seeds 2 to 4)
+     - 128.1 MHz (121.6 to 134.8)
+     - 118.6 MHz (120.3 to 128.1)
+
+The EBRs are four per class FIFO and one for the retire queues. Counting TRELLIS_COMB as LUTs, as :doc:`separator` does, the budget compares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Separator + reassembler LUTs
+     - Budget
+     - EBR
+     - Budget
+   * - two classes
+     - 732 + 3,997 = 4,729
+     - 4,800
+     - 9
+     - 12
+   * - three classes
+     - 732 + 5,644 = 6,376
+     - 5,280
+     - 13
+     - 13
+
+Two classes fit with 71 LUTs to spare. Three classes exceed the LUT budget by 1,096, about a fifth. A class costs about 1,650 TRELLIS_COMB, of which its frame FIFO is about 460 (:doc:`crossings_lib`) and the rest is its CRC, word packing, frame rules and retire queue state. By our estimate from their widths, the ten 32-bit counters of the two-class unit and their pending counts take several hundred more, so a 16-bit ``COUNT_WIDTH`` would save part of the difference.
+
+pclk_cam meets 56 MHz at every seed in both configurations. Its worst paths run from the FIFO restart state or the epoch event through the frame rules into the retire queue and the FIFO write. clk_eth misses 167 MHz at every seed. Every worst clk_eth path lies inside ``cdc_frame_fifo``, from the read side's restart synchronizer through ``rd_hold``, ``rd_valid`` and the fetch decision into the fetch pointer, so ``reasm-synth`` fails until the FIFO's read side is made faster. :doc:`crossings_lib` sets that side a 111 MHz target, which the figures above meet.

@@ -1,7 +1,7 @@
 Upstream separator
 ==================
 
-Each link has one ``separator`` in its pclk_cam_n domain, between ``camera_capture`` and ``camera_tx``. It passes the camera video on with every blank word replaced by zero, and it parses every gap of the camera raster as :doc:`tunnel` describes under "Receiving a gap". Control messages for the link controller cross into clk_pix through a ``cdc_word_fifo`` inside the unit. Probes are given to the reassembler in pclk_cam_n. Data fragments are parsed and sequence-checked per class for the counters, and then dropped, because the reassembler does not exist yet.
+Each link has one ``separator`` in its pclk_cam_n domain, between ``camera_capture`` and ``camera_tx``. It passes the camera video on with every blank word replaced by zero, and it parses every gap of the camera raster as :doc:`tunnel` describes under "Receiving a gap". Control messages for the link controller cross into clk_pix through a ``cdc_word_fifo`` inside the unit. Probes and data fragments are given to the reassembler (:doc:`reassembler`) in pclk_cam_n, and data fragments are also sequence-checked per class for the counters.
 
 Datapath
 --------
@@ -37,6 +37,8 @@ At the end of a body the message is judged in this order, which is the order of 
 #. A data, credit or probe message whose epoch differs from ``link_epoch`` is counted as stale and dropped.
 #. A credit message goes to the link controller, a probe to ``probe_valid``, and a data fragment is counted and sequence-checked.
 
+A data fragment reaches the reassembler before this judgement, as described below, so the reassembler judges the epoch itself.
+
 The first good header of every gap also sends a header-seen message with that header's type and epoch, for LEARN. A header and a body never end on the same word, so the FIFO takes at most one write per cycle.
 
 Message word
@@ -61,6 +63,18 @@ Message word
      - body bytes 0 to 4, byte 0 in 39:32. Zero in a header-seen word.
 
 Credit messages reach the controller only when their epoch is current, so the controller's own stale count sees none of them. Resync messages of every epoch and opcode are passed, and the controller checks both.
+
+Fragment output
+---------------
+
+Every good data header, of any epoch and any class, is passed to the reassembler on the ``frag_*`` ports. ``frag_start`` is high for one cycle with the header fields, one clock after the fourth header word reaches the first stage. ``frag_current`` tells whether the header's epoch equals ``link_epoch`` at that moment. Each payload word then follows on ``frag_word_valid`` and ``frag_word``, one clock after it reaches the first stage, and the last word is padded with zero bits as on the wire.
+
+The fragment ends with exactly one of two pulses:
+
+- ``frag_end`` is high together with the last payload word.
+- ``frag_cut`` is high, with no word, when the fragment is cut in its body by a line start, by ``link_up`` low or by a new epoch (``new_epoch`` or a change of ``link_epoch``). A new epoch cuts the fragment even at its last word, because its header was judged against the old epoch.
+
+A reset of pclk_cam_n ends an open fragment without ``frag_cut``. The reassembler shares ``rst_pcam`` and drops its partial frames in the same reset. The outputs come from registers and add nothing to the video path.
 
 Ports
 -----
@@ -108,6 +122,21 @@ Ports
      - 1, 24
      - pclk_cam_n
      - a probe of the current epoch, body bytes 0 to 2, for the reassembler
+   * - frag_start, frag_current, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
+     - out
+     - 1, 1, 2, 1, 1, 8, 8, 7
+     - pclk_cam_n
+     - a good data header of any epoch, one cycle, for the reassembler
+   * - frag_word_valid, frag_word
+     - out
+     - 1, 12
+     - pclk_cam_n
+     - one payload word of the open fragment
+   * - frag_end, frag_cut
+     - out
+     - 1, 1
+     - pclk_cam_n
+     - the fragment ended with its last word, or was cut (above)
    * - counters (below)
      - out
      - 32 each
@@ -208,23 +237,23 @@ Resources and timing
    * - Resource
      - Count
    * - LUT4 (Yosys)
-     - 327
+     - 332
    * - CCU2C (Yosys)
      - 135
    * - TRELLIS_COMB (nextpnr)
-     - 727
+     - 732
    * - TRELLIS_FF
-     - 449
+     - 494
    * - TRELLIS_DPR16X4 (message FIFO, 48 x 16)
      - 12
    * - DP16KD (EBR)
      - 0
    * - Fmax pclk_cam
-     - 154.7 MHz
+     - 147.7 MHz
    * - Fmax clk_pix
-     - 225.6 MHz
+     - 234.1 MHz
 
-The separator and reassembler together have 4,800 LUTs and 12 EBRs per link. The separator takes 727 of the LUTs and no EBR. About 224 LUTs of it are the carry chains of the seven 32-bit counters, so a 16-bit ``COUNT_WIDTH`` would save roughly 110.
+The separator and reassembler together have 4,800 LUTs and 12 EBRs per link. The fragment outputs added 45 flip-flops and 5 LUTs. The separator takes 732 of the LUTs and no EBR, and :doc:`reassembler` gives the total. About 224 LUTs of it are the carry chains of the seven 32-bit counters, so a 16-bit ``COUNT_WIDTH`` would save roughly 110.
 
 Verification
 ------------
@@ -324,3 +353,4 @@ Not covered
 - The ``new_epoch`` pulse is needed only when a controller reset keeps the epoch, and no case depends on it.
 - The camera clock is never stopped in the testbench, because the model then stops calling the separator.
 - Icarus compiles the RTL but does not run the testbench, which is C++.
+- The testbench does not check the ``frag_*`` outputs.

@@ -18,6 +18,19 @@ module separator #(
     output logic                   probe_valid,
     output logic [23:0]            probe_frames,
 
+    output logic                   frag_start,
+    output logic                   frag_current,
+    output logic [1:0]             frag_class,
+    output logic                   frag_sof,
+    output logic                   frag_eof,
+    output logic [7:0]             frag_seq,
+    output logic [7:0]             frag_frame,
+    output logic [6:0]             frag_length,
+    output logic                   frag_word_valid,
+    output logic [11:0]            frag_word,
+    output logic                   frag_end,
+    output logic                   frag_cut,
+
     output logic [COUNT_WIDTH-1:0] header_errors,
     output logic [COUNT_WIDTH-1:0] body_crc_errors,
     output logic [COUNT_WIDTH-1:0] stale_messages,
@@ -123,7 +136,7 @@ module separator #(
     logic        blank;
     logic        cut;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [47:0] header;              // sof, eof and frame are left to the reassembler
+    logic [47:0] header;              // bits 7:0 are the hcrc, checked below
     /* verilator lint_on UNUSEDSIGNAL */
     logic [6:0]  length;
     logic        length_ok;
@@ -253,6 +266,60 @@ module separator #(
             end
             if (accept_data && !msg_class[1])
                 next_seq[msg_class[0]] <= msg_seq + 8'd1;
+        end
+    end
+
+    // FRAGMENT OUTPUT
+    // A fragment stays open from its data header to its last payload word. A new epoch cuts it
+    // even at the last word, because its header was judged against the old epoch.
+    logic frag_open;
+    logic data_header;
+
+    assign data_header = header_done && header_ok && header[43:42] == TYPE_DATA;
+
+    always_ff @(posedge pclk_cam or posedge rst_pcam) begin
+        if (rst_pcam) begin
+            frag_open       <= 1'b0;
+            frag_start      <= 1'b0;
+            frag_current    <= 1'b0;
+            frag_class      <= '0;
+            frag_sof        <= 1'b0;
+            frag_eof        <= 1'b0;
+            frag_seq        <= '0;
+            frag_frame      <= '0;
+            frag_length     <= '0;
+            frag_word_valid <= 1'b0;
+            frag_word       <= '0;
+            frag_end        <= 1'b0;
+            frag_cut        <= 1'b0;
+        end else begin
+            frag_start      <= data_header;
+            frag_word_valid <= 1'b0;
+            frag_end        <= 1'b0;
+            frag_cut        <= 1'b0;
+
+            if (data_header) begin
+                frag_open    <= 1'b1;
+                frag_current <= header[41:40] == epoch;
+                frag_class   <= header[39:38];
+                frag_sof     <= header[37];
+                frag_eof     <= header[36];
+                frag_seq     <= header[35:28];
+                frag_frame   <= header[27:20];
+                frag_length  <= length;
+            end else if (frag_open) begin
+                if (cut || epoch_start) begin
+                    frag_open <= 1'b0;
+                    frag_cut  <= 1'b1;
+                end else if (blank) begin
+                    frag_word_valid <= 1'b1;
+                    frag_word       <= word;
+                    if (body_done) begin
+                        frag_open <= 1'b0;
+                        frag_end  <= 1'b1;
+                    end
+                end
+            end
         end
     end
 
