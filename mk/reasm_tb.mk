@@ -1,6 +1,6 @@
 REASM_TB_BUILD := build/reasm_tb
 REASM_TB_LIB   := $(sort $(wildcard rtl/lib/*.sv))
-REASM_TB_SEP   ?= rtl/sep/separator.sv
+REASM_TB_SEP   ?= rtl/mac/mac_crc_pkg.sv rtl/sep/separator.sv
 REASM_TB_RTL   ?= $(sort $(wildcard rtl/reasm/*.sv))
 REASM_TB_TOP   := tb/reasm/tb_reasm.sv
 REASM_TB_CPP   := tb/reasm/tb_reasm.cpp

@@ -527,7 +527,7 @@ module reassembler #(
 
         assign class_wants_fetch[c] = !head_valid && !fetching && entries != '0 && !restart;
         assign class_push[c]        = commit;
-        assign class_entry[c]       = {partial_number, allocated, written + 12'd1};
+        assign class_entry[c]       = {partial_number, allocated, written + position_t'(wrote)};
 
         // COUNTS
         assign class_fcs[c]           = finish_fcs;

@@ -28,7 +28,9 @@ Tick ms(double value) { return us(value * 1000.0); }
 constexpr int kMaxClasses = 3;
 constexpr int kDelay = 6;          // camera words between the wire taps and both receivers
 constexpr int kSettle = 64;        // camera clocks of unchanged model state before a comparison
-constexpr int kReleaseWait = 64;   // camera clocks the model waits for the RTL to retire a release
+// The FIFO returns released space to its write side at one word per clk_eth, so a 1522-byte
+// frame (381 words) takes about 128 camera clocks to reach wr_free after its release.
+constexpr int kReleaseWait = 192;  // camera clocks the model waits for the RTL to retire a release
 constexpr int kLongestFrame = 1536;
 
 // OPTIONS

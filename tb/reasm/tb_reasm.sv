@@ -124,6 +124,7 @@ module tb_reasm #(
         .rst_pcam         (rst_pcam),
         .link_epoch       (link_epoch),
         .new_epoch        (new_epoch),
+        .link_up          (link_up),
         .frag_start       (frag_start),
         .frag_current     (frag_current),
         .frag_class       (frag_class),
