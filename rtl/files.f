@@ -15,6 +15,8 @@ rtl/disp/display_rx.sv
 rtl/cam/camera_capture.sv
 rtl/cam/camera_tx.sv
 rtl/sep/separator.sv
+rtl/reasm/reasm_counter.sv
+rtl/reasm/reassembler.sv
 rtl/qm/qm_lists.sv
 rtl/qm/qm_rx_stage.sv
 rtl/qm/qm_write.sv

@@ -459,8 +459,46 @@ module hub_top (
             .src_busy()
         );
 
-        // The reassembler is not built, so the upstream credit state stays at its
-        // start-of-epoch values and upstream data is parsed and dropped.
+        // UPSTREAM CREDIT STATE TO clk_pix
+        localparam int UP_WIDTH = 2 + 8 * CLASSES + 16 + 7 + 8 * CLASSES + 1;
+
+        logic [1:0]               up_epoch;
+        logic [CLASSES-1:0][7:0]  up_retired, up_seen, up_retired_pix;
+        logic [15:0]              up_held_count, up_held_count_pix;
+        logic [6:0]               up_grant, up_grant_pix;
+        logic                     up_seen_known, up_valid_pix;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [1:0]               up_epoch_pix;
+        logic [CLASSES-1:0][7:0]  up_seen_pix;
+        logic                     up_seen_known_pix;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [UP_WIDTH-1:0]      up_state, up_sent;
+        logic                     up_ready;
+
+        assign up_state = {up_epoch, up_retired, up_held_count, up_grant, up_seen, up_seen_known};
+
+        always_ff @(posedge des_pclk[link] or posedge rst_pcam[link]) begin
+            if (rst_pcam[link])
+                up_sent <= '0;
+            else if (up_ready && up_state != up_sent)
+                up_sent <= up_state;
+        end
+
+        cdc_bus #(
+            .WIDTH(UP_WIDTH)
+        ) up_state_cross (
+            .src_clk(des_pclk[link]),
+            .src_rst(rst_pcam[link]),
+            .src_data(up_state),
+            .src_valid(up_state != up_sent),
+            .src_ready(up_ready),
+            .dst_clk(clk_pix),
+            .dst_rst(rst_pix),
+            .dst_data({up_epoch_pix, up_retired_pix, up_held_count_pix, up_grant_pix, up_seen_pix,
+                       up_seen_known_pix}),
+            .dst_valid(up_valid_pix)
+        );
+
         fragmenter_merger #(
             .CLASSES(CLASSES)
         ) fragmenter (
@@ -486,10 +524,10 @@ module hub_top (
             .rx_msg_valid(sep_msg_valid),
             .rx_msg(sep_msg),
             .rx_in_reset(sep_in_reset),
-            .up_retired({CLASSES{8'hff}}),
-            .up_held_count(16'h0),
-            .up_grant(7'd72),
-            .up_valid(1'b1),
+            .up_retired(up_retired_pix),
+            .up_held_count(up_held_count_pix),
+            .up_grant(up_grant_pix),
+            .up_valid(up_valid_pix),
             .link_usable(usable_pix),
             .flush_cause(flush_pix | pix_flush_request[link]),
             .link_state(link_state),
@@ -594,6 +632,14 @@ module hub_top (
         );
 
         // SEPARATOR
+        logic        probe_valid;
+        logic [23:0] probe_frames;
+        logic        frag_start, frag_current, frag_sof, frag_eof, frag_word_valid, frag_end, frag_cut;
+        logic [1:0]  frag_class;
+        logic [7:0]  frag_seq, frag_frame;
+        logic [6:0]  frag_length;
+        logic [11:0] frag_word;
+
         separator separate (
             .pclk_cam(des_pclk[link]),
             .rst_pcam(rst_pcam[link]),
@@ -606,8 +652,20 @@ module hub_top (
             .clean_data(clean_data),
             .clean_hs(clean_hs),
             .clean_vs(clean_vs),
-            .probe_valid(),
-            .probe_frames(),
+            .probe_valid(probe_valid),
+            .probe_frames(probe_frames),
+            .frag_start(frag_start),
+            .frag_current(frag_current),
+            .frag_class(frag_class),
+            .frag_sof(frag_sof),
+            .frag_eof(frag_eof),
+            .frag_seq(frag_seq),
+            .frag_frame(frag_frame),
+            .frag_length(frag_length),
+            .frag_word_valid(frag_word_valid),
+            .frag_word(frag_word),
+            .frag_end(frag_end),
+            .frag_cut(frag_cut),
             .header_errors(pcam_counters[link][0]),
             .body_crc_errors(pcam_counters[link][1]),
             .stale_messages(pcam_counters[link][2]),
@@ -637,6 +695,57 @@ module hub_top (
             .clock_lane(cam_clk[link]),
             .running(camera_running[link]),
             .measured_phase()
+        );
+
+        // REASSEMBLER
+        logic [CLASSES-1:0]       tx_valid, tx_in_reset, tx_ready, tx_release;
+        logic [CLASSES-1:0][35:0] tx_data;
+
+        reassembler #(
+            .CLASSES(CLASSES),
+            .WINDOW(72)
+        ) reassemble (
+            .pclk_cam(des_pclk[link]),
+            .rst_pcam(rst_pcam[link]),
+            .link_epoch(status_pcam[1:0]),
+            .new_epoch(new_epoch_pcam),
+            .link_up(status_pcam[2]),
+            .frag_start(frag_start),
+            .frag_current(frag_current),
+            .frag_class(frag_class),
+            .frag_sof(frag_sof),
+            .frag_eof(frag_eof),
+            .frag_seq(frag_seq),
+            .frag_frame(frag_frame),
+            .frag_length(frag_length),
+            .frag_word_valid(frag_word_valid),
+            .frag_word(frag_word),
+            .frag_end(frag_end),
+            .frag_cut(frag_cut),
+            .probe_valid(probe_valid),
+            .probe_frames(probe_frames),
+            .up_epoch(up_epoch),
+            .up_retired(up_retired),
+            .up_held_count(up_held_count),
+            .up_grant(up_grant),
+            .up_seen(up_seen),
+            .up_seen_known(up_seen_known),
+            .frames_delivered(pcam_counters[link][5:4]),
+            .dropped_fcs(pcam_counters[link][6]),
+            .dropped_sequence(pcam_counters[link][7]),
+            .dropped_missing(pcam_counters[link][8]),
+            .dropped_flush(pcam_counters[link][9]),
+            .dropped_length(pcam_counters[link][10]),
+            .dropped_overrun(pcam_counters[link][11]),
+            .dropped_reset(pcam_counters[link][12]),
+            .held_returned(pcam_counters[link][13]),
+            .clk_eth(clk_eth),
+            .rst_eth(rst_eth),
+            .tx_valid(tx_valid),
+            .tx_data(tx_data),
+            .tx_ready(tx_ready),
+            .tx_release(tx_release),
+            .tx_in_reset(tx_in_reset)
         );
 
         // RGMII RECEIVER
@@ -697,11 +806,6 @@ module hub_top (
         );
 
         // RGMII TRANSMITTER
-        logic [CLASSES-1:0]       tx_valid, tx_in_reset;
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [CLASSES-1:0]       tx_ready, tx_release;
-        /* verilator lint_on UNUSEDSIGNAL */
-        logic [CLASSES-1:0][35:0] tx_data;
 
         mac_tx #(
             .CLASSES(CLASSES)
@@ -737,10 +841,6 @@ module hub_top (
             .Q(rgmii_txc[link])
         );
 
-        assign pcam_counters[link][13:4] = '0;
-        assign tx_valid    = '0;
-        assign tx_data     = '0;
-        assign tx_in_reset = '0;
     end
 
     // REGISTER BUS
