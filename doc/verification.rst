@@ -83,6 +83,11 @@ Rasters
      - 1650 x 750
      - 110, 40
      - 5, 5
+   * - display, long after a mode change to 1080p30
+     - 1920 x 1080
+     - 2200 x 1125
+     - 88, 44
+     - 4, 5
    * - camera, short
      - 96 x 10
      - 160 x 14
@@ -103,7 +108,7 @@ Far end and traffic
 
 Each link has one ``ModuleEnd``. Every sample of the serializer port goes to it while serN_lock is high, and each deserializer word comes from its camera sender, which writes fragments into the blanking of the module's own raster. A bit error is planted with the model's ``FragmentTap`` on the wire between the two.
 
-Frames are built by the glue. Express frames carry a VLAN tag with PCP 5 to 7, bulk frames are untagged, and every frame names its direction, link, class, sequence number and size right after the EtherType, with pseudo-random bytes after that. Downstream frames enter at the RGMII receive pins and are delivered by the far end. Upstream frames are handed to the far end's sender and are taken off the RGMII transmit pins. The partner honours a PAUSE frame from the hub after the frame it is sending.
+Frames are built by the glue. Express frames carry a VLAN tag with PCP 5 to 7, bulk frames are untagged, and every frame names its direction, link, class, sequence number and size right after the EtherType, with pseudo-random bytes after that. Downstream frames enter at the RGMII receive pins and are delivered by the far end. Upstream frames are handed to the far end's sender and are taken off the RGMII transmit pins.
 
 .. list-table:: Traffic profiles
    :header-rows: 1
@@ -116,10 +121,23 @@ Frames are built by the glue. Express frames carry a VLAN tag with PCP 5 to 7, b
      - the same sizes, all good
    * - min64, min65, max, worst
      - 64-byte, 65-byte, 1522-byte or 1045-byte frames
+   * - sizeN (for example size71)
+     - N-byte frames of both classes
    * - none
      - no frames
 
 A source sends bursts of four frames back to back (12-byte gap, 7-byte preamble) and idles between bursts to reach its average load. Downstream load is 0.3 of 1 Gb/s and upstream 0.06 unless the scenario says otherwise. During a reset event every source sends back to back, so that a transfer is offered in the first cycle after the reset ends.
+
+Partner pause
+-------------
+
+The RGMII partner obeys the hub's PAUSE frames with the slowest reaction that the pause headroom allows. The headroom of :doc:`queue_manager` (section "Limits and pause") is 3.25 KB, or 3,328 byte times at 1 Gb/s. It holds one of our frames in progress and one partner frame (1,542 byte times each, a 1,522-byte frame with preamble, SFD and gap) and the PAUSE frame (84 byte times), 3,168 byte times in all. That leaves 160 byte times, or 1,280 bit times, for the partner's reaction.
+
+- The partner finishes the frame it is sending and may start new frames until 1,024 bit times (128 byte times, 1.024 us) after the last byte of the PAUSE, which is the 802.3 reaction at 1 Gb/s and fits the 1,280 bit times above.
+- The pause ends quanta x 512 bit times after the last byte of the PAUSE, as 802.3x gives. A PAUSE that arrives while the partner is paused restarts that time and does not add a second reaction. Quanta zero ends the pause at once.
+- A PAUSE that the hub does not refresh in time therefore lets the partner resume, and the RX FIFO and queue checks see the frames that follow.
+
+Every MAC control frame on the transmit pins must equal, byte for byte, the PAUSE of :doc:`mac_tx` for its link: destination 01-80-C2-00-00-01, source 02-76-54-00-00-0n, EtherType 0x8808, opcode 0x0001, quanta of 0xFFFF (the PAUSE_QUANTA reset value) or zero, 42 zero bytes and the FCS. Frames with non-zero quanta are counted as XOFF and the others as XON.
 
 Reference points
 ----------------
@@ -147,12 +165,28 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
      - Every lane word equals the word captured at the deserializer pins a fixed number of clk_cam earlier. The delay is learnt over the first 50 active words, or named by ``+expect_cam_delay``, and must then be the same after every restart. Blank words must be zero. The lanes may be idle only before the first start and in the window of a restart event. From a deserializer lock loss until 20 us after the lock returns the lanes are not checked, because the words on the port are not video and the specification leaves their fate to the restart that follows. The path must be running at the end.
    * - frames_down link N intact, frames_up link N intact
      - Every delivered frame equals the frame sent, in its class, in order within its class and never twice. At least one frame is delivered.
-   * - frames_down link N accounted, frames_up link N accounted
-     - The frames missing at the end equal the drops counted for them: RX FIFO drops (0x15) and limit drops (0x22) at the hub and the far end's receiver drops downstream, the hub's upstream drop counters (0x46 to 0x49) and the far end's ingress drops and unsent frames upstream. A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
+   * - frames_down link N accounted
+     - The frames missing at the end equal the drops counted for them: RX FIFO drops (0x15) and limit drops (0x22) at the hub and the far end's receiver drops. A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
+   * - frames_up link N accounted
+     - The frames handed to the far end equal the frames delivered intact on the transmit pins, plus the reassembler's drops (0x46 to 0x4C), plus the far end's ingress drops, its frames lost at a flush and its frames still queued at the end. Only a pclk_cam_n reset exposes frames, because it clears the reassembler's counters. A clk_eth reset exposes none, because the FIFO restart counts every frame it drops.
    * - rx_counters link N
      - FCS errors (0x12), runts (0x13) and oversize frames (0x14) equal what the partner sent
    * - rgmii_tx link N
-     - every transmitted burst has a preamble, an SFD, no TX_ER and a good FCS
+     - every transmitted burst has a preamble, an SFD, no TX_ER and a good FCS. One burst per port may be cut while a reset of clk_eth or of that link's pclk_cam_n is under way.
+   * - pause_tx link N
+     - every MAC control frame is an exact PAUSE (above). With ``+expect_pause`` (a mask of links) at least one XOFF is seen on each named link. The detail gives the XOFF and XON counts and how often the partner's pause ran out before a refresh or XON.
+   * - tx_counters link N
+     - the MAC transmit counters equal what the pins showed: data frames with a good FCS (0x60), their bytes from destination address to FCS (0x61), PAUSE frames (0x62), the partner's PAUSE frames with non-zero quanta (0x63) and bursts ended with TX_ER (0x64). After a clk_eth reset each counter must lie between the counts since the reset's end and since its start.
+   * - credits_up link N
+     - after the drain the far end's sender holds all 72 upstream credits
+   * - held link N
+     - with ``+check_held`` (a mask of links), held frames returned (0x4D) is not zero
+   * - limit_drops link N
+     - with ``+no_limit_drops``, no frame dropped at the queue limit (0x22)
+   * - in_flight reset K
+     - With ``+check_in_flight``, at the start of every reset of clk_pix, clk_q, clk_eth or pclk_cam_n some link it touches has upstream frames in the hub, counted as frames the far end sent whole minus frames delivered. At a clk_eth reset a burst must also be on some port's transmit pins.
+   * - recovery link N
+     - With ``+check_recovery_us``, the time from each serializer lock return or camera clock restart on the link to the next frame delivered there in either direction is printed and must be within the bound
    * - register_id, sram_timing
      - ID reads 0x7654_0001 with status OK. The SRAM model saw no setup, hold or bus error, and in every read cycle DQ equals the SRAM's read data at the falling edge of sram_clk, so the hub never drives the bus over a read.
    * - ser_lock mid-fragment link N
@@ -175,7 +209,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
 Recovery bounds
 ---------------
 
-The requirement is recovery within one video frame of the cause going away, which is 16.7 ms at 720p60. A short-raster frame is 30 us, and the link supervisor judges the camera clock over 1 ms windows, so the short runs bound each event in time instead. Each bound is the supervisor's own figure with a margin, and all are well inside one 720p frame.
+The requirement is recovery within one video frame of the cause going away, which is 16.7 ms at 720p60. The long run ``recover`` measures that time per link. A short-raster frame is 30 us, and the link supervisor judges the camera clock over 1 ms windows, so the short runs bound each event in time instead. Each bound is the supervisor's own figure with a margin, and all are well inside one 720p frame.
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +260,26 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
      - rxc_1 reset alone
      - no flush, no camera restart, frames of port 1 in flight may be lost
    * - reset_pclk_cam
-     - pclk_cam_2 reset alone
-     - link 2 flushes and camera 2 restarts with the same delay
+     - pclk_cam_2 reset alone while port 2 is paused, upstream load 0.15
+     - link 2 flushes and camera 2 restarts with the same delay, upstream frames held at the reset
    * - reset_clk_cam
      - clk_cam reset alone
      - every camera restarts with the same delay, no flush
    * - R3
      - serializer lock of link 1 lost mid-fragment for 20 us, then camera clock of link 0 stopped for 30 us and restarted at a new phase
      - video and camera delay on every link before and after, only the affected link flushes, the lock loss restarts no camera
+   * - reset_clk_eth
+     - Upstream load 0.2. Every port is paused at 700 us, port 0 is released 3 us before clk_eth is reset alone, and ports 1 and 2 after it.
+     - At the reset port 0 is sending the frames held during its pause and the other ports hold frames in the reassembler. No frame is duplicated, every lost one is counted, and the first register access and the upstream frames after the reset are handled.
    * - R4
      - PAUSE of 0xFFFF quanta to port 1, its serializer lock lost, then a PAUSE of 0, upstream load 0.15
-     - frames held in the hub's upstream buffer across the flush are never overwritten, duplicated or dropped uncounted
+     - frames held in the hub's upstream buffer across the flush are never overwritten, duplicated or dropped uncounted, held link 1, and the far end's credits return
    * - R5
-     - clk_q, clk_pix and clk_eth each reset alone, 1522-byte frames at 0.8 load
-     - the first access after each reset, no duplicate or unaccounted frame
+     - clk_q, clk_pix and clk_eth each reset alone while every port is paused, 1522-byte frames at 0.8 load, upstream load 0.1
+     - the first access after each reset, no duplicate or unaccounted frame, upstream frames held at each reset
    * - R6
-     - clk_pix and clk_eth each reset alone, upstream load 0.1
-     - every link flushes, traffic resumes in both directions
+     - clk_pix and clk_eth each reset alone while every port is paused, upstream load 0.1
+     - every link flushes, traffic resumes in both directions, upstream frames held at each reset
    * - R7
      - the header of one bulk EOF fragment on link 0 corrupted while express flows
      - lost_eof
@@ -256,7 +293,11 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
      - SoC blanking data 0xA5C3E1, whose top nibble is the header marker
      - no blanking data leaks, so the far end sees no false header
 
-The full-length run ``tests/cases/top/long/R1.args`` sends 1045-byte frames, the worst size of R1, at line rate into every port on 720p60 and 800p30 rasters and checks the throughput bars.
+The full-length runs in ``tests/cases/top/long`` use the 720p60 and 800p30 rasters.
+
+- R1 sends 1045-byte frames, the worst size of R1, at line rate into every port and checks the throughput bars. R1_min64 does the same with 64-byte frames downstream and 71-byte frames upstream, the model's worst upstream size, at 0.12 load.
+- mode_1080 switches display 1 from 720p60 to 1080p30 (74.25 MHz, 2200 x 1125) 5 ms into traffic, with 0.5 of line rate offered, which is more than a 1080p30 blanking carries. Port 1 must be paused (pause_tx), no frame may be lost to the RX FIFO (rx_fifo_drops) or the queue limit (limit_drops), and the video check holds on every line across the change.
+- recover drops the serializer lock of link 0 for 20 us inside a fragment and stops the camera clock of link 2 for 30 us. The time from each cause going away to the link carrying frames again is printed and must be within one 720p60 frame (16.7 ms, ``+check_recovery_us``), and every flush is awaited for as long (``+recover_us``).
 
 Self-test
 ---------
@@ -273,7 +314,7 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
      - Check that rejects it
    * - loopback
      - none
-     - all 30 checks pass
+     - all 45 checks pass
    * - planted_delay
      - the reference expects 47 clk_pix
      - video link N
@@ -298,6 +339,27 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
    * - planted_rx_counters
      - against the hub itself, the reference counts one bad-FCS frame more than was sent
      - rx_counters link 0
+   * - loopback_pause
+     - none. 65-byte frames at line rate into a reference hub whose queue holds 40 cells (XOFF 20, XON 5) behind 512 bytes of prefetch per class, and which sends PAUSE frames of 16 quanta, refreshed every 8 quanta.
+     - all checks pass, XOFF and XON are seen on every port, and no frame reaches the queue limit
+   * - planted_no_refresh
+     - as loopback_pause, but the PAUSE is not refreshed, so the partner resumes after 16 quanta
+     - limit_drops link N
+   * - planted_ignore_pause
+     - as loopback_pause, but the partner ignores PAUSE
+     - limit_drops link N
+   * - planted_bad_pause
+     - as loopback_pause, but the first PAUSE of port 0 has a non-zero padding byte and a good FCS
+     - pause_tx link 0
+   * - planted_up_uncounted
+     - one upstream frame of link 2 is lost in the reference without a count
+     - frames_up link 2 accounted
+   * - planted_tx_miscount
+     - the reference's frames-sent counter of port 0 is one too high
+     - tx_counters link 0
+   * - planted_ignore_pause_hub
+     - against the hub itself, R8's traffic with a partner that ignores PAUSE
+     - rx_fifo_drops link N
 
 Targets
 -------
@@ -310,7 +372,7 @@ Targets
    * - top-smoke
      - builds ``build/top/sim``, runs every ``tests/cases/top/*.args`` and the self-test in parallel (15 at a time, 420 s each at most) and ends with ``N passed, M failed``
    * - top-long
-     - builds ``build/top/sim_long`` from the RTL as it is and runs ``tests/cases/top/long``, outside CI. R1 simulates about 104 ms (60 ms of it for the aligner and the supervisor before traffic) and takes about 50 minutes.
+     - builds ``build/top/sim_long`` from the RTL as it is and runs ``tests/cases/top/long``, outside CI. R1 simulates about 104 ms (60 ms of it for the aligner and the supervisor before traffic) and takes about 50 minutes. ``+progress_us`` prints the simulated time at that interval, so the start of a run can be watched.
    * - top-fourstate
      - Icarus run of the reset sequence. After reset and PLL lock, every serializer sync and clock, camera clock lane, RGMII TXC and TX_CTL, IRQ_N, SRAM control and address pin is sampled 200 times and must be 0 or 1, and MISO must float while CS_N is high. The same run with an X forced on IRQ_N or a Z on SRAM CE_N must fail.
    * - top-coverage
@@ -320,7 +382,12 @@ Not checked yet
 ---------------
 
 - Every counter other than the MAC receive counters is read only through the register bus, so the checks that need one fail while the bus is missing.
-- The supervisor counters (0x50 to 0x54), the epoch and the MAC transmit counters are not read, and irq_n is checked only for X.
+- The supervisor counters (0x50 to 0x54) and the epoch are not read, and irq_n is checked only for X.
+- The far end's model has no count of frames lost at a flush yet. The upstream accounting reads it as zero and says so in its line.
+- The waiting count of in_flight is frames sent whole by the far end minus frames delivered, so a frame dropped in the hub before the reset is counted as waiting.
+- planted_ignore_pause_hub is rejected today without its plant as well, because the hub sends no PAUSE while the MAC transmitter is missing. It shows the check only once that unit is in the top.
+- The reference hub's 16 quanta are below the hub's own minimum of 64, and its refresh can wait behind an upstream frame, so in loopback_pause the partner's pause runs out now and then (reported in pause_tx). The run still passes because the queue's headroom covers it.
+- The reference hub of the self-test does not obey a PAUSE from the partner, so the honoured count and the partner's pause are exercised only against the hub.
 - The reference hub of the self-test takes its downstream frames from the source, so the RGMII receive driver is exercised only against the hub's own MAC.
 - The upstream header errors planted in bit_errors are not compared with the hub's header error counter (0x40).
 - The far end's lock loss stops it from receiving on both directions of its own model, which is what a module sees when its deserializer loses the link. A deserializer lock loss is given to the far end as a flush cause of its own.

@@ -230,6 +230,10 @@ std::vector<Pattern> profile(const std::string& name, bool upstream) {
     if (name == "min64") return {{64, 0, Kind::good}, {64, 1, Kind::good}};
     if (name == "max") return {{1522, 1, Kind::good}, {1522, 0, Kind::good}};
     if (name == "worst") return {{1045, 1, Kind::good}};
+    if (name.compare(0, 4, "size") == 0) {
+        int size = std::atoi(name.c_str() + 4);
+        return {{size, 0, Kind::good}, {size, 1, Kind::good}};
+    }
     if (name == "good" || upstream)
         return {{64, 0, Kind::good},   {1522, 1, Kind::good}, {300, 1, Kind::good}, {1000, 0, Kind::good},
                 {65, 1, Kind::good},   {1200, 1, Kind::good}, {64, 1, Kind::good},  {1522, 0, Kind::good},
@@ -289,6 +293,24 @@ struct RgmiiPort {
     uint64_t pause_frames_seen = 0;
     uint64_t tx_bad = 0;
     ErrorLog tx_errors;
+    // partner's pause, from the hub's PAUSE frames
+    Tick pause_from = 0;            // frames may still start until then
+    bool pause_open = false;        // an XOFF not yet ended by XON
+    uint64_t pause_expiries = 0;    // a pause ran out before a refresh or XON
+    uint64_t xoff_seen = 0;
+    uint64_t xon_seen = 0;
+    uint64_t pause_bad = 0;
+    ErrorLog pause_errors;
+    uint64_t pauses_to_hub = 0;     // non-zero PAUSE frames the partner sent
+    // hub's transmitter as decoded at the pins
+    uint64_t tx_frames = 0;
+    uint64_t tx_bytes_sent = 0;
+    uint64_t tx_aborted = 0;
+    bool in_reset = false;          // a reset that restarts the transmit side is under way
+    uint64_t cut_by_reset = 0;
+    bool counts_cleared = false;
+    uint64_t cleared_start[5] = {}; // frames, bytes, pauses, honoured, aborted at the reset's start and end
+    uint64_t cleared_end[5] = {};
 };
 
 RgmiiPort ports[kLinks];
@@ -445,6 +467,191 @@ int pack(const vireo::VideoWord& word) {
     return int(word.data & 0xFFFFFF) | int(word.hs) << 24 | int(word.vs) << 25 | int(word.de) << 26;
 }
 
+
+// UPSTREAM PATH: PARTNER PAUSE
+// The partner finishes the frame it is sending and may start frames for up to 1024 bit
+// times after the end of a PAUSE, the reaction that the pause headroom allows. The pause
+// then runs for quanta x 512 bit times from the end of the PAUSE frame, so a pause that the
+// hub does not refresh runs out. Quanta zero ends it at once.
+constexpr Tick kPauseReaction = 128 * vireo::kTicksPerByte;
+
+bool partner_may_start(const RgmiiPort& port, Tick now) {
+    if (plant == "ignore_pause") return true;
+    return now < port.pause_from || now >= port.paused_until;
+}
+
+uint16_t hub_pause_quanta() { return uint16_t(plusarg_int("ref_pause_quanta", 0xFFFF)); }
+
+std::vector<uint8_t> hub_pause_frame(int link, int quanta) {
+    std::vector<uint8_t> bytes = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01, 0x02, 0x76, 0x54, 0x00, 0x00, uint8_t(link),
+                                  0x88, 0x08, 0x00, 0x01, uint8_t(quanta >> 8), uint8_t(quanta)};
+    bytes.resize(60, 0);
+    vireo::append_fcs(bytes);
+    return bytes;
+}
+
+// A MAC control frame from the hub must be a PAUSE with the configured quanta or zero,
+// byte for byte. Returns false for a data frame.
+bool hub_control_frame(int index, const std::vector<uint8_t>& bytes, int64_t now_ps) {
+    RgmiiPort& port = ports[index];
+    bool control = bytes.size() >= 14 && ((bytes[0] == 0x01 && bytes[1] == 0x80 && bytes[2] == 0xC2 &&
+                                           bytes[3] == 0x00 && bytes[4] == 0x00 && bytes[5] == 0x01) ||
+                                          (bytes[12] == 0x88 && bytes[13] == 0x08));
+    if (!control) return false;
+    port.pause_frames_seen++;
+    int quanta = bytes.size() >= 18 ? bytes[16] << 8 | bytes[17] : -1;
+    bool known = quanta == 0 || quanta == hub_pause_quanta();
+    if (!known || bytes != hub_pause_frame(index, quanta)) {
+        port.pause_bad++;
+        size_t at = 0;
+        std::vector<uint8_t> want = hub_pause_frame(index, known ? quanta : hub_pause_quanta());
+        while (at < bytes.size() && at < want.size() && bytes[at] == want[at]) at++;
+        port.pause_errors.add(format("%.3f us port %d: PAUSE of %zu bytes differs from the expected one at byte %zu "
+                                     "(quanta %d)",
+                                     now_ps * 1e-6, index, bytes.size(), at, quanta));
+        return true;
+    }
+
+    Tick now = ticks(now_ps);
+    bool paused = now < port.paused_until;
+    if (port.pause_open && !paused) port.pause_expiries++;
+    port.pause_open = quanta != 0;
+    if (quanta == 0) {
+        port.xon_seen++;
+        port.paused_until = now;
+        return true;
+    }
+    port.xoff_seen++;
+    if (!paused) port.pause_from = now + kPauseReaction;
+    port.paused_until = now + Tick(quanta) * 64 * vireo::kTicksPerByte;
+    return true;
+}
+
+// UPSTREAM PATH: RESETS AND RECOVERY
+// The testbench marks the start and end of each reset on the links it touches. A reset of
+// clk_eth or pclk_cam_n restarts the class FIFOs and may cut the burst on the transmit pins,
+// and a clk_eth reset clears the MAC transmit counters.
+constexpr int kDomainEth = 9;
+constexpr int kDomainPcam = 6;
+
+struct InFlight {
+    int domain;
+    int link;
+    int64_t at_ps;
+    bool mid_frame;                 // a burst on the transmit pins
+    int64_t waiting;                // sent whole by the module, neither delivered nor counted yet
+};
+std::vector<InFlight> in_flight;
+
+uint64_t up_delivered(int link) {
+    return board.streams[kUp][link][0].delivered + board.streams[kUp][link][1].delivered;
+}
+
+void tx_snapshot(const RgmiiPort& port, uint64_t* into) {
+    into[0] = port.tx_frames;
+    into[1] = port.tx_bytes_sent;
+    into[2] = port.pause_frames_seen;
+    into[3] = port.pauses_to_hub;
+    into[4] = port.tx_aborted;
+}
+
+void mark_reset(int link, int domain, bool start, int64_t now_ps) {
+    RgmiiPort& port = ports[link];
+    if (domain == kDomainEth || domain == kDomainPcam) port.in_reset = start;
+    if (domain == kDomainEth) {
+        port.counts_cleared = true;
+        tx_snapshot(port, start ? port.cleared_start : port.cleared_end);
+    }
+    if (!start) return;
+    const vireo::Counters& module = ends[link].module->counters();
+    int64_t sent = int64_t(module.frames_sent[0] + module.frames_sent[1]);
+    in_flight.push_back({domain, link, now_ps, port.tx_active, sent - int64_t(up_delivered(link))});
+}
+
+// the cause of a flush went away at these times
+std::vector<int64_t> recovery_marks[kLinks];
+
+void recovery_mark(int link, int64_t now_ps) { recovery_marks[link].push_back(now_ps); }
+
+// UPSTREAM PATH: REFERENCE HUB'S MAC
+// In the self-test the reference hub sends PAUSE frames as the MAC transmitter does: one
+// when its queue asks for pause, again whenever half of the quanta has passed, and quanta
+// zero when the request falls. A short queue (+ref_queue_limit) and prefetch buffer
+// (+ref_prefetch_bytes) let a short run reach it.
+struct ReferenceMac {
+    bool requested = false;
+    uint64_t cycle = 0;
+    uint64_t last_pause = 0;
+    std::deque<int> control;        // PAUSE bytes waiting for the end of the frame on the wire
+    int idle_run = 12;
+    bool in_frame = false;
+    uint64_t frames = 0;
+    uint64_t bytes = 0;
+    uint64_t pauses = 0;
+    uint64_t honoured = 0;
+};
+ReferenceMac reference_macs[kLinks];
+
+vireo::EndConfig reference_config() {
+    vireo::EndConfig config;
+    int limit = int(plusarg_int("ref_queue_limit", 0));
+    if (limit > 0) {
+        config.queue_limit_cells = limit;
+        config.queue_xoff_cells = limit / 2;
+        config.queue_xon_cells = limit / 8;
+    }
+    int prefetch = int(plusarg_int("ref_prefetch_bytes", 0));
+    if (prefetch > 0) config.prefetch_bytes = prefetch;
+    return config;
+}
+
+void reference_sent(int link, const std::vector<uint8_t>& bytes) {
+    reference_macs[link].frames++;
+    reference_macs[link].bytes += bytes.size();
+}
+
+void queue_reference_pause(int link, int quanta) {
+    ReferenceMac& mac = reference_macs[link];
+    std::vector<uint8_t> frame = hub_pause_frame(link, quanta);
+    if (plant == "bad_pause" && link == 0 && mac.pauses == 0) {
+        frame[30] = 0x01;
+        frame.resize(frame.size() - 4);
+        vireo::append_fcs(frame);
+    }
+    mac.control.insert(mac.control.end(), 7, 0x55);
+    mac.control.push_back(0xD5);
+    mac.control.insert(mac.control.end(), frame.begin(), frame.end());
+    mac.control.insert(mac.control.end(), 12, -1);
+    mac.pauses++;
+    mac.last_pause = mac.cycle;
+}
+
+// -1 when the data stream has the cycle, else {en, byte}. A PAUSE waits for 12 idle cycles,
+// so it never cuts a data frame.
+int reference_control(int link, const vireo::HubEnd& hub) {
+    ReferenceMac& mac = reference_macs[link];
+    mac.cycle++;
+    int quanta = hub_pause_quanta();
+    bool request = hub.pause_requested();
+    if (request && !mac.requested) queue_reference_pause(link, quanta);
+    else if (request && plant != "no_refresh" && mac.cycle - mac.last_pause >= uint64_t(quanta) * 32)
+        queue_reference_pause(link, quanta);
+    else if (!request && mac.requested) queue_reference_pause(link, 0);
+    mac.requested = request;
+
+    if (!mac.in_frame && (mac.control.empty() || mac.idle_run < 12)) return -1;
+    mac.in_frame = true;
+    int byte = mac.control.front();
+    mac.control.pop_front();
+    if (mac.control.empty()) mac.in_frame = false;
+    return byte < 0 ? 0 : 0x100 | byte;
+}
+
+void reference_idle(int link, bool idle) {
+    ReferenceMac& mac = reference_macs[link];
+    mac.idle_run = idle ? mac.idle_run + 1 : 0;
+}
+
 }  // namespace
 
 // DPI: SETUP
@@ -498,12 +705,13 @@ extern "C" void tb_setup() {
     if (reference_mode) {
         for (int link = 0; link < kLinks; ++link) {
             Reference& reference = references[link];
-            reference.hub = std::make_unique<vireo::HubEnd>();
+            reference.hub = std::make_unique<vireo::HubEnd>(reference_config());
             // upstream frames leave on the RGMII transmit pins, so they reach the scoreboard
             // through the testbench's own transmit monitor
             reference.hub->set_delivery([link](const vireo::Frame& frame, Tick) {
                 Reference& self = references[link];
                 self.upstream_frames++;
+                if (plant == "up_uncounted" && link == 2 && self.upstream_frames == 4) return;
                 std::vector<uint8_t> bytes = frame.bytes;
                 bool planted = link == 0 && self.upstream_frames == 3;
                 if (planted && plant == "corrupt") {
@@ -520,6 +728,7 @@ extern "C" void tb_setup() {
                     self.transmit.insert(self.transmit.end(), bytes.begin(), bytes.end());
                     if (planted && plant == "transmit_error") self.transmit[start + 20] ^= 0x01;
                     self.transmit.insert(self.transmit.end(), 12, -1);
+                    reference_sent(link, bytes);
                 }
             });
         }
@@ -565,6 +774,13 @@ extern "C" void tb_word_due(int64_t n, int64_t edge) {
 
 extern "C" void tb_display_mode(int display) {
     displays[display]->switch_timing(settings.long_raster ? long_narrow_timing() : short_narrow_timing());
+}
+
+// mode event with an argument: 1080 switches a long raster to 1080p30 at the same pixel clock
+extern "C" void tb_display_timing(int display, int64_t arg) {
+    if (arg == 1080 && settings.long_raster) displays[display]->switch_timing(vireo::timing_1080p30());
+    else if (arg == 1080) check("events", false, "a mode change to 1080p30 needs +raster=long");
+    else tb_display_mode(display);
 }
 
 // DPI: SERIALIZER PORT
@@ -798,9 +1014,18 @@ extern "C" int tb_reference_camera(int link, int word, int64_t now_ps) {
 // One call a clk_eth cycle: {en, byte} for the transmit pins of the reference hub.
 extern "C" int tb_reference_tx(int link) {
     Reference& reference = references[link];
-    if (reference.transmit.empty()) return 0;
+    int control = reference.hub ? reference_control(link, *reference.hub) : -1;
+    if (control >= 0) {
+        reference_idle(link, control == 0);
+        return control;
+    }
+    if (reference.transmit.empty()) {
+        reference_idle(link, true);
+        return 0;
+    }
     int byte = reference.transmit.front();
     reference.transmit.pop_front();
+    reference_idle(link, byte < 0);
     return byte < 0 ? 0 : 0x100 | byte;
 }
 
@@ -821,7 +1046,7 @@ extern "C" int tb_rgmii_rx(int index, int64_t now_ps) {
         if (!port.pending_pause.empty()) {
             frame = port.pending_pause;
             port.pending_pause.clear();
-        } else if (now >= port.paused_until && port.source.take(now, pattern)) {
+        } else if (partner_may_start(port, now) && port.source.take(now, pattern)) {
             int cls = pattern.cls;
             if (pattern.kind == Kind::good) {
                 Stream& stream = board.streams[kDown][index][cls];
@@ -865,20 +1090,21 @@ extern "C" void tb_rgmii_tx(int index, int64_t now_ps, int en, int er, int data)
     port.tx_bytes.clear();
     bool error = port.tx_error;
     port.tx_error = false;
+    if (error && framed) port.tx_aborted++;
+    if ((!framed || error || !vireo::fcs_ok(bytes)) && port.in_reset && port.cut_by_reset == 0) {
+        port.cut_by_reset++;
+        std::printf("%.3f us port %d: burst of %zu bytes cut by the reset\n", now_ps * 1e-6, index, bytes.size());
+        return;
+    }
     if (!framed || error || !vireo::fcs_ok(bytes)) {
         port.tx_bad++;
         port.tx_errors.add(format("%.3f us port %d: transmitted burst of %zu bytes with %s", now_ps * 1e-6, index,
                                   bytes.size(), !framed ? "no preamble or SFD" : error ? "TX_ER" : "a bad FCS"));
         return;
     }
-    if (bytes.size() >= 18 && bytes[0] == 0x01 && bytes[1] == 0x80 && bytes[2] == 0xC2 && bytes[12] == 0x88 &&
-        bytes[13] == 0x08 && bytes[15] == 0x01) {
-        // the partner honours the hub's pause after the frame it is sending
-        int quanta = bytes[16] << 8 | bytes[17];
-        port.paused_until = ticks(now_ps) + Tick(quanta) * 64 * vireo::kTicksPerByte;
-        port.pause_frames_seen++;
-        return;
-    }
+    if (hub_control_frame(index, bytes, now_ps)) return;
+    port.tx_frames++;
+    port.tx_bytes_sent += bytes.size();
     board.delivered(kUp, index, -1, bytes, ticks(now_ps));
 }
 
@@ -912,7 +1138,8 @@ enum Action {
     expose_up,
     burst,
     camera_undefined,
-    rx_counters_cleared
+    rx_counters_cleared,
+    reset_window
 };
 
 extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
@@ -927,6 +1154,7 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         if (hub) hub->lock_lost();
         break;
     case ser_lock_back:
+        recovery_mark(link, now_ps);
         end.ser_locked = true;
         end.module->lock_restored();
         if (hub) hub->lock_restored();
@@ -946,6 +1174,7 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         if (hub) hub->camera_clock_stop();
         break;
     case camera_start:
+        recovery_mark(link, now_ps);
         end.camera->restart();
         end.module->camera_clock_start();
         if (hub) hub->camera_clock_start();
@@ -955,6 +1184,8 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         break;
     case hub_pause:
         ports[link].pending_pause = pause_frame(int(arg));
+        ports[link].pauses_to_hub += arg != 0;
+        reference_macs[link].honoured += arg != 0;
         break;
     case flip_header:
     case flip_payload:
@@ -1031,6 +1262,9 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         for (int kind = 0; kind < 4; ++kind) (arg ? source.cleared_end : source.cleared_start)[kind] = source.sent_kind[kind];
         break;
     }
+    case reset_window:
+        mark_reset(link, int(arg >> 1), arg & 1, now_ps);
+        break;
     default:
         break;
     }
@@ -1106,6 +1340,219 @@ bool read_ok(int address, uint32_t& value, std::string& why) {
     return true;
 }
 
+// UPSTREAM CHECKS
+// The model's module end counts the frames it lost at a flush once the resync message names
+// the last frame that reached the hub. Until the model has that counter it reads as zero.
+uint64_t sum_counter(uint64_t value) { return value; }
+
+template <size_t N>
+uint64_t sum_counter(const uint64_t (&values)[N]) {
+    uint64_t total = 0;
+    for (uint64_t value : values) total += value;
+    return total;
+}
+
+template <typename C>
+auto lost_at_flush(const C& counters, int) -> decltype(sum_counter(counters.frames_lost_at_flush)) {
+    return sum_counter(counters.frames_lost_at_flush);
+}
+
+template <typename C>
+uint64_t lost_at_flush(const C&, long) {
+    return UINT64_MAX;
+}
+
+// Every frame handed to the module is delivered on the transmit pins, dropped and counted
+// by the hub's reassembler, refused, lost at a flush or still queued in the module.
+void upstream_accounting(int link, uint64_t sent, uint64_t delivered, uint64_t exposed_missing) {
+    std::string tag = format("frames_up link %d accounted", link);
+    int base = 0x100 + 0x100 * link;
+    const char* labels[] = {"fcs", "sequence", "missing", "flush", "length", "overrun", "reset"};
+    uint64_t counted = 0;
+    std::string parts;
+    for (int offset = 0x46; offset <= 0x4C; ++offset) {
+        uint32_t value = 0;
+        std::string why;
+        if (!read_ok(base + offset, value, why)) {
+            check(tag, false, why + format(", %" PRIu64 " of %" PRIu64 " frames missing", sent - delivered, sent));
+            return;
+        }
+        counted += value;
+        parts += format(" %s %u", labels[offset - 0x46], value);
+    }
+    const vireo::Counters& module = ends[link].module->counters();
+    uint64_t refused = module.ingress_drops[0] + module.ingress_drops[1];
+    uint64_t queued = module.frames_withdrawn[0] + module.frames_withdrawn[1];
+    uint64_t lost = lost_at_flush(module, 0);
+    bool modelled = lost != UINT64_MAX;
+    if (!modelled) lost = 0;
+    counted += refused + queued + lost;
+    uint64_t missing = sent - delivered;
+    bool ok = counted <= missing && missing - exposed_missing <= counted;
+    check(tag, ok,
+          format("%" PRIu64 " offered, %" PRIu64 " delivered, %" PRIu64 " missing (%" PRIu64
+                 " exposed to a reset), %" PRIu64 " counted: hub%s, module refused %" PRIu64 " lost at a flush %" PRIu64
+                 "%s still queued %" PRIu64,
+                 sent, delivered, missing, exposed_missing, counted, parts.c_str(), refused, lost,
+                 modelled ? "" : " (the model has no frames_lost_at_flush, taken as 0)", queued));
+}
+
+// credits of the module's sender, taken before the queued frames are withdrawn
+int module_credits[kLinks] = {-1, -1, -1};
+
+void pause_checks() {
+    int64_t expect = plusarg_int("expect_pause", 0);
+    for (int link = 0; link < kLinks; ++link) {
+        const RgmiiPort& port = ports[link];
+        bool wanted = (expect >> link & 1) != 0;
+        check(format("pause_tx link %d", link), port.pause_bad == 0 && (!wanted || port.xoff_seen > 0),
+              format("%" PRIu64 " XOFF and %" PRIu64 " XON frames%s, %" PRIu64 " bad, the partner's pause ran out %"
+                     PRIu64 " times%s%s",
+                     port.xoff_seen, port.xon_seen, wanted ? " (pause expected)" : "", port.pause_bad,
+                     port.pause_expiries, port.pause_bad ? ", first: " : "", port.pause_errors.first.c_str()));
+    }
+}
+
+// MAC transmit counters against the transmit pins. A clk_eth reset clears them, so after
+// one they are compared with what went by since its start or its end.
+void tx_counter_checks() {
+    const char* labels[] = {"frames", "bytes", "pause", "honoured", "aborted"};
+    for (int link = 0; link < kLinks; ++link) {
+        const RgmiiPort& port = ports[link];
+        uint64_t seen[5];
+        tx_snapshot(port, seen);
+        int base = 0x100 + 0x100 * link;
+        bool ok = true;
+        std::string text;
+        for (int i = 0; i < 5; ++i) {
+            uint32_t value = 0;
+            std::string why;
+            if (!read_ok(base + 0x60 + i, value, why)) {
+                ok = false;
+                text += why + "; ";
+                continue;
+            }
+            if (port.counts_cleared) {
+                uint64_t least = seen[i] - port.cleared_end[i];
+                uint64_t most = seen[i] - port.cleared_start[i];
+                ok &= value >= least && value <= most;
+                text += format("%s %u of %" PRIu64 " to %" PRIu64 "; ", labels[i], value, least, most);
+            } else {
+                ok &= value == seen[i];
+                text += format("%s %u of %" PRIu64 "; ", labels[i], value, seen[i]);
+            }
+        }
+        if (port.cut_by_reset) text += format("%" PRIu64 " burst cut by a reset", port.cut_by_reset);
+        check(format("tx_counters link %d", link), ok, text);
+    }
+}
+
+void upstream_checks() {
+    pause_checks();
+    tx_counter_checks();
+
+    // every upstream credit is back with the module once the traffic has drained
+    int window = vireo::ModuleEnd::module_config().window;
+    for (int link = 0; link < kLinks; ++link) {
+        const vireo::Counters& module = ends[link].module->counters();
+        check(format("credits_up link %d", link), drains[link].recorded && module_credits[link] == window,
+              format("module holds %d of %d credits after the drain, %" PRIu64 " frames still queued", module_credits[link],
+                     window, module.frames_withdrawn[0] + module.frames_withdrawn[1]));
+    }
+
+    // frames held in the reassembler across a flush return their credits as a count
+    int64_t held_mask = plusarg_int("check_held", 0);
+    for (int link = 0; link < kLinks; ++link) {
+        if (!(held_mask >> link & 1)) continue;
+        uint32_t value = 0;
+        std::string why;
+        bool read = read_ok(0x100 + 0x100 * link + 0x4D, value, why);
+        check(format("held link %d", link), read && value > 0,
+              read ? format("%u held frames returned (0x4D)", value) : why);
+    }
+
+    if (plusarg_int("no_limit_drops", 0)) {
+        for (int link = 0; link < kLinks; ++link) {
+            uint32_t value = 0;
+            std::string why;
+            bool read = read_ok(0x100 + 0x100 * link + 0x22, value, why);
+            check(format("limit_drops link %d", link), read && value == 0,
+                  read ? format("%u frames dropped at the queue limit", value) : why);
+        }
+    }
+
+    // each reset found upstream frames in the hub, and a clk_eth reset found one on the pins
+    if (plusarg_int("check_in_flight", 0)) {
+        std::map<int64_t, std::vector<const InFlight*>> resets;
+        for (const InFlight& entry : in_flight) resets[entry.at_ps].push_back(&entry);
+        if (resets.empty()) check("in_flight", false, "no reset was marked");
+        int number = 0;
+        for (auto& reset : resets) {
+            bool mid_frame = false;
+            int64_t waiting = 0;
+            std::string text;
+            int domain = reset.second.front()->domain;
+            for (const InFlight* entry : reset.second) {
+                mid_frame |= entry->mid_frame;
+                waiting += std::max<int64_t>(entry->waiting, 0);
+                text += format("link %d %" PRId64 " waiting%s; ", entry->link, entry->waiting,
+                               entry->mid_frame ? ", one on the pins" : "");
+            }
+            bool ok = waiting > 0 && (domain != kDomainEth || mid_frame);
+            check(format("in_flight reset %d (domain %d)", number++, domain), ok,
+                  format("at %.3f us: %s%s", reset.first * 1e-6, text.c_str(),
+                         domain == kDomainEth ? "a burst on the pins is required" : "no burst required"));
+        }
+    }
+
+    // time from the cause going away to the next frame delivered on the link
+    double bound_us = plusarg_real("check_recovery_us", 0);
+    if (bound_us > 0) {
+        for (int link = 0; link < kLinks; ++link) {
+            if (recovery_marks[link].empty()) continue;
+            bool ok = true;
+            std::string text;
+            for (int64_t mark : recovery_marks[link]) {
+                Tick first = vireo::kNever;
+                for (int dir = 0; dir < 2; ++dir)
+                    for (int cls = 0; cls < 2; ++cls)
+                        for (Tick at : board.streams[dir][link][cls].delivered_at)
+                            if (at >= ticks(mark) && at < first) first = at;
+                bool found = first != vireo::kNever;
+                double taken = found ? double(first - ticks(mark)) / double(vireo::kTicksPerUs) : -1;
+                ok &= found && taken <= bound_us;
+                text += found ? format("cause gone at %.3f us, frames again after %.1f us; ", mark * 1e-6, taken)
+                              : format("cause gone at %.3f us, no frame after it; ", mark * 1e-6);
+                std::printf("recovery link %d: %s\n", link, text.c_str());
+            }
+            check(format("recovery link %d", link), ok, text + format("bound %.0f us", bound_us));
+        }
+    }
+}
+
+// the reference hub answers the reassembler and MAC transmit counters
+void reference_upstream_registers(int link) {
+    const vireo::Counters& counters = references[link].hub->counters();
+    const ReferenceMac& mac = reference_macs[link];
+    int base = 0x100 + 0x100 * link;
+    using vireo::DropReason;
+    uint64_t by_reason[int(DropReason::count)] = {};
+    for (int cls = 0; cls < 2; ++cls)
+        for (int reason = 0; reason < int(DropReason::count); ++reason)
+            by_reason[reason] += counters.frames_dropped[cls][reason];
+    registers[base + 0x49] = {0xA0, uint32_t(by_reason[int(DropReason::flush)] + by_reason[int(DropReason::stale)]),
+                              false};
+    registers[base + 0x4A] = {0xA0, 0, false};
+    registers[base + 0x4B] = {0xA0, uint32_t(by_reason[int(DropReason::overrun)]), false};
+    registers[base + 0x4C] = {0xA0, uint32_t(by_reason[int(DropReason::reset)]), false};
+    registers[base + 0x4D] = {0xA0, uint32_t(counters.held_frames_returned), false};
+    registers[base + 0x60] = {0xA0, uint32_t(mac.frames + (plant == "tx_miscount" && link == 0)), false};
+    registers[base + 0x61] = {0xA0, uint32_t(mac.bytes), false};
+    registers[base + 0x62] = {0xA0, uint32_t(mac.pauses), false};
+    registers[base + 0x63] = {0xA0, uint32_t(mac.honoured), false};
+    registers[base + 0x64] = {0xA0, 0, false};
+}
+
 void frame_checks(int dir, int link) {
     const char* name = dir == kDown ? "frames_down" : "frames_up";
     std::string tag = format("%s link %d", name, link);
@@ -1127,6 +1574,11 @@ void frame_checks(int dir, int link) {
                  delivered, sent, board.corrupt[dir][link], board.duplicated[dir][link], board.reordered[dir][link],
                  board.misrouted[dir][link], board.errors[dir][link].count ? ", first: " : "",
                  board.errors[dir][link].first.c_str()));
+
+    if (dir == kUp) {
+        upstream_accounting(link, sent, delivered, exposed_missing);
+        return;
+    }
 
     // every frame not delivered is counted by its reason
     const vireo::Counters& module = ends[link].module->counters();
@@ -1170,6 +1622,7 @@ void frame_checks(int dir, int link) {
                    : why + format(", %" PRIu64 " missing", missing));
 }
 
+
 }  // namespace
 
 extern "C" int tb_finish(int64_t now_ps) {
@@ -1193,7 +1646,10 @@ extern "C" int tb_finish(int64_t now_ps) {
         registers[base + 0x47] = {0xA0, uint32_t(by_reason[int(DropReason::sequence)]), false};
         registers[base + 0x48] = {0xA0, uint32_t(by_reason[int(DropReason::missing)]), false};
         registers[base + 0x49] = {0xA0, uint32_t(other), false};
+        reference_upstream_registers(link);
     }
+
+    for (int link = 0; link < kLinks; ++link) module_credits[link] = ends[link].module->credits();
 
     // leave what the far-end senders never got to send, so that it is counted
     for (int link = 0; link < kLinks; ++link) ends[link].module->withdraw_queued();
@@ -1279,6 +1735,8 @@ extern "C" int tb_finish(int64_t now_ps) {
             check(format("rx_counters link %d", link), ok, text);
         }
     }
+
+    upstream_checks();
 
     // a lost bulk EOF is retired by a probe within the probe time and one credit loop
     for (int link = 0; link < kLinks; ++link) {

@@ -454,6 +454,7 @@ module tb_top;
         snapshot(resyncs_then, restarts_then);
 
         if (domain == DOMAIN_RXC) tb_far_end(link, RX_COUNTERS_CLEARED, now_ps(), 0);
+        mark_reset(domain, link, 1'b1);
         spi_write(16'h0002, 1 << bit_index);
         #(real'(length_ps));
         if (domain != DOMAIN_ETH) spi_write(16'h0002, 0);
@@ -476,6 +477,7 @@ module tb_top;
                                $sformatf("register 0x%04x status 0x%02x", probe_address, status));
         endcase
 
+        mark_reset(domain, link, 1'b0);
         await_flushes($sformatf("reset %s flushes", name), resyncs_then, flushes, bound_us);
         expose(domain, link);
         #(4.0 * frame_ps);
@@ -486,17 +488,24 @@ module tb_top;
         end
     endtask
 
-    // Frames held by a domain at its reset may be lost without a count.
+    // Frames held by a domain at its reset may be lost without a count. A clk_eth reset loses
+    // none uncounted, because the reassembler counts every frame that its FIFO restart drops.
     task automatic expose(input int domain, input int link);
         for (int index = 0; index < 3; index++) begin
             case (domain)
                 DOMAIN_PIX, DOMAIN_Q: tb_far_end(index, EXPOSE_DOWN, now_ps(), 0);
-                DOMAIN_ETH:           tb_far_end(index, EXPOSE_UP, now_ps(), 0);
                 DOMAIN_RXC:           if (index == link) tb_far_end(index, EXPOSE_DOWN, now_ps(), 0);
                 DOMAIN_PCAM:          if (index == link) tb_far_end(index, EXPOSE_UP, now_ps(), 0);
                 default: ;
             endcase
         end
+    endtask
+
+    // The links whose upstream path a reset touches are told when it starts and ends.
+    task automatic mark_reset(input int domain, input int link, input bit start);
+        for (int index = 0; index < 3; index++)
+            if (domain == DOMAIN_PCAM ? index == link : domain inside {DOMAIN_PIX, DOMAIN_Q, DOMAIN_ETH})
+                tb_far_end(index, RESET_WINDOW, now_ps(), longint'(2 * domain + int'(start)));
     endtask
 
     // Express traffic must go on until the probe time after the lost EOF has passed, so the
@@ -553,6 +562,12 @@ module tb_top;
             tb_drain(link, int'(drained[link] && settled), longint'($realtime - stop_time), cells[link]);
     endtask
 
+    // reassembler counters and MAC transmit counters
+    task automatic read_upstream_registers(input int base);
+        for (int offset = 16'h4A; offset <= 16'h4D; offset++) read_register(base + offset);
+        for (int offset = 16'h60; offset <= 16'h64; offset++) read_register(base + offset);
+    endtask
+
     task automatic run_event(input int index);
         int     kind, link;
         longint start_ps, length_ps, arg;
@@ -568,11 +583,22 @@ module tb_top;
             EV_SER_LOCK:       ser_lock_event(link, length_ps);
             EV_DES_LOCK:       des_lock_event(link, length_ps, arg);
             EV_CAM_STOP:       cam_stop_event(link, length_ps);
-            EV_MODE:           tb_display_mode(link);
+            EV_MODE:           tb_display_timing(link, arg);
             EV_RESET:          reset_event(int'(arg), link, length_ps);
             default:           check("events", 1'b0, $sformatf("unknown event kind %0d", kind));
         endcase
     endtask
+
+    // PROGRESS
+    // A full-length run prints its time every +progress_us, so that its start can be watched.
+    initial begin
+        real step;
+        if ($value$plusargs("progress_us=%f", step) && step > 0.0)
+            forever begin
+                #(step * 1.0e6);
+                $display("%.0f us: running", $realtime * 1.0e-6);
+            end
+    end
 
     // SEQUENCE
     initial begin
@@ -628,6 +654,7 @@ module tb_top;
                 for (int offset = 16'h30; offset <= 16'h36; offset++) read_register(base + offset);
                 read_register(base);
                 for (int offset = 16'h46; offset <= 16'h49; offset++) read_register(base + offset);
+                read_upstream_registers(base);
             end
             check("sram_timing", sram.violations == 0 && sram_conflicts == 0,
                   $sformatf("%0d setup, hold or bus errors, %0d read cycles with DQ driven by the hub too",

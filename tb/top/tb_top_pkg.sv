@@ -34,6 +34,7 @@ package tb_top_pkg;
     localparam int BURST = 15;
     localparam int CAMERA_UNDEFINED = 16;
     localparam int RX_COUNTERS_CLEARED = 17;
+    localparam int RESET_WINDOW = 18;       // arg: domain * 2 + 1 at the start, domain * 2 at the end
 
     // EVENT KINDS, as listed in far_end.cpp
     localparam int EV_STALL = 0;
@@ -63,6 +64,7 @@ package tb_top_pkg;
     import "DPI-C" function int tb_display_word(input int display, input longint n);
     import "DPI-C" function void tb_word_due(input longint n, input longint pix_edge);
     import "DPI-C" function void tb_display_mode(input int display);
+    import "DPI-C" function void tb_display_timing(input int display, input longint arg);
     import "DPI-C" function void tb_ser_sample(input int link, input longint pix_edge, input int data, input int hs,
                                                input int vs, input int de, input longint now_ps);
     import "DPI-C" function int tb_ser_mid_fragment(input int link);
