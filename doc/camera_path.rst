@@ -87,7 +87,7 @@ Ports
 Capture
 -------
 
-des_data, des_hs and des_vs are taken on the rising edge of pclk_cam_n into a first register, which is meant to be packed into the input registers of the pins, and then into a second register. That is the 2 clocks of capture in the delay budget. The separator adds 2 more. Both are in pclk_cam_n, so nothing here depends on the phase.
+des_data, des_hs and des_vs are taken on the rising edge of pclk_cam_n into a first register, which sits in the input register of each pin's I/O cell (``make io-cells`` checks it in the packed design), and then into a second register in the fabric. That is the 2 clocks of capture in the delay budget, the same as when the first register was placed in the fabric, so every delay and the window below are unchanged. :doc:`io_timing` gives the budget at the pins. The separator adds 2 more. Both are in pclk_cam_n, so nothing here depends on the phase.
 
 Crossing FIFO
 -------------

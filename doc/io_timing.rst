@@ -3,12 +3,12 @@ External interface timing
 
 nextpnr times paths inside the FPGA but not the paths through its pins, so the timing of every external interface rests on the budgets in this note. Each budget adds the FPGA's I/O cell delays, the board and the far device's figures, and gives the setup and hold slack that remain. A positive slack is met. A figure marked "assumed" is not taken from a source the project can cite and must be confirmed when the board and the parts are known.
 
-The SRAM and serializer outputs leave from registers in the I/O cells, so their clock-to-pin time does not depend on placement. The SRAM command, write data and forwarded clock, and the serializer data, syncs and forwarded clock, all use ODDRX1F gearboxes. An ODDRX1F with both inputs equal is an output register, and it gives data and forwarded clock the same path from the clock net to the pin. The SRAM read data is taken by an IDDRX1F.
+The registers of every clocked interface sit in the I/O cells of their pins, so their pin timing does not depend on placement, and ``make io-cells`` checks this in the packed design (see "What was run"). The SPI pins, the lock inputs and the board reset are taken or driven from the fabric and have their own sections below. The SRAM command and forwarded clock, and the serializer data, syncs and forwarded clock, use ODDRX1F gearboxes. An ODDRX1F with both inputs equal is an output register, and it gives data and forwarded clock the same path from the clock net to the pin. The SRAM data pins have an output, a tristate and an input register each, the deserializer ports an input register, and the RGMII inputs an IDDRX1F behind an input delay cell.
 
 Sources
 -------
 
-The I/O cell figures come from the vendor timing model of speed grade 8 as extracted into the Trellis database (its speed-grade-8 cell timing, the ``IOLOGIC`` and ``PIO`` entries). Each entry gives minimum, typical and maximum, and we use the minimum and the maximum. The ECP5 and ECP5-5G Family Data Sheet lists guaranteed I/O figures in its External Switching Characteristics tables, and the ECP5 and ECP5-5G High-Speed I/O Interface technical note explains how to apply them. The copies we could search hold the technical note's method but not the data sheet's tables, so no data-sheet value is used here. The Trellis figures are model values, not guaranteed limits, and that holds for every row marked "Trellis".
+The I/O cell figures come from the vendor timing model of speed grade 8 as extracted into the Trellis database (its speed-grade-8 cell timing, the ``IOLOGIC`` and ``PIO`` entries). Each entry gives minimum, typical and maximum, and we use the minimum and the maximum. The ECP5 and ECP5-5G Family Data Sheet lists guaranteed I/O figures in its External Switching Characteristics tables, and the ECP5 and ECP5-5G High-Speed I/O Interface technical note explains how to apply them. We have not read those tables, so the one data-sheet row used here (RGMII) carries assumed values. The Trellis figures are model values, not guaranteed limits, and that holds for every row marked "Trellis".
 
 .. list-table:: FPGA figures
    :header-rows: 1
@@ -19,6 +19,15 @@ The I/O cell figures come from the vendor timing model of speed grade 8 as extra
    * - ODDRX1F, clock to IOLDO
      - 0.739 to 0.743
      - Trellis, ``IOLOGIC:MODE=ODDRX1F``
+   * - output register, clock to IOLDO
+     - 1.018
+     - Trellis, ``IOLOGIC:MODE=OREG``
+   * - tristate register, clock to IOLTO
+     - 0.763
+     - Trellis, ``IOLOGIC:MODE=TSREG``
+   * - input register, setup and hold of DI at the clock
+     - 0.317 and 0.258
+     - Trellis, ``IOLOGIC:MODE=IREG``
    * - IDDRX1F, setup and hold of the pad data at the clock
      - 0.305 and 0.197
      - Trellis, ``IOLOGIC:MODE=IDDRX1F``
@@ -52,182 +61,219 @@ The I/O cell figures come from the vendor timing model of speed grade 8 as extra
    * - insertion delay from a PCLKT pin to a clock load
      - 1.0 to 3.0
      - assumed
+   * - input delay cell tap
+     - 0.025
+     - nominal, assumed (:doc:`sim_models`)
 
-From these, an ODDRX1F output at 1.8 V reaches its pin 2.180 to 2.477 ns after the clock reaches the I/O cell. An IDDRX1F input at 1.8 V needs its data at the pin 1.542 ns before the clock reaches the I/O cell, and the data may change from 0.948 ns before that clock on.
+From these, an ODDRX1F output at 1.8 V reaches its pin 2.180 to 2.477 ns after the clock reaches the I/O cell, an output register 2.459 to 2.752 ns and a tristate register 2.513 to 2.790 ns.
 
 SRAM
 ----
 
-The SRAM is a 1M x 36 pipelined no-turnaround part with 1.8 V I/O (assumed, see the hub architecture, section "Pins and banks"). It takes a command at clock edge n, drives read data after edge n+1 and takes write data at edge n+2. Its clock sram_clk is clk_sram (PLL UR CLKOS3) forwarded by an ODDRX1F. The command, write data and read capture run on clk_q (PLL UR CLKOS2), and clk_sram lags clk_q by the phase φ chosen below.
+The SRAM is a 1M x 36 pipelined no-turnaround part with 1.8 V I/O (assumed). It takes a command at clock edge n, drives read data after edge n+1 and takes write data at edge n+2. Its clock sram_clk is clk_sram (PLL UR CLKOS3) forwarded by an ODDRX1F. The command and the data registers run on clk_q (PLL UR CLKOS2), and clk_sram lags clk_q by the phase φ chosen below.
 
-.. list-table:: SRAM and board figures, all assumed
+.. list-table:: SRAM pins
+   :header-rows: 1
+
+   * - Pins
+     - Registers in the pin's I/O cell
+     - Clock
+   * - sram_a, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld
+     - ODDRX1F, both halves equal
+     - clk_q, rising
+   * - sram_dq
+     - output, tristate and input register
+     - clk_q, rising
+   * - sram_oe_n
+     - ODDRX1F, D0 high half, D1 low half
+     - clk_sram
+   * - sram_clk
+     - ODDRX1F, D0 = 1 and D1 = 0
+     - clk_sram
+
+Turnarounds
+~~~~~~~~~~~
+
+The tristate register switches our DQ drivers at the clk_q edges that start and end a write data cycle, so they are on for at least one whole period of 12 ns. The SRAM leaves the bus free for less than that, from tKQHZ after the edge that ends a read data cycle to tKQLZ after the edge that takes the write data, which is 12 - 3.0 + 1.3 = 10.3 ns with the figures below, less the spread of the paths. No placement of φ fits a whole-period drive into that gap at both ends. We therefore meet the read-to-write turnaround with the clock phase, and let OE_N govern the write-to-read turnaround.
+
+OE_N is asynchronous. Its ODDRX1F on clk_sram drives it high from the falling clk_sram edge before every edge that takes write data to the falling edge after it. While OE_N is high the SRAM does not turn its drivers on for the read that follows the write. They come on when OE_N falls, after ours are off, and the read data is valid tOEV later, still ahead of the capture. No idle cycle is added, so the queue manager's slots and bandwidth are unchanged (:doc:`queue_manager`). The ODDRX1F takes its two inputs from clk_q registers 8 ns before its own clock edge. That crossing ends in an I/O cell, which the post-route crossing check does not look at (see "Open points").
+
+The SRAM's figures below are typical of a 1.8 V 1M x 36 pipelined no-turnaround part at a 200 MHz speed grade. No part is chosen. The simulation model takes exactly these values as its parameter defaults, and ``make sram-figures`` fails when this table and the model differ.
+
+.. list-table:: SRAM figures, all assumed
    :header-rows: 1
 
    * - Figure
+     - Model parameter
      - Value (ns)
-     - Note
-   * - tSU, tH (every input)
-     - 1.4, 0.4
-     - the simulation model's figures (:doc:`sim_models`), no part chosen
-   * - tCO (clock to valid output, maximum), tDOH (output hold, minimum)
-     - 3.2, 1.0
-     - as above
-   * - tCLZ (clock to low impedance, minimum), tCHZ (clock to high impedance, maximum)
-     - 1.0, 1.0
-     - as above. A real part may take up to about 3 ns for tCHZ.
-   * - board flight, every SRAM net including sram_clk
-     - 0.3 to 0.5
-     - about 45 to 75 mm of FR4 trace
-   * - DQ enable, falling clk_q edge to the tristate control at the pin
-     - 3.6 to 7.53
-     - nextpnr routed delays of a test placement and of the whole hub plus the Trellis cell delays, see "DQ enable" below
+     - Use
+   * - clock to output valid, maximum (tKQ)
+     - ``TKQ``
+     - 3.0
+     - read capture setup
+   * - output hold after the next clock, minimum (tKQX)
+     - ``TKQX``
+     - 1.3
+     - read capture hold
+   * - clock to low impedance, minimum (tKQLZ)
+     - ``TKQLZ``
+     - 1.3
+     - write-to-read turnaround
+   * - clock to high impedance, maximum (tKQHZ)
+     - ``TKQHZ``
+     - 3.0
+     - read-to-write turnaround
+   * - OE_N low to output valid, maximum (tOEV)
+     - ``TOEV``
+     - 3.0
+     - capture of a read after a write
+   * - OE_N low to low impedance, minimum (tOELZ)
+     - ``TOELZ``
+     - 0.0
+     - write-to-read turnaround
+   * - OE_N high to high impedance, maximum (tOEHZ)
+     - ``TOEHZ``
+     - 3.0
+     - OE_N ahead of the clocked turn-on
+   * - setup of every input (tS)
+     - ``TS``
+     - 1.4
+     - command and write data
+   * - hold of every input (tH)
+     - ``TH``
+     - 0.4
+     - command and write data
 
-Write window
-~~~~~~~~~~~~
+The board puts 0.3 to 0.5 ns of flight on every SRAM net, including sram_clk (about 45 to 75 mm of FR4 trace, assumed). Adding the flight to the cell figures gives four paths, each from the clock edge at the I/O cell to the far pin.
 
-Command and write data leave on a rising clk_q edge and sram_clk rises φ later through the same kind of path, so only the spread of the paths, the clock skew and the board flight remain. Taking each clk_q edge as time zero:
-
-.. list-table:: Write budget at φ = 5.25 ns
+.. list-table:: SRAM paths, ns
    :header-rows: 1
 
-   * - Term
-     - Setup (ns)
-     - Hold (ns)
-   * - launch, rising clk_q edge, and capture, rising sram_clk edge φ later (hold against the next launch, 12 ns later)
-     - +5.25
-     - +6.75
-   * - FPGA clock to pin, data maximum against clock minimum (setup) and the reverse (hold)
-     - -0.297
-     - -0.297
-   * - board flight, 0.3 to 0.5 ns on each net
-     - -0.2
-     - -0.2
-   * - clock skew and jitter
-     - -0.3
-     - -0.3
-   * - SRAM tSU, tH
-     - -1.4
-     - -0.4
-   * - slack
-     - 3.05
-     - 5.55
+   * - Path
+     - Cells
+     - Minimum
+     - Maximum
+   * - C, command, OE_N and sram_clk to the SRAM
+     - ODDRX1F, LVCMOS18 output, flight
+     - 2.480
+     - 2.977
+   * - D, write data to the SRAM
+     - output register, LVCMOS18 output, flight
+     - 2.759
+     - 3.252
+   * - T, our drivers on or off at the SRAM
+     - tristate register, LVCMOS18 tristate control, flight
+     - 2.813
+     - 3.290
+   * - R, read data from the SRAM pin to the input register
+     - flight, LVCMOS18 input
+     - 1.445
+     - 1.737
 
-The write setup slack is φ - 2.20 ns and the hold slack 10.80 ns - φ, so the write window alone is centred at φ = 6.5 ns (CLKOS3_CPHASE 8, FPHASE 2) with 4.30 ns on either side.
+Budget
+~~~~~~
 
-Read capture
-~~~~~~~~~~~~
+Times are counted from the clk_q edge that starts a write data cycle, at the I/O cells. The SRAM edge that takes the write data leaves clk_sram at φ, and the read data that follows it is captured at the clk_q edge 24 ns later. Every condition also loses the 0.3 ns of skew between the two clock loads involved, and each pairs the worst minimum with the worst maximum.
 
-Read data leaves the SRAM tCO after the edge that follows the command and holds until tDOH after the edge after that. It comes back to the FPGA through sram_clk's forwarding, the SRAM and a second board flight. With the command launched at time zero, the data reaches the FPGA pins between φ + 18.68 ns (latest start) and φ + 27.78 ns (earliest end).
-
-.. list-table:: Read capture on clk_q edges, slack in ns
-   :header-rows: 1
-
-   * - Capture edge after the command launch
-     - Setup
-     - Hold
-     - At φ = 5.25
-   * - rising, 24 ns
-     - 3.48 - φ
-     - φ + 4.43
-     - -1.77 and 9.68, fails
-   * - falling, 30 ns
-     - 9.48 - φ
-     - φ - 1.57
-     - 4.23 and 3.68
-   * - rising, 36 ns
-     - 15.48 - φ
-     - φ - 7.57
-     - 10.23 and -2.32, fails
-
-The rising edge at 24 ns needs φ below 3.48 ns, where the write setup slack is at most 1.28 ns and the read setup slack close to zero. We therefore take read data on the falling edge of clk_q with the IDDRX1F (output Q1), which is centred at φ = 5.53 ns. The IDDRX1F presents the falling-edge sample at the next rising edge, one clk_q cycle later than the fabric input register it replaces, so the queue manager's read latency grows by one cycle (below).
-
-DQ enable
-~~~~~~~~~
-
-The FPGA drives DQ only for write data. The flow cannot build a tristate register in the I/O cell. ``read_slang`` is given the ECP5 black boxes of ``cells_bb.v`` only, which have no OFS1P3BX or BB, and nextpnr puts an inverter LUT between any fabric flop and the pad's tristate input, so such a flop cannot be packed. The enable is therefore a fabric flop on the falling edge of clk_q, set half a cycle before the write data is launched and cleared half a cycle after. nextpnr reports this path but does not constrain it. In a test placement of the SRAM pins with the PLL (three seeds) the routed delay from the flop to the pad's tristate input was 1.38 to 3.82 ns, and in a placement of the whole hub (seed 1) 2.50 to 4.93 ns. With the flop, the inverter LUT and the tristate buffer, the falling edge reaches the pin 3.6 to 7.53 ns later over both.
-
-.. list-table:: DQ enable at φ = 5.25 ns, slack in ns
+.. list-table:: SRAM budget, slack in ns
    :header-rows: 1
 
    * - Condition
      - Slack
-     - Result
-   * - bus driven before the SRAM's write setup, when the previous cycle was not a write
-     - 3.05
-     - met, the data path is the later one
-   * - bus taken only after the SRAM released a read (tCHZ)
-     - 0.07
-     - met with the model's tCHZ of 1.0 ns, fails with a tCHZ above 1.07 ns
-   * - bus driven until the SRAM's write hold
+     - At φ = 8.0
+   * - command setup at the SRAM, (φ + C min) - C max - 0.3 - tS
+     - φ - 2.197
+     - 5.80
+   * - command hold, (12 + C min) - (φ + C max) - 0.3 - tH
+     - 10.803 - φ
+     - 2.80
+   * - write data setup, from the later of D and T, (φ + C min) - T max - 0.3 - tS
+     - φ - 2.510
+     - 5.49
+   * - write data hold against the next word, (12 + D min) - (φ + C max) - 0.3 - tH
+     - 11.082 - φ
+     - 3.08
+   * - read to write, SRAM off before our drivers come on, T min - (φ - 12 + C max + tKQHZ) - 0.3
+     - 8.536 - φ
+     - 0.54
+   * - write to read, OE_N high early enough to stop the clocked turn-on, (φ + C min + tKQLZ) - (φ - 6 + C max + tOEHZ) - 0.3
+     - 3.503
+     - 3.50
+   * - write to read, our drivers off before OE_N lets the SRAM drive, (φ + 6 + C min + tOELZ) - (12 + T max) - 0.3
+     - φ - 7.110
+     - 0.89
+   * - read capture setup, 24 - (φ + C max + tKQ + R max) - 0.317 - 0.3
+     - 15.669 - φ
+     - 7.67
+   * - read capture setup for a read after a write, 24 - (φ + 6 + C max + tOEV + R max) - 0.317 - 0.3
+     - 9.669 - φ
+     - 1.67
+   * - read capture hold, (φ + 12 + C min + tKQX + R min) - 24 - 0.258 - 0.3
+     - φ - 7.333
      - 0.67
-     - met
-   * - bus released before the SRAM turns on for a following read (tCLZ)
-     - -5.90
-     - fails, the two drivers overlap for up to 5.90 ns
-   * - bus released before the following read data is captured
-     - 1.33
-     - met, before the settling of the line
+   * - read before a write kept until captured, OE_N rising at φ + 18, (φ + 18 + C min + R min) - 24 - 0.258 - 0.3
+     - φ - 2.633
+     - 5.37
 
-After a write that is followed by a read, the SRAM turns its drivers on 1.0 ns after the edge that took the write data, while ours are still on. Read data is still captured correctly, because our drivers are off 1.33 ns before the capture needs the data. This overlap, and the turnaround after a read with a slow tCHZ, are the points of this interface that the budget does not meet. A clean turnaround needs a tristate register in the I/O cell, switched near the SRAM's edge, or an idle cycle between a write data cycle and a read data cycle. The flow would have to accept OFS1P3BX and BB for the first, and the arbiter would have to change for the second.
+The last row treats the read data as invalid from the moment OE_N rises, since a part gives no output hold after OE_N.
 
 Clock phase
 ~~~~~~~~~~~
 
-The windows bound φ as follows:
-
-- The write window alone is centred at 6.5 ns.
-- The read capture on the falling edge is centred at 5.53 ns.
-- The DQ enable needs φ at most 5.32 ns, so that the bus is taken only after the SRAM releases a read, and at most 5.92 ns so that it is held to the write hold.
-- The testbench has no delays. It meets the write hold at the falling-edge release only for φ up to 5.6 ns, and takes the read data on the falling edge only for φ above 5.0 ns.
-
-We take φ = 5.25 ns, 2 5/8 periods of the 500 MHz VCO after clk_q. clk_q is CLKOS2 with CLKOS2_CPHASE 5 and FPHASE 0 (zero phase, DIV - 1), so clk_sram is CLKOS3 with CLKOS3_CPHASE 7 and FPHASE 5. The write setup slack is then 3.05 ns, 1.25 ns less than at the write window's centre, to keep the bus turnaround after a read and the read capture near their centres.
+The read capture hold needs φ of at least 7.333 ns and the read-to-write turnaround at most 8.536 ns. Every other row is wider, so φ must lie in a window 1.20 ns wide centred at 7.93 ns. We take φ = 8.0 ns, 4 periods of the 500 MHz VCO after clk_q. clk_q is CLKOS2 with CLKOS2_CPHASE 5 and FPHASE 0 (zero phase, DIV - 1), so clk_sram is CLKOS3 with CLKOS3_CPHASE 9 and FPHASE 0. The smallest slacks are then 0.54 ns at the read-to-write turnaround and 0.67 ns at the read capture hold. The turnaround holds for a tKQHZ of up to 3.54 ns.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - Figure
-     - Fabric registers, φ = 3.0 ns
-     - I/O cell registers, φ = 5.25 ns
-   * - write setup slack
-     - about -2.3 ns (route from the flop to the pin taken as up to 4 ns, assumed)
-     - 3.05 ns
-   * - write hold slack
-     - depends on placement
-     - 5.55 ns
+     - Fabric DQ enable, φ = 5.25 ns
+     - I/O cell registers and OE_N, φ = 8.0 ns
+   * - DQ enable
+     - fabric flop on the falling clk_q edge, 3.6 to 7.53 ns to the pin
+     - tristate register in each pin's I/O cell, 2.513 to 2.790 ns
+   * - read to write with the figures above
+     - -1.93 ns, since the old 0.07 ns assumed a tKQHZ of 1.0 ns
+     - 0.54 ns
+   * - write to read
+     - both sides drive for up to 5.60 ns
+     - 0.89 ns, by OE_N
    * - read capture
-     - rising edge, depends on placement
-     - falling edge, 4.23 and 3.68 ns
+     - IDDRX1F on the falling edge, presented at the next rising edge
+     - input register on the rising edge
    * - read latency, command on the unit's outputs to read data in its input register
-     - 4 cycles
+     - 5 cycles
      - 5 cycles
 
 Read latency
 ~~~~~~~~~~~~
 
-Taking cycle c as the cycle in which the queue manager has a read command on its outputs, the command is on the pins in c + 1, the SRAM takes it at the clk_sram edge in that cycle, and the data is taken at the falling clk_q edge in c + 3. It is on ``sram_dq_in`` in c + 4 and in the queue manager's input register in c + 5. In ``rtl/qm/qm_read.sv`` the return pipeline (``RETURN``, decision to input register) is 6 cycles instead of 5, and a stopped queue waits ``HOLD`` = ``RETURN`` + 1 = 7 cycles instead of 6. :doc:`queue_manager` gives the full table.
+Taking cycle c as the cycle in which the queue manager has a read command on its outputs, the command is on the pins in c + 1, the SRAM takes it at the clk_sram edge in that cycle and drives the data from the edge in c + 2. The input registers take the data at the clk_q edge that starts c + 4, so it is on ``sram_dq_in`` in c + 4 and in the queue manager's input register in c + 5. This is the latency of the IDDRX1F capture it replaces, and ``RETURN`` and ``HOLD`` in ``rtl/qm/qm_read.sv`` are unchanged. :doc:`queue_manager` gives the full table.
 
-Simulation checks
-~~~~~~~~~~~~~~~~~
+Simulation
+~~~~~~~~~~
 
-The SRAM model checks what this budget relies on at its own pins.
+The top-level testbench puts a board model between the hub's SRAM pins and the SRAM model. It delays every path by its typical value (C 2.728 ns, D 3.005 ns, T 3.051 ns and R 1.591 ns, the typical Trellis figures with 0.4 ns of flight), so the phases at the SRAM's pins are those of the budget with typical paths. It takes the hub's DQ enable and write word from the DQ registers by reference, because Verilator reads an undriven net as zero.
 
-.. list-table::
+.. list-table:: SRAM checks in simulation
    :header-rows: 1
 
    * - Check
+     - Where
      - Default
-     - Switch
-   * - setup and hold of address, control and write data at CLK (tSU, tH)
-     - on
-     - ``+sram_check_inputs=0``
-   * - read data valid only from tCO after the edge to tDOH after the next, X outside (the bitwise inverse of the word in Verilator, which breaks the parity of every byte)
+   * - setup and hold of address, control and write data at CLK (tS, tH)
+     - SRAM model
+     - on, ``+sram_check_inputs=0`` turns it off
+   * - read data valid only from tKQ after the edge, and from tOEV after OE_N falls, to tKQX after the next edge, X outside (the bitwise inverse of the word in Verilator, which breaks the parity of every byte)
+     - SRAM model
      - always
-     -
-   * - DQ not driven by the controller when the SRAM turns on (tCLZ) or while it drives. Verilator reads an undriven DQ as zero, so there a controller driving zeros is missed.
-     - off
-     - ``+sram_check_bus=1``
+   * - DQ not driven by the controller when the SRAM turns its drivers on, or while it drives. Verilator reads an undriven DQ as zero, so there a controller driving zeros is missed.
+     - SRAM model
+     - off, ``+sram_check_bus=1`` turns it on. The top-level and the SRAM's own testbench turn it on.
+   * - our delayed DQ enable and the SRAM's drivers never on together at the SRAM's pins
+     - top-level testbench, check ``sram_timing``
+     - always
 
-The bus checks are off by default because the top-level testbench has no delays. The enable is switched half a cycle ahead of the write data to stand in for its path delay, and without that delay it takes the bus 0.25 ns before the model releases a read. The queue manager's testbench drives DQ from the rising edge for half a cycle and meets the bus checks.
+The queue manager's testbench has no board model. It keeps clk_sram 5.25 ns after its clock and takes read data on the falling edge, which gives the same latency as the hub (:doc:`queue_manager`).
 
 Serializer ports
 ----------------
@@ -262,7 +308,7 @@ Each link's serializer port (24 data bits, HS, VS and DE at 1.8 V) leaves from O
 Deserializer ports
 ------------------
 
-The deserializer port (12 data bits, HS and VS at 1.8 V, 41.58 MHz) is taken by ``camera_capture`` in fabric flops on desN_pclk, which comes in on a PCLKT pin. These flops are not in the I/O cells, so the route from the pin is not bounded. We assume the deserializer launches on the falling PCLK edge with an output skew of 2.0 ns, a route of 0.5 to 3.0 ns from the pad to the flop and a flop setup and hold of 0.2 ns (all assumed).
+The deserializer port (12 data bits, HS and VS at 1.8 V, 41.58 MHz) is taken by the first register of ``camera_capture``, which sits in the input register of each pin's I/O cell on desN_pclk. desN_pclk enters on a PCLKT pin and reaches the I/O cells through the primary clock network. We assume the deserializer launches on the falling PCLK edge with an output skew of 2.0 ns, and take the clock insertion from the PCLKT pin as 1.0 to 3.0 ns (both assumed).
 
 .. list-table:: Deserializer budget, 41.58 MHz
    :header-rows: 1
@@ -276,22 +322,44 @@ The deserializer port (12 data bits, HS and VS at 1.8 V, 41.58 MHz) is taken by 
    * - deserializer output skew (assumed)
      - -2.0
      - -2.0
-   * - data path (pad and route) against clock path (pad and insertion), worst pairing
-     - -2.092
-     - -2.592
-   * - flop setup, hold (assumed)
-     - -0.2
-     - -0.2
+   * - LVCMOS18 input buffer, 1.145 to 1.237, against the clock insertion, 1.0 to 3.0, worst pairing
+     - -0.237
+     - -1.855
+   * - input register setup, hold
+     - -0.317
+     - -0.258
    * - slack
-     - 7.73
-     - 7.23
+     - 9.47
+     - 7.91
 
-The slack is large, but every term on the FPGA side is assumed. Moving the first stage of ``camera_capture`` into the I/O cells would remove the route term.
+The port needs no delay cell. The register in the I/O cell was already the first of the two capture stages, so the camera path keeps its delay (:doc:`camera_path`).
 
 RGMII
 -----
 
-Receive. The partner delays RXC so that it is centred in the data, and the RGMII version 2.0 specification asks for 1.0 ns of setup and hold at the receiver pins (TsetupR, TholdR, taken from that specification without a stored copy to check, assumed). ``mac_rx`` takes RXD and RX_CTL with IDDRX1F on rxc_n, which enters on a PCLKT pin. The clock reaches the I/O cells after the insertion delay, while the data reaches them after the 0.826 to 0.876 ns input buffer. Setup and hold are met only for an insertion delay between 0.18 and 1.63 ns. With the assumed insertion of 1.0 to 3.0 ns the setup slack is 0.82 ns or more and the hold slack is 0.63 ns at best and -1.37 ns at worst. This interface is not shown to meet its hold. A DELAYF on each data input, set to the measured insertion delay, would move the window.
+Receive. The partner is a MAC that adds the RGMII clock delay in its own transmitter (MAC to MAC, with the delay at the transmitter, assumed), so RXC reaches our pins centred in the data. The RGMII version 2.0 specification asks such a transmitter for at least 1.0 ns of setup and hold at the receiver pins (TsetupR, TholdR, taken from that specification without a copy read, assumed).
+
+``mac_rx`` takes RXD and RX_CTL with IDDRX1F on rgmiiN_rxc, which enters on a PCLKT pin. The ECP5 and ECP5-5G Family Data Sheet, section "External Switching Characteristics", gives the setup and hold at the pins of a DDR input clocked from a PCLK pin with clock and data centred (GDDRX1_RX.SCLK.Centered, tSU_GDDRX1_centered and tHO_GDDRX1_centered). These figures already contain the clock insertion from the PCLK pin, with the input delay cell in its SCLK_CENTERED setting. We have not read that table, and take 0.52 ns for each (assumed).
+
+Each data input therefore passes a DELAYG of 39 taps, the value nextpnr writes for DEL_MODE SCLK_CENTERED. The RTL gives the tap count rather than the mode, because ``read_slang`` passes DEL_VALUE 0 along with the mode and nextpnr then writes 0, which the synthesized netlist showed. ``make io-cells`` checks the 39 taps on all 15 inputs in the packed design.
+
+.. list-table:: RGMII receive budget, 125 MHz
+   :header-rows: 1
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+   * - partner's data around RXC at our pins, TsetupR and TholdR (assumed)
+     - +1.0
+     - +1.0
+   * - centred DDRX1 input from a PCLK pin, tSU and tHO (assumed)
+     - -0.52
+     - -0.52
+   * - slack
+     - 0.48
+     - 0.48
+
+As a cross-check with the Trellis figures and the nominal tap of 25 ps (assumed), the 39 taps delay the data by 0.975 ns, so it reaches the IDDRX1F 1.801 to 1.851 ns after the pin. Setup and hold then both hold for a clock insertion from the PCLKT pin between 1.16 and 2.60 ns. Neither the insertion nor the tap size comes from a source we have read, so this does not replace the data-sheet row.
 
 Transmit. The MAC transmitter is not built. TXC leaves from an ODDRX1F on clk_eth90 and TXD and TX_CTL are tied low. When the transmitter sends from ODDRX1F registers on clk_eth, TXC is 2.0 ns (90 degrees) after the data at the pins, less the output spread of 0.034 ns at 2.5 V and the 0.3 ns clock skew, which leaves 1.67 ns of setup and of hold. Against the 1.2 ns that an RGMII transmitter with internal delay must give (TsetupT, TholdT of the same specification, assumed), the slack is 0.47 ns on either side.
 
@@ -318,50 +386,58 @@ serN_lock, desN_lock and board_rst_n are asynchronous. Each lock passes a two-fl
 What was run
 ------------
 
-- A test design with PLL UR, the SRAM pins section of the top and a stand-in for the queue manager was placed and routed out of context against ``constraints/hub.lpf`` with three seeds. All 65 SRAM pins were packed into I/O cells (17 IOLOGIC on the right side, 48 SIOLOGIC on the top), and the enable figures above come from its routed delays.
-- Test designs showed what nextpnr packs on these pins. An ODDRX1F, an IDDRX1F and an IDDRX1F with an ODDRX1F on one bidirectional pin are packed, and so are OFS1P3DX, OFS1P3BX and IFS1P3DX read by ``read_verilog`` with an explicit BB. ``read_slang`` with the flow's black boxes rejects OFS1P3DX as an unknown module, and a flop driving a top-level tristate enable is not packed, because nextpnr inserts an inverter LUT before the pad.
-- ``make pack`` of the whole hub packs 115 IOLOGIC and 76 SIOLOGIC. The pins of link 2 and of bank 1 use SIOLOGIC.
-- The whole hub was placed and routed once (seed 1, ``--placer static --router router2``) to read the enable path. In that run clk_q reached 68.78 MHz against 83.33 MHz on a path in the RX FIFO's read side (``cdc_frame_fifo``), not in the SRAM pins, and nextpnr listed 6.02 ns from clk_q to clk_sram, the reset of the sram_clk gearbox.
-- The SRAM model's checks were run against planted phases of clk_sram in the queue manager's testbench (case ``basic``) and in the top-level testbench (scenario R8). The table below gives the result. At 7.0 ns the model's own checks stay silent in Verilator, because a DQ that nobody drives reads as zero there, and only the data checks of the testbenches fail.
-- None of these figures has been measured on a board.
+- ``make synth pack`` of the whole hub, and ``make io-cells``, which packs the synthesized hub again with ``--write`` and reads the registers of every pin's I/O cell from the packed design. Of the 269 pins, 233 have registers in their I/O cells, as in the table below. The DQ cells are in IREG_OREG mode. The check rejects the design as it stood before these changes (94 pins without their registers, among them every DQ pin, every deserializer input and every RGMII input without its 39 taps) and three edited copies of the packed design in ``tests/cases/io``.
+- ``make sram-figures``, which ``make prims-test`` runs first. It compares the figures table above with the SRAM model and rejects four edited copies in ``tests/cases/io``.
+- ``make prims-test``. ``tb/prims/tb_sram.sv`` drives DQ clear of both turnarounds with the bus checks on, checks that OE_N raised half a cycle ahead keeps the drivers off and that the word is valid only tOEV after OE_N falls, and sees a forced contention reported. ``tb/prims/tb_ddrx1.sv`` covers the BB and DELAYG models.
+- ``make top-smoke``. All 14 scenarios pass, with their listed misses, and ``sram_timing`` passes in every one with no setup, hold or bus error and no turn-on with both drivers on. The 11 self-test runs pass.
+- The design as it stood before these changes, with the SRAM model and board model of this note, in scenario R8 (``+run_us=1300 +down=min65 +down_load=0.9``). Its fabric enable was given the tristate register's typical path in the board model, which is shorter than its own.
+- ``make qm-test`` with the new SRAM model. Its basic case also passes with ``+sram_check_bus=1``.
+- Place and route of the whole hub was not run for this change, and nothing was measured on a board.
 
-.. list-table:: Planted clk_sram phases
+.. list-table:: Pins by the registers in their I/O cells
    :header-rows: 1
 
-   * - Testbench and phase
-     - SRAM model checks, default
-     - with ``+sram_check_bus=1``
-     - Data
-   * - queue manager, 5.25 ns
-     - pass
-     - pass
-     - pass
-   * - queue manager, 3.0 ns
-     - pass
-     - 164 errors, contention at turn-on (82) and while the SRAM drives (82)
-     - 137 errors
-   * - queue manager, 7.0 ns
-     - pass
-     - pass
-     - 135 errors
-   * - top level, 5.25 ns
-     - pass
-     - 24147 errors, contention while the SRAM drives (the 0.25 ns of the testbench above)
-     - pass, listed misses aside
-   * - top level, 3.0 ns
-     - pass
-     - 180 errors, contention at turn-on (97) and while the SRAM drives (83)
-     - no frame of 1712 delivered on link 0
-   * - top level, 7.0 ns
-     - pass
-     - 92 errors, contention while the SRAM drives
-     - 1 frame of 1712 delivered on link 0
+   * - Registers
+     - Pins
+   * - output, tristate and input register
+     - 36, sram_dq
+   * - input register
+     - 42, desN_data, desN_hs, desN_vs
+   * - IDDRX1F and 39 taps of input delay
+     - 15, rgmiiN_rxd, rgmiiN_rx_ctl
+   * - ODDRX1F
+     - 116, serializer ports with serN_pclk, SRAM command, sram_oe_n, sram_clk, rgmiiN_txc
+   * - IDDR71B and input delay
+     - 12, disp_lane
+   * - ODDR71B
+     - 12, cam_data, cam_clk
+   * - none
+     - 36, the clock inputs (soc_pclk, cam_ref_clk, osc_25m, rgmiiN_rxc, desN_pclk), the lock inputs, board_rst_n, the SPI pins, irq_n, and rgmiiN_txd and rgmiiN_tx_ctl, which are tied low
+
+.. list-table:: SRAM bus check in the top-level testbench, scenario R8
+   :header-rows: 1
+
+   * - Design
+     - ``sram_timing``
+     - SRAM model reports
+     - turn-ons with both drivers on
+   * - fabric DQ enable, φ = 5.25 ns
+     - fails
+     - 44685, all "DQ driven while the SRAM drives"
+     - 26235
+   * - I/O cell registers and OE_N, φ = 8.0 ns
+     - passes
+     - 0
+     - 0
+
+Both runs delivered every downstream frame intact, so the contention does not show in the data checks of this testbench.
 
 Open points
 -----------
 
-- The DQ drivers overlap the SRAM's for up to 5.90 ns after every write that is followed by a read.
-- The bus turnaround after a read holds only for a tCHZ of 1.07 ns or less.
-- RGMII receive hold depends on the clock insertion delay from the PCLKT pin, which no stored source gives.
-- The deserializer port is captured in fabric flops.
-- Every SRAM, serializer, deserializer, SoC and board figure is assumed until the parts and the board are chosen.
+- Every SRAM, deserializer, RGMII partner, data-sheet and board figure is assumed until the parts and the board are chosen. The SRAM budget's smallest slacks are 0.54 ns (read to write) and 0.67 ns (read capture hold), and the read-to-write turnaround needs a tKQHZ of 3.54 ns or less.
+- The write-to-read turnaround rests on OE_N, so on tOELZ, tOEV and tOEHZ, which are assumed like the clock figures.
+- The OE_N gearbox takes its inputs from clk_q registers 8 ns before its clk_sram edge. nextpnr does not time this crossing against that bound, and the post-route crossing check looks only at fabric flops. It must be added to the post-route checks before the design is signed off.
+- The RGMII receive budget rests on the data sheet's centred DDRX1 figures, which we have not read, and on the tap count that nextpnr writes for SCLK_CENTERED.
+- The top-level testbench's board model uses the typical path delays, so the simulation does not cover the corners of the budget.
+- The clock insertion from a PCLKT pin is assumed for the deserializer ports.

@@ -228,7 +228,7 @@ The pipeline has exactly these bypasses and stalls.
 SRAM interface
 --------------
 
-Every SRAM output leaves the unit from a register, and ``sram_dq_in`` is registered again on entry. The top level adds one output register stage in the I/O cells (ODDRX1F) and takes read data in the I/O cells on the falling edge of clk_q (IDDRX1F), which presents it at the next rising edge. The SRAM clock is clk_q 5.25 ns later, the phase that :doc:`io_timing` derives. Taking cycle c as the cycle in which a command is on the unit's outputs:
+Every SRAM output leaves the unit from a register, and ``sram_dq_in`` is registered again on entry. The top level adds one register stage in the I/O cells, an ODDRX1F for the command and an output and a tristate register for each data pin, and takes read data in the input register of each data pin on the rising edge of clk_q. The SRAM clock is clk_q 8.0 ns later, the phase that :doc:`io_timing` derives. Taking cycle c as the cycle in which a command is on the unit's outputs:
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +240,11 @@ Every SRAM output leaves the unit from a register, and ``sram_dq_in`` is registe
    * - write data on ``sram_dq_out`` with ``sram_dq_oe`` high
      - c + 2
    * - write data on the SRAM pins, taken by the SRAM two clocks after the command
-     - c + 3 (from the middle of c + 2 in the top level, below)
-   * - read data driven by the SRAM, from TCO after its clock edge
-     - c + 2
-   * - read data taken by the top level, on the falling clk_q edge
      - c + 3
+   * - read data driven by the SRAM, from tKQ after its clock edge
+     - c + 2
+   * - read data taken by the top level's input registers, at the rising clk_q edge that starts c + 4
+     - c + 4
    * - read data on ``sram_dq_in``
      - c + 4
    * - read data in the unit's input register, checked and routed
@@ -254,9 +254,9 @@ Every SRAM output leaves the unit from a register, and ``sram_dq_in`` is registe
 
 Inside the unit the slot is decided one cycle before c. Commands use ``sram_adv_ld`` low (no bursts) and all four byte writes. ``sram_oe_n`` is low out of reset, because the part drives DQ only in its own read data cycles. ``sram_ce_n`` is high in idle cycles. A header is read at least three cycles after its write command, so the design does not rely on the part returning data written in the cycle before.
 
-The top level must release DQ after a write before the SRAM drives the read data of a following command. The SRAM turns its drivers on 1.0 ns after the edge that takes the write data and has valid data 3.2 ns after it (TCLZ and TCO in the model). The top level drives DQ from the falling edge before the write data cycle to the falling edge in it, and the unit testbench from the rising edge to the falling edge. :doc:`io_timing` gives the budget and the overlap that remains on real pins.
+The top level drives DQ for the whole of c + 3 and releases it at the rising clk_q edge that ends it, which is later than the SRAM would turn its drivers on for a read command in the next slot. It therefore holds ``sram_oe_n`` high from half an SRAM clock before the edge that takes the write data to half a clock after it, so the SRAM drives that read only after DQ is free. The turnarounds cost no cycle, and the unit's slots, latency and the cycle budget below are unchanged. The unit testbench, which has no OE_N gating, drives DQ from the rising edge to the falling edge of c + 3 instead. :doc:`io_timing` gives the budget of both turnarounds.
 
-Note that a DQ driven for the whole of c + 3 overlaps the read data of a read command in the next slot. The header fetched by such a read then comes back as the OR of both words (in Verilator, which merges the two drivers), often with good parity. Its wrong length releases the wrong number of cells and can set the next head to a stale cell, so a link's cell count goes below zero and every later frame of the link is dropped at the limit, and an old frame can be sent again on the wrong class. The top-level testbench therefore fails ``sram_timing`` when DQ differs from the SRAM's own read data at the falling edge of the SRAM clock.
+Note that without that gating a DQ driven for the whole of c + 3 overlaps the read data of a read command in the next slot. The header fetched by such a read then comes back as the OR of both words (in Verilator, which merges the two drivers), often with good parity. Its wrong length releases the wrong number of cells and can set the next head to a stale cell, so a link's cell count goes below zero and every later frame of the link is dropped at the limit, and an old frame can be sent again on the wrong class. The top-level testbench therefore fails ``sram_timing`` when its board model has the hub's drivers and the SRAM's on together at the SRAM's pins.
 
 Arbitration
 ~~~~~~~~~~~

@@ -6,7 +6,7 @@ The testbenches simulate the hub with our own models of the ECP5 primitives that
 Assumed behaviour
 -----------------
 
-Five points could not be checked against vendor documentation and are assumptions of the models. A board bring-up must confirm them.
+Seven points could not be checked against vendor documentation and are assumptions of the models. A board bring-up must confirm them.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +29,12 @@ Five points could not be checked against vendor documentation and are assumption
    * - CLKDIVF /3.5 duty cycle
      - high for 4 and low for 3 half periods of CLKI. The serializer budget in :doc:`io_timing` uses it.
      - assumed
+   * - DELAYG
+     - USER_DEFINED delays by DEL_VALUE taps of 25 ps, like DELAYF. The modes that match a clock insertion (SCLK_CENTERED and the others) pass the data with no delay, because the testbenches have no clock insertion.
+     - assumed
+   * - BB
+     - T low drives I onto the pad, T high releases it, and O always reads the pad
+     - from the primitive's function, not checked against a vendor model
 
 Modelled behaviour that the design relies on
 --------------------------------------------
@@ -39,14 +45,14 @@ Modelled behaviour that the design relies on
 - CLKDIVF ALIGNWD stretches one low phase of the divided clock by one ECLK period, which slips the word by 2 bits. IDDR71B ALIGNWD slips by one bit. An aligner must therefore search for its pattern rather than count pulses.
 - ODDR71B to IDDR71B loop-back takes 3 SCLK cycles.
 - IDDRX1F gives the rising-edge sample on Q0 and the following falling-edge sample on Q1, both at the next rising edge. ODDRX1F drives D0 in the high half of SCLK and D1 in the low half, so with D0 = D1 it is an output register, and its RST drives the pin low.
-- The SRAM and serializer pins use no other I/O cell primitive. OFS1P3DX, OFS1P3BX and IFS1P3DX are not used, because ``read_slang`` in the synthesis flow knows only the black boxes of ``cells_bb.v`` (see :doc:`io_timing`), so they have no models.
-- The SRAM takes address, command and BW_N at edge n. Read data is valid from 3.2 ns (TCO) after edge n+1 to 1.0 ns (TDOH) after edge n+2, and write data is taken at edge n+2. Setup is 1.4 ns and hold 0.4 ns. The SRAM turns its drivers on 1.0 ns (TCLZ) after the edge that starts a read data cycle and off 1.0 ns (TCHZ) after the edge that ends one, so the controller must stop driving DQ within 1.0 ns of the edge that ends a write.
+- The SRAM data pins and the deserializer ports use I/O cell flip-flops, which the RTL writes as ordinary flops with the ``syn_useioff`` attribute for nextpnr to pack, so they need no model. OFS1P3DX and IFS1P3DX are not instantiated, because ``read_slang`` in the synthesis flow knows only the black boxes of ``cells_bb.v``. BB is missing there too, so ``rtl/top/hub_top.sv`` declares it as a black box for synthesis only, and simulation uses ``sim/ecp5/BB.v``.
+- The SRAM takes address, command and BW_N at edge n. Read data is valid from tKQ after edge n+1 to tKQX after edge n+2, and write data is taken at edge n+2. The drivers turn on tKQLZ after the edge that starts a read data cycle and off tKQHZ after the edge that ends one. OE_N gates them with no clock. They come on tOELZ after OE_N falls, the word is valid from tOEV after the fall, and they are off at the latest tOEHZ after OE_N rises, with the word invalid from the rise. The values are the parameter defaults of ``sim/sram/sram_1mx36.sv`` and the figures table of :doc:`io_timing`, which ``make sram-figures`` compares.
 - Outside the valid window the SRAM drives X in Icarus and the bitwise inverse of the word in Verilator, which has no X. The inverse has wrong parity in every byte, so a capture outside the window shows as parity and data errors.
-- The SRAM model reports, and counts in ``violations``, a setup or hold violation on any input (on by default, ``+sram_check_inputs=0`` turns it off) and DQ driven by the controller when the SRAM turns its drivers on or while it drives (off by default, ``+sram_check_bus=1`` turns it on). The bus check is off because the top-level testbench has no path delays and its DQ enable takes the bus 0.25 ns before the model releases a read (:doc:`io_timing`).
+- The SRAM model reports, and counts in ``violations``, a setup or hold violation on any input (on by default, ``+sram_check_inputs=0`` turns it off) and DQ driven by the controller when the SRAM turns its drivers on or while it drives (off by default, ``+sram_check_bus=1`` or the parameter ``CHECK_BUS`` turns it on). The top-level testbench and ``tb/prims/tb_sram.sv`` turn it on. The top-level testbench reaches the SRAM through a board model with the typical path delays of :doc:`io_timing`.
 
 Not modelled
 ------------
 
 - PLL: PHASELOADREG, PLLWAKESYNC, the TRIM and OUTDIVIDER settings, PLL_LOCK_MODE, jitter filtering. CLKFB is not followed, and the model takes the output named by FEEDBK_PATH as the feedback.
 - GSR in every primitive. DELAYF modes other than USER_DEFINED start at zero taps. CLKDIVF divides by 2.0, 3.5, 4.0 and 5.0 only.
-- SRAM: OE_N acts with no delay. The model has no minimum and maximum of its own figures, so TCO is taken as the latest valid time and TDOH, TCLZ and TCHZ as single values.
+- SRAM: the model has no minimum and maximum of its own figures. tKQ and tOEV are taken as the latest valid times, tKQLZ and tOELZ as the earliest turn-on, tKQHZ and tOEHZ as the latest turn-off and tKQX as the earliest end of the word.

@@ -10,7 +10,7 @@ module camera_capture (
     output logic        cap_vs
 );
 
-    logic [13:0] pin_word;      // first stage, meant for the input registers of the pins
+    (* syn_useioff *) logic [13:0] pin_word;   // first stage, in the input registers of the pins
 
     always_ff @(posedge pclk_cam or posedge rst_pcam) begin
         if (rst_pcam) begin

@@ -178,8 +178,8 @@ module clock_block (
         .CLKOS_FPHASE(0),
         .CLKOS2_CPHASE(5),
         .CLKOS2_FPHASE(0),
-        .CLKOS3_CPHASE(7),          // 2 5/8 VCO periods, 5.25 ns after clk_q, from the SRAM budget
-        .CLKOS3_FPHASE(5),
+        .CLKOS3_CPHASE(9),          // 4 VCO periods, 8.0 ns after clk_q, from the SRAM budget
+        .CLKOS3_FPHASE(0),
         .FEEDBK_PATH("CLKOP")
     ) pll_ur (
         .CLKI(osc_25m),

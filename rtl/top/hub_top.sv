@@ -301,16 +301,16 @@ module hub_top (
     );
 
     // SRAM PINS
-    // Command and write data leave through ODDRX1F gearboxes with both halves equal, the same
-    // clock-to-pin path as sram_clk. Their RST stays low, because a reset gearbox drives 0, which
-    // enables and writes the SRAM. The controller's own registers are reset instead, and sram_clk
-    // does not run until rst_q is released.
-    logic [27:0] sram_command, sram_command_pins;
-    logic [35:0] sram_dq_drive;
+    // The command leaves through ODDRX1F gearboxes with both halves equal, the same clock-to-pin
+    // path as sram_clk. Their RST stays low, because a reset gearbox drives 0, which enables and
+    // writes the SRAM. The controller's own registers are reset instead, and sram_clk does not
+    // run until rst_q is released.
+    logic [26:0] sram_command, sram_command_pins;
+    logic [35:0] sram_dq_pad;
 
-    assign sram_command = {qm_sram_a, qm_sram_bw_n, qm_sram_ce_n, qm_sram_we_n, qm_sram_adv_ld, qm_sram_oe_n};
+    assign sram_command = {qm_sram_a, qm_sram_bw_n, qm_sram_ce_n, qm_sram_we_n, qm_sram_adv_ld};
 
-    for (genvar index = 0; index < 28; index++) begin : g_sram_command
+    for (genvar index = 0; index < 27; index++) begin : g_sram_command
         ODDRX1F command_out (
             .SCLK(clk_q),
             .RST(1'b0),
@@ -320,42 +320,64 @@ module hub_top (
         );
     end
 
-    assign {sram_a, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n} = sram_command_pins;
+    assign {sram_a, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld} = sram_command_pins;
 
-    // Read data is taken on the falling edge of clk_q (Q1) and appears at the next rising edge.
+    // DQ
+    // Each pin has an output, a tristate and an input register in its I/O cell, all on the rising
+    // edge of clk_q. The three share the cell's reset input, so all of them take rst_q, and the
+    // tristate registers are kept apart so that each one stays with its pad. With clk_sram 8 ns
+    // after clk_q, the rising edge falls in the middle of the read data, so sram_dq_in has the
+    // latency that the queue manager expects.
     for (genvar index = 0; index < 36; index++) begin : g_sram_dq
-        ODDRX1F data_out (
-            .SCLK(clk_q),
-            .RST(1'b0),
-            .D0(qm_sram_dq_out[index]),
-            .D1(qm_sram_dq_out[index]),
-            .Q(sram_dq_drive[index])
+        (* syn_useioff *) logic dq_out;
+        (* syn_useioff *) logic dq_tristate;    // high for a released pin
+        (* syn_useioff *) logic dq_sample;
+
+        (* keep *)
+        always_ff @(posedge clk_q or posedge rst_q) begin
+            if (rst_q) begin
+                dq_out      <= 1'b0;
+                dq_tristate <= 1'b1;
+                dq_sample   <= 1'b0;
+            end else begin
+                dq_out      <= qm_sram_dq_out[index];
+                dq_tristate <= !qm_sram_dq_oe;
+                dq_sample   <= sram_dq_pad[index];
+            end
+        end
+
+        BB data_pad (
+            .I(dq_out),
+            .T(dq_tristate),
+            .O(sram_dq_pad[index]),
+            .B(sram_dq[index])
         );
 
-        IDDRX1F data_in (
-            .D(sram_dq[index]),
-            .SCLK(clk_q),
-            .RST(1'b0),
-            .Q0(),
-            .Q1(sram_dq_in[index])
-        );
+        assign sram_dq_in[index] = dq_sample;
     end
 
-    // DQ ENABLE
-    // The enable stays in the fabric, since the flow cannot build a tristate register in the I/O
-    // cell, and its path to the pins is about half a clk_q period. It is therefore switched on the
-    // falling edges, half a cycle ahead of the write data, so that the bus is driven before the
-    // SRAM samples and let go soon after, before a following read needs it.
-    logic sram_dq_enable;
+    // OUTPUT ENABLE
+    // The drivers are released one clk_q edge after the write data, later than the SRAM would
+    // turn its own on for a read that follows. OE_N is therefore high from half a sram_clk cycle
+    // before the edge that takes the write data to half a cycle after it, so the SRAM drives that
+    // read only from the falling edge of sram_clk. The gearbox runs on clk_sram to time both
+    // halves from the SRAM's own clock. Its inputs come from clk_q registers 8 ns earlier.
+    logic sram_write_cycle;     // DQ driven in this clk_q cycle
 
-    always_ff @(negedge clk_q or posedge rst_q) begin
+    always_ff @(posedge clk_q or posedge rst_q) begin
         if (rst_q)
-            sram_dq_enable <= 1'b0;
+            sram_write_cycle <= 1'b0;
         else
-            sram_dq_enable <= qm_sram_dq_oe;
+            sram_write_cycle <= qm_sram_dq_oe;
     end
 
-    assign sram_dq = sram_dq_enable ? sram_dq_drive : 'z;
+    ODDRX1F oe_out (
+        .SCLK(clk_sram),
+        .RST(1'b0),
+        .D0(qm_sram_oe_n | sram_write_cycle),
+        .D1(qm_sram_oe_n | qm_sram_dq_oe),
+        .Q(sram_oe_n)
+    );
 
     // LINKS
     for (genvar link = 0; link < LINKS; link++) begin : g_link
@@ -638,10 +660,29 @@ module hub_top (
         );
 
         // RGMII RECEIVER
+        // The partner delays RXC into the middle of the data. Each data input passes a DELAYG of
+        // 39 taps, the value that nextpnr writes for DEL_MODE SCLK_CENTERED, the setting for which
+        // the data sheet gives the setup and hold of a DDR input clocked from a PCLK pin. The
+        // mode is not named here, because read_slang passes DEL_VALUE 0 with it and nextpnr then
+        // takes that value instead.
+        logic [4:0] rx_pins, rx_pins_delayed;
+
+        assign rx_pins = {rgmii_rx_ctl[link], rgmii_rxd[link]};
+
+        for (genvar pin = 0; pin < 5; pin++) begin : g_rx_delay
+            DELAYG #(
+                .DEL_MODE("USER_DEFINED"),
+                .DEL_VALUE(39)
+            ) rx_delay (
+                .A(rx_pins[pin]),
+                .Z(rx_pins_delayed[pin])
+            );
+        end
+
         mac_rx receiver (
             .rgmii_rxc(rgmii_rxc[link]),
-            .rgmii_rx_ctl(rgmii_rx_ctl[link]),
-            .rgmii_rxd(rgmii_rxd[link]),
+            .rgmii_rx_ctl(rx_pins_delayed[4]),
+            .rgmii_rxd(rx_pins_delayed[3:0]),
             .rxc(rgmii_rxc[link]),
             .rx_rst(rst_rxc[link]),
             .clk_q(clk_q),
@@ -911,3 +952,16 @@ module hub_top (
     );
 
 endmodule
+
+`ifdef SYNTHESIS
+// The synthesis flow reads only the ECP5 black boxes of cells_bb.v, which lack the bidirectional
+// pad. Yosys maps BB to TRELLIS_IO, so its T input reaches the pad's tristate register directly.
+(* blackbox *)
+module BB (
+    input  I,
+    input  T,
+    output O,
+    inout  B
+);
+endmodule
+`endif

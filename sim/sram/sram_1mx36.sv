@@ -5,12 +5,17 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off MULTIDRIVEN */
 module sram_1mx36 #(
-    parameter int TCO = 3200,           // clock to valid output, ps
-    parameter int TDOH = 1000,          // output hold after the next clock, ps
-    parameter int TCHZ = 1000,          // clock to high impedance after the last read cycle, ps
-    parameter int TCLZ = 1000,          // clock to low impedance at the first read cycle, ps
-    parameter int TSETUP = 1400,        // input setup, ps
-    parameter int THOLD = 400,          // input hold, ps
+    // Timing of an assumed part, in ps. doc/io_timing.rst lists the same figures, and make
+    // sram-figures fails when the two differ.
+    parameter int TKQ = 3000,           // clock to output valid, maximum
+    parameter int TKQX = 1300,          // output hold after the next clock, minimum
+    parameter int TKQLZ = 1300,         // clock to low impedance, minimum
+    parameter int TKQHZ = 3000,         // clock to high impedance, maximum
+    parameter int TOEV = 3000,          // OE_N low to output valid, maximum
+    parameter int TOELZ = 0,            // OE_N low to low impedance, minimum
+    parameter int TOEHZ = 3000,         // OE_N high to high impedance, maximum
+    parameter int TS = 1400,            // input setup
+    parameter int TH = 400,             // input hold
     parameter bit CHECK_INPUTS = 1'b1,  // setup and hold of every input, +sram_check_inputs=0 turns it off
     parameter bit CHECK_BUS = 1'b0,     // DQ driven by one side at a time, +sram_check_bus=1 turns it on
     parameter string INIT_FILE = ""     // $readmemh image loaded at time 0
@@ -79,7 +84,7 @@ module sram_1mx36 #(
 
     always @(A or BW_N or CE_N or WE_N or ADV_LD) begin
         last_input_change = $realtime;
-        if (check_inputs && $realtime - last_clock < THOLD && $realtime > 0)
+        if (check_inputs && $realtime - last_clock < TH && $realtime > 0)
             report("hold violation on address or control");
     end
 
@@ -87,7 +92,7 @@ module sram_1mx36 #(
         last_dq_change = $realtime;
 
     // PIPELINE
-    // A command is taken at edge n. Read data is driven from TCO after edge n+1 until TDOH after
+    // A command is taken at edge n. Read data is driven from TKQ after edge n+1 until TKQX after
     // edge n+2, and write data is taken at edge n+2, so reads and writes follow each other with no
     // idle cycle. ADV_LD high repeats the last command on the next address of a 4-word linear burst.
     operation_t  stage_operation [1:2];
@@ -111,13 +116,13 @@ module sram_1mx36 #(
         operation_t operation;
         logic [19:0] address;
 
-        if (check_inputs && $realtime - last_input_change < TSETUP)
+        if (check_inputs && $realtime - last_input_change < TS)
             report("setup violation on address or control");
         last_clock = $realtime;
 
         // write data of the command from edge n-2
         if (stage_operation[2] == WRITE) begin
-            if (check_inputs && $realtime - last_dq_change < TSETUP)
+            if (check_inputs && $realtime - last_dq_change < TS)
                 report("setup violation on write data");
             for (int byte_index = 0; byte_index < 4; byte_index++)
                 if (!stage_bytes_n[2][byte_index])
@@ -167,7 +172,7 @@ module sram_1mx36 #(
     end
 
     always @(hold_event) begin
-        #(THOLD);
+        #(TH);
         if (check_inputs && DQ !== hold_value)
             report("hold violation on write data");
     end
@@ -176,8 +181,16 @@ module sram_1mx36 #(
     // The driver has its own enable because Verilator keeps no Z in a variable. Outside the valid
     // window the word is X, or its bitwise inverse in Verilator, which has no X. The inverse
     // breaks the parity of every byte, so a controller that samples too early or too late sees it.
-    logic [35:0] dq_out = '0;
-    logic        driving = 1'b0;
+    // Both outputs are written by the processes below rather than assigned, because Verilator
+    // missed a continuous assignment from variables written after a delay.
+    logic [35:0] word = '0;
+    logic        word_valid = 1'b0;
+    logic        driving = 1'b0;        // drivers on for a read data cycle
+    logic        oe_on = 1'b0;          // drivers allowed on by OE_N
+    logic        oe_valid = 1'b0;       // word allowed valid by OE_N
+    int          oe_sequence = 0;
+    logic        enabled = 1'b0;        // drivers on at the SRAM's pins
+    logic [35:0] dq_out = '0;           // what the drivers put on DQ while enabled
 
     function automatic logic [35:0] invalid(input logic [35:0] data);
 `ifdef VERILATOR
@@ -187,39 +200,99 @@ module sram_1mx36 #(
 `endif
     endfunction
 
+    task automatic refresh();
+        enabled = driving && oe_on;
+        dq_out = (word_valid && oe_valid) ? word : invalid(word);
+    endtask
+
+    // CLOCKED DRIVE
+    // driving follows the read data cycles, from TKQLZ after the edge that starts one to TKQHZ
+    // after the edge that ends one. word_valid covers TKQ after an edge to TKQX after the next.
+    // The controller must have let DQ go when the drivers turn on. That comparison with Z stays in
+    // the process, where Verilator reads it from the net's enable.
     always @(drive_event) begin
         logic [35:0] data;
-        logic        reading;
         data = read_data;
-        reading = read_now;
-        if (reading) begin
+        if (read_now) begin
             if (driving) begin
-                #(TDOH);
-                dq_out = invalid(data);
-                #(TCO - TDOH);
+                #(TKQX);
+                word_valid = 1'b0;
+                word = data;
+                refresh();
+                #(TKQ - TKQX);
             end else begin
-                #(TCLZ);
-                if (check_bus && OE_N === 1'b0 && DQ !== 36'bz)
+                word = data;
+                refresh();
+                #(TKQLZ);
+                if (check_bus && oe_on && DQ !== 36'bz)
                     report("bus contention, DQ still driven when the SRAM turns on");
-                dq_out = invalid(data);
                 driving = 1'b1;
-                #(TCO - TCLZ);
+                refresh();
+                #(TKQ - TKQLZ);
             end
-            dq_out = data;
+            word_valid = 1'b1;
+            refresh();
         end else if (driving) begin
-            #(TCHZ);
+            #(TKQX);
+            word_valid = 1'b0;
+            refresh();
+            #(TKQHZ - TKQX);
             driving = 1'b0;
+            refresh();
+        end
+    end
+
+    // OUTPUT ENABLE
+    // OE_N gates the drivers with no clock. They turn on TOELZ after OE_N falls and are off at the
+    // latest TOEHZ after it rises, so OE_N must rise TOEHZ ahead of a clocked turn-on to stop it.
+    // The word is valid only from TOEV after the fall, and at once invalid when OE_N rises, since
+    // a part gives no hold after it. A stale sequence number drops the timed step of an OE_N edge
+    // that was followed by another.
+    always @(OE_N) begin
+        int sequence_now;
+        oe_sequence++;
+        sequence_now = oe_sequence;
+        if (OE_N === 1'b0) begin
+            #(TOELZ);
+            if (sequence_now == oe_sequence) begin
+                if (check_bus && driving && !oe_on && DQ !== 36'bz)
+                    report("bus contention, DQ still driven when the SRAM turns on");
+                oe_on = 1'b1;
+                refresh();
+            end
+            #(TOEV - TOELZ);
+            if (sequence_now == oe_sequence) begin
+                oe_valid = 1'b1;
+                refresh();
+            end
+        end else begin
+            oe_valid = 1'b0;
+            refresh();
+            #(TOEHZ);
+            if (sequence_now == oe_sequence) begin
+                oe_on = 1'b0;
+                refresh();
+            end
+        end
+    end
+
+    initial begin
+        #1;
+        if (OE_N === 1'b0 && oe_sequence == 0) begin
+            oe_on = 1'b1;
+            oe_valid = 1'b1;
+            refresh();
         end
     end
 
     // BUS CHECK
-    // While the SRAM drives, DQ must carry exactly its own word. Verilator reads an undriven DQ as
-    // zero, so a controller that drives zeros is not seen there.
+    // DQ must carry exactly the SRAM's own word while the drivers are on. Verilator reads an
+    // undriven DQ as zero, so a controller that drives zeros is not seen there.
     always @(DQ)
-        if (check_bus && driving && OE_N === 1'b0 && DQ !== dq_out)
+        if (check_bus && enabled && DQ !== dq_out)
             report("bus contention, DQ driven while the SRAM drives");
 
-    assign DQ = (OE_N === 1'b0 && driving) ? dq_out : 36'bz;
+    assign DQ = enabled ? dq_out : 36'bz;
 
 endmodule
 /* verilator lint_on BLKSEQ */

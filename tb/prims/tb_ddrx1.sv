@@ -40,6 +40,26 @@ module tb_ddrx1;
         .A(delay_in), .LOADN(loadn), .MOVE(move), .DIRECTION(direction), .Z(delay_out), .CFLAG(cflag)
     );
 
+    // FIXED DELAY LINES
+    logic fixed_in = 1'b0;
+    logic user_out, centred_out;
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(30)) user_delay (.A(fixed_in), .Z(user_out));
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) centred_delay (.A(fixed_in), .Z(centred_out));
+
+    // BIDIRECTIONAL PAD
+    // A second driver stands for the far end, since Verilator reads a released pad as zero.
+    logic pad_in = 1'b0;
+    logic pad_tristate = 1'b1;
+    logic far_drives = 1'b0;
+    logic far_value = 1'b0;
+    logic pad_out;
+    wire  pad;
+
+    BB pad_buffer (.I(pad_in), .T(pad_tristate), .O(pad_out), .B(pad));
+
+    assign pad = far_drives ? far_value : 1'bz;
+
     logic [1:0] sent [0:1023];
     int         sent_count = 0;
 
@@ -156,6 +176,42 @@ module tb_ddrx1;
         #1000 loadn = 1'b1;
         measure(rise, fall);
         check(magnitude(rise - 20 * tap) <= 1.0, $sformatf("LOADN back to 20 taps, %0.1f ps", rise));
+
+        // DELAYG: DEL_VALUE taps of the assumed size, and no delay in a mode that matches a
+        // clock insertion the bench does not have
+        begin
+            realtime start;
+            #(10000) fixed_in = 1'b1;
+            start = $realtime;
+            #1;
+            check(centred_out === 1'b1, "SCLK_CENTERED passes the edge at once");
+            @(posedge user_out);
+            rise = $realtime - start;
+            check(magnitude(rise - 30 * tap) <= 1.0, $sformatf("DELAYG 30 taps delay %0.1f ps", rise));
+        end
+
+        // BB: T low drives the pad, T high releases it, O reads the pad either way
+        pad_in = 1'b1;
+        pad_tristate = 1'b0;
+        #1000;
+        check(pad === 1'b1 && pad_out === 1'b1, "BB drives I with T low");
+        pad_in = 1'b0;
+        #1000;
+        check(pad === 1'b0 && pad_out === 1'b0, "BB follows I");
+        pad_tristate = 1'b1;
+        pad_in = 1'b1;
+        far_drives = 1'b1;
+        far_value = 1'b1;
+        #1000;
+        check(pad_out === 1'b1, "BB reads the far end with T high");
+        far_value = 1'b0;
+        #1000;
+        check(pad === 1'b0 && pad_out === 1'b0, "BB released with T high");
+`ifndef VERILATOR
+        far_drives = 1'b0;
+        #1000;
+        check(pad === 1'bz, "BB pad floats with T high and no far driver");
+`endif
 
         finish("tb_ddrx1");
     end

@@ -5,6 +5,7 @@ module tb_sram;
 
     localparam realtime PERIOD = 12000.0;  // 83.33 MHz
     localparam realtime LAUNCH = 1200.0;   // controller output time after the clock
+    localparam realtime RELEASE = 800.0;   // DQ let go after the edge that takes the write data
 
     logic        clk = 1'b0;
     logic [19:0] address = '0;
@@ -21,10 +22,17 @@ module tb_sram;
 
     assign dq = dq_enable ? dq_drive : 36'bz;
 
-    sram_1mx36 sram (
+    sram_1mx36 #(
+        .CHECK_BUS(1'b1)
+    ) sram (
         .CLK(clk), .A(address), .DQ(dq), .BW_N(bytes_n), .CE_N(ce_n), .WE_N(we_n),
         .ADV_LD(adv_ld), .OE_N(oe_n)
     );
+
+    // DQ is driven only after the latest release of a read before it
+    realtime DRIVE;
+
+    initial DRIVE = sram.TKQHZ + 200.0;
 
     // SHADOW MEMORY
     // Every test address shares A[19:8], so a 256-word shadow covers them.
@@ -126,9 +134,9 @@ module tb_sram;
 
     always @(posedge clk) begin
         int source;
-        #(LAUNCH - 400.0);
+        #(RELEASE);
         dq_enable = 1'b0;
-        #(400.0);
+        #(DRIVE - RELEASE);
         source = edge_count - 2;
         if (source >= 0 && kind_at[source] == WRITE) begin
             dq_drive = data_at[source];
@@ -140,7 +148,7 @@ module tb_sram;
     // read data must not be valid before the clock-to-output time
     always @(posedge clk) begin
         int source;
-        #(3000.0);
+        #(sram.TKQ - 100.0);
         source = edge_count - 2;
         if (source >= 0 && kind_at[source] == READ && dq === data_at[source]
             && expect_known_at[source] && !(source > 0 && kind_at[source - 1] == READ && address_at[source - 1] == address_at[source]))
@@ -242,6 +250,48 @@ module tb_sram;
         check(read_errors == 0, $sformatf("read latency %0d: %0d read errors", read_latency, read_errors));
         check(early_errors == 0, $sformatf("%0d reads valid before the clock-to-output time", early_errors));
         check(sram.violations == 0, $sformatf("%0d timing violations in legal traffic", sram.violations));
+
+        // OE_N raised half a cycle before the edge of a write-to-read turn keeps the drivers off,
+        // and the word is valid only TOEV after OE_N falls
+        begin
+            logic [35:0] expected;
+            bit          off_while_high;
+            realtime     fall;
+            expected = random_word();
+            issue(WRITE, test_address(8'hC0), 4'h0, expected);
+            issue(READ, test_address(8'hC0), 4'hf, '0);
+            issue(NOP, '0, 4'hf, '0);
+            #(PERIOD / 2.0 - LAUNCH);
+            oe_n = 1'b1;
+            @(posedge clk);
+            #(sram.TKQLZ + 1000.0);
+            off_while_high = !sram.enabled;
+            #(PERIOD / 2.0 - sram.TKQLZ - 1000.0);
+            oe_n = 1'b0;
+            fall = $realtime;
+            #(sram.TOELZ + 1.0);
+            check(off_while_high && sram.enabled, "drivers off while OE_N is high, on after it falls");
+            #(sram.TOEV - sram.TOELZ - 101.0);
+            check(dq !== expected, "word not valid before TOEV after OE_N falls");
+            #(200.0);
+            check(dq === expected, "word valid after TOEV");
+            idle(3);
+        end
+        check(sram.violations == 0, $sformatf("%0d timing violations with OE_N", sram.violations));
+
+        // DQ driven while the SRAM drives a read is reported
+        $display("tb_sram: bus contention is forced next");
+        baseline = sram.violations;
+        issue(READ, test_address(8'hC0), 4'hf, '0);
+        @(posedge clk);
+        @(posedge clk);
+        #(sram.TKQ + 500.0);
+        dq_drive = 36'h0_5555_5555;
+        dq_enable = 1'b1;
+        #(1000.0);
+        dq_enable = 1'b0;
+        idle(2);
+        check(sram.violations > baseline, $sformatf("bus contention reported: %0d", sram.violations - baseline));
 
         // a late address and an early change are both reported, so two ERROR lines follow
         $display("tb_sram: two timing errors are forced next");

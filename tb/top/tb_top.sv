@@ -94,24 +94,64 @@ module tb_top;
     logic [3:0]  sram_bw_n;
     logic        sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_clk;
 
-    sram_1mx36 sram (
-        .CLK(sram_clk),
-        .A(sram_a),
-        .DQ(sram_dq),
-        .BW_N(sram_bw_n),
-        .CE_N(sram_ce_n),
-        .WE_N(sram_we_n),
-        .ADV_LD(sram_adv_ld),
-        .OE_N(sram_oe_n)
+    // SRAM BOARD
+    // Every hub output changes at a clock edge here, so each one reaches the SRAM after its
+    // typical path through the I/O cell register, the LVCMOS18 buffer and 0.4 ns of trace. Read
+    // data comes back through the trace and the input buffer. Both drivers are taken by
+    // reference, because Verilator reads an undriven net as zero.
+    localparam realtime COMMAND_PATH  = 2728.0;     // ODDRX1F 741, output buffer 1587, trace 400
+    localparam realtime DATA_PATH     = 3005.0;     // output register 1018, 1587, 400
+    localparam realtime TRISTATE_PATH = 3051.0;     // tristate register 763, buffer 1888, 400
+    localparam realtime INPUT_PATH    = 1591.0;     // trace 400, input buffer 1191
+
+    logic        far_clk, far_ce_n, far_we_n, far_adv_ld, far_oe_n;
+    logic [19:0] far_a;
+    logic [3:0]  far_bw_n;
+    wire  [35:0] far_dq;
+    logic        hub_drives, far_hub_drives, near_sram_drives;
+    logic [35:0] hub_word, far_hub_word, near_sram_word;
+
+    always @(sram_clk)    far_clk    <= #(COMMAND_PATH) sram_clk;
+    always @(sram_a)      far_a      <= #(COMMAND_PATH) sram_a;
+    always @(sram_bw_n)   far_bw_n   <= #(COMMAND_PATH) sram_bw_n;
+    always @(sram_ce_n)   far_ce_n   <= #(COMMAND_PATH) sram_ce_n;
+    always @(sram_we_n)   far_we_n   <= #(COMMAND_PATH) sram_we_n;
+    always @(sram_adv_ld) far_adv_ld <= #(COMMAND_PATH) sram_adv_ld;
+    always @(sram_oe_n)   far_oe_n   <= #(COMMAND_PATH) sram_oe_n;
+
+    assign hub_drives = dut.g_sram_dq[0].dq_tristate == 1'b0;
+
+    for (genvar index = 0; index < 36; index++) begin : g_hub_word
+        assign hub_word[index] = dut.g_sram_dq[index].dq_out;
+    end
+
+    always @(hub_drives)     far_hub_drives   <= #(TRISTATE_PATH) hub_drives;
+    always @(hub_word)       far_hub_word     <= #(DATA_PATH) hub_word;
+    always @(sram.enabled)   near_sram_drives <= #(INPUT_PATH) sram.enabled;
+    always @(sram.dq_out)    near_sram_word   <= #(INPUT_PATH) sram.dq_out;
+
+    assign far_dq  = far_hub_drives ? far_hub_word : 36'bz;
+    assign sram_dq = near_sram_drives ? near_sram_word : 36'bz;
+
+    sram_1mx36 #(
+        .CHECK_BUS(1'b1)
+    ) sram (
+        .CLK(far_clk),
+        .A(far_a),
+        .DQ(far_dq),
+        .BW_N(far_bw_n),
+        .CE_N(far_ce_n),
+        .WE_N(far_we_n),
+        .ADV_LD(far_adv_ld),
+        .OE_N(far_oe_n)
     );
 
     // SRAM BUS
-    // Once the SRAM's read data is valid, DQ must equal it. A difference means the hub is
-    // still driving the bus, and in Verilator the two drivers merge silently.
+    // At the SRAM's pins the hub's drivers and the SRAM's must never be on together.
     int sram_conflicts = 0;
 
-    always @(negedge sram_clk)
-        if (sram.driving && sram_oe_n == 1'b0 && sram_dq !== sram.dq_out)
+    always @(far_hub_drives or sram.enabled)
+        if (far_hub_drives && sram.enabled)
             sram_conflicts++;
 
     // DEVICE UNDER TEST
@@ -630,7 +670,7 @@ module tb_top;
                 for (int offset = 16'h46; offset <= 16'h49; offset++) read_register(base + offset);
             end
             check("sram_timing", sram.violations == 0 && sram_conflicts == 0,
-                  $sformatf("%0d setup, hold or bus errors, %0d read cycles with DQ driven by the hub too",
+                  $sformatf("%0d setup, hold or bus errors, %0d turn-ons with both drivers on at the SRAM",
                             sram.violations, sram_conflicts));
         end
 

@@ -1,0 +1,2 @@
+# expect: the figures table header is
+s/     - Model parameter/     - Parameter/

@@ -1,0 +1,2 @@
+# expect: TH is 400 ps in
+s/parameter int TH = 400,/parameter int TH = 500,/
