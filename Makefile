@@ -29,7 +29,7 @@ include mk/faults.mk
 all: test
 
 # CI entry point, named in README.md
-test: tools-check lint unit-test pins-check pins-test crossings-test cmodel-test top-smoke synth pack faults
+test: tools-check lint unit-test pins-check pins-test crossings-test cmodel-test top-smoke synth pack io-cells faults
 	@echo "make test: all stages passed"
 
 UNIT_TESTS := lib-test prims-test mac-test qm-test disp-test cam-test regs-test sup-test sep-test frag-test

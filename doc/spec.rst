@@ -170,7 +170,7 @@ The feedback output of PLL UL is CLKOP, and it is never stepped. The display ali
      - primary
      - queue manager, SRAM controller
    * - clk_sram
-     - 83.33 MHz, 5.25 ns after clk_q (CLKOS3_CPHASE 7, FPHASE 5), the phase that the SRAM budget in :doc:`io_timing` derives
+     - 83.33 MHz, 8.0 ns after clk_q (CLKOS3_CPHASE 9, FPHASE 0), the phase that the SRAM budget in :doc:`io_timing` derives
      - PLL UR CLKOS3
      - primary
      - SRAM clock forwarding

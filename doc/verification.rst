@@ -188,7 +188,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - recovery link N
      - With ``+check_recovery_us``, the time from each serializer lock return or camera clock restart on the link to the next frame delivered there in either direction is printed and must be within the bound
    * - register_id, sram_timing
-     - ID reads 0x7654_0001 with status OK. The SRAM model saw no setup, hold or bus error, and in every read cycle DQ equals the SRAM's read data at the falling edge of sram_clk, so the hub never drives the bus over a read.
+     - ID reads 0x7654_0001 with status OK. The SRAM model saw no setup, hold or bus error with the assumed part figures of :doc:`io_timing`, and the board model saw no time at which the hub and the SRAM both drove DQ at the SRAM's pins.
    * - ser_lock mid-fragment link N
      - the serializer lock was dropped while a data fragment was on the port
    * - EVENT flushes link N, reset DOMAIN flushes
