@@ -72,6 +72,7 @@ void Receiver::finish_header() {
         state_ = Parse::skip;
         return;
     }
+    fixed_used_ = -1;
     listener_.on_header(header_);
     body_words_ = payload_words(dir_, header_.length);
     body_bytes_ = 0;
@@ -162,9 +163,10 @@ void Receiver::data_fragment(const Header& header, const uint8_t* body) {
         return;
     }
     int allocated = credits_for(int(state.bytes.size()));
+    int judged = (fixed_used_ >= 0 ? fixed_used_ : used_credits_) + allocated - state.allocated;
     used_credits_ += allocated - state.allocated;
     state.allocated = allocated;
-    if (used_credits_ > config_.window) {
+    if (judged > config_.window) {
         counters_.buffer_overruns++;
         drop_partial(cls, DropReason::overrun);
         return;
@@ -329,6 +331,18 @@ int Receiver::restart_buffer(int cls) {
     }
     drop_partial(cls, DropReason::reset);
     return lost;
+}
+
+// A line start inside a data fragment of the given epoch. The reassembler judges the header
+// and drops the frame at the cut, where the parser alone leaves it to the next fragment.
+void Receiver::cut_at_line(uint8_t epoch) {
+    if (state_ != Parse::body || header_.type != MsgType::data || header_.epoch != epoch) return;
+    if (header_.cls >= kUsedClasses) return;
+    Header header = header_;
+    header.eof = false;
+    data_fragment(header, body_);
+    ClassState& state = classes_[header.cls];
+    if (state.assembling && state.frame == header.frame) drop_partial(header.cls, DropReason::sequence);
 }
 
 int Receiver::waiting(int cls) const {

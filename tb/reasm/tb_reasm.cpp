@@ -28,9 +28,6 @@ Tick ms(double value) { return us(value * 1000.0); }
 constexpr int kMaxClasses = 3;
 constexpr int kDelay = 6;          // camera words between the wire taps and both receivers
 constexpr int kSettle = 64;        // camera clocks of unchanged model state before a comparison
-// The FIFO returns released space to its write side at one word per clk_eth, so a 1522-byte
-// frame (381 words) takes about 128 camera clocks to reach wr_free after its release.
-constexpr int kReleaseWait = 192;  // camera clocks the model waits for the RTL to retire a release
 constexpr int kLongestFrame = 1536;
 
 // OPTIONS
@@ -57,6 +54,7 @@ struct Options {
     int pcam_resets = 0;
     int eth_resets = 0;
     bool long_exact = false;
+    int trace = -1;                    // class whose fragments and retire state are printed
     std::vector<std::string> expect;
 };
 
@@ -105,6 +103,7 @@ Options parse(int argc, char** argv) {
         else if (arg == "--pcam-resets") options.pcam_resets = std::atoi(value().c_str());
         else if (arg == "--eth-resets") options.eth_resets = std::atoi(value().c_str());
         else if (arg == "--long-exact") options.long_exact = true;
+        else if (arg == "--trace") options.trace = std::atoi(value().c_str());
         else if (arg == "--expect") options.expect.push_back(value());
         else if (arg.rfind("+verilator", 0) == 0) continue;
         else {
@@ -478,7 +477,6 @@ int main(int argc, char** argv) {
 
     // counters of the model since the last pclk_cam reset
     Counters base;
-    uint64_t lost_committed[kMaxClasses] = {};
 
     // EVENTS
     std::uniform_real_distribution<double> when(0.15, 0.85);
@@ -548,7 +546,7 @@ int main(int argc, char** argv) {
         link.at(start, [&, end] { bench.paused_until = std::max(bench.paused_until, end); pauses_made++; });
         switch (pause_kind[i]) {
         case 1: link.at(middle, [&, end] { hub_flush(end); }); break;
-        case 2: link.at(middle, [&, end] { lock_loss(end, us(150)); }); break;
+        case 2: link.at(start + pause_length / 4, [&, end] { lock_loss(end, us(150)); }); break;
         case 3: link.at(middle, [&, end] { double_flush(end, 0); }); break;
         case 4: link.at(start + pause_length / 8, [&, end] { overrun(end); }); break;
         default: break;
@@ -570,11 +568,11 @@ int main(int argc, char** argv) {
         }
     }
 
-    // Resets are requested at fixed times. The reader finishes its frame and holds, and the
-    // reset itself waits for the conditions below.
+    // Resets are requested at fixed times and wait for the conditions below. For a clk_eth
+    // reset the reader finishes its frame and holds.
     int pcam_requests = 0, eth_requests = 0;
     for (int i = 0; i < options.pcam_resets; ++i)
-        link.at(stop * (2 * i + 1) / (2 * options.pcam_resets + 1), [&] { pcam_requests++; bench.hold++; });
+        link.at(stop * (2 * i + 1) / (2 * options.pcam_resets + 1), [&] { pcam_requests++; });
     for (int i = 0; i < options.eth_resets; ++i)
         link.at(stop * (2 * i + 2) / (2 * options.eth_resets + 2), [&] { eth_requests++; bench.hold++; });
 
@@ -657,6 +655,8 @@ int main(int argc, char** argv) {
     int64_t eth_flush_step = -1;
     uint64_t eth_resets_made = 0;
     int64_t quiet_from = -1;           // step from which comparisons are allowed again
+    bool last_lv = false;
+    bool discard_releases = false;
     Tick hold_since = 0;
     int last_hold = 0;
 
@@ -673,6 +673,10 @@ int main(int argc, char** argv) {
     uint64_t compare_errors = 0;
     uint64_t grant_low = 0;
     uint64_t held_count_seen = 0;
+    int trace_rtl = -1;
+    bool trace_mid = false;
+    uint32_t delivered_prev[kMaxClasses] = {};
+    bool header_seen = false;
 
     auto model_state = [&] {
         UpState state = expected;
@@ -686,6 +690,7 @@ int main(int argc, char** argv) {
 
     auto release_to_model = [&](Released& frame) {
         have_delivery = false;
+        if (frame.cls == options.trace) std::printf("trace %" PRId64 ": release of %zu bytes\n", step, frame.bytes.size());
         if (!model.deliver_class(frame.cls)) {
             frame_errors++;
             error("class %d frame of %zu bytes (tag %" PRIu64 ") released, and the model holds none", frame.cls,
@@ -737,12 +742,12 @@ int main(int argc, char** argv) {
             // the RTL loses its whole upstream state, and the model's receiver does the same
             model.lose_state();
             base = link.hub.counters();
-            std::fill(lost_committed, lost_committed + kMaxClasses, 0);
             std::fill(expected.seen, expected.seen + kMaxClasses, kNoFrame);
             expected.known = false;
             saw_begin = false;
             sample_next();
             pcam_resets_made++;
+            discard_releases = true;
         }
         if (step == pcam_cut_step) {
             // The first fragment after the release finds the FIFO still restarting, so its frame
@@ -762,7 +767,10 @@ int main(int argc, char** argv) {
                 sample_next();
                 link.hub.flush(FlushCause::reset);
             }
-            bench.hold--;
+            if (options.trace >= 0)
+                std::printf("trace %" PRId64 ": flush after a reset, run %d, waiting %d/%d\n", step, int(run_state()),
+                            model.waiting(0), model.waiting(1));
+            if (step == eth_flush_step) bench.hold--;
         }
 
         // RTL INPUTS
@@ -780,13 +788,15 @@ int main(int argc, char** argv) {
 
         CameraWord word = out;
         if (!wire_ok) word.data = 0;
+        if (word.lv && !last_lv && link.hub.state() != HubState::down) model.cut_at_line(epoch);
+        last_lv = word.lv;
         if (model_zero_left > 0) {
             model_zero_left--;
             out.data = 0;
         }
 
-        // Resets wait until the reader is idle with nothing pending, and then the pclk_cam
-        // reset until the next marked header, the clk_eth reset until an active line
+        // The pclk_cam reset waits for the next marked header. The clk_eth reset waits until the
+        // reader is idle with nothing pending and for an active line.
         bool pending_empty = true;
         for (auto& list : pending) pending_empty = pending_empty && list.empty();
         if (bench.hold != last_hold) {
@@ -795,19 +805,25 @@ int main(int argc, char** argv) {
         }
         bool calm = bench.hold > 0 && link.now() - hold_since > us(3) && bench.reader_idle() && pending_empty &&
                     bench.released.empty() && !bench.in_eth_reset() && pcam_reset_step < step && run_state();
-        if (pcam_requests > 0 && calm && !pcam_armed && pcam_flush_step < step) {
+        // The reader keeps reading for a pclk_cam reset, because a held reader stops the credits
+        // that the sender needs for the marked header.
+        if (pcam_requests > 0 && !pcam_armed && pcam_flush_step < step && pcam_reset_step < step && run_state() &&
+            !bench.in_eth_reset() && bench.hold == 0) {
             pcam_armed = true;
             pcam_requests--;
         }
         int h = link.camera_.h();
-        if (eth_requests > 0 && calm && !pcam_armed && link.camera_.v() < 790 && h > 60 && h < 300 &&
-            eth_flush_step < step) {
+        // The clk_eth reset also waits for a committed frame, so that the restart finds one waiting
+        bool frame_waiting = model.waiting(0) + model.waiting(1) > 0;
+        if (eth_requests > 0 && calm && frame_waiting && !pcam_armed && link.camera_.v() < 790 && h > 60 &&
+            h < 300 && eth_flush_step < step) {
             eth_requests--;
             bench.reset_eth(24);
-            for (int c = 0; c < kUsedClasses; ++c) lost_committed[c] += model.restart_buffer(c);
-            eth_flush_step = step + 400;
+            for (int c = 0; c < kUsedClasses; ++c) model.restart_buffer(c);
+            // The reader stays held for five lines, so that frames wait at the flush and are held
+            eth_flush_step = step + 8000;
             eth_resets_made++;
-            quiet_from = step + 500;
+            quiet_from = step + 8100;
         }
 
         bench.eth_until(link.now());
@@ -825,7 +841,6 @@ int main(int argc, char** argv) {
         if (in_reset) quiet_from = pcam_reset_step + 60;
 
         // RELEASES
-        // A release reaches the model when the RTL's retire state moves, or after kReleaseWait
         while (!bench.released.empty()) {
             Released frame = std::move(bench.released.front());
             bench.released.pop_front();
@@ -846,33 +861,61 @@ int main(int argc, char** argv) {
             }
             pending[frame.cls].push_back(std::move(frame));
         }
+        // Frames released before the read side saw a pclk_cam reset left with the RTL's state,
+        // and the model dropped them in lose_state.
+        if (discard_releases) {
+            for (auto& list : pending) list.clear();
+            if (top->tx_in_reset) discard_releases = false;
+        }
+        // Each step of frames_delivered[c] is one frame that left the RTL's buffer, in the order its
+        // class was read, and it reaches the model in the same step.
         UpState rtl = rtl_state(top, classes);
-        bool fired = false;
+        uint32_t delivered_now[kMaxClasses] = {top->frames_delivered_0, top->frames_delivered_1,
+                                               top->frames_delivered_2};
         for (int c = 0; c < kUsedClasses; ++c) {
-            if (pending[c].empty()) continue;
-            if (rtl.retired[c] != rtl_prev.retired[c] || bench.cam_cycle - pending[c].front().cam_cycle >= kReleaseWait) {
+            if (delivered_now[c] < delivered_prev[c]) delivered_prev[c] = 0;
+            for (; delivered_prev[c] < delivered_now[c]; ++delivered_prev[c]) {
+                if (pending[c].empty()) {
+                    frame_errors++;
+                    error("step %" PRId64 ": class %d frame left the RTL's buffer before it was released", step, c);
+                    continue;
+                }
                 release_to_model(pending[c].front());
                 pending[c].pop_front();
-                fired = true;
             }
         }
-        if (!fired && rtl.held_count != rtl_prev.held_count) {
-            int oldest = -1;
-            for (int c = 0; c < kUsedClasses; ++c)
-                if (!pending[c].empty() && (oldest < 0 || pending[c].front().cam_cycle < pending[oldest].front().cam_cycle))
-                    oldest = c;
-            if (oldest >= 0) {
-                release_to_model(pending[oldest].front());
-                pending[oldest].pop_front();
-            }
-        }
+
+        // The RTL judges the window at a data header with the releases that have reached the
+        // model by this step, and the model takes the same figure at the end of the body.
+        if (header_seen) model.fix_window();
+        uint32_t frag = top->frag_seen;
+        header_seen = (frag >> 31 & 1) && (frag >> 30 & 1);
         rtl_prev = rtl;
 
         // SETTLED COMPARISON
         UpState now_model = model_state();
+        if (options.trace >= 0) {
+            int c = options.trace;
+            uint32_t f = top->frag_seen;
+            if ((f >> 31 & 1) && int(f >> 24 & 3) == c)
+                std::printf("trace %" PRId64 ": header cur %d sof %d eof %d seq %d frame %d length %d\n", step,
+                            int(f >> 30 & 1), int(f >> 29 & 1), int(f >> 28 & 1), int(f >> 16 & 255),
+                            int(f >> 8 & 255), int(f & 127));
+            if (model.mid_fragment() != trace_mid) std::printf("trace %" PRId64 ": model mid %d\n", step, !trace_mid);
+            trace_mid = model.mid_fragment();
+            if (f >> 27 & 1) std::printf("trace %" PRId64 ": end\n", step);
+            if (f >> 26 & 1) std::printf("trace %" PRId64 ": cut\n", step);
+            if (now_model.retired[c] != model_prev.retired[c] || now_model.epoch != model_prev.epoch)
+                std::printf("trace %" PRId64 ": model retired %d epoch %d next %d\n", step, now_model.retired[c],
+                            now_model.epoch, model.next_frame(c));
+            if (rtl.retired[c] != trace_rtl) std::printf("trace %" PRId64 ": rtl retired %d\n", step, rtl.retired[c]);
+            trace_rtl = rtl.retired[c];
+        }
         pending_empty = true;
         for (auto& list : pending) pending_empty = pending_empty && list.empty();
-        if (now_model == model_prev && pending_empty && step >= quiet_from) stable++;
+        // The RTL judges a data header when it arrives and the model at the end of the body, so
+        // the two are compared only between fragments.
+        if (now_model == model_prev && pending_empty && step >= quiet_from && !model.mid_fragment()) stable++;
         else stable = 0;
         model_prev = now_model;
         if (stable >= kSettle) {
@@ -893,7 +936,10 @@ int main(int argc, char** argv) {
     // DRAIN
     // The sources have stopped. The link runs until the model holds nothing, the sender has
     // nothing left and the RTL's FIFOs are empty.
+    // Frames still queued in the module are withdrawn, because the sender's backlog under the
+    // full load takes longer than the drain to send.
     bench.paused_until = 0;
+    link.withdraw_queued();
     Tick limit = link.now() + ms(30);
     bool drained = false;
     while (link.now() < limit) {
@@ -960,7 +1006,7 @@ int main(int argc, char** argv) {
     for (int c = 0; c < classes; ++c) {
         uint64_t model_count = 0;
         if (c < kUsedClasses)
-            model_count = hub.frames_delivered[c] - base.frames_delivered[c] + lost_committed[c] + model.waiting(c);
+            model_count = hub.frames_delivered[c] - base.frames_delivered[c] + model.waiting(c);
         static const char* names[] = {"frames_delivered[0]", "frames_delivered[1]", "frames_delivered[2]"};
         counts.push_back({names[c], rtl_delivered[c], model_count});
     }
@@ -976,9 +1022,17 @@ int main(int argc, char** argv) {
         check(count.rtl == count.model, "%s: rtl %" PRIu64 ", model %" PRIu64, count.name, count.rtl, count.model);
 
     // Frames over 1,536 bytes. The source takes the sizes of its list in turn.
+    // The frames withdrawn at the drain are the last of their class that the source made.
     uint64_t long_sent = 0;
-    uint64_t frames_made = link.board.sent_count(kUp, 0) + link.board.sent_count(kUp, 1);
-    for (uint64_t k = 0; k < frames_made; ++k) long_sent += options.sizes[k % options.sizes.size()] > kLongestFrame;
+    uint64_t made[kUsedClasses] = {link.board.sent_count(kUp, 0), link.board.sent_count(kUp, 1)};
+    uint64_t kept[kUsedClasses];
+    for (int c = 0; c < kUsedClasses; ++c) kept[c] = made[c] - link.module.counters().frames_withdrawn[c];
+    uint64_t index[kUsedClasses] = {};
+    for (uint64_t k = 0; k < made[0] + made[1]; ++k) {
+        int c = options.classes[k % options.classes.size()];
+        if (c < kUsedClasses && index[c]++ < kept[c])
+            long_sent += options.sizes[k % options.sizes.size()] > kLongestFrame;
+    }
     if (options.long_exact)
         check(top->dropped_length == long_sent, "dropped_length %u, frames over %d bytes sent %" PRIu64,
               top->dropped_length, kLongestFrame, long_sent);

@@ -49,6 +49,7 @@ module tb_reasm #(
     output logic [31:0] held_returned,
 
     output logic        probe_seen,           // separator probe, for the log
+    output logic [31:0] frag_seen,            // fragment events, for --trace
     output logic [7:0]  config_classes,
     output logic [7:0]  config_window
 );
@@ -109,6 +110,8 @@ module tb_reasm #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     assign probe_seen = probe_valid;
+    assign frag_seen  = {frag_start, frag_current, frag_sof, frag_eof, frag_end, frag_cut, frag_class,
+                         frag_seq, frag_frame, 1'b0, frag_length};
 
     // REASSEMBLER
     logic [CLASSES-1:0]        class_valid, class_ready, class_release, class_in_reset;

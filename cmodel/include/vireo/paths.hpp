@@ -215,6 +215,8 @@ public:
     int restart_buffer(int cls);
     int waiting(int cls) const;
     uint8_t next_frame(int cls) const { return classes_[cls].next_frame; }
+    void cut_at_line(uint8_t epoch);
+    void fix_window() { fixed_used_ = used_credits_; }
 
 private:
     enum class Parse { idle, header, body, skip };
@@ -266,6 +268,7 @@ private:
     int used_credits_ = 0;
     int held_credits_ = 0;
     uint16_t held_count_ = 0;
+    int fixed_used_ = -1;              // credits in use when a testbench fixed the window check
 
     std::deque<Complete> forward_;
     Tick now_ = 0;

@@ -1,0 +1,1 @@
+s/ \&\& act_frame != sel_foreign;/;/
