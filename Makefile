@@ -17,6 +17,8 @@ include mk/disp.mk
 include mk/cam.mk
 include mk/regs.mk
 include mk/sep.mk
+include mk/reasm.mk
+include mk/reasm_tb.mk
 include mk/frag.mk
 include mk/top.mk
 include mk/cmodel.mk
@@ -32,7 +34,7 @@ all: test
 test: tools-check lint unit-test pins-check pins-test crossings-test cmodel-test top-smoke synth pack io-cells faults
 	@echo "make test: all stages passed"
 
-UNIT_TESTS := lib-test prims-test mac-test qm-test disp-test cam-test regs-test sup-test sep-test frag-test
+UNIT_TESTS := lib-test prims-test mac-test mac-tx-test qm-test disp-test cam-test regs-test sup-test sep-test reasm-test frag-test
 
 # the unit benches are independent, so they run four at a time
 unit-test:
