@@ -74,7 +74,20 @@ def main():
 
     # SOURCES
     # memo: net name -> list of (source cell name, domain, levels, route delay along the path in ps)
+    # Each source appears once per net with its deepest and slowest path. Keeping every path
+    # instead grows with the reconvergence of the cone, and the CRC cones of the upstream units
+    # took the check past 26 GB.
     memo = {}
+
+    def merged(paths):
+        worst = {}
+        for source, domain, levels, delay in paths:
+            known = worst.get(source)
+            if known is None:
+                worst[source] = (source, domain, levels, delay)
+            else:
+                worst[source] = (source, domain, max(levels, known[2]), max(delay, known[3]))
+        return list(worst.values())
 
     def sources(net, depth):
         key = net_name(net)
@@ -109,6 +122,7 @@ def main():
                         hop = ctx.getNetinfoRouteDelay(upstream, user)
                 for source, domain, levels, delay in sources(upstream, depth + 1):
                     found.append((source, domain, levels + 1, delay + hop))
+            found = merged(found)
         memo[key] = found
         return found
 
