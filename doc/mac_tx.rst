@@ -8,7 +8,7 @@ Data frames
 
 Frames come from the reassembler's class FIFOs in the frame word format of :doc:`units`, already carrying their FCS, which the reassembler has checked. At every frame boundary the transmitter takes the lowest class whose ``tx_valid`` is high, so express goes ahead of bulk, and a frame is never interrupted for another class.
 
-A frame goes out as seven bytes 0x55, the SFD 0xD5, the frame bytes MSB first from each word, and at least 12 idle bytes of inter-frame gap. Frames shorter than 60 bytes plus FCS cannot come from the reassembler, so data frames are not padded. ``tx_release`` of the class is pulsed with the read of the frame's last word, which is when the reassembler retires it.
+A frame goes out as seven bytes 0x55, the SFD 0xD5, the frame bytes MSB first from each word, and at least 12 idle bytes of inter-frame gap. Frames shorter than 60 bytes plus FCS cannot come from the reassembler, so data frames are not padded. ``tx_release`` of the class is pulsed on the clk_eth edge after the one that loads the frame's last byte into the pin registers, which is when the reassembler retires it. A frame that a reset or a FIFO restart cuts before then has not been released, so the reassembler counts it with the frames that the restart drops, and no frame leaves the hub uncounted.
 
 The transmitter reads one word every four bytes and keeps two words ahead, so a FIFO that shows the frame at the writer's pace (one word per pclk_cam) never runs dry in a frame. Two cases can still end a frame early:
 
@@ -120,7 +120,7 @@ Decisions
 These points are not fixed by the sections above. Each is settled the way a user of the hub would expect, and the RTL follows them.
 
 - A word is due when the word ahead of it has sent its last byte. The reader takes the next word as soon as the word ahead has moved into the shifter, so ``tx_valid`` must be high in one of the cycles in which the first three bytes of the word ahead go out. Otherwise the TX_ER byte takes the place of the first byte of the missing word.
-- A restart aborts the frame only while its last word has not been read. Once the last word has been read and released, the whole frame is held in the transmitter and is sent to its end, because the reassembler has already retired it and would not count it as lost.
+- A restart aborts a data frame at any point until its last byte is in the pin registers, also after its last word has been read, because the frame is not released before then and the reassembler counts it as lost to the restart. The tail of an underrun frame, which is already ended with TX_ER, is released as it is read, so the underrun is counted by ``cnt_aborted`` alone.
 - A restart during the preamble of a data frame also ends it with the TX_ER byte, because TX_EN is already high.
 - While the rest of an underrun frame is read and dropped, PAUSE frames can still be sent, but no data frame starts. A drain that waits on a stopped pclk_cam_n ends at the FIFO restart that follows.
 - Every frame, aborted or not, is followed by at least 12 idle bytes. TXD is zero in the gap and during the TX_ER byte.

@@ -114,6 +114,7 @@ module mac_tx #(
 
   // READ PORT
   logic read_enable;
+  logic data_on_wire;
   logic take;
   logic take_last;
   logic restart;
@@ -126,11 +127,18 @@ module mac_tx #(
   assign read_word   = tx_data[frame_class];
   assign take        = read_enable && tx_valid[frame_class];
   assign take_last   = take && read_word[35];
-  assign restart     = reader != R_IDLE && tx_in_reset[frame_class];
+  assign restart     = (reader != R_IDLE || data_on_wire) && tx_in_reset[frame_class];
+
+  // RELEASE
+  // A data frame returns its space once its last byte is in the pin registers, so a frame that
+  // a reset or a restart cuts on the wire is still in its FIFO and is counted by the reassembler.
+  // The tail of an underrun frame, already ended with TX_ER, is released as it is read.
+  logic [CLASSES-1:0] release_sent;
 
   for (genvar index = 0; index < CLASSES; index++) begin : g_port
     assign tx_ready[index]   = read_enable && frame_class == class_t'(index);
-    assign tx_release[index] = tx_ready[index] && tx_valid[index] && tx_data[index][35];
+    assign tx_release[index] = release_sent[index]
+                               || (reader == R_DRAIN && take_last && frame_class == class_t'(index));
   end
 
   // FRAME DECODE
@@ -156,7 +164,17 @@ module mac_tx #(
                          || (wire_state == W_PREAMBLE && !frame_is_pause
                              && preamble_count == 3'd7 && !shift_valid));
   assign shift_load = next_valid && (!shift_valid || (word_end && !shift_last));
-  assign abort      = (restart && reader == R_SEND) || underrun;
+  assign abort      = (restart && reader != R_DRAIN) || underrun;
+
+  assign data_on_wire = wire_state == W_DATA || (wire_state == W_PREAMBLE && !frame_is_pause);
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth)
+      release_sent <= '0;
+    else
+      for (int index = 0; index < CLASSES; index++)
+        release_sent[index] <= frame_end && !abort && frame_class == class_t'(index);
+  end
 
   // WIRE SEQUENCE
   always_ff @(posedge clk_eth or posedge rst_eth) begin
