@@ -71,13 +71,15 @@ Interface
      - link events, applied in the call
    * - ``counters()``, ``state()``, ``epoch()``, ``credits()``
      - observation
+   * - ``EndConfig::up_state_clocks``
+     - hub only: clk_pix from a new epoch until the controller sees the receiver's state of it (1 by default, the least the RTL allows). Until then the hub sends no request and its credit messages carry 255 and 0.
 
 ``Link`` in ``vireo/link.hpp`` is the harness used by the tests and runs. It generates the 720p60, 1080p30 and 800p30 rasters, the traffic sources with a 26 us pause reaction, bit errors at a given rate on the tunnel words, and the scoreboard. ``FragmentTap`` follows the fragments on one wire so that a test can flip a bit in a chosen word of a chosen message.
 
 Counters
 --------
 
-Every end counts fragments, probes, credit and resync messages sent, header errors, body CRC errors, stale messages, sequence breaks, frames and bytes delivered per class, buffer overruns and held frames returned. Frames dropped are counted per class by reason (FCS, sequence, missing, flush, stale, reset, overrun) at the receiving end, and ingress drops at the sending end. The harness checks at the end of every run that each class's sent frames equal delivered frames plus these counts.
+Every end counts fragments, probes, credit and resync messages sent, header errors, body CRC errors, stale messages, sequence breaks, frames and bytes delivered per class, buffer overruns and held frames returned. Frames dropped are counted per class by reason (FCS, sequence, missing, flush, stale, reset, overrun) at the receiving end. The sending end counts ingress drops, frames taken back unsent by the harness and frames lost at a flush (``frames_lost_at_flush``, below). The harness checks at the end of every run that each class's sent frames equal delivered frames plus these counts, exactly.
 
 What bit-exact covers
 ---------------------
@@ -106,9 +108,12 @@ These points are not settled by :doc:`tunnel`, and the model takes them as follo
 - Frame number 255 is handled by plain modulo-256 arithmetic, as the frame before 0. Reading 255 as a special "none" deadlocks a full window: with a 48-credit window and 1045-byte frames, a credit message that retires frames 254 and 255 together is ignored and nothing else can be sent.
 - A flush lets the fragment on the wire finish. A reset of an end's tunnel state cuts it, and the far end fills the tail with whatever words follow.
 - A frame is admitted (credits reserved) at the first free blank word where its class is considered. A frame admitted but not started at a flush stays queued and is sent in the new epoch.
-- The hub sends credit messages in LEARN, RESYNC and RUN, and applies received credit messages only in RUN, because the acknowledge sets the credit count and would overwrite any count taken before it.
+- The hub sends credit messages in RESYNC and RUN, and applies received credit messages only in RUN, because the acknowledge sets the credit count and would overwrite any count taken before it.
 - After a reset the module takes the epoch of the first hub header that is not a resync request, sends flush requests, and drops received data until it adopts a request.
-- Dropped frames are counted once, at the receiver. A partial frame dropped by a flush is counted there. So is a first fragment cut by a lock loss or reset, because the rest of that frame arrives without a start. Frames of another epoch, or received while the end has no epoch, are counted once per frame number. The sender's abandoned-frame count is kept for the register but is not part of the accounting.
+- Dropped frames are counted once. A partial frame dropped by a flush is counted at the receiver. So is a first fragment cut by a lock loss or reset, because the rest of that frame arrives without a start. Frames of another epoch, or received while the end has no epoch, are counted there once per frame number. The sender's abandoned-frame count is kept for the register but is not part of the accounting.
+- A frame of which nothing reached the receiver before a flush is counted by its sender, as :doc:`tunnel` describes. The receiver records per class the last frame number it saw (``next_frame - 1``) at each epoch change, and the hub's request and the module's acknowledge carry it in bytes 2 and 3, with 255 in byte 4. The sender keeps the number of the last frame it started in the epoch that ended, and counts at the resync message. The hub counts only when the epoch that ended reached RUN, and the module only when it had adopted that epoch, so a sender after a reset, after LEARN or after a flush in RESYNC counts nothing.
+- Three receiver rules keep that count exact in the tests, and :doc:`tunnel` does not state them. A data fragment of the epoch just before the receiver's own, with a frame number after the one the receiver names, is not counted at the receiver, because its sender counts it at the flush. Without this an upstream frame still on the wire when the hub flushes is counted by both ends. A receiver that has lost its state in a reset names the last number it counted since then, which includes the frames of the learnt epoch it dropped while waiting for a request. And the hub counts a first fragment cut by its link going down before it advances the epoch, so the cut frame is among the numbers it names.
+- A hub that learns its epoch after a reset restarts its held return count there. Held frames that leave between the reset and LEARN are already inside the grant. Counting them again puts the module's credits above the window, at 91 and 83 of 72 in ``restart_hub`` with seeds 9 and 13, and ``hub_restart_alone`` runs seed 9 for that reason.
 - Each class has a 4096-byte prefetch, and a frame takes ceil((n + 4) / 512) cells of the queue.
 - The probe interval of 80 us is 5940 clk_pix downstream and 3327 camera clocks upstream.
 
@@ -150,5 +155,5 @@ The last row is not reproduced. In the model a 1045-byte frame takes about 23 us
 Known limits
 ------------
 
-- A frame whose every fragment, or whose first fragment's header, is lost on the wire just before a flush is counted by neither end. The directed tests break the link inside a first fragment's body, where the receiver counts it.
+- Frames lost at a flush are counted as :doc:`tunnel` limits it. After a flush in RESYNC the frames lost at the first flush are not counted if the first acknowledge was lost, and a sender that lost its state in a reset counts nothing. A hub reset in RESYNC while the module still runs the epoch before makes the hub name 255 for that epoch, and the module then counts again frames that the hub had already delivered. No test covers this case.
 - Upstream, frames of 67 to about 80 bytes are the worst case (97.5 Mb/s), not 64-byte frames, because they need a second fragment with its own 4-word header for a few bytes.

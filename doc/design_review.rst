@@ -46,7 +46,7 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - A header CRC error discards the EOF fragment of a bulk frame holding 24 credits. Bulk stops, express goes on, and the link runs at about 200 Mb/s because the probe fired only when the sender was blocked.
      - serious
      - A probe is sent whenever the oldest reservation is older than 80 us, naming per class the last frame whose EOF was sent. The receiver drops and retires every partial or missing frame up to it.
-     - Murphi tunnel model. C++ model directed test of a lost EOF with the other class flowing, and the fragmenter bench's lost_bulk_eof case. Top-level scenario R7 corrupts the EOF header of the last bulk frame sent on link 0, and the first probe retires it within 160 us. In that run the corrupted EOF comes after the traffic stops, so the top level does not show the probe with express still flowing.
+     - Murphi tunnel model. C++ model directed test of a lost EOF with the other class flowing, and the fragmenter bench's lost_bulk_eof case. Top-level scenario R7 sends one last bulk frame on link 0, corrupts its EOF header and then sends express alone at 0.4 of 1 Gb/s for 200 us. A probe must retire the frame and the far end's credit message must return it within 160 us of the loss (the 80 us probe time and one 80 us credit loop), express frames must be delivered in the 200 us after the loss, and bulk frames sent after it must be delivered. In the last run the return came 64.1 us after the loss, with 10 express frames in the 200 us and 26 later bulk frames delivered. The planted run planted_no_probe, whose probes fail their body CRC at the far end, fails that check.
    * - R8
      - 65-byte frames need 17 data words and a header word, so six streams at 300 Mb/s load the SRAM to 75%, not 72%. The capacity figure relied on reads taking 99% of the SRAM in aligned vertical blanking.
      - minor

@@ -37,10 +37,10 @@ The ports are those of :doc:`units`, section "Fragmenter and video merger", with
      - in
      - 1
      - the separator's message FIFO is restarting. Its rise is a flush cause, because it follows a pclk_cam reset.
-   * - up_retired, up_held_count, up_grant, up_valid
+   * - up_retired, up_held_count, up_grant, up_valid, up_epoch, up_seen
      - in
-     - [CLASSES] x 8, 16, 7, 1
-     - upstream credit state. The retired numbers and the held count are registered on every cycle with up_valid high. up_grant is read directly on the edge that starts a new epoch, since it comes from a register of the crossing. In the top they are tied to 255, 0, 72 and 1 until the reassembler exists.
+     - [CLASSES] x 8, 16, 7, 1, 2, [CLASSES] x 8
+     - upstream credit state of the reassembler and the epoch it belongs to. A state is current on an edge with up_valid high and up_epoch equal to the controller's epoch, except the edge that starts the epoch (rules below). In the top up_epoch is the controller's own link_epoch and the others are tied to 255, 0, 72, 1 and 255 until the reassembler exists.
    * - link_usable, flush_cause
      - in
      - 1, 1
@@ -55,7 +55,7 @@ The ports are those of :doc:`units`, section "Fragmenter and video merger", with
      - one-cycle pulse on the cycle after every new epoch and after the release of rst_pix, for the separator's sequence state
    * - count_*
      - out
-     - 32 each
+     - 32 each, or [CLASSES] x 32
      - counters, table below
 
 Received message format
@@ -95,14 +95,14 @@ A decision is taken on every blank word with no fragment on the wire. The first 
      - Sampled on
      - Applied on
      - First decision that sees it
-   * - up_retired, up_held_count (with up_valid)
+   * - up_retired, up_held_count (a current state)
      - edge e
      - edge e
      - the word sampled on edge e
-   * - up_grant
-     - the edge that starts a new epoch
-     - that edge
-     - the requests of that epoch
+   * - up_grant, up_seen (the first current state of an epoch)
+     - edge e, at least one edge after the epoch started
+     - edge e
+     - the requests of that epoch, from the word sampled on edge e
    * - flush_cause, link_usable, rise of rx_in_reset
      - edge e
      - edge e + 1
@@ -168,17 +168,29 @@ The controller follows :doc:`tunnel` and the changes in :doc:`tunnel_model`. In 
      - link_usable high: to LEARN if the state was lost, else RESYNC
    * - LEARN
      - idle words
-     - any rx_msg word (header-only or full) with epoch Em: epoch Em + 1, new epoch, grant from up_grant, to RESYNC
+     - any rx_msg word (header-only or full) with epoch Em: epoch Em + 1, new epoch, to RESYNC
    * - RESYNC
-     - a request (epoch, grant) in the first slot of each gap, credit messages
-     - acknowledge of its epoch: credits = grant of the acknowledge, to RUN. Flush request of its epoch: the epoch advances, stays in RESYNC.
+     - once the grant is taken, a request (epoch, grant, last frames seen) in the first slot of each gap, and credit messages
+     - acknowledge of its epoch: frames lost at the flush counted, credits = grant of the acknowledge, to RUN. Flush request of its epoch: the epoch advances, stays in RESYNC.
    * - RUN
      - data, credit messages, probes
      - a flush cause (flush_cause, a prefetch restart, a restart of the message FIFO, a flush request of its epoch): the epoch advances, to RESYNC. link_usable low: the epoch advances, to DOWN.
 
 Any state but DOWN goes to DOWN when link_usable is low. A flush cause outside RUN changes nothing here, because the partial frames it drops are on the receiving side. Messages are ignored in DOWN. Credit messages are applied only in RUN and only with the current epoch. Non-resync messages of another epoch are counted as stale.
 
-An epoch advance in RUN abandons the frame in progress of each class (counted in ``count_abandoned``), lets the fragment on the wire finish, and then drops the rest of that frame from the FIFO. A frame admitted but not started stays in its FIFO and is admitted again in the new epoch. The new epoch clears the ledger, the credits, the held count seen, the frame and sequence numbers, sets the last EOF numbers to 255 and the probe timer to expired, and takes the grant from ``up_grant``.
+An epoch advance in RUN abandons the frame in progress of each class (counted in ``count_abandoned``), lets the fragment on the wire finish, and then drops the rest of that frame from the FIFO. A frame admitted but not started stays in its FIFO and is admitted again in the new epoch. The new epoch clears the ledger, the credits, the held count seen, the frame and sequence numbers, and sets the last EOF numbers to 255 and the probe timer to expired.
+
+The grant and the last frames seen come from the reassembler's state of the new epoch:
+
+- A new epoch clears the grant-taken flag and sets the registered retired numbers to 255 and the held count to 0. The edge that starts the epoch ignores the up_* inputs, so only a state seen after the controller entered the epoch can count.
+- The first current state after that sets the grant from ``up_grant`` and the request's bytes 2 to 1 + CLASSES from ``up_seen``. Both stay fixed until the next new epoch. No request is sent before it.
+- Every current state sets the retired numbers and the held count of the credit messages. Until the first one the credit messages carry 255 and 0, the values at the start of an epoch.
+
+This is what the reassembler's ``up_epoch`` is for (:doc:`reassembler`, section "Epochs and held frames"). A state of the old epoch can still arrive through the crossing after the flush, and its grant does not leave out the frames that the new epoch finds held.
+
+Frames lost at a flush are counted as :doc:`tunnel` describes in "Counting dropped frames". Each class keeps ``last_started``, the number of the last frame whose first fragment it started, and it is kept through RESYNC. At the acknowledge that moves RESYNC to RUN the controller counts (last_started - named) modulo 256 frames into ``count_lost_at_flush``, where ``named`` is byte 2 + c of the acknowledge, when that difference is 1 to 127. ``last_started`` returns to 255 at that acknowledge, in LEARN and at a flush in RESYNC.
+
+A flag says whether ``last_started`` belongs to an epoch that ran. An advance from RUN sets it, and an advance from RESYNC, LEARN, the acknowledge and ``rst_pix`` clear it. Nothing is counted without it. The number 255 alone would not do this, because after a reset the module names the last frame it saw of its old epoch, and a number of 128 to 254 there would count frames that the module did receive.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -191,6 +203,8 @@ An epoch advance in RUN abandons the frame in progress of each class (counted in
      - EOF fragments started
    * - count_abandoned[c]
      - frames in progress dropped by an epoch advance
+   * - count_lost_at_flush[c]
+     - frames started in an epoch that a flush ended and never seen by the module, counted at the acknowledge
    * - count_credit, count_probe, count_resync
      - control messages started
    * - count_flushes
@@ -222,13 +236,13 @@ Resources and timing
    * - Resource
      - Count
    * - LUT4
-     - 3,565
+     - 3,666
    * - CCU2C
-     - 567
+     - 602
    * - PFUMX, L6MUX21
-     - 496, 66
+     - 673, 93
    * - TRELLIS_FF
-     - 2,189
+     - 2,344
    * - DP16KD
      - 6 (4 for the FIFOs, 2 for the ledgers)
 
@@ -239,19 +253,19 @@ Resources and timing
      - clk_pix Fmax
      - clk_q Fmax
    * - 1
-     - 104.9 MHz
-     - 207.2 MHz
+     - 105.2 MHz
+     - 212.9 MHz
    * - 2
-     - 104.9 MHz
-     - 205.5 MHz
+     - 106.0 MHz
+     - 196.4 MHz
    * - 3
-     - 108.4 MHz
-     - 199.9 MHz
+     - 107.0 MHz
+     - 194.4 MHz
    * - 4
-     - 103.6 MHz
-     - 200.5 MHz
+     - 106.8 MHz
+     - 205.4 MHz
 
-Seeds 2 to 4 were run with ``nextpnr-ecp5 --seed`` on the same netlist and constraints. ``frag-synth`` runs seed 1 only. The margins are small. The LUT count is 35 under the budget, and it moved by about 40 between builds of nearly the same RTL. clk_pix has 4.6% in hand at the worst seed. At seeds 1 and 4 the longest clk_pix path is the merger decision itself: the admission select, the class mux and the header fields into the output and fragment registers. Earlier builds were also limited by the release arithmetic after the ledger RAM and by the prefetch restart, which are now pipelined as described above.
+Seeds 2 to 4 were run with ``nextpnr-ecp5 --seed`` on the same netlist and constraints. ``frag-synth`` runs seed 1 only. The unit is over its LUT budget. The epoch gate on the upstream state, the last frames seen in the request and the count of frames lost at a flush took it from 3,565 to 3,666 LUT4, 66 above the 3,600 of the budget, so ``frag-synth`` fails. Nothing else was cut to make room, and the budget has to be raised or logic found elsewhere. The count moved by about 40 between builds of nearly the same RTL before. clk_pix has 6.2% in hand at the worst seed. At seed 1 the longest clk_pix path runs from the restart handshake of the bulk prefetch FIFO through its read fetch into the read pointer adder. The other seeds' paths were not examined.
 
 Verification
 ------------
@@ -264,7 +278,9 @@ The testbench (``tb/frag``) is a C++ harness around a small wrapper. It links th
 - A writer stands in for the queue manager. It writes random frames with valid FCS and a descriptor into both FIFOs and commits each on its last word.
 - The RTL's merged words go to the ``ModuleEnd``. Its camera words go to the model ``HubEnd`` and to a separator in the harness that builds ``rx_msg``. The camera side runs two clk_pix ahead, so a message is presented two edges before the model applies it.
 - A frame is handed to the model ``HubEnd`` in the cycle that the RTL shows it ready (a probe of the reader). The model's prefetch rate is set high enough that the frame is whole in that cycle. This is the stated latency difference between the two: the model has no crossing or SRAM latency, so the harness follows the RTL.
-- The upstream credit state is driven from the model hub's receiver, and ``up_grant`` from the model's own grant. Scheduled events (flush, lock loss, prefetch restart) are applied to the model before the RTL edge that takes them, so that these values are the model's values after the event. With ``+up_load`` the module also sends upstream frames, so the retired numbers change and the grant falls below 72 when frames are held at the hub.
+- The upstream credit state is driven from the model hub's receiver, ``up_grant`` from the model's own grant and ``up_epoch`` from the model's epoch. Scheduled events (flush, lock loss, prefetch restart) are applied to the model before the RTL edge that takes them, so that these values are the model's values after the event. With ``+up_load`` the module also sends upstream frames, so the retired numbers change, the grant falls below 72 when frames are held at the hub, and the last frames seen in the requests are not 255.
+- For ``+up_lag=N`` words after each new epoch the harness drives a state of the epoch before, with retired numbers, held count, grant and last frames seen that all differ from the model's. The model hub is built with ``up_state_clocks = N``, so it sends no request and keeps the start values in its credit messages for the same words. The default is 1, the least the RTL allows.
+- Without lockstep (after the clk_pix reset) ``up_epoch`` follows the RTL's own ``link_epoch``, as in the top level.
 - The model hub's receiver takes no camera words while it is DOWN. The stand-in separator does the same, so that both parse the first gap after DOWN alike.
 
 Checks, on every cycle unless stated:
@@ -274,7 +290,7 @@ Checks, on every cycle unless stated:
 - ``link_state`` and ``link_epoch`` equal the model's.
 - Credits plus reserved credits are at most 72.
 - Every frame the module delivers is one that was written, whole and in order per class.
-- At the end, the counters equal the model's, ``link_new_epoch`` has pulsed once per new epoch and once after the reset, the module saw no buffer overrun (and no header, body or sequence error where nothing was broken on purpose), the link is in RUN with 72 credits and an empty ledger, frames were delivered after the directed event, and ``count_underrun`` is zero.
+- At the end, the counters equal the model's (``count_lost_at_flush`` included), ``link_new_epoch`` has pulsed once per new epoch and once after the reset, the module saw no buffer overrun (and no header, body or sequence error where nothing was broken on purpose), the link is in RUN with 72 credits and an empty ledger, frames were delivered after the directed event, and ``count_underrun`` is zero.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -299,7 +315,7 @@ Checks, on every cycle unless stated:
      - pass, lockstep
    * - lost_credit
      - frames held at a paused module during a flush, so the grant is below 72. The first credit message carrying a held return is lost by a header error, and the next one restores the count.
-     - pass, lockstep, credits 13 on entering RUN
+     - pass, lockstep, credits 0 on entering RUN
    * - resync_grant
      - the same without the loss
      - pass, lockstep, credits 5 on entering RUN
@@ -333,10 +349,19 @@ Checks, on every cycle unless stated:
    * - mixed_events, mixed_short_frames, mixed_720p
      - a random event every 40,000 clocks (flush_cause, module flush, lock loss, pause, rst_q) with upstream traffic
      - pass, lockstep
+   * - grant_gate
+     - as mixed_events with ``+up_lag=37``: after each new epoch a state of the epoch before, with other values, is offered for 37 words
+     - pass, lockstep, 10 flushes
+   * - lost_at_flush
+     - the header of the next first fragment is lost at the module and flush_cause follows two words later, so none of that frame reaches the module
+     - pass, lockstep, one class 0 frame counted lost at the flush by both
+   * - resync_flush
+     - at cycle 50,000 a flush, every acknowledge lost, and once the module has adopted the new epoch a flush of its own, so the hub advances again in RESYNC and must count nothing at the acknowledge that follows
+     - pass, lockstep, nothing counted
 
-Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::reset_tunnel_state`` keeps its frame queue and its line counter, while the RTL loses both, so after that reset the case checks only the far end, the state right after the reset (LEARN, then RESYNC with the module's epoch plus one), and the final state.
+Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::reset_tunnel_state`` keeps its frame queue and its line counter, while the RTL loses both, so after that reset the case checks only the far end, the state right after the reset (LEARN, then RESYNC with the module's epoch plus one), the final state, and that the RTL counted no frame lost at a flush, because it lost its started numbers in the reset.
 
-``make -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. All sixteen were caught in the last run.
+``make -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. All 22 were caught in the last run.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +417,24 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
    * - no new-epoch pulse after the reset
      - basic_small
      - pulse count
+   * - grant and state taken from a state of another epoch
+     - grant_gate
+     - merged word differs (request at cycle 150)
+   * - request sent before the grant is taken
+     - grant_gate
+     - merged word differs (request at cycle 149)
+   * - 255 in the request's last-frame-seen bytes
+     - mixed_events
+     - merged word differs (request body)
+   * - frames lost counted without the acknowledge's named number
+     - lost_at_flush
+     - lost-at-a-flush counters differ from the model
+   * - frames lost counted at every acknowledge
+     - learn_reset
+     - 66 frames counted after the reset
+   * - started numbers kept through a flush in RESYNC
+     - resync_flush
+     - lost-at-a-flush counters differ from the model
 
 Not covered:
 
@@ -400,3 +443,5 @@ Not covered:
 - The prefetch FIFOs are never filled, and the writer never stalls on ``pf_free``.
 - The real separator's behaviour while the link is DOWN is its own. The testbench's stands in for the model's.
 - Only Verilator runs the testbench. Icarus only elaborates the RTL.
+- ``up_valid`` is always high in the harness, so the gate is tested on the epoch tag and not on gaps between states.
+- The frames lost at a flush are compared with the model and tested in three directed cases. A count after a module reset, or after a hub reset in RESYNC, is not exercised.

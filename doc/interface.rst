@@ -251,6 +251,12 @@ Per-link registers at 0x0100 + 0x100 * n:
      - R, write clears
      - 0
      - fragments sent, frames sent class 0, class 1, frames abandoned by flush, probes sent, resync requests sent, credit messages sent, cycles blocked on credits. The fragmenter has no count of cycles blocked on credits, so 0x37 reads 0.
+   * - 0x38 to 0x39
+     - downstream tunnel counters
+     - clk_pix
+     - R, write clears
+     - 0
+     - frames lost at a flush, class 0, class 1: frames the hub started in an epoch that a flush ended and of which nothing reached the module, counted when the module's acknowledge names the last frame it saw (:doc:`tunnel`, section "Counting dropped frames")
    * - 0x40 to 0x49
      - upstream tunnel counters
      - pclk_cam_n

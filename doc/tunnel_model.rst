@@ -124,7 +124,7 @@ What the model leaves out
 - Words, gaps, line starts, CRCs, lengths and the merger order are not modelled. A message is one event.
 - The 80 us probe period and the eight-line keepalive are not timed. Both can fire at any moment their condition allows.
 - Frames have at most two fragments and two credits, and there is no third class.
-- Error counters, the camera path restart and video are not modelled.
+- Error counters, the camera path restart and video are not modelled. The count of frames lost at a flush, and the last frames seen that the resync messages carry for it, are left out, so the Murphi model does not show that a frame is counted once.
 - The claim that the hub is never more than one epoch ahead of the module is not checked as an invariant. It does not hold when the module has restarted and sends the reset value of its epoch register (below). What the claim protects against is a stale message taken as current, and that shows up as a violation of the properties above.
 
 Results

@@ -64,11 +64,11 @@ One per link. It holds the link controller of :doc:`tunnel`, the two prefetch FI
      - 1, 48
      - clk_pix
      - control messages received upstream (credit, resync acknowledge, flush request) and the epoch of every valid module header, from the separator through a cdc_word_fifo
-   * - up_retired[c], up_held_count, up_grant, up_valid
+   * - up_retired[c], up_held_count, up_grant, up_valid, up_epoch, up_seen[c]
      - in
-     - 8 each, 16, 7, 1
+     - 8 each, 16, 7, 1, 2, 8 each
      - clk_pix
-     - upstream credit state to send, from the reassembler through a cdc_bus
+     - upstream credit state to send, from the reassembler through a cdc_bus. It is used only while up_epoch equals the controller's epoch.
    * - link_usable, flush_cause
      - in
      - 1, 1
@@ -123,11 +123,11 @@ One per link. The separator runs in pclk_cam_n. The reassembly buffer is written
      - 36 data
      - clk_eth
      - complete frames to the MAC transmitter
-   * - up_retired[c], up_held_count, up_grant
+   * - up_epoch, up_retired[c], up_held_count, up_grant, up_seen[c]
      - out
-     - 8 each, 16, 7
-     - clk_eth
-     - upstream credit state for the link controller
+     - 2, 8 each, 16, 7, 8 each
+     - pclk_cam_n
+     - upstream credit state for the link controller and the epoch it belongs to, crossed to clk_pix by a cdc_bus
 
 Camera capture and LVDS transmitter
 -----------------------------------

@@ -148,7 +148,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - frames_down link N intact, frames_up link N intact
      - Every delivered frame equals the frame sent, in its class, in order within its class and never twice. At least one frame is delivered.
    * - frames_down link N accounted, frames_up link N accounted
-     - The frames missing at the end equal the drops counted for them: RX FIFO drops (0x15) and limit drops (0x22) at the hub and the far end's receiver drops downstream, the hub's upstream drop counters (0x46 to 0x49) and the far end's ingress drops and unsent frames upstream. A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
+     - The frames missing at the end equal the drops counted for them. Downstream these are the RX FIFO drops (0x15) and limit drops (0x22) at the hub, the far end's receiver drops, and the frames the hub counted lost at a flush (0x38, 0x39), so every frame the hub took in is delivered, dropped and counted by the far end, or counted by the hub. Upstream they are the hub's upstream drop counters (0x46 to 0x49) and the far end's ingress drops and unsent frames. The far end's own count of upstream frames lost at a flush is printed but not summed, because the hub names 255 as the last frame seen in its requests until the reassembler exists. The sum is exact in every run without a reset. A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
    * - rx_counters link N
      - FCS errors (0x12), runts (0x13) and oversize frames (0x14) equal what the partner sent
    * - rgmii_tx link N
@@ -164,13 +164,15 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - reset DOMAIN access
      - the first register access after the reset completes and reads the register's reset value
    * - lost_eof link N
-     - The header of a bulk EOF fragment is corrupted only when its frame is the last bulk frame the source has sent (known from the tag in the frame's earlier fragments), because a bulk frame still queued in the hub would retire it by its start. The source then sends only express frames for 200 us, and the run is held until 200 us after the corruption. The far end must receive a probe within 160 us (the 80 us probe time and one credit loop), and the lost frame must be retired by that probe and not earlier.
+     - The source sends one more bulk frame of 1522 bytes and nothing after it until the header of that frame's EOF fragment has been corrupted at the far end, which knows the frame from the tag in its earlier fragments. A bulk frame still queued in the hub would retire the lost one by its start, and express sent at load in the meantime would hold the last bulk frame back in the hub's queue. From the corruption the source sends express only for 200 us, and the run is held until then. The lost frame must be retired by a probe and not earlier, and the far end's first credit message after the retire must leave within 160 us of the corruption (bound below). Express frames must be delivered in the 200 us after the corruption, and bulk frames sent after the lost one must be delivered once bulk resumes.
    * - credits link N
      - after the traffic has drained, LINK_STATE shows RUN and all 72 credits. A link has drained when its cells in use (0x25) read zero and the far end holds no partial frame and none to forward, and both still hold 100 us later, because a frame in a prefetch FIFO shows in neither place. The wait is polled every 10 us after ``drain_us`` and bounded by ``+drain_limit_us`` (2000 us by default), and every register read of the run comes after it
    * - rx_fifo_drops link N
      - no frame dropped at the RX FIFO (R8)
    * - throughput_down link N, throughput_up link N
      - in full-length runs, at least 300 Mb/s downstream and 80 Mb/s upstream over the measuring window
+
+The bound of lost_eof comes from :doc:`tunnel`, section "Probe". The lost frame was admitted before its EOF fragment went by, so its ledger entry passes the 80 us probe time at the latest 80 us after the loss. A probe sent before the loss holds the next one back to at most 80 us after it, which is again within 80 us of the loss. The same section gives 80 us as the worst credit loop, and that covers the wait for a free slot, the far end's retire on receipt and its credit message. The check allows 80 us plus 80 us, 160 us from the corrupted header to the credit message that returns the frame.
 
 Recovery bounds
 ---------------
@@ -244,8 +246,11 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
      - clk_pix and clk_eth each reset alone, upstream load 0.1
      - every link flushes, traffic resumes in both directions
    * - R7
-     - the header of one bulk EOF fragment on link 0 corrupted while express flows
+     - one last bulk frame of 1522 bytes on link 0 and its EOF header corrupted, express alone at 0.4 of 1 Gb/s for 200 us from the loss, then both classes again until 2200 us into the traffic
      - lost_eof
+   * - lost_at_flush
+     - the header of a downstream first fragment on link 1 corrupted, after which the far end loses its downstream lock for 20 us and flushes on its own. The hub keeps sending until the flush request reaches it, and none of those frames reach the far end.
+     - the hub counts them at 0x38 and 0x39, and frames_down link 1 accounted holds with them
    * - R8
      - 65-byte frames at 0.9 load on all links
      - rx_fifo_drops
@@ -298,6 +303,12 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
    * - planted_rx_counters
      - against the hub itself, the reference counts one bad-FCS frame more than was sent
      - rx_counters link 0
+   * - planted_lost_at_flush
+     - against the hub itself, the events of lost_at_flush, with 0x38 and 0x39 left out of the sum
+     - frames_down link 1 accounted
+   * - planted_no_probe
+     - against the hub itself, the events of R7, with every probe on link 0 failing its body CRC at the far end
+     - lost_eof link 0
 
 Targets
 -------
@@ -321,6 +332,8 @@ Not checked yet
 
 - Every counter other than the MAC receive counters is read only through the register bus, so the checks that need one fail while the bus is missing.
 - The supervisor counters (0x50 to 0x54), the epoch and the MAC transmit counters are not read, and irq_n is checked only for X.
+- The counters of frames lost at a flush (0x38, 0x39) restart with a clk_pix reset, like every clk_pix counter. A frame counted there before such a reset would be missing uncounted at the end. No run has both, and the check does not allow for it.
+- The upstream sum leaves out the far end's count of frames lost at a flush until the reassembler drives ``up_seen`` (the hook is in ``frame_checks`` of ``far_end.cpp``).
 - The reference hub of the self-test takes its downstream frames from the source, so the RGMII receive driver is exercised only against the hub's own MAC.
 - The upstream header errors planted in bit_errors are not compared with the hub's header error counter (0x40).
 - The far end's lock loss stops it from receiving on both directions of its own model, which is what a module sees when its deserializer loses the link. A deserializer lock loss is given to the far end as a flush cause of its own.

@@ -1,5 +1,7 @@
 #include "vireo/tunnel.hpp"
 
+#include <algorithm>
+
 namespace vireo {
 
 // HUB LINK CONTROLLER
@@ -19,27 +21,37 @@ void HubEnd::enter(HubState state) {
     // A restarted hub stays silent in LEARN: a credit message of no frame could carry the
     // epoch of a live module and release its reservations.
     sender_.credit_enabled = state == HubState::resync || state == HubState::run;
-    sender_.credit_source = &receiver_;
-    if (state == HubState::resync) {
-        sender_.resync_body = {uint8_t(ResyncOp::request), uint8_t(grant_), 0, 0, 0};
-        sender_.resync_mode = Sender::ResyncMode::every_gap;
-    } else {
-        sender_.resync_mode = Sender::ResyncMode::off;
-    }
-    if (state == HubState::down) receiver_.cut(DropReason::flush, false);
+    // the request goes out once the receiver's state of the epoch is seen (display_clock)
+    if (state == HubState::resync)
+        sender_.resync_body = {uint8_t(ResyncOp::request), uint8_t(grant_), receiver_.seen(0), receiver_.seen(1),
+                               kNoFrame};
+}
+
+// The receiver's state of a new epoch reaches the controller up_state_clocks later, through
+// the crossing. Until then the hub sends no request and its credit messages carry the
+// epoch's start values.
+void HubEnd::epoch_started() {
+    up_wait_ = std::max(1, config_.up_state_clocks);
+    epochs_started_++;
 }
 
 void HubEnd::advance_epoch() {
+    bool ran = state_ == HubState::run;
     epoch_ = uint8_t((epoch_ + 1) & 3);
     sender_.abandon_frame(false);
-    sender_.new_epoch(epoch_);
+    sender_.new_epoch(epoch_, ran);
     receiver_.drop_partials(DropReason::flush);
     receiver_.new_epoch();
     grant_ = config_.window - receiver_.held_credits();
     counters_.flushes++;
+    epoch_started();
 }
 
 void HubEnd::flush(FlushCause) {
+    // A fragment cut by the link going down belongs to the epoch that is ending, so it is
+    // counted before the epoch advances and its number is among those the hub names.
+    if (!usable() && state_ != HubState::down)
+        receiver_.cut(DropReason::flush, receiver_.fragment_epoch() == epoch_);
     if (state_ == HubState::run) {
         advance_epoch();
         enter(usable() ? HubState::resync : HubState::down);
@@ -81,6 +93,7 @@ void HubEnd::reset_tunnel_state() {
     epoch_ = 0;
     grant_ = config_.window - receiver_.held_credits();
     counters_.flushes++;
+    epoch_started();
     enter(usable() ? HubState::learn : HubState::down);
 }
 
@@ -97,6 +110,12 @@ VideoWord HubEnd::display_clock(const VideoWord& delayed, int words_to_line_star
     bool line_start = (delayed.de && !prev_de_) || (delayed.hs && !prev_hs_);
     prev_de_ = delayed.de;
     prev_hs_ = delayed.hs;
+
+    bool up_ready = up_wait_ == 0;
+    if (up_wait_ > 0) up_wait_--;
+    sender_.resync_mode = state_ == HubState::resync && up_ready ? Sender::ResyncMode::every_gap
+                                                                 : Sender::ResyncMode::off;
+    sender_.credit_source = up_ready ? &receiver_ : nullptr;
 
     VideoWord out = delayed;
     uint32_t word = sender_.clock(!delayed.de, line_start, words_to_line_start);
@@ -120,7 +139,10 @@ void HubEnd::on_header(const Header& header) {
     epoch_ = uint8_t((header.epoch + 1) & 3);
     state_lost_ = false;
     sender_.new_epoch(epoch_);
+    // Held frames that left since the reset are inside the grant, so the count restarts here.
+    receiver_.join_epoch();
     grant_ = config_.window - receiver_.held_credits();
+    epoch_started();
     enter(HubState::resync);
 }
 
@@ -128,6 +150,7 @@ void HubEnd::on_message(const Header& header, const uint8_t* body) {
     if (header.type == MsgType::resync) {
         if (header.epoch != epoch_) return;
         if (body[0] == uint8_t(ResyncOp::acknowledge) && state_ == HubState::resync) {
+            sender_.count_lost_at_flush(body + 2);
             sender_.set_credits(body[1]);
             counters_.resyncs++;
             enter(HubState::run);
@@ -141,7 +164,7 @@ void HubEnd::on_message(const Header& header, const uint8_t* body) {
 
     if (header.epoch != epoch_) {
         counters_.stale_messages++;
-        receiver_.count_foreign(header, DropReason::stale);
+        receiver_.count_foreign(header, DropReason::stale, header.epoch == ((epoch_ + 3) & 3));
         return;
     }
 
@@ -203,17 +226,20 @@ void ModuleEnd::own_flush() {
 
 void ModuleEnd::adopt(const Header& header, const uint8_t* body) {
     sender_.abandon_frame(false);
-    sender_.new_epoch(header.epoch);
+    sender_.new_epoch(header.epoch, adopted_);
+    sender_.count_lost_at_flush(body + 2);
     sender_.set_credits(body[1]);
     receiver_.drop_partials(DropReason::flush);
     receiver_.new_epoch();
     epoch_ = header.epoch;
     grant_ = config_.window - receiver_.held_credits();
+    adopted_ = true;
     receiver_valid_ = true;
     state_ = ModuleState::synced;
     counters_.resyncs++;
     configure_sender();
-    sender_.resync_body = {uint8_t(ResyncOp::acknowledge), uint8_t(grant_), 0, 0, 0};
+    acknowledge_ = {uint8_t(ResyncOp::acknowledge), uint8_t(grant_), receiver_.seen(0), receiver_.seen(1), kNoFrame};
+    sender_.resync_body = acknowledge_;
     sender_.resync_mode = Sender::ResyncMode::one_shot;
 }
 
@@ -221,7 +247,8 @@ void ModuleEnd::flush(FlushCause) { own_flush(); }
 
 void ModuleEnd::lock_lost() {
     lock_ok_ = false;
-    receiver_.cut(DropReason::flush, receiver_valid_ && state_ != ModuleState::unsynced);
+    receiver_.cut(DropReason::flush, receiver_valid_ && state_ != ModuleState::unsynced &&
+                                         receiver_.fragment_epoch() == epoch_);
     own_flush();
 }
 
@@ -241,6 +268,7 @@ void ModuleEnd::reset_tunnel_state() {
     sender_.new_epoch(0);
     receiver_.lose_state();
     receiver_valid_ = false;
+    adopted_ = false;
     state_ = ModuleState::unsynced;
     epoch_ = 0;
     configure_sender();
@@ -287,7 +315,7 @@ void ModuleEnd::on_message(const Header& header, const uint8_t* body) {
         if (state_ == ModuleState::unsynced || header.epoch != epoch_) {
             adopt(header, body);
         } else if (state_ == ModuleState::synced) {
-            sender_.resync_body = {uint8_t(ResyncOp::acknowledge), uint8_t(grant_), 0, 0, 0};
+            sender_.resync_body = acknowledge_;
             sender_.resync_mode = Sender::ResyncMode::one_shot;
         }
         return;
@@ -296,7 +324,8 @@ void ModuleEnd::on_message(const Header& header, const uint8_t* body) {
     bool stale = state_ == ModuleState::unsynced || header.epoch != epoch_;
     if (stale) counters_.stale_messages++;
     if (stale || !receiver_valid_) {
-        receiver_.count_foreign(header, DropReason::stale);
+        bool previous = state_ != ModuleState::unsynced && header.epoch == ((epoch_ + 3) & 3);
+        receiver_.count_foreign(header, DropReason::stale, previous);
         return;
     }
 

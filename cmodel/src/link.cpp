@@ -340,7 +340,7 @@ void Link::start_camera() {
 uint64_t Link::uncounted(int dir, int cls) const {
     const Counters& sender = dir == kDown ? hub.counters() : module.counters();
     const Counters& receiver = dir == kDown ? module.counters() : hub.counters();
-    uint64_t drops = sender.ingress_drops[cls] + sender.frames_withdrawn[cls];
+    uint64_t drops = sender.ingress_drops[cls] + sender.frames_withdrawn[cls] + sender.frames_lost_at_flush[cls];
     for (int reason = 0; reason < int(DropReason::count); ++reason)
         drops += receiver.frames_dropped[cls][reason];
     return board.sent_count(dir, cls) - board.delivered_count(dir, cls) - drops;
@@ -353,11 +353,12 @@ bool Link::accounting_ok(int dir, std::string* report) const {
     bool ok = board.corrupt == 0 && board.duplicated == 0 && board.reordered == 0 &&
               board.misrouted == 0 && receiver.buffer_overruns == 0;
     for (int cls = 0; cls < kUsedClasses; ++cls) {
-        uint64_t drops = sender.ingress_drops[cls] + sender.frames_withdrawn[cls];
+        uint64_t drops = sender.ingress_drops[cls] + sender.frames_withdrawn[cls] +
+                         sender.frames_lost_at_flush[cls];
         text << (dir == kDown ? "down" : "up") << " class " << cls << ": sent "
              << board.sent_count(dir, cls) << " delivered " << board.delivered_count(dir, cls)
              << " ingress " << sender.ingress_drops[cls] << " withdrawn "
-             << sender.frames_withdrawn[cls];
+             << sender.frames_withdrawn[cls] << " lost at a flush " << sender.frames_lost_at_flush[cls];
         for (int reason = 0; reason < int(DropReason::count); ++reason) {
             uint64_t count = receiver.frames_dropped[cls][reason];
             drops += count;

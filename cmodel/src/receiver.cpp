@@ -113,11 +113,14 @@ void Receiver::drop_partial(int cls, DropReason reason) {
 }
 
 // Fragments of another epoch, or taken while this end has no epoch, are counted once per
-// frame. The frame that was partial or cut at the flush is already counted.
-void Receiver::count_foreign(const Header& header, DropReason reason) {
+// frame. The frame that was partial or cut at the flush is already counted. A frame of the
+// epoch just before this one that comes after the number this end names in its resync
+// message is left to the sender, which counts it as lost at the flush.
+void Receiver::count_foreign(const Header& header, DropReason reason, bool previous_epoch) {
     if (header.type != MsgType::data || header.cls >= kUsedClasses) return;
     ClassState& state = classes_[header.cls];
     if (header.frame == state.foreign_last) return;
+    if (previous_epoch && !state_lost_ && at_or_after(header.frame, uint8_t(state.seen + 1))) return;
     state.foreign_last = header.frame;
     counters_.frames_dropped[header.cls][int(reason)]++;
 }
@@ -228,14 +231,18 @@ void Receiver::new_epoch() {
         waiting.held = true;
         held_credits_ += waiting.credits;
     }
+    // After a reset the numbers counted since then stand for the old epoch, because the
+    // frames of the epoch this end learnt were counted as they came.
     for (ClassState& state : classes_) {
-        state.foreign_last = uint8_t(state.next_frame - 1);
+        state.seen = state_lost_ ? state.foreign_last : uint8_t(state.next_frame - 1);
+        state.foreign_last = state.seen;
         state.next_seq = 0;
         state.next_frame = 0;
         state.last_retired = kNoFrame;
         state.done.reset();
     }
     held_count_ = 0;
+    state_lost_ = false;
 }
 
 void Receiver::lose_state() {
@@ -252,6 +259,7 @@ void Receiver::lose_state() {
         it = forward_.erase(it);
     }
     new_epoch();
+    state_lost_ = true;
 }
 
 bool Receiver::idle() const {

@@ -181,6 +181,57 @@ void lost_eof_probe(Checker& checker, uint64_t seed, bool) {
     check_credits_home(link, checker);
 }
 
+// The header of a first fragment is lost, and the link breaks before the frame's next
+// fragment, once downstream and once upstream. Nothing of the frame reached the receiver,
+// so only its sender can count it, when the resync message names the last frame seen.
+void lost_before_flush(Checker& checker, uint64_t seed, bool) {
+    LinkConfig config;
+    config.seed = seed;
+    Link link(config);
+    Tick stop = ms(16);
+    link.add_source(kDown, traffic(kMixedSizes, {1, 0, 1}, 0.6, 4, 0, stop));
+    link.add_source(kUp, traffic(kMixedSizes, {0, 1}, 0.15, 2, 0, stop));
+
+    FragmentTap down(Dir::down);
+    FragmentTap up(Dir::up);
+    bool armed[2] = {false, false};
+    int lost_class[2] = {-1, -1};
+    auto arm = [&](FragmentTap& tap, int dir) {
+        tap.match = [&, dir](const Header& header) {
+            if (!armed[dir] || header.type != MsgType::data || !header.sof) return false;
+            armed[dir] = false;
+            lost_class[dir] = header.cls;
+            link.at(link.now(), [&] { link.break_link(); });
+            link.at(link.now() + ms(1), [&] { link.restore_link(); });
+            return true;
+        };
+    };
+    arm(down, kDown);
+    arm(up, kUp);
+    link.down_tap = [&](VideoWord& word) { down(word); };
+    link.up_tap = [&](CameraWord& word) { up(word); };
+
+    link.run_until(ms(4) + us(double(seed * 37 % 1000)));
+    armed[kDown] = true;
+    Tick back = wait_for(link, [&] { return down.hits > 0 && running(link); }, link.now() + ms(8));
+    checker.check(down.hits == 1 && back != kNever, "downstream first header lost, link broken and back in RUN");
+    armed[kUp] = true;
+    back = wait_for(link, [&] { return up.hits > 0 && running(link); }, link.now() + ms(8));
+    checker.check(up.hits == 1 && back != kNever, "upstream first header lost, link broken and back in RUN");
+    link.run_until(stop);
+
+    for (int dir = 0; dir < 2; ++dir) {
+        const Counters& sender = dir == kDown ? link.hub.counters() : link.module.counters();
+        int cls = lost_class[dir];
+        bool ok = cls >= 0 && sender.frames_lost_at_flush[cls] == 1 && sender.frames_lost_at_flush[1 - cls] == 0;
+        checker.check(ok, format(dir == kDown ? "hub counted the class %.0f frame lost at the flush (%.0f, %.0f)"
+                                              : "module counted the class %.0f frame lost at the flush (%.0f, %.0f)",
+                                 cls, double(sender.frames_lost_at_flush[0]), double(sender.frames_lost_at_flush[1])));
+    }
+    finish(link, checker);
+    check_credits_home(link, checker);
+}
+
 // Frames held at the hub behind a paused port when the link flushes
 void resync_held(Checker& checker, uint64_t seed, bool) {
     LinkConfig config;
@@ -447,6 +498,7 @@ const std::map<std::string, ScenarioFunction>& table() {
         {"held_credit_lost", held_credit_lost},
         {"lost_eof_probe", lost_eof_probe},
         {"resync_held", resync_held},
+        {"lost_before_flush", lost_before_flush},
         {"restart_hub", restart_hub},
         {"restart_module", restart_module},
         {"blanking_header", blanking_header},

@@ -79,19 +79,35 @@ void Sender::fetch() {
 }
 
 // EPOCH AND CREDITS
-void Sender::new_epoch(uint8_t epoch) {
+// The ending epoch's last started frames are kept for the resync message that names what the
+// receiver saw of it. ended_ran is false for an epoch that sent no data or whose start was lost.
+void Sender::new_epoch(uint8_t epoch, bool ended_ran) {
     epoch_ = epoch;
     credits_ = 0;
     ledger_.clear();
     held_seen_ = 0;
+    ended_ran_ = ended_ran;
     for (ClassState& state : classes_) {
         state.next_frame = 0;
         state.next_seq = 0;
         state.last_eof = kNoFrame;
         state.admitted = false;
         state.credits = 0;
+        state.ended_started = state.last_started;
+        state.last_started = kNoFrame;
     }
     last_probe_ = clock_count_ - (int64_t(1) << 40);
+}
+
+// Frames started after the last one the receiver saw never reached it, so this end counts
+// them. It counts once per epoch change.
+void Sender::count_lost_at_flush(const uint8_t* seen) {
+    if (!ended_ran_) return;
+    ended_ran_ = false;
+    for (int cls = 0; cls < kUsedClasses; ++cls) {
+        uint8_t span = uint8_t(classes_[cls].ended_started - seen[cls]);
+        if (span != 0 && span < 128) counters_.frames_lost_at_flush[cls] += span;
+    }
 }
 
 void Sender::abandon_frame(bool cut) {
@@ -194,6 +210,7 @@ bool Sender::start_data(int cls, int words_left) {
     header.cls = uint8_t(cls);
     header.sof = state.sent == 0;
     header.eof = bytes == remaining;
+    if (header.sof) state.last_started = state.frame_number;
     header.seq = state.next_seq++;
     header.frame = state.frame_number;
     header.length = uint8_t(bytes);

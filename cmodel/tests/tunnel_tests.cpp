@@ -273,7 +273,11 @@ TEST(end_to_end_both_ways) { return scenario("end_to_end", log, 1) && scenario("
 TEST(lost_credit_after_flush_with_held_frames) { return scenario("held_credit_lost", log); }
 TEST(lost_eof_recovered_by_probe) { return scenario("lost_eof_probe", log); }
 TEST(resync_grant_with_frames_held) { return scenario("resync_held", log); }
-TEST(hub_restart_alone) { return scenario("restart_hub", log, 1) && scenario("restart_hub", log, 12); }
+TEST(hub_restart_alone) {
+    return scenario("restart_hub", log, 1) && scenario("restart_hub", log, 12) && scenario("restart_hub", log, 3) &&
+           scenario("restart_hub", log, 9);
+}
+TEST(frame_lost_before_flush) { return scenario("lost_before_flush", log, 1) && scenario("lost_before_flush", log, 2); }
 TEST(module_restart_alone) { return scenario("restart_module", log, 1) && scenario("restart_module", log, 4); }
 TEST(blanking_data_equal_to_header) { return scenario("blanking_header", log); }
 TEST(lock_lost_mid_fragment) { return scenario("lock_mid_fragment", log); }

@@ -18,11 +18,15 @@ mutants=(
   "src/ends.cpp|    receiver_.new_epoch();\n    grant_ = config_.window - receiver_.held_credits();|    receiver_.new_epoch();\n    grant_ = config_.window;|resync_grant"
   "src/ends.cpp|    if (!delayed.de) out.data = word;|    if (!delayed.de \&\& word) out.data = word;|blanking"
   "src/ends.cpp|    epoch_ = header.epoch;\n    sender_.new_epoch(epoch_);|    epoch_ = header.epoch;|module_restart"
-  "src/ends.cpp|    state_lost_ = false;\n    sender_.new_epoch(epoch_);|    state_lost_ = false;\n    sender_.new_epoch(epoch_);\n    receiver_.new_epoch();|hub_restart"
   "src/receiver.cpp|    counters_.frames_dropped\[cls\]\[int(reason)\]++;\n    state.foreign_last = header_.frame;|    state.foreign_last = header_.frame;|lock_lost"
   "src/ends.cpp|    sender_.cut_fragment();\n    own_flush();|    own_flush();|camera_clock"
   "src/receiver.cpp|    state.next_seq = uint8_t(header.seq + 1);|    state.next_seq = uint8_t(header.seq + 2);|end_to_end"
   "src/receiver.cpp|    if (!fcs_ok(state.bytes)) {|    if (false) {|bit_errors"
+  "src/sender.cpp|    if (!ended_ran_) return;|    return;|lost_before_flush"
+  "src/receiver.cpp|        state.seen = state_lost_ ? state.foreign_last : uint8_t(state.next_frame - 1);|        state.seen = uint8_t(state.next_frame - 1);|module_restart"
+  "src/receiver.cpp|    if (previous_epoch \&\& !state_lost_ \&\& at_or_after(header.frame, uint8_t(state.seen + 1))) return;||hub_restart"
+  "src/ends.cpp|    if (!usable() \&\& state_ != HubState::down)\n        receiver_.cut(DropReason::flush, receiver_.fragment_epoch() == epoch_);\n    if (state_ == HubState::run) {\n        advance_epoch();|    if (state_ == HubState::run) {\n        advance_epoch();\n        if (!usable()) receiver_.cut(DropReason::flush, false);|lock_lost"
+  "include/vireo/paths.hpp|        state_lost_ = false;\n        held_count_ = 0;|        state_lost_ = false;|hub_restart"
 )
 
 passed=0

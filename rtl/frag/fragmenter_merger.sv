@@ -34,6 +34,8 @@ module fragmenter_merger #(
     input  logic [15:0]              up_held_count,
     input  logic [6:0]               up_grant,
     input  logic                     up_valid,
+    input  logic [1:0]               up_epoch,          // epoch of the up_* state
+    input  logic [CLASSES-1:0][7:0]  up_seen,           // last frames seen in the epoch before
 
     // SUPERVISOR AND STATUS
     input  logic                     link_usable,
@@ -45,6 +47,7 @@ module fragmenter_merger #(
     output logic [31:0]              count_fragments,
     output logic [CLASSES-1:0][31:0] count_frames,
     output logic [CLASSES-1:0][31:0] count_abandoned,
+    output logic [CLASSES-1:0][31:0] count_lost_at_flush,
     output logic [31:0]              count_credit,
     output logic [31:0]              count_probe,
     output logic [31:0]              count_resync,
@@ -137,9 +140,6 @@ module fragmenter_merger #(
     logic        msg_valid_q;
     logic [47:0] msg_q;
 
-    logic [CLASSES-1:0][7:0] retired_q;
-    logic [15:0]             held_count_q;
-
     always_ff @(posedge clk_pix or posedge rst_pix) begin
         if (rst_pix) begin
             usable_q     <= 1'b1;
@@ -149,8 +149,6 @@ module fragmenter_merger #(
             msg_p        <= '0;
             msg_valid_q  <= 1'b0;
             msg_q        <= '0;
-            retired_q    <= {CLASSES{NO_FRAME}};
-            held_count_q <= '0;
         end else begin
             // A restart of the separator's FIFO means a pclk_cam reset, which is a flush cause.
             usable_q    <= link_usable;
@@ -160,10 +158,6 @@ module fragmenter_merger #(
             msg_p       <= rx_msg;
             msg_valid_q <= msg_valid_p;
             msg_q       <= msg_p;
-            if (up_valid) begin
-                retired_q    <= up_retired;
-                held_count_q <= up_held_count;
-            end
         end
     end
 
@@ -208,6 +202,8 @@ module fragmenter_merger #(
     logic [1:0]  epoch;
     logic        state_lost;
     logic [6:0]  grant;
+    logic        grant_taken;           // the grant of this epoch came from the reassembler
+    logic [CLASSES-1:0][7:0] seen_q;    // taken with the grant
     logic [7:0]  credits;
     logic [7:0]  held_seen;             // low byte of the last held count
 
@@ -412,27 +408,59 @@ module fragmenter_merger #(
 
     assign credits_returned = credits + returned_q;
 
+    // UPSTREAM CREDIT STATE
+    // The reassembler's state is taken only while its epoch tag is the controller's epoch.
+    // On the edge that starts an epoch the compare still sees the old epoch, so that edge
+    // takes nothing. Until a state of the epoch arrives the credit messages carry the start
+    // values, and no request is sent.
+    logic                    up_current;
+    logic [CLASSES-1:0][7:0] retired_q;
+    logic [15:0]             held_count_q;
+    logic [39:0]             credit_body_next;
+
+    assign up_current = up_valid && up_epoch == epoch;
+
+    always_comb begin
+        credit_body_next = {24'hFFFFFF, new_epoch ? 16'h0000 : up_current ? up_held_count : held_count_q};
+        for (int c = 0; c < BODY_CLASSES; c++)
+            credit_body_next[39 - 8 * c -: 8] = new_epoch ? NO_FRAME : up_current ? up_retired[c] : retired_q[c];
+    end
+
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix) begin
+            retired_q    <= {CLASSES{NO_FRAME}};
+            held_count_q <= '0;
+            grant_taken  <= 1'b0;
+            grant        <= 7'(WINDOW);
+            seen_q       <= {CLASSES{NO_FRAME}};
+        end else begin
+            for (int c = 0; c < CLASSES; c++)
+                retired_q[c] <= credit_body_next[39 - 8 * c -: 8];
+            held_count_q <= credit_body_next[15:0];
+            if (new_epoch) begin
+                grant_taken <= 1'b0;
+            end else if (up_current && !grant_taken) begin
+                grant_taken <= 1'b1;
+                grant       <= up_grant;
+                seen_q      <= up_seen;
+            end
+        end
+    end
+
     // MESSAGE BODIES
     logic [39:0] credit_body;
     logic [39:0] probe_body;
     logic [39:0] resync_body;
 
-    logic [39:0] credit_body_next;
-
-    always_comb begin
-        credit_body_next = {24'hFFFFFF, up_valid ? up_held_count : held_count_q};
-        for (int c = 0; c < BODY_CLASSES; c++)
-            credit_body_next[39 - 8 * c -: 8] = up_valid ? up_retired[c] : retired_q[c];
-    end
-
     always_comb begin
         credit_body = {24'hFFFFFF, held_count_q};
         probe_body  = {24'hFFFFFF, 16'h0000};
+        resync_body = {OP_REQUEST, 1'b0, grant, 24'hFFFFFF};
         for (int c = 0; c < BODY_CLASSES; c++) begin
             credit_body[39 - 8 * c -: 8] = retired_q[c];
             probe_body[39 - 8 * c -: 8]  = last_eof[c];
+            resync_body[23 - 8 * c -: 8] = seen_q[c];
         end
-        resync_body = {OP_REQUEST, 1'b0, grant, 24'h000000};
     end
 
     // MERGER DECISION
@@ -460,7 +488,7 @@ module fragmenter_merger #(
     assign free_word  = blank && !busy;
     assign lines_seen = (s1_line_start && lines < REFRESH_LINES) ? lines + 4'd1 : lines;
 
-    assign resync_due = state == RESYNC && !(resync_sent && !s1_line_start);
+    assign resync_due = state == RESYNC && grant_taken && !(resync_sent && !s1_line_start);
     assign credit_due = (state == RESYNC || state == RUN)
                         && (credit_changed || lines_seen >= REFRESH_LINES);
     assign probe_due  = state == RUN && |head_old && probe_timer_done;
@@ -642,7 +670,6 @@ module fragmenter_merger #(
             state      <= LEARN;
             epoch      <= '0;
             state_lost <= 1'b1;
-            grant      <= 7'(WINDOW);
             credits    <= '0;
             returned_q <= '0;
             held_seen  <= '0;
@@ -654,8 +681,6 @@ module fragmenter_merger #(
             end else if (advance) begin
                 epoch <= epoch + 2'd1;
             end
-            if (new_epoch)
-                grant <= up_grant;
 
             if (new_epoch)
                 credits <= '0;
@@ -817,12 +842,50 @@ module fragmenter_merger #(
         end
     end
 
+    // FRAMES LOST AT A FLUSH
+    // The last frame started in an epoch is kept through RESYNC, and the acknowledge names the
+    // last frame the module saw of that epoch. The frames in between never reached the module.
+    // An epoch left from RESYNC sent no data, and after LEARN the frames started before the
+    // reset are unknown, so nothing is counted at the acknowledge then. A started number of
+    // 255 alone does not ensure that. After LEARN the module names a frame of its old epoch,
+    // and 255 counts as later than any name from 128 to 254.
+    logic [CLASSES-1:0][7:0] last_started;
+    logic                    started_known;     // last_started belongs to an epoch that ran
+    logic [CLASSES-1:0][7:0] lost_span;
+    logic [CLASSES-1:0]      lost_now;
+
+    always_comb
+        for (int c = 0; c < CLASSES; c++) begin
+            lost_span[c] = last_started[c] - message_byte[2 + c];
+            lost_now[c]  = acknowledge && started_known && lost_span[c] != 8'd0 && lost_span[c] < 8'd128;
+        end
+
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix) begin
+            last_started  <= {CLASSES{NO_FRAME}};
+            started_known <= 1'b0;
+        end else begin
+            for (int c = 0; c < CLASSES; c++) begin
+                if (start_class[c] && !started[c])
+                    last_started[c] <= data_frame;
+                else if (acknowledge || learn || (advance && state != RUN))
+                    last_started[c] <= NO_FRAME;
+            end
+            if (advance)
+                started_known <= state == RUN;
+            else if (acknowledge || learn)
+                started_known <= 1'b0;
+        end
+    end
+
     // COUNTERS
     // The events are registered first and counted a cycle later, to keep the counter enables
     // off the merger decision.
     logic               fragment_event;
     logic [CLASSES-1:0] frame_event;
     logic [CLASSES-1:0] abandon_event;
+    logic [CLASSES-1:0] lost_event;
+    logic [CLASSES-1:0][7:0] lost_frames;   // frames to add at lost_event
     logic               credit_event;
     logic               probe_event;
     logic               resync_event;
@@ -836,6 +899,8 @@ module fragmenter_merger #(
             fragment_event <= 1'b0;
             frame_event    <= '0;
             abandon_event  <= '0;
+            lost_event     <= '0;
+            lost_frames    <= '0;
             credit_event   <= 1'b0;
             probe_event    <= 1'b0;
             resync_event   <= 1'b0;
@@ -847,6 +912,8 @@ module fragmenter_merger #(
             fragment_event <= start_data;
             frame_event    <= start_class & class_eof;
             abandon_event  <= abandon;
+            lost_event     <= lost_now;
+            lost_frames    <= lost_span;
             credit_event   <= start_credit;
             probe_event    <= start_probe;
             resync_event   <= start_resync;
@@ -863,6 +930,7 @@ module fragmenter_merger #(
             count_fragments <= '0;
             count_frames    <= '0;
             count_abandoned <= '0;
+            count_lost_at_flush <= '0;
             count_credit    <= '0;
             count_probe     <= '0;
             count_resync    <= '0;
@@ -875,6 +943,8 @@ module fragmenter_merger #(
             for (int c = 0; c < CLASSES; c++) begin
                 count_frames[c]    <= count_frames[c] + 32'(frame_event[c]);
                 count_abandoned[c] <= count_abandoned[c] + 32'(abandon_event[c]);
+                if (lost_event[c])
+                    count_lost_at_flush[c] <= count_lost_at_flush[c] + 32'(lost_frames[c]);
             end
             count_credit   <= count_credit + 32'(credit_event);
             count_probe    <= count_probe + 32'(probe_event);

@@ -196,6 +196,7 @@ module hub_top (
     logic [LINKS-1:0][6:0]       pix_link_credits;
     logic [LINKS-1:0][7:0][31:0] pix_counters;
     logic [LINKS-1:0][1:0][31:0] pix_abandoned;
+    logic [LINKS-1:0][1:0][31:0] pix_lost;
     logic [LINKS-1:0]            pix_flush_toggle, pix_flush_request;
 
     logic [LINKS-1:0][3:0][31:0] pcam_counters;
@@ -458,7 +459,8 @@ module hub_top (
         );
 
         // The reassembler is not built, so the upstream credit state stays at its
-        // start-of-epoch values and upstream data is parsed and dropped.
+        // start-of-epoch values, tagged with the controller's own epoch, and upstream data
+        // is parsed and dropped.
         fragmenter_merger #(
             .CLASSES(CLASSES)
         ) fragmenter (
@@ -488,6 +490,8 @@ module hub_top (
             .up_held_count(16'h0),
             .up_grant(7'd72),
             .up_valid(1'b1),
+            .up_epoch(link_epoch),
+            .up_seen({CLASSES{8'hff}}),
             .link_usable(usable_pix),
             .flush_cause(flush_pix | pix_flush_request[link]),
             .link_state(link_state),
@@ -497,6 +501,7 @@ module hub_top (
             .count_fragments(pix_counters[link][0]),
             .count_frames(pix_counters[link][2:1]),
             .count_abandoned(pix_abandoned[link]),
+            .count_lost_at_flush(pix_lost[link]),
             .count_credit(pix_counters[link][6]),
             .count_probe(pix_counters[link][4]),
             .count_resync(pix_counters[link][5]),
@@ -818,6 +823,7 @@ module hub_top (
         .link_epoch(pix_link_epoch),
         .link_credits(pix_link_credits),
         .counters(pix_counters),
+        .lost_counters(pix_lost),
         .flush_toggle(pix_flush_toggle),
         .flush_request(pix_flush_request),
         .flush_event(flush_event_pix)

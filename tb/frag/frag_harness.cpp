@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cinttypes>
 #include <cstdarg>
 #include <cstdint>
@@ -189,6 +190,8 @@ int main(int argc, char** argv) {
     const int up_load = int(plusarg_int("up_load", 0));     // percent chance per 1000 clocks
     const bool twice = plusarg_int("twice", 0) != 0;         // repeat credit messages on the next edge
     const int64_t event_at = plusarg_int("event_at", cycles / 3);
+    // clk_pix from a new epoch until the reassembler's state of it arrives
+    const int up_lag = std::max(1, int(plusarg_int("up_lag", 1)));
 
     std::printf("case %s, raster %s, %" PRId64 " cycles, seed %" PRId64 "\n", test.c_str(),
                 raster_name.c_str(), cycles, plusarg_int("seed", 1));
@@ -216,6 +219,7 @@ int main(int argc, char** argv) {
     EndConfig hub_config;
     hub_config.prefetch_rate_mbps = 4000000;   // the frame is whole once the RTL shows it
     hub_config.prefetch_bytes = 1 << 20;
+    hub_config.up_state_clocks = up_lag;
     HubEnd hub(hub_config);
     ModuleEnd module;
 
@@ -261,6 +265,9 @@ int main(int argc, char** argv) {
     top->up_held_count = 0;
     top->up_grant = 72;
     top->up_valid = 1;
+    top->up_epoch = 0;
+    top->up_seen_0 = 255;
+    top->up_seen_1 = 255;
     top->eval();
 
     const Tick pix_period = kTicksPerPix;
@@ -358,17 +365,28 @@ int main(int argc, char** argv) {
     FragmentTap up_tap(Dir::up);
     bool drop_acks = false;
     up_tap.match = [&](const Header& h) {
-        // an acknowledge is lost by its body CRC, so the rest of its gap still arrives
+        // an acknowledge is lost by its body CRC, so the rest of its gap still arrives. A
+        // synced module sends no other resync message.
         up_tap.target_word = drop_acks ? 7 : -1;
-        if (drop_acks && h.type == MsgType::resync) return true;
+        if (drop_acks && h.type == MsgType::resync && module.state() == ModuleState::synced) return true;
         if (!corrupt_pending || h.type != MsgType::credit) return false;
         corrupt_pending = false;
         return true;
     };
+    bool lose_first = false;            // the next first fragment's header is lost before a flush
+    int64_t lost_flush_at = -1;
     FragmentTap down_tap(Dir::down);
     down_tap.match = [&](const Header& h) {
+        if (lose_first && h.type == MsgType::data && h.sof) {
+            lose_first = false;
+            return true;
+        }
         return lose_eofs && h.type == MsgType::data && h.cls == stopped_class && h.eof;
     };
+    int resync_flush_stage = 0;
+    uint64_t model_flushes_at_event = 0;
+    uint64_t epochs_seen = 0;
+    int64_t old_state_until = -1;
     uint64_t probes_at_event = 0;
     uint64_t last_probes = 0;
     uint32_t flushes_at_event = 0;
@@ -442,6 +460,7 @@ int main(int argc, char** argv) {
             delivered_at_event = delivered_frames[0] + delivered_frames[1];
             probes_at_event = hub.counters().probes_sent;
             flushes_at_event = top->count_flushes;
+            model_flushes_at_event = hub.counters().flushes;
             if (test == "lost_credit" || test == "resync_grant" || test == "lost_ack") {
                 // frames pile up at the paused far end, and the flush finds them held
                 module.pause_port(kTicksPerUs * 700 + n * pix_period);
@@ -463,12 +482,34 @@ int main(int argc, char** argv) {
                 q_reset_left = 6;
             } else if (test == "lock_loss") {
                 lock_drop_at = n + 4;
+            } else if (test == "lost_at_flush") {
+                lose_first = true;
+            } else if (test == "resync_flush") {
+                // the acknowledges are lost, and the module flushes on its own in RESYNC
+                flush_at = n + 1;
+                resync_flush_stage = 1;
             }
+        }
+        if (n == lost_flush_at) {
+            flush_pulse = true;
+            host_flush_at = n + 1;
+        }
+        if (resync_flush_stage == 1 && n > flush_at + 1 && module.state() == ModuleState::synced &&
+            module.epoch() == hub.epoch()) {
+            std::printf("module adopted epoch %d at cycle %" PRId64 ", its acknowledges lost, own flush\n",
+                        module.epoch(), n);
+            module.flush(FlushCause::camera_clock);
+            resync_flush_stage = 2;
+        }
+        if (resync_flush_stage == 2 && hub.counters().flushes >= model_flushes_at_event + 2) {
+            std::printf("epoch advanced in RESYNC at cycle %" PRId64 ", acknowledges pass again\n", n);
+            drop_acks = false;
+            resync_flush_stage = 3;
         }
         if (msg_reset_at >= 0) top->rx_in_reset = n >= msg_reset_at && n < msg_reset_at + 20;
         if (n == flush_at) {
             flush_pulse = true;
-            drop_acks = test == "lost_ack";
+            drop_acks = test == "lost_ack" || test == "resync_flush";
         }
 
         // a random event every 40000 clocks, with the model told on the next edge
@@ -501,7 +542,7 @@ int main(int argc, char** argv) {
             down_windows.push_back({lock_lost_at, lock_lost_at + 3000});
         }
         if (lock_lost_at >= 0 && n == lock_lost_at + 2999) top->link_usable = 1;
-        if (drop_acks && module.counters().held_frames_returned > 0 && ack_hold_until < 0)
+        if (test == "lost_ack" && drop_acks && module.counters().held_frames_returned > 0 && ack_hold_until < 0)
             ack_hold_until = n + 3000;
         if (drop_acks && n == ack_hold_until) {
             // the acknowledges were lost while the held frames went out, so the hub saw their
@@ -526,13 +567,24 @@ int main(int argc, char** argv) {
             }
         }
 
-        // UPSTREAM CREDIT STATE, as the model hub's receiver holds it for word n
+        // UPSTREAM CREDIT STATE, as the model hub's receiver holds it for word n. For up_lag
+        // words after a new epoch the state is that of the epoch before, with values that
+        // differ from the model's, and the RTL must not take it. Without lockstep the state
+        // follows the RTL's own epoch, as in the top level.
+        if (hub.epochs_started() != epochs_seen) {
+            epochs_seen = hub.epochs_started();
+            old_state_until = n + up_lag;
+        }
         {
             ControlBody body = hub.receiver().credit_body();
-            top->up_retired_0 = body[0];
-            top->up_retired_1 = body[1];
-            top->up_held_count = uint16_t(body[3] << 8 | body[4]);
-            top->up_grant = hub.grant();
+            bool old = lockstep && n < old_state_until;
+            top->up_epoch = !lockstep ? top->link_epoch : old ? (hub.epoch() + 3) & 3 : hub.epoch();
+            top->up_retired_0 = old ? 0x3C : body[0];
+            top->up_retired_1 = old ? 0xC3 : body[1];
+            top->up_held_count = old ? 0x5A5A : uint16_t(body[3] << 8 | body[4]);
+            top->up_grant = old ? (hub.grant() ^ 0x11) : hub.grant();
+            top->up_seen_0 = old ? 0x66 : hub.receiver().seen(0);
+            top->up_seen_1 = old ? 0x77 : hub.receiver().seen(1);
             top->up_valid = 1;
         }
 
@@ -694,7 +746,11 @@ int main(int argc, char** argv) {
             VideoWord wire = got;
             uint64_t hits = down_tap.hits;
             down_tap(wire);
-            if (down_tap.hits != hits) {
+            if (down_tap.hits != hits && test == "lost_at_flush") {
+                lost_flush_at = n + 1;
+                std::printf("first fragment of class %d frame %d lost at cycle %" PRId64 ", flush follows\n",
+                            down_tap.last_hit.cls, down_tap.last_hit.frame, n);
+            } else if (down_tap.hits != hits) {
                 lose_eofs = false;
                 eof_lost_at = n;
                 probes_at_loss = top->count_probe;
@@ -751,19 +807,19 @@ int main(int argc, char** argv) {
     // FINAL CHECKS
     const Counters& model = hub.counters();
     const Counters& far = module.counters();
-    std::printf("RTL: state %s epoch %d, fragments %u, frames %u/%u, abandoned %u/%u, credit %u, probe %u, "
-                "resync %u, flushes %u, resyncs %u, underrun %u\n",
+    std::printf("RTL: state %s epoch %d, fragments %u, frames %u/%u, abandoned %u/%u, lost at a flush %u/%u, "
+                "credit %u, probe %u, resync %u, flushes %u, resyncs %u, underrun %u\n",
                 state_name(top->link_state), top->link_epoch, top->count_fragments, top->count_frames_0,
-                top->count_frames_1, top->count_abandoned_0, top->count_abandoned_1, top->count_credit,
-                top->count_probe, top->count_resync, top->count_flushes, top->count_resyncs,
-                top->count_underrun);
+                top->count_frames_1, top->count_abandoned_0, top->count_abandoned_1, top->count_lost_0,
+                top->count_lost_1, top->count_credit, top->count_probe, top->count_resync, top->count_flushes,
+                top->count_resyncs, top->count_underrun);
     std::printf("model: state %s epoch %d, fragments %" PRIu64 ", frames %" PRIu64 "/%" PRIu64
-                ", abandoned %" PRIu64 "/%" PRIu64 ", credit %" PRIu64 ", probe %" PRIu64
-                ", resync %" PRIu64 ", flushes %" PRIu64 ", resyncs %" PRIu64 "\n",
+                ", abandoned %" PRIu64 "/%" PRIu64 ", lost at a flush %" PRIu64 "/%" PRIu64 ", credit %" PRIu64
+                ", probe %" PRIu64 ", resync %" PRIu64 ", flushes %" PRIu64 ", resyncs %" PRIu64 "\n",
                 state_name(int(hub.state())), hub.epoch(), model.fragments_sent, model.frames_sent[0],
                 model.frames_sent[1], model.frames_abandoned[0], model.frames_abandoned[1],
-                model.credit_messages_sent, model.probes_sent, model.resync_messages_sent, model.flushes,
-                model.resyncs);
+                model.frames_lost_at_flush[0], model.frames_lost_at_flush[1], model.credit_messages_sent,
+                model.probes_sent, model.resync_messages_sent, model.flushes, model.resyncs);
     for (int cls = 0; cls < 2; ++cls) {
         std::printf("far end class %d drops:", cls);
         for (int reason = 0; reason < int(DropReason::count); ++reason)
@@ -786,6 +842,8 @@ int main(int argc, char** argv) {
                "frames");
         expect(c_count, top->count_abandoned_0 == model.frames_abandoned[0] &&
                             top->count_abandoned_1 == model.frames_abandoned[1], "abandoned");
+        expect(c_count, top->count_lost_0 == model.frames_lost_at_flush[0] &&
+                            top->count_lost_1 == model.frames_lost_at_flush[1], "lost at a flush");
         expect(c_count, top->count_credit == model.credit_messages_sent, "credit messages");
         expect(c_count, top->count_probe == model.probes_sent, "probes");
         expect(c_count, top->count_resync == model.resync_messages_sent, "resync messages");
@@ -794,7 +852,7 @@ int main(int argc, char** argv) {
     }
     expect(c_underrun, top->count_underrun == 0, "%u underruns", top->count_underrun);
     bool lost_eof = test == "lost_eof" || test == "lost_bulk_eof";
-    bool errors_expected = lost_eof || test == "learn_reset" || test == "lost_credit";
+    bool errors_expected = lost_eof || test == "learn_reset" || test == "lost_credit" || test == "lost_at_flush";
     expect(c_format, far.buffer_overruns == 0, "%" PRIu64 " overruns", far.buffer_overruns);
     if (!errors_expected)
         expect(c_format, far.header_errors == 0 && far.body_crc_errors == 0 && far.sequence_breaks == 0,
@@ -822,6 +880,18 @@ int main(int argc, char** argv) {
     }
     if (test == "lost_ack")
         expect(c_directed, ack_hold_until > 0 && !drop_acks, "acknowledges never released");
+    if (test == "lost_at_flush")
+        expect(c_directed, down_tap.hits == 1 && top->count_lost_0 + top->count_lost_1 > 0,
+               "%" PRIu64 " first fragments lost, %u + %u frames counted lost at the flush", down_tap.hits,
+               top->count_lost_0, top->count_lost_1);
+    if (test == "resync_flush")
+        expect(c_directed, resync_flush_stage == 3 && top->count_flushes == flushes_at_event + 2,
+               "stage %d, %u flushes after the event (2 expected)", resync_flush_stage,
+               top->count_flushes - flushes_at_event);
+    // a hub that lost its state in the reset has no started numbers, so it counts nothing
+    if (test == "learn_reset")
+        expect(c_directed, top->count_lost_0 == 0 && top->count_lost_1 == 0,
+               "%u + %u frames counted lost at the flush after the reset", top->count_lost_0, top->count_lost_1);
     if (test == "resync_grant" || test == "lost_credit") {
         std::printf("flush at cycle %" PRId64 ", credits on entering RUN %d\n", flush_at, grant_seen);
         expect(c_directed, grant_seen >= 0 && grant_seen < 72, "grant after the flush was %d", grant_seen);

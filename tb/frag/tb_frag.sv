@@ -35,6 +35,9 @@ module tb_frag (
     input  logic [15:0] up_held_count,
     input  logic [6:0]  up_grant,
     input  logic        up_valid,
+    input  logic [1:0]  up_epoch,
+    input  logic [7:0]  up_seen_0,
+    input  logic [7:0]  up_seen_1,
 
     input  logic        link_usable,
     input  logic        flush_cause,
@@ -46,6 +49,8 @@ module tb_frag (
     output logic [31:0] count_frames_1,
     output logic [31:0] count_abandoned_0,
     output logic [31:0] count_abandoned_1,
+    output logic [31:0] count_lost_0,
+    output logic [31:0] count_lost_1,
     output logic [31:0] count_credit,
     output logic [31:0] count_probe,
     output logic [31:0] count_resync,
@@ -67,6 +72,7 @@ module tb_frag (
     logic [1:0][10:0] pf_free;
     logic [1:0][31:0] count_frames;
     logic [1:0][31:0] count_abandoned;
+    logic [1:0][31:0] count_lost;
 
     fragmenter_merger #(.CLASSES(2)) dut (
         .clk_pix, .rst_pix, .clk_q, .rst_q,
@@ -80,11 +86,13 @@ module tb_frag (
         .ser_rgb, .ser_hs, .ser_vs, .ser_de,
         .rx_msg_valid, .rx_msg, .rx_in_reset,
         .up_retired  ({up_retired_1, up_retired_0}),
-        .up_held_count, .up_grant, .up_valid,
+        .up_held_count, .up_grant, .up_valid, .up_epoch,
+        .up_seen     ({up_seen_1, up_seen_0}),
         .link_usable, .flush_cause, .link_state, .link_epoch, .link_new_epoch,
         .count_fragments,
         .count_frames,
         .count_abandoned,
+        .count_lost_at_flush (count_lost),
         .count_credit, .count_probe, .count_resync, .count_flushes, .count_resyncs,
         .count_stale, .count_underrun
     );
@@ -95,6 +103,8 @@ module tb_frag (
     assign count_frames_1    = count_frames[1];
     assign count_abandoned_0 = count_abandoned[0];
     assign count_abandoned_1 = count_abandoned[1];
+    assign count_lost_0      = count_lost[0];
+    assign count_lost_1      = count_lost[1];
 
     assign probe_ready         = dut.frame_ready;
     assign probe_restart       = dut.fifo_restart;

@@ -248,6 +248,8 @@ struct Source {
     Tick next_start = 0;
     Tick burst_until = 0;           // back-to-back frames until then
     Tick express_until = 0;         // bulk frames sent as express until then
+    bool last_bulk = false;         // the next frame is a 1522-byte bulk frame
+    bool await_loss = false;        // nothing more until that frame's EOF is lost
     bool on = false;
     uint64_t seed = 1;
     uint64_t sent_kind[4] = {};
@@ -257,9 +259,15 @@ struct Source {
 
     // the next frame to start now, or none
     bool take(Tick now, Pattern& pattern) {
-        if (!on || patterns.empty() || now < next_start) return false;
+        if (!on || patterns.empty() || now < next_start || await_loss) return false;
         pattern = patterns[count % patterns.size()];
-        if (now < express_until) pattern.cls = 0;
+        if (last_bulk) {
+            pattern = {1522, 1, Kind::good};
+            last_bulk = false;
+            await_loss = true;
+        } else if (now < express_until) {
+            pattern.cls = 0;
+        }
         count++;
         Tick length = Tick(pattern.size + 20) * vireo::kTicksPerByte;
         next_start = now + length;
@@ -320,6 +328,9 @@ struct FarEnd {
     ErrorLog video_errors;
     uint64_t header_flips = 0;      // planted on the downstream wire
     uint64_t lock_losses = 0;
+    bool deaf_pending = false;      // the far end loses its downstream lock after this word
+    int64_t deaf_until_ps = -1;
+    vireo::FragmentTap probe_tap{vireo::Dir::down};
 
     // camera check
     struct Entry {
@@ -369,9 +380,9 @@ struct LostEof {
     uint64_t tag = 0;
     int64_t probe_ps = -1;          // first probe at the far end after the hit
     int64_t retired_ps = -1;        // the far end retired the frame
+    int64_t returned_ps = -1;       // the far end's first credit message after the retire
     uint64_t probes_before = 0;
-    uint64_t express_at_hit = 0;
-    int64_t express_by_probe = -1;  // express frames delivered from the hit to the first probe
+    uint64_t credits_at_retire = 0;
 };
 LostEof lost_eof[kLinks];
 std::unique_ptr<vireo::DisplayRaster> displays[kLinks];
@@ -479,6 +490,9 @@ extern "C" void tb_setup() {
             board.delivered(kDown, link, frame.cls, frame.bytes, when);
         });
         end.cam_delay = settings.expect_cam_delay;
+        // planted: every probe on the wire fails its body CRC at the far end
+        end.probe_tap.match = [](const vireo::Header& seen) { return seen.type == vireo::MsgType::probe; };
+        end.probe_tap.target_word = 3;
         end.up_source.patterns = profile(up, true);
         end.up_source.load = up_load;
         end.up_source.seed = settings.seed * 31 + uint64_t(link);
@@ -629,16 +643,29 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     // the far end sees the port as it is, bit errors included, while the serializer is locked
     if (!end.ser_locked) return;
     end.module->advance(ticks(now_ps));
-    end.down_tap(seen);
-    end.module->display_clock(seen);
-    LostEof& lost = lost_eof[link];
-    if (lost.hit_ps >= 0 && lost.probe_ps < 0 && end.module->counters().probes_received > lost.probes_before) {
-        lost.probe_ps = now_ps;
-        lost.express_by_probe = int64_t(end.module->counters().frames_delivered[0] - lost.express_at_hit);
+    if (end.deaf_until_ps >= 0) {
+        if (now_ps < end.deaf_until_ps) return;
+        end.deaf_until_ps = -1;
+        end.module->lock_restored();
     }
+    end.down_tap(seen);
+    if (plant == "no_probe" && link == 0) end.probe_tap(seen);
+    end.module->display_clock(seen);
+    if (end.deaf_pending) {
+        // the far end's own downstream lock loss, a flush cause of its own
+        end.deaf_pending = false;
+        end.deaf_until_ps = now_ps + int64_t(20e6);
+        end.lock_losses++;
+        end.module->lock_lost();
+    }
+    LostEof& lost = lost_eof[link];
+    if (lost.hit_ps >= 0 && lost.probe_ps < 0 && end.module->counters().probes_received > lost.probes_before)
+        lost.probe_ps = now_ps;
     if (lost.hit_ps >= 0 && lost.retired_ps < 0 &&
-        vireo::at_or_after(end.module->receiver().credit_body()[1], lost.frame))
+        vireo::at_or_after(end.module->receiver().credit_body()[1], lost.frame)) {
         lost.retired_ps = now_ps;
+        lost.credits_at_retire = end.module->counters().credit_messages_sent;
+    }
 }
 
 extern "C" int tb_ser_mid_fragment(int link) { return ends[link].module->receiver().mid_fragment(); }
@@ -678,6 +705,10 @@ extern "C" int tb_camera_edge(int link, int64_t cam_edge, int64_t now_ps) {
         raw.data = uint16_t(bits & 0xFFF);
     }
     vireo::CameraWord word = end.module->camera_clock(raw, end.camera->words_to_line_start());
+    LostEof& lost = lost_eof[link];
+    if (lost.retired_ps >= 0 && lost.returned_ps < 0 &&
+        end.module->counters().credit_messages_sent > lost.credits_at_retire)
+        lost.returned_ps = now_ps;
     end.up_tap(word);
     end.camera->step();
 
@@ -828,6 +859,9 @@ extern "C" int tb_rgmii_rx(int index, int64_t now_ps) {
                 uint64_t tag = stream.next_tag++;
                 stream.sizes[tag] = pattern.size;
                 frame = make_frame(kDown, index, cls, tag, pattern.size, Kind::good);
+                if (port.source.await_loss && cls == 1)
+                    std::printf("%.3f us link %d: last bulk frame before the lost EOF, tag %" PRIu64 "\n",
+                                now_ps * 1e-6, index, tag);
                 Reference& reference = references[index];
                 if (reference.hub && !(index == 1 && ++reference.downstream_frames == 4 && plant == "drop"))
                     reference.hub->send_frame(frame, cls, tag);
@@ -966,37 +1000,49 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         bool bulk_eof = action == flip_bulk_eof;
         bool header = action != flip_payload;
         bool down = arg != kUp;
+        // arg 2: the header of a downstream first fragment, and the far end then loses its
+        // downstream lock for 20 us, so that the frame never reaches it before the flush
+        bool before_flush = action == flip_header && arg == 2;
         if (bulk_eof) {
             lost_eof[link].armed = true;
             lost_eof[link].armed_ps = now_ps;
+            ports[link].source.last_bulk = true;
         }
         // The lost EOF must belong to the last bulk frame the source has sent, because a bulk
         // frame still queued in the hub would retire it by its start long before a probe is
-        // due. Only express is sent for 200 us after it, so that nothing but a probe can
-        // retire the lost frame. The tag is read from the bytes of the frame's earlier
-        // fragments at the far end.
-        tap.match = [tap_pointer, target, bulk_eof, header, down, link](const vireo::Header& seen) {
+        // due. The source sends one more bulk frame of 1522 bytes and waits for its loss,
+        // because express offered at load can hold a bulk frame back in the hub's queue for as
+        // long as it flows. After the loss it sends express only for 200 us, so that nothing
+        // but a probe can retire the lost frame while express flows. The tag is read from the
+        // bytes of the frame's earlier fragments at the far end.
+        tap.match = [tap_pointer, target, bulk_eof, before_flush, header, down, link](const vireo::Header& seen) {
             if (seen.type != vireo::MsgType::data) return false;
             if (bulk_eof && !(seen.cls == 1 && seen.eof && !seen.sof)) return false;
+            if (before_flush && !seen.sof) return false;
             if (tap_pointer->hits + 1 > target) return false;
             int fdir, flink, fcls, fsize;
             uint64_t tag = 0;
             if (bulk_eof) {
                 const Stream& stream = board.streams[kDown][link][1];
                 const std::vector<uint8_t>* partial = ends[link].module->receiver().partial(1);
-                if (stream.next_tag == 0 || !partial || !parse_tag(*partial, fdir, flink, fcls, tag, fsize) ||
-                    tag != stream.next_tag - 1)
+                if (!ports[link].source.await_loss || stream.next_tag == 0 || !partial ||
+                    !parse_tag(*partial, fdir, flink, fcls, tag, fsize) || tag != stream.next_tag - 1)
                     return false;
             }
             if (header && down) ends[link].header_flips++;
+            if (before_flush) ends[link].deaf_pending = true;
             if (bulk_eof) {
                 LostEof& lost = lost_eof[link];
                 lost.hit_ps = current_ps;
                 lost.frame = seen.frame;
                 lost.tag = tag;
                 lost.probes_before = ends[link].module->counters().probes_received;
-                lost.express_at_hit = ends[link].module->counters().frames_delivered[0];
-                ports[link].source.express_until = ticks(current_ps) + 200 * vireo::kTicksPerUs;
+                std::printf("%.3f us link %d: EOF header of bulk frame %d (tag %" PRIu64 ") corrupted\n",
+                            current_ps * 1e-6, link, seen.frame, tag);
+                Source& source = ports[link].source;
+                source.await_loss = false;
+                source.next_start = std::max(source.next_start, ticks(current_ps));
+                source.express_until = ticks(current_ps) + 200 * vireo::kTicksPerUs;
             }
             return true;
         };
@@ -1147,8 +1193,14 @@ void frame_checks(int dir, int link) {
         parts += format(" %s %u%s", label, value, registers[base + offset].hierarchical ? " (hierarchical)" : "");
     };
     if (dir == kDown) {
+        // A frame the hub took in is delivered, dropped and counted at the far end, or
+        // counted by the hub as lost at a flush when none of it reached the far end.
         add_register(0x15, "fifo");
         add_register(0x22, "limit");
+        if (plant != "ignore_lost_at_flush") {
+            add_register(0x38, "lost at a flush class 0");
+            add_register(0x39, "class 1");
+        }
         uint64_t far = 0;
         for (int cls = 0; cls < 2; ++cls)
             for (int reason = 0; reason < int(vireo::DropReason::count); ++reason)
@@ -1161,6 +1213,11 @@ void frame_checks(int dir, int link) {
         for (int cls = 0; cls < 2; ++cls) far += module.ingress_drops[cls] + module.frames_withdrawn[cls];
         counted += far;
         parts += format(" far-end %" PRIu64, far);
+        // HOOK: the far end counts its own frames lost at a flush from the last frame the hub
+        // names in its resync request. The hub names 255 until the reassembler drives up_seen,
+        // so the count is shown and left out of the sum. Add it to counted then.
+        uint64_t lost = module.frames_lost_at_flush[0] + module.frames_lost_at_flush[1];
+        parts += format(" (far-end lost at a flush %" PRIu64 ", not summed)", lost);
     }
     uint64_t missing = sent - delivered;
     bool ok = readable && counted <= missing && missing - exposed_missing <= counted;
@@ -1193,6 +1250,8 @@ extern "C" int tb_finish(int64_t now_ps) {
         registers[base + 0x47] = {0xA0, uint32_t(by_reason[int(DropReason::sequence)]), false};
         registers[base + 0x48] = {0xA0, uint32_t(by_reason[int(DropReason::missing)]), false};
         registers[base + 0x49] = {0xA0, uint32_t(other), false};
+        registers[base + 0x38] = {0xA0, uint32_t(counters.frames_lost_at_flush[0]), false};
+        registers[base + 0x39] = {0xA0, uint32_t(counters.frames_lost_at_flush[1]), false};
     }
 
     // leave what the far-end senders never got to send, so that it is counted
@@ -1280,7 +1339,9 @@ extern "C" int tb_finish(int64_t now_ps) {
         }
     }
 
-    // a lost bulk EOF is retired by a probe within the probe time and one credit loop
+    // A lost bulk EOF is retired by a probe, and the far end's credit message returns it, within
+    // 160 us: the 80 us probe time and one 80 us credit loop. Express flows meanwhile, and
+    // bulk frames sent after the loss are delivered.
     for (int link = 0; link < kLinks; ++link) {
         LostEof& lost = lost_eof[link];
         if (!lost.armed) continue;
@@ -1295,14 +1356,23 @@ extern "C" int tb_finish(int64_t now_ps) {
             auto after = [&](int64_t at) {
                 return at < 0 ? std::string("never") : format("%.1f us later", (at - lost.hit_ps) * 1e-6);
             };
+            const int64_t bound = int64_t(160e6);
             bool early = lost.retired_ps >= 0 && (lost.probe_ps < 0 || lost.retired_ps < lost.probe_ps);
-            // The express count is reported only. A hit after the traffic stopped leaves it at
-            // zero, and then the probe was not tested against a flowing class.
-            ok = lost.probe_ps >= 0 && lost.probe_ps - lost.hit_ps <= int64_t(160e6) && lost.retired_ps >= 0 && !early;
-            text = format("EOF of bulk frame %d (tag %" PRIu64 ") corrupted at %.3f us, first probe %s (bound 160 us), "
-                          "frame retired %s%s, %" PRId64 " express frames delivered before the probe",
+            const Stream& bulk = board.streams[kDown][link][1];
+            const Stream& express = board.streams[kDown][link][0];
+            uint64_t bulk_after = 0, express_during = 0;
+            for (uint64_t tag : bulk.delivered_tags) bulk_after += tag > lost.tag;
+            Tick hit = ticks(lost.hit_ps);
+            for (Tick at : express.delivered_at) express_during += at > hit && at <= hit + 200 * vireo::kTicksPerUs;
+            ok = lost.probe_ps >= 0 && lost.retired_ps >= 0 && !early && lost.returned_ps >= 0 &&
+                 lost.returned_ps - lost.hit_ps <= bound && express_during > 0 && bulk_after > 0;
+            text = format("EOF of bulk frame %d (tag %" PRIu64 ") corrupted at %.3f us, first probe %s, frame retired "
+                          "%s%s, credit message returning it %s (bound 160 us), %" PRIu64
+                          " express frames delivered in the 200 us after the loss, %" PRIu64
+                          " later bulk frames delivered",
                           lost.frame, lost.tag, lost.hit_ps * 1e-6, after(lost.probe_ps).c_str(),
-                          after(lost.retired_ps).c_str(), early ? ", before any probe" : "", lost.express_by_probe);
+                          after(lost.retired_ps).c_str(), early ? ", before any probe" : "",
+                          after(lost.returned_ps).c_str(), express_during, bulk_after);
         }
         check(format("lost_eof link %d", link), ok, text);
     }

@@ -499,10 +499,11 @@ module tb_top;
         end
     endtask
 
-    // Express traffic must go on until the probe time after the lost EOF has passed, so the
-    // event holds the run until then. It waits for a bulk EOF to corrupt only while the
-    // traffic runs (at least 200 us), so a run without one keeps its length, and the check
-    // then fails.
+    // The source sends one more bulk frame and nothing more until the far end has corrupted
+    // that frame's EOF header, and then express only. Express must go on until the probe time
+    // after the loss has passed, so the event holds the run until 200 us after it, and bulk
+    // traffic resumes then. It waits for the EOF only while the traffic runs (at least
+    // 200 us), so a run without one keeps its length, and the check then fails.
     task automatic lost_eof_event(input int link);
         int  pending;
         real limit;
@@ -626,6 +627,7 @@ module tb_top;
                 for (int offset = 16'h10; offset <= 16'h15; offset++) read_register(base + offset);
                 for (int offset = 16'h20; offset <= 16'h25; offset++) read_register(base + offset);
                 for (int offset = 16'h30; offset <= 16'h36; offset++) read_register(base + offset);
+                for (int offset = 16'h38; offset <= 16'h39; offset++) read_register(base + offset);
                 read_register(base);
                 for (int offset = 16'h46; offset <= 16'h49; offset++) read_register(base + offset);
             end

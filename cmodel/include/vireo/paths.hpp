@@ -30,6 +30,7 @@ struct EndConfig {
     int queue_xon_cells = 1536;
     int cell_bytes = 512;
     int credit_refresh_lines = 8;
+    int up_state_clocks = 1;            // hub: clk_pix from a new epoch to the receiver's state of it
 };
 
 enum class DropReason { fcs, sequence, missing, flush, stale, reset, overrun, count };
@@ -39,6 +40,7 @@ struct Counters {
     uint64_t fragments_sent = 0;
     uint64_t frames_sent[kClasses] = {};
     uint64_t frames_abandoned[kClasses] = {};
+    uint64_t frames_lost_at_flush[kClasses] = {};  // started, and never seen by the receiver
     uint64_t ingress_drops[kClasses] = {};
     uint64_t frames_withdrawn[kClasses] = {};   // taken back by the harness, never sent
     uint64_t probes_sent = 0;
@@ -90,7 +92,8 @@ public:
     bool send_frame(Frame frame);
     uint32_t clock(bool blank, bool line_start, int words_left);
 
-    void new_epoch(uint8_t epoch);
+    void new_epoch(uint8_t epoch, bool ended_ran = false);
+    void count_lost_at_flush(const uint8_t* seen);
     void abandon_frame(bool cut);
     void cut_fragment() { emit_index_ = emit_count_; }
     void set_credits(int credits) { credits_ = credits; }
@@ -131,6 +134,8 @@ private:
         uint8_t next_frame = 0;
         uint8_t next_seq = 0;
         uint8_t last_eof = kNoFrame;
+        uint8_t last_started = kNoFrame;
+        uint8_t ended_started = kNoFrame;   // last_started of the epoch that the flush ended
     };
 
     void fetch();
@@ -152,6 +157,7 @@ private:
     int64_t fetch_per_clock_ = 0;
 
     uint8_t epoch_ = 0;
+    bool ended_ran_ = false;            // ended_started is known
     int credits_ = 0;
     std::deque<LedgerEntry> ledger_;
     uint16_t held_seen_ = 0;
@@ -189,11 +195,17 @@ public:
 
     void data_fragment(const Header& header, const uint8_t* body);
     void probe(const uint8_t* body);
-    void count_foreign(const Header& header, DropReason reason);
+    void count_foreign(const Header& header, DropReason reason, bool previous_epoch = false);
+    uint8_t fragment_epoch() const { return header_.epoch; }
 
     void drop_partials(DropReason reason);
     void new_epoch();
     void lose_state();
+    void join_epoch() {
+        state_lost_ = false;
+        held_count_ = 0;
+    }
+    uint8_t seen(int cls) const { return classes_[cls].seen; }
 
     ControlBody credit_body() const;
     int held_credits() const { return held_credits_; }
@@ -222,6 +234,7 @@ private:
         int allocated = 0;
         std::bitset<256> done;
         uint8_t foreign_last = kNoFrame;   // last frame of another epoch already counted
+        uint8_t seen = kNoFrame;           // last frame that reached this end in the epoch before
     };
     struct Complete {
         Frame frame;
@@ -260,6 +273,7 @@ private:
     int used_credits_ = 0;
     int held_credits_ = 0;
     uint16_t held_count_ = 0;
+    bool state_lost_ = false;           // reset, and no epoch taken since
 
     std::deque<Complete> forward_;
     Tick now_ = 0;

@@ -56,6 +56,7 @@ public:
     uint8_t epoch() const { return epoch_; }
     int credits() const { return sender_.credits(); }
     int grant() const { return grant_; }
+    uint64_t epochs_started() const { return epochs_started_; }
     bool idle() const { return sender_.idle() && receiver_.idle(); }
     const Counters& counters() const { return counters_; }
     const Sender& sender() const { return sender_; }
@@ -67,6 +68,7 @@ private:
     bool usable() const { return lock_ok_ && camera_running_; }
     void enter(HubState state);
     void advance_epoch();
+    void epoch_started();
 
     EndConfig config_;
     Counters counters_;
@@ -76,6 +78,8 @@ private:
     HubState state_ = HubState::resync;
     uint8_t epoch_ = 0;
     int grant_ = 0;
+    int up_wait_ = 0;                   // clk_pix until the receiver's state of the epoch is seen
+    uint64_t epochs_started_ = 0;
     bool lock_ok_ = true;
     bool camera_running_ = true;
     bool state_lost_ = false;
@@ -133,6 +137,8 @@ private:
     ModuleState state_ = ModuleState::flushing;
     uint8_t epoch_ = 0;
     int grant_ = 0;
+    ControlBody acknowledge_{};
+    bool adopted_ = false;              // the sender ran the current epoch since its start
     bool receiver_valid_ = true;
     bool lock_ok_ = true;
     bool camera_running_ = true;
