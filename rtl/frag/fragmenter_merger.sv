@@ -135,6 +135,7 @@ module fragmenter_merger #(
     logic        usable_q;
     logic        flush_q;
     logic        msg_reset_q;
+    logic        upstream_lost_q;                      // the separator's FIFO began a restart
     logic        msg_valid_p;
     logic [47:0] msg_p;
     logic        msg_valid_q;
@@ -145,15 +146,19 @@ module fragmenter_merger #(
             usable_q     <= 1'b1;
             flush_q      <= 1'b0;
             msg_reset_q  <= 1'b1;
+            upstream_lost_q <= 1'b0;
             msg_valid_p  <= 1'b0;
             msg_p        <= '0;
             msg_valid_q  <= 1'b0;
             msg_q        <= '0;
         end else begin
-            // A restart of the separator's FIFO means a pclk_cam reset, which is a flush cause.
-            usable_q    <= link_usable;
-            flush_q     <= flush_cause || (rx_in_reset && !msg_reset_q);
-            msg_reset_q <= rx_in_reset;
+            // A restart of the separator's FIFO means a pclk_cam reset, which loses the frames
+            // held in the reassembler. In RUN it is a flush cause, and outside RUN the grant
+            // already fixed would leave their credits out, so the controller goes through LEARN.
+            usable_q        <= link_usable;
+            flush_q         <= flush_cause;
+            upstream_lost_q <= rx_in_reset && !msg_reset_q;
+            msg_reset_q     <= rx_in_reset;
             msg_valid_p <= rx_msg_valid;
             msg_p       <= rx_msg;
             msg_valid_q <= msg_valid_p;
@@ -632,7 +637,7 @@ module fragmenter_merger #(
     // The merger decision of this cycle comes first and the sampled event after it, which is
     // the order in which the C++ model takes a word and then a message.
 
-    assign event_flush = flush_q || |fifo_restart;
+    assign event_flush = flush_q || |fifo_restart || (upstream_lost_q && state == RUN);
     assign event_down  = !usable_q && state != DOWN;
 
     always_comb begin
@@ -643,9 +648,11 @@ module fragmenter_merger #(
         if (event_down || (event_flush && state == RUN)) begin
             advance    = state == RUN;
             state_next = event_down ? DOWN : RESYNC;
+        end else if (upstream_lost_q && state == RESYNC) begin
+            state_next = LEARN;
         end else if (state == DOWN) begin
             if (usable_q)
-                state_next = state_lost ? LEARN : RESYNC;
+                state_next = state_lost || upstream_lost_q ? LEARN : RESYNC;
         end else if (message && state == LEARN) begin
             learn      = 1'b1;
             state_next = RESYNC;
@@ -678,6 +685,8 @@ module fragmenter_merger #(
             if (learn) begin
                 epoch      <= message_epoch + 2'd1;
                 state_lost <= 1'b0;
+            end else if (upstream_lost_q && state != RUN) begin
+                state_lost <= 1'b1;
             end else if (advance) begin
                 epoch <= epoch + 2'd1;
             end

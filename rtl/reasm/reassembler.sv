@@ -12,6 +12,7 @@ module reassembler #(
 
     input  logic                                  frag_start,
     input  logic                                  frag_current,
+    input  logic [1:0]                            frag_epoch,
     input  logic [1:0]                            frag_class,
     input  logic                                  frag_sof,
     input  logic                                  frag_eof,
@@ -207,7 +208,27 @@ module reassembler #(
     logic class_known, stale_end;
 
     assign class_known = int'(frag_class) < CLASSES;
-    assign stale_end   = frag_end && act_stale && act_frame != sel_foreign;
+    assign stale_end   = frag_end && act_stale && act_frame != sel_foreign && !act_sender_counts;
+
+    // A frame of the epoch just before this one whose number is after the last frame seen in
+    // that epoch is counted by its sender as lost at the flush, so it is not counted here too.
+    logic       act_sender_counts;
+    logic [7:0] class_seen_next;
+
+    always_comb begin
+        class_seen_next = 8'd0;
+        for (int c = 0; c < CLASSES; c++)
+            if (frag_class == 2'(c))
+                class_seen_next = up_seen[c] + 8'd1;
+    end
+
+    always_ff @(posedge pclk_cam or posedge rst_pcam) begin
+        if (rst_pcam)
+            act_sender_counts <= 1'b0;
+        else if (frag_start)
+            act_sender_counts <= frag_epoch == epoch_now - 2'd1 && up_seen_known && class_known
+                                 && at_or_after(frag_frame, class_seen_next);
+    end
 
     always_ff @(posedge pclk_cam or posedge rst_pcam) begin
         if (rst_pcam) begin
@@ -759,17 +780,29 @@ module reassembler #(
         end
     end
 
+    // The grant is fixed one cycle after the epoch change, once the held credits include every
+    // frame that was waiting, and the new epoch is published with it. A live grant would rise as
+    // held frames leave, and the controller would then get their credits twice, once in the
+    // grant and once in the held return count.
+    logic [1:0] epoch_published;
+    logic       grant_load;
+
     always_ff @(posedge pclk_cam or posedge rst_pcam) begin
         if (rst_pcam) begin
-            up_epoch      <= '0;
-            up_held_count <= '0;
-            up_grant      <= 7'(WINDOW);
-            up_seen_known <= 1'b0;
+            epoch_published <= '0;
+            grant_load      <= 1'b0;
+            up_epoch        <= '0;
+            up_held_count   <= '0;
+            up_grant        <= 7'(WINDOW);
+            up_seen_known   <= 1'b0;
         end else begin
-            up_epoch      <= epoch_now;
-            up_held_count <= held_return;
-            up_grant      <= 7'(8'(WINDOW) - held_sum);
-            up_seen_known <= seen_known;
+            epoch_published <= epoch_now;
+            grant_load      <= epoch_event;
+            up_epoch        <= epoch_published;
+            up_held_count   <= held_return;
+            if (grant_load)
+                up_grant <= 7'(8'(WINDOW) - held_sum);
+            up_seen_known   <= seen_known;
         end
     end
 

@@ -20,6 +20,7 @@ module separator #(
 
     output logic                   frag_start,
     output logic                   frag_current,
+    output logic [1:0]             frag_epoch,
     output logic [1:0]             frag_class,
     output logic                   frag_sof,
     output logic                   frag_eof,
@@ -282,6 +283,7 @@ module separator #(
             frag_open       <= 1'b0;
             frag_start      <= 1'b0;
             frag_current    <= 1'b0;
+            frag_epoch      <= '0;
             frag_class      <= '0;
             frag_sof        <= 1'b0;
             frag_eof        <= 1'b0;
@@ -301,6 +303,7 @@ module separator #(
             if (data_header) begin
                 frag_open    <= 1'b1;
                 frag_current <= header[41:40] == epoch;
+                frag_epoch   <= header[41:40];
                 frag_class   <= header[39:38];
                 frag_sof     <= header[37];
                 frag_eof     <= header[36];

@@ -661,7 +661,7 @@ module hub_top (
         logic        probe_valid;
         logic [23:0] probe_frames;
         logic        frag_start, frag_current, frag_sof, frag_eof, frag_word_valid, frag_end, frag_cut;
-        logic [1:0]  frag_class;
+        logic [1:0]  frag_class, frag_epoch;
         logic [7:0]  frag_seq, frag_frame;
         logic [6:0]  frag_length;
         logic [11:0] frag_word;
@@ -682,6 +682,7 @@ module hub_top (
             .probe_frames(probe_frames),
             .frag_start(frag_start),
             .frag_current(frag_current),
+            .frag_epoch(frag_epoch),
             .frag_class(frag_class),
             .frag_sof(frag_sof),
             .frag_eof(frag_eof),
@@ -738,6 +739,7 @@ module hub_top (
             .link_up(status_pcam[2]),
             .frag_start(frag_start),
             .frag_current(frag_current),
+            .frag_epoch(frag_epoch),
             .frag_class(frag_class),
             .frag_sof(frag_sof),
             .frag_eof(frag_eof),

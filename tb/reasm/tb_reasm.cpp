@@ -684,7 +684,7 @@ int main(int argc, char** argv) {
         ControlBody body = model.credit_body();
         for (int c = 0; c < kUsedClasses; ++c) state.retired[c] = body[c];
         state.held_count = uint16_t(body[3] << 8 | body[4]);
-        state.grant = window - model.held_credits();
+        state.grant = link.hub.grant();
         return state;
     };
 

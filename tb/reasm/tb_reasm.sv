@@ -59,6 +59,7 @@ module tb_reasm #(
 
     // SEPARATOR
     logic        frag_start, frag_current, frag_sof, frag_eof;
+    logic [1:0]  frag_epoch;
     logic [1:0]  frag_class;
     logic [7:0]  frag_seq, frag_frame;
     logic [6:0]  frag_length;
@@ -84,6 +85,7 @@ module tb_reasm #(
         .probe_frames        (probe_frames),
         .frag_start          (frag_start),
         .frag_current        (frag_current),
+        .frag_epoch          (frag_epoch),
         .frag_class          (frag_class),
         .frag_sof            (frag_sof),
         .frag_eof            (frag_eof),
@@ -130,6 +132,7 @@ module tb_reasm #(
         .link_up          (link_up),
         .frag_start       (frag_start),
         .frag_current     (frag_current),
+        .frag_epoch       (frag_epoch),
         .frag_class       (frag_class),
         .frag_sof         (frag_sof),
         .frag_eof         (frag_eof),

@@ -49,6 +49,7 @@ module tb_reg_blocks;
     logic                        parity_step = 1'b0;
     logic [LINKS-1:0][7:0][31:0] pix_count;
     logic [LINKS-1:0][7:0][31:0] pix_step = '0;
+    logic [LINKS-1:0][1:0][31:0] lost_count = '0;
     logic [13:0][31:0]           pcam_count;
     logic [13:0][31:0]           pcam_step = '0;
     logic [4:0][31:0]            eth_count;
@@ -117,7 +118,7 @@ module tb_reg_blocks;
         .reg_valid (valid[PIX]), .reg_write (write), .reg_offset (offset), .reg_wdata (wdata),
         .reg_rdata (rdata[PIX]), .reg_known (known[PIX]),
         .link_state (link_state), .link_epoch (link_epoch), .link_credits (link_credits),
-        .counters (pix_count), .flush_toggle (flush_toggle),
+        .counters (pix_count), .lost_counters (lost_count), .flush_toggle (flush_toggle),
         .flush_request (flush_request), .flush_event (flush_event)
     );
 
@@ -210,6 +211,15 @@ module tb_reg_blocks;
         end
         expect_read(Q, 8'hD0, 32'd7777, "QM_FREE_CELLS");
         expect_read(Q, 8'hD1, 32'd0, "QM_PARITY_ERRORS");
+        for (int link = 0; link < LINKS; link++) begin
+            lost_count[link][0] = 32'(100 + 2 * link);
+            lost_count[link][1] = 32'(101 + 2 * link);
+        end
+        for (int link = 0; link < LINKS; link++) begin
+            expect_read(PIX, 8'(link << 6) | 8'h38, 32'(100 + 2 * link), "frames lost at a flush, class 0");
+            expect_read(PIX, 8'(link << 6) | 8'h39, 32'(101 + 2 * link), "frames lost at a flush, class 1");
+        end
+        lost_count = '0;
         for (int i = 8'h40; i <= 8'h4D; i++)
             expect_read(PCAM, 8'(i), 32'h0, "upstream counter at reset");
         for (int i = 8'h60; i <= 8'h64; i++)
@@ -227,7 +237,7 @@ module tb_reg_blocks;
         expect_unknown(Q, 8'hE0);
         expect_unknown(Q, 8'hC2);
         expect_unknown(PIX, 8'h02);
-        expect_unknown(PIX, 8'h38);
+        expect_unknown(PIX, 8'h3A);
         expect_unknown(PIX, 8'hC0);
         expect_unknown(PCAM, 8'h3F);
         expect_unknown(PCAM, 8'h4E);
