@@ -226,7 +226,7 @@ module reassembler #(
         if (rst_pcam)
             act_sender_counts <= 1'b0;
         else if (frag_start)
-            act_sender_counts <= frag_epoch == epoch_now - 2'd1 && up_seen_known && class_known
+            act_sender_counts <= frag_epoch == epoch_now - 2'd1 && begin_seen && class_known
                                  && at_or_after(frag_frame, class_seen_next);
     end
 
@@ -394,6 +394,9 @@ module reassembler #(
         logic [10:0] frame_bytes;
         logic [4:0]  allocated;
         logic [7:0]  next_seq, next_frame, done_through, foreign_last;
+        logic [7:0]  seen_next;
+
+        assign seen_next = next_frame - 8'd1;
         logic [31:0] crc;
         logic [31:0] pack;
         logic [2:0]  pack_count;
@@ -588,7 +591,7 @@ module reassembler #(
                     next_seq     <= '0;
                     next_frame   <= '0;
                     done_through <= 8'd255;
-                    foreign_last <= next_frame - 8'd1;
+                    foreign_last <= seen_next;
                 end
 
                 // drops outside the header
@@ -748,7 +751,7 @@ module reassembler #(
                 else if (oldest_known)
                     up_retired[c] <= oldest_number - 8'd1;
                 if (epoch_event)
-                    up_seen[c] <= next_frame - 8'd1;
+                    up_seen[c] <= seen_next;
             end
         end
 
