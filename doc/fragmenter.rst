@@ -103,7 +103,7 @@ A decision is taken on every blank word with no fragment on the wire. The first 
      - edge e, at least one edge after the epoch started
      - edge e
      - the requests of that epoch, from the word sampled on edge e
-   * - flush_cause, link_usable, rise of rx_in_reset
+   * - flush_cause, link_usable, rise of rx_in_reset (a flush cause in RUN; in RESYNC the controller goes to LEARN, and in DOWN it leaves DOWN through LEARN, because the reassembler lost the frames that the grant of the coming request left out)
      - edge e
      - edge e + 1
      - the word sampled on edge e + 1

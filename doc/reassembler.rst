@@ -37,7 +37,7 @@ The rules are those of ``Receiver::data_fragment`` and are applied at the header
 
 The length and window rules use ``frag_length`` at the header, so they are decided before the payload arrives. The FCS is checked one clock after ``frag_end``, and the last word is written and committed in that clock.
 
-A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does.
+A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does, except a fragment of the epoch just before the current one whose number is after ``up_seen`` of its class. Its sender counts that frame as lost at the flush (:doc:`tunnel`), so counting it here too would count it twice.
 
 Frame numbers are compared modulo 256 as in :doc:`tunnel`.
 
@@ -64,7 +64,7 @@ A new epoch is seen when ``link_epoch`` changes or ``new_epoch`` pulses. The uni
 - keeps ``next_frame - 1`` of the old epoch for each class in ``up_seen``, the last frame number that reached it, and sets ``up_seen_known`` if the unit saw that epoch begin (it did not when its own reset fell inside the epoch),
 - sets ``up_epoch`` to ``link_epoch``.
 
-A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits``.
+A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits`` taken one cycle after the epoch change, when ``held_credits`` includes every frame that was waiting, and it stays fixed until the next epoch change. The new epoch is published on ``up_epoch`` in the same cycle as that grant. A grant that followed ``held_credits`` would rise as held frames leave, and the link controller, which may take it late, would then receive those credits twice, once in the grant and once in the held return count.
 
 The link controller takes the grant for its resync request only from a state with ``up_epoch`` equal to its own epoch, which it first sees after the unit has dropped the partial frames of the old epoch and marked its held frames. A frame completed in the old epoch after the controller's flush is therefore either held and inside the grant, or dropped. Credit messages also carry only state of the controller's epoch.
 
@@ -106,9 +106,9 @@ Ports
      - 2, 1, 1
      - pclk_cam_n
      - the separator's epoch and link inputs
-   * - frag_start, frag_current, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
+   * - frag_start, frag_current, frag_epoch, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
      - in
-     - 1, 1, 2, 1, 1, 8, 8, 7
+     - 1, 1, 2, 2, 1, 1, 8, 8, 7
      - pclk_cam_n
      - a good data header, one cycle, from the separator
    * - frag_word_valid, frag_word

@@ -67,7 +67,7 @@ Credit messages reach the controller only when their epoch is current, so the co
 Fragment output
 ---------------
 
-Every good data header, of any epoch and any class, is passed to the reassembler on the ``frag_*`` ports. ``frag_start`` is high for one cycle with the header fields, one clock after the fourth header word reaches the first stage. ``frag_current`` tells whether the header's epoch equals ``link_epoch`` at that moment. Each payload word then follows on ``frag_word_valid`` and ``frag_word``, one clock after it reaches the first stage, and the last word is padded with zero bits as on the wire.
+Every good data header, of any epoch and any class, is passed to the reassembler on the ``frag_*`` ports. ``frag_start`` is high for one cycle with the header fields, one clock after the fourth header word reaches the first stage. ``frag_current`` tells whether the header's epoch equals ``link_epoch`` at that moment, and ``frag_epoch`` is the header's epoch. Each payload word then follows on ``frag_word_valid`` and ``frag_word``, one clock after it reaches the first stage, and the last word is padded with zero bits as on the wire.
 
 The fragment ends with exactly one of two pulses:
 
@@ -122,9 +122,9 @@ Ports
      - 1, 24
      - pclk_cam_n
      - a probe of the current epoch, body bytes 0 to 2, for the reassembler
-   * - frag_start, frag_current, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
+   * - frag_start, frag_current, frag_epoch, frag_class, frag_sof, frag_eof, frag_seq, frag_frame, frag_length
      - out
-     - 1, 1, 2, 1, 1, 8, 8, 7
+     - 1, 1, 2, 2, 1, 1, 8, 8, 7
      - pclk_cam_n
      - a good data header of any epoch, one cycle, for the reassembler
    * - frag_word_valid, frag_word
