@@ -125,7 +125,7 @@ Each finding below is a concrete case in which the plan failed, found by reading
    * - R23
      - Found in the review of the upstream path. The resync request carried no last-seen numbers, so the module counted every frame of the old epoch as lost at the flush, delivered ones included. After a reassembler reset the numbers were 255, which overcounts the same way.
      - moderate
-     - The request carries the reassembler's last frame seen per class, and bit 7 of byte 1 says when they are unknown, in which case the sender counts nothing.
+     - The request carries the reassembler's last frame seen per class. A receiver after its own reset names the last number counted since then, and a stale fragment after the named number is left to the sender's count (:doc:`tunnel`). The hub's reassembler does not yet follow the rule after its own reset.
      - C++ model tests of the lost-at-flush count. Fragmenter bench checks the request bytes.
    * - R24
      - Found in the review of the upstream path. The crossings of the upstream credit state (pclk_cam_n to clk_pix), of the link epoch to the separator (clk_pix to pclk_cam_n) and of the received PAUSE (rxc_n to clk_eth) were not in the crossing list, so the post-route check would fail them as unlisted.
