@@ -163,14 +163,17 @@ The budget of the whole RGMII MAC with its FIFOs, pause and counters is 2,000 LU
 Verification
 ------------
 
-The testbench ``tb/mac_tx/tb_mac_tx.sv`` runs under Verilator 5 (``make -f mk/mac_tx_tb.mk mac-tx-test``). It was written from this note, not from the RTL. Behavioural class FIFOs drive the read ports. A committed frame shows its first word about five clk_eth cycles after the commit and then one more word per pclk_cam period of 41.58 MHz. The FIFOs hold 2048 words each, can restart (``tx_in_reset``) at any point, and stall when pclk_cam stops. The pause requests change at random points of the clk_eth period, and ``pause_rx_valid`` is a one-cycle pulse in clk_eth. The RGMII pins are decoded through the ODDRX1F models of :doc:`sim_models`, with TXC built as in the top level (clk_eth90, ones then zeros), the low nibble and TX_EN taken at its rising edge and the rest at its falling edge.
+The testbench ``tb/mac_tx/tb_mac_tx.sv`` runs under Verilator 5 (``make -f mk/mac_tx_tb.mk mac-tx-test``). It was written from this note, not from the RTL. Behavioural class FIFOs drive the read ports. A committed frame shows its first word about five clk_eth cycles after the commit and then one more word per pclk_cam period of 41.58 MHz. The FIFOs hold 2048 words each, return a frame's space only when it is released, can restart (``tx_in_reset``) at any point, and stall when pclk_cam stops. The pause requests change at random points of the clk_eth period, and ``pause_rx_valid`` is a one-cycle pulse in clk_eth. The RGMII pins are decoded through the ODDRX1F models of :doc:`sim_models`, with TXC built as in the top level (clk_eth90, ones then zeros), the low nibble and TX_EN taken at its rising edge and the rest at its falling edge.
 
 The testbench keeps its own reference model and checks:
 
 - every data frame on the wire against the frame read from the FIFO, whole and byte for byte, in read order, with a seven-byte 0x55 preamble and the SFD,
 - at least 12 idle bytes before every burst, and exactly 12 between back-to-back frames in the line-rate cases,
 - that no bulk frame is taken while an express frame has been waiting for 8 cycles or more,
-- ``tx_release`` of a class exactly with the read of a word whose bit 35 is set, and at no other time,
+- that ``tx_release`` is never high with a word read, except with the last word of an underrun frame's tail, which must be released as it is read,
+- that every data frame sent whole is released exactly once, on its own class and within the window below, and that no frame ended with TX_ER and no PAUSE frame is released,
+- that ``tx_release`` is low during ``rst_eth``, and low while ``tx_in_reset`` of its class is high except in the case below,
+- that a frame whose FIFO restarts after its last word was read, and before its last byte is in the pin registers, ends with TX_ER,
 - that a burst ends with TX_ER only after a restart or underrun of its frame, that TX_EN falls on the byte after TX_ER, and that TX_ER never comes with TX_EN low,
 - every PAUSE frame byte for byte (addresses, type, opcode, quanta, padding and FCS from a bit-serial CRC that is checked against the check value 0xCBF43926), with the quanta floor of 64,
 - the XOFF PAUSE as the first burst that starts 20 or more cycles after the request rises, and the XON PAUSE likewise after it falls, each within one maximum frame and gap (1,570 cycles),
@@ -181,6 +184,10 @@ The testbench keeps its own reference model and checks:
 - after rst_eth, TX_EN low within two bytes, 12 idle bytes before the first burst, and the PAUSE first when a request is still high.
 
 Latency through the transmitter is not specified, so the checks allow 8 cycles from a decision to the wire and 20 cycles from a request change.
+
+The release window follows from the same 8 cycles. The release comes on the edge after the one that loads the last byte into the pin registers, and the bench allows 1 to 8 cycles from that load to the byte decoded at the pins. A release must therefore come no earlier than 7 cycles before the clk_eth cycle in which the bench decodes the frame's last byte, and no later than that cycle. In all nine cases every release of the RTL came in that cycle. A release with a word read fails the first of the release checks even when it falls inside the window.
+
+A restart that the transmitter first sees in the cycle after the load of the last byte does not cut the frame, because the byte is already in the pin registers. The frame's release then comes in the first cycle of ``tx_in_reset``, and the bench accepts a release there for that frame only. Note that the FIFO ignores a release while it restarts (:doc:`crossings_lib`), so such a frame is sent whole and is also counted with the frames that the restart drops.
 
 .. list-table:: Test cases (tests/cases/mac_tx)
    :header-rows: 1
@@ -194,7 +201,7 @@ Latency through the transmitter is not specified, so the checks allow 8 cycles f
    * - underrun
      - six 1522-byte frames whose publication stops for 2 to 8 us while they are on the wire
    * - restart
-     - eight restarts in a frame on the wire and six between frames
+     - eight restarts in a frame on the wire before its last word is read, 16 that follow the read of a frame's last word by 0 to 7 cycles in turn, and six between frames
    * - xoff_refresh
      - four request episodes with PAUSE_QUANTA 10 (sent as 64), with refreshes, both request inputs and XON
    * - xoff_default
@@ -204,15 +211,16 @@ Latency through the transmitter is not specified, so the checks allow 8 cycles f
    * - eth_reset
      - rst_eth in a data frame and in a PAUSE frame, six each
 
-Each case also fails when it did not reach what it was set up for, for example no gap of exactly 12 bytes at line rate, an underrun that did not abort its frame, no refresh, or no PAUSE sent while paused. The reset case shows a frame and a received PAUSE in the first clk_eth cycle after the release. For the frame the behavioural FIFO opens with a frame already visible, which is earlier than the real FIFO can show one.
+Each case also fails when it did not reach what it was set up for, for example no gap of exactly 12 bytes at line rate, an underrun that did not abort its frame or whose tail was not released, no frame aborted by a restart after its last word was read, no restart in the cycle of a release, no refresh, or no PAUSE sent while paused. The reset case shows a frame and a received PAUSE in the first clk_eth cycle after the release. For the frame the behavioural FIFO opens with a frame already visible, which is earlier than the real FIFO can show one.
 
-``make -f mk/mac_tx_tb.mk mac-tx-mutants`` plants each fault of ``tests/cases/mac_tx/mutants.txt`` in a copy of the RTL and passes only if the named case fails on every one. The list names a gap of 11 bytes, bulk ahead of express, a refresh after the pause time, PAUSE frames held by a received PAUSE, a timer loaded in bytes, a release one word early, an abort without TX_ER, quanta zero ignored, a wrong PAUSE CRC, no quanta floor and no gap after reset. The sed edits are still to be written against ``rtl/mac/mac_tx.sv``, and the target fails until they are.
+``make -f mk/mac_tx_tb.mk mac-tx-mutants`` plants each fault of ``tests/cases/mac_tx/mutants.txt`` in a copy of the RTL and passes only if the named case fails on every one. The list names a gap of 11 bytes, bulk ahead of express, a refresh after the pause time, PAUSE frames held by a received PAUSE, a timer loaded in bytes, a release with the read of the last word (the earlier rule), a restart after the last word was read that lets the frame go out whole, an abort without TX_ER, quanta zero ignored, a wrong PAUSE CRC, no quanta floor and no gap after reset. On ``rtl/mac/mac_tx.sv`` all nine cases pass and each of the 12 faults is caught by its case.
 
 Not covered:
 
-- The bench has so far run only against a stand-in of the transmitter, not against ``rtl/mac/mac_tx.sv``.
 - The bench assumes the packed ports ``[1:0]`` and ``[1:0][35:0]`` for the class arrays and no clk_eth90 port.
 - The FIFO restart handshake is modelled only by its effect on the read port, and the real FIFO's output stage is not modelled.
 - A restart or underrun before a frame reaches the wire may either drop the frame silently or send it with TX_ER. The bench accepts both.
 - The request synchronizers are not given metastable inputs, and counter wrap at 2^32 is not simulated.
 - A request that falls before its XOFF PAUSE is sent, or rises again before its XON is sent, is never driven.
+- The release window is 8 cycles wide, so a release without a word read that comes up to 7 cycles before the load of the last byte would pass.
+- rst_eth is always asserted well before the end of a frame, so a reset that cuts the last byte at the pins after the release edge is not simulated.

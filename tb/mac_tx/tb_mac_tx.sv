@@ -21,9 +21,12 @@ module tb_mac_tx;
     byte unsigned data[$];        // destination address through FCS
     bit [35:0]    words[$];
     int           words_read;
-    bit           lost;            // its FIFO restarted before the last word was read
+    bit           lost;            // its FIFO restarted before the frame was released
     bit           starved;         // pclk_cam stopped before the frame was published
     bit           wire_done;
+    bit           read_whole;
+    bit           released;
+    longint       release_edge;
   endclass
 
   // CONFIGURATION
@@ -35,6 +38,7 @@ module tb_mac_tx;
   int          underruns     = 0;
   int          restarts_mid  = 0;
   int          restarts_idle = 0;
+  int          restarts_late = 0;
   int          xoff_count    = 0;
   int          xoff_hold_us  = 60;
   int          quanta_reg    = 65535;
@@ -211,6 +215,9 @@ module tb_mac_tx;
   longint  reset_cycle = 0;
   int      eth_epoch = 0;
   frame_c  fifo_frames [2][$];       // committed and not yet read to the last word
+  frame_c  unreleased [2][$];        // read to the last word, space not yet returned
+  frame_c  restart_held [2][$];      // unreleased when the last restart began
+  longint  restart_edge [2];
   frame_c  taken [$];                // first word read, not yet matched on the wire
   int      committed_words [2];
   int      published_words [2];
@@ -256,12 +263,14 @@ module tb_mac_tx;
   bit      live_reported = 1'b0;
   bit      first_after_reset = 1'b0;
   bit      previous_data_burst = 1'b0;
+  longint  burst_last_cycle = 0;
   int      bytes_after_reset = -1;
 
   // coverage
   int      data_whole = 0, pause_frames = 0, refreshes = 0, xon_frames = 0, class_switches = 0;
   int      express_over_bulk = 0, gaps_of_12 = 0, underrun_aborts = 0, restart_aborts = 0;
-  int      restarts_done_mid = 0, restarts_done_idle = 0, frames_lost = 0;
+  int      restarts_done_mid = 0, restarts_done_idle = 0, restarts_done_late = 0, frames_lost = 0;
+  int      releases = 0, tail_releases = 0, late_restart_aborts = 0, releases_in_restart = 0;
   int      pauses_mid_frame = 0, pauses_in_restart = 0, pauses_replaced = 0, zero_releases = 0;
   int      pause_while_paused = 0, held_by_pause = 0, resets_done_frame = 0, resets_done_pause = 0;
   int      first_cycle_frames = 0, first_cycle_pulses = 0, pause_first_after_reset = 0, underruns_done = 0;
@@ -302,6 +311,13 @@ module tb_mac_tx;
       frames_lost++;
     end
     fifo_frames[c].delete();
+    foreach (unreleased[c][i]) begin
+      unreleased[c][i].lost = 1'b1;
+      frames_lost++;
+    end
+    restart_held[c] = unreleased[c];
+    restart_edge[c] = cycle;
+    unreleased[c].delete();
     committed_words[c] = 0;
     published_words[c] = 0;
     read_words[c] = 0;
@@ -329,13 +345,62 @@ module tb_mac_tx;
     end
     frame.words_read++;
     read_words[c]++;
-    expect_true(tx_release[c] == word[35],
-                $sformatf("class %0d tx_release %b at word %0d of %0d (frame %0d)", c, tx_release[c],
-                          frame.words_read, frame.words.size(), frame.id));
-    if (word[35]) begin
-      void'(fifo_frames[c].pop_front());
-      released_words[c] = read_words[c];
+    if (!word[35]) begin
+      expect_true(!tx_release[c], $sformatf("class %0d tx_release with word %0d of %0d (frame %0d)", c,
+                                            frame.words_read, frame.words.size(), frame.id));
+      return;
     end
+    void'(fifo_frames[c].pop_front());
+    frame.read_whole = 1'b1;
+    if (tx_release[c]) begin
+      // only the tail of an underrun frame is released as it is read
+      checks++;
+      if (!frame.starved || !frame.wire_done)
+        fail($sformatf("class %0d tx_release with the last word of frame %0d, which was not cut by an underrun",
+                       c, frame.id));
+      else
+        tail_releases++;
+      free_frame(c, frame);
+    end else if (frame.wire_done) begin
+      fail($sformatf("tail of underrun frame %0d not released with its last word", frame.id));
+      free_frame(c, frame);
+    end else begin
+      unreleased[c].push_back(frame);
+    end
+  endfunction
+
+  function automatic void free_frame(int c, frame_c frame);
+    frame.released = 1'b1;
+    frame.release_edge = cycle;
+    released_words[c] += frame.words.size();
+  endfunction
+
+  // a release with no word read
+  function automatic void release_seen(int c);
+    frame_c frame;
+    checks++;
+    if (tx_in_reset[c]) begin
+      // The restart reached the transmitter one edge after the last byte was loaded, so the frame
+      // is whole and this is its release. The real FIFO ignores a release while it restarts.
+      if (restart_held[c].size() > 0 && cycle == restart_edge[c] + 1) begin
+        frame = restart_held[c].pop_front();
+        frame.lost = 1'b0;
+        frames_lost--;
+        frame.released = 1'b1;
+        frame.release_edge = cycle;
+        releases_in_restart++;
+      end else begin
+        fail($sformatf("class %0d tx_release during a FIFO restart", c));
+      end
+      return;
+    end
+    if (unreleased[c].size() == 0) begin
+      fail($sformatf("class %0d tx_release with no frame read to its end", c));
+      return;
+    end
+    frame = unreleased[c].pop_front();
+    free_frame(c, frame);
+    releases++;
   endfunction
 
   // COUNTER CHECK
@@ -372,9 +437,11 @@ module tb_mac_tx;
       for (int c = 0; c < 2; c++) begin
         automatic bit handshake = tx_valid[c] && tx_ready[c] && !tx_in_reset[c];
         if (handshake) take_word(c);
-        else if (tx_release[c] && !tx_in_reset[c])
-          fail($sformatf("class %0d tx_release without reading a last word", c));
+        else if (tx_release[c]) release_seen(c);
+        if (cycle > restart_edge[c] + 1) restart_held[c].delete();
       end
+    end else begin
+      expect_true(tx_release == 2'b00, "tx_release during rst_eth");
     end
     for (int c = 0; c < 2; c++) valid_run[c] = tx_valid[c] ? valid_run[c] + 1 : 0;
 
@@ -536,6 +603,7 @@ module tb_mac_tx;
       fail("TX_EN still high after the TX_ER byte");
     end
     burst.push_back(value);
+    burst_last_cycle = cycle;
     if (error) burst_error = 1'b1;
     if (burst.size() == 9) start_of_frame();
   endfunction
@@ -615,6 +683,29 @@ module tb_mac_tx;
     end
   endfunction
 
+  // The release follows the edge that loads the last byte into the pin registers, and the byte
+  // reaches the decoder 1 to WIRE_SLACK cycles after that edge.
+  function automatic void check_release(frame_c frame);
+    int c = frame.frame_class;
+    checks++;
+    if (!frame.released) begin
+      fail($sformatf("frame %0d sent whole and not released", frame.id));
+      foreach (unreleased[c][i])
+        if (unreleased[c][i] == frame) begin
+          unreleased[c].delete(i);
+          free_frame(c, frame);
+          break;
+        end
+      return;
+    end
+    if (trace != 0)
+      $display("[%0t] frame %0d released %0d cycles after its last byte", $realtime, frame.id,
+               frame.release_edge - burst_last_cycle);
+    if (frame.release_edge < burst_last_cycle - WIRE_SLACK + 1 || frame.release_edge > burst_last_cycle)
+      fail($sformatf("frame %0d released %0d cycles after its last byte was decoded, expected %0d to 0",
+                     frame.id, frame.release_edge - burst_last_cycle, 1 - WIRE_SLACK));
+  endfunction
+
   function automatic void data_sent(const ref byte unsigned data[$]);
     frame_c frame;
     int index = -1;
@@ -646,6 +737,7 @@ module tb_mac_tx;
           fail($sformatf("frame %0d byte %0d is %02h, expected %02h", frame.id, i, data[i], frame.data[i]));
           break;
         end
+      check_release(frame);
       tally_frames++;
       tally_bytes += frame.data.size();
       data_whole++;
@@ -657,6 +749,8 @@ module tb_mac_tx;
           fail($sformatf("aborted frame %0d byte %0d is %02h", frame.id, i, data[i]));
           break;
         end
+      expect_true(!frame.released, $sformatf("frame %0d released and ended with TX_ER", frame.id));
+      if (frame.lost && frame.read_whole) late_restart_aborts++;
       if (frame.lost) restart_aborts++;
       else if (frame.starved) underrun_aborts++;
       else fail($sformatf("frame %0d ended with TX_ER with no restart or underrun", frame.id));
@@ -795,15 +889,29 @@ module tb_mac_tx;
     end
   endtask
 
+  // a data frame of class c on the wire with its last word read
+  function automatic bit last_word_read(int c);
+    if (!in_burst || burst_error || rst_eth || burst.size() < 10 || burst[8] != 8'h02 || burst[9] != 8'(c)) return 1'b0;
+    foreach (taken[i])
+      if (!taken[i].lost) return taken[i].read_whole;
+    return 1'b0;
+  endfunction
+
   task automatic restart_process();
-    int total = restarts_mid + restarts_idle;
+    int total = restarts_mid + restarts_late + restarts_idle;
     for (int n = 0; n < total; n++) begin
       bit mid = n < restarts_mid;
+      bit late = !mid && n < restarts_mid + restarts_late;
       int c = pick(0, 1);
       wait_cycles(pick(500, 3000));
       if (mid) begin
         wait_data_burst(c, pick(4, 200));
         restarts_done_mid++;
+      end else if (late) begin
+        // the delay steps across the load of the last byte, so some restarts come after the release
+        do @(posedge clk_eth); while (!last_word_read(c));
+        wait_cycles(restarts_done_late % 8);
+        restarts_done_late++;
       end else begin
         while (in_burst || pending_taken() > 0 || fifo_frames[c].size() == 0 || rst_eth) @(posedge clk_eth);
         restarts_done_idle++;
@@ -907,6 +1015,7 @@ module tb_mac_tx;
     void'($value$plusargs("underruns=%d", underruns));
     void'($value$plusargs("restarts_mid=%d", restarts_mid));
     void'($value$plusargs("restarts_idle=%d", restarts_idle));
+    void'($value$plusargs("restarts_late=%d", restarts_late));
     void'($value$plusargs("xoff=%d", xoff_count));
     void'($value$plusargs("xoff_hold_us=%d", xoff_hold_us));
     void'($value$plusargs("quanta=%d", quanta_reg));
@@ -958,6 +1067,8 @@ module tb_mac_tx;
     expect_true(waiting == 0, $sformatf("%0d frames read and never sent", waiting));
     $display("data frames whole %0d, lost to FIFO restarts and resets %0d, aborts by restart %0d and underrun %0d",
              data_whole, frames_lost, restart_aborts, underrun_aborts);
+    $display("releases %0d, underrun tails released with their last word %0d, restarts after the last word read %0d (aborted %0d, released in the first restart cycle %0d)",
+             releases, tail_releases, restarts_done_late, late_restart_aborts, releases_in_restart);
     $display("gaps of 12 bytes %0d, class switches %0d, express over waiting bulk %0d",
              gaps_of_12, class_switches, express_over_bulk);
     $display("PAUSE sent %0d (refreshes %0d, XON %0d, while paused %0d), received %0d (mid-frame %0d, in restart %0d, replaced %0d, zero releases %0d)",
@@ -974,7 +1085,12 @@ module tb_mac_tx;
     if (frames_of[0] > 0 && frames_of[1] > 0 && rate_of[0] < 100)
       expect_true(class_switches > 0 && express_over_bulk > 0, "classes never interleaved");
     expect_true(underrun_aborts == underruns, $sformatf("%0d of %0d underruns aborted a frame", underrun_aborts, underruns));
-    expect_true(restarts_done_mid == restarts_mid && restarts_done_idle == restarts_idle, "restarts not all run");
+    expect_true(tail_releases == underrun_aborts, $sformatf("%0d of %0d underrun tails released", tail_releases,
+                                                           underrun_aborts));
+    expect_true(restarts_done_mid == restarts_mid && restarts_done_late == restarts_late &&
+                restarts_done_idle == restarts_idle, "restarts not all run");
+    if (restarts_late > 0) expect_true(late_restart_aborts > 0, "no frame aborted by a restart after its last word was read");
+    if (restarts_late >= 8) expect_true(releases_in_restart > 0, "no restart came in the cycle of a release");
     if (restarts_mid > 0) expect_true(restart_aborts > 0, "no frame aborted by a restart");
     if (restarts_idle > 0) expect_true(frames_lost > 0, "no frame lost to a restart");
     if (xoff_count > 0) begin
