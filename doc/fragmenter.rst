@@ -136,7 +136,7 @@ At each decision the first of these that applies starts:
 #. A data fragment of class 0, then class 1, in RUN.
 #. Otherwise the idle word, all zero.
 
-For data, a class with a ready frame that is not yet admitted is admitted if the credits cover it, even when its first fragment does not fit. If class 0 does not start, class 1 is tried next with the credits left. To keep this off the critical path the unit compares the credit count with every sum of needs that the earlier classes can take in the same word and selects the compare. An admitted class starts a fragment if at least three words fit. The fragment carries min(bytes left, 3 x (w - 2)) bytes, so at most 114, and sets eof when that is the rest of the frame.
+For data, a class with a ready frame that is not yet admitted is admitted if the credits cover it, even when its first fragment does not fit. If class 0 does not start, class 1 is tried next with the credits left. To keep this off the critical path the unit compares the credit count with every sum of needs that the earlier classes can take in the same word and selects the compare. The sums are registered a cycle ahead. This is exact because a frame becomes ready at the earliest one edge after its descriptor (and its need) is loaded. Each class also forms its own data header from registers, so the decision only selects a header. An admitted class starts a fragment if at least three words fit. The fragment carries min(bytes left, 3 x (w - 2)) bytes, so at most 114, and sets eof when that is the rest of the frame.
 
 The line-start counter, the "resync sent in this gap" flag and the probe timer follow the model exactly. A line start counts on the word where DE or HS rises, before that word's decision.
 
@@ -236,36 +236,49 @@ Resources and timing
    * - Resource
      - Count
    * - LUT4
-     - 3,666
+     - 3,752
    * - CCU2C
-     - 602
+     - 627
    * - PFUMX, L6MUX21
-     - 673, 93
+     - 717, 75
    * - TRELLIS_FF
-     - 2,344
+     - 2,351
    * - DP16KD
      - 6 (4 for the FIFOs, 2 for the ledgers)
+
+``make -f mk/frag.mk frag-seeds`` synthesizes the same netlist and places it with seeds 1 to 4 side by side, under the same constraints, and prints the Fmax of each seed. It fails when a seed gives no report.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
+     - clk_pix Fmax before
      - clk_pix Fmax
      - clk_q Fmax
    * - 1
-     - 105.2 MHz
-     - 212.9 MHz
+     - 104.4 MHz
+     - 108.9 MHz
+     - 202.8 MHz
    * - 2
-     - 106.0 MHz
-     - 196.4 MHz
+     - 97.3 MHz
+     - 103.9 MHz
+     - 202.8 MHz
    * - 3
-     - 107.0 MHz
-     - 194.4 MHz
+     - 97.2 MHz
+     - 104.4 MHz
+     - 210.6 MHz
    * - 4
-     - 106.8 MHz
-     - 205.4 MHz
+     - 96.4 MHz
+     - 106.4 MHz
+     - 197.7 MHz
 
-Seeds 2 to 4 were run with ``nextpnr-ecp5 --seed`` on the same netlist and constraints. ``frag-synth`` runs seed 1 only. The unit is over its LUT budget. The epoch gate on the upstream state, the last frames seen in the request and the count of frames lost at a flush took it from 3,565 to 3,666 LUT4, 66 above the 3,600 of the budget, so ``frag-synth`` fails. Nothing else was cut to make room, and the budget has to be raised or logic found elsewhere. The count moved by about 40 between builds of nearly the same RTL before. clk_pix has 6.2% in hand at the worst seed. At seed 1 the longest clk_pix path runs from the restart handshake of the bulk prefetch FIFO through its read fetch into the read pointer adder. The other seeds' paths were not examined.
+The "before" column is the RTL ahead of the changes below, with 3,760 LUT4, so seeds 2 to 4 missed the 99 MHz target. The changes keep every port cycle for cycle and cut the merger decision and the message paths in clk_pix:
+
+- the credit compares read registered sums of needs (above),
+- the data header of each class is built from registers and the decision only selects it,
+- the credit-body change flag, the ledger window compare and the held-count step are computed for every outcome of the epoch change and the release, which then only select.
+
+clk_pix still misses 115 MHz on every seed, which the full device needs for margin. At seeds 1 to 3 the longest path now starts at the restart handshake of a prefetch FIFO and runs through the FIFO's read fetch or the byte buffer's write enable. At seed 4 it runs from a received message through the held-count step into the merger's start decision. The unit is 152 LUT4 over its 3,600 budget, so ``frag-synth`` fails. Nothing else was cut to make room.
 
 Verification
 ------------
@@ -361,7 +374,7 @@ Checks, on every cycle unless stated:
 
 Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::reset_tunnel_state`` keeps its frame queue and its line counter, while the RTL loses both, so after that reset the case checks only the far end, the state right after the reset (LEARN, then RESYNC with the module's epoch plus one), the final state, and that the RTL counted no frame lost at a flush, because it lost its started numbers in the reset.
 
-``make -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. All 22 were caught in the last run.
+``make -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. All 22 were caught in the last run. The edits of four faults were rewritten for lines that had changed, with the same fault: the prefetch restart and the message FIFO restart as flush causes, and the two held-count faults.
 
 .. list-table::
    :header-rows: 1

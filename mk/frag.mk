@@ -8,7 +8,7 @@ FRAG_CASES := $(sort $(wildcard tests/cases/frag/*.args))
 FRAG_VERILATOR_FLAGS := --cc --exe --build -j 0 -Wno-fatal --top-module tb_frag \
 	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/cmodel/include" --x-assign unique --x-initial unique
 
-.PHONY: frag-test frag-lint frag-synth frag-mutants
+.PHONY: frag-test frag-lint frag-synth frag-seeds frag-mutants
 
 # UNIT TESTBENCH
 $(FRAG_BUILD)/sim/Vtb_frag: $(FRAG_LIB) $(FRAG_RTL) $(FRAG_TB) $(FRAG_CPP) $(wildcard cmodel/include/vireo/*.hpp)
@@ -82,3 +82,22 @@ frag-synth:
 	jq -e -r --argjson pix $(FRAG_PIX_MHZ) --argjson q $(FRAG_Q_MHZ) \
 		'"clk_pix \(.fmax.clk_pix.achieved) MHz, clk_q \(.fmax.clk_q.achieved) MHz", (.fmax.clk_pix.achieved >= $$pix and .fmax.clk_q.achieved >= $$q)' \
 		$(FRAG_BUILD)/synth/report.json
+
+# The same netlist placed with seeds 1 to 4 side by side. Reports Fmax per seed.
+FRAG_SEEDS := 1 2 3 4
+
+frag-seeds:
+	@mkdir -p $(FRAG_BUILD)/seeds
+	printf 'ctx.addClock("clk_pix", $(FRAG_PIX_MHZ))\nctx.addClock("clk_q", $(FRAG_Q_MHZ))\n' > $(FRAG_BUILD)/seeds/clocks.py
+	yosys -q -l $(FRAG_BUILD)/seeds/yosys.log \
+		-p "read_slang $(FRAG_LIB) $(FRAG_RTL); synth_ecp5 -top fragmenter_merger -json $(FRAG_BUILD)/seeds/frag.json; tee -o $(FRAG_BUILD)/seeds/stat.txt stat" > /dev/null
+	rm -f $(FRAG_BUILD)/seeds/report*.json
+	for seed in $(FRAG_SEEDS); do \
+		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(FRAG_BUILD)/seeds/frag.json \
+			--freq $(FRAG_PIX_MHZ) --pre-pack $(FRAG_BUILD)/seeds/clocks.py --seed $$seed --timing-allow-fail \
+			--report $(FRAG_BUILD)/seeds/report$$seed.json --log $(FRAG_BUILD)/seeds/nextpnr$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@for seed in $(FRAG_SEEDS); do \
+		jq -e -r --arg seed $$seed '"seed \($$seed): clk_pix \(.fmax.clk_pix.achieved) MHz, clk_q \(.fmax.clk_q.achieved) MHz"' \
+			$(FRAG_BUILD)/seeds/report$$seed.json || { echo "frag-seeds: no report for seed $$seed"; exit 1; }; \
+	done

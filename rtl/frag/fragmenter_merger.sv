@@ -397,12 +397,26 @@ module fragmenter_merger #(
             after_retired_q <= '0;
             held_delta_q    <= '0;
         end else begin
+            // Every candidate for the next oldest entry and held count is compared, and the
+            // late new_epoch and release only select, to keep them off the compare chains.
             for (int c = 0; c < CLASSES; c++) begin
-                in_window_q[c]     <= at_or_after(msg_p[39 - 8 * c -: 8], oldest_next[c]);
+                if (new_epoch)
+                    in_window_q[c] <= at_or_after(msg_p[39 - 8 * c -: 8], 8'd0);
+                else if (!release_some[c])
+                    in_window_q[c] <= at_or_after(msg_p[39 - 8 * c -: 8], oldest[c]);
+                else if (release_all[c])
+                    in_window_q[c] <= at_or_after(msg_p[39 - 8 * c -: 8], next_frame[c]);
+                else
+                    in_window_q[c] <= at_or_after(msg_p[39 - 8 * c -: 8], after_retired_q[c]);
                 beyond_q[c]        <= at_or_after(msg_p[39 - 8 * c -: 8], next_frame[c]);
                 after_retired_q[c] <= msg_p[39 - 8 * c -: 8] + 8'd1;
             end
-            held_delta_q <= msg_p[7:0] - held_seen_next;
+            if (new_epoch)
+                held_delta_q <= msg_p[7:0];
+            else if (credit_message)
+                held_delta_q <= msg_p[7:0] - msg_q[7:0];
+            else
+                held_delta_q <= msg_p[7:0] - held_seen;
         end
     end
 
@@ -421,14 +435,19 @@ module fragmenter_merger #(
     logic                    up_current;
     logic [CLASSES-1:0][7:0] retired_q;
     logic [15:0]             held_count_q;
+    logic [39:0]             credit_body_live;
     logic [39:0]             credit_body_next;
+
+    // The body is formed without the epoch change first, because new_epoch comes late.
+    localparam logic [39:0] CREDIT_START = {24'hFFFFFF, 16'h0000};
 
     assign up_current = up_valid && up_epoch == epoch;
 
     always_comb begin
-        credit_body_next = {24'hFFFFFF, new_epoch ? 16'h0000 : up_current ? up_held_count : held_count_q};
+        credit_body_live = {24'hFFFFFF, up_current ? up_held_count : held_count_q};
         for (int c = 0; c < BODY_CLASSES; c++)
-            credit_body_next[39 - 8 * c -: 8] = new_epoch ? NO_FRAME : up_current ? up_retired[c] : retired_q[c];
+            credit_body_live[39 - 8 * c -: 8] = up_current ? up_retired[c] : retired_q[c];
+        credit_body_next = new_epoch ? CREDIT_START : credit_body_live;
     end
 
     always_ff @(posedge clk_pix or posedge rst_pix) begin
@@ -480,10 +499,8 @@ module fragmenter_merger #(
     logic [CLASSES-1:0] admit;
     logic [CLASSES-1:0] start_class;
     logic [CLASS_BITS-1:0] data_class;
-    logic [6:0]  data_remaining;        // read only when the rest fits
     logic [6:0]  data_bytes;
     logic        data_eof;
-    logic        data_sof;
     logic [7:0]  data_frame;
     logic [1:0]  start_type;
     logic [39:0] start_body;
@@ -511,7 +528,9 @@ module fragmenter_merger #(
     localparam int SETS = 1 << CLASSES;
 
     logic [SETS-1:0][7:0]            need_of_set;
+    logic [CLASSES*SETS-1:0][8:0]    need_with;         // need of a set plus one class
     logic [CLASSES*SETS-1:0]         covers;
+    logic [SETS-1:0][7:0]            credits_left;      // after admitting a set
 
     always_comb begin
         for (int m = 0; m < SETS; m++) begin
@@ -519,10 +538,23 @@ module fragmenter_merger #(
             for (int k = 0; k < CLASSES; k++)
                 if (m[k])
                     need_of_set[m] = need_of_set[m] + 8'(frame_need[k]);
+            credits_left[m] = credits_returned - need_of_set[m];
         end
         for (int c = 0; c < CLASSES; c++)
             for (int m = 0; m < SETS; m++)
-                covers[c * SETS + m] = {1'b0, credits_returned} >= 9'(need_of_set[m]) + 9'(frame_need[c]);
+                covers[c * SETS + m] = {1'b0, credits_returned} >= need_with[c * SETS + m];
+    end
+
+    // The needs are registered a cycle before they are compared. A frame is ready at the
+    // earliest one edge after its descriptor is loaded, so a sum read with a ready frame is
+    // never stale.
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix)
+            need_with <= '0;
+        else
+            for (int c = 0; c < CLASSES; c++)
+                for (int m = 0; m < SETS; m++)
+                    need_with[c * SETS + m] <= 9'(need_of_set[m]) + 9'(frame_need[c]);
     end
 
     always_comb begin
@@ -543,28 +575,42 @@ module fragmenter_merger #(
         end
     end
 
-    logic [CLASSES-1:0] class_eof;          // a fragment of the class now would end its frame
+    // Each class builds its header from registers alone, and the start only selects one.
+    logic [CLASSES-1:0]       class_eof;    // a fragment of the class now would end its frame
+    logic [CLASSES-1:0][6:0]  class_bytes;
+    logic [CLASSES-1:0][7:0]  class_frame;
+    logic [CLASSES-1:0][39:0] class_header;
+    logic [39:0]              control_header;
 
     always_comb
-        for (int c = 0; c < CLASSES; c++)
-            class_eof[c] = started[c] ? fits_rest[c] : fits_frame[c];
+        for (int c = 0; c < CLASSES; c++) begin
+            class_eof[c]    = started[c] ? fits_rest[c] : fits_frame[c];
+            class_bytes[c]  = !class_eof[c] ? s1_fit_bytes : started[c] ? 7'(remaining[c]) : 7'(frame_length[c]);
+            class_frame[c]  = admitted[c] ? frame_number[c] : next_frame[c];
+            class_header[c] = {4'hA, TYPE_DATA, epoch, 2'(c), !started[c], class_eof[c],
+                               next_seq[c], class_frame[c], class_bytes[c], 5'd0};
+        end
 
     always_comb begin
-        data_remaining = started[data_class] ? 7'(remaining[data_class]) : 7'(frame_length[data_class]);
-        data_eof       = class_eof[data_class];
-        data_bytes     = data_eof ? data_remaining : s1_fit_bytes;
-        data_sof       = !started[data_class];
-        data_frame     = admitted[data_class] ? frame_number[data_class] : next_frame[data_class];
+        data_eof   = 1'b0;
+        data_bytes = '0;
+        data_frame = '0;
+        for (int c = 0; c < CLASSES; c++)
+            if (start_class[c]) begin
+                data_eof   = class_eof[c];
+                data_bytes = class_bytes[c];
+                data_frame = class_frame[c];
+            end
     end
 
     always_comb begin
-        start_type = start_resync ? TYPE_RESYNC : start_credit ? TYPE_CREDIT : TYPE_PROBE;
-        start_body = start_resync ? resync_body : start_credit ? credit_body : probe_body;
-        if (start_data)
-            start_header = {4'hA, TYPE_DATA, epoch, 2'(data_class), data_sof, data_eof,
-                            next_seq[data_class], data_frame, data_bytes, 5'd0};
-        else
-            start_header = {4'hA, start_type, epoch, 2'b00, 1'b0, 1'b0, 8'd0, 8'd0, 7'd6, 5'd0};
+        start_type     = start_resync ? TYPE_RESYNC : start_credit ? TYPE_CREDIT : TYPE_PROBE;
+        start_body     = start_resync ? resync_body : start_credit ? credit_body : probe_body;
+        control_header = {4'hA, start_type, epoch, 2'b00, 1'b0, 1'b0, 8'd0, 8'd0, 7'd6, 5'd0};
+        start_header   = start_data ? '0 : control_header;
+        for (int c = 0; c < CLASSES; c++)
+            if (start_class[c])
+                start_header = class_header[c];
     end
 
     // WORD OUT
@@ -696,7 +742,7 @@ module fragmenter_merger #(
             else if (acknowledge)
                 credits <= message_byte[1];
             else
-                credits <= credits_returned - need_of_set[admit];
+                credits <= credits_left[admit];
             returned_q <= new_epoch || acknowledge ? 8'd0 : returned;
             held_seen  <= held_seen_next;
         end
@@ -713,7 +759,10 @@ module fragmenter_merger #(
             probe_timer_done <= 1'b1;
             now              <= '0;
         end else begin
-            credit_changed   <= credit_body_next != (start_credit ? credit_body : last_credit);
+            if (new_epoch)
+                credit_changed <= start_credit ? credit_body != CREDIT_START : last_credit != CREDIT_START;
+            else
+                credit_changed <= start_credit ? credit_body_live != credit_body : credit_body_live != last_credit;
             probe_timer_done <= new_epoch || (!start_probe && since_probe >= PROBE_CLOCKS - 13'd1);
             now         <= now + 24'd1;
             resync_sent <= start_resync || (resync_sent && !s1_line_start);
