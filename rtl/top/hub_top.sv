@@ -572,21 +572,31 @@ module hub_top (
             .count_underrun()
         );
 
-        // link epoch and state to the separator, sent again whenever they change
-        logic [2:0] status_pix, status_sent, status_pcam;
-        logic       status_ready, new_epoch_pcam;
-
-        assign status_pix = {link_state != 2'd0, link_epoch};
+        // LINK STATE TO pclk_cam
+        // The epoch, the link-up flag and a generation bit that flips with every new epoch cross
+        // in one cdc_bus word, so the separator and the reassembler see one new epoch at a time.
+        // A separate pulse arrived apart from the epoch value and was taken as a second epoch.
+        logic [3:0] status_pix, status_sent, status_pcam;
+        logic       status_ready, new_epoch_pcam, generation_pix, generation_pcam;
 
         always_ff @(posedge clk_pix or posedge rst_pix) begin
             if (rst_pix)
-                status_sent <= 3'b000;
+                generation_pix <= 1'b0;
+            else if (link_new_epoch)
+                generation_pix <= !generation_pix;
+        end
+
+        assign status_pix = {generation_pix, link_state != 2'd0, link_epoch};
+
+        always_ff @(posedge clk_pix or posedge rst_pix) begin
+            if (rst_pix)
+                status_sent <= 4'b0000;
             else if (status_ready && status_pix != status_sent)
                 status_sent <= status_pix;
         end
 
         cdc_bus #(
-            .WIDTH(3)
+            .WIDTH(4)
         ) status_cross (
             .src_clk(clk_pix),
             .src_rst(rst_pix),
@@ -599,15 +609,14 @@ module hub_top (
             .dst_valid()
         );
 
-        cdc_pulse new_epoch_cross (
-            .src_clk(clk_pix),
-            .src_rst(rst_pix),
-            .src_pulse(link_new_epoch),
-            .dst_clk(des_pclk[link]),
-            .dst_rst(rst_pcam[link]),
-            .dst_pulse(new_epoch_pcam),
-            .src_busy()
-        );
+        always_ff @(posedge des_pclk[link] or posedge rst_pcam[link]) begin
+            if (rst_pcam[link])
+                generation_pcam <= 1'b0;
+            else
+                generation_pcam <= status_pcam[3];
+        end
+
+        assign new_epoch_pcam = status_pcam[3] != generation_pcam;
 
         // SERIALIZER PORT
         // The second output stage is an ODDRX1F in each pin's I/O cell with both halves equal, the
