@@ -496,15 +496,25 @@ module hub_top (
         logic                     up_seen_known_pix;
         /* verilator lint_on UNUSEDSIGNAL */
         logic [UP_WIDTH-1:0]      up_state, up_sent;
-        logic                     up_ready;
+        logic                     up_ready, up_send;
+        logic [7:0]               up_quiet;
 
         assign up_state = {up_epoch, up_retired, up_held_count, up_grant, up_seen, up_seen_known};
 
+        // The state is sent when it changes and again after 256 quiet cycles, because a reset of
+        // clk_pix can drop the word in flight and the state may not change again for long.
+        assign up_send = up_state != up_sent || up_quiet == 8'hFF;
+
         always_ff @(posedge des_pclk[link] or posedge rst_pcam[link]) begin
-            if (rst_pcam[link])
-                up_sent <= '0;
-            else if (up_ready && up_state != up_sent)
-                up_sent <= up_state;
+            if (rst_pcam[link]) begin
+                up_sent  <= '0;
+                up_quiet <= '0;
+            end else if (up_ready && up_send) begin
+                up_sent  <= up_state;
+                up_quiet <= '0;
+            end else if (up_quiet != 8'hFF) begin
+                up_quiet <= up_quiet + 8'd1;
+            end
         end
 
         cdc_bus #(
@@ -513,7 +523,7 @@ module hub_top (
             .src_clk(des_pclk[link]),
             .src_rst(rst_pcam[link]),
             .src_data(up_state),
-            .src_valid(up_state != up_sent),
+            .src_valid(up_send),
             .src_ready(up_ready),
             .dst_clk(clk_pix),
             .dst_rst(rst_pix),
@@ -588,11 +598,22 @@ module hub_top (
 
         assign status_pix = {generation_pix, link_state != 2'd0, link_epoch};
 
+        // sent again after 256 quiet cycles too, because a pclk_cam reset clears the copy there
+        logic       status_send;
+        logic [7:0] status_quiet;
+
+        assign status_send = status_pix != status_sent || status_quiet == 8'hFF;
+
         always_ff @(posedge clk_pix or posedge rst_pix) begin
-            if (rst_pix)
-                status_sent <= 4'b0000;
-            else if (status_ready && status_pix != status_sent)
-                status_sent <= status_pix;
+            if (rst_pix) begin
+                status_sent  <= 4'b0000;
+                status_quiet <= '0;
+            end else if (status_ready && status_send) begin
+                status_sent  <= status_pix;
+                status_quiet <= '0;
+            end else if (status_quiet != 8'hFF) begin
+                status_quiet <= status_quiet + 8'd1;
+            end
         end
 
         cdc_bus #(
@@ -601,7 +622,7 @@ module hub_top (
             .src_clk(clk_pix),
             .src_rst(rst_pix),
             .src_data(status_pix),
-            .src_valid(status_pix != status_sent),
+            .src_valid(status_send),
             .src_ready(status_ready),
             .dst_clk(des_pclk[link]),
             .dst_rst(rst_pcam[link]),
