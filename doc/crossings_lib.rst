@@ -103,7 +103,7 @@ The write side keeps a write pointer and a commit pointer. The read side keeps a
 
 A commit moves the commit pointer by a whole frame at once, which Gray code cannot carry. The write side therefore keeps a published pointer that steps towards the commit pointer by one word per ``wr_clk``, and that pointer crosses through ``cdc_gray_count``. The release pointer is published the same way. Note the consequence:
 
-- The first word of a committed frame reaches ``rd_valid`` 2 ``wr_clk`` edges and 5 ``rd_clk`` edges after the commit.
+- The first word of a committed frame reaches ``rd_valid`` 2 ``wr_clk`` edges and 7 ``rd_clk`` edges after the commit.
 - The rest of the frame becomes visible at one word per ``wr_clk``. A reader that must not stall inside a frame has to read no faster than that. This holds in all three uses, because each reader takes words more slowly than its writer's clock (31.25 Mwords/s for the MAC transmitter against 41.58 MHz, and readers on 83.33 MHz and 74.25 MHz against 125 MHz and 83.33 MHz writers).
 - Released space reaches ``wr_free`` and ``wr_ready`` 2 ``rd_clk`` edges and 5 ``wr_clk`` edges after the release, and then one word per ``rd_clk``.
 
@@ -115,7 +115,17 @@ The write port has to run at 167 MHz on rxc, so ``wr_ready``, ``wr_free`` and ``
 
 ``wr_free`` therefore never exceeds the space the reader has returned, and it trails the release pointer seen by the write side by two ``wr_clk`` edges. Writes are counted without delay, so the FIFO still fills to all of its words, and ``wr_ready`` is high exactly when ``wr_free`` is not zero. ``wr_free_lead`` reads the release pointer without the mask that the read side applies to its commit pointer. This is safe because the pointer is valid again from the cycle ``wr_hold`` falls, and ``wr_closed`` keeps ``wr_free_lead`` at the full depth until one edge later.
 
-The RAM read is registered, so the read side fetches ahead into a two-word output stage. A fetch is issued only when the word in the RAM register and the output stage together hold fewer than two words, or exactly two with a word leaving, and a reader taking one word per cycle is never slowed.
+The read side has to reach 167 MHz (see "Frame FIFO timing"), so its pointers follow the handshake one edge late and the fetch decision is taken from registers and ``rd_ready`` alone. The RAM read is registered, and a fetched word passes from the RAM register to the tail and then to the head of a two-word output stage. The head drives ``rd_data``. Each of the three registers loads from one source only, so the RAM output, which arrives about 4.3 ns after the clock, goes into a flop with no logic in between. The read side uses these registers:
+
+- ``rd_closed`` is ``rd_hold`` delayed by one edge, and ``rd_rst`` sets it at once. It clears the pointers, ``rd_more`` and the output stage, and keeps ``rd_in_reset`` high for one edge after ``rd_hold`` falls.
+- ``rd_more`` is high when committed words lie beyond the fetch pointer. It is computed from the commit pointer and fetch pointer of the previous cycle, with that cycle's fetch taken off, so it never runs ahead of the commit pointer.
+- ``memory_valid``, ``tail_valid`` and ``head_valid`` mark the words in the RAM register, the tail and the head.
+
+A word moves on when the register ahead of it is empty or is emptied in the same cycle, and the head is emptied by a read. A fetch is issued when ``rd_more`` is high and the RAM register is empty or its word moves on. The three registers therefore hold up to three words, and once they are full a reader taking one word per cycle is not slowed. When ``rd_used`` has been at least five in each of five open cycles, ``rd_more`` is high in the last four of them, because three words in the registers and one fetch still leave one committed word. Three cycles with ``rd_more`` high fill the head from any state, so ``rd_valid`` is then high. ``rd_more`` adds one ``rd_clk`` edge and the tail another to the latency from the commit, which is why it is 7 edges rather than 5. The queue manager, the fragmenter and the MAC transmitter wait on ``rd_valid`` and do not count on this latency. The words inside a frame still arrive at the writer's rate, which each reader has to stay below in any case.
+
+``rd_valid`` and ``rd_in_reset`` still follow ``rd_hold`` without delay, so the read port closes in the first edge of a restart, as before. These terms reach only the reader, and the fetch decision no longer depends on them. The internal read (``pop``) does not look at ``rd_hold``, so in the first cycle of a restart it can take the head word while ``rd_valid`` is already low. That word is dropped with the rest. Closing the port on ``rd_closed`` instead made the fragmenter testbench's ``clkq_reset`` case fail at seeds 1 to 9 (a cut fragment that the harness did not mask), and the cause was not traced. The port opens one edge after ``rd_hold`` falls, because the pointers are held at zero until then.
+
+``rd_more`` reads the commit pointer unmasked in the cycle in which ``rd_hold`` rises and ``rd_closed`` is still low. This is safe because the writer keeps its published pointer frozen until it has seen the read side's ``ack``, which rises one edge later. ``rd_publish`` still follows ``rd_hold`` itself, so the handshake timing is unchanged.
 
 The writer must observe these rules:
 
@@ -149,29 +159,38 @@ Each side has one ``cdc_restart``. The side that was reset is the requester and 
 #. The requester drops ``req``. The responder sees it and drops ``ack``.
 #. The requester sees ``ack`` low. Each side then keeps its port closed for four more of its own cycles after its last handshake activity, which covers the pointer synchronizer and its output register, and then opens.
 
-The responder closes its port two or three of its own edges after the reset asserts, because ``req`` has to cross first. A word written or read in those edges is dropped with the rest. Counting through the RTL, when the responder is already acknowledging, the requester's port opens about 13 of its own edges and 3 responder edges after its reset is released, and the responder's port about 6 requester edges and 7 of its own edges after that release. The frame FIFO's write port follows ``wr_closed``, so it closes and opens one ``wr_clk`` edge later than these figures. The testbenches do not measure these figures.
+The responder closes its port two or three of its own edges after the reset asserts, because ``req`` has to cross first. A word written or read in those edges is dropped with the rest. Counting through the RTL, when the responder is already acknowledging, the requester's port opens about 13 of its own edges and 3 responder edges after its reset is released, and the responder's port about 6 requester edges and 7 of its own edges after that release. The frame FIFO's write port follows ``wr_closed``, so it closes and opens one ``wr_clk`` edge later than these figures. Its read port closes with ``rd_hold`` and opens one ``rd_clk`` edge later. The testbenches do not measure these figures.
 
 The sequence relies on one bound. The routed delay from a Gray-coded source register to its first synchronizer flop, and the skew between its bits, must be below the smaller of the two clock periods. This is the usual Gray-pointer bound, and it also makes the cleared pointer arrive ahead of the release of ``req``, which leaves the requester one clock later. ``req`` and ``ack`` need only the 2.0 ns synchronizer bound.
 
 Frame FIFO timing
 -----------------
 
-The RX FIFO is written on rxc at 167 MHz, so the frame FIFO alone must reach 175 MHz on its write clock, which leaves margin for placement inside the MAC. Its read side must reach clk_q at 111 MHz, which also covers clk_pix at 99 MHz. ``make -f mk/lib.mk lib-fifo-timing`` synthesizes the FIFO at its defaults, places and routes it out of context (LFE5U-85F, CABGA756, grade 8, seed 1) with ``wr_clk`` constrained to 167 MHz and ``rd_clk`` to 111 MHz, and fails if either Fmax is below its limit.
+The RX FIFO is written on rxc at 167 MHz, so the frame FIFO alone must reach 175 MHz on its write clock, which leaves margin for placement inside the MAC. The class FIFOs are read on clk_eth at 125 MHz, and the out-of-context target for clk_eth is 167 MHz, a third above the clock (:doc:`spec`, "Budgets"). The read side must therefore reach 167 MHz, which also covers clk_q at 111 MHz and clk_pix at 99 MHz. ``make -f mk/lib.mk lib-fifo-timing`` synthesizes the FIFO at its defaults, places and routes it out of context (LFE5U-85F, CABGA756, grade 8, seed 1) with both clocks constrained to 167 MHz, and fails if either Fmax is below its limit.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Required
-     - Fmax
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
    * - ``wr_clk``
      - 175 MHz
-     - 201.6 MHz
+     - 233.9 MHz
+     - 235.8 MHz
+     - 215.1 MHz
+     - 238.4 MHz
    * - ``rd_clk``
-     - 111 MHz
-     - 155.9 MHz
+     - 167 MHz
+     - 198.3 MHz
+     - 173.9 MHz
+     - 174.0 MHz
+     - 197.1 MHz
 
-Seeds 2 to 5 gave 201 to 218 MHz on ``wr_clk``. At seed 1 the worst write-side path runs from the restart request synchronizer through ``wr_hold`` to the clear of the published commit pointer. The read side is limited by the DP16KD read (about 4.3 ns clock to output) and the output stage behind it.
+The make target runs seed 1 only. Seeds 2 to 4 were placed and routed from the same netlist with ``--seed``. At every seed the worst ``rd_clk`` path is the RAM output into the tail register, 4.26 ns clock to output plus 0.78 to 1.49 ns of routing, so the read side is bounded by the DP16KD and by how close the placer puts the tail to it. Seeds 2 and 3 leave 4% in hand. nextpnr reports only the worst path of each clock, so the slack of the fetch path was not measured separately. Before the read side was registered, ``rd_clk`` gave 148.1 to 152.1 MHz at seeds 1 to 4 against 167 MHz. Seed 1 was limited by the restart state through ``rd_hold`` and ``fetch`` into the carry chain of ``rd_fetch_ptr``, and seeds 2 to 4 by the RAM output through the head multiplexer (about 6.6 ns). Registering ``rd_hold`` and the fetch decision alone gave 148.6 to 151.4 MHz, with every seed then limited by that multiplexer, which is why the RAM output now loads only the tail. The worst ``wr_clk`` paths run through the free-space subtraction at seeds 1 and 4, and into the clear of the published commit pointer at seeds 2 and 3. The ``wr_clk`` figures were taken with the write side as it stands here.
 
 Resources
 ---------
@@ -248,6 +267,8 @@ The FIFO testbenches write random frames (or numbered words) with random commits
 - the ports are closed on both sides during every restart, and the far side closes within four of its cycles,
 - a write and a read are attempted in the first cycle after each restart, and the write is taken,
 - a published Gray pointer changes more than one bit only while the side that reads it is closed, and stays closed for four more of its edges,
+- ``rd_used`` is zero while ``rd_in_reset`` is high,
+- ``rd_valid`` is high whenever ``rd_used`` has been at least five in each of five open ``rd_clk`` cycles, as derived above,
 - ``wr_ready`` is high exactly when ``wr_free`` is not zero, outside a restart,
 - ``wr_free`` never exceeds the free space given by the write pointer and the reader's release pointer, and it includes every release that the crossing showed two edges earlier unless a discard or a restart came in between.
 
@@ -255,7 +276,7 @@ The word FIFO testbench makes the same checks on numbered words, except for the 
 
 The ``cdc_bus`` runs named ``bus_source_sweep`` reset the source alone, each time a little later after the edge that accepted a word, so that the reset steps through the handshake in fifths of a source period. The testbench counts the phase in which each reset lands (idle, accepted, launched, request crossing, acknowledge crossing, request falling, release crossing, acknowledge falling) and fails if any phase receives fewer than one reset in a hundred. It checks that every word arrives whole, in order and at most once, and that a word launched before the reset is delivered. The crossing request must never fall before ``dst_ack`` has risen. That check runs in every ``cdc_bus`` run, except for requests raised within four source and four destination periods after a destination reset is released, because that reset forces the acknowledge.
 
-``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, and a write port that is ready in the first cycle of a restart. For ``cdc_bus`` it contains a request and a launch that a source reset clears.
+``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered read port it contains a read port that closes one edge late, a fetch that runs one word past the commit pointer, a tail overwritten while it is full, an ``rd_used`` that is not zeroed during a restart, and a fetch that waits for an empty RAM register, which halves the read rate. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, and a write port that is ready in the first cycle of a restart. For ``cdc_bus`` it contains a request and a launch that a source reset clears.
 
 What the testbenches do not cover:
 

@@ -79,13 +79,13 @@ lib-synth:
 
 # FRAME FIFO TIMING
 # The frame FIFO alone at its defaults, placed and routed out of context. The write side must
-# reach LIB_FIFO_WR_MHZ and the read side the faster read clock (clk_q).
+# reach LIB_FIFO_WR_MHZ and the read side LIB_FIFO_RD_MHZ, a third above clk_eth.
 LIB_FIFO_WR_MHZ := 175
-LIB_FIFO_RD_MHZ := 111
+LIB_FIFO_RD_MHZ := 167
 
 lib-fifo-timing:
 	@mkdir -p $(LIB_BUILD)/timing
-	printf 'ctx.addClock("wr_clk", 167)\nctx.addClock("rd_clk", 111)\n' > $(LIB_BUILD)/timing/clocks.py
+	printf 'ctx.addClock("wr_clk", 167)\nctx.addClock("rd_clk", 167)\n' > $(LIB_BUILD)/timing/clocks.py
 	yosys -q -l $(LIB_BUILD)/timing/yosys.log \
 	    -p "read_slang -y rtl/lib rtl/lib/cdc_frame_fifo.sv; synth_ecp5 -top cdc_frame_fifo -json $(LIB_BUILD)/timing/cdc_frame_fifo.json" > /dev/null
 	rm -f $(LIB_BUILD)/timing/report.json

@@ -55,8 +55,6 @@ module cdc_frame_fifo #(
         .hold     (rd_hold)
     );
 
-    assign rd_in_reset = rd_hold;
-
     // WRITE PORT
     // The write side follows the handshake one cycle late through wr_closed, and wr_ready and
     // wr_free come from registers. This keeps the restart state and the free-space arithmetic
@@ -163,61 +161,70 @@ module cdc_frame_fifo #(
     );
 
     // READ POINTERS
-    pointer_t rd_commit_view;
+    // The read side follows the handshake one cycle late through rd_closed, and the fetch
+    // decision uses registered state and rd_ready only. This keeps the restart state and the
+    // commit compare out of the carry-in of the fetch pointer, which limited clk_eth.
+    logic     rd_closed;
     pointer_t rd_fetch_ptr;
     pointer_t rd_read_ptr;
     pointer_t rd_read_next;
     pointer_t rd_release_ptr;
+    logic     rd_more;  // committed words beyond the fetch pointer
+    logic     more_after_idle;
+    logic     more_after_fetch;
     logic     fetch;
     logic     pop;
-    logic     pending;
-    logic [1:0] occupancy;
 
-    logic             head_valid, head_valid_next;
-    logic             tail_valid, tail_valid_next;
-    logic [WIDTH-1:0] head_data, head_data_next;
-    logic [WIDTH-1:0] tail_data, tail_data_next;
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst)
+            rd_closed <= 1'b1;
+        else
+            rd_closed <= rd_hold;
+    end
+
+    // OUTPUT STAGE
+    // A fetched word moves from the RAM register to the tail and then to the head, which drives
+    // rd_data. Each register loads from one source only, so the RAM output (about 4.3 ns after
+    // the clock) reaches a flop without logic. A word waits in the RAM register while the tail
+    // is full, and the fetch is issued only when that register will be free.
+    logic             memory_valid;
+    logic             tail_valid;
+    logic             head_valid;
+    logic             tail_take;
+    logic             head_take;
     logic [WIDTH-1:0] memory_q;
+    logic [WIDTH-1:0] tail_data;
+    logic [WIDTH-1:0] head_data;
 
-    assign rd_commit_view = rd_hold ? '0 : rd_commit_seen;
-    assign rd_valid       = head_valid && !rd_hold;
-    assign rd_data        = head_data;
-    assign rd_used        = rd_hold ? '0 : rd_commit_view - rd_read_ptr;
-    assign pop            = rd_valid && rd_ready;
-    assign rd_read_next   = rd_read_ptr + pointer_t'(pop);
+    // The port still closes on rd_hold itself, in the edge the restart begins. These terms
+    // only reach the reader, and nothing inside the read side depends on them.
+    assign rd_in_reset  = rd_hold || rd_closed;
+    assign rd_valid     = head_valid && !rd_hold;
+    assign rd_data      = head_data;
+    assign rd_used      = rd_in_reset ? '0 : rd_commit_seen - rd_read_ptr;
+    // pop can fire in the first cycle of a restart, while rd_valid is already low. The word is
+    // dropped with the rest, because rd_closed clears the pointers and valid flags on the next
+    // edge and rd_hold keeps rd_publish at zero.
+    assign pop          = head_valid && rd_ready;
+    assign rd_read_next = rd_read_ptr + pointer_t'(pop);
 
-    // Fetch only while the output stage and the word in the RAM register fit in two places.
-    assign occupancy = 2'(head_valid) + 2'(tail_valid) + 2'(pending);
-    assign fetch     = !rd_hold && rd_fetch_ptr != rd_commit_view
-                       && (occupancy < 2'd2 || (occupancy == 2'd2 && pop));
+    assign head_take = tail_valid && (!head_valid || pop);
+    assign tail_take = memory_valid && (!tail_valid || head_take);
+    assign fetch     = rd_more && (!memory_valid || tail_take);
+
+    // Both outcomes of the fetch are compared ahead, so fetch only selects between them. The
+    // commit pointer is used unmasked in the cycle rd_hold rises. The writer holds it until it
+    // sees this side's ack, which rises one edge later, so it cannot jump in that cycle.
+    assign more_after_idle  = rd_commit_seen != rd_fetch_ptr;
+    assign more_after_fetch = rd_commit_seen != rd_fetch_ptr + 1'b1;
 
     always_ff @(posedge rd_clk) begin
         if (fetch)
             memory_q <= memory[rd_fetch_ptr[DEPTH_LOG2-1:0]];
-    end
-
-    // OUTPUT STAGE
-    always_comb begin
-        head_valid_next = head_valid;
-        tail_valid_next = tail_valid;
-        head_data_next  = head_data;
-        tail_data_next  = tail_data;
-
-        if (pop) begin
-            head_valid_next = tail_valid;
-            head_data_next  = tail_data;
-            tail_valid_next = 1'b0;
-        end
-
-        if (pending) begin
-            if (!head_valid_next) begin
-                head_valid_next = 1'b1;
-                head_data_next  = memory_q;
-            end else begin
-                tail_valid_next = 1'b1;
-                tail_data_next  = memory_q;
-            end
-        end
+        if (tail_take)
+            tail_data <= memory_q;
+        if (head_take)
+            head_data <= tail_data;
     end
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -225,30 +232,28 @@ module cdc_frame_fifo #(
             rd_fetch_ptr   <= '0;
             rd_read_ptr    <= '0;
             rd_release_ptr <= '0;
-            pending        <= 1'b0;
-            head_valid     <= 1'b0;
+            rd_more        <= 1'b0;
+            memory_valid   <= 1'b0;
             tail_valid     <= 1'b0;
-        end else if (rd_hold) begin
+            head_valid     <= 1'b0;
+        end else if (rd_closed) begin
             rd_fetch_ptr   <= '0;
             rd_read_ptr    <= '0;
             rd_release_ptr <= '0;
-            pending        <= 1'b0;
-            head_valid     <= 1'b0;
+            rd_more        <= 1'b0;
+            memory_valid   <= 1'b0;
             tail_valid     <= 1'b0;
+            head_valid     <= 1'b0;
         end else begin
             rd_fetch_ptr <= rd_fetch_ptr + pointer_t'(fetch);
             rd_read_ptr  <= rd_read_next;
             if (rd_release)
                 rd_release_ptr <= rd_read_next;
-            pending    <= fetch;
-            head_valid <= head_valid_next;
-            tail_valid <= tail_valid_next;
+            rd_more      <= fetch ? more_after_fetch : more_after_idle;
+            memory_valid <= fetch || (memory_valid && !tail_take);
+            tail_valid   <= tail_take || (tail_valid && !head_take);
+            head_valid   <= head_take || (head_valid && !pop);
         end
-    end
-
-    always_ff @(posedge rd_clk) begin
-        head_data <= head_data_next;
-        tail_data <= tail_data_next;
     end
 
     // RELEASE PUBLISH

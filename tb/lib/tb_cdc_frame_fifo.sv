@@ -296,10 +296,24 @@ module tb_cdc_frame_fifo;
         end
     endtask
 
+    // A reader that keeps five committed words waiting for five open cycles must see a word.
+    localparam int STREAM_WORDS = 5;
+
+    int rd_stream_cycles = 0;
+    int stream_checks    = 0;
+
     always @(posedge rd_clk) begin
         check(!(rd_valid === 1'b1 && rd_in_reset !== 1'b0), "read port valid during restart");
         if (rd_valid)
             check(rd_used != 0, "rd_used is zero with a word shown");
+        if (rd_in_reset)
+            check(rd_used == 0, "rd_used not zero during restart");
+
+        rd_stream_cycles = !rd_in_reset && int'(rd_used) >= STREAM_WORDS ? rd_stream_cycles + 1 : 0;
+        if (rd_stream_cycles >= STREAM_WORDS) begin
+            check(rd_valid, "read port empty with five committed words waiting");
+            stream_checks++;
+        end
 
         release_alone <= 1'b0;
         if (rd_in_reset) begin
@@ -519,12 +533,14 @@ module tb_cdc_frame_fifo;
         check(frames_delivered > 100, "too few frames delivered");
         check(wr_resets > 2 && rd_resets > 2, "too few resets");
         check(first_writes > 2 && first_reads > 2, "too few first-cycle accesses");
+        check(stream_checks > 100, "too few cycles with five committed words waiting");
 
         $display("frames committed %0d, delivered %0d, discarded %0d", frames_committed, frames_delivered, frames_discarded);
         $display("resets: write side %0d, read side %0d, of them paired %0d", wr_resets, rd_resets, paired_resets);
         $display("lost to restarts: committed %0d (cut while read %0d), uncommitted in flight %0d",
                  lost_committed + frames_cut, frames_cut, lost_in_flight);
         $display("first-cycle writes %0d, first-cycle reads %0d, write-port full cycles %0d", first_writes, first_reads, full_cycles);
+        $display("read cycles with five committed words waiting %0d", stream_checks);
         finish_test();
     end
 
