@@ -206,14 +206,14 @@ module reassembler #(
     end
 
     logic class_known, stale_end;
+    logic       act_sender_counts;
+    logic [7:0] class_seen_next;
 
     assign class_known = int'(frag_class) < CLASSES;
     assign stale_end   = frag_end && act_stale && act_frame != sel_foreign && !act_sender_counts;
 
     // A frame of the epoch just before this one whose number is after the last frame seen in
     // that epoch is counted by its sender as lost at the flush, so it is not counted here too.
-    logic       act_sender_counts;
-    logic [7:0] class_seen_next;
 
     always_comb begin
         class_seen_next = 8'd0;
