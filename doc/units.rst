@@ -203,46 +203,7 @@ The camera clock counts as stopped when no pclk_cam_n edge reaches the superviso
 MAC transmitter
 ---------------
 
-One per link, in clk_eth. It sends frames from the reassembler with preamble and SFD (the frame already holds its FCS, checked by the reassembler), sends 802.3x pause frames when the queue manager's pause request or the RX FIFO watermark asks for it, and honours pause frames received on its own port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Domain
-     - Function
-   * - clk_eth, clk_eth90, rst_eth
-     - in
-     - 1
-     - clk_eth
-     - clock, the 90-degree copy for TXC, reset
-   * - tx_valid, tx_data, tx_ready
-     - in, in, out
-     - 1, 36, 1
-     - clk_eth
-     - frames from the reassembled-frame FIFO in the frame word format
-   * - queue_pause_req, fifo_pause_req
-     - in
-     - 1, 1
-     - clk_eth, through synchronizers
-     - pause requests of the queue manager (clk_q) and of the RX FIFO watermark (rxc_n)
-   * - pause_rx_valid, pause_rx_quanta
-     - in
-     - 1, 16
-     - clk_eth, through a bus handshake
-     - PAUSE frames received by the RGMII receiver (rxc_n)
-   * - rgmii_txc, rgmii_tx_ctl, rgmii_txd
-     - out
-     - 1, 1, 4
-     - pins
-     - ODDRX1F outputs; TXC from clk_eth90 so it is centred in the data
-   * - counters
-     - out
-     - 32 each
-     - clk_eth
-     - frames sent, bytes sent, pause frames sent, pause frames honoured
+One per link, in clk_eth. :doc:`mac_tx` gives its ports, its PAUSE handling and its counters. It takes frames from the reassembler's class FIFOs (express first at every frame boundary), sends PAUSE frames when the queue manager's or the RX FIFO's pause request asks for it, and holds its data frames while a PAUSE received on its own port is in force. TXC comes from an ODDRX1F on clk_eth90 in the top level.
 
 Host SPI register bus
 ---------------------
