@@ -107,7 +107,7 @@ A commit moves the commit pointer by a whole frame at once, which Gray code cann
 - The rest of the frame becomes visible at one word per ``wr_clk``. A reader that must not stall inside a frame has to read no faster than that. This holds in all three uses, because each reader takes words more slowly than its writer's clock (31.25 Mwords/s for the MAC transmitter against 41.58 MHz, and readers on 83.33 MHz and 74.25 MHz against 125 MHz and 83.33 MHz writers).
 - Released space reaches ``wr_free`` and ``wr_ready`` 2 ``rd_clk`` edges and 5 ``wr_clk`` edges after the release, and then one word per ``rd_clk``.
 
-The write port has to run at 167 MHz on rxc, so ``wr_ready``, ``wr_free`` and ``wr_in_reset`` come from registers and the path into the write pointer starts at a flop. ``wr_rst`` also closes the port directly, so that it is closed before a clock edge has loaded those registers. The write side uses these registers:
+The write port has to run at 167 MHz on rxc, so ``wr_ready``, ``wr_free`` and ``wr_in_reset`` come from registers and the path into the write pointer starts at a flop. ``wr_rst`` sets and clears these registers asynchronously, and the port is taken from them alone, so no path runs from ``wr_rst`` through the port into the writer's logic. The registers also start in their reset state (initial values, which is how the ECP5 flops come out of configuration), because a reset that is already high at time zero gives no edge in simulation. The write side uses these registers:
 
 - ``wr_closed`` is ``wr_hold`` of ``cdc_restart`` delayed by one edge. It drives ``wr_in_reset`` and zeroes the write and commit pointers.
 - ``wr_free_lead`` is the free space computed from the pointers of the previous cycle, less the write of that cycle. The write enters the subtraction as the carry-in, so it takes one carry chain. It is held at the full depth while ``wr_closed`` is high.
@@ -121,9 +121,33 @@ The writer must observe these rules:
 
 - ``wr_commit`` and ``wr_discard`` are never asserted together. If they are, the discard wins.
 - Uncommitted words can never exceed the FIFO depth, or the write port stalls for good. A writer checks ``wr_free`` before it starts a frame that it may commit together with the next one.
-- When ``wr_in_reset`` rises, the frame being written is lost. The next word offered must be the first word of a new frame.
 
-The reader must treat a frame as cut when ``rd_in_reset`` rises in the middle of it.
+Obligations at a restart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A restart is any reset of either side, and power-up counts as one. The FIFO guarantees on its write side:
+
+- From the moment ``wr_rst`` is asserted, and from power-up, ``wr_in_reset`` is high, ``wr_ready`` low and ``wr_free`` zero until the handshake has ended. They change between clock edges only when ``wr_rst`` is asserted.
+- A reset of the read side alone closes the write port 3 or 4 ``wr_clk`` edges after ``rd_rst`` is asserted. Words written and commits made before it closes are lost with every stored word.
+- ``wr_in_reset`` falls at the same edge at which ``wr_ready`` rises, and a word offered in that first cycle is stored.
+
+On its read side:
+
+- From the moment ``rd_rst`` is asserted, and from power-up, ``rd_in_reset`` is high, ``rd_valid`` low and ``rd_used`` zero until the handshake has ended. A reset of the write side alone closes the read port 2 or 3 ``rd_clk`` edges after ``wr_rst`` is asserted.
+- After ``rd_in_reset`` falls, the first word shown is the first word of a frame committed after the restart.
+
+The writer must:
+
+- see a restart only through ``wr_in_reset`` and ``wr_ready``, sampled at ``wr_clk`` edges, and need nothing from ``wr_rst`` itself. A writer that is not reset together with ``wr_rst`` sees ``wr_in_reset`` rise between edges. In the hub the MAC receiver shares its FIFO's rxc reset, and the queue manager and the prefetch FIFOs' write sides take copies of one clk_q reset, asserted together.
+- treat the frame being written as lost at the first edge at which ``wr_in_reset`` is high. Commits, discards and words offered while it is high are ignored.
+- offer the first word of a new frame once ``wr_in_reset`` is low. A word of the lost frame must not follow.
+
+The reader must:
+
+- treat a frame as cut when ``rd_in_reset`` rises in the middle of it. Its releases while ``rd_in_reset`` is high are ignored.
+- not expect a frame committed before the restart, even one it has partly read.
+
+Until run 8 of the full device, ``wr_in_reset`` and ``wr_ready`` also took ``wr_rst`` combinationally, and that path from a link's clk_q reset copy through the prefetch FIFO's port into the queue manager's read side limited clk_q (run record of full-device runs 3 to 8, run 8). A port from the flops alone failed all five MAC receiver cases. The cause was power-up, not a restart. The MAC receiver testbench holds ``rx_rst`` high from time zero, so the reset never has a rising edge, and ``wr_closed`` kept its start value until the first rxc edge. That build of Verilator starts it at zero, so ``wr_in_reset`` rose at that edge, the testbench counted a restart that the read side never had, and from then on every frame it read was one restart behind. The writer and its testbench only relied on the rule above, that the port is closed while ``wr_rst`` is high. The FIFO was at fault, and the initial values of its port registers fix it. With them the MAC receiver cases pass with the port built from flops alone.
 
 Word FIFO
 ---------
@@ -149,7 +173,9 @@ Each side has one ``cdc_restart``. The side that was reset is the requester and 
 #. The requester drops ``req``. The responder sees it and drops ``ack``.
 #. The requester sees ``ack`` low. Each side then keeps its port closed for four more of its own cycles after its last handshake activity, which covers the pointer synchronizer and its output register, and then opens.
 
-The responder closes its port two or three of its own edges after the reset asserts, because ``req`` has to cross first. A word written or read in those edges is dropped with the rest. Counting through the RTL, when the responder is already acknowledging, the requester's port opens about 13 of its own edges and 3 responder edges after its reset is released, and the responder's port about 6 requester edges and 7 of its own edges after that release. The frame FIFO's write port follows ``wr_closed``, so it closes and opens one ``wr_clk`` edge later than these figures. The testbenches do not measure these figures.
+The responder closes its port two or three of its own edges after the reset asserts, because ``req`` has to cross first. A word written or read in those edges is dropped with the rest. Counting through the RTL, when the responder is already acknowledging, the requester's port opens about 13 of its own edges and 3 responder edges after its reset is released, and the responder's port about 6 requester edges and 7 of its own edges after that release. The frame FIFO's write port follows ``wr_closed``, so it opens one ``wr_clk`` edge later than these figures, and closes one edge later when the read side was reset. Its own reset closes it at once. The testbenches do not measure these figures.
+
+``cdc_restart`` starts in its reset state too (``REQUEST`` with ``req`` high), so ``hold`` is high from power-up.
 
 The sequence relies on one bound. The routed delay from a Gray-coded source register to its first synchronizer flop, and the skew between its bits, must be below the smaller of the two clock periods. This is the usual Gray-pointer bound, and it also makes the cleared pointer arrive ahead of the release of ``req``, which leaves the requester one clock later. ``req`` and ``ack`` need only the 2.0 ns synchronizer bound.
 
@@ -166,12 +192,12 @@ The RX FIFO is written on rxc at 167 MHz, so the frame FIFO alone must reach 175
      - Fmax
    * - ``wr_clk``
      - 175 MHz
-     - 201.6 MHz
+     - 205.7 MHz
    * - ``rd_clk``
      - 111 MHz
-     - 155.9 MHz
+     - 149.3 MHz
 
-Seeds 2 to 5 gave 201 to 218 MHz on ``wr_clk``. At seed 1 the worst write-side path runs from the restart request synchronizer through ``wr_hold`` to the clear of the published commit pointer. The read side is limited by the DP16KD read (about 4.3 ns clock to output) and the output stage behind it.
+These are of the write port from flops alone. With ``wr_rst`` still in the port, seed 1 gave 201.6 and 155.9 MHz and seeds 2 to 5 gave 201 to 218 MHz on ``wr_clk``. Seeds 2 to 5 were not run again. At seed 1 the worst write-side path runs from the restart request synchronizer through ``wr_hold`` to the clear of the published commit pointer. The read side is limited by the DP16KD read (about 4.3 ns clock to output) and the output stage behind it.
 
 Resources
 ---------
@@ -248,6 +274,7 @@ The FIFO testbenches write random frames (or numbered words) with random commits
 - the ports are closed on both sides during every restart, and the far side closes within four of its cycles,
 - a write and a read are attempted in the first cycle after each restart, and the write is taken,
 - a published Gray pointer changes more than one bit only while the side that reads it is closed, and stays closed for four more of its edges,
+- both ports are closed before the first clock edge, with both resets high from time zero and no edge on them (the write clock starts 0.5 ns after time zero for this check),
 - ``wr_ready`` is high exactly when ``wr_free`` is not zero, outside a restart,
 - ``wr_free`` never exceeds the free space given by the write pointer and the reader's release pointer, and it includes every release that the crossing showed two edges earlier unless a discard or a restart came in between.
 
@@ -255,7 +282,7 @@ The word FIFO testbench makes the same checks on numbered words, except for the 
 
 The ``cdc_bus`` runs named ``bus_source_sweep`` reset the source alone, each time a little later after the edge that accepted a word, so that the reset steps through the handshake in fifths of a source period. The testbench counts the phase in which each reset lands (idle, accepted, launched, request crossing, acknowledge crossing, request falling, release crossing, acknowledge falling) and fails if any phase receives fewer than one reset in a hundred. It checks that every word arrives whole, in order and at most once, and that a word launched before the reset is delivered. The crossing request must never fall before ``dst_ack`` has risen. That check runs in every ``cdc_bus`` run, except for requests raised within four source and four destination periods after a destination reset is released, because that reset forces the acknowledge.
 
-``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, and a write port that is ready in the first cycle of a restart. For ``cdc_bus`` it contains a request and a launch that a source reset clears.
+``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, a write port that is ready in the first cycle of a restart, and a write port that starts open at power-up. A restart handshake that starts idle at power-up opens the read port. For ``cdc_bus`` it contains a request and a launch that a source reset clears.
 
 What the testbenches do not cover:
 

@@ -245,6 +245,12 @@ Per-link registers at 0x0100 + 0x100 * n:
      - R, write clears
      - 0
      - frames enqueued, bytes enqueued, limit drops, frames dequeued class 0, class 1, cells in use. Cells in use (0x25) is a level of 13 bits, and a write leaves it unchanged.
+   * - 0x27
+     - QUEUE_HEADER_DROPS
+     - clk_q
+     - R, write clears
+     - 0
+     - frames dropped because their SRAM header failed the header check of :doc:`queue_manager`. They are not counted as dequeued. 0x26 is not used.
    * - 0x30 to 0x37
      - downstream tunnel counters
      - clk_pix

@@ -1,7 +1,7 @@
 Queue manager and SRAM controller
 =================================
 
-The queue manager moves frames from the three RX FIFOs into the external SRAM and later from the SRAM into the six prefetch FIFOs. It runs in clk_q (83.333 MHz) alone. Frames are kept in cells of 512 bytes, and every queue is a linked list of cells. The lists live in one next-pointer table in EBR, and heads, tails and counts are registers. The hub architecture (section "Queue manager and SRAM") fixes the sizes used here.
+The queue manager moves frames from the three RX FIFOs into the external SRAM and later from the SRAM into the six prefetch FIFOs. It runs in clk_q (83.333 MHz) alone. Frames are kept in cells of 512 bytes, and every queue is a linked list of cells. The lists live in one next-pointer table in EBR, and heads, tails and counts are registers. The cells a frame holds are kept in a second table, so that no word read from the SRAM can change them.
 
 Storage
 -------
@@ -19,9 +19,9 @@ The SRAM holds 1M words of 32 data bits and 4 parity bits. It is split into 8192
      - parity as for data
    * - 31:0
      - four frame bytes, byte 0 of the word in bits 31:24
-     - bits 10:0 frame length in bytes, bit 16 class, other bits zero
+     - bits 31:19 first cell of the frame, 18:17 link, 16 class, 15:11 zero, 10:0 frame length in bytes
 
-The header holds the same 32 bits as the descriptor word that leads every frame in the prefetch FIFOs (:doc:`units`), and the read side sends its kept copy as the descriptor. The RX FIFO flag bits of a data word (last, bytes minus one, class) are not stored. The class and the length reach the header, and the last word of a frame is known from the length.
+The first cell, link and class name the frame's own place, which the read side checks (see "Header check" below). The descriptor word that leads every frame in the prefetch FIFOs (:doc:`units`) holds the length and the class in the same bits, with every other bit zero, and the read side builds it from its kept copy of the header. The RX FIFO flag bits of a data word (last, bytes minus one, class) are not stored. The class and the length reach the header, and the last word of a frame is known from the length.
 
 Frames up to 2047 bytes are handled (5 cells). The MAC passes nothing above 1522 bytes.
 
@@ -89,6 +89,10 @@ Ports
      - out
      - [LINKS] x 32
      - frames and bytes enqueued, frames dropped at the link limit
+   * - cnt_header_drop
+     - out
+     - [LINKS] x 32
+     - frames dropped because their header failed the header check
    * - cnt_deq_frames
      - out
      - [LINKS][CLASSES] x 32
@@ -119,7 +123,7 @@ The write side chooses one link a cycle ahead, round robin among the links with 
 
 Cells are taken from the ready cells in the cycle of the operation. The list requests that follow from it (the link of the previous cell, the enqueue, the return of a dropped chain) reach the lists one cycle later, from registers.
 
-A frame is dropped when its link already holds ``link_limit_cells`` cells or more at the moment the frame needs a new cell, so a link never holds more than its limit. The check is made on the first word and at every cell boundary, against the cells the link holds (queued frames and the frame being received). The flag used for it is one cycle behind the count. This is exact for the link's own cells, because its next operation comes at least two cycles later, and it sees cells released by the read side up to three cycles late. The cells already taken are returned to the free list, the rest of the frame is read and discarded at one word a cycle, and ``cnt_limit_drop`` counts the frame.
+A frame is dropped when its link already holds ``link_limit_cells`` cells or more at the moment the frame needs a new cell, so a link never holds more than its limit. The check is made on the first word and at every cell boundary, against the cells the link holds (queued frames and the frame being received). The flag used for it is one cycle behind the count. This is exact for the link's own cells, because its next operation comes at least two cycles later, and it sees cells released by the read side up to four cycles late. The cells already taken are returned to the free list, the rest of the frame is read and discarded at one word a cycle, and ``cnt_limit_drop`` counts the frame.
 
 If the stage's in_reset rises while a frame is partly received, the partial frame is abandoned and its cells are returned. The reset is remembered until the abort is carried out, because it can end before the link gets a slot, and no word is taken from the link meanwhile. A frame whose last word has arrived is always enqueued. Every frame the RX FIFO shows is whole and good, because the MAC checks them.
 
@@ -138,6 +142,9 @@ Tables
    * - next-pointer table (NPT)
      - 8192 x 13
      - EBR, seven DP16KD in 8K x 2 mode, one write port and one read port
+   * - frame cell table
+     - 8192 x 3
+     - EBR, two DP16KD, the cells of every queued frame at its first cell, written at the enqueue
    * - head, tail, count
      - 6 x (13, 13, 13)
      - registers, count in frames, with empty and single flags
@@ -194,6 +201,8 @@ Operations
      - free head from the NPT, free count - 1
      - read the free head
 
+The enqueue also writes the frame's cells into the frame cell table at its first cell, from the same request registers. The read side reads the table at every header fetch and uses nothing else of it.
+
 The NPT write port serves the write side first (link or enqueue). A free request is served only in a cycle with no write-side request, read-side requests ahead of the write side's own. The read port serves the chain reads, and a pop is started only in a cycle in which no chain read can be issued.
 
 Free cells
@@ -204,13 +213,28 @@ After reset cells are handed out from the fresh counter, starting at cell 1, and
 Reading frames
 --------------
 
-For every non-empty queue without a kept header, the read side fetches the header of the head frame and keeps its length and class. A header fetch has priority over data words for the read slot. A frame can be started when its queue has a header, the prefetch FIFO is out of reset and ``pf_free`` is greater than the frame's data words (one more word is the descriptor). The space check counts from the second cycle with the header, because the length arrives with it. The queue is chosen one cycle ahead, round robin by link and express ahead of bulk within the link, and one frame of a link is started before the turn moves on.
+For every non-empty queue without a kept header, the read side fetches the header of the head frame and keeps its length and class. The frame's cells are read from the frame cell table at the same time and arrive three cycles later, ahead of the header. A header fetch has priority over data words for the read slot. A frame can be started when its queue has a header, the prefetch FIFO is out of reset and ``pf_free`` is greater than the frame's data words (one more word is the descriptor). The space check counts from the second cycle with the header, because the length arrives with it. The queue is chosen one cycle ahead, round robin by link and express ahead of bulk within the link, and one frame of a link is started before the turn moves on.
 
 The transfer writes the descriptor (taken from the kept header, with no SRAM read) and then reads the data words in order. The next pointer of every cell is read from the NPT, for the first cell when the transfer starts and for the others in the cycle after the cell's first word, so that the read does not wait for the slot grant. For every cell but the last, that is the following cell of the frame. For the last cell, it is the first cell of the next frame of the queue, or nothing if this frame is the tail, and it goes to the queue's next-head register. The descriptor and every read word pass through a return pipeline of six cycles from the decision to the unit's input register, and one more to the prefetch FIFO port. The last word is written with ``pf_commit``.
 
-The frame is dequeued only when its last word has been accepted with ``pf_commit``. Until then it stays at the head of its queue. If ``pf_in_reset`` rises, or a word is not accepted, during a transfer, the transfer stops and the remaining words of that frame are discarded on return. The prefetch FIFO drops the uncommitted words when it restarts, and the frame is sent again from its first word once the FIFO is back. A stopped queue waits seven cycles, so that no word or chain read of the stopped transfer is still on its way, and starts again with its kept header. Because of the space check, ``pf_ready`` must be low only while ``pf_in_reset`` is high.
+The frame is dequeued in the cycle after its last word has been accepted with ``pf_commit``. Until then it stays at the head of its queue. If ``pf_in_reset`` is high, or a word is not accepted, during a transfer, the transfer stops in the next cycle and the remaining words of that frame are discarded on return. The prefetch FIFO drops the uncommitted words when it restarts, and the frame is sent again from its first word once the FIFO is back. A stopped queue waits seven cycles, so that no word or chain read of the stopped transfer is still on its way, and starts again with its kept header.
 
-Every read word is checked for even parity per byte and counted in ``cnt_parity_err``. A data word with an error is passed on, and the far end's FCS check discards the frame. A header with an error is counted and fetched again, because a wrong length would take cells of the next frame.
+The prefetch FIFO's ``pf_ready`` and ``pf_in_reset`` enter only registers (the stop, the room check and the dequeue), because paths from them into the chain reads and the lists limited clk_q in the full device (run record of full-device runs 3 to 8, run 8). This relies on two rules. Because of the space check, ``pf_ready`` must be low only while ``pf_in_reset`` is high, so the word offered in the cycle before a stop is refused too and no later word of the frame can follow it into the FIFO. And a restart keeps ``pf_in_reset`` high for more than one cycle (:doc:`crossings_lib`, section "Obligations at a restart"), so no stop can fall on the cycle in which a last word is accepted. The room check is also held off in the cycle after ``pf_in_reset`` or a refused word.
+
+Every read word is checked for even parity per byte and counted in ``cnt_parity_err``. A data word with an error is passed on, and the far end's FCS check discards the frame. A header with an error is counted and fetched again.
+
+Header check
+~~~~~~~~~~~~
+
+The lists take a frame's cells from the frame cell table and never from its header, so a header read wrong cannot release cells of another frame or cross-link two lists. A header with good parity is taken only if:
+
+- bits 31:19 equal the queue's head cell, bits 18:17 its link and bit 16 its class
+- bits 15:11 are zero
+- the length is not zero and needs exactly the cells of the table entry, which is (length + 3) / 512 + 1 in integer division
+
+A header that fails the check drops its frame. The frame is read like any other, so its cells are walked and its next head is read as usual, but none of its words reach the prefetch FIFO and it needs no room there. The walk ends at the first word of the frame's last cell (word 1 for a one-cell frame), and the frame is dequeued when that word returns. Its cells go back to the free list, ``cnt_header_drop`` of its link counts it, and ``cnt_deq_frames`` does not.
+
+A word merged with another on the bus (both drivers on at once, see "SRAM interface" below) often has good parity. A merge with a data word almost always sets a bit outside the header's own and fails the check. A corrupted header that keeps its identity bits and its cell count passes with a wrong length. Only the frame's own cells are read then, and the far end's FCS check discards the frame.
 
 Bypasses and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -256,7 +280,7 @@ Inside the unit the slot is decided one cycle before c. Commands use ``sram_adv_
 
 The top level must release DQ after a write before the SRAM drives the read data of a following command. The SRAM turns its drivers on 1.0 ns after the edge that takes the write data and has valid data 3.2 ns after it (TCLZ and TCO in the model). The top level drives DQ from the falling edge before the write data cycle to the falling edge in it, and the unit testbench from the rising edge to the falling edge. :doc:`io_timing` gives the budget and the overlap that remains on real pins.
 
-Note that a DQ driven for the whole of c + 3 overlaps the read data of a read command in the next slot. The header fetched by such a read then comes back as the OR of both words (in Verilator, which merges the two drivers), often with good parity. Its wrong length releases the wrong number of cells and can set the next head to a stale cell, so a link's cell count goes below zero and every later frame of the link is dropped at the limit, and an old frame can be sent again on the wrong class. The top-level testbench therefore fails ``sram_timing`` when DQ differs from the SRAM's own read data at the falling edge of the SRAM clock.
+Note that a DQ driven for the whole of c + 3 overlaps the read data of a read command in the next slot. The header fetched by such a read then comes back as the OR of both words (in Verilator, which merges the two drivers), often with good parity. Before the header check and the frame cell table, its wrong length released the wrong number of cells and could set the next head to a stale cell, so a link's cell count went below zero and every later frame of the link was dropped at the limit, and an old frame could be sent again on the wrong class. Such a header now drops its frame alone. The top-level testbench still fails ``sram_timing`` when DQ differs from the SRAM's own read data at the falling edge of the SRAM clock.
 
 Arbitration
 ~~~~~~~~~~~
@@ -289,7 +313,7 @@ Writes need 18 of 48.15 cycles, 2.99 of every 8, against the 3 they are guarante
 Limits and pause
 ----------------
 
-The cells a link holds (``cnt_cells_used``) count up at every allocation and down when a partial frame is returned or, one cycle after its commit, when a frame has been sent. ``pause_req`` of a link is set when that count is at or above ``xoff_cells`` and cleared when it is at or below ``xon_cells``.
+The cells a link holds (``cnt_cells_used``) count up at every allocation and down when a partial frame is returned or, two cycles after its commit, when a frame has been sent or dropped. ``pause_req`` of a link is set when that count is at or above ``xoff_cells`` and cleared when it is at or below ``xon_cells``.
 
 The headroom above XOFF covers the time from the decision to the partner stopping. That is at most one of our frames in progress, the pause frame, one partner frame and the partner's reaction, about 26 us, or 3.25 KB at 1 Gb/s. Minimum frames take one cell each and 84 bytes of line time with preamble and gap, so 26 us brings at most 39 frames and 39 cells. The limit must be at least XOFF + 39 cells, and we keep 128.
 
@@ -386,11 +410,13 @@ What the model leaves out
 - SRAM words and timing. A transfer moves to its next cell as soon as the chain read allows, a header arrives in the cycle its queue gets a frame, the return pipeline has a free delay, and any queue with a header may start (a superset of the round robin). The lists see a transfer only at the start of a cell, so the time spent inside a cell does not matter to them.
 - A pop may be held back in any cycle, which covers the RTL rule that a possible chain read keeps the read port.
 - At most one prefetch FIFO restart a cycle, frames of three cells or more, limits other than 3 cells and more than 4 cells. The pause logic, counters, parity and header retry are not modelled.
+- The header check and the frame cell table. A frame dropped for a bad header is a transfer whose words are thrown away, which the model covers, because the lists see it as any other transfer.
+- The registered stop and the registered dequeue. They only move a stop and a dequeue one cycle later, which the free delay of the return pipeline covers.
 
 Verification
 ------------
 
-The unit testbench (``tb/qm/tb_queue_manager.sv``, ``make qm-test``) runs the unit in Verilator with the SRAM model behind the top level's register stages and its own models of the RX and prefetch FIFOs. Frame contents are a function of the frame number, so the scoreboard stores only lengths and classes. It expects every frame whose last word was taken and that was not dropped, on its queue and in order, with the descriptor and the word format of the prefetch FIFOs. A duplicate, a lost frame or a word out of place fails. It also checks:
+The unit testbench (``tb/qm/tb_queue_manager.sv``, ``make qm-test``) runs the unit in Verilator with the SRAM model behind the top level's register stages and its own models of the RX and prefetch FIFOs. Frame contents are a function of the frame number, so the scoreboard stores only lengths and classes. It follows every word from the RX FIFO model through the unit's RX stage, and a frame is expected once the write side has taken its last word without dropping it. It expects these frames on their queues and in order, with the descriptor and the word format of the prefetch FIFOs. A duplicate, a lost frame or a word out of place fails. It also checks:
 
 - the drop rule against its own count of cells held, and that no link ever holds more than its limit
 - ``pause_req`` against the thresholds, one cycle after the count
@@ -398,6 +424,7 @@ The unit testbench (``tb/qm/tb_queue_manager.sv``, ``make qm-test``) runs the un
 - no write into a full prefetch FIFO, and no frame finished before its next head is known
 - the counters at the end against its own counts, with every cell free
 - parity errors counted against those injected (one parity bit flipped on 3% of read words)
+- header corruption, when ``+headers`` gives the share of header reads to corrupt on their way in. A corrupted header is either merged with another word (the word last driven by the unit, or a random SRAM word) or has two bits of one byte flipped. A merge with bad parity must be counted as a parity error and fetched again. One with good parity that the header check must catch must drop exactly that frame, with none of its words written, its link's ``cnt_header_drop`` counting it and its cells free again. A corruption that the check would let through is not made, only counted.
 - the SRAM model's setup and hold checks. Its bus checks are off by default, and the basic case passes with ``+sram_check_bus=1`` (:doc:`io_timing`).
 
 Each case also fails if it did not reach what it is for.
@@ -417,6 +444,8 @@ Each case also fails if it did not reach what it is for.
      - 1500 frames per link with unit resets, RX FIFO resets and prefetch FIFO resets in mid-traffic, four each, and a frame waiting in the first cycle after every unit reset
    * - mixed
      - parity errors, stalls, resets and a limit of 60 cells together
+   * - headers
+     - 800 frames per link, 20% of header reads corrupted, parity errors, stalls and resets. It must reach merged and flipped headers that are dropped and merged headers with bad parity.
    * - short_frames
      - 3000 frames per link of 64 and 65 bytes at 40% of the line time (about 300 Mb/s of frames per link), prefetch FIFOs drained
    * - next_head
@@ -426,7 +455,9 @@ Each case also fails if it did not reach what it is for.
    * - stage_steady, stage_random, stage_restarts, stage_resets
      - ``qm_rx_stage`` alone in its own testbench, described below
 
-``make qm-mutant`` builds the unit six times, each with one of the bypasses or stalls of the model removed, and runs the matching directed case. Every mutant must be caught.
+``make qm-mutant`` builds the unit seven times and runs the matching case. Six mutants each remove one of the bypasses or stalls of the model, and ``header_check`` takes every header with good parity. Every mutant must be caught.
+
+In the top-level testbench the scenario ``header_corruption`` has the SRAM model flip two length bits in one byte of the first header read 600 us into the traffic (``+corrupt_header_us``, ``+corrupt_header_mask``). After the drain ``QM_FREE_CELLS`` must read 8191, ``QUEUE_HEADER_DROPS`` must count one frame on that header's link and none on the others, and the far end's accounting of every link must hold with these counts. On the earlier RTL the run ends with 8183 free cells, eight cells still queued on link 0 and ten frames of link 0 missing.
 
 The RX input stage has its own testbench (``tb/qm/tb_qm_rx_stage.sv``, ``make qm-stage-test``, also run by ``make qm-test``), and every case runs in Verilator and in Icarus with the same random numbers. The source behaves as the RX FIFO read port of :doc:`crossings_lib`. It offers frames of random length with random gaps and keeps a word offered until it is taken. At a restart rd_in_reset is high for 1 to 12 cycles with rd_valid low, and the offered word and the rest of its frame are lost. The sink drops ready at random. Unit resets rise between clock edges and fall just after one, with the port guard (``closed``) made as in the unit. In every cycle the testbench checks that:
 
@@ -468,19 +499,19 @@ All runs below are of the final RTL and model.
    * - Run
      - Result
    * - ``make qm-model``
-     - no error, 618,354 states, 125 s
+     - not run again. The model and the list pipeline it covers are unchanged since the last run (no error, 618,354 states, 125 s).
    * - ``make qm-model-bugs``
-     - 6 of 6 removed bypasses or stalls give a counterexample
+     - not run again (6 of 6 removed bypasses or stalls gave a counterexample)
    * - ``make qm-test``
-     - 8 passed, 0 failed
+     - 9 passed, 0 failed, and the RX stage testbench 8 passed, 0 failed
    * - ``make qm-mutant``
-     - 6 of 6 planted faults caught (five by a frame compare error, ``pop_stall`` by a hang to the time-out)
+     - 7 of 7 planted faults caught. ``same_cycle`` and ``pop_landing`` by a frame compare error, ``snoop_held``, ``snoop_in_flight`` and ``done_landing`` by a queue that does not drain (the header check then drops the frames behind the stale head), ``pop_stall`` by a hang to the time-out and ``header_check`` by a frame written whose header was read back bad.
    * - ``make qm-lint``
-     - Verilator ``-Wall`` clean, Icarus elaborates with two notes on always_comb sensitivity
-   * - ``make qm-synth`` and three more seeds
+     - Verilator ``-Wall`` clean, Icarus elaborates with seven notes on always_comb sensitivity
+   * - ``make qm-synth`` and three more seeds, ``make qm-rx-synth`` with eight seeds
      - see below
 
-In ``short_frames`` the SRAM was busy in 74.6% of the cycles (157,065 writes and 157,064 reads in 421,353 cycles) and the largest RX FIFO backlog was 17 words, which matches the budget. The ``fill`` case ran 1,484 cycles in the two-cell pop stall and 3 in the landing-write stall. The ``next_head`` sweep reached 4 same-cycle enqueues and dequeues, 6 in-flight snoops, 84 held snoops and 3 dequeues with a landing write.
+In ``short_frames`` the SRAM was busy in 74.5% of the cycles (157,048 writes and 157,048 reads in 421,358 cycles) and the largest RX FIFO backlog was 17 words, which matches the budget. The ``fill`` case ran 1,622 cycles in the two-cell pop stall and 3 in the landing-write stall. The ``next_head`` sweep reached 6 same-cycle enqueues and dequeues, 10 in-flight snoops, 86 held snoops and 3 dequeues with a landing write. In ``headers`` 209 corrupted headers had to be caught (20 merged, 189 with two bits flipped), 176 frames were dropped (the rest were lost with the unit resets of the case), 199 merged headers had bad parity, and 60 corruptions were not made because the check would let them through.
 
 .. list-table:: Out of context, yosys synth_ecp5 and nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 111
    :header-rows: 1
@@ -489,34 +520,54 @@ In ``short_frames`` the SRAM was busy in 74.6% of the cycles (157,065 writes and
      - Result
      - Budget
    * - LUT4 (logic and carry)
-     - 3,919 (2,787 and 1,132), 4,197 TRELLIS_COMB after packing
+     - 4,590 (3,362 and 1,228), 4,880 TRELLIS_COMB after packing
      - 5,000
    * - flip-flops
-     - 2,176
+     - 2,561
      -
    * - DP16KD
-     - 7
+     - 9
      - 14
    * - Fmax, seeds 1 to 4
-     - 117.0, 120.1, 111.1 and 112.2 MHz
+     - 120.1, 116.0, 120.1 and 121.2 MHz
      - 111 MHz
 
 The NPT could fit six DP16KD as 2K x 9 and 4K x 4 blocks. We tried that, and the four-way output mux it puts behind the EBRs left two of four seeds at 108 and 109 MHz, so the table stays in seven blocks.
 
+The unit alone does not see the paths that come in from its neighbours, because the out-of-context flow does not time its ports. ``make qm-rx-synth`` therefore times it with its three RX FIFOs and six prefetch FIFOs, all reset from copies of one clk_q reset as in the top level (``tb/qm/ooc_qm_rx.sv``), and fails below 111 MHz on clk_q. ``QM_RX_SEED`` picks the seed.
+
+.. list-table:: clk_q Fmax with the RX and prefetch FIFOs, seeds 1 to 8
+   :header-rows: 1
+
+   * - RTL
+     - Fmax (MHz)
+   * - before, with ``wr_rst`` in the prefetch FIFO's port and the stop and dequeue taken from it directly
+     - 99.1, 105.3, 103.1, 102.7, 99.4, 102.7, 107.5, 98.0
+   * - write port from flops alone, stop and dequeue as before
+     - 105.3, 99.9, 104.9, 104.2 (seeds 1 to 4)
+   * - final, stop and dequeue registered as well
+     - 109.9, 112.3, 110.4, 106.8, 114.4, 113.3, 114.6, 114.7
+
+In the first row the worst path of seeds 3 and 4 ran from a link's reset copy through the prefetch FIFO's port and the read side's stop into the next-head registers. In the second row that of seeds 1, 3 and 4 ran from the FIFO's ``wr_space`` flop through the stop into the chain read and the NPT address. In the final RTL no path from a prefetch FIFO port reaches past a register, and the worst paths are inside the read side and the RX FIFOs' read side, three quarters routing. Five of eight seeds reach 111 MHz.
+
 Faults found on the way
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Two faults of the RTL outside the lists were found by the testbench, not by the model.
+Three faults of the RTL outside the lists were found by the testbenches, not by the model.
 
 - The space check of a prefetch FIFO was registered with the length of the previous frame, so a frame could start with too little room. A word was refused in mid-frame, the transfer was cut and sent again behind its own first words (``stalls``, data errors on queue 5). The check now counts only from the second cycle with the header, and the testbench fails on any write into a full prefetch FIFO.
 - A link reset of a few cycles could end before the link got a write slot, and the partial frame was then continued with the words of the next frame (``resets``, a frame with the wrong descriptor). The reset is now held until the abort is done.
+- A header that came back merged with another word, or with two bits of one byte flipped, kept good parity and was taken. Its length released the wrong number of cells and cross-linked the lists (``headers`` on the earlier RTL, with the check that a frame with a bad header is not written turned off: 2.7 million compare errors, one queue sending frames with no frame expected). The frame cell table and the header check fix it.
+
+One fault of the testbench was found too. It took a frame as enqueued when its last word left the RX FIFO model, but the write side decides up to two words later, behind the RX stage. A frame dropped at the limit on its last word (for example 511 bytes, whose last word needs a new cell) was still expected, and the next frame was taken as the dropped one. ``mixed`` with another seed failed with a wrong descriptor on queue 5 on the earlier RTL too. The testbench now follows every word through the stage.
 
 Open points
 ~~~~~~~~~~~
 
 - A header with a persistent parity error (a stuck SRAM bit in word 0 of a cell) is fetched again for ever and stops its queue. Only errors on the bus are covered.
+- A corrupted header that keeps its first cell, link, class, free bits and cell count is taken with a wrong length. The frame's own words are then sent wrong and the far end's FCS check discards it. The testbench does not make such corruptions and counts them only.
 - Frames longer than 2047 bytes are not handled, because the length field has 11 bits.
-- The counters have no clear, and ``cnt_cells_used`` lags a sent frame by one cycle.
-- The free list hands out a released cell only after every cell ahead of it, and 8191 cells are usable. The register map of the hub gives 8192 as the reset value of ``QM_FREE_CELLS`` and says that a released cell can be allocated from the next cycle on. The unit reads 8191 after reset.
-- The Fmax margin is small on seeds 3 and 4 (0.1 and 1.2 MHz), and no run of the whole hub has been made.
+- The counters have no clear, and ``cnt_cells_used`` lags a sent frame by two cycles.
+- The free list hands out a released cell only after every cell ahead of it, and 8191 cells are usable. ``QM_FREE_CELLS`` reads 8191 after reset (:doc:`interface`).
+- With the FIFOs, three of eight seeds stay below 111 MHz (106.8 to 110.4 MHz), and no run of the whole hub has been made since the registered stop and dequeue.
 - The testbench has not been run under Icarus, and line coverage has not been measured.

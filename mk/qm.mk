@@ -196,15 +196,16 @@ qm-lint:
 	verilator --lint-only -Wall --top-module queue_manager $(QM_RTL)
 	iverilog -g2012 -o $(QM_BUILD)/icarus.vvp -s queue_manager $(QM_RTL)
 
-# Planted faults in copies of the RTL, each of which a test case must catch. They remove the
-# bypasses and stalls that the model found necessary.
-QM_MUTANTS := same_cycle snoop_held snoop_in_flight done_landing pop_stall pop_landing
+# Planted faults in copies of the RTL, each of which a test case must catch. The first six remove
+# the bypasses and stalls that the model found necessary, header_check takes every header with
+# good parity.
+QM_MUTANTS := same_cycle snoop_held snoop_in_flight done_landing pop_stall pop_landing header_check
 
 qm-mutant:
 	@passed=0; failed=0; \
 	for mutant in $(QM_MUTANTS); do \
 		dir=$(QM_BUILD)/mutant_$$mutant; rm -rf $$dir; mkdir -p $$dir; \
-		cp $(QM_RTL) $$dir/; \
+		cp $(QM_RTL) $$dir/; file=qm_lists.sv; \
 		case $$mutant in \
 			same_cycle)      sed -i 's/assign enq_empty = empty_q\[enq_queue\] || .*;/assign enq_empty = empty_q[enq_queue];/' $$dir/qm_lists.sv; cases=next_head ;; \
 			snoop_held)      sed -i 's/end else if (nh_state\[q\] == NH_VALID \&\& hit) begin/end else if (1'"'"'b0) begin/' $$dir/qm_lists.sv; cases=next_head ;; \
@@ -214,8 +215,9 @@ qm-mutant:
 			done_landing)    sed -i 's/head_q\[q\] <= (land_we \&\& land_wa == nh_addr\[q\]) ? land_wd : nh_data\[q\];/head_q[q] <= nh_data[q];/' $$dir/qm_lists.sv; cases=next_head ;; \
 			pop_stall)       sed -i 's/free_count >= FREE_BITS.(2)/free_count >= FREE_BITS'"'"'(1)/' $$dir/qm_lists.sv; cases=fill ;; \
 			pop_landing)     sed -i 's/ \&\& !(land_we \&\& land_wa == free_head);/;/' $$dir/qm_lists.sv; cases=fill ;; \
+			header_check)    file=qm_read.sv; sed -i 's/header_ok\[q\] = sram_word/header_ok[q] = 1'"'"'b1 || sram_word/' $$dir/qm_read.sv; cases=headers ;; \
 		esac; \
-		if cmp -s $$dir/qm_lists.sv rtl/qm/qm_lists.sv; then \
+		if cmp -s $$dir/$$file rtl/qm/$$file; then \
 			echo "mutant $$mutant: edit did not apply"; failed=$$((failed + 1)); continue; \
 		fi; \
 		verilator $(QM_VERILATOR_FLAGS) --Mdir $$dir/sim $(QM_SRAM) $$dir/reset_copy.sv $$dir/qm_lists.sv $$dir/qm_rx_stage.sv $$dir/qm_write.sv $$dir/qm_read.sv \
@@ -238,15 +240,26 @@ qm-synth: $(QM_RTL)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(QM_BUILD)/synth/queue_manager.json \
 		--freq 111 --seed 1 --report $(QM_BUILD)/synth/report.json --log $(QM_BUILD)/synth/nextpnr.log
 
-# The loop between the RX FIFOs' read side and the write side's link choice only shows with
-# both, so the queue manager is also timed with its three RX FIFOs.
+# The loop between the RX FIFOs' read side and the write side's link choice, and the path from
+# a prefetch FIFO's write port into the read side, only show with the FIFOs, so the queue manager
+# is also timed with its three RX FIFOs and six prefetch FIFOs, reset from copies as in the top
+# level. The run fails below QM_RX_MHZ on clk_q. QM_RX_SEED picks the placer seed.
 QM_RX_OOC := tb/qm/ooc_qm_rx.sv rtl/lib/cdc_sync_bit.sv rtl/lib/cdc_restart.sv rtl/lib/cdc_gray_count.sv \
 	rtl/lib/cdc_frame_fifo.sv
+QM_RX_MHZ  ?= 111
+QM_RX_SEED ?= 1
 
-qm-rx-synth: $(QM_RTL) $(QM_RX_OOC)
+$(QM_BUILD)/rx_synth/ooc_qm_rx.json: $(QM_RTL) $(QM_RX_OOC) mk/qm.mk
 	@mkdir -p $(QM_BUILD)/rx_synth
 	yosys -q -l $(QM_BUILD)/rx_synth/yosys.log -p "read_slang $(QM_RTL) $(QM_RX_OOC) --top ooc_qm_rx; \
-		synth_ecp5 -top ooc_qm_rx -json $(QM_BUILD)/rx_synth/ooc_qm_rx.json; tee -o $(QM_BUILD)/rx_synth/stat.txt stat"
+		synth_ecp5 -top ooc_qm_rx -json $@.tmp; tee -o $(QM_BUILD)/rx_synth/stat.txt stat"
+	mv $@.tmp $@
+
+qm-rx-synth: $(QM_BUILD)/rx_synth/ooc_qm_rx.json
+	rm -f $(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(QM_BUILD)/rx_synth/ooc_qm_rx.json \
-		--freq 111 --seed 1 --report $(QM_BUILD)/rx_synth/report.json --log $(QM_BUILD)/rx_synth/nextpnr.log
-	@grep -h "Max frequency" $(QM_BUILD)/rx_synth/nextpnr.log | tail -4
+		--freq 111 --seed $(QM_RX_SEED) --timing-allow-fail --report $(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json \
+		--log $(QM_BUILD)/rx_synth/nextpnr_$(QM_RX_SEED).log > /dev/null 2>&1
+	jq -e -r --argjson limit $(QM_RX_MHZ) \
+		'"clk_q \(.fmax.clk_q.achieved * 10 | floor / 10) MHz, seed $(QM_RX_SEED)", (.fmax.clk_q.achieved >= $$limit)' \
+		$(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json

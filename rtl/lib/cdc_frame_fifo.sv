@@ -71,6 +71,15 @@ module cdc_frame_fifo #(
     logic     wr_space;
     logic     write;
 
+    // The port comes from flops alone, which keeps wr_rst out of the writer's logic. They start
+    // in their reset state, as the device's flops do after configuration, because a reset held
+    // from time zero has no edge and the port would otherwise show open until the first wr_clk.
+    initial begin
+        wr_closed     = 1'b1;
+        wr_space      = 1'b0;
+        wr_free_count = '0;
+    end
+
     always_ff @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst)
             wr_closed <= 1'b1;
@@ -78,11 +87,8 @@ module cdc_frame_fifo #(
             wr_closed <= wr_hold;
     end
 
-    // wr_rst also acts directly on the port, so it is closed before an edge has loaded the
-    // flops. The write itself uses wr_space alone, which wr_rst clears at once, to keep the
-    // reset net out of the pointer and free-space paths.
-    assign wr_in_reset = wr_closed || wr_rst;
-    assign wr_ready    = wr_space && !wr_rst;
+    assign wr_in_reset = wr_closed;
+    assign wr_ready    = wr_space;
     assign wr_free     = wr_free_count;
     assign write       = wr_valid && wr_space;
     assign wr_ptr_next = wr_ptr + pointer_t'(write);

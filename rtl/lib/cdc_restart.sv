@@ -22,6 +22,13 @@ module cdc_restart (
     logic       peer_ack_seen;
     logic       active;
 
+    // Power-up state as after reset, so hold is high before the first clock edge of a reset
+    // that is high from time zero.
+    initial begin
+        state = REQUEST;
+        req   = 1'b1;
+    end
+
     cdc_sync_bit u_req_sync (.clk(clk), .rst(rst), .d(peer_req), .q(peer_req_seen));
     cdc_sync_bit u_ack_sync (.clk(clk), .rst(rst), .d(peer_ack), .q(peer_ack_seen));
 

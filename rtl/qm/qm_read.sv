@@ -24,6 +24,11 @@ module qm_read #(
     output logic [19:0]                       sram_addr,
     input  logic [35:0]                       sram_word,        // input register, 5 cycles after the decision
 
+    // frames enqueued, with the cells each was written to
+    input  logic                              enq_valid,
+    input  logic [CELL_BITS-1:0]              enq_first,
+    input  logic [2:0]                        enq_cells,
+
     // lists
     input  logic [QUEUES-1:0]                 nonempty,
     input  logic [QUEUES-1:0][CELL_BITS-1:0]  head,
@@ -40,6 +45,7 @@ module qm_read #(
     output logic [CELL_BITS-1:0]              deq_first,
     output logic [CELL_BITS-1:0]              deq_last,
     output logic [2:0]                        deq_cells,
+    output logic                              deq_drop,         // the frame was dropped for a bad header
     output logic [QUEUES-1:0]                 stop,
 
     output logic                              event_parity
@@ -64,7 +70,8 @@ module qm_read #(
     logic [10:0] length [QUEUES];
     logic        frame_class [QUEUES];
     logic [9:0]  words [QUEUES];
-    logic [2:0]  cells [QUEUES];
+    logic [2:0]  cells [QUEUES];                    // from the frame cell table
+    logic        bad [QUEUES];                      // header failed its check, frame is dropped
     cell_t       last_cell [QUEUES];
     logic [2:0]  hold [QUEUES];
 
@@ -99,13 +106,15 @@ module qm_read #(
     // same register, which keeps the far FIFO out of the start logic. A start in the cycle a
     // restart begins is stopped in its first cycle, as a restart during a transfer is.
     logic [QUEUES-1:0] room;
+    logic [QUEUES-1:0] refused;                    // restart or refused word, one cycle ago
 
     always_ff @(posedge clk or posedge rst)
         if (rst)
             room <= '0;
         else
             for (int q = 0; q < QUEUES; q++)
-                room[q] <= state[q] == Q_READY && !pf_in_reset[q] && pf_free[q] > 11'(words[q]);
+                room[q] <= state[q] == Q_READY && !pf_in_reset[q] && !refused[q]
+                           && (bad[q] || pf_free[q] > 11'(words[q]));
 
     always_comb begin
         for (int q = 0; q < QUEUES; q++)
@@ -185,6 +194,25 @@ module qm_read #(
         end
     end
 
+    // FRAME CELL TABLE
+    // The cells of every queued frame, kept at its first cell. The lists take a frame's cells
+    // from here and never from its SRAM header, so a header read wrong cannot release the
+    // cells of another frame. The address is registered, so that the table does not load the
+    // head mux of the SRAM address, and data comes from the output register three cycles after
+    // the header fetch. An entry is written at the enqueue, at least two cycles before its fetch.
+    logic [2:0] frame_cells [1 << CELL_BITS];
+    cell_t      frame_cells_address;
+    logic [2:0] frame_cells_q;
+    logic [2:0] frame_cells_out;
+
+    always_ff @(posedge clk) begin
+        if (enq_valid)
+            frame_cells[enq_first] <= enq_cells;
+        frame_cells_address <= head[fetch_queue];
+        frame_cells_q       <= frame_cells[frame_cells_address];
+        frame_cells_out     <= frame_cells_q;
+    end
+
     // RETURN PIPELINE
     tag_t issued;
     tag_t pipe [1:RETURN];
@@ -209,29 +237,77 @@ module qm_read #(
                 parity_ok = 1'b0;
     end
 
+    // HEADER CHECK
+    // A header is taken only if it names its own first cell, link and class, its free bits are
+    // zero, and its length needs exactly the cells the frame was written to.
+    logic [10:0]       header_length;
+    logic [9:0]        header_words;
+    logic [QUEUES-1:0] header_ok;
+
+    assign header_length = sram_word[10:0];
+    assign header_words  = 10'((12'(header_length) + 12'd3) >> 2);
+
+    always_comb
+        for (int q = 0; q < QUEUES; q++)
+            header_ok[q] = sram_word[31:19] == head[q] && sram_word[18:17] == 2'(q / CLASSES)
+                           && sram_word[16] == 1'(q % CLASSES) && sram_word[15:11] == 5'd0
+                           && header_length != 11'd0 && header_words[9:7] == cells[q] - 1'b1;
+
     // OUTPUT
     tag_t                  back;
+    kind_t                 table_kind;             // tag of the frame cell table's read data
+    logic [QUEUE_BITS-1:0] table_queue;
     logic [QUEUE_BITS-1:0] out_queue;
     logic                  out_valid;
-    logic                  done;
 
-    assign back = pipe[RETURN];
+    assign back                      = pipe[RETURN];
+    assign {table_kind, table_queue} = pipe[3][$bits(tag_t) - 1:1];
 
-    always_comb begin
-        done = out_valid && pf_last && pf_ready[out_queue];
+    logic                  out_drop;               // last word of a dropped frame returned
+    logic                  done;                   // frame finished a cycle ago, dequeued now
+    logic [QUEUE_BITS-1:0] done_queue;
+    logic                  done_drop;
+
+    always_comb
         for (int q = 0; q < QUEUES; q++) begin
             pf_valid[q] = out_valid && out_queue == QUEUE_BITS'(q);
-            stop_now[q] = state[q] == Q_BUSY && !(done && out_queue == QUEUE_BITS'(q))
-                          && (pf_in_reset[q] || (pf_valid[q] && !pf_ready[q]));
+            stop_now[q] = state[q] == Q_BUSY && !(done && done_queue == QUEUE_BITS'(q)) && refused[q];
         end
-    end
+
+    // FINISH
+    // The acceptance of a frame's last word, or the end of a dropped frame, is registered before
+    // the dequeue, which keeps pf_ready out of the lists. The queue stays busy for that cycle.
+    // No stop can fall on the cycle of the acceptance, because pf_ready is high then.
+    always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+            done       <= 1'b0;
+            done_queue <= '0;
+            done_drop  <= 1'b0;
+        end else begin
+            done       <= (out_valid && pf_last && pf_ready[out_queue]) || out_drop;
+            done_queue <= out_queue;
+            done_drop  <= out_drop;
+        end
+
+    // STOP
+    // A restart of the prefetch FIFO, or a word it refuses, stops the transfer one cycle later,
+    // which keeps the FIFO's port out of the chain reads and the lists. The word offered in that
+    // cycle is refused as well, because pf_ready is low only while pf_in_reset is high (the
+    // room check sees to that) and a restart lasts far longer than a cycle.
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            refused <= '0;
+        else
+            for (int q = 0; q < QUEUES; q++)
+                refused[q] <= pf_in_reset[q] || (pf_valid[q] && !pf_ready[q]);
 
     assign stop         = stop_now;
     assign deq_valid    = done;
-    assign deq_queue    = out_queue;
-    assign deq_first    = head[out_queue];
-    assign deq_last     = last_cell[out_queue];
-    assign deq_cells    = cells[out_queue];
+    assign deq_queue    = done_queue;
+    assign deq_first    = head[done_queue];
+    assign deq_last     = last_cell[done_queue];
+    assign deq_cells    = cells[done_queue];
+    assign deq_drop     = done_drop;
     assign event_parity = (back.kind == K_HEADER || back.kind == K_DATA) && !parity_ok;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -239,6 +315,7 @@ module qm_read #(
             for (int k = 1; k <= RETURN; k++)
                 pipe[k] <= '{K_NONE, '0, 1'b0};
             out_valid <= 1'b0;
+            out_drop  <= 1'b0;
             out_queue <= '0;
             pf_word   <= '0;
             pf_last   <= 1'b0;
@@ -248,9 +325,15 @@ module qm_read #(
                 pipe[k] <= pipe[k - 1];
 
             out_valid <= 1'b0;
+            out_drop  <= 1'b0;
             out_queue <= back.q;
             pf_last   <= back.last;
+            // A dropped frame is read like any other, so its cells are walked and its next head
+            // is known as usual, but nothing of it reaches the prefetch FIFO.
             if ((back.kind == K_DESCRIPTOR || back.kind == K_DATA)
+                && state[back.q] == Q_BUSY && !stop_now[back.q] && bad[back.q]) begin
+                out_drop <= back.last;
+            end else if ((back.kind == K_DESCRIPTOR || back.kind == K_DATA)
                 && state[back.q] == Q_BUSY && !stop_now[back.q]) begin
                 out_valid <= 1'b1;
                 if (back.kind == K_DESCRIPTOR)
@@ -326,6 +409,7 @@ module qm_read #(
                 frame_class[q] <= 1'b0;
                 words[q]       <= '0;
                 cells[q]       <= '0;
+                bad[q]         <= 1'b0;
                 last_cell[q]   <= '0;
                 hold[q]        <= '0;
             end
@@ -335,26 +419,34 @@ module qm_read #(
                 fetch_want[q] <= state[q] == Q_IDLE && nonempty[q] && !(do_fetch && fetch_queue == QUEUE_BITS'(q));
 
             for (int q = 0; q < QUEUES; q++) begin
-                logic [9:0] header_words;
-                header_words = 10'((12'(sram_word[10:0]) + 12'd3) >> 2);
-
                 case (state[q])
                     Q_IDLE:
                         if (do_fetch && fetch_queue == QUEUE_BITS'(q))
                             state[q] <= Q_FETCH;
-                    Q_FETCH:
+                    Q_FETCH: begin
+                        if (table_kind == K_HEADER && table_queue == QUEUE_BITS'(q))
+                            cells[q] <= frame_cells_out;
+
+                        // A header with a parity error is fetched again. One that fails its
+                        // check is dropped, and the walk of its cells needs only the first word
+                        // of its last cell, or word 1 of a one-cell frame.
                         if (back.kind == K_HEADER && back.q == QUEUE_BITS'(q)) begin
-                            // A header with a parity error is fetched again.
                             if (parity_ok) begin
                                 state[q]       <= Q_READY;
-                                length[q]      <= sram_word[10:0];
+                                bad[q]         <= !header_ok[q];
+                                length[q]      <= header_length;
                                 frame_class[q] <= sram_word[16];
-                                words[q]       <= header_words;
-                                cells[q]       <= 3'((11'(header_words) + 11'd128) >> 7);
+                                if (header_ok[q])
+                                    words[q] <= header_words;
+                                else if (cells[q] == 3'd1)
+                                    words[q] <= 10'd1;
+                                else
+                                    words[q] <= {cells[q] - 1'b1, 7'd0};
                             end else begin
                                 state[q] <= Q_IDLE;
                             end
                         end
+                    end
                     Q_READY:
                         if (do_start && choice_queue == QUEUE_BITS'(q)) begin
                             state[q] <= Q_BUSY;
@@ -365,7 +457,7 @@ module qm_read #(
                         if (stop_now[q]) begin
                             state[q] <= Q_HOLD;
                             hold[q]  <= 3'(HOLD);
-                        end else if (done && out_queue == QUEUE_BITS'(q)) begin
+                        end else if (done && done_queue == QUEUE_BITS'(q)) begin
                             state[q] <= Q_IDLE;
                         end else if (chain_next_go && chain_next_queue == QUEUE_BITS'(q) && chain_next_last) begin
                             last_cell[q] <= current_cell;

@@ -33,6 +33,7 @@ module qm_write #(
     output logic [QUEUE_BITS-1:0]             enq_queue,
     output logic [CELL_BITS-1:0]              enq_first,
     output logic [CELL_BITS-1:0]              enq_last,
+    output logic [2:0]                        enq_cells,
     output logic                              wfree_valid,
     output logic [CELL_BITS-1:0]              wfree_first,
     output logic [CELL_BITS-1:0]              wfree_last,
@@ -217,8 +218,9 @@ module qm_write #(
             endcase
     end
 
+    // The header names its first cell and link, which the read side checks.
     assign sram_addr   = {cell_now, offset_now};
-    assign sram_data   = do_header ? {15'd0, 1'(frame_class[sel]), 5'd0, length} : word[31:0];
+    assign sram_data   = do_header ? {first[sel], 2'(sel), 1'(frame_class[sel]), 5'd0, length} : word[31:0];
     assign alloc       = do_alloc;
     // LIST REQUESTS
     // Links and enqueues reach the lists one cycle after the word or header, which keeps the
@@ -238,6 +240,7 @@ module qm_write #(
         enq_queue <= QUEUE_BITS'(int'(sel) * CLASSES + int'(frame_class[sel]));
         enq_first <= first[sel];
         enq_last  <= current[sel];
+        enq_cells <= cells[sel];
     end
 
     // A drop at the first word holds no cells yet, so only later drops and aborts return a chain.

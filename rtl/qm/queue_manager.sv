@@ -45,6 +45,7 @@ module queue_manager #(
     output logic [LINKS-1:0][CLASSES-1:0][31:0]    cnt_deq_frames,
     output logic [LINKS-1:0][12:0]                 cnt_cells_used,
     output logic [12:0]                            cnt_free_cells,
+    output logic [LINKS-1:0][31:0]                 cnt_header_drop,
     output logic [31:0]                            cnt_parity_err
 );
 
@@ -71,6 +72,7 @@ module queue_manager #(
     logic                          enq_valid;
     logic [QUEUE_BITS-1:0]         enq_queue;
     cell_t                         enq_first, enq_last;
+    logic [2:0]                    enq_cells;
     logic                          wfree_valid;
     cell_t                         wfree_first, wfree_last;
     logic [2:0]                    wfree_cells;
@@ -87,6 +89,7 @@ module queue_manager #(
     logic [QUEUE_BITS-1:0]         deq_queue;
     cell_t                         deq_first, deq_last;
     logic [2:0]                    deq_cells;
+    logic                          deq_drop;
     logic [QUEUES-1:0]             stop;
 
     qm_lists #(
@@ -186,6 +189,7 @@ module queue_manager #(
         .enq_queue        (enq_queue),
         .enq_first        (enq_first),
         .enq_last         (enq_last),
+        .enq_cells        (enq_cells),
         .wfree_valid      (wfree_valid),
         .wfree_first      (wfree_first),
         .wfree_last       (wfree_last),
@@ -230,6 +234,9 @@ module queue_manager #(
         .sram_read    (read_now),
         .sram_addr    (read_addr),
         .sram_word    (dq_in_q),
+        .enq_valid    (enq_valid),
+        .enq_first    (enq_first),
+        .enq_cells    (enq_cells),
         .nonempty     (nonempty),
         .head         (head),
         .chain_valid  (chain_valid),
@@ -245,6 +252,7 @@ module queue_manager #(
         .deq_first    (deq_first),
         .deq_last     (deq_last),
         .deq_cells    (deq_cells),
+        .deq_drop     (deq_drop),
         .stop         (stop),
         .event_parity (event_parity)
     );
@@ -324,11 +332,12 @@ module queue_manager #(
     // COUNTERS
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            cnt_enq_frames <= '0;
-            cnt_enq_bytes  <= '0;
-            cnt_limit_drop <= '0;
-            cnt_parity_err <= '0;
-            cnt_free_cells <= 13'h1FFF;
+            cnt_enq_frames  <= '0;
+            cnt_enq_bytes   <= '0;
+            cnt_limit_drop  <= '0;
+            cnt_header_drop <= '0;
+            cnt_parity_err  <= '0;
+            cnt_free_cells  <= 13'h1FFF;
         end else begin
             logic [13:0] held;
             held = '0;
@@ -339,6 +348,8 @@ module queue_manager #(
                 end
                 if (event_drop[l])
                     cnt_limit_drop[l] <= cnt_limit_drop[l] + 1'b1;
+                if (deq_valid && deq_drop && int'(deq_queue) / CLASSES == l)
+                    cnt_header_drop[l] <= cnt_header_drop[l] + 1'b1;
                 held = held + 14'(cnt_cells_used[l]);
             end
             if (event_parity)
@@ -352,7 +363,7 @@ module queue_manager #(
             always_ff @(posedge clk or posedge rst)
                 if (rst)
                     cnt_deq_frames[l][c] <= '0;
-                else if (deq_valid && deq_queue == QUEUE_BITS'(l * CLASSES + c))
+                else if (deq_valid && !deq_drop && deq_queue == QUEUE_BITS'(l * CLASSES + c))
                     cnt_deq_frames[l][c] <= cnt_deq_frames[l][c] + 1'b1;
         end
     end

@@ -15,6 +15,7 @@ module reg_block_q #(
     output logic                        reg_known,
 
     input  logic [LINKS-1:0][4:0][31:0] counters,       // offsets 0x20 to 0x24
+    input  logic [LINKS-1:0][31:0]      header_drops,   // offset 0x27
     input  logic [LINKS-1:0][12:0]      cells_used,
     input  logic [12:0]                 free_cells,
     input  logic [31:0]                 parity_errors,
@@ -28,6 +29,7 @@ module reg_block_q #(
     localparam logic [5:0] OFFSET_QUEUE_XOFF  = 6'h03;
     localparam logic [5:0] OFFSET_QUEUE_XON   = 6'h04;
     localparam logic [5:0] OFFSET_CELLS_USED  = 6'h25;
+    localparam logic [5:0] OFFSET_HEADER_DROP = 6'h27;
     localparam logic [5:0] OFFSET_FREE_CELLS  = 6'h10;
     localparam logic [5:0] OFFSET_PARITY      = 6'h11;
 
@@ -44,6 +46,7 @@ module reg_block_q #(
     assign link_hit     = field < 2'(LINKS);
     assign global_hit   = field == 2'd3;
     assign counter_hit  = (link_hit && offset[5:3] == 3'b100 && offset[2:0] <= 3'd4)
+                          || (link_hit && offset == OFFSET_HEADER_DROP)
                           || (global_hit && offset == OFFSET_PARITY);
     assign write_strobe = reg_valid && reg_write;
 
@@ -73,7 +76,7 @@ module reg_block_q #(
 
     for (genvar field_index = 0; field_index < 4; field_index++) begin : g_table
         if (field_index < LINKS) begin : g_link
-            assign count_table[field_index] = {96'd0, counters[field_index]};
+            assign count_table[field_index] = {header_drops[field_index], 64'd0, counters[field_index]};
         end else if (field_index == 3) begin : g_global
             assign count_table[field_index] = {192'd0, parity_errors, 32'd0};
         end else begin : g_none

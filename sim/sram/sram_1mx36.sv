@@ -107,6 +107,20 @@ module sram_1mx36 #(
         stage_operation[2] = IDLE;
     end
 
+    // CORRUPTION HOOK
+    // A testbench can have the next read of one address return its word XORed with a mask, as a
+    // word merged with another driver on the bus comes back. The memory itself is not changed.
+    bit          corrupt_armed = 1'b0;
+    logic [19:0] corrupt_address = '0;
+    logic [35:0] corrupt_mask = '0;
+    int          corrupted = 0;                 // reads corrupted so far
+
+    task automatic corrupt_read(input logic [19:0] address, input logic [35:0] mask);
+        corrupt_address = address;
+        corrupt_mask = mask;
+        corrupt_armed = 1'b1;
+    endtask
+
     always @(posedge CLK) begin
         operation_t operation;
         logic [19:0] address;
@@ -130,6 +144,11 @@ module sram_1mx36 #(
         read_now = (stage_operation[1] == READ);
         if (read_now)
             read_data = memory[stage_address[1]];
+        if (read_now && corrupt_armed && stage_address[1] == corrupt_address) begin
+            read_data = read_data ^ corrupt_mask;
+            corrupt_armed = 1'b0;
+            corrupted++;
+        end
         -> drive_event;
 
         // new command

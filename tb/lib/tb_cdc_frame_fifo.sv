@@ -49,7 +49,7 @@ module tb_cdc_frame_fifo;
     logic             rd_in_reset;
     logic [DEPTH_LOG2:0] rd_used;
 
-    tb_clock u_wr_clock (.period_fs(wr_period_fs), .drift_ppm(wr_ppm), .phase_fs(0), .clk(wr_clk));
+    tb_clock u_wr_clock (.period_fs(wr_period_fs), .drift_ppm(wr_ppm), .phase_fs(500_000), .clk(wr_clk));
     tb_clock u_rd_clock (.period_fs(rd_period_fs), .drift_ppm(rd_ppm), .phase_fs(1_234_567), .clk(rd_clk));
 
     cdc_frame_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
@@ -408,6 +408,15 @@ module tb_cdc_frame_fifo;
         release_seen_history[0] = dut.wr_release_seen;
         steady_history[1]       = steady_history[0];
         steady_history[0]       = !wr_in_reset && !wr_discard;
+    end
+
+    // POWER-UP
+    // Both resets are high from time zero, with no edge. The ports must be closed before the
+    // first clock edge all the same, and neither clock has one before 500 ps.
+    initial begin
+        #100;
+        check(wr_in_reset === 1'b1 && wr_ready === 1'b0 && wr_free === '0, "write port open at power-up");
+        check(rd_in_reset === 1'b1 && rd_valid === 1'b0, "read port open at power-up");
     end
 
     // RESETS

@@ -44,6 +44,7 @@ module tb_queue_manager;
     logic [LINKS-1:0][CLASSES-1:0][31:0]  cnt_deq_frames;
     logic [LINKS-1:0][12:0]               cnt_cells_used;
     logic [12:0]                          cnt_free_cells;
+    logic [LINKS-1:0][31:0]               cnt_header_drop;
     logic [31:0]                          cnt_parity_err;
 
     queue_manager #(.LINKS(LINKS), .CLASSES(CLASSES)) dut (.*);
@@ -72,7 +73,6 @@ module tb_queue_manager;
         pin_we_n   <= sram_we_n;
         pin_adv_ld <= sram_adv_ld;
         pin_oe_n   <= sram_oe_n;
-        sram_dq_in <= pin_dq_sample ^ inject_mask;
     end
 
     logic pin_dq_drive;
@@ -144,6 +144,7 @@ module tb_queue_manager;
     int line_rate_percent = 100;
     int stalls = 0;
     int parity = 0;
+    int headers = 0;
     int resets = 0;
     string directed = "";
     int limit = 2048, xoff = 1920, xon = 1536;
@@ -156,13 +157,24 @@ module tb_queue_manager;
     int rx_head [LINKS], rx_tail [LINKS];
     int rx_words [LINKS];                       // words in the FIFO
     int rx_index [LINKS];                       // next word of the head frame
-    bit rx_dropped [LINKS];
     int next_arrival [LINKS];
     int generated [LINKS];
     bit generate_on = 1'b0;
     int full_speed = 0;
     int link_mask = 7;
     int max_backlog = 0;
+
+    // RX STAGES
+    // Words taken from an RX FIFO wait in the unit's input stage before the write side takes
+    // them, so a frame is enqueued or dropped when the write side takes its words, up to two
+    // words after they left the FIFO.
+    localparam int STAGE_SLOTS = 4;
+
+    int stage_id [LINKS][STAGE_SLOTS];          // frame of each word held in the stage
+    bit stage_last [LINKS][STAGE_SLOTS];
+    int stage_count [LINKS];
+    int stage_taken [LINKS];                    // words of the write side's frame taken so far
+    bit stage_dropped [LINKS];                  // the write side's frame was dropped at the limit
 
     function automatic int rx_size(input int l);
         return rx_tail[l] - rx_head[l];
@@ -241,7 +253,9 @@ module tb_queue_manager;
     int enq_frames [LINKS], enq_bytes [LINKS], drops [LINKS], deq_frames [QUEUES];
     int injected = 0;
     int held_cells [LINKS];
-    int released_now [LINKS], released_1 [LINKS], released_2 [LINKS], released_3 [LINKS];
+    int drop_pending [QUEUES];                  // frame whose header was read back bad, 0 for none
+    int header_drops [LINKS];
+    int released_now [LINKS], released_1 [LINKS], released_2 [LINKS], released_3 [LINKS], released_4 [LINKS];
     int drop_checks = 0;
     int pause_changes = 0;
     int restarts = 0;
@@ -258,8 +272,11 @@ module tb_queue_manager;
             rx_head[l] = rx_tail[l];
             rx_words[l]   = 0;
             rx_index[l]   = 0;
-            rx_dropped[l] = 1'b0;
+            stage_count[l]   = 0;
+            stage_taken[l]   = 0;
+            stage_dropped[l] = 1'b0;
             enq_frames[l] = 0;
+            header_drops[l] = 0;
             enq_bytes[l]  = 0;
             drops[l]      = 0;
             held_cells[l] = 0;
@@ -271,15 +288,87 @@ module tb_queue_manager;
             pf_committed[q] = 0;
             pf_partial[q]   = 0;
             deq_frames[q]   = 0;
+            drop_pending[q] = 0;
         end
         injected = 0;
     endtask
 
-    // cells of link l held by frames between their first word and their commit
+    // HEADER CORRUPTION
+    // A header read from the SRAM is corrupted on its way in, either merged with another word
+    // as when two drivers are on the bus, or with two bits of one byte flipped. The header is
+    // recognized by the unit's own return tag for the word, which reaches sram_dq_in now and
+    // the unit's check two cycles later. A corruption that the header check of the
+    // specification would let through is not made, and is only counted.
+    int header_merged_drops = 0, header_flip_drops = 0, header_merged_parity = 0, header_escapes = 0;
+
+    function automatic bit parity_good(input logic [35:0] word);
+        for (int b = 0; b < 4; b++)
+            if (word[32 + b] != ^word[8 * b +: 8])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic int header_cells(input logic [10:0] length);
+        return (int'(length) + 3) / 4 / 128 + 1;
+    endfunction
+
+    function automatic bit header_passes(input logic [35:0] good, input logic [35:0] bad);
+        return parity_good(bad) && bad[31:11] == good[31:11] && bad[10:0] != 11'd0
+               && header_cells(bad[10:0]) == header_cells(good[10:0]);
+    endfunction
+
+    task automatic corrupt_header(input int q, inout logic [35:0] word);
+        logic [35:0] good, bad;
+        bit          merged;
+        good   = word;
+        merged = ($urandom % 2) == 0;
+        if (merged) begin
+            if (($urandom % 2) == 0)
+                bad = good | pin_dq_out;
+            else
+                bad = good | u_sram.memory[$urandom % (1 << 20)];
+        end else begin
+            int b, i, j;
+            b = int'($urandom % 4);
+            i = int'($urandom % 8);
+            j = (i + 1 + int'($urandom % 7)) % 8;
+            bad = good ^ (36'd1 << (8 * b + i)) ^ (36'd1 << (8 * b + j));
+        end
+        if (bad == good || expected_size(q) == 0)
+            return;
+        if (!parity_good(bad)) begin
+            injected++;
+            if (merged)
+                header_merged_parity++;
+        end else if (header_passes(good, bad)) begin
+            header_escapes++;
+            return;
+        end else begin
+            if (drop_pending[q] != 0)
+                fail($sformatf("queue %0d header fetched again for frame %0d, which is being dropped", q, drop_pending[q]));
+            drop_pending[q] = expected_front(q);
+            if (merged)
+                header_merged_drops++;
+            else
+                header_flip_drops++;
+        end
+        word = bad;
+    endtask
+
+    always @(posedge clk) begin
+        logic [35:0] word;
+        word = pin_dq_sample ^ inject_mask;
+        if (!rst && headers != 0 && inject_mask == '0 && dut.u_read.pipe[4].kind == 2'd1
+            && int'($urandom % 100) < headers)
+            corrupt_header(int'(dut.u_read.pipe[4].q), word);
+        sram_dq_in <= word;
+    end
+
+    // cells of link l held by the frame the write side is receiving
     function automatic int partial_cells(input int l);
-        if (rx_size(l) == 0 || rx_index[l] == 0 || rx_dropped[l])
+        if (stage_taken[l] == 0 || stage_dropped[l])
             return 0;
-        return (rx_index[l] + 1 + 127) / 128;
+        return (stage_taken[l] + 1 + 127) / 128;
     endfunction
 
     logic [2:0] read_history;
@@ -306,6 +395,7 @@ module tb_queue_manager;
             read_history <= {read_history[1:0], !sram_ce_n && sram_we_n};
 
             for (int l = 0; l < LINKS; l++) begin
+                released_4[l] = released_3[l];
                 released_3[l] = released_2[l];
                 released_2[l] = released_1[l];
                 released_1[l] = released_now[l];
@@ -316,31 +406,68 @@ module tb_queue_manager;
             for (int l = 0; l < LINKS; l++) begin
                 if (dut.u_write.event_drop[l]) begin
                     int used_now;
-                    // the unit sees released cells in its limit check up to three cycles later
-                    used_now = partial_cells(l) + held_cells[l] + released_1[l] + released_2[l] + released_3[l];
+                    // the unit sees released cells in its limit check up to four cycles later
+                    used_now = partial_cells(l) + held_cells[l] + released_1[l] + released_2[l] + released_3[l]
+                               + released_4[l];
                     drop_checks++;
                     if (used_now < int'(link_limit_cells[l]))
                         fail($sformatf("link %0d dropped a frame with %0d of %0d cells held",
                                        l, used_now, link_limit_cells[l]));
-                    rx_dropped[l] = 1'b1;
+                    stage_dropped[l] = 1'b1;
                     drops[l]++;
                 end
+
+                // the write side takes a word from the stage
+                if (dut.stage_valid[l] && dut.stage_ready[l]) begin
+                    if (stage_count[l] == 0) begin
+                        fail($sformatf("link %0d: write side took a word the stage was not given", l));
+                    end else begin
+                        int id;
+                        bit last;
+                        id   = stage_id[l][0];
+                        last = stage_last[l][0];
+                        for (int k = 0; k < STAGE_SLOTS - 1; k++) begin
+                            stage_id[l][k]   = stage_id[l][k + 1];
+                            stage_last[l][k] = stage_last[l][k + 1];
+                        end
+                        stage_count[l]--;
+                        stage_taken[l]++;
+                        if (last) begin
+                            if (!stage_dropped[l]) begin
+                                expected_push(l * CLASSES + frame_class[id], id);
+                                held_cells[l] += cells_of(id);
+                                enq_frames[l]++;
+                                enq_bytes[l] += frame_length[id];
+                            end
+                            stage_taken[l]   = 0;
+                            stage_dropped[l] = 1'b0;
+                        end
+                    end
+                end
+
+                // a restart shown by the stage ends the frame the write side was receiving
+                if (dut.stage_in_reset[l]) begin
+                    stage_taken[l]   = 0;
+                    stage_dropped[l] = 1'b0;
+                end
+
+                // the stage takes a word from the FIFO
                 if (rx_valid[l] && rx_ready[l]) begin
                     int id;
                     id = rx_front(l);
                     if (rx_data[l][35] != rx_release[l])
                         fail("rx_release not with the last word");
                     rx_words[l]--;
+                    if (stage_count[l] == STAGE_SLOTS) begin
+                        fail($sformatf("link %0d: more than %0d words in the stage", l, STAGE_SLOTS));
+                    end else begin
+                        stage_id[l][stage_count[l]]   = id;
+                        stage_last[l][stage_count[l]] = rx_index[l] == words_of(id) - 1;
+                        stage_count[l]++;
+                    end
                     if (rx_index[l] == words_of(id) - 1) begin
-                        if (!rx_dropped[l]) begin
-                            expected_push(l * CLASSES + frame_class[id], id);
-                            held_cells[l] += cells_of(id);
-                            enq_frames[l]++;
-                            enq_bytes[l] += frame_length[id];
-                        end
                         rx_head[l]++;
-                        rx_index[l]   = 0;
-                        rx_dropped[l] = 1'b0;
+                        rx_index[l] = 0;
                     end else begin
                         rx_index[l]++;
                     end
@@ -376,6 +503,8 @@ module tb_queue_manager;
                         int id, k;
                         id = expected_front(q);
                         k  = out_index[q];
+                        if (drop_pending[q] == id)
+                            fail($sformatf("queue %0d wrote frame %0d, whose header was read back bad", q, id));
                         if (k == 0) begin
                             if (w != {4'b0000, 15'd0, 1'(frame_class[id]), 5'd0, 11'(frame_length[id])})
                                 fail($sformatf("queue %0d frame %0d descriptor %h", q, id, w));
@@ -415,6 +544,24 @@ module tb_queue_manager;
                 end
             end
 
+            // frames dropped for a bad header
+            if (dut.u_lists.deq_valid && dut.u_read.deq_drop) begin
+                int q, id;
+                q = int'(dut.u_lists.deq_queue);
+                id = expected_size(q) != 0 ? expected_front(q) : 0;
+                if (drop_pending[q] == 0 || drop_pending[q] != id) begin
+                    fail($sformatf("queue %0d dropped frame %0d without a bad header", q, id));
+                end else begin
+                    if (out_index[q] != 0)
+                        fail($sformatf("queue %0d dropped frame %0d after %0d of its words", q, id, out_index[q]));
+                    expected_head[q]++;
+                    held_cells[q / CLASSES] -= cells_of(id);
+                    released_now[q / CLASSES] += cells_of(id);
+                    drop_pending[q] = 0;
+                    header_drops[q / CLASSES]++;
+                end
+            end
+
             // model conditions
             if (dut.u_lists.enq_valid && dut.u_lists.deq_valid && dut.u_lists.enq_queue == dut.u_lists.deq_queue
                 && dut.u_lists.count_q[dut.u_lists.enq_queue] == 13'd1)
@@ -440,8 +587,8 @@ module tb_queue_manager;
             if (dut.u_lists.deq_valid && dut.u_lists.count_q[dut.u_lists.deq_queue] > 13'd1
                 && dut.u_lists.land_we && dut.u_lists.land_wa == dut.u_lists.nh_addr[dut.u_lists.deq_queue])
                 hit_done_landing++;
-            if (dut.u_read.done && !dut.u_lists.nh_state[dut.u_read.out_queue][1]
-                && dut.u_lists.count_q[dut.u_read.out_queue] > 13'd1)
+            if (dut.u_read.done && !dut.u_lists.nh_state[dut.u_read.deq_queue][1]
+                && dut.u_lists.count_q[dut.u_read.deq_queue] > 13'd1)
                 fail("frame done before its next head was read");
             if (dut.u_lists.rfree_count > 3'd4)
                 fail("free request queue overflow");
@@ -548,7 +695,6 @@ module tb_queue_manager;
         rx_head[l] = rx_tail[l];
         rx_words[l]   = 0;
         rx_index[l]   = 0;
-        rx_dropped[l] = 1'b0;
         repeat (5 + $urandom % 20) @(posedge clk);
         #1;
         rx_in_reset[l] = 1'b0;
@@ -558,7 +704,7 @@ module tb_queue_manager;
     // WAITING
     function automatic bit drained();
         for (int l = 0; l < LINKS; l++)
-            if (rx_size(l) != 0)
+            if (rx_size(l) != 0 || stage_count[l] != 0)
                 return 1'b0;
         for (int q = 0; q < QUEUES; q++)
             if (expected_size(q) != 0)
@@ -596,7 +742,7 @@ module tb_queue_manager;
     task automatic wait_queue_0();
         int waited;
         waited = 0;
-        while ((rx_size(0) != 0 || expected_size(0) != 0) && waited < 5000) begin
+        while ((rx_size(0) != 0 || stage_count[0] != 0 || expected_size(0) != 0) && waited < 5000) begin
             @(posedge clk);
             waited++;
         end
@@ -669,6 +815,7 @@ module tb_queue_manager;
         void'($value$plusargs("rate=%d", line_rate_percent));
         void'($value$plusargs("stalls=%d", stalls));
         void'($value$plusargs("parity=%d", parity));
+        void'($value$plusargs("headers=%d", headers));
         void'($value$plusargs("resets=%d", resets));
         void'($value$plusargs("limit=%d", limit));
         void'($value$plusargs("xoff=%d", xoff));
@@ -759,6 +906,10 @@ module tb_queue_manager;
             fail($sformatf("%0d free cells at the end", cnt_free_cells));
         if (int'(cnt_parity_err) != injected)
             fail($sformatf("%0d parity errors counted, %0d injected", cnt_parity_err, injected));
+        for (int l = 0; l < LINKS; l++)
+            if (int'(cnt_header_drop[l]) != header_drops[l])
+                fail($sformatf("link %0d counted %0d frames dropped for a bad header, expected %0d",
+                               l, cnt_header_drop[l], header_drops[l]));
         if (u_sram.violations != 0)
             fail($sformatf("%0d SRAM timing or bus errors", u_sram.violations));
 
@@ -769,6 +920,8 @@ module tb_queue_manager;
             fail("no limit drop");
         if (parity != 0 && injected == 0)
             fail("no parity error injected");
+        if (headers != 0 && (header_merged_drops == 0 || header_flip_drops == 0 || header_merged_parity == 0))
+            fail("a kind of header corruption was not reached");
         if (resets >= 3 && (resets_done == 0 || rx_resets_done == 0 || pf_resets_done == 0 || restarts == 0))
             fail("a kind of reset was not reached");
         if (directed == "next_head" && (hit_same_cycle == 0 || hit_snoop_early == 0 || hit_snoop_late == 0
@@ -781,6 +934,16 @@ module tb_queue_manager;
 
         $display("frames delivered %0d, limit drops %0d, pause changes %0d, parity errors %0d",
                  delivered, drop_checks, pause_changes, injected);
+        begin
+            int dropped;
+            dropped = 0;
+            for (int l = 0; l < LINKS; l++)
+                dropped += header_drops[l];
+            $display("bad headers: %0d the check must catch (%0d merged, %0d with two bits flipped), %0d frames dropped, %0d merged with a parity error",
+                     header_merged_drops + header_flip_drops, header_merged_drops, header_flip_drops, dropped,
+                     header_merged_parity);
+        end
+        $display("bad headers not made because the header check lets them through: %0d", header_escapes);
         $display("resets: unit %0d, RX FIFO %0d, prefetch FIFO %0d, transfers cut %0d",
                  resets_done, rx_resets_done, pf_resets_done, restarts);
         $display("model cases: same cycle %0d, snoop in flight %0d, snoop held %0d, done with landing write %0d, pop stall %0d, pop with landing write %0d",

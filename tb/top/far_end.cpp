@@ -1149,6 +1149,7 @@ void frame_checks(int dir, int link) {
     if (dir == kDown) {
         add_register(0x15, "fifo");
         add_register(0x22, "limit");
+        add_register(0x27, "header");
         uint64_t far = 0;
         for (int cls = 0; cls < 2; ++cls)
             for (int reason = 0; reason < int(vireo::DropReason::count); ++reason)
@@ -1189,6 +1190,7 @@ extern "C" int tb_finish(int64_t now_ps) {
                          by_reason[int(DropReason::reset)] + by_reason[int(DropReason::overrun)];
         registers[base + 0x15] = {0xA0, 0, false};
         registers[base + 0x22] = {0xA0, uint32_t(ingress + withdrawn), false};
+        registers[base + 0x27] = {0xA0, 0, false};
         registers[base + 0x46] = {0xA0, uint32_t(by_reason[int(DropReason::fcs)]), false};
         registers[base + 0x47] = {0xA0, uint32_t(by_reason[int(DropReason::sequence)]), false};
         registers[base + 0x48] = {0xA0, uint32_t(by_reason[int(DropReason::missing)]), false};

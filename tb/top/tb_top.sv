@@ -516,6 +516,41 @@ module tb_top;
         end
     endtask
 
+    // HEADER CORRUPTION
+    // +corrupt_header_us corrupts the header of the first header fetch after that time into the
+    // traffic, as the word comes back from the SRAM. The default mask flips two length bits of
+    // one byte, so the parity still holds and the frame needs a different number of cells.
+    real         corrupt_header_us = -1.0;
+    logic [35:0] corrupt_header_mask = 36'h0_0000_0600;
+    int          corrupt_header_queue = -1;
+
+    task automatic corrupt_header_event();
+        `WAIT_UNTIL(traffic_start + corrupt_header_us * 1.0e6);
+        do @(posedge dut.clk_q); while (!dut.queue.u_read.do_fetch);
+        corrupt_header_queue = int'(dut.queue.u_read.fetch_queue);
+        sram.corrupt_read(dut.queue.u_read.sram_addr, corrupt_header_mask);
+        $display("%.3f us: header of queue %0d at SRAM word 0x%05x to be corrupted", $realtime * 1.0e-6,
+                 corrupt_header_queue, dut.queue.u_read.sram_addr);
+    endtask
+
+    // After the drain every cell must be free, and only the link of the corrupted header may
+    // count a dropped frame. The far end's accounting adds these counts to each link's losses.
+    task automatic check_header_corruption();
+        int status, data, free_status, free_cells;
+        int drops [3];
+        bit ok;
+        spi_read(16'h0010, free_status, free_cells);
+        ok = sram.corrupted == 1 && corrupt_header_queue >= 0 && free_status == 8'hA0 && free_cells == 8191;
+        for (int link = 0; link < 3; link++) begin
+            spi_read(16'h0127 + 16'h0100 * link, status, data);
+            drops[link] = status == 8'hA0 ? data : -1;
+            ok &= drops[link] == (link == corrupt_header_queue / 2 ? 1 : 0);
+        end
+        check("header_corruption", ok,
+              $sformatf("%0d reads corrupted, queue %0d, QM_FREE_CELLS status 0x%02x data %0d, header drops %0d %0d %0d",
+                        sram.corrupted, corrupt_header_queue, free_status, free_cells, drops[0], drops[1], drops[2]));
+    endtask
+
     // DRAIN
     // A link has drained when its queue (0x25) is empty and the far end holds no partial frame
     // and none to forward. The state must hold again one credit loop later, because a frame in
@@ -586,6 +621,8 @@ module tb_top;
         void'($value$plusargs("drain_limit_us=%f", drain_limit_us));
         void'($value$plusargs("spi_mhz=%f", spi_mhz));
         void'($value$plusargs("recover_us=%f", recover_us));
+        void'($value$plusargs("corrupt_header_us=%f", corrupt_header_us));
+        void'($value$plusargs("corrupt_header_mask=%h", corrupt_header_mask));
         loopback_mode = $test$plusargs("loopback");
         tb_setup();
         frame_ps = ($test$plusargs("raster=long") ? 1650.0 * 750.0 : 160.0 * 14.0) * WORD_PS;
@@ -606,6 +643,8 @@ module tb_top;
                 events_done = 1'b1;
             end
         join_none
+        if (corrupt_header_us >= 0.0)
+            fork corrupt_header_event(); join_none
 
         // traffic runs on until the last event's checks are done
         #(run_us * 1.0e6);
@@ -625,6 +664,7 @@ module tb_top;
                 base = 16'h0100 + 16'h0100 * link;
                 for (int offset = 16'h10; offset <= 16'h15; offset++) read_register(base + offset);
                 for (int offset = 16'h20; offset <= 16'h25; offset++) read_register(base + offset);
+                read_register(base + 16'h27);
                 for (int offset = 16'h30; offset <= 16'h36; offset++) read_register(base + offset);
                 read_register(base);
                 for (int offset = 16'h46; offset <= 16'h49; offset++) read_register(base + offset);
@@ -632,6 +672,7 @@ module tb_top;
             check("sram_timing", sram.violations == 0 && sram_conflicts == 0,
                   $sformatf("%0d setup, hold or bus errors, %0d read cycles with DQ driven by the hub too",
                             sram.violations, sram_conflicts));
+            if (corrupt_header_us >= 0.0) check_header_corruption();
         end
 
         // CAMERA DELAY
