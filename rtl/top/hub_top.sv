@@ -182,7 +182,7 @@ module hub_top (
     // REGISTER FIELDS AND COUNTERS
     // Each group stays in the domain of the unit it belongs to.
     logic [LINKS-1:0][12:0]      queue_limit_cells, queue_xoff_cells, queue_xon_cells;
-    logic [LINKS-1:0][31:0]      queue_enq_frames, queue_enq_bytes, queue_limit_drop;
+    logic [LINKS-1:0][31:0]      queue_enq_frames, queue_enq_bytes, queue_limit_drop, queue_header_drop;
     logic [LINKS-1:0][1:0][31:0] queue_deq_frames;
     logic [LINKS-1:0][12:0]      queue_cells_used;
     logic [12:0]                 queue_free_cells;
@@ -297,6 +297,7 @@ module hub_top (
         .cnt_enq_frames(queue_enq_frames),
         .cnt_enq_bytes(queue_enq_bytes),
         .cnt_limit_drop(queue_limit_drop),
+        .cnt_header_drop(queue_header_drop),
         .cnt_deq_frames(queue_deq_frames),
         .cnt_cells_used(queue_cells_used),
         .cnt_free_cells(queue_free_cells),
@@ -1029,6 +1030,7 @@ module hub_top (
         .cells_used(queue_cells_used),
         .free_cells(queue_free_cells),
         .parity_errors(queue_parity_errors),
+        .header_drops(queue_header_drop),
         .link_limit_cells(queue_limit_cells),
         .xoff_cells(queue_xoff_cells),
         .xon_cells(queue_xon_cells),
