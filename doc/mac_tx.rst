@@ -120,7 +120,7 @@ Decisions
 These points are not fixed by the sections above. Each is settled the way a user of the hub would expect, and the RTL follows them.
 
 - A word is due when the word ahead of it has sent its last byte. The reader takes the next word as soon as the word ahead has moved into the shifter, so ``tx_valid`` must be high in one of the cycles in which the first three bytes of the word ahead go out. Otherwise the TX_ER byte takes the place of the first byte of the missing word.
-- A restart aborts a data frame at any point until its last byte is in the pin registers, also after its last word has been read, because the frame is not released before then and the reassembler counts it as lost to the restart. The tail of an underrun frame, which is already ended with TX_ER, is released as it is read, so the underrun is counted by ``cnt_aborted`` alone.
+- A restart aborts a data frame at any point until its last byte is in the pin registers, also after its last word has been read, because the frame is not released before then and the reassembler counts it as lost to the restart. The tail of an underrun frame, which is already ended with TX_ER, is released on the edge after its last word is read, so the underrun is counted by ``cnt_aborted`` alone. Both releases come from flops, so no path runs from a class FIFO's read port through the transmitter into a FIFO.
 - A restart during the preamble of a data frame also ends it with the TX_ER byte, because TX_EN is already high.
 - A restart that the transmitter first sees in the cycle after it has loaded a frame's last byte does not stop that frame, and the release of the frame then falls in the first cycle of the restart, which the FIFO ignores. The reassembler counts that frame as lost to the restart although it was sent whole, so it is counted twice. A reset of clk_eth in the half cycle after the release cuts the last byte at the pins of a frame that was released, so that frame is counted by neither end. Both windows are one clk_eth cycle or less.
 - While the rest of an underrun frame is read and dropped, PAUSE frames can still be sent, but no data frame starts. A drain that waits on a stopped pclk_cam_n ends at the FIFO restart that follows.
@@ -171,7 +171,7 @@ The testbench keeps its own reference model and checks:
 - every data frame on the wire against the frame read from the FIFO, whole and byte for byte, in read order, with a seven-byte 0x55 preamble and the SFD,
 - at least 12 idle bytes before every burst, and exactly 12 between back-to-back frames in the line-rate cases,
 - that no bulk frame is taken while an express frame has been waiting for 8 cycles or more,
-- that ``tx_release`` is never high with a word read, except with the last word of an underrun frame's tail, which must be released as it is read,
+- that ``tx_release`` is never high with a word read, and that the tail of an underrun frame is released on the edge after its last word is read,
 - that every data frame sent whole is released exactly once, on its own class and within the window below, and that no frame ended with TX_ER and no PAUSE frame is released,
 - that ``tx_release`` is low during ``rst_eth``, and low while ``tx_in_reset`` of its class is high except in the case below,
 - that a frame whose FIFO restarts after its last word was read, and before its last byte is in the pin registers, ends with TX_ER,

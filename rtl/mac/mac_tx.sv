@@ -132,13 +132,14 @@ module mac_tx #(
   // RELEASE
   // A data frame returns its space once its last byte is in the pin registers, so a frame that
   // a reset or a restart cuts on the wire is still in its FIFO and is counted by the reassembler.
-  // The tail of an underrun frame, already ended with TX_ER, is released as it is read.
+  // The tail of an underrun frame, already ended with TX_ER, is released on the edge after its
+  // last word is read. Both releases come from flops, so no path runs from a FIFO's read port
+  // through the transmitter back into a FIFO.
   logic [CLASSES-1:0] release_sent;
 
   for (genvar index = 0; index < CLASSES; index++) begin : g_port
     assign tx_ready[index]   = read_enable && frame_class == class_t'(index);
-    assign tx_release[index] = release_sent[index]
-                               || (reader == R_DRAIN && take_last && frame_class == class_t'(index));
+    assign tx_release[index] = release_sent[index];
   end
 
   // FRAME DECODE
@@ -173,7 +174,8 @@ module mac_tx #(
       release_sent <= '0;
     else
       for (int index = 0; index < CLASSES; index++)
-        release_sent[index] <= frame_end && !abort && frame_class == class_t'(index);
+        release_sent[index] <= frame_class == class_t'(index)
+                               && ((frame_end && !abort) || (reader == R_DRAIN && take_last));
   end
 
   // WIRE SEQUENCE

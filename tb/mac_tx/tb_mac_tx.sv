@@ -216,6 +216,8 @@ module tb_mac_tx;
   int      eth_epoch = 0;
   frame_c  fifo_frames [2][$];       // committed and not yet read to the last word
   frame_c  unreleased [2][$];        // read to the last word, space not yet returned
+  frame_c  tail_frames [2][$];       // underrun tails read to their last word, released one edge later
+  longint  tail_cycles [2][$];
   frame_c  restart_held [2][$];      // unreleased when the last restart began
   longint  restart_edge [2];
   frame_c  taken [$];                // first word read, not yet matched on the wire
@@ -353,17 +355,13 @@ module tb_mac_tx;
     void'(fifo_frames[c].pop_front());
     frame.read_whole = 1'b1;
     if (tx_release[c]) begin
-      // only the tail of an underrun frame is released as it is read
+      // no release comes with a word read, the tail of an underrun frame is released one edge later
       checks++;
-      if (!frame.starved || !frame.wire_done)
-        fail($sformatf("class %0d tx_release with the last word of frame %0d, which was not cut by an underrun",
-                       c, frame.id));
-      else
-        tail_releases++;
+      fail($sformatf("class %0d tx_release with the last word of frame %0d", c, frame.id));
       free_frame(c, frame);
     end else if (frame.wire_done) begin
-      fail($sformatf("tail of underrun frame %0d not released with its last word", frame.id));
-      free_frame(c, frame);
+      tail_frames[c].push_back(frame);
+      tail_cycles[c].push_back(cycle);
     end else begin
       unreleased[c].push_back(frame);
     end
@@ -379,6 +377,13 @@ module tb_mac_tx;
   function automatic void release_seen(int c);
     frame_c frame;
     checks++;
+    if (tail_frames[c].size() > 0 && tail_cycles[c][0] == cycle - 1) begin
+      frame = tail_frames[c].pop_front();
+      void'(tail_cycles[c].pop_front());
+      tail_releases++;
+      free_frame(c, frame);
+      return;
+    end
     if (tx_in_reset[c]) begin
       // The restart reached the transmitter one edge after the last byte was loaded, so the frame
       // is whole and this is its release. The real FIFO ignores a release while it restarts.
@@ -439,6 +444,12 @@ module tb_mac_tx;
         if (handshake) take_word(c);
         else if (tx_release[c]) release_seen(c);
         if (cycle > restart_edge[c] + 1) restart_held[c].delete();
+        if (tail_frames[c].size() > 0 && tail_cycles[c][0] < cycle - 1) begin
+          fail($sformatf("tail of underrun frame %0d not released on the edge after its last word",
+                         tail_frames[c][0].id));
+          free_frame(c, tail_frames[c].pop_front());
+          void'(tail_cycles[c].pop_front());
+        end
       end
     end else begin
       expect_true(tx_release == 2'b00, "tx_release during rst_eth");
