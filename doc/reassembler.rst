@@ -61,8 +61,10 @@ A new epoch is seen when ``link_epoch`` changes or ``new_epoch`` pulses. The uni
 - drops every partial frame (flush),
 - marks every waiting entry held, and adds their credits to ``held_credits``. A frame that commits in the same cycle, or whose commit is still in the unit's pipeline, belongs to the old epoch and is pushed held as well. It never writes a retire number of the new epoch.
 - restarts ``next_seq`` and ``next_frame`` at zero, ``last_retired`` at 255 and the held return count at zero,
-- keeps ``next_frame - 1`` of the old epoch for each class in ``up_seen``, the last frame number that reached it, and sets ``up_seen_known`` if the unit saw that epoch begin (it did not when its own reset fell inside the epoch),
+- keeps ``next_frame - 1`` of the old epoch for each class, the last frame number that reached it, in a table indexed by the old epoch's value, and puts the entry of the epoch before the new one (new epoch minus 1) in ``up_seen``. It sets ``up_seen_known`` if the unit saw that epoch begin (it did not when its own reset fell inside the epoch),
 - sets ``up_epoch`` to ``link_epoch``.
+
+The table is needed because an epoch does not always end into its successor. After a clk_pix reset the unit first sees the controller's reset epoch (0) and then the epoch it learns from the module (the module's epoch plus 1). The request of that epoch must name the frames seen in the module's epoch, not in the reset epoch, in which the module sent nothing. The epoch value and the generation bit of the link state reach the unit in one word, so one epoch change is seen once. A reset of pclk_cam_n sets every entry to 255.
 
 A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits`` taken one cycle after the epoch change, when ``held_credits`` includes every frame that was waiting, and it stays fixed until the next epoch change. The new epoch is published on ``up_epoch`` in the same cycle as that grant. A grant that followed ``held_credits`` would rise as held frames leave, and the link controller, which may take it late, would then receive those credits twice, once in the grant and once in the held return count.
 

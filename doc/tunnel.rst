@@ -192,7 +192,7 @@ Counting dropped frames
 
 A dropped frame is counted once. A partial frame dropped by a flush, a first fragment cut by a lock loss or a reset, and a frame of another epoch (counted once per frame number) all count at the receiving end. When a flush finds a fragment already on the wire, the fragment is finished, and a reset cuts it.
 
-A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). A receiver whose own reset fell inside the ending epoch names the last number that it counted since the reset (255 when none). A data fragment of the epoch just before the receiver's whose number is after the one it named is not counted by the receiver, because its sender counts that frame. The hub's reassembler names ``next_frame - 1`` in every case, so after a reset of pclk_cam_n the module can count as lost a frame that the hub had already delivered. The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
+A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). A receiver whose own reset fell inside the ending epoch names the last number that it counted since the reset (255 when none). A data fragment of the epoch just before the receiver's whose number is after the one it named is not counted by the receiver, because its sender counts that frame. The hub's reassembler keeps that number per epoch value and names the one of the epoch just before the new one, also when another epoch came in between (the reset epoch 0 after a clk_pix reset). It does not survive a reset of pclk_cam_n, and the supervisor also holds that domain in reset while the camera clock is stopped. After either, the module can count as lost a frame that the hub had already delivered. The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
 
 The count is exact while each flush is followed by one resync exchange. Two limits remain, and both undercount rather than count twice:
 

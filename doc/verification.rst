@@ -168,7 +168,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - frames_down link N accounted
      - The frames missing at the end equal the drops counted for them: RX FIFO drops (0x15) and limit drops (0x22) at the hub, the far end's receiver drops, and the frames the hub counted lost at a flush (0x38, 0x39). A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
    * - frames_up link N accounted
-     - The frames handed to the far end equal the frames delivered intact on the transmit pins, plus the reassembler's drops (0x46 to 0x4C), plus the far end's ingress drops, its frames lost at a flush and its frames still queued at the end. Only a pclk_cam_n reset exposes frames, because it clears the reassembler's counters. A clk_eth reset exposes none, because the FIFO restart counts every frame it drops.
+     - The frames handed to the far end equal the frames delivered intact on the transmit pins, plus the reassembler's drops (0x46 to 0x4C), plus the far end's ingress drops, its frames lost at a flush and its frames still queued at the end. Only a pclk_cam_n reset exposes frames, because it clears the reassembler's counters. A clk_eth reset exposes none, because the FIFO restart counts every frame it drops. A pclk_cam_n reset, or a camera clock stop that holds that domain in reset, also lets the far end count as lost at the flush frames that the hub had delivered (:doc:`tunnel`, "Counting dropped frames"). The count may exceed the missing frames by at most the frames delivered between the far end's last resync and the start of such a reset on the link, and by none on a link without one.
    * - rx_counters link N
      - FCS errors (0x12), runts (0x13) and oversize frames (0x14) equal what the partner sent
    * - rgmii_tx link N
@@ -176,7 +176,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - pause_tx link N
      - every MAC control frame is an exact PAUSE (above). With ``+expect_pause`` (a mask of links) at least one XOFF is seen on each named link. The detail gives the XOFF and XON counts and how often the partner's pause ran out before a refresh or XON.
    * - tx_counters link N
-     - the MAC transmit counters equal what the pins showed: data frames with a good FCS (0x60), their bytes from destination address to FCS (0x61), PAUSE frames (0x62), the partner's PAUSE frames with non-zero quanta (0x63) and bursts ended with TX_ER (0x64). After a clk_eth reset each counter must lie between the counts since the reset's end and since its start.
+     - the MAC transmit counters equal what the pins showed: data frames with a good FCS (0x60), their bytes from destination address to FCS (0x61), PAUSE frames (0x62), the partner's PAUSE frames with non-zero quanta (0x63) and bursts ended with TX_ER (0x64). Each counter is compared with the pins as they were during its own read, because upstream frames can still leave after the drain, and it must lie between the counts at the start and at the end of that read. After a clk_eth reset the counts are taken since the reset's end and since its start.
    * - credits_up link N
      - after the drain the far end's sender holds all 72 upstream credits
    * - held link N
@@ -184,7 +184,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - limit_drops link N
      - with ``+no_limit_drops``, no frame dropped at the queue limit (0x22)
    * - in_flight reset K
-     - With ``+check_in_flight``, at the start of every reset of clk_pix, clk_q, clk_eth or pclk_cam_n some link it touches has upstream frames in the hub, counted as frames the far end sent whole minus frames delivered. At a clk_eth reset a burst must also be on some port's transmit pins.
+     - With ``+check_in_flight`` (bit 0), at the start of every reset of clk_pix, clk_q, clk_eth or pclk_cam_n some link it touches has upstream frames in the hub, counted as frames the far end sent whole minus frames delivered. With bit 1 also set, a burst must be on some port's transmit pins at a clk_eth reset. Only reset_clk_eth sets it, because R5 and R6 reset clk_eth while every port is paused, when no burst can be on the pins.
    * - recovery link N
      - With ``+check_recovery_us``, the time from each serializer lock return or camera clock restart on the link to the next frame delivered there in either direction is printed and must be within the bound
    * - register_id, sram_timing
@@ -396,6 +396,8 @@ Not checked yet
 - The supervisor counters (0x50 to 0x54) and the epoch are not read, and irq_n is checked only for X.
 - The counters of frames lost at a flush (0x38, 0x39) restart with a clk_pix reset, like every clk_pix counter. A frame counted there before such a reset would be missing uncounted at the end. No run has both, and the check does not allow for it.
 - The waiting count of in_flight is frames sent whole by the far end minus frames delivered, so a frame dropped in the hub before the reset is counted as waiting.
+- On a link with a pclk_cam_n reset or a camera clock stop, frames_up accounted allows the far end's lost-at-flush count to exceed the missing frames by the frames delivered since its last resync. A wrong last-seen number in the hub's request on such a link is found only when it exceeds that allowance.
+- The upstream path is not part of the drain, so upstream frames may still be leaving when the counters are read. frames_up accounted counts a frame in flight at the end as missing.
 - The reference hub's 16 quanta are below the hub's own minimum of 64, and its refresh can wait behind an upstream frame, so in loopback_pause the partner's pause runs out now and then (reported in pause_tx). The run still passes because the queue's headroom covers it.
 - The reference hub of the self-test does not obey a PAUSE from the partner, so the honoured count and the partner's pause are exercised only against the hub.
 - The reference hub of the self-test takes its downstream frames from the source, so the RGMII receive driver is exercised only against the hub's own MAC.

@@ -75,6 +75,7 @@ module reassembler #(
     logic       link_seen, link_ok;
     logic       primed;
     logic       begin_seen;                            // an epoch began since the reset
+    logic [1:0] epoch_ended;                           // epoch_now of the cycle before
 
     always_ff @(posedge pclk_cam or posedge rst_pcam) begin
         if (rst_pcam) begin
@@ -85,6 +86,7 @@ module reassembler #(
             epoch_now    <= '0;
             epoch_event  <= 1'b0;
             link_ok      <= 1'b0;
+            epoch_ended  <= '0;
         end else begin
             epoch_seen   <= link_epoch;
             epoch_change <= primed && (new_epoch || link_epoch != epoch_seen);
@@ -93,6 +95,7 @@ module reassembler #(
             epoch_now    <= epoch_seen;
             epoch_event  <= epoch_change;
             link_ok      <= link_seen;
+            epoch_ended  <= epoch_now;
         end
     end
 
@@ -397,6 +400,15 @@ module reassembler #(
         logic [7:0]  seen_next;
 
         assign seen_next = next_frame - 8'd1;
+
+        // The request names the last frame seen in the epoch before the new one. An epoch can
+        // end into another that is not its successor (the reset value after a clk_pix reset,
+        // then the one learnt), so the number is kept per epoch value and not only for the last.
+        logic [3:0][7:0] seen_table;
+        logic [7:0]      seen_named;
+
+        assign seen_named = epoch_ended == epoch_now - 2'd1 ? seen_next : seen_table[epoch_now - 2'd1];
+
         logic [31:0] crc;
         logic [31:0] pack;
         logic [2:0]  pack_count;
@@ -745,13 +757,16 @@ module reassembler #(
             if (rst_pcam) begin
                 up_retired[c] <= 8'd255;
                 up_seen[c]    <= 8'd255;
+                seen_table    <= {4{8'd255}};
             end else begin
                 if (current_entries == '0)
                     up_retired[c] <= done_through;
                 else if (oldest_known)
                     up_retired[c] <= oldest_number - 8'd1;
-                if (epoch_event)
-                    up_seen[c] <= seen_next;
+                if (epoch_event) begin
+                    up_seen[c]              <= seen_named;
+                    seen_table[epoch_ended] <= seen_next;
+                end
             end
         end
 

@@ -586,6 +586,8 @@ module hub_top (
         // The epoch, the link-up flag and a generation bit that flips with every new epoch cross
         // in one cdc_bus word, so the separator and the reassembler see one new epoch at a time.
         // A separate pulse arrived apart from the epoch value and was taken as a second epoch.
+        // link_new_epoch comes a clock after the epoch register, so it is folded into the bit.
+        // Otherwise the new epoch and the flipped bit cross as two words and count as two epochs.
         logic [3:0] status_pix, status_sent, status_pcam;
         logic       status_ready, new_epoch_pcam, generation_pix, generation_pcam;
 
@@ -596,7 +598,7 @@ module hub_top (
                 generation_pix <= !generation_pix;
         end
 
-        assign status_pix = {generation_pix, link_state != 2'd0, link_epoch};
+        assign status_pix = {generation_pix ^ link_new_epoch, link_state != 2'd0, link_epoch};
 
         // sent again after 256 quiet cycles too, because a pclk_cam reset clears the copy there
         logic       status_send;

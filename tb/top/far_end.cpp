@@ -566,6 +566,26 @@ void tx_snapshot(const RgmiiPort& port, uint64_t* into) {
     into[4] = port.tx_aborted;
 }
 
+// After a pclk_cam_n reset (a SOFT_RESET or a stopped camera clock) the hub names no frame of the
+// ending epoch as seen, so the far end
+// counts as lost at the flush the frames of that epoch that the hub had already delivered.
+// They are at most the frames delivered since the far end's last resync before the reset.
+uint64_t delivered_at_resync[kLinks] = {};
+uint64_t resyncs_seen[kLinks] = {};
+uint64_t named_lost_allowed[kLinks] = {};
+
+void note_resync(int link) {
+    uint64_t resyncs = ends[link].module->counters().resyncs;
+    if (resyncs == resyncs_seen[link]) return;
+    resyncs_seen[link] = resyncs;
+    delivered_at_resync[link] = up_delivered(link);
+}
+
+void allow_named_lost(int link) {
+    note_resync(link);
+    named_lost_allowed[link] += up_delivered(link) - delivered_at_resync[link];
+}
+
 void mark_reset(int link, int domain, bool start, int64_t now_ps) {
     RgmiiPort& port = ports[link];
     if (domain == kDomainEth || domain == kDomainPcam) port.in_reset = start;
@@ -574,6 +594,7 @@ void mark_reset(int link, int domain, bool start, int64_t now_ps) {
         tx_snapshot(port, start ? port.cleared_start : port.cleared_end);
     }
     if (!start) return;
+    if (domain == kDomainPcam) allow_named_lost(link);
     const vireo::Counters& module = ends[link].module->counters();
     int64_t sent = int64_t(module.frames_sent[0] + module.frames_sent[1]);
     in_flight.push_back({domain, link, now_ps, port.tx_active, sent - int64_t(up_delivered(link))});
@@ -867,6 +888,22 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     end.down_tap(seen);
     if (plant == "no_probe" && link == 0) end.probe_tap(seen);
     end.module->display_clock(seen);
+    note_resync(link);
+    static const bool debug_upacct = plusarg_int("debug_upacct", 0) != 0;
+    if (debug_upacct) {
+        static uint64_t lost_seen[kLinks] = {};
+        static uint64_t resyncs_seen[kLinks] = {};
+        const vireo::Counters& module = end.module->counters();
+        uint64_t lost_now = module.frames_lost_at_flush[0] + module.frames_lost_at_flush[1];
+        if (lost_now != lost_seen[link] || module.resyncs != resyncs_seen[link])
+            std::printf("DEBUG %.3f us link %d module resyncs %" PRIu64 " lost at a flush %" PRIu64 " %" PRIu64
+                        " sent %" PRIu64 " %" PRIu64 "\n",
+                        now_ps * 1e-6, link, uint64_t(module.resyncs), uint64_t(module.frames_lost_at_flush[0]),
+                        uint64_t(module.frames_lost_at_flush[1]), uint64_t(module.frames_sent[0]),
+                        uint64_t(module.frames_sent[1]));
+        lost_seen[link] = lost_now;
+        resyncs_seen[link] = module.resyncs;
+    }
     if (end.deaf_pending) {
         // the far end's own downstream lock loss, a flush cause of its own
         end.deaf_pending = false;
@@ -1139,6 +1176,9 @@ extern "C" void tb_rgmii_tx(int index, int64_t now_ps, int en, int er, int data)
     if (hub_control_frame(index, bytes, now_ps)) return;
     port.tx_frames++;
     port.tx_bytes_sent += bytes.size();
+    if (plusarg_int("debug_upacct", 0))
+        std::printf("DEBUG %.3f us port %d tx frame %" PRIu64 " of %zu bytes\n", now_ps * 1e-6, index, port.tx_frames,
+                    bytes.size());
     board.delivered(kUp, index, -1, bytes, ticks(now_ps));
 }
 
@@ -1204,6 +1244,8 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
         if (hub) hub->lock_restored();
         break;
     case camera_stop:
+        // the supervisor holds the link's pclk_cam_n domain in reset while the clock is stopped
+        allow_named_lost(link);
         end.module->camera_clock_stop();
         if (hub) hub->camera_clock_stop();
         break;
@@ -1337,8 +1379,39 @@ struct RegisterRead {
 };
 std::map<int, RegisterRead> registers;
 
+// The transmit pins at the start and end of each read of a MAC transmit counter. Upstream
+// frames may still leave after the drain, so a counter is compared with the pins as they
+// were while it was read and not at the end of the run.
+struct ReadWindow {
+    uint64_t start[5] = {};
+    uint64_t end[5] = {};
+    bool started = false;
+    bool ended = false;
+};
+std::map<int, ReadWindow> tx_read_windows;
+
+bool tx_counter_address(int address, int& link) {
+    link = (address >> 8) - 1;
+    int offset = address & 0xFF;
+    return link >= 0 && link < kLinks && offset >= 0x60 && offset <= 0x64;
+}
+
+extern "C" void tb_register_start(int address) {
+    int link;
+    if (!tx_counter_address(address, link)) return;
+    ReadWindow& window = tx_read_windows[address];
+    tx_snapshot(ports[link], window.start);
+    window.started = true;
+    window.ended = false;
+}
+
 extern "C" void tb_register(int address, int status, int data, int hierarchical) {
     registers[address] = {status, uint32_t(data), hierarchical != 0};
+    int link;
+    if (tx_counter_address(address, link) && tx_read_windows[address].started) {
+        tx_snapshot(ports[link], tx_read_windows[address].end);
+        tx_read_windows[address].ended = true;
+    }
 }
 
 extern "C" void tb_check(const char* name, int ok, const char* detail) { check(name, ok != 0, detail); }
@@ -1434,13 +1507,18 @@ void upstream_accounting(int link, uint64_t sent, uint64_t delivered, uint64_t e
     if (!modelled) lost = 0;
     counted += refused + queued + lost;
     uint64_t missing = sent - delivered;
-    bool ok = counted <= missing && missing - exposed_missing <= counted;
+    uint64_t allowed = std::min(named_lost_allowed[link], lost);
+    bool ok = counted <= missing + allowed && missing - exposed_missing <= counted;
     check(tag, ok,
           format("%" PRIu64 " offered, %" PRIu64 " delivered, %" PRIu64 " missing (%" PRIu64
                  " exposed to a reset), %" PRIu64 " counted: hub%s, module refused %" PRIu64 " lost at a flush %" PRIu64
-                 "%s still queued %" PRIu64,
+                 "%s still queued %" PRIu64 "%s",
                  sent, delivered, missing, exposed_missing, counted, parts.c_str(), refused, lost,
-                 modelled ? "" : " (the model has no frames_lost_at_flush, taken as 0)", queued));
+                 modelled ? "" : " (the model has no frames_lost_at_flush, taken as 0)", queued,
+                 named_lost_allowed[link]
+                     ? format(", up to %" PRIu64 " delivered before a pclk_cam_n reset may count as lost",
+                              named_lost_allowed[link]).c_str()
+                     : ""));
 }
 
 // credits of the module's sender, taken before the queued frames are withdrawn
@@ -1478,14 +1556,21 @@ void tx_counter_checks() {
                 text += why + "; ";
                 continue;
             }
+            uint64_t first = seen[i], last = seen[i];
+            auto window = tx_read_windows.find(base + 0x60 + i);
+            if (window != tx_read_windows.end() && window->second.ended) {
+                first = window->second.start[i];
+                last = window->second.end[i];
+            }
             if (port.counts_cleared) {
-                uint64_t least = seen[i] - port.cleared_end[i];
-                uint64_t most = seen[i] - port.cleared_start[i];
+                uint64_t least = first - port.cleared_end[i];
+                uint64_t most = last - port.cleared_start[i];
                 ok &= value >= least && value <= most;
                 text += format("%s %u of %" PRIu64 " to %" PRIu64 "; ", labels[i], value, least, most);
             } else {
-                ok &= value == seen[i];
-                text += format("%s %u of %" PRIu64 "; ", labels[i], value, seen[i]);
+                ok &= value >= first && value <= last;
+                text += first == last ? format("%s %u of %" PRIu64 "; ", labels[i], value, first)
+                                      : format("%s %u of %" PRIu64 " to %" PRIu64 "; ", labels[i], value, first, last);
             }
         }
         if (port.cut_by_reset) text += format("%" PRIu64 " burst cut by a reset", port.cut_by_reset);
@@ -1528,7 +1613,9 @@ void upstream_checks() {
     }
 
     // each reset found upstream frames in the hub, and a clk_eth reset found one on the pins
-    if (plusarg_int("check_in_flight", 0)) {
+    int64_t in_flight_mode = plusarg_int("check_in_flight", 0);
+    if (in_flight_mode) {
+        bool burst_wanted = (in_flight_mode & 2) != 0;
         std::map<int64_t, std::vector<const InFlight*>> resets;
         for (const InFlight& entry : in_flight) resets[entry.at_ps].push_back(&entry);
         if (resets.empty()) check("in_flight", false, "no reset was marked");
@@ -1544,10 +1631,11 @@ void upstream_checks() {
                 text += format("link %d %" PRId64 " waiting%s; ", entry->link, entry->waiting,
                                entry->mid_frame ? ", one on the pins" : "");
             }
-            bool ok = waiting > 0 && (domain != kDomainEth || mid_frame);
+            bool pins = domain == kDomainEth && burst_wanted;
+            bool ok = waiting > 0 && (!pins || mid_frame);
             check(format("in_flight reset %d (domain %d)", number++, domain), ok,
                   format("at %.3f us: %s%s", reset.first * 1e-6, text.c_str(),
-                         domain == kDomainEth ? "a burst on the pins is required" : "no burst required"));
+                         pins ? "a burst on the pins is required" : "no burst required"));
         }
     }
 
@@ -1592,6 +1680,7 @@ void reference_upstream_registers(int link) {
     registers[base + 0x4B] = {0xA0, uint32_t(by_reason[int(DropReason::overrun)]), false};
     registers[base + 0x4C] = {0xA0, uint32_t(by_reason[int(DropReason::reset)]), false};
     registers[base + 0x4D] = {0xA0, uint32_t(counters.held_frames_returned), false};
+    for (int offset = 0x60; offset <= 0x64; ++offset) tx_read_windows.erase(base + offset);
     registers[base + 0x60] = {0xA0, uint32_t(mac.frames + (plant == "tx_miscount" && link == 0)), false};
     registers[base + 0x61] = {0xA0, uint32_t(mac.bytes), false};
     registers[base + 0x62] = {0xA0, uint32_t(mac.pauses), false};

@@ -309,8 +309,10 @@ module tb_top;
 
     task automatic read_register(input int address);
         int status, data;
+        tb_register_start(address);
         spi_read(address, status, data);
         $display("register 0x%04x: status 0x%02x data %0d (0x%08x)", address, status, data, data);
+        if ($test$plusargs("debug_upacct")) $display("DEBUG %0t read 0x%04x", $time, address);
         tb_register(address, status, data, 0);
     endtask
 
@@ -713,6 +715,46 @@ module tb_top;
         // a coverage run ends normally, since the coverage file is written only at $finish
         if (failed != 0 && !$test$plusargs("keep_going")) $fatal(1, "%0d checks failed", failed);
         $finish;
+    end
+
+    // DEBUG MONITOR, +debug_upacct
+    for (genvar link = 0; link < 3; link++) begin : g_debug
+        bit on;
+        bit restart_was;
+        initial on = $test$plusargs("debug_upacct");
+        always @(posedge dut.clk_pix) if (on) begin
+            if (dut.g_link[link].fragmenter.state != dut.g_link[link].fragmenter.state_next || dut.g_link[link].fragmenter.new_epoch)
+                $display("DEBUG %0t pix link %0d state %0d->%0d epoch %0d new %0b adv %0b learn %0b ack %0b down %0b flush %0b uplost %0b seen_q %h started %h known %0b",
+                    $time, link, dut.g_link[link].fragmenter.state, dut.g_link[link].fragmenter.state_next,
+                    dut.g_link[link].fragmenter.epoch, dut.g_link[link].fragmenter.new_epoch,
+                    dut.g_link[link].fragmenter.advance, dut.g_link[link].fragmenter.learn,
+                    dut.g_link[link].fragmenter.acknowledge, dut.g_link[link].fragmenter.event_down,
+                    dut.g_link[link].fragmenter.event_flush, dut.g_link[link].fragmenter.upstream_lost_q,
+                    dut.g_link[link].fragmenter.seen_q, dut.g_link[link].fragmenter.last_started,
+                    dut.g_link[link].fragmenter.started_known);
+            if (dut.g_link[link].fragmenter.up_current && !dut.g_link[link].fragmenter.grant_taken && !dut.g_link[link].fragmenter.new_epoch)
+                $display("DEBUG %0t pix link %0d grant taken %0d seen %h up_epoch %0d",
+                    $time, link, dut.g_link[link].fragmenter.up_grant, dut.g_link[link].fragmenter.up_seen,
+                    dut.g_link[link].fragmenter.up_epoch);
+            if (|dut.g_link[link].fragmenter.lost_now)
+                $display("DEBUG %0t pix link %0d hub lost at ack %h", $time, link, dut.g_link[link].fragmenter.lost_span);
+        end
+        always @(posedge dut.g_link[link].reassemble.pclk_cam) if (on) begin
+            if (dut.g_link[link].reassemble.epoch_event)
+                $display("DEBUG %0t pcam link %0d epoch event now %0d next_frame %h %h up_seen %h begin_seen %0b",
+                    $time, link, dut.g_link[link].reassemble.epoch_now,
+                    dut.g_link[link].reassemble.g_class[0].next_frame, dut.g_link[link].reassemble.g_class[1].next_frame,
+                    dut.g_link[link].reassemble.up_seen, dut.g_link[link].reassemble.begin_seen);
+            if (dut.g_link[link].reassemble.g_class[0].restart != restart_was)
+                $display("DEBUG %0t pcam link %0d restart %0b", $time, link, dut.g_link[link].reassemble.g_class[0].restart);
+            restart_was <= dut.g_link[link].reassemble.g_class[0].restart;
+            if (dut.g_link[link].reassemble.frag_start)
+                $display("DEBUG %0t pcam link %0d header epoch %0d now %0d current %0b class %0d frame %0d seq %0d sof %0b eof %0b",
+                    $time, link, dut.g_link[link].reassemble.frag_epoch, dut.g_link[link].reassemble.epoch_now,
+                    dut.g_link[link].reassemble.frag_current, dut.g_link[link].reassemble.frag_class,
+                    dut.g_link[link].reassemble.frag_frame, dut.g_link[link].reassemble.frag_seq,
+                    dut.g_link[link].reassemble.frag_sof, dut.g_link[link].reassemble.frag_eof);
+        end
     end
 
 endmodule
