@@ -103,12 +103,24 @@ module mac_tx #(
   logic [15:0]  frame_quanta;
 
   // CLASS CHOICE
-  class_t first_valid;
+  // The choice is made from the ports as they were one edge earlier, so the start of a frame does
+  // not wait on a FIFO's read port through the whole start decision. A class whose FIFO restarts
+  // in that edge is then found empty at its first word and its frame ends with TX_ER. A port
+  // that is being read is not offered, because its next frame may not be there yet.
+  class_t             first_valid;
+  logic [CLASSES-1:0] offered;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth)
+      offered <= '0;
+    else
+      offered <= tx_valid & ~tx_in_reset & ~tx_ready;
+  end
 
   always_comb begin
     first_valid = '0;
     for (int index = CLASSES - 1; index >= 0; index--)
-      if (tx_valid[index])
+      if (offered[index])
         first_valid = class_t'(index);
   end
 
@@ -156,7 +168,7 @@ module mac_tx #(
   assign gap_done    = gap_count == GAP_LAST;
   assign start_pause = wire_state == W_GAP && gap_done && pause_pending;
   assign start_data  = wire_state == W_GAP && gap_done && !pause_pending && !paused
-                       && reader == R_IDLE && |tx_valid;
+                       && reader == R_IDLE && |offered;
 
   assign word_end  = wire_state == W_DATA && lane == shift_count;
   assign frame_end = word_end && shift_last;
