@@ -122,6 +122,7 @@ These points are not fixed by the sections above. Each is settled the way a user
 - A word is due when the word ahead of it has sent its last byte. The reader takes the next word as soon as the word ahead has moved into the shifter, so ``tx_valid`` must be high in one of the cycles in which the first three bytes of the word ahead go out. Otherwise the TX_ER byte takes the place of the first byte of the missing word.
 - A restart aborts a data frame at any point until its last byte is in the pin registers, also after its last word has been read, because the frame is not released before then and the reassembler counts it as lost to the restart. The tail of an underrun frame, which is already ended with TX_ER, is released on the edge after its last word is read, so the underrun is counted by ``cnt_aborted`` alone. Both releases come from flops, so no path runs from a class FIFO's read port through the transmitter into a FIFO.
 - A restart during the preamble of a data frame also ends it with the TX_ER byte, because TX_EN is already high.
+- The class of the next frame is chosen from the read ports as they were one edge earlier, leaving out a port that is being read, so the FIFOs' read ports are not in the start decision's timing path. A FIFO that starts a restart in that edge is found empty at the frame's first word, and the frame ends with the TX_ER byte in its preamble.
 - A restart that the transmitter first sees in the cycle after it has loaded a frame's last byte does not stop that frame, and the release of the frame then falls in the first cycle of the restart, which the FIFO ignores. The reassembler counts that frame as lost to the restart although it was sent whole, so it is counted twice. A reset of clk_eth in the half cycle after the release cuts the last byte at the pins of a frame that was released, so that frame is counted by neither end. Both windows are one clk_eth cycle or less.
 - While the rest of an underrun frame is read and dropped, PAUSE frames can still be sent, but no data frame starts. A drain that waits on a stopped pclk_cam_n ends at the FIFO restart that follows.
 - Every frame, aborted or not, is followed by at least 12 idle bytes. TXD is zero in the gap and during the TX_ER byte.
