@@ -132,3 +132,28 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - moderate
      - The three crossings are listed with their bounds in :doc:`spec`.
      - Post-route crossing check of ``make full`` with every unit in.
+   * - R25
+     - Found by reading the landed design. The SRAM DQ output enable was one fabric flop routed to 36 pads, so after a write followed by a read both sides drove the bus for up to 5.9 ns, and the read-to-write turnaround held only for a clock-to-high-Z under 1.07 ns, which a pipelined no-turnaround part does not promise.
+     - serious
+     - Output, tristate and input registers of every DQ pin in its I/O cell, clk_sram at 8.0 ns after clk_q, and OE_N held high across the write-to-read turnaround. Both turnarounds keep positive margin with the assumed part figures of :doc:`io_timing`.
+     - ``sram_timing`` of the top-level runs on a board model with the same figures (fails with 26,235 double-drive events on the old top), ``sram-figures`` and ``io-cells`` in CI.
+   * - R26
+     - Found by reading the landed design. RGMII receive hold rested on an unknown clock insertion from the PCLK pin, and the deserializer ports were captured in fabric flops.
+     - moderate
+     - The partner's timing mode is stated, each RGMII data input passes a 39-tap delay cell, and the deserializer ports are captured in their input registers (:doc:`io_timing`). The data-sheet figures used are marked assumed.
+     - ``io-cells`` in CI checks that every clocked pin register is packed into its I/O cell.
+   * - R27
+     - Found by reading the landed design. The queue manager trusted any header word with good parity, and a word merged with another on the bus could pass, so one wrong length cross-linked the queues.
+     - serious
+     - Each frame's cell count is kept in the queue manager's own table and the header must name its first cell, link and class. A bad header drops and counts its frame alone.
+     - Queue-manager bench case ``headers`` and planted fault; top-level scenario ``header_corruption`` (every cell free after the drain, no other queue loses a frame).
+   * - R28
+     - Found by reading the landed design. A frame whose every fragment, or whose first header, was lost just before a flush was counted by neither end.
+     - moderate
+     - Each receiver names the last frame it saw in the ending epoch in its resync message, and the sender counts the frames it started after that number (:doc:`tunnel`). Registers 0x38 and 0x39 hold the hub's count.
+     - C++ model test ``frame_lost_before_flush``; fragmenter bench case ``lost_at_flush``; top-level scenario ``lost_at_flush`` and the exact accounting in R3, R10 and the reset scenarios.
+   * - R29
+     - Found by reading the landed design. The top-level R7 corrupted a bulk EOF after the traffic stopped, so the review's case (a lost EOF while express keeps flowing) was not shown at the top.
+     - moderate
+     - R7 corrupts the EOF of a bulk frame while express runs at load.
+     - Top-level R7: the probe retires the frame within 160 us, express keeps flowing and later bulk frames are delivered; planted selftest ``planted_no_probe``.
