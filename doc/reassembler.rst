@@ -228,26 +228,26 @@ Lint, resources and timing
      - CLASSES=2, WINDOW=72
      - CLASSES=3, WINDOW=96
    * - LUT4 (Yosys)
-     - 2,487
-     - 3,655
+     - 2,556
+     - 3,581
    * - CCU2C (Yosys)
-     - 564
-     - 731
+     - 588
+     - 761
    * - TRELLIS_COMB (nextpnr)
-     - 3,977
-     - 5,611
+     - 4,114
+     - 5,617
    * - TRELLIS_FF
-     - 1,721
-     - 2,321
+     - 1,789
+     - 2,421
    * - DP16KD (EBR)
      - 9
      - 13
    * - Fmax pclk_cam, seed 1 (seeds 2 to 4)
-     - 59.9 MHz (59.0 to 64.3)
-     - 59.8 MHz (59.1 to 60.4)
+     - 65.1 MHz (64.8 to 67.0)
+     - 60.6 MHz (60.4 to 61.9)
    * - Fmax clk_eth, seed 1 (seeds 2 to 4)
-     - 139.9 MHz (119.7 to 132.3)
-     - 112.3 MHz (105.5 to 117.1)
+     - 195.3 MHz (188.4 to 193.1)
+     - 189.7 MHz (173.3 to 187.8)
 
 The EBRs are four per class FIFO and one for the retire queues. Counting TRELLIS_COMB as LUTs, as :doc:`separator` does, the budget compares as follows.
 
@@ -260,19 +260,19 @@ The EBRs are four per class FIFO and one for the retire queues. Counting TRELLIS
      - EBR
      - Budget
    * - two classes
-     - 732 + 3,977 = 4,709
+     - 732 + 4,114 = 4,846
      - 4,800
      - 9
      - 12
    * - three classes
-     - 732 + 5,611 = 6,343
+     - 732 + 5,617 = 6,349
      - 5,280
      - 13
      - 13
 
-The figures are from the latest run of ``reasm-synth``. Two classes fit with 91 LUTs to spare. Three classes exceed the LUT budget by 1,063, about a fifth. A class costs about 1,650 TRELLIS_COMB, of which its frame FIFO is about 460 (:doc:`crossings_lib`) and the rest is its CRC, word packing, frame rules and retire queue state. By our estimate from their widths, the ten 32-bit counters of the two-class unit and their pending counts take several hundred more, so a 16-bit ``COUNT_WIDTH`` would save part of the difference.
+The figures are from the run of ``reasm-synth`` after the frame FIFO's read side was registered and the grant, stale-count and generation changes of the top-level integration. Two classes exceed the LUT budget by 46 and three classes by 1,069, about a fifth. A class costs about 1,500 TRELLIS_COMB, of which its frame FIFO is about 330 (:doc:`crossings_lib`) and the rest is its CRC, word packing, frame rules and retire queue state. By our estimate from their widths, the ten 32-bit counters of the two-class unit and their pending counts take several hundred more, so a 16-bit ``COUNT_WIDTH`` would save part of the difference.
 
-pclk_cam meets 56 MHz at every seed in both configurations. Its worst paths run from the FIFO restart state or the epoch event through the frame rules into the retire queue and the FIFO write. clk_eth misses 167 MHz at every seed. Every worst clk_eth path lies inside ``cdc_frame_fifo``, from the read side's restart synchronizer through ``rd_hold``, ``rd_valid`` and the fetch decision into the fetch pointer, so ``reasm-synth`` fails until the FIFO's read side is made faster. The chain is combinational from the acknowledge synchronizer of ``cdc_restart`` through ``rd_hold`` into ``rd_valid``, then through ``pop`` and the occupancy compare into ``fetch``, which is the carry-in of the ``rd_fetch_ptr`` increment. A registered ``rd_hold``, as ``wr_closed`` is on the write side, and a fetch decision taken from registered occupancy would remove most of it. :doc:`crossings_lib` sets that side a 111 MHz target. Seed 1 meets it in both configurations, but seed 4 of the three-class build gives 105.5 MHz.
+pclk_cam meets 56 MHz at every seed in both configurations. Its worst paths run from the FIFO restart state or the epoch event through the frame rules into the retire queue and the FIFO write. clk_eth meets 167 MHz at every seed in both configurations since the frame FIFO's read side was registered (:doc:`crossings_lib`). Before that it reached only 105.5 to 139.9 MHz, limited by the combinational chain from the read side's restart synchronizer through ``rd_hold`` and the fetch decision into the fetch pointer.
 
 Verification
 ------------
