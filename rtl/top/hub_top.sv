@@ -585,10 +585,9 @@ module hub_top (
 
         // LINK STATE TO pclk_cam
         // The epoch, the link-up flag and a generation bit that flips with every new epoch cross
-        // in one cdc_bus word, so the separator and the reassembler see one new epoch at a time.
-        // A separate pulse arrived apart from the epoch value and was taken as a second epoch.
-        // link_new_epoch comes a clock after the epoch register, so it is folded into the bit.
-        // Otherwise the new epoch and the flipped bit cross as two words and count as two epochs.
+        // in one cdc_bus word, so the separator and the reassembler see each new epoch once.
+        // link_new_epoch comes a clock after the epoch register, so it is folded into the bit,
+        // which otherwise crosses in a second word and counts as a second epoch.
         logic [3:0] status_pix, status_sent, status_pcam;
         logic       status_ready, new_epoch_pcam, generation_pix, generation_pcam;
 
