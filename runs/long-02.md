@@ -7,7 +7,7 @@
 | R1 | 1045-byte frames down at line rate (the review's case), mixed upstream at 0.12 of line rate, 40 ms, 20 ms drain | PASS, 56 checks |
 | R1_min64 | 64-byte frames down at line rate (the model's worst size), 71-byte frames up (the model's worst upstream size) at 0.12, 40 ms, 20 ms drain | PASS, 56 checks |
 | mode_1080 | display 1 switched to 1080p30 5 ms into 45 ms of traffic at 0.5 of line rate, 2 ms drain | FAIL, 6 of 50 checks (drain) |
-| recover | serializer lock lost on link 0 mid-fragment, camera 2 stopped for 30 us, recovery measured | not finished when this record was written |
+| recover | serializer lock lost on link 0 mid-fragment for 20 us, camera 2 stopped for 30 us, recovery measured | FAIL, 2 of 51 checks (upstream accounting) |
 
 ## Rates
 
@@ -30,7 +30,20 @@ The change itself works. Link 1 carried 1080p30 from 5 ms on with every pixel ch
 
 The six failures are the downstream accounting and credit checks of the three links: 0.5 of line rate is more than even 720p60 carries, so every queue stood near XOFF when the traffic stopped, and 1,073 to 1,560 cells were still queued when the 2 ms drain ended. The frames are not lost, only still queued. The case now drains for 25 ms (commit after this run), which is not yet run.
 
+## recover
+
+Both links recover well inside one video frame (16.7 ms at 720p60), measured from the cause going away to the next frame delivered on the link:
+
+```
+recovery link 0: cause gone at 65038.898 us, frames again after 46.1 us; bound 16700 us
+recovery link 2: cause gone at 66033.000 us, frames again after 1030.3 us; bound 16700 us
+```
+
+Only the affected link resynced in each event, only camera 2 restarted, and every pixel and camera word passed on all three links (5.9 million active display words and 5.7 million camera words a link, no error). Every frame delivered was intact, in order and once, all credits came back, and downstream the one frame of link 0 that the lock loss cut is counted by the hub as lost at the flush.
+
+The two failures are the upstream accounting of links 0 and 2: the module counted 57 and 72 frames as lost at the flush while all but one were delivered. This is the double epoch event that the top-level smoke scenarios found after this binary was built (the epoch and its generation bit crossed in two words, so the reassembler named no frame seen). It was fixed in commit 1aff0e3, after which R3 and R10, which carry the same events on the short raster, pass their upstream accounting. The long case has not been run again on the fix.
+
 ## Not run or unchecked
 
-- The recovery case and the 25 ms drain of mode_1080 are not in this record. The long binary is from commit c4560d0, before the queue manager's header check and flop-only FIFO write port, the upstream accounting fixes (one cdc_bus word for the epoch and its generation bit, the reassembler's last-seen table) and the MAC transmitter's release and class-choice changes. The smoke scenarios and CI cover those later commits, the long runs do not.
+- The 25 ms drain of mode_1080, and recover on the upstream accounting fix, are not in this record. The long binary is from commit c4560d0, before the queue manager's header check and flop-only FIFO write port, the upstream accounting fixes (one cdc_bus word for the epoch and its generation bit, the reassembler's last-seen table) and the MAC transmitter's release and class-choice changes. The smoke scenarios and CI cover those later commits, the long runs do not.
 - The runs carry no clk_pix, clk_q or clk_eth reset and no lock loss, apart from the recovery case.
