@@ -40,7 +40,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured, camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The reassembler's and the MAC transmitter's benches were written from their specifications by engineers who did not write the RTL (16 cases and 10 planted faults; 9 cases and 12 planted faults).
 - Top-level smoke scenarios (`make top-smoke` at commit ea2acc7, 17 scenarios and 20 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact in every scenario without a reset (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. The RGMII partner obeys PAUSE within 1,024 bit times, R8 sees no RX FIFO drop, R4 returns frames held in the reassembler across the flush as the held count, R7 retires a bulk frame whose EOF was lost while express flows, and `header_corruption` leaves every cell free after a corrupted SRAM header. `tests/cases/top/known_misses.txt` has no entry.
-- Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-02.md`, commit c4560d0): with 1045-byte frames at line rate (the review's case) the links carry 382.6 to 382.9 Mb/s down and 116.9 to 117.2 Mb/s up, and with 64-byte frames down and 71-byte frames up (the model's worst sizes) 357.6 to 358.4 Mb/s down and 93.9 to 96.1 Mb/s up, on every link over 35 ms. No frame is dropped at the RX FIFO or the queue limit, every frame in both directions is delivered intact, in order and once, every active pixel, sync and camera word is checked, and the accounting and credit checks pass after a 20 ms drain. In the mode change to 1080p30 on link 1 the hub pauses its partner, no frame is lost to overrun and every pixel keeps its 48 clk_pix delay.
+- Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-02.md`, commit c4560d0): with 1045-byte frames at line rate (the review's case) the links carry 382.6 to 382.9 Mb/s down and 116.9 to 117.2 Mb/s up, and with 64-byte frames down and 71-byte frames up (the model's worst sizes) 357.6 to 358.4 Mb/s down and 93.9 to 96.1 Mb/s up, on every link over 35 ms. No frame is dropped at the RX FIFO or the queue limit, every frame in both directions is delivered intact, in order and once, every active pixel, sync and camera word is checked, and the accounting and credit checks pass after a 20 ms drain. In the mode change to 1080p30 on link 1 the hub pauses its partner, no frame is lost to overrun and every pixel keeps its 48 clk_pix delay. After a serializer lock lost mid-fragment on link 0 and a stopped camera clock on link 2, the links carry frames again 46.1 us and 1.03 ms after the cause goes away, inside one video frame, with only the affected link resynced and every pixel checked.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 51f0fd8): 93.9% (3,219 of 3,427 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commit 51f0fd8) passes: no control output of the top, the RGMII TX_CTL pins that the MAC transmitter now drives among them, is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Out of context, a third faster than their clocks: the MAC transmitter reaches 257.2 MHz on clk_eth (target 167), the frame FIFO's read side 173.9 to 198.3 MHz (target 167), the reassembler's clk_eth 173.3 to 195.3 MHz (target 167) and its pclk_cam 60.4 to 67.0 MHz (target 56), with two and with three classes, seeds 1 to 4.
@@ -49,7 +49,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 ### Open
 
 - Full-device timing (`runs/pnr-04.md`, runs 9 and 10 with every unit in, commit ea2acc7 for run 10): 45,007 LUT4 (CCU2C counted as two), 27,445 flip-flops and 69 EBR. No seed meets every clock: clk_eth 99.5 to 108.3 MHz against 125, clk_pix 69.1 to 74.0 against 74.25, clk_q 77.5 to 83.9 against 83.33 (seed 1 meets it), and rxc misses on three seeds. Every failing path is more than three quarters routing. The bitstream of seed 1 packs, and the post-route crossing check passes on every seed (1,697 paths). The release rule (seed 1 and one other seed) is not met. The next fixes are listed in the record; the MAC transmitter's class choice of commit b4738e0 is not yet placed and routed.
-- Full-length cases not finished: `mode_1080` fails its downstream accounting and credit checks only because its 2 ms drain left 1,073 to 1,560 cells queued on each link (the queues stood at XOFF; the case now drains 25 ms, not yet run), and `recover` (lock lost mid-fragment and a stopped camera clock, with the recovery time measured against one video frame) had not finished when this was written.
+- Full-length checks that fail (`runs/long-02.md`): `mode_1080` fails its downstream accounting and credit checks only because its 2 ms drain left 1,073 to 1,560 cells queued on each link (the queues stood at XOFF; the case now drains 25 ms, not yet run), and `recover` fails its upstream accounting on links 0 and 2 because the long binary predates the fix of the double epoch event (commit 1aff0e3); the short R3 and R10 pass it on the fix, and the long case has not been run again.
 - Not run or not checked: hold timing (nextpnr's ECP5 model gives clock nets no delay), and the smoke test on the synthesized netlist.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
