@@ -44,7 +44,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 51f0fd8): 93.9% (3,219 of 3,427 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commit 51f0fd8) passes: no control output of the top, the RGMII TX_CTL pins that the MAC transmitter now drives among them, is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Out of context, a third faster than their clocks: the MAC transmitter reaches 257.2 MHz on clk_eth (target 167), the frame FIFO's read side 173.9 to 198.3 MHz (target 167), the reassembler's clk_eth 173.3 to 195.3 MHz (target 167) and its pclk_cam 60.4 to 67.0 MHz (target 56), with two and with three classes, seeds 1 to 4.
-- CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit 7b5dfc7 in 19 minutes 29 seconds on this machine, with the full-length runs in progress beside it. Later commits change only run records, documents and the arguments of the full-length cases.
+- CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit ba80863 in 20 minutes 54 seconds on this machine, with a full-device run in progress beside it (and at 7b5dfc7 in 19 minutes 29 seconds). Later commits change only the README and run records.
 
 ### Open
 
