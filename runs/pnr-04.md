@@ -5,9 +5,10 @@ Both runs used `make full` (static placer, router2, seeds 1 to 4 side by side, n
 | Run | Commit | What changed | LUT4 | FF | EBR |
 |---|---|---|---|---|---|
 | 9 | 403a00e | reassembler and MAC transmitter on every link, SRAM DQ and deserializer registers in I/O cells, RGMII receive delay cells, frame FIFO read side registered, fragmenter decision path shortened | 44,465 | 27,138 | 67 |
-| 10 | ea2acc7 | queue-manager frame cell table and header check, flop-only FIFO write port, registered queue-manager stop, MAC releases from flops | 45,007 | 27,445 | 69 |
+| 10 | ea2acc7 and b4738e0's mac_tx.sv | queue-manager frame cell table and header check, flop-only FIFO write port, registered queue-manager stop, MAC releases from flops, MAC class choice from the previous edge | 45,007 | 27,445 | 69 |
+| 11 | ba80863 | the same RTL as run 10 apart from a comment | 45,007 | 27,445 | 69 |
 
-LUT4 counts CCU2C as two (run 10: 32,927 LUT4 and 6,040 CCU2C in Yosys). Both runs also use 160 DPR16X4. Run 8 (runs/pnr-03.md), without the upstream units, had 29,171 LUT4, 18,452 FF and 40 EBR.
+LUT4 counts CCU2C as two (run 10: 32,927 LUT4 and 6,040 CCU2C in Yosys). Run 10 was started while `rtl/mac/mac_tx.sv` was being edited, and its synthesis read the class-choice change that was committed a few minutes later as b4738e0: its flip-flop count includes the two flops per MAC that the change adds (435 against 433 in the MAC alone). Run 11, on the committed head, gave the same netlist statistics and the same Fmax on every seed to the last digit, so the table below stands for both. Both runs also use 160 DPR16X4. Run 8 (runs/pnr-03.md), without the upstream units, had 29,171 LUT4, 18,452 FF and 40 EBR.
 
 ## Results
 
@@ -49,7 +50,7 @@ routing 1.34  8.16 Net g_link[0].transmitter.inc_frame... (40,86) -> (27,85)
 2.19 ns logic, 7.72 ns routing   (run 10, seed 1)
 ```
 
-Between the runs the transmitter's underrun release moved into a flop, which removed the path back into a FIFO. After run 10 the class of the next frame is chosen from the read ports as they were one edge earlier (commit b4738e0), which takes the read port out of the start decision. That change has not been placed and routed yet.
+Between runs 9 and 10 the transmitter's underrun release moved into a flop, which removed the path back into a FIFO, and the class of the next frame is now chosen from the read ports as they were one edge earlier (commit b4738e0). The path that remains runs from the transmitter's state through its read enable into the FIFO's output stage and back into the transmitter's word register (`take`), with the FIFO and the transmitter about 18 tiles apart. Registering the word taken from the port, or placing each link's FIFO next to its transmitter, is the next step.
 
 **clk_pix.** The merger's output select is still the limit (13.4 to 14.5 ns), now starting at the link controller's state and the resync start rather than at the data start, with 10 to 11 ns of routing across a link. Out of context the fragmenter reaches 103.9 to 108.9 MHz (doc/fragmenter.rst), under the 115 MHz that the full device would need.
 
@@ -64,5 +65,4 @@ Between the runs the transmitter's underrun release moved into a flop, which rem
 
 ## Not run or not checked
 
-- The runs were not repeated on the committed head, which adds the MAC transmitter's class choice from the previous edge.
 - Hold is not shown: nextpnr's ECP5 model gives clock nets no delay, so its hold check does not see clock skew.
