@@ -48,7 +48,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 
 ### Open
 
-- Full-device timing (`runs/pnr-04.md`, runs 9 and 10 with every unit in, commit ea2acc7 for run 10): 45,007 LUT4 (CCU2C counted as two), 27,445 flip-flops and 69 EBR. No seed meets every clock: clk_eth 99.5 to 108.3 MHz against 125, clk_pix 69.1 to 74.0 against 74.25, clk_q 77.5 to 83.9 against 83.33 (seed 1 meets it), and rxc misses on three seeds. Every failing path is more than three quarters routing. The bitstream of seed 1 packs, and the post-route crossing check passes on every seed (1,697 paths). The release rule (seed 1 and one other seed) is not met. The next fixes are listed in the record. Run 11 on commit ba80863 gave the same figures as run 10.
+- Full-device timing (`runs/pnr-04.md`, runs 9 to 11 with every unit in, run 11 at commit ba80863): 45,007 LUT4 (CCU2C counted as two), 27,445 flip-flops and 69 EBR. No seed meets every clock: clk_eth 99.5 to 108.3 MHz against 125, clk_pix 69.1 to 74.0 against 74.25, clk_q 77.5 to 83.9 against 83.33 (seed 1 meets it), and rxc misses on three seeds. Every failing path is more than three quarters routing. The bitstream of seed 1 packs, and the post-route crossing check passes on every seed (1,697 paths). The release rule (seed 1 and one other seed) is not met. The next fixes are listed in the record.
 - Full-length checks that fail (`runs/long-02.md`): `mode_1080` fails its downstream accounting and credit checks only because its 2 ms drain left 1,073 to 1,560 cells queued on each link (the queues stood at XOFF; the case now drains 25 ms, not yet run), and `recover` fails its upstream accounting on links 0 and 2 because the long binary predates the fix of the double epoch event (commit 1aff0e3); the short R3 and R10 pass it on the fix, and the long case has not been run again.
 - Not run or not checked: hold timing (nextpnr's ECP5 model gives clock nets no delay), and the smoke test on the synthesized netlist.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.

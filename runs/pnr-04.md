@@ -1,4 +1,4 @@
-# Full-device runs 9 and 10: every unit in
+# Full-device runs 9 to 11: every unit in
 
 Both runs used `make full` (static placer, router2, seeds 1 to 4 side by side, no allow-fail or allow-unconstrained option) on the whole design with the reassembler, the MAC transmitter and the new I/O cells in. Run 9 was synthesized before the queue manager's header check and registered stop were merged, run 10 after them.
 
@@ -8,7 +8,7 @@ Both runs used `make full` (static placer, router2, seeds 1 to 4 side by side, n
 | 10 | ea2acc7 and b4738e0's mac_tx.sv | queue-manager frame cell table and header check, flop-only FIFO write port, registered queue-manager stop, MAC releases from flops, MAC class choice from the previous edge | 45,007 | 27,445 | 69 |
 | 11 | ba80863 | the same RTL as run 10 apart from a comment | 45,007 | 27,445 | 69 |
 
-LUT4 counts CCU2C as two (run 10: 32,927 LUT4 and 6,040 CCU2C in Yosys). Run 10 was started while `rtl/mac/mac_tx.sv` was being edited, and its synthesis read the class-choice change that was committed a few minutes later as b4738e0: its flip-flop count includes the two flops per MAC that the change adds (435 against 433 in the MAC alone). Run 11, on the committed head, gave the same netlist statistics and the same Fmax on every seed to the last digit, so the table below stands for both. Both runs also use 160 DPR16X4. Run 8 (runs/pnr-03.md), without the upstream units, had 29,171 LUT4, 18,452 FF and 40 EBR.
+LUT4 counts CCU2C as two (run 10: 32,927 LUT4 and 6,040 CCU2C in Yosys). Run 10 was started while `rtl/mac/mac_tx.sv` was being edited, and its synthesis read the class-choice change that was committed a few minutes later as b4738e0: its flip-flop count includes the two flops per MAC that the change adds (435 against 433 in the MAC alone). Run 11, on commit ba80863, gave the same netlist statistics and the same Fmax on every seed to the last digit, so the table below stands for both. Both runs also use 160 DPR16X4. Run 8 (runs/pnr-03.md), without the upstream units, had 29,171 LUT4, 18,452 FF and 40 EBR.
 
 ## Results
 
