@@ -29,7 +29,7 @@ Outside CI:
 
 ## Status
 
-Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit b4738e0 (the MAC transmitter's class choice from the previous edge); figures from earlier commits say so.
+Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit 5c604f5, a comment in the top level; its last change of logic is b4738e0 (the MAC transmitter's class choice from the previous edge). Figures from earlier commits say so.
 
 ### Met
 
@@ -68,7 +68,7 @@ Each unit synthesized and placed out of context, per instance (TRELLIS_COMB afte
 | Link supervisor | 560 | 600 | 0 | 1 | `doc/supervisor.rst` |
 | Register bus and blocks | about 4,000 | 2,400 | 0 | 2 | `doc/register_bus.rst` |
 
-The whole design synthesizes to 32,927 LUT4 and 6,040 CCU2C (45,007 LUT4 with CCU2C counted as two) and 69 DP16KD (run 10). The display receivers and the aligner are given in `doc/display_rx.rst`.
+The whole design synthesizes to 32,927 LUT4 and 6,040 CCU2C (45,007 LUT4 with CCU2C counted as two) and 69 DP16KD (runs 10 and 11). The display receivers and the aligner are given in `doc/display_rx.rst`.
 
 ### Known issues
 
