@@ -35,7 +35,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 
 - Specification of every unit with its ports, the clock and reset plans, every clock crossing with its bound, the tunnel format to the bit, the queue manager, the reassembler (`doc/reassembler.rst`), the MAC transmitter with PAUSE (`doc/mac_tx.rst`), the register map, the external interface budgets (`doc/io_timing.rst`) and the recomputed budgets (`doc/`). Every document cites only the project's own documents.
 - The upstream specification was reviewed before its RTL was written. The review's five faults (grant taken before the reassembler saw the new epoch, held frames lost by a reassembler reset outside RUN, a commit in the epoch-change cycle, the resync request's last-seen numbers, three unlisted crossings) are rows R20 to R24 of `doc/design_review.rst`, each fixed in the specification. The faults found by reading the landed design are rows R25 to R29.
-- Both Murphi models pass: the tunnel protocol (2,090,028 states downstream with two classes, 2,151,586 upstream, six planted bugs each reported) and the queue manager's descriptor pipeline (618,354 states, six planted bugs each reported). `make model`, last run at commit 9d48810; the resync bodies' last-seen numbers and the queue manager's header check are not in the models.
+- Both Murphi models pass: the tunnel protocol (2,090,028 states downstream with two classes, 2,151,586 upstream, six planted bugs each reported) and the queue manager's descriptor pipeline (618,354 states, six planted bugs each reported). `make model`, not run again since the changes recorded here; the resync bodies' last-seen numbers and the queue manager's header check are not in the models.
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`). It now also counts frames lost at a flush at the sender (16 tests and 19 planted model faults, `make cmodel-test`).
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured, camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The reassembler's and the MAC transmitter's benches were written from their specifications by engineers who did not write the RTL (16 cases and 10 planted faults; 9 cases and 12 planted faults).
@@ -43,7 +43,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-02.md`, commit c4560d0): with 1045-byte frames at line rate (the review's case) the links carry 382.6 to 382.9 Mb/s down and 116.9 to 117.2 Mb/s up, and with 64-byte frames down and 71-byte frames up (the model's worst sizes) 357.6 to 358.4 Mb/s down and 93.9 to 96.1 Mb/s up, on every link over 35 ms. No frame is dropped at the RX FIFO or the queue limit, every frame in both directions is delivered intact, in order and once, every active pixel, sync and camera word is checked, and the accounting and credit checks pass after a 20 ms drain. In the mode change to 1080p30 on link 1 the hub pauses its partner, no frame is lost to overrun and every pixel keeps its 48 clk_pix delay. After a serializer lock lost mid-fragment on link 0 and a stopped camera clock on link 2, the links carry frames again 46.1 us and 1.03 ms after the cause goes away, inside one video frame, with only the affected link resynced and every pixel checked.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 51f0fd8): 93.9% (3,219 of 3,427 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commit 51f0fd8) passes: no control output of the top, the RGMII TX_CTL pins that the MAC transmitter now drives among them, is X or Z after reset, and a planted X and a planted Z are each rejected.
-- Out of context, a third faster than their clocks: the MAC transmitter reaches 257.2 MHz on clk_eth (target 167), the frame FIFO's read side 173.9 to 198.3 MHz (target 167), the reassembler's clk_eth 173.3 to 195.3 MHz (target 167) and its pclk_cam 60.4 to 67.0 MHz (target 56), with two and with three classes, seeds 1 to 4.
+- Out of context, a third faster than their clocks: the MAC transmitter reaches 257.2 MHz on clk_eth (target 167; placed before its release and class-choice changes), the frame FIFO's read side 173.9 to 198.3 MHz (target 167), the reassembler's clk_eth 173.3 to 195.3 MHz (target 167) and its pclk_cam 60.4 to 67.0 MHz (target 56), with two and with three classes, seeds 1 to 4.
 - CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit ba80863 in 20 minutes 54 seconds on this machine, with a full-device run in progress beside it (and at 7b5dfc7 in 19 minutes 29 seconds). Later commits change only the README and run records.
 
 ### Open
