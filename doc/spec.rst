@@ -177,7 +177,37 @@ The feedback output of PLL UL is CLKOP, and it is never stepped. The display ali
 
 The left side has two CLKDIVF blocks, and nextpnr gives a CLKDIVF the index of the edge clock it divides. Both banks would otherwise take ECLK0, so the camera edge clock passes through the left ECLKBRIDGECS (both inputs on PLL LL CLKOP), which places it on bank 6 ECLK1 and frees CLKDIVF 1. The display receiver's clock lane feeds PLL UL alone, because nextpnr lets a pin that drives an IDDR71B drive nothing else. Word alignment therefore comes from the data lanes, where DE, HS and VS on lane 2 must form a legal raster (see :doc:`display_rx`), and not from the clock-lane pattern 1100011.
 
-Twelve clocks use the primary network, which has 16. The display path runs in clk_pix from the receiver's gearing to the serializer pins, so its delay is a whole and constant number of clocks. The camera reference clocks the camera transmitters, so each camera crossing is mesochronous. The camera FIFO's read start is chosen from the measured phase of pclk_cam_n against clk_cam, away from the ambiguous window, so the delay is the same whole number of clk_cam cycles after every start.
+Thirteen clocks and two resets use the primary network, which has 16 lines. The table gives the networks as nextpnr assigned them in the full-device runs of ``runs/pnr-04.md`` (run 11, the same on every seed). Each primary line is driven through a DCCA, 15 of the 56 that the device has.
+
+.. list-table:: Clock networks in the routed design
+   :header-rows: 1
+
+   * - Net
+     - Network
+     - Driver
+   * - eclk_rx
+     - bank 7 ECLK0
+     - ECLKSYNCB from PLL UL CLKOS
+   * - eclk_tx
+     - bank 6 ECLK1
+     - ECLKBRIDGECS and ECLKSYNCB from PLL LL CLKOP
+   * - clk_pix, clk_cam
+     - primary
+     - CLKDIVF of bank 7 and bank 6
+   * - clk_eth, clk_eth90, clk_q, clk_sram
+     - primary
+     - PLL UR CLKOP, CLKOS, CLKOS2, CLKOS3
+   * - clk_cam_phase
+     - primary
+     - PLL LL CLKOS
+   * - des0..2_pclk, rgmii0..2_rxc
+     - primary
+     - their PCLK input pins
+   * - rst_pix, rst_eth
+     - primary
+     - the DCCA instances ``reset_pix_global`` and ``reset_eth_global`` of the top
+
+The display path runs in clk_pix from the receiver's gearing to the serializer pins, so its delay is a whole and constant number of clocks. The camera reference clocks the camera transmitters, so each camera crossing is mesochronous. The camera FIFO's read start is chosen from the measured phase of pclk_cam_n against clk_cam, away from the ambiguous window, so the delay is the same whole number of clk_cam cycles after every start.
 
 clk_eth and clk_q come from one PLL but are treated as asynchronous, like every other pair of domains. nextpnr does not time paths between domains, so every crossing has a synchronizer and its routed delay is bounded by the project's own post-route check (below).
 
@@ -210,6 +240,40 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
    * - clk_cam
      - camera transmitters
      - every camera path restarts with a measured read start. No flush.
+
+.. list-table:: Reset sources and release
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released
+     - Distribution
+   * - rst_pix
+     - board reset, PLL UL unlocked, SOFT_RESET bit 0
+     - second clk_pix edge after the sources fall (``reset_sync``)
+     - primary line (DCCA)
+   * - rst_cam
+     - board reset, PLL LL unlocked, SOFT_RESET bit 2
+     - second clk_cam edge
+     - fabric
+   * - rst_eth
+     - board reset, PLL UR unlocked, SOFT_RESET bit 9
+     - second clk_eth edge
+     - primary line (DCCA)
+   * - rst_q
+     - board reset, PLL UR unlocked, SOFT_RESET bit 1
+     - third clk_q edge, through kept copies (``reset_copy``)
+     - one copy for the queue manager and one for each link's FIFO ends, released on the same edge
+   * - rst_rxc_n
+     - board reset, rxc_n stopped (supervisor), SOFT_RESET bit 3+n
+     - third rxc_n edge, through kept copies
+     - one copy for the MAC receiver, one for its register block
+   * - rst_pcam_n
+     - board reset, pclk_cam_n stopped (supervisor), SOFT_RESET bit 6+n
+     - second pclk_cam_n edge
+     - fabric, inside link n
+
+A domain whose clock is stopped stays in reset, because its ``reset_sync`` needs clock edges to release. SOFT_RESET bits 8:0 are levels held in clk_eth flops, and a reset of clk_eth clears them. Bit 9 is a 7-cycle clk_eth pulse from a stretch counter without reset (:doc:`register_bus`).
 
 Rules that every unit follows:
 
