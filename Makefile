@@ -25,8 +25,9 @@ include mk/cmodel.mk
 include mk/model.mk
 include mk/crossings.mk
 include mk/faults.mk
+include mk/release.mk
 
-.PHONY: all test unit-test model release clean
+.PHONY: all test unit-test model clean
 
 all: test
 

@@ -144,6 +144,7 @@ top-fourstate:
 	test $$failed -eq 0
 
 # LINE COVERAGE OF rtl/
+COVERAGE_BAR ?= 90
 TOP_COVERAGE := $(TOP_BUILD)/coverage
 
 $(TOP_COVERAGE)/sim/Vtb_top: $(TOP_DEPENDS) $(TOP_BUILD)/rtl/hub_top.sv $(TOP_BUILD)/files.f
@@ -170,5 +171,6 @@ top-coverage: $(TOP_COVERAGE)/sim/Vtb_top
 		/^DA:/ && keep { total[file]++; lines++; if ($$3 > 0) { hit[file]++; covered++ } } \
 		END { for (f in total) printf "  %-40s %5d of %5d lines\n", f, hit[f], total[f]; \
 			if (lines == 0) { print "top-coverage: no rtl/ lines in the coverage data"; exit 1 } \
-			printf "rtl/ line coverage: %.1f%% (%d of %d lines), release bar 90%%\n", 100 * covered / lines, covered, lines }' \
+			printf "rtl/ line coverage: %.1f%% (%d of %d lines), release bar $(COVERAGE_BAR)%%\n", 100 * covered / lines, covered, lines; \
+			if (100 * covered < $(COVERAGE_BAR) * lines) { print "top-coverage: below the bar"; exit 1 } }' \
 		$(TOP_COVERAGE)/merged.info | tee $(TOP_COVERAGE)/summary.txt
