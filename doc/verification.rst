@@ -186,21 +186,23 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - in_flight reset K
      - With ``+check_in_flight`` (bit 0), at the start of every reset of clk_pix, clk_q, clk_eth or pclk_cam_n some link it touches has upstream frames in the hub, counted as frames the far end sent whole minus frames delivered. With bit 1 also set, a burst must be on some port's transmit pins at a clk_eth reset. Only reset_clk_eth sets it, because R5 and R6 reset clk_eth while every port is paused, when no burst can be on the pins.
    * - recovery link N
-     - With ``+check_recovery_us``, the time from each serializer lock return or camera clock restart on the link to the next frame delivered there in either direction is printed and must be within the bound
+     - With ``+check_recovery``, for every serializer lock, deserializer lock or camera clock that returns on the link, the time from the return until the far end has resynced and a frame has then been delivered in each direction. The resync must come after the cause started and the frames after both the return and the resync. The time is printed and must be within the event's bound (see "Recovery bounds").
+   * - flushes link N
+     - With ``+check_recovery``, counted from a baseline taken just before the first event, once every far end has synced. A link with events must show at least one far-end resync, its supervisor counters (0x50 to 0x53) must count exactly its serializer lock losses, deserializer lock losses, camera clock stops and one flush per event, and its flushed bit in IRQ_STATUS must be set. A link without events must show no resync, no count and no flushed bit. A case with resets or with the header error of lost_at_flush fails this check, because it does not count them.
    * - register_id, sram_timing
      - ID reads 0x7654_0001 with status OK. The SRAM model saw no setup, hold or bus error with the assumed part figures of :doc:`io_timing`, and the board model saw no time at which the hub and the SRAM both drove DQ at the SRAM's pins.
    * - ser_lock mid-fragment link N
      - the serializer lock was dropped while a data fragment was on the port
    * - EVENT flushes link N, reset DOMAIN flushes
-     - the links of the spec's tables resynced within the event's bound and the others did not
+     - the links of the spec's tables resynced within the event's bound and the others did not. With ``+overlap_events`` a link that has events of its own is left out of another link's check, and flushes link N covers it.
    * - EVENT camera link N, reset DOMAIN camera
-     - the camera paths that must restart did, and no other did
+     - the camera paths that must restart did, and no other did, with the same exception for ``+overlap_events``
    * - reset DOMAIN access
      - the first register access after the reset completes and reads the register's reset value
    * - lost_eof link N
      - The source sends one more bulk frame of 1522 bytes and nothing after it until the header of that frame's EOF fragment has been corrupted at the far end, which knows the frame from the tag in its earlier fragments. A bulk frame still queued in the hub would retire the lost one by its start, and express sent at load in the meantime would hold the last bulk frame back in the hub's queue. From the corruption the source sends express only for 200 us, and the run is held until then. The lost frame must be retired by a probe and not earlier, and the far end's first credit message after the retire must leave within 160 us of the corruption (bound below). Express frames must be delivered in the 200 us after the corruption, and bulk frames sent after the lost one must be delivered once bulk resumes.
    * - credits link N
-     - after the traffic has drained, LINK_STATE shows RUN and all 72 credits. A link has drained when its cells in use (0x25) read zero and the far end holds no partial frame and none to forward, and both still hold 100 us later, because a frame in a prefetch FIFO shows in neither place. The wait is polled every 10 us after ``drain_us`` and bounded by ``+drain_limit_us`` (2000 us by default), and every register read of the run comes after it
+     - after the traffic has drained, LINK_STATE shows RUN and all 72 credits. A link has drained when its cells in use (0x25) read zero and the far end holds no partial frame and none to forward, and both still hold 100 us later, because a frame in a prefetch FIFO shows in neither place. With ``+drain_upstream`` the far end's sender must also have no frame queued and hold all its credits. The wait is polled every 10 us after ``drain_us`` and bounded by ``+drain_limit_us`` (2000 us by default), and every register read of the run comes after it
    * - rx_fifo_drops link N
      - no frame dropped at the RX FIFO (R8)
    * - throughput_down link N, throughput_up link N
@@ -211,7 +213,14 @@ The bound of lost_eof comes from :doc:`tunnel`, section "Probe". The lost frame 
 Recovery bounds
 ---------------
 
-The requirement is recovery within one video frame of the cause going away, which is 16.7 ms at 720p60. The long run ``recover`` measures that time per link. A short-raster frame is 30 us, and the link supervisor judges the camera clock over 1 ms windows, so the short runs bound each event in time instead. Each bound is the supervisor's own figure with a margin, and all are well inside one 720p frame.
+A flushed link must recover within one video frame of the cause going away. We take the frame of the video that the cause belongs to, because that video's return is what the recovery is counted from.
+
+- A serializer lock belongs to the display link. Its bound is one 720p60 display frame, 1650 x 750 words at 74.25 MHz, or 16.67 ms.
+- A camera clock and a deserializer lock belong to the camera link. Their bound is one 800p30 camera frame, 1650 x 840 words at 41.58 MHz, or 33.33 ms.
+
+The long run ``recover`` measures each recovery against these bounds. To show that a recovery does not lean on the cause being short, the serializer lock stays lost for longer than one display frame and the camera clock stays stopped for longer than one camera frame.
+
+A short-raster frame is 30 us, and the link supervisor judges the camera clock over 1 ms windows, so the short runs bound each event in time instead. Each bound is the supervisor's own figure with a margin, and all are well inside one 720p frame. ``+recover_us`` replaces every bound.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +250,7 @@ The requirement is recovery within one video frame of the cause going away, whic
 Scenarios
 ---------
 
-Every short run starts traffic 250 us after the board reset. Events are placed about 950 us into the traffic, once the supervisor's first window has passed, and run one after another.
+Every short run starts traffic 250 us after the board reset. Events are placed about 950 us into the traffic, once the supervisor's first window has passed, and run one after another. With ``+overlap_events`` each event starts at its own time instead, whether or not another is still awaiting its recovery.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +306,22 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
    * - R12
      - SoC blanking data 0xA5C3E1, whose top nibble is the header marker
      - no blanking data leaks, so the far end sees no false header
+   * - overlap_recovery
+     - camera clock of link 2 stopped for 300 us from 1000 us, and the serializer lock of link 0 lost mid-fragment for 100 us from 1050 us, overlapping (``+overlap_events``). Each outage is longer than a short frame.
+     - recovery link N, flushes link N, and the drain of both directions (``+drain_upstream``)
 
 The full-length runs in ``tests/cases/top/long`` use the 720p60 and 800p30 rasters.
 
 - R1 sends 1045-byte frames, the worst size of R1, at line rate into every port and checks the throughput bars. R1_min64 does the same with 64-byte frames downstream and 71-byte frames upstream, the model's worst upstream size, at 0.12 load.
 - mode_1080 switches display 1 from 720p60 to 1080p30 (74.25 MHz, 2200 x 1125) 5 ms into traffic, with 0.5 of line rate offered, which is more than a 1080p30 blanking carries. Port 1 must be paused (pause_tx), no frame may be lost to the RX FIFO (rx_fifo_drops) or the queue limit (limit_drops), and the video check holds on every line across the change.
-- recover drops the serializer lock of link 0 for 20 us inside a fragment and stops the camera clock of link 2 for 30 us. The time from each cause going away to the link carrying frames again is printed and must be within one 720p60 frame (16.7 ms, ``+check_recovery_us``), and every flush is awaited for as long (``+recover_us``).
+- recover stops the camera clock of link 2 for 40 ms from 1 ms into the traffic, 1.2 camera frames, and drops the serializer lock of link 0 inside a fragment for 20 ms from 5 ms, 1.2 display frames. The two outages overlap, so the events are over about 42 ms into the traffic, where one after the other they would take until about 63 ms. Each recovery is printed and must be within its frame bound, only links 0 and 2 may flush, and every display word and camera word is checked on all three links. The traffic runs 45 ms at the default loads.
+
+The drain of recover is sized for the backlog that the outages leave.
+
+- Downstream, a link whose tunnel is down fills its queue until the partner is paused, and the queue never holds more than its limit of 2048 cells of 512 bytes (8.4 Mb). That takes 28 ms to leave at the 300 Mb/s bar.
+- Upstream, the far end of link 2 goes on taking frames at 0.06 of 1 Gb/s through the camera stop. Even if none left before the traffic stopped, 44 ms of it is 2.64 Mb, which takes 33 ms to leave at the 80 Mb/s bar.
+
+The case polls the drain for up to 40 ms (``+drain_limit_us``), 1.2 times the larger figure, and includes the far end's sender in it (``+drain_upstream``). The poll ends as soon as every link has drained, so the limit costs simulated time only on a link that does not drain.
 
 Self-test
 ---------
@@ -371,6 +390,15 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
    * - planted_no_probe
      - against the hub itself, the events of R7, with every probe on link 0 failing its body CRC at the far end
      - lost_eof link 0
+   * - planted_slow_recovery
+     - against the hub itself, the events of overlap_recovery, with the far end of link 0 deaf for 750 us (1.5 bounds) after its serializer lock returns
+     - recovery link 0
+   * - planted_flush_other
+     - against the hub itself, the events of overlap_recovery, with the far end of link 1 losing its own lock for 20 us when link 0 loses its serializer lock
+     - flushes link 1
+   * - planted_wrong_pixel
+     - against the hub itself, the events of overlap_recovery, with the reference of the first active word after link 0's serializer lock returns marked wrong
+     - video link 0
 
 Targets
 -------
@@ -381,9 +409,9 @@ Targets
    * - Target
      - Does
    * - top-smoke
-     - builds ``build/top/sim``, runs every ``tests/cases/top/*.args`` and the self-test in parallel (15 at a time, 420 s each at most) and ends with ``N passed, M failed``
+     - builds ``build/top/sim``, runs every ``tests/cases/top/*.args`` and the self-test in parallel (``TOP_JOBS`` at a time, 15 by default, ``TOP_TIMEOUT`` each at most, 900 s by default) and ends with ``N passed, M failed``
    * - top-long
-     - builds ``build/top/sim_long`` from the RTL as it is and runs ``tests/cases/top/long``, outside CI. R1 simulates about 104 ms (60 ms of it for the aligner and the supervisor before traffic) and takes about 50 minutes. ``+progress_us`` prints the simulated time at that interval, so the start of a run can be watched.
+     - builds ``build/top/sim_long`` from the RTL as it is and runs ``tests/cases/top/long``, outside CI. Every case simulates 120 to 132 ms, 60 ms of it for the aligner and the supervisor before traffic (R1 and R1_min64 about 121 ms, mode_1080 and recover about 131 ms, recover up to 147 ms if its drain runs to the limit). Runs of ``build/top/sim_long`` advanced 15 to 22 us of simulated time per CPU second before traffic, the lower figure with the machine's load at four times its cores, and ``build/top/sim`` with ``+raster=long`` advanced about 15 us per CPU second in its first 0.75 ms of traffic under that load (whether its display was aligned by then was not read). A case therefore needs 1.5 to 2.7 hours of a whole core, and the four side by side (``TOP_JOBS=4``) take about as long on an idle machine. On a shared machine the wall time is that divided by the share of a core each run gets. ``+progress_us`` prints the simulated time at that interval, and the output is line buffered, so the progress of a run can be watched in its log. ``TOP_LONG_TIMEOUT`` (24 hours) only guards against a hung run.
    * - top-fourstate
      - Icarus run of the reset sequence. After reset and PLL lock, every serializer sync and clock, camera clock lane, RGMII TXC and TX_CTL, IRQ_N, SRAM control and address pin is sampled 200 times and must be 0 or 1, and MISO must float while CS_N is high. The same run with an X forced on IRQ_N or a Z on SRAM CE_N must fail.
    * - top-coverage
@@ -393,17 +421,19 @@ Not checked yet
 ---------------
 
 - Every counter other than the MAC receive counters is read only through the register bus, so the checks that need one fail while the bus is missing.
-- The supervisor counters (0x50 to 0x54) and the epoch are not read, and irq_n is checked only for X.
+- The supervisor counters 0x50 to 0x53 and the flushed bits of IRQ_STATUS are checked only in runs with ``+check_recovery``. The camera path restarts (0x54) are read but not checked, the epoch is not read, and irq_n is checked only for X.
+- With ``+overlap_events``, a flush of a link that is already down for its own event merges with that event's flush, so a wrong flush of one event link by another event's cause is found only while the link is up. In recover, link 0 is up when the camera clock of link 2 stops and when it returns, but link 2 is down through the whole lock loss of link 0, so a flush of link 2 caused by link 0's lock would go unseen. A link without events is covered all the time.
+- flushes link N expects one supervisor flush per event, which holds only while the events of one link do not overlap.
 - The counters of frames lost at a flush (0x38, 0x39) restart with a clk_pix reset, like every clk_pix counter. A frame counted there before such a reset would be missing uncounted at the end. No run has both, and the check does not allow for it.
 - The waiting count of in_flight is frames sent whole by the far end minus frames delivered, so a frame dropped in the hub before the reset is counted as waiting.
 - On a link with a pclk_cam_n reset or a camera clock stop, frames_up accounted allows the far end's lost-at-flush count to exceed the missing frames by the frames delivered since its last resync. A wrong last-seen number in the hub's request on such a link is found only when it exceeds that allowance.
-- The upstream path is not part of the drain, so upstream frames may still be leaving when the counters are read. frames_up accounted counts a frame in flight at the end as missing.
+- Without ``+drain_upstream`` the upstream path is not part of the drain, so upstream frames may still be leaving when the counters are read. Even with it, the drain ends once the far end holds all its credits, and a frame that the hub has retired may still be on the transmit pins. frames_up accounted counts a frame in flight at the end as missing.
 - The reference hub's 16 quanta are below the hub's own minimum of 64, and its refresh can wait behind an upstream frame, so in loopback_pause the partner's pause runs out now and then (reported in pause_tx). The run still passes because the queue's headroom covers it.
 - The reference hub of the self-test does not obey a PAUSE from the partner, so the honoured count and the partner's pause are exercised only against the hub.
 - The reference hub of the self-test takes its downstream frames from the source, so the RGMII receive driver is exercised only against the hub's own MAC.
 - The upstream header errors planted in bit_errors are not compared with the hub's header error counter (0x40).
 - The far end's lock loss stops it from receiving on both directions of its own model, which is what a module sees when its deserializer loses the link. A deserializer lock loss is given to the far end as a flush cause of its own.
-- Throughput is measured only in top-long, which needs about 30 to 55 ms of alignment before its 720p frames. It has not been run.
-- The recovery bounds of the short runs are the testbench's own, derived above. The requirement's one-frame bound is only met by a full-length run.
+- Throughput is measured only in top-long, which needs about 30 to 55 ms of alignment before its 720p frames and is not part of CI.
+- The recovery bounds of the short runs are the testbench's own, derived above. The one-frame bounds are checked only by the full-length recover run.
 - Camera lanes are sampled at the nominal bit period from the clock lane edge. Skew between the hub's lanes is not modelled.
 - The camera delay is learnt per port and only its constancy is checked. The specification's budget of 16 clk_cam is not compared, because :doc:`camera_path` gives 12 or 13 depending on the phase of pclk_cam_n.

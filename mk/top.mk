@@ -113,8 +113,13 @@ top-selftest: $(TOP_BIN)
 	$(call top_summary,$(TOP_SELFTEST),$(TOP_BUILD)/selftest)
 
 # FULL LENGTH, outside CI
+# Output is line buffered so that +progress_us shows in the log while the case runs. A case
+# simulates 120 to 147 ms, up to 2.7 hours of a whole core and several times that on a shared
+# machine, so the limit only guards against a hung run.
+TOP_LONG_TIMEOUT ?= 86400
+
 top-long: $(TOP_LONG_BIN)
-	$(call top_run_cases,$(TOP_LONG_CASES),$(TOP_BUILD)/long,$(TOP_LONG_BIN),14400)
+	$(call top_run_cases,$(TOP_LONG_CASES),$(TOP_BUILD)/long,stdbuf -oL $(TOP_LONG_BIN),$(TOP_LONG_TIMEOUT))
 	$(call top_summary,$(TOP_LONG_CASES),$(TOP_BUILD)/long)
 
 # FOUR-STATE RESET RUN

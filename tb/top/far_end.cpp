@@ -349,6 +349,7 @@ struct FarEnd {
     bool realign_allowed = false;
     ErrorLog video_errors;
     uint64_t header_flips = 0;      // planted on the downstream wire
+    bool plant_pixel = false;
     uint64_t lock_losses = 0;
     bool deaf_pending = false;      // the far end loses its downstream lock after this word
     int64_t deaf_until_ps = -1;
@@ -600,10 +601,35 @@ void mark_reset(int link, int domain, bool start, int64_t now_ps) {
     in_flight.push_back({domain, link, now_ps, port.tx_active, sent - int64_t(up_delivered(link))});
 }
 
-// the cause of a flush went away at these times
-std::vector<int64_t> recovery_marks[kLinks];
+// RECOVERY
+// Each flush cause is marked when it starts and when it goes away, with the bound that the
+// testbench gives it. The far end's resyncs are timed as its display words show them.
+struct Recovery {
+    const char* cause;
+    int64_t start_ps;
+    int64_t gone_ps;
+    int64_t bound_ps;
+};
+std::vector<Recovery> recoveries[kLinks];
+int64_t cause_start_ps[kLinks] = {-1, -1, -1};
+std::vector<int64_t> resync_times[kLinks];
+uint64_t resyncs_timed[kLinks] = {};
 
-void recovery_mark(int link, int64_t now_ps) { recovery_marks[link].push_back(now_ps); }
+void cause_started(int link, int64_t now_ps) { cause_start_ps[link] = now_ps; }
+
+void recovery_mark(int link, const char* cause, int64_t now_ps, int64_t bound_ps) {
+    recoveries[link].push_back({cause, cause_start_ps[link], now_ps, bound_ps});
+}
+
+void time_resyncs(int link, int64_t now_ps) {
+    uint64_t resyncs = ends[link].module->counters().resyncs;
+    for (; resyncs_timed[link] < resyncs; resyncs_timed[link]++) resync_times[link].push_back(now_ps);
+}
+
+// flush counts at the baseline, for the flushes check
+bool flush_baseline_taken = false;
+int64_t flush_baseline_ps = -1;
+uint64_t resyncs_at_baseline[kLinks] = {};
 
 // UPSTREAM PATH: REFERENCE HUB'S MAC
 // In the self-test the reference hub sends PAUSE frames as the MAC transmitter does: one
@@ -839,6 +865,13 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     }
     bool match = want && want->hs == seen.hs && want->vs == seen.vs && want->de == seen.de &&
                  (!want->de || want->data == seen.data);
+    // planted: the reference of one active word right after the lock returns is wrong
+    bool planted_pixel = end.plant_pixel && match && want->de && end.video == FarEnd::Video::run;
+    if (planted_pixel) {
+        match = false;
+        end.plant_pixel = false;
+        std::printf("%.3f us link %d: reference of word %" PRId64 " planted wrong\n", now_ps * 1e-6, link, n);
+    }
 
     // for the report, the nearby word that the sample does equal
     auto offset = [&]() {
@@ -889,6 +922,7 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     if (plant == "no_probe" && link == 0) end.probe_tap(seen);
     end.module->display_clock(seen);
     note_resync(link);
+    time_resyncs(link, now_ps);
     static const bool debug_upacct = plusarg_int("debug_upacct", 0) != 0;
     if (debug_upacct) {
         static uint64_t lost_seen[kLinks] = {};
@@ -1222,35 +1256,47 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
     Tick now = ticks(now_ps);
     switch (action) {
     case ser_lock_lost:
+        cause_started(link, now_ps);
         end.ser_locked = false;
         end.lock_losses++;
         end.module->lock_lost();
         if (hub) hub->lock_lost();
+        // planted: the far end of the next link loses its own lock for 20 us and flushes
+        if (plant == "flush_other") ends[(link + 1) % kLinks].deaf_pending = true;
         break;
     case ser_lock_back:
-        recovery_mark(link, now_ps);
+        recovery_mark(link, "serializer lock", now_ps, arg);
         end.ser_locked = true;
+        end.plant_pixel = plant == "wrong_pixel";
+        if (plant == "late_relock") {
+            // planted: the far end stays deaf for one and a half bounds after the lock returns
+            end.deaf_until_ps = now_ps + arg * 3 / 2;
+            break;
+        }
         end.module->lock_restored();
         if (hub) hub->lock_restored();
         break;
     case des_lock_lost:
         // the module's own serializer lost lock, which is a flush cause of its own
+        cause_started(link, now_ps);
         end.des_locked = false;
         end.module->flush(vireo::FlushCause::lock);
         if (hub) hub->lock_lost();
         break;
     case des_lock_back:
+        recovery_mark(link, "deserializer lock", now_ps, arg);
         end.des_locked = true;
         if (hub) hub->lock_restored();
         break;
     case camera_stop:
         // the supervisor holds the link's pclk_cam_n domain in reset while the clock is stopped
+        cause_started(link, now_ps);
         allow_named_lost(link);
         end.module->camera_clock_stop();
         if (hub) hub->camera_clock_stop();
         break;
     case camera_start:
-        recovery_mark(link, now_ps);
+        recovery_mark(link, "camera clock", now_ps, arg);
         end.camera->restart();
         end.module->camera_clock_start();
         if (hub) hub->camera_clock_start();
@@ -1360,6 +1406,7 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
 
 extern "C" int tb_module_resyncs(int link) { return int(ends[link].module->counters().resyncs); }
 extern "C" int tb_camera_restarts(int link) { return ends[link].cam_restarts; }
+extern "C" int tb_camera_running(int link) { return ends[link].cam == FarEnd::Video::run; }
 extern "C" int tb_module_synced(int link) { return ends[link].module->state() == vireo::ModuleState::synced; }
 
 // 1 while no bulk EOF of the link has been corrupted yet, 2 until 200 us after it, else 0
@@ -1378,6 +1425,7 @@ struct RegisterRead {
     bool hierarchical;              // taken from the unit while the register bus does not answer
 };
 std::map<int, RegisterRead> registers;
+std::map<int, RegisterRead> baseline_registers;
 
 // The transmit pins at the start and end of each read of a MAC transmit counter. Upstream
 // frames may still leave after the drain, so a counter is compared with the pins as they
@@ -1416,6 +1464,13 @@ extern "C" void tb_register(int address, int status, int data, int hierarchical)
 
 extern "C" void tb_check(const char* name, int ok, const char* detail) { check(name, ok != 0, detail); }
 
+extern "C" void tb_flush_baseline(int64_t now_ps) {
+    flush_baseline_taken = true;
+    flush_baseline_ps = now_ps;
+    for (int link = 0; link < kLinks; ++link) resyncs_at_baseline[link] = ends[link].module->counters().resyncs;
+    baseline_registers = registers;
+}
+
 // DPI: DRAIN
 // A link has drained when the far end holds no partial frame and none to forward, and the
 // queue in front of it is empty. For the loopback that queue is the reference hub's sender.
@@ -1427,6 +1482,11 @@ struct Drain {
     bool far_end_busy = false;
 };
 Drain drains[kLinks];
+
+extern "C" int tb_upstream_idle(int link) {
+    const vireo::ModuleEnd& module = *ends[link].module;
+    return module.sender().idle() && module.credits() == vireo::ModuleEnd::module_config().window;
+}
 
 extern "C" int tb_far_end_idle(int link) {
     const vireo::HubEnd* hub = references[link].hub.get();
@@ -1578,6 +1638,109 @@ void tx_counter_checks() {
     }
 }
 
+// RECOVERY CHECKS
+// A link has recovered when the far end has resynced after the cause started and a frame has
+// then been delivered in each direction. The time is counted from the cause going away.
+Tick first_delivery(int dir, int link, Tick from) {
+    Tick first = vireo::kNever;
+    for (int cls = 0; cls < 2; ++cls)
+        for (Tick at : board.streams[dir][link][cls].delivered_at)
+            if (at >= from && at < first) first = at;
+    return first;
+}
+
+void recovery_checks() {
+    for (int link = 0; link < kLinks; ++link) {
+        if (recoveries[link].empty()) continue;
+        bool ok = true;
+        std::string text;
+        for (const Recovery& mark : recoveries[link]) {
+            int64_t resync_ps = -1;
+            for (int64_t at : resync_times[link])
+                if (at >= mark.start_ps) {
+                    resync_ps = at;
+                    break;
+                }
+            Tick from = ticks(std::max(mark.gone_ps, resync_ps));
+            Tick down = resync_ps < 0 ? vireo::kNever : first_delivery(kDown, link, from);
+            Tick up = resync_ps < 0 ? vireo::kNever : first_delivery(kUp, link, from);
+            auto after = [&](Tick at) {
+                return at == vireo::kNever ? std::string("never")
+                                           : format("%.1f us", double(at - ticks(mark.gone_ps)) /
+                                                                   double(vireo::kTicksPerUs));
+            };
+            bool found = resync_ps >= 0 && down != vireo::kNever && up != vireo::kNever;
+            Tick done = std::max({ticks(std::max(resync_ps, mark.gone_ps)), down, up});
+            double taken_us = found ? double(done - ticks(mark.gone_ps)) / double(vireo::kTicksPerUs) : -1;
+            double bound_us = double(mark.bound_ps) * 1e-6;
+            bool within = found && mark.bound_ps > 0 && taken_us <= bound_us;
+            ok &= within;
+            std::string line = format("%s lost at %.3f us for %.1f us; after its return, resync %s, first frame down %s, "
+                                      "up %s; recovered %s, bound %.1f us",
+                                      mark.cause, mark.start_ps * 1e-6, (mark.gone_ps - mark.start_ps) * 1e-6,
+                                      resync_ps < 0 ? "never" : after(ticks(std::max(resync_ps, mark.gone_ps))).c_str(),
+                                      after(down).c_str(), after(up).c_str(),
+                                      found ? format("after %.1f us", taken_us).c_str() : "never", bound_us);
+            std::printf("recovery link %d: %s\n", link, line.c_str());
+            text += line + "; ";
+        }
+        check(format("recovery link %d", link), ok, text);
+    }
+}
+
+// Only the links of the events flush: the far end's resyncs, the supervisor's counters and the
+// flushed bits of IRQ_STATUS are compared with the events since the baseline.
+void flush_checks() {
+    int expected[kLinks] = {};
+    int ser_lock[kLinks] = {}, des_lock[kLinks] = {}, cam_stop[kLinks] = {};
+    std::string unsupported;
+    for (const Event& event : events) {
+        bool known = event.link >= 0 && event.link < kLinks;
+        if (known && event.kind == "ser_lock") ser_lock[event.link]++;
+        else if (known && event.kind == "des_lock") des_lock[event.link]++;
+        else if (known && event.kind == "cam_stop") cam_stop[event.link]++;
+        else if (event.kind == "reset" || (event.kind == "header_error" && event.arg == 2) || !known)
+            unsupported += " " + event.kind;
+    }
+    for (int link = 0; link < kLinks; ++link) expected[link] = ser_lock[link] + des_lock[link] + cam_stop[link];
+
+    uint32_t irq = 0;
+    std::string irq_why;
+    bool irq_read = read_ok(0x0003, irq, irq_why);
+    for (int link = 0; link < kLinks; ++link) {
+        std::string name = format("flushes link %d", link);
+        if (!flush_baseline_taken || !unsupported.empty()) {
+            check(name, false, !flush_baseline_taken ? std::string("no baseline was taken")
+                                                     : "events that this check does not count:" + unsupported);
+            continue;
+        }
+        uint64_t resyncs = ends[link].module->counters().resyncs - resyncs_at_baseline[link];
+        bool ok = expected[link] ? resyncs >= 1 : resyncs == 0;
+        std::string text = format("%d events since %.3f us; far end %" PRIu64 " resyncs", expected[link],
+                                  flush_baseline_ps * 1e-6, resyncs);
+        const char* labels[] = {"serializer lock losses", "deserializer lock losses", "camera clock stops", "flushes"};
+        const int wanted[] = {ser_lock[link], des_lock[link], cam_stop[link], expected[link]};
+        for (int index = 0; index < 4; ++index) {
+            int address = 0x100 + 0x100 * link + 0x50 + index;
+            uint32_t value = 0;
+            std::string why;
+            auto before = baseline_registers.find(address);
+            if (!read_ok(address, value, why) || before == baseline_registers.end() || before->second.status != 0xA0) {
+                ok = false;
+                text += format("; 0x%04x %s", address, why.empty() ? "not read at the baseline" : why.c_str());
+                continue;
+            }
+            uint32_t count = value - before->second.data;
+            ok &= count == uint32_t(wanted[index]);
+            text += format("; %s %u of %d", labels[index], count, wanted[index]);
+        }
+        bool flagged = irq_read && (irq >> link & 1);
+        ok &= irq_read && flagged == (expected[link] > 0);
+        text += irq_read ? format("; IRQ_STATUS flushed bit %d", int(flagged)) : "; " + irq_why;
+        check(name, ok, text);
+    }
+}
+
 void upstream_checks() {
     pause_checks();
     tx_counter_checks();
@@ -1639,28 +1802,9 @@ void upstream_checks() {
         }
     }
 
-    // time from the cause going away to the next frame delivered on the link
-    double bound_us = plusarg_real("check_recovery_us", 0);
-    if (bound_us > 0) {
-        for (int link = 0; link < kLinks; ++link) {
-            if (recovery_marks[link].empty()) continue;
-            bool ok = true;
-            std::string text;
-            for (int64_t mark : recovery_marks[link]) {
-                Tick first = vireo::kNever;
-                for (int dir = 0; dir < 2; ++dir)
-                    for (int cls = 0; cls < 2; ++cls)
-                        for (Tick at : board.streams[dir][link][cls].delivered_at)
-                            if (at >= ticks(mark) && at < first) first = at;
-                bool found = first != vireo::kNever;
-                double taken = found ? double(first - ticks(mark)) / double(vireo::kTicksPerUs) : -1;
-                ok &= found && taken <= bound_us;
-                text += found ? format("cause gone at %.3f us, frames again after %.1f us; ", mark * 1e-6, taken)
-                              : format("cause gone at %.3f us, no frame after it; ", mark * 1e-6);
-                std::printf("recovery link %d: %s\n", link, text.c_str());
-            }
-            check(format("recovery link %d", link), ok, text + format("bound %.0f us", bound_us));
-        }
+    if (plusarg_int("check_recovery", 0)) {
+        recovery_checks();
+        flush_checks();
     }
 }
 

@@ -9,6 +9,10 @@ module tb_top;
     real    spi_mhz = 20.0;
     real    recover_us = 0.0;
     bit     loopback_mode = 1'b0;
+    bit     long_raster = 1'b0;
+    bit     overlap_events = 1'b0;      // each event at its own time, not after the one before
+    bit     check_recovery = 1'b0;
+    bit     drain_upstream = 1'b0;
     real    frame_ps;
     logic   traffic_on = 1'b0;
 
@@ -319,6 +323,7 @@ module tb_top;
     // EVENTS
     real traffic_start;
     bit events_done = 1'b0;
+    int events_running = 0;
 
     task automatic check(input string name, input bit ok, input string detail);
         tb_check(name, int'(ok), detail);
@@ -329,6 +334,24 @@ module tb_top;
     // as a resync. One video frame of the short raster is too short a bound, because the
     // supervisor judges the camera clock over 1 ms windows, so each event has its own bound
     // in microseconds (+recover_us overrides them all). The other links must not flush.
+    // With +overlap_events a link that has events of its own is left out of another link's
+    // checks, and the run-level flushes check covers it instead.
+    bit [2:0] event_links = '0;
+
+    function automatic bit [2:0] watched(input int link);
+        return overlap_events ? ~event_links | 3'(1 << link) : 3'b111;
+    endfunction
+
+    // On the long rasters the bound is one frame of the video whose link the cause took away:
+    // the display frame for the serializer lock, the camera frame for the camera clock and
+    // the deserializer lock.
+    function automatic real recovery_bound_us(input int kind);
+        if (recover_us > 0.0) return recover_us;
+        if (long_raster)
+            return kind == EV_SER_LOCK ? 1650.0 * 750.0 * WORD_PS * 1.0e-6 : 1650.0 * 840.0 * CAM_PS * 1.0e-6;
+        return kind == EV_SER_LOCK ? 500.0 : kind == EV_CAM_STOP ? 1200.0 : 2200.0;
+    endfunction
+
     task automatic snapshot(output int resyncs [3], output int restarts [3]);
         for (int link = 0; link < 3; link++) begin
             resyncs[link] = tb_module_resyncs(link);
@@ -336,12 +359,11 @@ module tb_top;
         end
     endtask
 
-    task automatic await_flushes(input string name, input int resyncs_then [3], input bit [2:0] expected,
-                                 input real bound_us);
+    task automatic await_flushes(input string name, input int link_of_event, input int resyncs_then [3],
+                                 input bit [2:0] expected, input real bound_us);
         real   limit;
         bit    ok;
         string detail;
-        if (recover_us > 0.0) bound_us = recover_us;
         limit = $realtime + bound_us * 1.0e6;
         forever begin
             bit done;
@@ -357,6 +379,10 @@ module tb_top;
         for (int link = 0; link < 3; link++) begin
             bit flushed;
             flushed = tb_module_resyncs(link) > resyncs_then[link] && tb_module_synced(link);
+            if (!watched(link_of_event)[link]) begin
+                detail = {detail, $sformatf("link %0d has events of its own; ", link)};
+                continue;
+            end
             ok &= flushed == expected[link];
             detail = {detail, $sformatf("link %0d %s%s; ", link, flushed ? "resynced" : "no resync",
                                         flushed == expected[link] ? "" : " (wrong)")};
@@ -365,13 +391,18 @@ module tb_top;
     endtask
 
     // A camera path restart shows on the lanes as blank words where video was due.
-    task automatic check_restarts(input string name, input int restarts_then [3], input bit [2:0] expected);
+    task automatic check_restarts(input string name, input int link_of_event, input int restarts_then [3],
+                                  input bit [2:0] expected);
         bit    ok;
         string detail;
         ok = 1'b1;
         detail = "";
         for (int link = 0; link < 3; link++) begin
             bit restarted;
+            if (!watched(link_of_event)[link]) begin
+                detail = {detail, $sformatf("camera %0d has events of its own; ", link)};
+                continue;
+            end
             restarted = tb_camera_restarts(link) > restarts_then[link];
             ok &= restarted == expected[link];
             detail = {detail, $sformatf("camera %0d %s%s; ", link, restarted ? "restarted" : "no restart",
@@ -399,10 +430,22 @@ module tb_top;
         endcase
     endfunction
 
+    // Restarts stay allowed for four display frames after the recovery, or on the long rasters
+    // until the camera has restarted and runs again, which is far sooner.
+    task automatic await_camera(input int link, input int restarts_then);
+        real limit;
+        limit = $realtime + 4.0 * frame_ps;
+        while ($realtime < limit &&
+               !(long_raster && tb_camera_restarts(link) > restarts_then && tb_camera_running(link) != 0))
+            #(16.0 * CAM_PS);
+    endtask
+
     // EVENT HANDLERS
     task automatic ser_lock_event(input int link, input longint length_ps);
         int  resyncs_then [3], restarts_then [3];
         real limit;
+        real bound_us;
+        bound_us = recovery_bound_us(EV_SER_LOCK);
         limit = $realtime + 4.0 * frame_ps;
         while (!tb_ser_mid_fragment(link) && $realtime < limit) @(posedge dut.clk_pix);
         check($sformatf("ser_lock mid-fragment link %0d", link), tb_ser_mid_fragment(link) != 0,
@@ -413,15 +456,17 @@ module tb_top;
         tb_far_end(link, SER_LOCK_LOST, now_ps(), 0);
         #(real'(length_ps));
         ser_lock[link] = 1'b1;
-        tb_far_end(link, SER_LOCK_BACK, now_ps(), 0);
-        await_flushes($sformatf("ser_lock flushes link %0d", link), resyncs_then, 3'(1 << link), 500.0);
-        check_restarts($sformatf("ser_lock camera link %0d", link), restarts_then, 3'b000);
+        tb_far_end(link, SER_LOCK_BACK, now_ps(), longint'(bound_us * 1.0e6));
+        await_flushes($sformatf("ser_lock flushes link %0d", link), link, resyncs_then, 3'(1 << link), bound_us);
+        check_restarts($sformatf("ser_lock camera link %0d", link), link, restarts_then, 3'b000);
     endtask
 
     // The deserializer loses lock and its PCLK runs off frequency until lock returns at a
     // new phase.
     task automatic des_lock_event(input int link, input longint length_ps, input longint ppm);
-        int resyncs_then [3], restarts_then [3];
+        int  resyncs_then [3], restarts_then [3];
+        real bound_us;
+        bound_us = recovery_bound_us(EV_DES_LOCK);
         snapshot(resyncs_then, restarts_then);
         tb_far_end(link, CAMERA_RESTART, now_ps(), 1);
         tb_far_end(link, CAMERA_UNDEFINED, now_ps(), 1);
@@ -432,29 +477,31 @@ module tb_top;
         set_pclk(link, 0.0, 1'b0, pclk_phase(link) + 0.38);
         #(4.0 * CAM_PS);
         des_lock[link] = 1'b1;
-        tb_far_end(link, DES_LOCK_BACK, now_ps(), 0);
+        tb_far_end(link, DES_LOCK_BACK, now_ps(), longint'(bound_us * 1.0e6));
 
         // the restart after the relock needs its phase measurement and the FIFO handshake
         #(20.0e6);
         tb_far_end(link, CAMERA_UNDEFINED, now_ps(), 0);
-        await_flushes($sformatf("des_lock flushes link %0d", link), resyncs_then, 3'(1 << link), 2200.0);
+        await_flushes($sformatf("des_lock flushes link %0d", link), link, resyncs_then, 3'(1 << link), bound_us);
         #(4.0 * frame_ps);
-        check_restarts($sformatf("des_lock camera link %0d", link), restarts_then, 3'(1 << link));
+        check_restarts($sformatf("des_lock camera link %0d", link), link, restarts_then, 3'(1 << link));
         tb_far_end(link, CAMERA_RESTART, now_ps(), 0);
     endtask
 
     task automatic cam_stop_event(input int link, input longint length_ps);
-        int resyncs_then [3], restarts_then [3];
+        int  resyncs_then [3], restarts_then [3];
+        real bound_us;
+        bound_us = recovery_bound_us(EV_CAM_STOP);
         snapshot(resyncs_then, restarts_then);
         tb_far_end(link, CAMERA_RESTART, now_ps(), 1);
         set_pclk(link, 0.0, 1'b1, pclk_phase(link));
         tb_far_end(link, CAMERA_STOP, now_ps(), 0);
         #(real'(length_ps));
-        tb_far_end(link, CAMERA_START, now_ps(), 0);
+        tb_far_end(link, CAMERA_START, now_ps(), longint'(bound_us * 1.0e6));
         set_pclk(link, 0.0, 1'b0, pclk_phase(link) + 0.59);
-        await_flushes($sformatf("cam_stop flushes link %0d", link), resyncs_then, 3'(1 << link), 1200.0);
-        #(4.0 * frame_ps);
-        check_restarts($sformatf("cam_stop camera link %0d", link), restarts_then, 3'(1 << link));
+        await_flushes($sformatf("cam_stop flushes link %0d", link), link, resyncs_then, 3'(1 << link), bound_us);
+        await_camera(link, restarts_then[link]);
+        check_restarts($sformatf("cam_stop camera link %0d", link), link, restarts_then, 3'(1 << link));
         tb_far_end(link, CAMERA_RESTART, now_ps(), 0);
     endtask
 
@@ -469,7 +516,7 @@ module tb_top;
         bit    realign;
         real   bound_us;
         string name;
-        bound_us = domain == DOMAIN_ETH ? 1200.0 : domain == DOMAIN_PIX ? 800.0 : 500.0;
+        bound_us = recover_us > 0.0 ? recover_us : domain == DOMAIN_ETH ? 1200.0 : domain == DOMAIN_PIX ? 800.0 : 500.0;
         bit_index = domain + ((domain == DOMAIN_RXC || domain == DOMAIN_PCAM) ? link : 0);
         case (domain)
             DOMAIN_PIX:  begin name = "clk_pix"; flushes = 3'b111; restarts = 3'b000; realign = 1;
@@ -520,10 +567,10 @@ module tb_top;
         endcase
 
         mark_reset(domain, link, 1'b0);
-        await_flushes($sformatf("reset %s flushes", name), resyncs_then, flushes, bound_us);
+        await_flushes($sformatf("reset %s flushes", name), link, resyncs_then, flushes, bound_us);
         expose(domain, link);
         #(4.0 * frame_ps);
-        check_restarts($sformatf("reset %s camera", name), restarts_then, restarts);
+        check_restarts($sformatf("reset %s camera", name), link, restarts_then, restarts);
         for (int index = 0; index < 3; index++) begin
             if (restarts[index]) tb_far_end(index, CAMERA_RESTART, now_ps(), 0);
             if (realign) tb_far_end(index, VIDEO_REALIGN, now_ps(), 0);
@@ -607,7 +654,9 @@ module tb_top;
     // A link has drained when its queue (0x25) is empty and the far end holds no partial frame
     // and none to forward. The state must hold again one credit loop later, because a frame in
     // a prefetch FIFO is in neither place and its credit message takes up to 80 us to return.
+    // With +drain_upstream the far end's sender must also be empty and hold all its credits.
     import "DPI-C" function int tb_far_end_idle(input int link);
+    import "DPI-C" function int tb_upstream_idle(input int link);
     import "DPI-C" function void tb_drain(input int link, input int drained, input longint waited_ps,
                                          input int cells);
 
@@ -629,7 +678,8 @@ module tb_top;
                     spi_read(16'h0125 + 16'h0100 * link, status, data);
                     cells[link] = status == 8'hA0 ? data : -1;
                 end
-                drained[link] = cells[link] == 0 && tb_far_end_idle(link) != 0;
+                drained[link] = cells[link] == 0 && tb_far_end_idle(link) != 0 &&
+                                (!drain_upstream || tb_upstream_idle(link) != 0);
                 all_drained &= drained[link];
             end
             if ((all_drained && settled) || $realtime - start >= drain_limit_us * 1.0e6) break;
@@ -644,6 +694,28 @@ module tb_top;
     task automatic read_upstream_registers(input int base);
         for (int offset = 16'h4A; offset <= 16'h4D; offset++) read_register(base + offset);
         for (int offset = 16'h60; offset <= 16'h64; offset++) read_register(base + offset);
+    endtask
+
+    // FLUSH BASELINE
+    // IRQ_STATUS is cleared and the supervisor counters are read just before the first event,
+    // once every far end has synced, so that the start-up resync is not counted.
+    task automatic flush_baseline();
+        real first_us;
+        int  kind, link;
+        longint start_ps, length_ps, arg;
+        first_us = run_us;
+        for (int index = 0; index < tb_event_count(); index++) begin
+            tb_event(index, kind, link, start_ps, length_ps, arg);
+            if (real'(start_ps) * 1.0e-6 < first_us) first_us = real'(start_ps) * 1.0e-6;
+        end
+        `WAIT_UNTIL(traffic_start + (first_us - 150.0) * 1.0e6);
+        while (!(tb_module_synced(0) && tb_module_synced(1) && tb_module_synced(2)) &&
+               $realtime < traffic_start + first_us * 1.0e6)
+            #(CAM_PS);
+        spi_write(16'h0003, 32'h7F);
+        for (int index = 0; index < 3; index++)
+            for (int offset = 16'h50; offset <= 16'h53; offset++) read_register(16'h0100 + 16'h0100 * index + offset);
+        tb_flush_baseline(now_ps());
     endtask
 
     task automatic run_event(input int index);
@@ -693,8 +765,18 @@ module tb_top;
         void'($value$plusargs("corrupt_header_us=%f", corrupt_header_us));
         void'($value$plusargs("corrupt_header_mask=%h", corrupt_header_mask));
         loopback_mode = $test$plusargs("loopback");
+        long_raster = $test$plusargs("raster=long");
+        overlap_events = $test$plusargs("overlap_events");
+        check_recovery = $test$plusargs("check_recovery");
+        drain_upstream = $test$plusargs("drain_upstream");
         tb_setup();
-        frame_ps = ($test$plusargs("raster=long") ? 1650.0 * 750.0 : 160.0 * 14.0) * WORD_PS;
+        frame_ps = (long_raster ? 1650.0 * 750.0 : 160.0 * 14.0) * WORD_PS;
+        for (int index = 0; index < tb_event_count(); index++) begin
+            int     kind, link;
+            longint start_ps, length_ps, arg;
+            tb_event(index, kind, link, start_ps, length_ps, arg);
+            if (link >= 0 && link < 3) event_links[link] = 1'b1;
+        end
 
         #(START_PS + 2.0e6);
         board_rst_n = 1'b1;
@@ -705,10 +787,25 @@ module tb_top;
         tb_traffic(1, now_ps());
         // Events run one after the other, in the order given, so that each one's checks of
         // the other links see no other event. One that is due while another is still
-        // awaiting recovery starts late.
+        // awaiting recovery starts late. With +overlap_events each starts at its own time.
         fork
             begin
-                for (int index = 0; index < tb_event_count(); index++) run_event(index);
+                if (check_recovery) flush_baseline();
+                if (overlap_events) begin
+                    events_running = tb_event_count();
+                    for (int index = 0; index < tb_event_count(); index++) begin
+                        automatic int event_index = index;
+                        fork
+                            begin
+                                run_event(event_index);
+                                events_running--;
+                            end
+                        join_none
+                    end
+                    wait (events_running == 0);
+                end else begin
+                    for (int index = 0; index < tb_event_count(); index++) run_event(index);
+                end
                 events_done = 1'b1;
             end
         join_none
@@ -739,7 +836,9 @@ module tb_top;
                 read_register(base);
                 for (int offset = 16'h46; offset <= 16'h49; offset++) read_register(base + offset);
                 read_upstream_registers(base);
+                for (int offset = 16'h50; offset <= 16'h54; offset++) read_register(base + offset);
             end
+            read_register(16'h0003);
             check("sram_timing", sram.violations == 0 && sram_conflicts == 0,
                   $sformatf("%0d setup, hold or bus errors, %0d turn-ons with both drivers on at the SRAM",
                             sram.violations, sram_conflicts));

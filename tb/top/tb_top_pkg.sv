@@ -81,6 +81,8 @@ package tb_top_pkg;
     import "DPI-C" function int tb_module_synced(input int link);
     import "DPI-C" function int tb_lost_eof_pending(input int link, input longint now_ps);
     import "DPI-C" function int tb_camera_restarts(input int link);
+    import "DPI-C" function int tb_camera_running(input int link);
+    import "DPI-C" function void tb_flush_baseline(input longint now_ps);
     import "DPI-C" function void tb_register_start(input int address);
     import "DPI-C" function void tb_register(input int address, input int status, input int data,
                                              input int hierarchical);
