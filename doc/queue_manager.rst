@@ -48,7 +48,7 @@ Ports
    * - rx_release
      - out
      - [LINKS]
-     - asserted with the accepted last word of every frame, kept or dropped
+     - asserted in the cycle after the last word of every frame is taken, kept or dropped
    * - rx_in_reset
      - in
      - [LINKS]
@@ -92,7 +92,7 @@ Ports
    * - cnt_header_drop
      - out
      - [LINKS] x 32
-     - frames dropped because their header failed the header check
+     - frames dropped because their header failed the header check or had a parity error in every fetch
    * - cnt_deq_frames
      - out
      - [LINKS][CLASSES] x 32
@@ -106,24 +106,53 @@ Ports
      - 32
      - SRAM words read with a parity error
 
-Counters wrap. The unit has no clear input, so a clear from the register bus has to be made in the register block (for example by keeping an offset).
+Counters wrap. The unit has no clear input, so a clear from the register bus has to be made in the register block (for example by keeping an offset). The counters take the write side's events one cycle late, from registers.
+
+Unit boundary
+-------------
+
+The neighbours of the unit are placed with their links across the die, so a wire between the unit and a neighbour can take most of a clk_q cycle. Every port therefore leaves the unit from a flop and enters it into a flop with no logic in between, or passes the register slice of an RX input stage. The table lists each boundary. The other side of each port is the neighbour's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Ports out of the unit
+     - Ports into the unit
+   * - RX FIFO read port of each link (cdc_frame_fifo in the MAC receiver)
+     - rx_ready and rx_release, each a flop of the link's ``qm_rx_stage``
+     - rx_data straight into one of the stage's two entries, rx_valid and rx_in_reset into the stage's count and restart flops through the slice's own logic
+   * - prefetch FIFO write ports (fragmenter of each link)
+     - pf_valid and pf_commit, one flop per queue, and pf_data, one 36-bit register for all six queues
+     - pf_ready, pf_free and pf_in_reset, each into a flop of the read side before any logic
+   * - register block
+     - every counter, cnt_cells_used and cnt_free_cells from their registers, pause_req from its flop
+     - link_limit_cells, xoff_cells and xon_cells into plain copies without reset
+   * - SRAM pins (I/O cell registers of the top level)
+     - sram_a, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_dq_out and sram_dq_oe from the command and data registers
+     - sram_dq_in into the unit's input register
+   * - clk_q reset
+     - none
+     - rst reaches only asynchronous resets and the port guard (a copy that falls one cycle after rst)
+
+The copies of the limits take a new value one cycle later, which no rule of the unit notices. The prefetch inputs move the stop, the room check and the dequeue one cycle later (see "Reading frames").
 
 Receiving frames
 ----------------
 
 Each link has a write context that takes words from its RX FIFO. The first word of a frame goes to word 1 of a fresh cell. When a cell is full, the next word takes a new cell, and the previous cell's next pointer is written. After the last word, the context writes the header word into word 0 of the first cell and enqueues the frame on queue link * 2 + class.
 
-Every RX FIFO read port enters through a registered two-entry stage (``qm_rx_stage``). The write context sees the stage's valid, data and in_reset, all from flops, and the FIFO sees a rd_ready that comes from the stage's own flops. Without the stage the link choice, rd_ready and the FIFO's fetch and pointer logic formed one combinational loop between two units that the placer spreads across the die, which limited clk_q in the full device to 62 to 66 MHz (run record 2). The stage takes one word a cycle and adds one cycle of latency.
+Every RX FIFO read port enters through a registered two-entry stage (``qm_rx_stage``). Its two entries are written and read in turn, so a word from the FIFO goes straight into an entry and the write side's ready only moves the read pointer and the count. The write context sees the stage's valid and in_reset from flops and its data from the entry that the read pointer selects. The FIFO sees rd_ready from a flop of the stage. Without the stage the link choice, rd_ready and the FIFO's fetch and pointer logic formed one combinational loop between two units that the placer spreads across the die, which limited clk_q in the full device to 62 to 66 MHz (run record 2). The stage takes one word a cycle and adds one cycle of latency.
 
-- rx_release is given by the stage when a frame's last word enters it, because cdc_frame_fifo releases up to and including the word read in that cycle and every frame the stage takes is handed on whole or abandoned by a restart.
+- rx_release is given by the stage from a flop in the cycle after a frame's last word enters it. cdc_frame_fifo releases up to and including the word read in the cycle of the release, so the release covers the whole frame and, if a word was taken in that cycle too, the first word of the next frame, which the stage then already holds. Every frame the stage takes is handed on whole or abandoned by a restart, and the FIFO ignores releases while it restarts.
 - When rx_in_reset rises, words already in the stage are still handed over, so a frame whose last word left the FIFO is enqueued. The stage then shows in_reset for at least one cycle with nothing valid and takes no word until it has, so the words of two FIFO restarts never join.
-- The stage shows in_reset during the queue manager's own reset, and rd_ready is low while rst is asserted.
+- The stage shows in_reset during the queue manager's own reset. rd_ready is low while rst is asserted and rises one cycle after the port guard opens.
 
 The write side chooses one link a cycle ahead, round robin among the links with a word, a header or an abort waiting. The chosen link's operation is carried out when the write slot is granted. The link served in a cycle is not chosen for the next one, because its context is updated only at the end of that cycle. A link therefore gets at most one word every other cycle, 1.33 Gb/s, which is above the line rate. A choice that cannot proceed (no ready cell, or a free request still pending) is dropped and made again.
 
 Cells are taken from the ready cells in the cycle of the operation. The list requests that follow from it (the link of the previous cell, the enqueue, the return of a dropped chain) reach the lists one cycle later, from registers.
 
-A frame is dropped when its link already holds ``link_limit_cells`` cells or more at the moment the frame needs a new cell, so a link never holds more than its limit. The check is made on the first word and at every cell boundary, against the cells the link holds (queued frames and the frame being received). The flag used for it is one cycle behind the count. This is exact for the link's own cells, because its next operation comes at least two cycles later, and it sees cells released by the read side up to four cycles late. The cells already taken are returned to the free list, the rest of the frame is read and discarded at one word a cycle, and ``cnt_limit_drop`` counts the frame.
+A frame is dropped when its link already holds ``link_limit_cells`` cells or more at the moment the frame needs a new cell, so a link never holds more than its limit. The check is made on the first word and at every cell boundary, against the cells the link holds (queued frames and the frame being received). The flag used for it is one cycle behind the count. This is exact for the link's own cells, because its next operation comes at least two cycles later, and it sees cells released by the read side up to five cycles late. The cells already taken are returned to the free list, the rest of the frame is read and discarded at one word a cycle, and ``cnt_limit_drop`` counts the frame.
 
 If the stage's in_reset rises while a frame is partly received, the partial frame is abandoned and its cells are returned. The reset is remembered until the abort is carried out, because it can end before the link gets a slot, and no word is taken from the link meanwhile. A frame whose last word has arrived is always enqueued. Every frame the RX FIFO shows is whole and good, because the MAC checks them.
 
@@ -203,7 +232,7 @@ Operations
 
 The enqueue also writes the frame's cells into the frame cell table at its first cell, from the same request registers. The read side reads the table at every header fetch and uses nothing else of it.
 
-The NPT write port serves the write side first (link or enqueue). A free request is served only in a cycle with no write-side request, read-side requests ahead of the write side's own. The read port serves the chain reads, and a pop is started only in a cycle in which no chain read can be issued.
+The NPT write port serves the write side first (link or enqueue). A free request is served only in a cycle with no write-side request, read-side requests ahead of the write side's own. The read port serves the chain reads, and a pop is started only in a cycle without one. Chain reads reach the lists from registers one cycle after the read side decides them, so the lists know at the start of a cycle whether the port is taken. The dequeue also comes from registers, with its queue decoded, which keeps the read side's finish logic out of the enqueue and the NPT write address.
 
 Free cells
 ~~~~~~~~~~
@@ -215,13 +244,18 @@ Reading frames
 
 For every non-empty queue without a kept header, the read side fetches the header of the head frame and keeps its length and class. The frame's cells are read from the frame cell table at the same time and arrive three cycles later, ahead of the header. A header fetch has priority over data words for the read slot. A frame can be started when its queue has a header, the prefetch FIFO is out of reset and ``pf_free`` is greater than the frame's data words (one more word is the descriptor). The space check counts from the second cycle with the header, because the length arrives with it. The queue is chosen one cycle ahead, round robin by link and express ahead of bulk within the link, and one frame of a link is started before the turn moves on.
 
-The transfer writes the descriptor (taken from the kept header, with no SRAM read) and then reads the data words in order. The next pointer of every cell is read from the NPT, for the first cell when the transfer starts and for the others in the cycle after the cell's first word, so that the read does not wait for the slot grant. For every cell but the last, that is the following cell of the frame. For the last cell, it is the first cell of the next frame of the queue, or nothing if this frame is the tail, and it goes to the queue's next-head register. The descriptor and every read word pass through a return pipeline of six cycles from the decision to the unit's input register, and one more to the prefetch FIFO port. The last word is written with ``pf_commit``.
+The transfer writes the descriptor (taken from the kept header, with no SRAM read) and then reads the data words in order. The next pointer of every cell is read from the NPT. The read is decided for the first cell when the transfer starts and for the others in the cycle after the cell's first word, so that it does not wait for the slot grant, and it is presented to the NPT one cycle after the decision. A stop in that cycle still clears the next-head register. For every cell but the last, that is the following cell of the frame. For the last cell, it is the first cell of the next frame of the queue, or nothing if this frame is the tail, and it goes to the queue's next-head register. The descriptor and every read word pass through a return pipeline of six cycles from the decision to the unit's input register, and one more to the prefetch FIFO port. The last word is written with ``pf_commit``.
 
-The frame is dequeued in the cycle after its last word has been accepted with ``pf_commit``. Until then it stays at the head of its queue. If ``pf_in_reset`` is high, or a word is not accepted, during a transfer, the transfer stops in the next cycle and the remaining words of that frame are discarded on return. The prefetch FIFO drops the uncommitted words when it restarts, and the frame is sent again from its first word once the FIFO is back. A stopped queue waits seven cycles, so that no word or chain read of the stopped transfer is still on its way, and starts again with its kept header.
+The frame is dequeued two cycles after its last word has been accepted with ``pf_commit``. Until then it stays at the head of its queue. If ``pf_in_reset`` is high, or a word is not accepted, during a transfer, the transfer stops two cycles later and the remaining words of that frame are discarded on return. The prefetch FIFO drops the uncommitted words when it restarts, and the frame is sent again from its first word once the FIFO is back. A stopped queue waits seven cycles, so that no word or chain read of the stopped transfer is still on its way, and starts again with its kept header.
 
-The prefetch FIFO's ``pf_ready`` and ``pf_in_reset`` enter only registers (the stop, the room check and the dequeue), because paths from them into the chain reads and the lists limited clk_q in the full device (run record of full-device runs 3 to 8, run 8). This relies on two rules. Because of the space check, ``pf_ready`` must be low only while ``pf_in_reset`` is high, so the word offered in the cycle before a stop is refused too and no later word of the frame can follow it into the FIFO. And a restart keeps ``pf_in_reset`` high for more than one cycle (:doc:`crossings_lib`, section "Obligations at a restart"), so no stop can fall on the cycle in which a last word is accepted. The room check is also held off in the cycle after ``pf_in_reset`` or a refused word.
+The prefetch FIFO's ``pf_ready``, ``pf_free`` and ``pf_in_reset`` enter flops before any logic (see "Unit boundary"). Paths from them into the chain reads and the lists limited clk_q in the full device (run record of full-device runs 3 to 8, run 8). The stop, the room check and the dequeue work from the copies, and this relies on two rules.
 
-Every read word is checked for even parity per byte and counted in ``cnt_parity_err``. A data word with an error is passed on, and the far end's FCS check discards the frame. A header with an error is counted and fetched again.
+- Because of the space check, ``pf_ready`` must be low only while ``pf_in_reset`` is high. The stop comes two cycles after the first refused word, and the words offered in those cycles are refused too, so no later word of the frame can follow the refused one into the FIFO.
+- A restart must keep ``pf_in_reset`` high, and ``pf_ready`` low, for at least three cycles. cdc_frame_fifo keeps its write port closed until the restart handshake has ended (:doc:`crossings_lib`, section "Obligations at a restart"), and ``cdc_restart`` holds it for four settle cycles after the last handshake activity, so a restart lasts at least five cycles. With three cycles no stop can fall between the acceptance of a last word and its dequeue, and every word offered before a stop takes effect is refused.
+
+The room check is also held off in the cycle after the copy shows ``pf_in_reset`` or a refused word.
+
+Every read word is checked for even parity per byte and counted in ``cnt_parity_err``. A data word with an error is passed on, and the far end's FCS check discards the frame. A header with an error is counted and fetched again, at most four fetches in all (see "Header retries").
 
 Header check
 ~~~~~~~~~~~~
@@ -235,6 +269,48 @@ The lists take a frame's cells from the frame cell table and never from its head
 A header that fails the check drops its frame. The frame is read like any other, so its cells are walked and its next head is read as usual, but none of its words reach the prefetch FIFO and it needs no room there. The walk ends at the first word of the frame's last cell (word 1 for a one-cell frame), and the frame is dequeued when that word returns. Its cells go back to the free list, ``cnt_header_drop`` of its link counts it, and ``cnt_deq_frames`` does not.
 
 A word merged with another on the bus (both drivers on at once, see "SRAM interface" below) often has good parity. A merge with a data word almost always sets a bit outside the header's own and fails the check. A corrupted header that keeps its identity bits and its cell count passes with a wrong length. Only the frame's own cells are read then, and the far end's FCS check discards the frame.
+
+Header retries
+~~~~~~~~~~~~~~
+
+A header read with a parity error may come from a fault on the bus, which a second read does not repeat, or from a stuck SRAM bit in word 0 of the frame's first cell, which every read repeats. Before this rule a stuck bit made the read side fetch the header for ever, so the queue stood still, its link filled up to its limit and from then on every new frame of the link was dropped. The number of fetches is therefore bounded.
+
+- A frame's header is fetched at most four times. Each fetch whose word has a parity error in any byte is counted in ``cnt_parity_err`` (``QM_PARITY_ERRORS``, register 0x0011 of :doc:`interface`).
+- A fetch with good parity ends the retries, and the header check decides as for any header.
+- If the fourth fetch has a parity error as well, the frame is dropped exactly as a frame whose header fails the header check. It is counted once in ``cnt_header_drop`` of its link (``QUEUE_HEADER_DROPS``, per-link offset 0x27 of :doc:`interface`) and not in ``cnt_deq_frames``. ``QM_PARITY_ERRORS`` has counted its four fetches, and any data word of the walk below with an error too.
+- The count belongs to the frame at the head. It starts at zero for every frame, after a unit reset and after the previous frame of the queue has left.
+
+The dropped frame's cells come from the frame cell table entry at the head cell, never from the header. The read side walks them through the NPT like a transfer, reading word 1 of a one-cell frame, or every data word up to word 0 of the last cell of a longer frame, so w = 1 or w = 128 (c - 1) reads for a frame of c cells. None of these words reaches the prefetch FIFO, and the walk needs no room there. A restart of the queue's prefetch FIFO stops the walk and repeats it from the start once the FIFO is back, as for any transfer. The frame is dequeued three cycles after its last walk word has reached the unit's input register. Its cells are appended to the free list, ``cnt_cells_used`` of its link falls by c and ``QM_FREE_CELLS`` rises by c.
+
+The next frame of the queue becomes the head at the dequeue, from the next-head register as for any frame, and its header is fetched from the second cycle after the dequeue, with four fetches of its own. Every other frame of the queue stays in order, and no other queue is held.
+
+The bad cell goes back into the free list and is used again once every cell ahead of it there has been handed out. When it is a first cell again, that frame is dropped in the same way. When it is a later cell of a frame, its word 0 is a data word with a parity error, which is passed on and counted, and the far end's FCS check discards the frame. A stuck bit in word 0 therefore costs at most one frame each time its cell is used.
+
+The queue stands still from the first fetch until the dequeue. With the read side otherwise idle, no write pending and the frame's prefetch FIFO out of reset, the cycles counted from the first fetch are exact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0, 8, 16, 24
+     - header fetches (read slot granted), each with a parity error
+   * - 31
+     - the frame is ready and marked dropped
+   * - 33
+     - the walk starts (descriptor slot, nothing written)
+   * - 33 + w + 9
+     - dequeue, 43 for a one-cell frame and 298 for a frame of 1522 bytes (3 cells)
+   * - 33 + w + 10
+     - ``cnt_header_drop`` shows the frame
+   * - 33 + w + 11
+     - first header fetch of the next frame of the queue
+
+At 83.333 MHz that is 0.52 us for a one-cell frame and 3.6 us for 3 cells. A frame with a good header is ready 7 cycles after its fetch, so the retries alone add 24 cycles. Under load the figures are bounds.
+
+- Each further fetch is requested 8 cycles after the previous one was granted and granted within 9 more, as long as no other queue is fetching a header again. Five other queues can fetch first, by queue number, and writes take at most three of every eight slots. The frame is therefore ready at most 58 cycles after its first fetch.
+- The walk then starts as any frame does (after the transfer in progress, in its link's round-robin turn, express ahead of bulk).
+- The walk's w reads get at least five of every eight slots, behind at most five header fetches, so they take at most 8 (w + 5) / 5 cycles, rounded up, and the dequeue follows 9 cycles after the last of them.
 
 Bypasses and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -313,7 +389,7 @@ Writes need 18 of 48.15 cycles, 2.99 of every 8, against the 3 they are guarante
 Limits and pause
 ----------------
 
-The cells a link holds (``cnt_cells_used``) count up at every allocation and down when a partial frame is returned or, two cycles after its commit, when a frame has been sent or dropped. ``pause_req`` of a link is set when that count is at or above ``xoff_cells`` and cleared when it is at or below ``xon_cells``.
+The cells a link holds (``cnt_cells_used``) count up at every allocation and down when a partial frame is returned or, three cycles after its commit, when a frame has been sent or dropped. ``pause_req`` of a link is set when that count is at or above ``xoff_cells`` and cleared when it is at or below ``xon_cells``.
 
 The headroom above XOFF covers the time from the decision to the partner stopping. That is at most one of our frames in progress, the pause frame, one partner frame and the partner's reaction, about 26 us, or 3.25 KB at 1 Gb/s. Minimum frames take one cell each and 84 bytes of line time with preamble and gap, so 26 us brings at most 39 frames and 39 cells. The limit must be at least XOFF + 39 cells, and we keep 128.
 
@@ -336,7 +412,7 @@ Reset
 
 A clk_q reset empties every list and makes every cell free. Frames queued in the SRAM are lost. The loss shows only as the difference between enqueued and dequeued frames in counter readings taken before the reset, because the counters restart at zero. The top level raises a flush of all three links on a clk_q reset, since the frame being sent on each link loses its source.
 
-While rst is asserted rx_ready and pf_valid are low. A word offered in the first cycle after reset is taken in the second, once the write side has chosen its link. Ready cells are there from reset.
+While rst is asserted rx_ready and pf_valid are low. A word offered in the first cycle after reset is taken by the RX stage in the third, when rx_ready first rises, and by the write side after that. Ready cells are there from reset.
 
 A flush of a link does not touch its queues. Frames queued in the SRAM are kept, and a frame that was partly written into a restarting prefetch FIFO is sent again.
 
@@ -408,10 +484,30 @@ What the model leaves out
 - One write context stands for the three links. The list logic sees at most one write-side request a cycle in either case, and the contexts of different links hold different cells.
 - The RTL sends the write side's link, enqueue and free requests to the lists one cycle after the word. The model makes them in the cycle of the word. The delay only moves these requests later, and every later use of a link (a chain read, a pop) comes at least two cycles after it.
 - SRAM words and timing. A transfer moves to its next cell as soon as the chain read allows, a header arrives in the cycle its queue gets a frame, the return pipeline has a free delay, and any queue with a header may start (a superset of the round robin). The lists see a transfer only at the start of a cell, so the time spent inside a cell does not matter to them.
-- A pop may be held back in any cycle, which covers the RTL rule that a possible chain read keeps the read port.
-- At most one prefetch FIFO restart a cycle, frames of three cells or more, limits other than 3 cells and more than 4 cells. The pause logic, counters, parity and header retry are not modelled.
-- The header check and the frame cell table. A frame dropped for a bad header is a transfer whose words are thrown away, which the model covers, because the lists see it as any other transfer.
-- The registered stop and the registered dequeue. They only move a stop and a dequeue one cycle later, which the free delay of the return pipeline covers.
+- A pop may be held back in any cycle, which covers the RTL rule that a chain read presented in the cycle keeps the read port.
+- At most one prefetch FIFO restart a cycle, frames of three cells or more, limits other than 3 cells and more than 4 cells. The pause logic, counters and parity are not modelled.
+- The header check, the frame cell table and the header retries. A frame dropped for a bad header is a transfer whose words are thrown away, and the lists see it as any other transfer. The next section says what the model must add to cover them.
+- The registered chain requests, stop and dequeue. The RTL presents a chain read one cycle after its decision and stops or dequeues two cycles after the prefetch FIFO shows the cause. These delays only move requests to the lists later, which the free delay of the return pipeline covers, and the lists act on a request in the cycle it arrives, as in the model.
+
+Header path to be added to the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model does not yet contain the header check, the frame cell table or the retry bound. To cover them it must add the following, cycle by cycle as the rest of the model.
+
+- A frame cell table, one entry per cell. The enqueue writes the frame's cell count at its first cell in the cycle of the enqueue. Entries never written are undefined, and any use of one is an error.
+- Per queue, a header state (none, fetching, ready, ready to drop) and a fetch count from 0 to FETCHES - 1. The RTL has FETCHES = 4. The model may use a smaller value if the state space needs it, as long as the value is stated, because the lists see only that the count ends.
+- A header fetch of the head frame. Its result is chosen freely among good, good but failing the check, and a parity error. A parity error below the bound returns the queue to "none" with the count raised by one. A parity error at the bound, or a failed check, makes the frame one to drop. The cell count is taken from the table at the head cell in either case, and the header word has no other effect on the lists.
+- A frame to drop is walked as a transfer, with its chain reads and its next-head register, writes nothing to the prefetch FIFO and needs no room. A prefetch FIFO restart stops the walk as it stops a transfer.
+- The fetch count returns to zero when a fetch ends the retries (good parity, or the last fetch) and at reset, so it always belongs to the head frame.
+
+Beyond the present checks, which must hold with dropped frames as transfers, the model must check:
+
+- table: at every queued frame's first cell the entry equals the frame's cell count, and every dequeue, sent or dropped, frees exactly that many cells
+- bound: the fetch count stays below FETCHES, and it belongs to the head frame (the head cannot change while the count is above zero)
+- stuck bit: with one cell whose every header fetch returns a parity error, a state with all queues empty is still reachable from every state
+- order: the frame after a dropped one is the next transfer of its queue, and no other frame is lost or repeated
+
+The model with the bound removed (every parity error returning the queue to "none") must fail the stuck-bit check, which becomes a further entry of ``make qm-model-bugs``.
 
 Verification
 ------------
@@ -420,7 +516,7 @@ The unit testbench (``tb/qm/tb_queue_manager.sv``, ``make qm-test``) runs the un
 
 - the drop rule against its own count of cells held, and that no link ever holds more than its limit
 - ``pause_req`` against the thresholds, one cycle after the count
-- rx_release with every last word taken, and no port active in reset
+- rx_release in the cycle after every last word taken and in no other cycle, and no port active in reset
 - no write into a full prefetch FIFO, and no frame finished before its next head is known
 - the counters at the end against its own counts, with every cell free
 - parity errors counted against those injected (one parity bit flipped on 3% of read words)
@@ -465,7 +561,7 @@ The RX input stage has its own testbench (``tb/qm/tb_qm_rx_stage.sv``, ``make qm
 - no more than two words are held
 - in_reset is never high with valid, and it is never shown once a word of the current FIFO life has been handed on, except in reset
 - after a restart, in_reset is shown before the first word of the new FIFO life is taken or handed on, and at most three cycles after the stage has emptied
-- fifo_release is high exactly in the cycles that take a last word
+- fifo_release is high exactly in the cycles after those that take a last word
 - fifo_ready and valid are low and in_reset is high while rst is asserted
 - valid, data, in_reset and fifo_ready keep their value from just after the edge to just before the next one while the other inputs change, so they come from flops
 - a word is taken and one is handed on in every cycle once the source has shown a word and ready has been high for eight cycles
@@ -491,7 +587,7 @@ Words held at a unit reset are the only ones it lets go missing. The bounds of t
 Results
 -------
 
-All runs below are of the final RTL and model.
+All runs below are of the final RTL, apart from the model, which was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -499,44 +595,112 @@ All runs below are of the final RTL and model.
    * - Run
      - Result
    * - ``make qm-model``
-     - not run again. The model and the list pipeline it covers are unchanged since the last run (no error, 618,354 states, 125 s).
+     - not run again. The lists are unchanged, and the model does not yet contain the header path.
    * - ``make qm-model-bugs``
-     - not run again (6 of 6 removed bypasses or stalls gave a counterexample)
+     - not run again (6 of 6 removed bypasses or stalls gave a counterexample on the earlier RTL)
    * - ``make qm-test``
      - 9 passed, 0 failed, and the RX stage testbench 8 passed, 0 failed
    * - ``make qm-mutant``
-     - 7 of 7 planted faults caught. ``same_cycle`` and ``pop_landing`` by a frame compare error, ``snoop_held``, ``snoop_in_flight`` and ``done_landing`` by a queue that does not drain (the header check then drops the frames behind the stale head), ``pop_stall`` by a hang to the time-out and ``header_check`` by a frame written whose header was read back bad.
+     - 7 of 7 planted faults caught. ``same_cycle`` and ``pop_landing`` by a frame compare error, ``snoop_held``, ``snoop_in_flight`` and ``done_landing`` by a frame dropped without a bad header and a queue that does not drain, ``pop_stall`` by a hang to the time-out and ``header_check`` by a frame written whose header was read back bad.
+   * - ``make qm-stage-mutant``
+     - 17 of 17 planted faults caught, each by the check it is aimed at. The edits were made again for the stage's two entries used in turn.
    * - ``make qm-lint``
-     - Verilator ``-Wall`` clean, Icarus elaborates with seven notes on always_comb sensitivity
-   * - ``make qm-synth`` and three more seeds, ``make qm-rx-synth`` with eight seeds
+     - Verilator ``-Wall`` clean, Icarus elaborates with seven notes on always_comb sensitivity. ``make lint`` of the whole design is clean too.
+   * - ``make qm-synth``, seeds 1 to 6
      - see below
 
-In ``short_frames`` the SRAM was busy in 74.5% of the cycles (157,048 writes and 157,048 reads in 421,358 cycles) and the largest RX FIFO backlog was 17 words, which matches the budget. The ``fill`` case ran 1,622 cycles in the two-cell pop stall and 3 in the landing-write stall. The ``next_head`` sweep reached 6 same-cycle enqueues and dequeues, 10 in-flight snoops, 86 held snoops and 3 dequeues with a landing write. In ``headers`` 209 corrupted headers had to be caught (20 merged, 189 with two bits flipped), 176 frames were dropped (the rest were lost with the unit resets of the case), 199 merged headers had bad parity, and 60 corruptions were not made because the check would let them through.
+In ``short_frames`` the SRAM was busy in 74.5% of the cycles (157,048 writes and 157,048 reads in 421,358 cycles) and the largest RX FIFO backlog was 17 words, which matches the budget. The ``fill`` case ran 1,408 cycles in the two-cell pop stall and 3 in the landing-write stall. The ``next_head`` sweep reached 2 same-cycle enqueues and dequeues, 7 in-flight snoops, 85 held snoops and 7 dequeues with a landing write. In ``headers`` 203 corrupted headers had to be caught (19 merged, 184 with two bits flipped), 174 frames were dropped (the rest were lost with the unit resets of the case), 232 merged headers had bad parity, and 64 corruptions were not made because the check would let them through. No frame was dropped for four failed fetches, which the testbench would have failed as a drop without a bad header.
 
-.. list-table:: Out of context, yosys synth_ecp5 and nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 111
+The header retries were also run once outside the cases, with a copy of the testbench that flips a parity bit of every header read from one cell, so the cell behaves as one with a stuck bit in word 0. That copy is not part of ``make qm-test``. In each run the frame whose first cell it was had its header fetched four times, 8 cycles apart, was walked and dropped, and the run passed its end checks (counters, 8,191 free cells). Two of the runs matched the timeline of "Header retries":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Frame
+     - Fetches (cycle)
+     - Walk start
+     - Dequeue
+   * - 64-byte frames at 2% of the line rate
+     - 1 cell
+     - 61, 69, 77, 85
+     - 105 (a transfer in progress)
+     - 115, walk start + w + 9
+   * - ``basic`` traffic
+     - 3 cells
+     - 1864, 1872, 1880, 1888
+     - 1897 (fourth fetch + 9)
+     - 2316 (under load)
+   * - 1400 to 1522 bytes at 1% of the line rate
+     - 3 cells
+     - 1143, 1151, 1159, 1167
+     - 1803 (transfers of other queues)
+     - 2068, walk start + w + 9
+
+The last of these runs then stopped at the testbench's time-out with every queue empty, because at 1% of the line rate it had generated only 204 of its 300 frames per link.
+
+.. list-table:: Out of context: yosys synth_ecp5 -nowidelut, nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 --freq 111
    :header-rows: 1
 
    * - Figure
      - Result
      - Budget
    * - LUT4 (logic and carry)
-     - 4,590 (3,362 and 1,228), 4,880 TRELLIS_COMB after packing
+     - 4,317 (3,045 and 636 CCU2C), 4,785 TRELLIS_COMB after packing
      - 5,000
    * - flip-flops
-     - 2,561
+     - 2,637
      -
    * - DP16KD
      - 9
      - 14
-   * - Fmax, seeds 1 to 4
-     - 120.1, 116.0, 120.1 and 121.2 MHz
-     - 111 MHz
 
-The NPT could fit six DP16KD as 2K x 9 and 4K x 4 blocks. We tried that, and the four-way output mux it puts behind the EBRs left two of four seeds at 108 and 109 MHz, so the table stays in seven blocks.
+.. list-table:: clk_q Fmax out of context, same flow
+   :header-rows: 1
 
-The unit alone does not see the paths that come in from its neighbours, because the out-of-context flow does not time its ports. ``make qm-rx-synth`` therefore times it with its three RX FIFOs and six prefetch FIFOs, all reset from copies of one clk_q reset as in the top level (``tb/qm/ooc_qm_rx.sv``), and fails below 111 MHz on clk_q. ``QM_RX_SEED`` picks the seed.
+   * - Seed
+     - Earlier RTL (MHz)
+     - Final RTL (MHz)
+     - Worst path of the final RTL
+   * - 1
+     - 92.6
+     - 111.4
+     - an RX stage entry through the write grant into the write side's free request, 8.98 ns, 1.65 ns logic
+   * - 2
+     - 87.8
+     - 110.8
+     - the write side's link choice through the grant into the link's cell count, 9.02 ns, 1.84 ns logic
+   * - 3
+     - 87.8
+     - 116.6
+     - the SRAM input register through the parity and header check into the read side's queue state, 8.57 ns, 1.48 ns logic
+   * - 4
+     - not run
+     - 101.4
+     - the link choice through the grant into the cell count, 9.86 ns
+   * - 5
+     - not run
+     - 114.2
+     - not recorded
+   * - 6
+     - not run
+     - 104.6
+     - the link choice through the grant into the cell count, 9.56 ns
 
-.. list-table:: clk_q Fmax with the RX and prefetch FIFOs, seeds 1 to 8
+Seeds 1, 3 and 5 reach 111 MHz. The earlier figures of this unit (120.1 to 121.2 MHz) were made with nextpnr's default placer and with wide LUTs, so they cannot be compared with these. On the earlier RTL with this flow the worst paths ran from the read side's drop and dequeue state into the pop decision and the read and write requests, like the path that limited clk_q in the full device (run record of full-device runs 9 to 11). On the final RTL every failing path runs through the write grant, which depends on the chosen link's request (no ready cell, a free request pending) and fans out to the RX stages, the cell counts and the SRAM command. We tried applying a link's own cell steps to its count one cycle late (the limit check adding the pending step), which gave 111.4, 101.3, 116.1, 114.1, 97.4 and 97.4 MHz on seeds 1 to 6, no better overall, and did not keep it. The next step would be a write request taken from registers.
+
+Steps that brought the unit from 88 to 111 MHz, in the order made:
+
+- chain requests from registers, prefetch inputs into flops, per-queue pf_valid and pf_commit flops, a registered and decoded dequeue
+- the read side's slot request and the write-slot flag from flops
+- the RX stage's entries written in turn instead of a main and a skid register, so the write side's ready no longer enables 72 data flops
+- the write side's SRAM address and data worked out before the grant, its cell count picked by and-or after the adders, frame lengths per link ahead of the link choice, counter events registered
+
+The NPT could fit six DP16KD as 2K x 9 and 4K x 4 blocks. We tried that on the earlier RTL, and the four-way output mux it puts behind the EBRs left two of four seeds at 108 and 109 MHz, so the table stays in seven blocks.
+
+The unit alone does not see the paths that come in from its neighbours, because the out-of-context flow does not time its ports. ``make qm-rx-synth`` therefore times it with its three RX FIFOs and six prefetch FIFOs, all reset from copies of one clk_q reset as in the top level (``tb/qm/ooc_qm_rx.sv``), and fails below 111 MHz on clk_q. ``QM_RX_SEED`` picks the seed. It now uses the same flow as ``make qm-synth``. On the final RTL it gives 109.0, 103.2 and 103.4 MHz on seeds 1 to 3, so it fails. Every worst path lies inside the queue manager and runs through the write grant or the read side's next transfer state (seed 1: an RX stage register through the grant and a free request into the cell count and ``pause_req``, 9.17 ns with 1.84 ns of logic). None crosses a port between the unit and a FIFO. Seeds 4 to 8 were not run.
+
+.. list-table:: clk_q Fmax with the RX and prefetch FIFOs, earlier RTL and flow (default placer, wide LUTs), seeds 1 to 8
    :header-rows: 1
 
    * - RTL
@@ -545,10 +709,14 @@ The unit alone does not see the paths that come in from its neighbours, because 
      - 99.1, 105.3, 103.1, 102.7, 99.4, 102.7, 107.5, 98.0
    * - write port from flops alone, stop and dequeue as before
      - 105.3, 99.9, 104.9, 104.2 (seeds 1 to 4)
-   * - final, stop and dequeue registered as well
+   * - stop and dequeue registered as well
      - 109.9, 112.3, 110.4, 106.8, 114.4, 113.3, 114.6, 114.7
 
-In the first row the worst path of seeds 3 and 4 ran from a link's reset copy through the prefetch FIFO's port and the read side's stop into the next-head registers. In the second row that of seeds 1, 3 and 4 ran from the FIFO's ``wr_space`` flop through the stop into the chain read and the NPT address. In the final RTL no path from a prefetch FIFO port reaches past a register, and the worst paths are inside the read side and the RX FIFOs' read side, three quarters routing. Five of eight seeds reach 111 MHz.
+In the first row the worst path of seeds 3 and 4 ran from a link's reset copy through the prefetch FIFO's port and the read side's stop into the next-head registers. In the second row that of seeds 1, 3 and 4 ran from the FIFO's ``wr_space`` flop through the stop into the chain read and the NPT address. In the third, no path from a prefetch FIFO port reached past a register.
+
+Whole-design synthesis (``make synth``) of this RTL passes with 32,903 LUT4, 6,056 CCU2C, 27,521 flip-flops and 69 DP16KD (full-device run 10: 32,927, 6,040, 27,445 and 69). No full-device place and route has been run with it.
+
+In the top-level testbench the scenarios ``header_corruption``, ``stalls`` and ``R8`` (65-byte frames at 90% load) pass with this RTL. In ``header_corruption`` one header read was corrupted, the frame was dropped and counted on link 0 alone (header drops 1, 0, 0), ``QM_FREE_CELLS`` read 8191 after the drain and 45 of 45 checks passed. ``R8`` delivered 1317, 1324 and 1319 frames intact, none missing. The other top-level scenarios were not run.
 
 Faults found on the way
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,10 +732,11 @@ One fault of the testbench was found too. It took a frame as enqueued when its l
 Open points
 ~~~~~~~~~~~
 
-- A header with a persistent parity error (a stuck SRAM bit in word 0 of a cell) is fetched again for ever and stops its queue. Only errors on the bus are covered.
+- The header retries have no testbench case yet. The unit testbench makes parity errors at random, one read at a time, so no present case drops a frame for four failed fetches, and the runs with a stuck cell under "Results" used a copy of the testbench outside ``make qm-test``. The pipeline model does not contain the header path (see "Header path to be added to the model").
 - A corrupted header that keeps its first cell, link, class, free bits and cell count is taken with a wrong length. The frame's own words are then sent wrong and the far end's FCS check discards it. The testbench does not make such corruptions and counts them only.
 - Frames longer than 2047 bytes are not handled, because the length field has 11 bits.
-- The counters have no clear, and ``cnt_cells_used`` lags a sent frame by two cycles.
+- The counters have no clear, ``cnt_cells_used`` lags a sent frame by three cycles, and the event counters lag by one cycle.
 - The free list hands out a released cell only after every cell ahead of it, and 8191 cells are usable. ``QM_FREE_CELLS`` reads 8191 after reset (:doc:`interface`).
-- With the FIFOs, three of eight seeds stay below 111 MHz (106.8 to 110.4 MHz), and no run of the whole hub has been made since the registered stop and dequeue.
+- Out of context three of six seeds stay below 111 MHz (101.4 to 110.8 MHz), and with the FIFOs seeds 1 to 3 reach 103.2 to 109.0 MHz. The limit is the write grant inside the unit, not a boundary. No full-device place and route has been run since the registered stop and dequeue.
+- The boundary rule of "Unit boundary" was checked by reading the RTL and the unit's ports, not by a tool.
 - The testbench has not been run under Icarus, and line coverage has not been measured.

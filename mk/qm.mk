@@ -133,39 +133,39 @@ qm-stage-mutant:
 		dir=$(QM_BUILD)/stage_mutant_$$mutant; rm -rf $$dir; mkdir -p $$dir; \
 		file=$$dir/qm_rx_stage.sv; cp $(STAGE_RTL) $$file; sim=verilator; \
 		case $$mutant in \
-			held_in_reset)   sed -i 's/in_reset   <= restart \&\& !valid_next \&\& /in_reset   <= restart \&\& /' $$file; \
+			held_in_reset)   sed -i 's/assign in_reset_next = restart \&\& held_next == 2.d0;/assign in_reset_next = restart;/' $$file; \
 			                 cases=stage_restarts; check='in_reset with valid' ;; \
-			no_wait)         sed -i 's/ \&\& !in_reset \&\& !pending;/ \&\& !in_reset;/' $$file; \
+			no_wait)         sed -i 's/ \&\& !in_reset_next \&\& !pending_next;/ \&\& !in_reset_next;/' $$file; \
 			                 cases=stage_restarts; check='taken before in_reset was shown' ;; \
-			no_pending)      sed -i 's/pending    <= restart \&\& (valid_next || skid_valid_next);/pending    <= 1'"'"'b0;/' $$file; \
+			no_pending)      sed -i 's/assign pending_next  = restart \&\& held_next != 2.d0;/assign pending_next  = 1'"'"'b0;/' $$file; \
 			                 cases=stage_restarts; check='handed on, in_reset last shown' ;; \
-			late_in_reset)   sed -i 's/assign restart = fifo_in_reset || pending;/assign restart = pending;/' $$file; \
+			late_in_reset)   sed -i 's/assign restart       = fifo_in_reset || pending;/assign restart       = pending;/' $$file; \
 			                 cases=stage_restarts; check='in_reset not shown within' ;; \
-			idle_in_reset)   sed -i 's/in_reset   <= restart \&\&/in_reset   <= (restart || pop) \&\&/' $$file; \
+			idle_in_reset)   sed -i 's/assign in_reset_next = restart \&\&/assign in_reset_next = (restart || pop) \&\&/' $$file; \
 			                 cases=stage_random; check='in_reset shown with no restart' ;; \
-			release_any)     sed -i 's/assign fifo_release = push \&\& fifo_data\[35\];/assign fifo_release = push;/' $$file; \
+			release_any)     sed -i 's/fifo_release <= push \&\& fifo_data\[35\];/fifo_release <= push;/' $$file; \
 			                 cases=stage_steady; check='fifo_release' ;; \
-			release_untaken) sed -i 's/assign fifo_release = push \&\&/assign fifo_release = fifo_valid \&\&/' $$file; \
+			release_untaken) sed -i 's/fifo_release <= push \&\&/fifo_release <= fifo_valid \&\&/' $$file; \
 			                 cases=stage_random; check='fifo_release' ;; \
 			reset_in_reset)  sed -i 's/in_reset   <= 1'"'"'b1;/in_reset   <= 1'"'"'b0;/' $$file; \
 			                 cases=stage_steady; check='in_reset not shown in rst' ;; \
 			reset_valid)     sed -i 's/valid      <= 1'"'"'b0;/valid      <= 1'"'"'b1;/' $$file; \
 			                 cases=stage_resets; check='valid not low in rst' ;; \
-			ready_in_reset)  sed -i 's/assign fifo_ready = !closed \&\& !skid_valid \&\& !in_reset \&\& /assign fifo_ready = !skid_valid \&\& /' $$file; \
+			ready_in_reset)  sed -i 's/fifo_ready <= 1'"'"'b0;/fifo_ready <= 1'"'"'b1;/' $$file; \
 			                 cases=stage_resets; check='fifo_ready not low in rst' ;; \
-			comb_ready)      sed -i 's/ \&\& !in_reset \&\& !pending;/ \&\& !in_reset \&\& !pending \&\& !fifo_in_reset;/' $$file; \
+			comb_ready)      sed -i -e 's/fifo_ready <= /ready_flop <= /g' -e 's/^    logic        pending; /    logic        ready_flop;\n    assign fifo_ready = ready_flop \&\& !fifo_in_reset;\n    logic        pending; /' $$file; \
 			                 cases=stage_restarts; check='outputs moved inside the cycle' ;; \
-			stuck_empty)     sed -i 's/assign advance    = pop || !valid;/assign advance    = pop;/' $$file; \
+			stuck_empty)     sed -i 's/valid      <= held_next != 2.d0;/valid      <= held_next == 2'"'"'d2;/' $$file; \
 			                 cases=stage_random; check='words held and valid low' ;; \
-			phantom)         sed -i 's/valid_next      = skid_valid || push;/valid_next      = 1'"'"'b1;/' $$file; \
+			phantom)         sed -i 's/valid      <= held_next != 2.d0;/valid      <= 1'"'"'b1;/' $$file; \
 			                 cases=stage_random; check='valid with no word held' ;; \
-			skid_lost)       sed -i 's/data <= skid_valid ? skid_data : fifo_data;/data <= fifo_data;/' $$file; \
+			skid_lost)       sed -i 's/tail       <= tail ^ push;/tail       <= 1'"'"'b0;/' $$file; \
 			                 cases=stage_random; check='expected' ;; \
-			overrun)         sed -i 's/assign fifo_ready = !closed \&\& !skid_valid \&\&/assign fifo_ready = !closed \&\&/' $$file; \
+			overrun)         sed -i 's/fifo_ready <= !closed \&\& held_next != 2.d2 \&\&/fifo_ready <= !closed \&\&/' $$file; \
 			                 cases=stage_random; check='words held in a two-entry stage' ;; \
-			half_rate)       sed -i 's/assign fifo_ready = !closed \&\& !skid_valid \&\&/assign fifo_ready = !closed \&\& !valid \&\&/' $$file; \
+			half_rate)       sed -i 's/fifo_ready <= !closed \&\& held_next != 2.d2 \&\&/fifo_ready <= !closed \&\& held_next == 2'"'"'d0 \&\&/' $$file; \
 			                 cases=stage_steady; check='steady flow' ;; \
-			unknown)         sed -i 's/data <= skid_valid ? skid_data : fifo_data;/data <= skid_data;/' $$file; \
+			unknown)         sed -i 's/assign data      = entry\[head\];/assign data      = entry[tail];/' $$file; \
 			                 cases=stage_steady; check='unknown output'; sim=icarus ;; \
 		esac; \
 		if cmp -s $$file $(STAGE_RTL); then \
@@ -234,11 +234,24 @@ qm-mutant:
 	test $$failed -eq 0
 
 # OUT OF CONTEXT
-qm-synth: $(QM_RTL)
+# The run fails below QM_MHZ on clk_q. QM_SEED picks the placer seed, so seeds can run side by side.
+QM_MHZ  ?= 111
+QM_SEED ?= 1
+
+$(QM_BUILD)/synth/queue_manager.json: $(QM_RTL) mk/qm.mk
 	@mkdir -p $(QM_BUILD)/synth
-	yosys -q -l $(QM_BUILD)/synth/yosys.log -p "read_slang $(QM_RTL) --top queue_manager; synth_ecp5 -top queue_manager -json $(QM_BUILD)/synth/queue_manager.json; tee -o $(QM_BUILD)/synth/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(QM_BUILD)/synth/queue_manager.json \
-		--freq 111 --seed 1 --report $(QM_BUILD)/synth/report.json --log $(QM_BUILD)/synth/nextpnr.log
+	yosys -q -l $(QM_BUILD)/synth/yosys.log -p "read_slang $(QM_RTL) --top queue_manager; \
+		synth_ecp5 -nowidelut -top queue_manager -json $@.tmp; tee -o $(QM_BUILD)/synth/stat.txt stat"
+	mv $@.tmp $@
+
+qm-synth: $(QM_BUILD)/synth/queue_manager.json
+	rm -f $(QM_BUILD)/synth/report_$(QM_SEED).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 \
+		--json $(QM_BUILD)/synth/queue_manager.json --freq $(QM_MHZ) --seed $(QM_SEED) --timing-allow-fail \
+		--report $(QM_BUILD)/synth/report_$(QM_SEED).json --log $(QM_BUILD)/synth/nextpnr_$(QM_SEED).log > /dev/null 2>&1
+	jq -e -r --argjson limit $(QM_MHZ) \
+		'"clk \(.fmax | to_entries[0].value.achieved * 10 | floor / 10) MHz, seed $(QM_SEED)", (.fmax | to_entries[0].value.achieved >= $$limit)' \
+		$(QM_BUILD)/synth/report_$(QM_SEED).json
 
 # The loop between the RX FIFOs' read side and the write side's link choice, and the path from
 # a prefetch FIFO's write port into the read side, only show with the FIFOs, so the queue manager
@@ -252,13 +265,13 @@ QM_RX_SEED ?= 1
 $(QM_BUILD)/rx_synth/ooc_qm_rx.json: $(QM_RTL) $(QM_RX_OOC) mk/qm.mk
 	@mkdir -p $(QM_BUILD)/rx_synth
 	yosys -q -l $(QM_BUILD)/rx_synth/yosys.log -p "read_slang $(QM_RTL) $(QM_RX_OOC) --top ooc_qm_rx; \
-		synth_ecp5 -top ooc_qm_rx -json $@.tmp; tee -o $(QM_BUILD)/rx_synth/stat.txt stat"
+		synth_ecp5 -nowidelut -top ooc_qm_rx -json $@.tmp; tee -o $(QM_BUILD)/rx_synth/stat.txt stat"
 	mv $@.tmp $@
 
 qm-rx-synth: $(QM_BUILD)/rx_synth/ooc_qm_rx.json
 	rm -f $(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(QM_BUILD)/rx_synth/ooc_qm_rx.json \
-		--freq 111 --seed $(QM_RX_SEED) --timing-allow-fail --report $(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json \
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 \
+		--json $(QM_BUILD)/rx_synth/ooc_qm_rx.json --freq 111 --seed $(QM_RX_SEED) --timing-allow-fail --report $(QM_BUILD)/rx_synth/report_$(QM_RX_SEED).json \
 		--log $(QM_BUILD)/rx_synth/nextpnr_$(QM_RX_SEED).log > /dev/null 2>&1
 	jq -e -r --argjson limit $(QM_RX_MHZ) \
 		'"clk_q \(.fmax.clk_q.achieved * 10 | floor / 10) MHz, seed $(QM_RX_SEED)", (.fmax.clk_q.achieved >= $$limit)' \

@@ -27,8 +27,7 @@ module qm_lists #(
     // read side
     output logic [QUEUES-1:0]                    nonempty,
     output logic [QUEUES-1:0][CELL_BITS-1:0]     head,
-    input  logic                                 chain_valid,
-    input  logic                                 chain_possible,
+    input  logic                                 chain_valid,     // from registers
     input  logic                                 chain_last,      // last cell of its frame
     input  logic [QUEUE_BITS-1:0]                chain_queue,
     input  logic [CELL_BITS-1:0]                 chain_cell,
@@ -36,7 +35,7 @@ module qm_lists #(
     output logic [QUEUE_BITS-1:0]                next_queue,
     output logic [CELL_BITS-1:0]                 next_cell,
     input  logic                                 deq_valid,
-    input  logic [QUEUE_BITS-1:0]                deq_queue,
+    input  logic [QUEUES-1:0]                    deq_hit,         // deq_valid decoded by queue, from registers
     input  logic [CELL_BITS-1:0]                 deq_first,
     input  logic [CELL_BITS-1:0]                 deq_last,
     input  logic [2:0]                           deq_cells,
@@ -141,9 +140,10 @@ module qm_lists #(
     assign fresh_done = fresh[CELL_BITS];
     assign pop_return = tag_2 == TAG_POP;
     assign fresh_push = !fresh_done && ready_count != 2'd2;
-    // No pop while the write that links the free head is landing.
+    // A chain read takes the read port first. No pop while the write that links the free head
+    // is landing.
     assign pop_issue  = fresh_done && !pop_busy && free_count >= FREE_BITS'(2)
-                        && ready_count != 2'd2 && !chain_possible
+                        && ready_count != 2'd2 && !chain_valid
                         && !(land_we && land_wa == free_head);
 
     // FREE REQUEST CHOICE
@@ -162,7 +162,7 @@ module qm_lists #(
     // frame arriving as the last one leaves becomes the head directly.
     logic enq_empty;
 
-    assign enq_empty = empty_q[enq_queue] || (single_q[enq_queue] && deq_valid && deq_queue == enq_queue);
+    assign enq_empty = empty_q[enq_queue] || (single_q[enq_queue] && deq_hit[enq_queue]);
 
     // NPT PORTS
     always_comb begin
@@ -224,7 +224,7 @@ module qm_lists #(
             for (int q = 0; q < QUEUES; q++) begin
                 logic enq_here, deq_here;
                 enq_here = enq_valid && enq_queue == QUEUE_BITS'(q);
-                deq_here = deq_valid && deq_queue == QUEUE_BITS'(q);
+                deq_here = deq_hit[q];
 
                 // the register does not hold a write landing in this cycle yet
                 if (enq_here && enq_empty)
@@ -265,7 +265,7 @@ module qm_lists #(
                 logic hit;
                 hit = land_we && land_wa == nh_addr[q];
 
-                if ((deq_valid && deq_queue == QUEUE_BITS'(q)) || stop[q]) begin
+                if (deq_hit[q] || stop[q]) begin
                     nh_state[q]  <= NH_IDLE;
                     nh_bypass[q] <= 1'b0;
                 end else if (chain_valid && chain_last && chain_queue == QUEUE_BITS'(q)) begin

@@ -123,6 +123,14 @@ module qm_write #(
         end
     end
 
+    // FRAME LENGTH
+    // Worked out for every link from its own registers, ahead of the link choice.
+    logic [LINKS-1:0][10:0] frame_length;
+
+    always_comb
+        for (int l = 0; l < LINKS; l++)
+            frame_length[l] = 11'({words[l] - 1'b1, 2'b00}) + 11'(last_bytes[l]) + 11'd1;
+
     // OPERATION OF THE CHOSEN LINK
     logic [35:0] word;
     logic        word_last;
@@ -139,7 +147,7 @@ module qm_write #(
 
     assign word      = rx_data[sel];
     assign word_last = word[35];
-    assign length    = 11'({words[sel] - 1'b1, 2'b00}) + 11'(last_bytes[sel]) + 11'd1;
+    assign length    = frame_length[sel];
 
     // Whether each link could go ahead is worked out for all links, then picked by sel.
     // A link reset that arrives after the choice turns a first word into nothing.
@@ -174,8 +182,6 @@ module qm_write #(
         do_abort   = 1'b0;
         do_header  = 1'b0;
         sram_write = 1'b0;
-        cell_now   = current[sel];
-        offset_now = offset[sel];
         do_link    = 1'b0;
 
         if (grant)
@@ -187,8 +193,6 @@ module qm_write #(
                     end else begin
                         do_alloc   = 1'b1;
                         sram_write = 1'b1;
-                        cell_now   = ready_cell;
-                        offset_now = 7'd1;
                     end
                 end
                 W_FRAME: begin
@@ -205,22 +209,42 @@ module qm_write #(
                         do_alloc   = 1'b1;
                         do_link    = 1'b1;
                         sram_write = 1'b1;
-                        cell_now   = ready_cell;
                     end
                 end
                 W_HEADER: begin
                     do_header  = 1'b1;
                     sram_write = 1'b1;
-                    cell_now   = first[sel];
-                    offset_now = 7'd0;
                 end
                 default: ;
             endcase
     end
 
+    // SRAM ADDRESS AND DATA
+    // Worked out for the chosen link as if it were granted, so that the grant only enables the
+    // write. They matter only when the operation writes.
+    always_comb begin
+        cell_now   = current[sel];
+        offset_now = offset[sel];
+        case (state[sel])
+            W_IDLE: begin
+                cell_now   = ready_cell;
+                offset_now = 7'd1;
+            end
+            W_FRAME:
+                if (boundary[sel])
+                    cell_now = ready_cell;
+            W_HEADER: begin
+                cell_now   = first[sel];
+                offset_now = 7'd0;
+            end
+            default: ;
+        endcase
+    end
+
     // The header names its first cell and link, which the read side checks.
     assign sram_addr   = {cell_now, offset_now};
-    assign sram_data   = do_header ? {first[sel], 2'(sel), 1'(frame_class[sel]), 5'd0, length} : word[31:0];
+    assign sram_data   = state[sel] == W_HEADER ? {first[sel], 2'(sel), 1'(frame_class[sel]), 5'd0, length}
+                                                : word[31:0];
     assign alloc       = do_alloc;
     // LIST REQUESTS
     // Links and enqueues reach the lists one cycle after the word or header, which keeps the
@@ -337,17 +361,16 @@ module qm_write #(
                 logic [12:0] base, up, down;
                 mine = grant && sel == LINK_BITS'(l);
 
+                // The three results are formed first and picked by and-or, which keeps synthesis
+                // from sharing one adder behind the late grant.
                 base = used[l];
                 if (released[l])
                     base = base - 13'(released_cells);
                 up   = base + 1'b1;
                 down = base - 13'(cells[l]);
-                if (mine && do_alloc)
-                    used[l] <= up;
-                else if (mine && do_free)
-                    used[l] <= down;
-                else
-                    used[l] <= base;
+                used[l] <= ({13{mine && do_alloc}} & up)
+                           | ({13{mine && !do_alloc && do_free}} & down)
+                           | ({13{!(mine && (do_alloc || do_free))}} & base);
 
                 // One cycle behind the count. The link's next operation comes two cycles
                 // after this one at the earliest, so it always sees its own cells.

@@ -63,6 +63,16 @@ module queue_manager #(
 
     reset_copy u_closed (.clk(clk), .rst_in(rst), .rst(closed));
 
+    // REGISTER BLOCK INPUTS
+    // Plain copies without reset, so that the first cycle after reset already sees the limits.
+    logic [LINKS-1:0][12:0] limit_in, xoff_in, xon_in;
+
+    always_ff @(posedge clk) begin
+        limit_in <= link_limit_cells;
+        xoff_in  <= xoff_cells;
+        xon_in   <= xon_cells;
+    end
+
     // LISTS
     logic                          ready_valid;
     cell_t                         ready_cell;
@@ -79,7 +89,7 @@ module queue_manager #(
     logic                          wfree_busy;
     logic [QUEUES-1:0]             nonempty;
     logic [QUEUES-1:0][CELL_BITS-1:0] head;
-    logic                          chain_valid, chain_last, chain_possible;
+    logic                          chain_valid, chain_last;
     logic [QUEUE_BITS-1:0]         chain_queue;
     cell_t                         chain_cell;
     logic                          next_valid;
@@ -87,6 +97,7 @@ module queue_manager #(
     cell_t                         next_cell;
     logic                          deq_valid;
     logic [QUEUE_BITS-1:0]         deq_queue;
+    logic [QUEUES-1:0]             deq_hit;
     cell_t                         deq_first, deq_last;
     logic [2:0]                    deq_cells;
     logic                          deq_drop;
@@ -117,7 +128,6 @@ module queue_manager #(
         .nonempty        (nonempty),
         .head            (head),
         .chain_valid     (chain_valid),
-        .chain_possible  (chain_possible),
         .chain_last      (chain_last),
         .chain_queue     (chain_queue),
         .chain_cell      (chain_cell),
@@ -125,7 +135,7 @@ module queue_manager #(
         .next_queue      (next_queue),
         .next_cell       (next_cell),
         .deq_valid       (deq_valid),
-        .deq_queue       (deq_queue),
+        .deq_hit         (deq_hit),
         .deq_first       (deq_first),
         .deq_last        (deq_last),
         .deq_cells       (deq_cells),
@@ -173,7 +183,7 @@ module queue_manager #(
         .rx_data          (stage_data),
         .rx_ready         (stage_ready),
         .rx_in_reset      (stage_in_reset),
-        .link_limit_cells (link_limit_cells),
+        .link_limit_cells (limit_in),
         .request          (write_request),
         .grant            (write_grant),
         .sram_write       (write_now),
@@ -208,9 +218,8 @@ module queue_manager #(
     logic               read_request, read_grant, read_now;
     logic [19:0]        read_addr;
     logic [35:0]        dq_in_q;
-    logic [QUEUES-1:0]  out_valid;
+    logic [QUEUES-1:0]  out_valid, out_commit;
     logic [35:0]        out_word;
-    logic               out_last;
     logic               event_parity;
 
     qm_read #(
@@ -224,8 +233,8 @@ module queue_manager #(
         .rst          (rst),
         .closed       (closed),
         .pf_valid     (out_valid),
+        .pf_commit    (out_commit),
         .pf_word      (out_word),
-        .pf_last      (out_last),
         .pf_ready     (pf_ready),
         .pf_free      (pf_free),
         .pf_in_reset  (pf_in_reset),
@@ -240,7 +249,6 @@ module queue_manager #(
         .nonempty     (nonempty),
         .head         (head),
         .chain_valid  (chain_valid),
-        .chain_possible (chain_possible),
         .chain_last   (chain_last),
         .chain_queue  (chain_queue),
         .chain_cell   (chain_cell),
@@ -249,6 +257,7 @@ module queue_manager #(
         .next_cell    (next_cell),
         .deq_valid    (deq_valid),
         .deq_queue    (deq_queue),
+        .deq_hit      (deq_hit),
         .deq_first    (deq_first),
         .deq_last     (deq_last),
         .deq_cells    (deq_cells),
@@ -261,7 +270,7 @@ module queue_manager #(
         for (genvar c = 0; c < CLASSES; c++) begin : g_class
             assign pf_valid[l][c]  = out_valid[l * CLASSES + c];
             assign pf_data[l][c]   = out_word;
-            assign pf_commit[l][c] = out_valid[l * CLASSES + c] && out_last;
+            assign pf_commit[l][c] = out_commit[l * CLASSES + c];
         end
     end
 
@@ -270,7 +279,6 @@ module queue_manager #(
     logic [2:0] slot;
     logic       write_slot;
 
-    assign write_slot  = slot == 3'd0 || slot == 3'd3 || slot == 3'd5;
     assign write_grant = write_request && (write_slot || !read_request);
     assign read_grant  = read_request && !write_grant;
 
@@ -281,6 +289,7 @@ module queue_manager #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             slot             <= '0;
+            write_slot       <= 1'b1;
             sram_a           <= '0;
             sram_ce_n        <= 1'b1;
             sram_we_n        <= 1'b1;
@@ -296,6 +305,7 @@ module queue_manager #(
             dq_in_q          <= '0;
         end else begin
             slot        <= slot + 1'b1;
+            write_slot  <= slot == 3'd7 || slot == 3'd2 || slot == 3'd4;  // next slot is 0, 3 or 5
             sram_a      <= write_now ? write_addr : read_addr;
             sram_ce_n   <= !(write_now || read_now);
             sram_we_n   <= !write_now;
@@ -322,14 +332,30 @@ module queue_manager #(
             pause_req <= '0;
         end else begin
             for (int l = 0; l < LINKS; l++)
-                if (cnt_cells_used[l] >= xoff_cells[l])
+                if (cnt_cells_used[l] >= xoff_in[l])
                     pause_req[l] <= 1'b1;
-                else if (cnt_cells_used[l] <= xon_cells[l])
+                else if (cnt_cells_used[l] <= xon_in[l])
                     pause_req[l] <= 1'b0;
         end
     end
 
     // COUNTERS
+    // The write side's events are registered first, so that its link choice does not reach the
+    // 32-bit adders.
+    logic [LINKS-1:0] event_enq_q, event_drop_q;
+    logic [10:0]      event_bytes_q;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+            event_enq_q   <= '0;
+            event_drop_q  <= '0;
+            event_bytes_q <= '0;
+        end else begin
+            event_enq_q   <= event_enq;
+            event_drop_q  <= event_drop;
+            event_bytes_q <= event_bytes;
+        end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             cnt_enq_frames  <= '0;
@@ -342,11 +368,11 @@ module queue_manager #(
             logic [13:0] held;
             held = '0;
             for (int l = 0; l < LINKS; l++) begin
-                if (event_enq[l]) begin
+                if (event_enq_q[l]) begin
                     cnt_enq_frames[l] <= cnt_enq_frames[l] + 1'b1;
-                    cnt_enq_bytes[l]  <= cnt_enq_bytes[l] + 32'(event_bytes);
+                    cnt_enq_bytes[l]  <= cnt_enq_bytes[l] + 32'(event_bytes_q);
                 end
-                if (event_drop[l])
+                if (event_drop_q[l])
                     cnt_limit_drop[l] <= cnt_limit_drop[l] + 1'b1;
                 if (deq_valid && deq_drop && int'(deq_queue) / CLASSES == l)
                     cnt_header_drop[l] <= cnt_header_drop[l] + 1'b1;

@@ -181,6 +181,7 @@ module tb_qm_rx_stage;
     int  handed_life   = -1;                    // FIFO life of the last word handed on since rst
     int  calm          = 0;
     int  unshown       = 0;
+    bit  last_taken    = 1'b0;                  // a last word was taken in the cycle before
 
     // SAMPLES
     logic        flop_valid;
@@ -214,6 +215,7 @@ module tb_qm_rx_stage;
             handed_life = -1;
             calm        = 0;
             unshown     = 0;
+            last_taken  = 1'b0;
             return;
         end
 
@@ -242,9 +244,10 @@ module tb_qm_rx_stage;
         if (held_count == 2)
             full_cycles++;
 
-        // release with the take of a last word
-        if (fifo_release != (took && fifo_data[35]))
-            fail($sformatf("fifo_release %b with take %b of a word with last %b", fifo_release, took, fifo_data[35]));
+        // release in the cycle after the take of a last word
+        if (fifo_release != last_taken)
+            fail($sformatf("fifo_release %b after a cycle whose take of a last word was %b", fifo_release, last_taken));
+        last_taken = took && fifo_data[35];
 
         // handoff
         if (handoff && held_count > 0) begin

@@ -256,6 +256,8 @@ module tb_queue_manager;
     int drop_pending [QUEUES];                  // frame whose header was read back bad, 0 for none
     int header_drops [LINKS];
     int released_now [LINKS], released_1 [LINKS], released_2 [LINKS], released_3 [LINKS], released_4 [LINKS];
+    int released_5 [LINKS];
+    bit release_due [LINKS];                    // a last word was taken from the RX FIFO in the cycle before
     int drop_checks = 0;
     int pause_changes = 0;
     int restarts = 0;
@@ -383,8 +385,10 @@ module tb_queue_manager;
                 fail("pf_valid high in reset");
             read_history <= '0;
             inject_mask  <= '0;
-            for (int l = 0; l < LINKS; l++)
-                pause_ref[l] <= 1'b0;
+            for (int l = 0; l < LINKS; l++) begin
+                pause_ref[l]   <= 1'b0;
+                release_due[l] = 1'b0;
+            end
         end else begin
             // parity errors go on read data only, in the parity bits, so the data still compares
             inject_mask <= '0;
@@ -395,6 +399,7 @@ module tb_queue_manager;
             read_history <= {read_history[1:0], !sram_ce_n && sram_we_n};
 
             for (int l = 0; l < LINKS; l++) begin
+                released_5[l] = released_4[l];
                 released_4[l] = released_3[l];
                 released_3[l] = released_2[l];
                 released_2[l] = released_1[l];
@@ -406,9 +411,9 @@ module tb_queue_manager;
             for (int l = 0; l < LINKS; l++) begin
                 if (dut.u_write.event_drop[l]) begin
                     int used_now;
-                    // the unit sees released cells in its limit check up to four cycles later
+                    // the unit sees released cells in its limit check up to five cycles later
                     used_now = partial_cells(l) + held_cells[l] + released_1[l] + released_2[l] + released_3[l]
-                               + released_4[l];
+                               + released_4[l] + released_5[l];
                     drop_checks++;
                     if (used_now < int'(link_limit_cells[l]))
                         fail($sformatf("link %0d dropped a frame with %0d of %0d cells held",
@@ -451,12 +456,13 @@ module tb_queue_manager;
                     stage_dropped[l] = 1'b0;
                 end
 
-                // the stage takes a word from the FIFO
+                // the stage takes a word from the FIFO, and releases a frame in the cycle after its last word
+                if (rx_release[l] != release_due[l])
+                    fail(rx_release[l] ? "rx_release without a last word taken" : "rx_release not after the last word");
+                release_due[l] = rx_valid[l] && rx_ready[l] && rx_data[l][35];
                 if (rx_valid[l] && rx_ready[l]) begin
                     int id;
                     id = rx_front(l);
-                    if (rx_data[l][35] != rx_release[l])
-                        fail("rx_release not with the last word");
                     rx_words[l]--;
                     if (stage_count[l] == STAGE_SLOTS) begin
                         fail($sformatf("link %0d: more than %0d words in the stage", l, STAGE_SLOTS));
@@ -471,8 +477,6 @@ module tb_queue_manager;
                     end else begin
                         rx_index[l]++;
                     end
-                end else if (rx_release[l]) begin
-                    fail("rx_release without a word");
                 end
                 if (int'(cnt_cells_used[l]) > int'(link_limit_cells[l]))
                     fail($sformatf("link %0d holds %0d cells above its limit", l, cnt_cells_used[l]));
@@ -547,7 +551,7 @@ module tb_queue_manager;
             // frames dropped for a bad header
             if (dut.u_lists.deq_valid && dut.u_read.deq_drop) begin
                 int q, id;
-                q = int'(dut.u_lists.deq_queue);
+                q = int'(dut.deq_queue);
                 id = expected_size(q) != 0 ? expected_front(q) : 0;
                 if (drop_pending[q] == 0 || drop_pending[q] != id) begin
                     fail($sformatf("queue %0d dropped frame %0d without a bad header", q, id));
@@ -563,7 +567,7 @@ module tb_queue_manager;
             end
 
             // model conditions
-            if (dut.u_lists.enq_valid && dut.u_lists.deq_valid && dut.u_lists.enq_queue == dut.u_lists.deq_queue
+            if (dut.u_lists.enq_valid && dut.u_lists.deq_valid && dut.u_lists.enq_queue == dut.deq_queue
                 && dut.u_lists.count_q[dut.u_lists.enq_queue] == 13'd1)
                 hit_same_cycle++;
             for (int q = 0; q < QUEUES; q++) begin
@@ -584,8 +588,8 @@ module tb_queue_manager;
                 && dut.u_lists.ready_count != 2'd2 && !dut.u_lists.chain_valid
                 && dut.u_lists.land_we && dut.u_lists.land_wa == dut.u_lists.free_head)
                 hit_pop_landing++;
-            if (dut.u_lists.deq_valid && dut.u_lists.count_q[dut.u_lists.deq_queue] > 13'd1
-                && dut.u_lists.land_we && dut.u_lists.land_wa == dut.u_lists.nh_addr[dut.u_lists.deq_queue])
+            if (dut.u_lists.deq_valid && dut.u_lists.count_q[dut.deq_queue] > 13'd1
+                && dut.u_lists.land_we && dut.u_lists.land_wa == dut.u_lists.nh_addr[dut.deq_queue])
                 hit_done_landing++;
             if (dut.u_read.done && !dut.u_lists.nh_state[dut.u_read.deq_queue][1]
                 && dut.u_lists.count_q[dut.u_read.deq_queue] > 13'd1)
