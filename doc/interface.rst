@@ -250,7 +250,7 @@ Per-link registers at 0x0100 + 0x100 * n:
      - clk_q
      - R, write clears
      - 0
-     - frames dropped because their SRAM header failed the header check of :doc:`queue_manager`. They are not counted as dequeued. 0x26 is not used.
+     - frames dropped because their SRAM header failed the header check of :doc:`queue_manager`, or had a parity error in each of its four fetches. They are not counted as dequeued. 0x26 is not used.
    * - 0x30 to 0x37
      - downstream tunnel counters
      - clk_pix
