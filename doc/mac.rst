@@ -10,7 +10,7 @@ The receive path is a short pipeline:
 - a frame state machine strips preamble and SFD and judges each frame, while its datapath runs the CRC, parses the header and packs bytes into 36-bit words,
 - the words go speculatively into a ``cdc_frame_fifo`` (2048 x 36, four DP16KD), and the frame is committed or discarded once its end has been seen.
 
-The state machine is split from its datapath to meet 167 MHz on rxc. The CRC, byte count, word packing and header fields load on every byte while the state is S_DATA and restart in every other state, so their enables never wait for a frame check. The two length checks are kept as flags (``runt`` and ``frame_at_max``) that are updated together with the byte count, and ``write_data`` is loaded on every cycle because the FIFO only takes it with ``write_valid``. The end-of-frame decision therefore starts from flops, and only the CRC residue compare is decoded in the same cycle.
+The state machine is split from its datapath to meet 167 MHz on rxc. The CRC, byte count, word packing and header fields load on every cycle while the state is S_DATA and restart in every other state, so their enables never wait for a frame check or for RX_DV. RX_DV is high on every byte of a frame, and the one S_DATA cycle with RX_DV low ends the frame on values from before that edge, so the idle byte that the datapath takes in that cycle is never used. This keeps the RX_DV register, which sits between the pins and the rest of the receiver, off the enables of the whole datapath, and the oversize flag ``frame_at_max`` then depends on the state and the byte count alone. The two length checks are kept as flags (``runt`` and ``frame_at_max``) that are updated together with the byte count, and ``write_data`` is loaded on every cycle because the FIFO only takes it with ``write_valid``. The end-of-frame decision therefore starts from flops, and only the CRC residue compare is decoded in the same cycle.
 
 Ports
 -----
@@ -77,7 +77,7 @@ Ports
      - out
      - 1, 16
      - rxc
-     - one-cycle pulse with the pause time of a received PAUSE frame
+     - one-cycle pulse with the pause time of a received PAUSE frame, taken by ``mac_tx`` in rxc
    * - cnt_*
      - out
      - 32 each
@@ -159,7 +159,7 @@ XOFF must cover the pause headroom of :doc:`queue_manager` (section "Limits and 
 Counters
 --------
 
-Every counter is 32 bits wide, counts in rxc, wraps, and is cleared only by rx_rst.
+Every counter is 32 bits wide, counts in rxc, wraps, and is cleared only by rx_rst. Every counter, ``fifo_pause_req``, ``pause_rx_valid`` and ``pause_rx_quanta`` is a flop, so the units that take them (the rxc register block and ``mac_tx``) see no logic of the receiver on their paths.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ A read is offered in the first clk_q cycle after every reset, because q_ready is
 Resources and timing
 --------------------
 
-``make mac-synth`` runs Yosys ``synth_ecp5`` and nextpnr out of context (LFE5U-85F, CABGA756, grade 8, seed 1), with the library ``cdc_frame_fifo`` included. It fails unless rxc reaches 170 MHz, which leaves room above the 167 MHz target for placement in the full device. ``make mac-seeds`` places the same netlist with seeds 2 to 4 and fails unless at least two of them reach 167 MHz.
+``make mac-synth`` runs Yosys ``synth_ecp5`` and nextpnr out of context (LFE5U-85F, CABGA756, grade 8, static placer, router2, seed 1), with the library ``cdc_frame_fifo`` included. It fails unless rxc reaches 170 MHz, which leaves room above the 167 MHz target for placement in the full device. ``make mac-seeds`` places the same netlist with seeds 2 to 4 and fails unless at least two of them reach 167 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -248,21 +248,21 @@ Resources and timing
    * - Figure
      - Value
    * - LUT4 and CCU2C (Yosys)
-     - 589 and 200
+     - 513 and 206
    * - TRELLIS_COMB (nextpnr)
-     - 1092
+     - 1005
    * - flip-flops (nextpnr)
      - 833
    * - DP16KD
      - 4
    * - rxc Fmax, target 167 MHz
-     - 181.0 MHz
+     - 195.4 MHz
    * - clk_q Fmax, target 111 MHz
-     - 151.1 MHz
+     - 188.5 MHz
 
 nextpnr's out-of-context mode rejects IDDRX1F, so the timing run replaces it with a flip-flop stand-in (``tb/mac/iddrx1f_fabric.sv``). The resource figures use the real primitive.
 
-Before the datapath was split from the state machine, rxc reached 157.6 MHz on seed 1. That path ran from a state flop through six LUT levels to the clock enable of ``write_data``. The same netlist gave these rxc figures on the other seeds:
+Before the datapath was split from the state machine, rxc reached 157.6 MHz on seed 1. That path ran from a state flop through six LUT levels to the clock enable of ``write_data``. Taking RX_DV off the datapath's enables saved 76 LUT4 in Yosys and 87 TRELLIS_COMB. The same netlist gave these rxc figures on the other seeds:
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +270,14 @@ Before the datapath was split from the state machine, rxc reached 157.6 MHz on s
    * - Seed
      - rxc Fmax
    * - 1
-     - 181.0 MHz
+     - 195.4 MHz
    * - 2
-     - 180.3 MHz
+     - 182.6 MHz
    * - 3
-     - 182.4 MHz
+     - 202.6 MHz
    * - 4
-     - 179.5 MHz
+     - 169.7 MHz
 
-On seed 1 the worst rxc path now runs from a register of the frame datapath through six LUT levels into ``write_valid``. If more margin is needed, the last word can be written without waiting for the FCS check and discarded one cycle later.
+The earlier netlist, with RX_DV in the datapath's enables and the default placer and router, gave 181.0, 180.3, 182.4 and 179.5 MHz on seeds 1 to 4, so the two sets differ in the flow as well as in the RTL. On seed 1 the worst rxc path now ends at the enable of ``pause_rx_quanta``, in the end-of-frame decision, with six LUT levels. If more margin is needed, the last word can be written without waiting for the FCS check and discarded one cycle later.
 
-The receiver uses all four EBRs of the MAC budget and a little over half of its 2,000 LUTs, which leaves about 900 for the transmitter.
+The receiver uses all four EBRs of the MAC budget and about half of its 2,000 LUTs. With the transmitter of :doc:`mac_tx` the two units take 1,776 TRELLIS_COMB.

@@ -278,9 +278,9 @@ Every signal that crosses between domains goes through one of the library's sync
      - 24.0 ns on handshake data
    * - rxc_n
      - clk_eth
-     - received PAUSE quanta and the RX FIFO's pause request
-     - cdc_bus, cdc_sync_bit
-     - 8.0 ns on handshake data
+     - received PAUSE in force, a toggle per honoured PAUSE, and the RX FIFO's pause request
+     - cdc_sync_bit
+     - 8.0 ns on each synchronized bit
    * - clk_eth
      - every domain
      - registers, soft resets

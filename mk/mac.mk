@@ -86,7 +86,7 @@ mac-synth: $(MAC_RTL) $(MAC_FIFO)
 	yosys -q -l $(MAC_BUILD)/synth/yosys_ooc.log -p "read_slang $(MAC_FIFO) $(MAC_RTL) tb/mac/iddrx1f_fabric.sv --top mac_rx; \
 		synth_ecp5 -top mac_rx -json $(MAC_BUILD)/synth/mac_rx_ooc.json"
 	printf 'ctx.addClock("rxc", 167)\nctx.addClock("clk_q", 111)\n' > $(MAC_BUILD)/synth/clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(MAC_BUILD)/synth/mac_rx_ooc.json \
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 --json $(MAC_BUILD)/synth/mac_rx_ooc.json \
 		--freq 167 --pre-pack $(MAC_BUILD)/synth/clocks.py --seed $(MAC_SEED) --log $(MAC_BUILD)/synth/nextpnr.log > /dev/null 2>&1 \
 		&& status=0 || status=$$?; \
 		grep -E 'CCU2C|DP16KD|LUT4|TRELLIS_FF|PFUMX|L6MUX21|IDDRX1F' $(MAC_BUILD)/synth/stat.txt; \
@@ -101,7 +101,7 @@ mac-synth: $(MAC_RTL) $(MAC_FIFO)
 # Other seeds of the same netlist, at least two of which must meet MAC_SEED_MIN on rxc.
 mac-seeds: mac-synth
 	@for seed in $(MAC_SEEDS); do \
-		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(MAC_BUILD)/synth/mac_rx_ooc.json \
+		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 --json $(MAC_BUILD)/synth/mac_rx_ooc.json \
 			--freq 167 --pre-pack $(MAC_BUILD)/synth/clocks.py --seed $$seed \
 			--log $(MAC_BUILD)/synth/nextpnr_seed$$seed.log > /dev/null 2>&1 & \
 	done; \

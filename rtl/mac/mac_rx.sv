@@ -185,9 +185,11 @@ module mac_rx #(
   assign fcs_bad     = crc != CRC_RESIDUE;
 
   // FRAME DATAPATH
-  // These registers restart in every state but S_DATA and take every byte in it, so none of
-  // their enables waits for the frame checks. A byte with RX_ER or past MAX_FRAME still
-  // moves them, which is harmless because the state machine leaves S_DATA on that byte.
+  // These registers restart in every state but S_DATA and take every cycle in it, so none of
+  // their enables waits for the frame checks or for RX_DV. RX_DV is high on every byte of a
+  // frame, and the one cycle in S_DATA with RX_DV low ends the frame on values from before
+  // that edge, so the idle byte it takes is never used. This keeps RX_DV, which fans out from
+  // the pins, off the enables of the datapath and of the oversize flag.
   always_ff @(posedge rxc or posedge rx_rst) begin
     if (rx_rst) begin
       byte_count    <= 11'd0;
@@ -218,7 +220,7 @@ module mac_rx #(
         vlan_tagged  <= 1'b0;
         frame_class  <= 1'b1;
         pause_match  <= 1'b1;
-      end else if (rx_dv) begin
+      end else begin
         byte_count   <= byte_count + 11'd1;
         runt         <= byte_count < MIN_FRAME - 11'd1;
         frame_at_max <= byte_count == MAX_FRAME - 11'd1;

@@ -15,8 +15,10 @@ module mac_tx #(
   // PAUSE
   input  logic                     queue_pause_req,   // clk_q
   input  logic                     fifo_pause_req,    // rxc_n
-  input  logic                     pause_rx_valid,
-  input  logic [15:0]              pause_rx_quanta,
+  input  logic                     rxc,
+  input  logic                     rst_rxc,
+  input  logic                     pause_rx_valid,    // rxc_n
+  input  logic [15:0]              pause_rx_quanta,   // rxc_n
   input  logic [15:0]              pause_quanta,
   input  logic [1:0]               link_index,
 
@@ -86,13 +88,17 @@ module mac_tx #(
   logic         frame_is_pause;
   class_t       frame_class;
 
-  logic         next_valid;
-  logic [34:0]  next_word;        // bit 35 and the byte count of the frame word, bit 32 dropped
+  logic [1:0]   queue_count;
+  logic         queue_filled;     // queue_count is not zero
+  logic [1:0][34:0] queue_word;   // bit 35 and the byte count of the frame word, bit 32 dropped
+  logic         queue_write;      // entry that the next word goes to
+  logic         queue_read;       // entry that the shifter loads next
   logic         shift_valid;
   logic [31:0]  shift_word;
   logic         shift_last;
   logic [1:0]   shift_count;      // bytes in the word minus one
   logic [1:0]   lane;
+  logic         lane_last;        // lane equals shift_count
   logic [15:0]  frame_bytes;
 
   logic [5:0]   pause_count;
@@ -101,21 +107,40 @@ module mac_tx #(
   logic         pause_fcs;
   logic [31:0]  pause_crc;
   logic [15:0]  frame_quanta;
+  logic         partner_hold;     // a received PAUSE holds data frames
+
+  // PORT REGISTERS
+  // Every signal from the class FIFOs lands in a flop here before any decision uses it, and
+  // tx_ready is a flop, so the wire between a FIFO and the transmitter has a whole cycle.
+  logic [CLASSES-1:0]       port_valid;
+  logic [CLASSES-1:0]       port_reset;
+  logic [CLASSES-1:0]       asked;         // tx_ready one edge late
+  logic [CLASSES-1:0][35:0] port_data;
+  logic [CLASSES-1:0]       ready_flop;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth) begin
+      port_valid <= '0;
+      port_reset <= '1;
+      asked      <= '0;
+    end else begin
+      port_valid <= tx_valid;
+      port_reset <= tx_in_reset;
+      asked      <= ready_flop;
+    end
+  end
+
+  always_ff @(posedge clk_eth)
+    port_data <= tx_data;
 
   // CLASS CHOICE
-  // The choice is made from the ports as they were one edge earlier, so the start of a frame does
-  // not wait on a FIFO's read port through the whole start decision. A class whose FIFO restarts
-  // in that edge is then found empty at its first word and its frame ends with TX_ER. A port
-  // that is being read is not offered, because its next frame may not be there yet.
+  // The choice is made from the port registers, so a class whose FIFO restarts in the edge
+  // before the start is found empty at its first word and its frame ends with TX_ER. A port
+  // that was asked for a word is not offered, because its next frame may not be there yet.
   class_t             first_valid;
   logic [CLASSES-1:0] offered;
 
-  always_ff @(posedge clk_eth or posedge rst_eth) begin
-    if (rst_eth)
-      offered <= '0;
-    else
-      offered <= tx_valid & ~tx_in_reset & ~tx_ready;
-  end
+  assign offered = port_valid & ~port_reset & ~asked;
 
   always_comb begin
     first_valid = '0;
@@ -125,32 +150,44 @@ module mac_tx #(
   end
 
   // READ PORT
-  logic read_enable;
+  // A word asked for in one cycle is seen in the port registers in the next, so tx_ready is
+  // never high in two cycles running. That keeps the reader from taking the first word of the
+  // next frame before it has seen the last word of this one, which the release would cover.
   logic data_on_wire;
   logic take;
   logic take_last;
+  logic enqueue;
   logic restart;
+  logic room;
+  logic ask;
+  class_t ask_class;
   // The class bit of the last word is not needed, because the port gives the class.
   // verilator lint_off UNUSEDSIGNAL
   logic [35:0] read_word;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign read_enable = reader == R_DRAIN || (reader == R_SEND && !next_valid);
-  assign read_word   = tx_data[frame_class];
-  assign take        = read_enable && tx_valid[frame_class];
-  assign take_last   = take && read_word[35];
-  assign restart     = (reader != R_IDLE || data_on_wire) && tx_in_reset[frame_class];
+  // Only the port of frame_class is ever asked, so the take needs no class select.
+  logic [CLASSES-1:0] port_last;
+
+  for (genvar index = 0; index < CLASSES; index++) begin : g_last
+    assign port_last[index] = port_data[index][35];
+  end
+
+  assign read_word   = port_data[frame_class];
+  assign take        = |(asked & port_valid);
+  assign take_last   = |(asked & port_valid & port_last);
+  assign enqueue     = reader == R_SEND && take;
+  assign restart     = (reader != R_IDLE || data_on_wire) && port_reset[frame_class];
 
   // RELEASE
   // A data frame returns its space once its last byte is in the pin registers, so a frame that
   // a reset or a restart cuts on the wire is still in its FIFO and is counted by the reassembler.
   // The tail of an underrun frame, already ended with TX_ER, is released on the edge after its
-  // last word is read. Both releases come from flops, so no path runs from a FIFO's read port
-  // through the transmitter back into a FIFO.
+  // last word is seen in the port registers. Both releases come from flops.
   logic [CLASSES-1:0] release_sent;
 
   for (genvar index = 0; index < CLASSES; index++) begin : g_port
-    assign tx_ready[index]   = read_enable && frame_class == class_t'(index);
+    assign tx_ready[index]   = ready_flop[index];
     assign tx_release[index] = release_sent[index];
   end
 
@@ -167,19 +204,34 @@ module mac_tx #(
 
   assign gap_done    = gap_count == GAP_LAST;
   assign start_pause = wire_state == W_GAP && gap_done && pause_pending;
-  assign start_data  = wire_state == W_GAP && gap_done && !pause_pending && !paused
+  assign start_data  = wire_state == W_GAP && gap_done && !pause_pending && !partner_hold
                        && reader == R_IDLE && |offered;
 
-  assign word_end  = wire_state == W_DATA && lane == shift_count;
+  assign word_end  = wire_state == W_DATA && lane_last;
   assign frame_end = word_end && shift_last;
-  assign underrun  = reader == R_SEND && !next_valid
+  assign underrun  = reader == R_SEND && !queue_filled
                      && ((word_end && !shift_last)
                          || (wire_state == W_PREAMBLE && !frame_is_pause
                              && preamble_count == 3'd7 && !shift_valid));
-  assign shift_load = next_valid && (!shift_valid || (word_end && !shift_last));
+  assign shift_load = queue_filled && (!shift_valid || (word_end && !shift_last));
   assign abort      = (restart && reader != R_DRAIN) || underrun;
 
   assign data_on_wire = wire_state == W_DATA || (wire_state == W_PREAMBLE && !frame_is_pause);
+
+  // WORD REQUEST
+  // A word is asked for only if the queue has room for it when it arrives, two edges later.
+  assign room      = queue_count == 2'd0 || (queue_count == 2'd1 && !enqueue);
+  assign ask       = !(|ready_flop) && !take_last && !restart
+                     && (start_data || reader == R_DRAIN || (reader == R_SEND && room));
+  assign ask_class = start_data ? first_valid : frame_class;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth)
+      ready_flop <= '0;
+    else
+      for (int index = 0; index < CLASSES; index++)
+        ready_flop[index] <= ask && ask_class == class_t'(index);
+  end
 
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth)
@@ -187,7 +239,8 @@ module mac_tx #(
     else
       for (int index = 0; index < CLASSES; index++)
         release_sent[index] <= frame_class == class_t'(index)
-                               && ((frame_end && !abort) || (reader == R_DRAIN && take_last));
+                               && ((frame_end && !abort) || (reader == R_DRAIN && take_last)
+                                   || (underrun && take_last));
   end
 
   // WIRE SEQUENCE
@@ -270,40 +323,70 @@ module mac_tx #(
   end
 
   // DATA PATH
-  // The shifter and the next-word register together keep two words ahead of the wire.
+  // The shifter and a queue of two words keep up to three words ahead of the wire. The queue
+  // entries load only on a take, so the shifter's decision stays out of their enables. The
+  // queue's fill and the end of a word are kept as flags, so the load decision starts at flops.
+  logic [34:0] in_word;
+  logic [34:0] queue_head;
+  logic [1:0]  queue_count_next;
+  logic [1:0]  lane_next;
+  logic [1:0]  shift_count_next;
+
+  assign in_word    = {read_word[35], read_word[34:33], read_word[31:0]};
+  assign queue_head = queue_word[queue_read];
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (abort || restart)
+      queue_count_next = 2'd0;
+    else if (enqueue && !shift_load)
+      queue_count_next = queue_count + 2'd1;
+    else if (!enqueue && shift_load)
+      queue_count_next = queue_count - 2'd1;
+  end
+
+  assign lane_next        = wire_state == W_DATA && !word_end ? lane + 2'd1 : 2'd0;
+  assign shift_count_next = !shift_load ? shift_count : queue_head[34] ? queue_head[33:32] : 2'd3;
+
+  always_ff @(posedge clk_eth) begin
+    if (enqueue)
+      queue_word[queue_write] <= in_word;
+  end
+
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
-      next_valid  <= 1'b0;
-      next_word   <= '0;
-      shift_valid <= 1'b0;
-      shift_word  <= 32'd0;
-      shift_last  <= 1'b0;
-      shift_count <= 2'd3;
-      lane        <= 2'd0;
-      frame_bytes <= 16'd0;
+      queue_count  <= 2'd0;
+      queue_filled <= 1'b0;
+      queue_write  <= 1'b0;
+      queue_read   <= 1'b0;
+      shift_valid  <= 1'b0;
+      shift_word   <= 32'd0;
+      shift_last   <= 1'b0;
+      shift_count  <= 2'd3;
+      lane         <= 2'd0;
+      lane_last    <= 1'b0;
+      frame_bytes  <= 16'd0;
     end else begin
-      if (reader == R_SEND && take) begin
-        next_valid <= 1'b1;
-        next_word  <= {read_word[35], read_word[34:33], read_word[31:0]};
-      end else if (shift_load) begin
-        next_valid <= 1'b0;
-      end
+      queue_count  <= queue_count_next;
+      queue_filled <= queue_count_next != 2'd0;
+      if (enqueue)
+        queue_write <= !queue_write;
+      if (shift_load)
+        queue_read <= !queue_read;
 
+      shift_count <= shift_count_next;
       if (shift_load) begin
         shift_valid <= 1'b1;
-        shift_word  <= next_word[31:0];
-        shift_last  <= next_word[34];
-        shift_count <= next_word[34] ? next_word[33:32] : 2'd3;
+        shift_word  <= queue_head[31:0];
+        shift_last  <= queue_head[34];
       end else if (frame_end) begin
         shift_valid <= 1'b0;
       end else if (wire_state == W_DATA) begin
         shift_word <= {shift_word[23:0], 8'd0};
       end
 
-      if (wire_state == W_DATA)
-        lane <= word_end ? 2'd0 : lane + 2'd1;
-      else
-        lane <= 2'd0;
+      lane      <= lane_next;
+      lane_last <= lane_next == shift_count_next;
 
       if (wire_state == W_DATA)
         frame_bytes <= frame_bytes + 16'd1;
@@ -312,7 +395,8 @@ module mac_tx #(
 
       // a restart or an underrun drops what is held
       if (abort || restart) begin
-        next_valid  <= 1'b0;
+        queue_write <= 1'b0;
+        queue_read  <= 1'b0;
         shift_valid <= 1'b0;
       end
     end
@@ -413,24 +497,97 @@ module mac_tx #(
   end
 
   // RECEIVED PAUSE
+  // The pause time runs in rxc, which a clk_eth reset leaves alone, so the transmitter keeps
+  // the rest of a partner's pause after its own reset. The level comes across a synchronizer
+  // that resets to paused, so the first edges after a clk_eth reset hold data back as well.
+  logic        report_valid;    // pause_rx_valid one rxc edge late
+  logic [15:0] report_quanta;
   logic [21:0] hold_timer;
-  logic        honour;
+  logic        hold_level;
 
-  always_ff @(posedge clk_eth or posedge rst_eth) begin
-    if (rst_eth) begin
-      hold_timer <= 22'd0;
-      paused     <= 1'b0;
-      honour     <= 1'b0;
+  // The report comes from the receiver, so it lands in a flop before the timer uses it.
+  always_ff @(posedge rxc or posedge rst_rxc) begin
+    if (rst_rxc) begin
+      report_valid  <= 1'b0;
+      report_quanta <= 16'd0;
     end else begin
-      honour <= pause_rx_valid && pause_rx_quanta != 16'd0;
-      if (pause_rx_valid) begin
-        hold_timer <= {pause_rx_quanta, 6'd0};
-        paused     <= pause_rx_quanta != 16'd0;
-      end else if (paused) begin
+      report_valid  <= pause_rx_valid;
+      report_quanta <= pause_rx_quanta;
+    end
+  end
+
+  always_ff @(posedge rxc or posedge rst_rxc) begin
+    if (rst_rxc) begin
+      hold_timer <= 22'd0;
+      hold_level <= 1'b0;
+    end else begin
+      if (report_valid) begin
+        hold_timer <= {report_quanta, 6'd0};
+        hold_level <= report_quanta != 16'd0;
+      end else if (hold_level) begin
         hold_timer <= hold_timer - 22'd1;
-        paused     <= hold_timer != 22'd1;
+        hold_level <= hold_timer != 22'd1;
       end
     end
+  end
+
+  cdc_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) hold_sync (
+    .clk (clk_eth),
+    .rst (rst_eth),
+    .d   (hold_level),
+    .q   (partner_hold)
+  );
+
+  // The status reads low in reset, although the hold itself resets high.
+  logic out_of_reset;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth)
+      out_of_reset <= 1'b0;
+    else
+      out_of_reset <= 1'b1;
+  end
+
+  assign paused = partner_hold && out_of_reset;
+
+  // HONOURED COUNT
+  // Each report with non-zero quanta flips a toggle in rxc, and clk_eth counts the changes.
+  // Neither end has a reset, and the clk_eth end keeps following the toggle while rst_eth is
+  // high, so a reset of either domain alone neither adds nor drops a count. They start at zero,
+  // as the flops do after configuration. Two reports closer than about three clk_eth cycles
+  // would cancel, which PAUSE frames, at least 84 byte times apart, never are.
+  logic honour_toggle;
+  logic honour_synced;
+  logic honour_seen;
+  logic honour;
+
+  initial begin
+    honour_toggle = 1'b0;
+    honour_seen   = 1'b0;
+  end
+
+  always_ff @(posedge rxc) begin
+    if (report_valid && report_quanta != 16'd0)
+      honour_toggle <= !honour_toggle;
+  end
+
+  cdc_sync_bit honour_sync (
+    .clk (clk_eth),
+    .rst (1'b0),
+    .d   (honour_toggle),
+    .q   (honour_synced)
+  );
+
+  always_ff @(posedge clk_eth)
+    honour_seen <= honour_synced;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth)
+      honour <= 1'b0;
+    else
+      honour <= honour_synced != honour_seen;
   end
 
   // PIN REGISTERS

@@ -861,29 +861,6 @@ module hub_top (
             .cnt_rx_err(rx_counters[link][7])
         );
 
-        // RECEIVED PAUSE TO clk_eth
-        // A PAUSE that finds the crossing busy is dropped, because the partner's PAUSE frames
-        // come at least 84 byte times apart and the crossing takes about seven rxc cycles.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic        pause_rx_ready;
-        /* verilator lint_on UNUSEDSIGNAL */
-        logic        pause_rx_valid_eth;
-        logic [15:0] pause_rx_quanta_eth;
-
-        cdc_bus #(
-            .WIDTH(16)
-        ) pause_rx_cross (
-            .src_clk(rgmii_rxc[link]),
-            .src_rst(rst_rxc[link]),
-            .src_data(pause_rx_quanta_rxc),
-            .src_valid(pause_rx_valid_rxc),
-            .src_ready(pause_rx_ready),
-            .dst_clk(clk_eth),
-            .dst_rst(rst_eth),
-            .dst_data(pause_rx_quanta_eth),
-            .dst_valid(pause_rx_valid_eth)
-        );
-
         // RGMII TRANSMITTER
 
         mac_tx #(
@@ -898,8 +875,10 @@ module hub_top (
             .tx_in_reset(tx_in_reset),
             .queue_pause_req(queue_pause_req[link]),
             .fifo_pause_req(fifo_pause_rxc),
-            .pause_rx_valid(pause_rx_valid_eth),
-            .pause_rx_quanta(pause_rx_quanta_eth),
+            .rxc(rgmii_rxc[link]),
+            .rst_rxc(rst_rxc[link]),
+            .pause_rx_valid(pause_rx_valid_rxc),
+            .pause_rx_quanta(pause_rx_quanta_rxc),
             .pause_quanta(pause_quanta[link]),
             .link_index(2'(link)),
             .rgmii_tx_ctl(rgmii_tx_ctl[link]),

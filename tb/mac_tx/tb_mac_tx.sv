@@ -53,6 +53,7 @@ module tb_mac_tx;
   logic              clk_eth90 = 1'b0;
   logic              pclk_cam = 1'b0;
   logic              rst_eth = 1'b1;
+  logic              rst_rxc = 1'b1;    // the pause timer's rxc side, released once with rst_eth
   logic [1:0]        tx_valid = '0;
   logic [1:0][35:0]  tx_data = '0;
   logic [1:0]        tx_ready;
@@ -80,6 +81,8 @@ module tb_mac_tx;
     .tx_in_reset        (tx_in_reset),
     .queue_pause_req    (queue_pause_req),
     .fifo_pause_req     (fifo_pause_req),
+    .rxc                (clk_eth),
+    .rst_rxc            (rst_rxc),
     .pause_rx_valid     (pause_rx_valid),
     .pause_rx_quanta    (pause_rx_quanta),
     .pause_quanta       (pause_quanta),
@@ -377,7 +380,7 @@ module tb_mac_tx;
   function automatic void release_seen(int c);
     frame_c frame;
     checks++;
-    if (tail_frames[c].size() > 0 && tail_cycles[c][0] == cycle - 1) begin
+    if (tail_frames[c].size() > 0 && tail_cycles[c][0] == cycle - 2) begin
       frame = tail_frames[c].pop_front();
       void'(tail_cycles[c].pop_front());
       tail_releases++;
@@ -385,9 +388,10 @@ module tb_mac_tx;
       return;
     end
     if (tx_in_reset[c]) begin
-      // The restart reached the transmitter one edge after the last byte was loaded, so the frame
-      // is whole and this is its release. The real FIFO ignores a release while it restarts.
-      if (restart_held[c].size() > 0 && cycle == restart_edge[c] + 1) begin
+      // The restart reached the transmitter's port register after the last byte was loaded, so
+      // the frame is whole and this is its release. The real FIFO ignores a release while it
+      // restarts.
+      if (restart_held[c].size() > 0 && cycle <= restart_edge[c] + 2) begin
         frame = restart_held[c].pop_front();
         frame.lost = 1'b0;
         frames_lost--;
@@ -443,9 +447,9 @@ module tb_mac_tx;
         automatic bit handshake = tx_valid[c] && tx_ready[c] && !tx_in_reset[c];
         if (handshake) take_word(c);
         else if (tx_release[c]) release_seen(c);
-        if (cycle > restart_edge[c] + 1) restart_held[c].delete();
-        if (tail_frames[c].size() > 0 && tail_cycles[c][0] < cycle - 1) begin
-          fail($sformatf("tail of underrun frame %0d not released on the edge after its last word",
+        if (cycle > restart_edge[c] + 2) restart_held[c].delete();
+        if (tail_frames[c].size() > 0 && tail_cycles[c][0] < cycle - 2) begin
+          fail($sformatf("tail of underrun frame %0d not released on the second edge after its last word",
                          tail_frames[c][0].id));
           free_frame(c, tail_frames[c].pop_front());
           void'(tail_cycles[c].pop_front());
@@ -492,7 +496,7 @@ module tb_mac_tx;
     if (!reset_now && cycle - release_cycle >= 4) begin
       if (ref_timer > WIRE_SLACK && cycle - pulse_cycle >= 4)
         expect_true(paused === 1'b1, "paused low while a received PAUSE is in force");
-      if (ref_timer == 0 && cycle - timer_zero_since >= 4)
+      if (ref_timer == 0 && cycle - timer_zero_since >= 5)
         expect_true(paused === 1'b0, "paused high with the pause timer expired");
       if (!in_burst && cycle - burst_end >= 16 && cycle - pulse_cycle >= 8)
         check_counters("idle");
@@ -1049,6 +1053,7 @@ module tb_mac_tx;
     wait_cycles(10);
     #0.3;
     rst_eth = 1'b0;
+    rst_rxc = 1'b0;
     release_cycle = cycle;
     idle_count = 0;
 
@@ -1078,7 +1083,7 @@ module tb_mac_tx;
     expect_true(waiting == 0, $sformatf("%0d frames read and never sent", waiting));
     $display("data frames whole %0d, lost to FIFO restarts and resets %0d, aborts by restart %0d and underrun %0d",
              data_whole, frames_lost, restart_aborts, underrun_aborts);
-    $display("releases %0d, underrun tails released with their last word %0d, restarts after the last word read %0d (aborted %0d, released in the first restart cycle %0d)",
+    $display("releases %0d, underrun tails released with their last word %0d, restarts after the last word read %0d (aborted %0d, released in the first two restart cycles %0d)",
              releases, tail_releases, restarts_done_late, late_restart_aborts, releases_in_restart);
     $display("gaps of 12 bytes %0d, class switches %0d, express over waiting bulk %0d",
              gaps_of_12, class_switches, express_over_bulk);
