@@ -203,7 +203,7 @@ The camera clock counts as stopped when no pclk_cam_n edge reaches the superviso
 MAC transmitter
 ---------------
 
-One per link, in clk_eth. :doc:`mac_tx` gives its ports, its PAUSE handling and its counters. It takes frames from the reassembler's class FIFOs (express first at every frame boundary), sends PAUSE frames when the queue manager's or the RX FIFO's pause request asks for it, and holds its data frames while a PAUSE received on its own port is in force. TXC comes from an ODDRX1F on clk_eth90 in the top level.
+One per link, in clk_eth, with the timer of a received PAUSE in rxc_n. :doc:`mac_tx` gives its ports, its PAUSE handling and its counters. It takes frames from the reassembler's class FIFOs (express first at every frame boundary), sends PAUSE frames when the queue manager's or the RX FIFO's pause request asks for it, and holds its data frames while a PAUSE received on its own port is in force. TXC comes from an ODDRX1F on clk_eth90 in the top level.
 
 Host SPI register bus
 ---------------------
