@@ -20,7 +20,7 @@ SUP_CASES  := $(sort $(wildcard tests/cases/sup/*.args))
 # INITIALDLY: the benches drive stimulus with nonblocking assignments from tasks, on purpose.
 REGS_VFLAGS := --binary --timing -j 0 -Wno-fatal -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ps/1fs -CFLAGS -O2
 
-.PHONY: regs-lint regs-test sup-test regs-mutant regs-block-mutant sup-mutant regs-synth
+.PHONY: regs-lint regs-test sup-test regs-mutant regs-block-mutant sup-mutant
 
 # LINT
 regs-lint:
@@ -82,7 +82,9 @@ REGS_MUTANTS := irq_priority:reg_global.sv:busy \
                 tag_check:reg_port_master.sv:busy \
                 read_only:reg_router.sv:fast \
                 counter_clear:reg_counter.sv:busy \
-                reset_flag:reg_port_slave.sv:resets
+                reset_flag:reg_port_slave.sv:resets \
+                capture_gate:reg_router.sv:fast \
+                early_answer:reg_port_slave.sv:fast
 
 regs-mutant:
 	@passed=0; failed=0; \
@@ -92,10 +94,12 @@ regs-mutant:
 		cp $(REGS_RTL) $$dir/; \
 		case $$name in \
 			irq_priority)  sed -i 's/irq_status <= (irq_status \& ~irq_clear) | irq_event;/irq_status <= (irq_status | irq_event) \& ~irq_clear;/' $$dir/$$file ;; \
-			tag_check)     sed -i 's/if (open \&\& open_tag == response_tag) begin/if (open) begin/' $$dir/$$file ;; \
+			tag_check)     sed -i 's/answer_armed <= open \&\& waiting \&\& open_tag == waiting_tag;/answer_armed <= open;/' $$dir/$$file ;; \
 			read_only)     sed -i 's/!(access_write \&\& target_read_only)/1'"'"'b1/' $$dir/$$file ;; \
 			counter_clear) sed -i "s/count <= (clear ? '0 : count) + WIDTH'(step);/count <= clear ? '0 : count + WIDTH'(step);/" $$dir/$$file ;; \
 			reset_flag)    sed -i "s/in_reset <= 1'b1;/in_reset <= 1'b0;/" $$dir/$$file ;; \
+			capture_gate)  sed -i "s/capture_port\[port\]   <= read_port\[port\] ? port_rdata\[port\] : '0;/capture_port[port] <= port_rdata[port];/" $$dir/$$file ;; \
+			early_answer)  sed -i 's/assign response_valid = answer_due \&\& !request_valid;/assign response_valid = answer_due || request_valid;/' $$dir/$$file ;; \
 		esac; \
 		if cmp -s $$dir/$$file rtl/regs/$$file; then \
 			echo "mutant $$name: edit did not apply"; failed=$$((failed + 1)); continue; \
@@ -114,10 +118,12 @@ regs-mutant:
 	@$(MAKE) -f mk/regs.mk --no-print-directory regs-block-mutant
 
 # Faults in the register blocks, each caught by the blocks bench with all its cases.
-BLOCKS_MUTANTS := late_baseline:reg_count_view.sv \
+BLOCKS_MUTANTS := early_baseline:reg_count_view.sv \
                   baseline_kept:reg_count_view.sv \
+                  select_ungated:reg_count_view.sv \
                   limit_all_links:reg_block_q.sv \
-                  flush_all_links:reg_block_pix.sv
+                  flush_all_links:reg_block_pix.sv \
+                  one_class:reg_block_pix.sv
 
 regs-block-mutant:
 	@test -n "$(BLOCKS_CASES)" || { echo "regs-block-mutant: no test cases"; exit 1; }
@@ -127,8 +133,10 @@ regs-block-mutant:
 		dir=$(REGS_BUILD)/blocks_mutant_$$name; rm -rf $$dir; mkdir -p $$dir; \
 		cp $(BLOCKS_RTL) $$dir/; \
 		case $$name in \
-			late_baseline)   sed -i 's/baseline\[index\] <= selected;/baseline[index] <= selected_q;/' $$dir/$$file ;; \
-			baseline_kept)   sed -i "s/baseline_q <= cleared\[index\] ? baseline\[index\] : '0;/baseline_q <= baseline[index];/" $$dir/$$file ;; \
+			early_baseline)  sed -i 's/^        if (clear_late)$$/        if (clear)/' $$dir/$$file ;; \
+			baseline_kept)   sed -i "s/baseline_held <= counter \&\& cleared\[index\] ? baseline\[index\] : '0;/baseline_held <= baseline[index];/" $$dir/$$file ;; \
+			select_ungated)  sed -i "s/held\[s\] <= select\[s\] ? source\[s\] : '0;/held[s] <= source[s];/" $$dir/$$file ;; \
+			one_class)       sed -i 's/assign abandoned_sum = abandoned_pair\[0\] + abandoned_pair\[1\];/assign abandoned_sum = abandoned_pair[0];/' $$dir/$$file ;; \
 			limit_all_links) sed -i "s/end else if (write_strobe \&\& field == 2'(link)) begin/end else if (write_strobe) begin/" $$dir/$$file ;; \
 			flush_all_links) sed -i "s/write_strobe \&\& field == 2'(link) \&\& offset == OFFSET_LINK_CONTROL/write_strobe \&\& offset == OFFSET_LINK_CONTROL/" $$dir/$$file ;; \
 		esac; \
@@ -183,31 +191,106 @@ sup-mutant:
 	test $$failed -eq 0
 
 # OUT OF CONTEXT, OUTSIDE CI
-# Each far clock gets its own target, a third faster than the clock.
+# The bus and each register block are placed and routed alone on two seeds, every clock a third
+# faster than its own. LUTs are TRELLIS_COMB after packing, so carry cells and distributed RAM count
+# too. The per-link blocks count three times against the budget. The supervisor keeps the flow it had,
+# one seed, with a budget of its own.
+REGS_OOC       := $(REGS_BUILD)/ooc
+REGS_OOC_UNITS := reg_bus reg_block_rxc reg_block_eth reg_block_pix reg_block_q reg_block_pcam
+REGS_OOC_SEEDS := 1 2
+REGS_LUT_BUDGET := 2400
+SUP_LUT_BUDGET  := 600
+
+regs_ooc_files_reg_bus        := $(REGS_LIB) $(REGS_RTL)
+regs_ooc_files_reg_block_rxc  := rtl/regs/reg_count_view.sv rtl/regs/reg_block_rxc.sv
+regs_ooc_files_reg_block_eth  := rtl/regs/reg_count_view.sv rtl/regs/reg_block_eth.sv
+regs_ooc_files_reg_block_pix  := rtl/regs/reg_count_view.sv rtl/regs/reg_block_pix.sv
+regs_ooc_files_reg_block_q    := rtl/regs/reg_count_view.sv rtl/regs/reg_block_q.sv
+regs_ooc_files_reg_block_pcam := rtl/regs/reg_count_view.sv rtl/regs/reg_block_pcam.sv
+
+regs_ooc_clocks_reg_bus        := 'ctx.addClock("clk_eth", 167)' 'ctx.addClock("clk_pix", 115)' 'ctx.addClock("clk_q", 111)' \
+                                  'for link in range(3):' '    ctx.addClock("rxc[%d]" % link, 167)' \
+                                  '    ctx.addClock("pclk_cam[%d]" % link, 55.4)'
+regs_ooc_clocks_reg_block_rxc  := 'ctx.addClock("clk", 167)'
+regs_ooc_clocks_reg_block_eth  := 'ctx.addClock("clk", 167)'
+regs_ooc_clocks_reg_block_pix  := 'ctx.addClock("clk", 115)'
+regs_ooc_clocks_reg_block_q    := 'ctx.addClock("clk", 111)'
+regs_ooc_clocks_reg_block_pcam := 'ctx.addClock("clk", 55.4)'
+
+regs_ooc_count_reg_bus        := 1
+regs_ooc_count_reg_block_rxc  := 3
+regs_ooc_count_reg_block_eth  := 3
+regs_ooc_count_reg_block_pix  := 1
+regs_ooc_count_reg_block_q    := 1
+regs_ooc_count_reg_block_pcam := 3
+
+.PHONY: regs-synth regs-ooc-runs regs-budget
+
+$(REGS_OOC)/%.json: mk/regs.mk $(REGS_LIB) $(REGS_RTL) $(BLOCKS_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(REGS_OOC)/$*.yosys.log -p "read_slang $(regs_ooc_files_$*) --top $*; \
+		synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(REGS_OOC)/$*.stat.txt stat"
+	printf '%s\n' $(regs_ooc_clocks_$*) > $(REGS_OOC)/$*.clocks.py
+
+define regs_ooc_run
+$(REGS_OOC)/$(1).seed$(2).done: $(REGS_OOC)/$(1).json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 --seed $(2) --timing-allow-fail \
+		--json $$< --pre-pack $(REGS_OOC)/$(1).clocks.py --log $(REGS_OOC)/$(1).seed$(2).log > /dev/null 2>&1 \
+		|| { echo "$(1) seed $(2): nextpnr failed"; tail -5 $(REGS_OOC)/$(1).seed$(2).log; exit 1; }
+	touch $$@
+endef
+
+$(foreach unit,$(REGS_OOC_UNITS),$(foreach seed,$(REGS_OOC_SEEDS),$(eval $(call regs_ooc_run,$(unit),$(seed)))))
+
+regs-ooc-runs: $(foreach unit,$(REGS_OOC_UNITS),$(foreach seed,$(REGS_OOC_SEEDS),$(REGS_OOC)/$(unit).seed$(seed).done))
+
+# Runs three nextpnr at most, then checks every clock of every run.
 regs-synth:
-	@mkdir -p $(REGS_BUILD)/synth
-	yosys -q -l $(REGS_BUILD)/synth/reg_bus.yosys.log -p "read_slang $(REGS_LIB) $(REGS_RTL) --top reg_bus; \
-		synth_ecp5 -top reg_bus -json $(REGS_BUILD)/synth/reg_bus.json; tee -q -o $(REGS_BUILD)/synth/reg_bus.stat.txt stat"
-	printf '%s\n' 'ctx.addClock("clk_eth", 167)' 'ctx.addClock("clk_pix", 99)' 'ctx.addClock("clk_q", 111)' \
-		'for link in range(3):' '    ctx.addClock("rxc[%d]" % link, 167)' '    ctx.addClock("pclk_cam[%d]" % link, 56)' \
-		> $(REGS_BUILD)/synth/reg_bus_clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --seed 1 \
-		--json $(REGS_BUILD)/synth/reg_bus.json --pre-pack $(REGS_BUILD)/synth/reg_bus_clocks.py \
-		--report $(REGS_BUILD)/synth/reg_bus.report.json --log $(REGS_BUILD)/synth/reg_bus.nextpnr.log > /dev/null 2>&1
-	yosys -q -l $(REGS_BUILD)/synth/link_supervisor.yosys.log -p "read_slang rtl/lib/cdc_sync_bit.sv $(SUP_RTL) \
-		--top link_supervisor; synth_ecp5 -top link_supervisor -json $(REGS_BUILD)/synth/link_supervisor.json; \
-		tee -q -o $(REGS_BUILD)/synth/link_supervisor.stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --seed 1 \
-		--json $(REGS_BUILD)/synth/link_supervisor.json --report $(REGS_BUILD)/synth/link_supervisor.report.json \
-		--log $(REGS_BUILD)/synth/link_supervisor.nextpnr.log > /dev/null 2>&1
-	@for unit in reg_bus:2400 link_supervisor:600; do \
-		name=$${unit%%:*}; budget=$${unit#*:}; log=$(REGS_BUILD)/synth/$$name.nextpnr.log; \
-		luts=$$(grep -m1 'TRELLIS_COMB:' $$log | awk '{print $$3}' | cut -d/ -f1); \
-		ebrs=$$(grep -m1 'DP16KD:' $$log | awk '{print $$3}' | cut -d/ -f1); \
-		clocks=$$(grep -c 'Max frequency for clock' $$log); \
-		grep 'Max frequency for clock' $$log | tail -n $$((clocks / 2)) > $(REGS_BUILD)/synth/$$name.fmax.txt; \
-		echo "$$name: $$luts LUTs of $$budget, $$ebrs EBR"; cat $(REGS_BUILD)/synth/$$name.fmax.txt; \
-		test -n "$$luts" && test "$$luts" -le "$$budget" || { echo "$$name: over the LUT budget or no figure"; exit 1; }; \
-		test -s $(REGS_BUILD)/synth/$$name.fmax.txt && ! grep -q 'FAIL' $(REGS_BUILD)/synth/$$name.fmax.txt \
-			|| { echo "$$name: a clock misses its target after routing"; exit 1; }; \
-	done
+	@rm -f $(REGS_OOC)/*.done
+	@$(MAKE) -f mk/regs.mk --no-print-directory -j 3 regs-ooc-runs
+	yosys -q -l $(REGS_OOC)/link_supervisor.yosys.log -p "read_slang rtl/lib/cdc_sync_bit.sv $(SUP_RTL) \
+		--top link_supervisor; synth_ecp5 -top link_supervisor -json $(REGS_OOC)/link_supervisor.json; \
+		tee -q -o $(REGS_OOC)/link_supervisor.stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --seed 1 --timing-allow-fail \
+		--json $(REGS_OOC)/link_supervisor.json --log $(REGS_OOC)/link_supervisor.nextpnr.log > /dev/null 2>&1
+	@failed=0; \
+	for unit in $(REGS_OOC_UNITS); do \
+		for seed in $(REGS_OOC_SEEDS); do \
+			log=$(REGS_OOC)/$$unit.seed$$seed.log; \
+			luts=$$(grep -m1 'TRELLIS_COMB:' $$log | awk '{print $$3}' | cut -d/ -f1); \
+			awk '/Routing complete/ {routed = 1} routed && /Max frequency for clock/' $$log \
+				> $(REGS_OOC)/$$unit.seed$$seed.fmax.txt; \
+			echo "$$unit seed $$seed: $$luts TRELLIS_COMB"; sed 's/^[A-Za-z]*: *//' $(REGS_OOC)/$$unit.seed$$seed.fmax.txt; \
+			if [ -z "$$luts" ] || [ ! -s $(REGS_OOC)/$$unit.seed$$seed.fmax.txt ] \
+				|| grep -q 'FAIL' $(REGS_OOC)/$$unit.seed$$seed.fmax.txt; then \
+				echo "$$unit seed $$seed: no figure, or a clock misses its target"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	log=$(REGS_OOC)/link_supervisor.nextpnr.log; luts=$$(grep -m1 'TRELLIS_COMB:' $$log | awk '{print $$3}' | cut -d/ -f1); \
+	awk '/Routing complete/ {routed = 1} routed && /Max frequency for clock/' $$log > $(REGS_OOC)/link_supervisor.fmax.txt; \
+	echo "link_supervisor: $$luts TRELLIS_COMB of $(SUP_LUT_BUDGET)"; sed 's/^[A-Za-z]*: *//' $(REGS_OOC)/link_supervisor.fmax.txt; \
+	if [ -z "$$luts" ] || [ ! -s $(REGS_OOC)/link_supervisor.fmax.txt ] || [ $$luts -gt $(SUP_LUT_BUDGET) ] \
+		|| grep -q 'FAIL' $(REGS_OOC)/link_supervisor.fmax.txt; then \
+		echo "link_supervisor: no figure, over its budget, or its clock misses the target"; failed=$$((failed + 1)); \
+	fi; \
+	test $$failed -eq 0
+
+# Sums the LUTs of the last regs-synth run, seed 1, against the unit's budget.
+regs-budget:
+	@total=0; \
+	for unit in $(REGS_OOC_UNITS); do \
+		log=$(REGS_OOC)/$$unit.seed1.log; \
+		luts=$$(grep -m1 'TRELLIS_COMB:' $$log 2>/dev/null | awk '{print $$3}' | cut -d/ -f1); \
+		test -n "$$luts" || { echo "$$unit: no TRELLIS_COMB figure in $$log, run regs-synth first"; exit 1; }; \
+		case $$unit in \
+			reg_bus) count=$(regs_ooc_count_reg_bus) ;; reg_block_rxc) count=$(regs_ooc_count_reg_block_rxc) ;; \
+			reg_block_eth) count=$(regs_ooc_count_reg_block_eth) ;; reg_block_pix) count=$(regs_ooc_count_reg_block_pix) ;; \
+			reg_block_q) count=$(regs_ooc_count_reg_block_q) ;; reg_block_pcam) count=$(regs_ooc_count_reg_block_pcam) ;; \
+			*) echo "$$unit: no count"; exit 1 ;; \
+		esac; \
+		echo "$$unit: $$luts x $$count"; \
+		total=$$((total + count * luts)); \
+	done; \
+	echo "bus and blocks: $$total TRELLIS_COMB of $(REGS_LUT_BUDGET)"; \
+	test $$total -le $(REGS_LUT_BUDGET) || { echo "over the LUT budget"; exit 1; }

@@ -16,35 +16,34 @@ module reg_block_pcam (
 );
 
     // DECODE
-    logic counter_hit;
+    logic        counter_hit;
+    logic [13:0] select;
 
-    assign counter_hit = reg_offset >= 8'h40 && reg_offset <= 8'h4D;
-
-    // COUNTERS
-    logic [31:0] counter_value;
-
-    reg_count_view #(.COUNTERS(14)) u_counters (
-        .clk   (clk),
-        .rst   (rst),
-        .count (counters),
-        .index (reg_offset[3:0]),
-        .clear (reg_valid && reg_write && counter_hit),
-        .value (counter_value)
-    );
-
-    // READ
-    logic counter_read;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            counter_read <= 1'b0;
-            reg_known    <= 1'b0;
-        end else begin
-            counter_read <= counter_hit;
-            reg_known    <= counter_hit;
-        end
+    always_comb begin
+        for (int i = 0; i < 14; i++)
+            select[i] = reg_offset[7:4] == 4'h4 && reg_offset[3:0] == 4'(i);
     end
 
-    assign reg_rdata = counter_read ? counter_value : '0;
+    assign counter_hit = |select;
+
+    // READ SELECT
+    reg_count_view #(.SOURCES(14), .INDEX_WIDTH(4)) u_view (
+        .clk     (clk),
+        .rst     (rst),
+        .source  (counters),
+        .select  (select),
+        .extra   ('0),
+        .counter (counter_hit),
+        .index   (reg_offset[3:0]),
+        .clear   (reg_valid && reg_write && counter_hit),
+        .value   (reg_rdata)
+    );
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reg_known <= 1'b0;
+        else
+            reg_known <= counter_hit;
+    end
 
 endmodule

@@ -17,7 +17,10 @@ module reg_block_pix #(
     input  logic [LINKS-1:0][1:0]       link_state,
     input  logic [LINKS-1:0][1:0]       link_epoch,
     input  logic [LINKS-1:0][6:0]       link_credits,
-    input  logic [LINKS-1:0][7:0][31:0] counters,       // offsets 0x30 to 0x37
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [LINKS-1:0][7:0][31:0] counters,       // offsets 0x30 to 0x37, entry 3 unused
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic [LINKS-1:0][1:0][31:0] abandoned,      // offset 0x33 reads the sum of the two classes
     input  logic [LINKS-1:0][1:0][31:0] lost_counters,  // offsets 0x38 and 0x39
     input  logic [LINKS-1:0]            flush_toggle,   // bit 0 of each fragmenter's flush count
     output logic [LINKS-1:0]            flush_request,
@@ -26,6 +29,12 @@ module reg_block_pix #(
 
     localparam logic [5:0] OFFSET_LINK_STATE   = 6'h00;
     localparam logic [5:0] OFFSET_LINK_CONTROL = 6'h01;
+    localparam logic [5:0] OFFSET_ABANDONED    = 6'h33;
+
+    // Per link: 0 to 7 the counters at 0x30 to 0x37 (3 is the abandoned sum), 8 and 9 the
+    // lost counters, 10 LINK_STATE
+    localparam int PER_LINK = 11;
+    localparam int SOURCES  = PER_LINK * LINKS;
 
     // DECODE
     logic [1:0] field;
@@ -53,70 +62,88 @@ module reg_block_pix #(
         end
     end
 
-    // COUNTERS
-    logic [31:0] counter_value;
+    // READ SELECT
+    logic [SOURCES-1:0][31:0] source;
+    logic [SOURCES-1:0]       select;
 
-    reg_count_view #(.COUNTERS(8 * LINKS), .INDEX_WIDTH(5)) u_counters (
-        .clk   (clk),
-        .rst   (rst),
-        .count (counters),
-        .index ({field, offset[2:0]}),
-        .clear (write_strobe && counter_hit),
-        .value (counter_value)
-    );
+    for (genvar link = 0; link < LINKS; link++) begin : g_sources
+        for (genvar i = 0; i < 8; i++) begin : g_counter
+            if (i == 3) begin : g_sum
+                assign source[PER_LINK * link + i] = '0;
+                assign select[PER_LINK * link + i] = 1'b0;
+            end else begin : g_count
+                assign source[PER_LINK * link + i] = counters[link][i];
+                assign select[PER_LINK * link + i] = field == 2'(link) && offset == 6'h30 + 6'(i);
+            end
+        end
+        for (genvar i = 0; i < 2; i++) begin : g_lost
+            assign source[PER_LINK * link + 8 + i] = lost_counters[link][i];
+            assign select[PER_LINK * link + 8 + i] = field == 2'(link) && offset == 6'h38 + 6'(i);
+        end
+        assign source[PER_LINK * link + 10] = {17'd0, link_credits[link], 4'd0, link_epoch[link], link_state[link]};
+        assign select[PER_LINK * link + 10] = field == 2'(link) && offset == OFFSET_LINK_STATE;
+    end
 
-    logic [31:0] lost_value;
+    // FRAMES ABANDONED
+    // The two class counts are held like every other source and added after the flops.
+    logic [LINKS-1:0][1:0][31:0] abandoned_held;
+    logic [1:0][31:0]            abandoned_pair;
+    logic [31:0]                 abandoned_sum;
 
-    reg_count_view #(.COUNTERS(2 * LINKS), .INDEX_WIDTH(3)) u_lost_counters (
-        .clk   (clk),
-        .rst   (rst),
-        .count (lost_counters),
-        .index ({field, offset[0]}),
-        .clear (write_strobe && lost_hit),
-        .value (lost_value)
-    );
-
-    // READ
-    logic        counter_read;
-    logic        lost_read;
-    logic [31:0] state_rdata;
-    logic [31:0] state_word;
+    always_ff @(posedge clk) begin
+        for (int link = 0; link < LINKS; link++)
+            abandoned_held[link] <= field == 2'(link) && offset == OFFSET_ABANDONED ? abandoned[link] : '0;
+    end
 
     always_comb begin
-        state_word = '0;
+        abandoned_pair = '0;
         for (int link = 0; link < LINKS; link++)
-            if (field == 2'(link) && offset == OFFSET_LINK_STATE)
-                state_word = {17'd0, link_credits[link], 4'd0, link_epoch[link], link_state[link]};
+            abandoned_pair = abandoned_pair | abandoned_held[link];
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            counter_read <= 1'b0;
-            lost_read    <= 1'b0;
-            state_rdata  <= '0;
-            reg_known    <= 1'b0;
-        end else begin
-            counter_read <= counter_hit;
-            lost_read    <= lost_hit;
-            state_rdata  <= state_word;
-            reg_known    <= counter_hit || lost_hit
-                            || (link_hit && (offset == OFFSET_LINK_STATE || offset == OFFSET_LINK_CONTROL));
-        end
-    end
+    assign abandoned_sum = abandoned_pair[0] + abandoned_pair[1];
 
-    assign reg_rdata = counter_read ? counter_value : lost_read ? lost_value : state_rdata;
+    // Counters take baseline entries {field, offset bits 2:0}, lost counters {3, field, offset bit 0}
+    logic [4:0] index;
 
-    // FLUSH INTERRUPT
-    // A flush count steps by at most one a cycle, so every step flips its bit 0.
-    logic [LINKS-1:0] flush_seen;
+    assign index = lost_hit ? {2'b11, field, offset[0]} : {field, offset[2:0]};
+
+    reg_count_view #(.SOURCES(SOURCES), .INDEX_WIDTH(5)) u_view (
+        .clk     (clk),
+        .rst     (rst),
+        .source  (source),
+        .select  (select),
+        .extra   (abandoned_sum),
+        .counter (counter_hit || lost_hit),
+        .index   (index),
+        .clear   (write_strobe && (counter_hit || lost_hit)),
+        .value   (reg_rdata)
+    );
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            flush_seen <= '0;
+            reg_known <= 1'b0;
         else
-            flush_seen <= flush_toggle;
+            reg_known <= counter_hit || lost_hit
+                         || (link_hit && (offset == OFFSET_LINK_STATE || offset == OFFSET_LINK_CONTROL));
     end
 
-    assign flush_event = flush_toggle ^ flush_seen;
+    // FLUSH INTERRUPT
+    // A flush count steps by at most one a cycle, so every step flips its bit 0. The toggle is
+    // taken into a flop before the edge is found.
+    logic [LINKS-1:0] flush_held;
+    logic [LINKS-1:0] flush_seen;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            flush_held  <= '0;
+            flush_seen  <= '0;
+            flush_event <= '0;
+        end else begin
+            flush_held  <= flush_toggle;
+            flush_seen  <= flush_held;
+            flush_event <= flush_held ^ flush_seen;
+        end
+    end
 
 endmodule

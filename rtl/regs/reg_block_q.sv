@@ -33,6 +33,13 @@ module reg_block_q #(
     localparam logic [5:0] OFFSET_FREE_CELLS  = 6'h10;
     localparam logic [5:0] OFFSET_PARITY      = 6'h11;
 
+    // Per link: 0 to 4 the counters at 0x20 to 0x24, 5 the header drops, 6 to 8 the three
+    // limits, 9 the cells in use. Then QM_FREE_CELLS and QM_PARITY_ERRORS.
+    localparam int PER_LINK      = 10;
+    localparam int SOURCE_FREE   = PER_LINK * LINKS;
+    localparam int SOURCE_PARITY = SOURCE_FREE + 1;
+    localparam int SOURCES       = SOURCE_PARITY + 1;
+
     // DECODE
     logic [1:0] field;
     logic [5:0] offset;
@@ -68,83 +75,71 @@ module reg_block_q #(
         end
     end
 
-    // COUNTERS
-    // Entry {field, offset bits 2:0}, so the parity error count is entry 25. It is never
-    // cleared, because the router drops writes to it.
-    logic [3:0][7:0][31:0] count_table;
-    logic [31:0]           counter_value;
+    // READ SELECT
+    logic [SOURCES-1:0][31:0] source;
+    logic [SOURCES-1:0]       select;
+    logic                     field_hit;
 
-    for (genvar field_index = 0; field_index < 4; field_index++) begin : g_table
-        if (field_index < LINKS) begin : g_link
-            assign count_table[field_index] = {header_drops[field_index], 64'd0, counters[field_index]};
-        end else if (field_index == 3) begin : g_global
-            assign count_table[field_index] = {192'd0, parity_errors, 32'd0};
-        end else begin : g_none
-            assign count_table[field_index] = '0;
+    for (genvar link = 0; link < LINKS; link++) begin : g_sources
+        for (genvar i = 0; i < 5; i++) begin : g_counter
+            assign source[PER_LINK * link + i] = counters[link][i];
+            assign select[PER_LINK * link + i] = field == 2'(link) && offset == 6'h20 + 6'(i);
         end
+        assign source[PER_LINK * link + 5] = header_drops[link];
+        assign source[PER_LINK * link + 6] = 32'(link_limit_cells[link]);
+        assign source[PER_LINK * link + 7] = 32'(xoff_cells[link]);
+        assign source[PER_LINK * link + 8] = 32'(xon_cells[link]);
+        assign source[PER_LINK * link + 9] = 32'(cells_used[link]);
+        assign select[PER_LINK * link + 5] = field == 2'(link) && offset == OFFSET_HEADER_DROP;
+        assign select[PER_LINK * link + 6] = field == 2'(link) && offset == OFFSET_QUEUE_LIMIT;
+        assign select[PER_LINK * link + 7] = field == 2'(link) && offset == OFFSET_QUEUE_XOFF;
+        assign select[PER_LINK * link + 8] = field == 2'(link) && offset == OFFSET_QUEUE_XON;
+        assign select[PER_LINK * link + 9] = field == 2'(link) && offset == OFFSET_CELLS_USED;
     end
 
-    reg_count_view #(.COUNTERS(32)) u_counters (
-        .clk   (clk),
-        .rst   (rst),
-        .count (count_table),
-        .index ({field, offset[2:0]}),
-        .clear (write_strobe && counter_hit),
-        .value (counter_value)
+    assign source[SOURCE_FREE]   = 32'(free_cells);
+    assign source[SOURCE_PARITY] = parity_errors;
+    assign select[SOURCE_FREE]   = global_hit && offset == OFFSET_FREE_CELLS;
+    assign select[SOURCE_PARITY] = global_hit && offset == OFFSET_PARITY;
+    assign field_hit             = |select;
+
+    // Baseline entry {field, offset bits 2:0}, so the parity error count is entry 25. It is
+    // never cleared, because the router drops writes to it.
+    reg_count_view #(.SOURCES(SOURCES), .INDEX_WIDTH(5)) u_view (
+        .clk     (clk),
+        .rst     (rst),
+        .source  (source),
+        .select  (select),
+        .extra   ('0),
+        .counter (counter_hit),
+        .index   ({field, offset[2:0]}),
+        .clear   (write_strobe && counter_hit),
+        .value   (reg_rdata)
     );
-
-    // READ
-    logic        counter_read;
-    logic [31:0] other_rdata;
-    logic [12:0] cells;
-    logic        cells_hit;
-
-    always_comb begin
-        cells     = '0;
-        cells_hit = 1'b0;
-        for (int link = 0; link < LINKS; link++) begin
-            if (field == 2'(link)) begin
-                cells_hit = 1'b1;
-                case (offset)
-                    OFFSET_QUEUE_LIMIT: cells = link_limit_cells[link];
-                    OFFSET_QUEUE_XOFF:  cells = xoff_cells[link];
-                    OFFSET_QUEUE_XON:   cells = xon_cells[link];
-                    OFFSET_CELLS_USED:  cells = cells_used[link];
-                    default:            cells_hit = 1'b0;
-                endcase
-            end
-        end
-        if (global_hit && offset == OFFSET_FREE_CELLS) begin
-            cells     = free_cells;
-            cells_hit = 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            counter_read <= 1'b0;
-            other_rdata  <= '0;
-            reg_known    <= 1'b0;
-        end else begin
-            counter_read <= counter_hit;
-            other_rdata  <= {19'd0, cells};
-            reg_known    <= counter_hit || cells_hit;
-        end
-    end
-
-    assign reg_rdata = counter_read ? counter_value : other_rdata;
-
-    // PARITY INTERRUPT
-    // The count steps by at most one a cycle, so every step flips bit 0.
-    logic parity_seen;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            parity_seen <= 1'b0;
+            reg_known <= 1'b0;
         else
-            parity_seen <= parity_errors[0];
+            reg_known <= field_hit;
     end
 
-    assign parity_event = parity_errors[0] != parity_seen;
+    // PARITY INTERRUPT
+    // The count steps by at most one a cycle, so every step flips bit 0. The bit is taken into
+    // a flop before the edge is found.
+    logic parity_held;
+    logic parity_seen;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            parity_held  <= 1'b0;
+            parity_seen  <= 1'b0;
+            parity_event <= 1'b0;
+        end else begin
+            parity_held  <= parity_errors[0];
+            parity_seen  <= parity_held;
+            parity_event <= parity_held != parity_seen;
+        end
+    end
 
 endmodule

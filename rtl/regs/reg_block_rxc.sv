@@ -21,10 +21,15 @@ module reg_block_rxc (
     localparam logic [7:0] OFFSET_RX_CONFIG     = 8'h05;
     localparam logic [7:0] OFFSET_RX_FIFO_MARKS = 8'h06;
 
+    // DECODE
     logic counter_hit;
+    logic config_hit;
+    logic marks_hit;
     logic write_strobe;
 
     assign counter_hit  = reg_offset[7:3] == 5'b00010;
+    assign config_hit   = reg_offset == OFFSET_RX_CONFIG;
+    assign marks_hit    = reg_offset == OFFSET_RX_FIFO_MARKS;
     assign write_strobe = reg_valid && reg_write;
 
     // CONFIGURATION
@@ -34,47 +39,50 @@ module reg_block_rxc (
             fifo_xoff_words <= 12'd1024;
             fifo_xon_words  <= 12'd1536;
         end else if (write_strobe) begin
-            if (reg_offset == OFFSET_RX_CONFIG)
+            if (config_hit)
                 express_pcp_min <= reg_wdata[2:0];
-            if (reg_offset == OFFSET_RX_FIFO_MARKS) begin
+            if (marks_hit) begin
                 fifo_xon_words  <= reg_wdata[11:0];
                 fifo_xoff_words <= reg_wdata[27:16];
             end
         end
     end
 
-    // COUNTERS
-    logic [31:0] counter_value;
+    // READ SELECT
+    // Sources 0 to 7 are the MAC receiver's counters, 8 and 9 the two configuration words.
+    logic [9:0][31:0] source;
+    logic [9:0]       select;
 
-    reg_count_view #(.COUNTERS(8)) u_counters (
-        .clk   (clk),
-        .rst   (rst),
-        .count (counters),
-        .index (reg_offset[2:0]),
-        .clear (write_strobe && counter_hit),
-        .value (counter_value)
-    );
+    always_comb begin
+        source    = '0;
+        source[7:0] = counters;
+        source[8] = {29'd0, express_pcp_min};
+        source[9] = {4'd0, fifo_xoff_words, 4'd0, fifo_xon_words};
 
-    // READ
-    logic        counter_read;
-    logic [31:0] config_rdata;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            counter_read <= 1'b0;
-            config_rdata <= '0;
-            reg_known    <= 1'b0;
-        end else begin
-            counter_read <= counter_hit;
-            reg_known    <= counter_hit || reg_offset == OFFSET_RX_CONFIG || reg_offset == OFFSET_RX_FIFO_MARKS;
-            case (reg_offset)
-                OFFSET_RX_CONFIG:     config_rdata <= {29'd0, express_pcp_min};
-                OFFSET_RX_FIFO_MARKS: config_rdata <= {4'd0, fifo_xoff_words, 4'd0, fifo_xon_words};
-                default:              config_rdata <= '0;
-            endcase
-        end
+        select    = '0;
+        for (int i = 0; i < 8; i++)
+            select[i] = counter_hit && reg_offset[2:0] == 3'(i);
+        select[8] = config_hit;
+        select[9] = marks_hit;
     end
 
-    assign reg_rdata = counter_read ? counter_value : config_rdata;
+    reg_count_view #(.SOURCES(10), .INDEX_WIDTH(3)) u_view (
+        .clk     (clk),
+        .rst     (rst),
+        .source  (source),
+        .select  (select),
+        .extra   ('0),
+        .counter (counter_hit),
+        .index   (reg_offset[2:0]),
+        .clear   (write_strobe && counter_hit),
+        .value   (reg_rdata)
+    );
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reg_known <= 1'b0;
+        else
+            reg_known <= counter_hit || config_hit || marks_hit;
+    end
 
 endmodule

@@ -1,59 +1,73 @@
-// Read view of free-running unit counters, cleared by keeping the count seen at the clear.
+// Registered read select of a block's unit values, with counters cleared by a kept baseline.
 module reg_count_view #(
-    parameter int COUNTERS    = 8,
-    parameter int INDEX_WIDTH = $clog2(COUNTERS)
+    parameter int SOURCES     = 8,
+    parameter int INDEX_WIDTH = 3
 ) (
-    input  logic                      clk,
-    input  logic                      rst,
-    input  logic [COUNTERS-1:0][31:0] count,
-    input  logic [INDEX_WIDTH-1:0]    index,
-    input  logic                      clear,    // applies to index
-    output logic [31:0]               value     // count[index] less its baseline, one cycle after index
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic [SOURCES-1:0][31:0] source,    // unit flops and block fields, taken unregistered
+    input  logic [SOURCES-1:0]       select,    // one-hot from the held offset, or zero
+    input  logic [31:0]              extra,     // already held and zero unless selected
+    input  logic                     counter,   // the selection is a counter
+    input  logic [INDEX_WIDTH-1:0]   index,     // baseline entry of that counter
+    input  logic                     clear,     // write strobe to that counter
+    output logic [31:0]              value      // selection less its baseline, one cycle after select
 );
 
     localparam int DEPTH = 1 << INDEX_WIDTH;
 
-    // SELECT
-    logic [DEPTH-1:0][31:0] count_table;
-    logic [31:0]            selected;
-
-    always_comb begin
-        count_table               = '0;
-        count_table[COUNTERS-1:0] = count;
-    end
-
-    assign selected = count_table[index];
-
-    // BASELINES
-    // Distributed RAM cannot be reset, so a flag per counter says whether its entry has been
-    // written since the domain reset. The unit's counter is reset with the same domain.
-    logic [31:0]      baseline [DEPTH];
-    logic [DEPTH-1:0] cleared;
+    // HELD COPIES
+    // Every source enters a flop before any logic. A copy that is not selected is held at
+    // zero by the flop's synchronous reset, so the select is an OR tree of these flops.
+    logic [SOURCES-1:0][31:0] held;
+    logic [31:0]              selected;
 
     always_ff @(posedge clk) begin
-        if (clear)
+        for (int s = 0; s < SOURCES; s++)
+            held[s] <= select[s] ? source[s] : '0;
+    end
+
+    always_comb begin
+        selected = extra;
+        for (int s = 0; s < SOURCES; s++)
+            selected = selected | held[s];
+    end
+
+    // BASELINES
+    // The clear is applied a cycle late, from the held copy, so the stored value is the count
+    // of the cycle of the write and a count in that cycle lands after it. Distributed RAM cannot
+    // be reset, so a flag per entry says whether it has been written since the domain reset,
+    // which also resets the unit's counter.
+    logic [31:0]      baseline [DEPTH];
+    logic [DEPTH-1:0] cleared;
+    logic             clear_late;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            clear_late <= 1'b0;
+        else
+            clear_late <= clear;
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear_late)
             baseline[index] <= selected;
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             cleared <= '0;
-        else if (clear)
+        else if (clear_late)
             cleared[index] <= 1'b1;
     end
 
     // READ
-    // A count in the cycle of the clear lands in the unit's register after the value that
-    // becomes the baseline, so it is counted after the clear. The two read registers load on
-    // every clock and need no reset.
-    logic [31:0] selected_q;
-    logic [31:0] baseline_q;
+    logic [31:0] baseline_held;
 
     always_ff @(posedge clk) begin
-        selected_q <= selected;
-        baseline_q <= cleared[index] ? baseline[index] : '0;
+        baseline_held <= counter && cleared[index] ? baseline[index] : '0;
     end
 
-    assign value = selected_q - baseline_q;
+    assign value = selected - baseline_held;
 
 endmodule

@@ -39,6 +39,27 @@ module reg_global #(
         cdc_sync_bit u_sync (.clk(clk), .rst(rst), .d(status_async[i]), .q(status_sync[i]));
     end
 
+    // BUS INPUT
+    // The router's flops feed flops here before any decode.
+    logic        bus_valid;
+    logic        bus_write;
+    logic [2:0]  bus_offset;
+    logic [31:0] bus_wdata;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bus_valid  <= 1'b0;
+            bus_write  <= 1'b0;
+            bus_offset <= '0;
+            bus_wdata  <= '0;
+        end else begin
+            bus_valid  <= access_valid;
+            bus_write  <= access_write;
+            bus_offset <= access_offset;
+            bus_wdata  <= access_wdata;
+        end
+    end
+
     // REGISTERS
     logic        write_strobe;
     logic [8:0]  soft_reset_held;
@@ -47,8 +68,8 @@ module reg_global #(
     logic [6:0]  irq_clear;
     logic [31:0] clock_status;
 
-    assign write_strobe = access_valid && access_write;
-    assign irq_clear    = write_strobe && access_offset == OFFSET_IRQ_STATUS ? access_wdata[6:0] : '0;
+    assign write_strobe = bus_valid && bus_write;
+    assign irq_clear    = write_strobe && bus_offset == OFFSET_IRQ_STATUS ? bus_wdata[6:0] : '0;
     assign clock_status = {21'd0, 3'(status_sync[3 + LINKS:4]), 4'd0, status_sync[3:0]};
 
     always_ff @(posedge clk or posedge rst) begin
@@ -59,17 +80,17 @@ module reg_global #(
             irq_n           <= 1'b1;
             access_rdata    <= '0;
         end else begin
-            if (write_strobe && access_offset == OFFSET_SOFT_RESET)
-                soft_reset_held <= access_wdata[8:0];
-            if (write_strobe && access_offset == OFFSET_IRQ_ENABLE)
-                irq_enable <= access_wdata[6:0];
+            if (write_strobe && bus_offset == OFFSET_SOFT_RESET)
+                soft_reset_held <= bus_wdata[8:0];
+            if (write_strobe && bus_offset == OFFSET_IRQ_ENABLE)
+                irq_enable <= bus_wdata[6:0];
 
             // an event in the same cycle as its clear keeps the bit set
             irq_status <= (irq_status & ~irq_clear) | irq_event;
             irq_n      <= !(|(irq_status & irq_enable));
 
-            if (access_valid) begin
-                case (access_offset)
+            if (bus_valid) begin
+                case (bus_offset)
                     OFFSET_ID:           access_rdata <= DESIGN_ID;
                     OFFSET_CLOCK_STATUS: access_rdata <= clock_status;
                     OFFSET_SOFT_RESET:   access_rdata <= {23'd0, soft_reset_held};
@@ -93,7 +114,7 @@ module reg_global #(
     initial eth_reset_pulse = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (write_strobe && access_offset == OFFSET_SOFT_RESET && access_wdata[SOFT_RESET_ETH])
+        if (write_strobe && bus_offset == OFFSET_SOFT_RESET && bus_wdata[SOFT_RESET_ETH])
             eth_reset_count <= 3'd7;
         else if (eth_reset_count != 3'd0)
             eth_reset_count <= eth_reset_count - 3'd1;

@@ -22,6 +22,22 @@ module reg_port_master
     input  logic [RESPONSE_WIDTH-1:0] response_data
 );
 
+    // BUS INPUT
+    // The router's valid and close enter flops before any logic. Its write, offset and data
+    // flops hold the access until the next one, so they are loaded straight into the hold slot.
+    logic access_seen;
+    logic close_seen;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_seen <= 1'b0;
+            close_seen  <= 1'b0;
+        end else begin
+            access_seen <= access_valid;
+            close_seen  <= access_close;
+        end
+    end
+
     // FAR RESET
     logic in_reset;
 
@@ -43,6 +59,7 @@ module reg_port_master
     logic [31:0]          response_rdata;
     logic [TAG_WIDTH-1:0] response_tag;
     logic                 response_match;
+    logic                 answer_armed;    // the open read is the one in flight, one cycle late
     logic                 launch;
     logic                 slot_free;
 
@@ -52,7 +69,7 @@ module reg_port_master
     assign request_data   = {pending_write, pending_offset, pending_wdata, pending_tag};
     assign launch         = request_valid && request_ready;
     assign response_match = response_valid && waiting && response_tag == waiting_tag;
-    assign slot_free      = !pending || launch;
+    assign slot_free      = !pending;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -65,6 +82,7 @@ module reg_port_master
             waiting_tag    <= '0;
             open           <= 1'b0;
             open_tag       <= '0;
+            answer_armed   <= 1'b0;
             next_tag       <= '0;
             done           <= 1'b0;
             status         <= STATUS_BUSY;
@@ -77,9 +95,13 @@ module reg_port_master
                 waiting_tag <= pending_tag;
             end
 
+            // A response lands many cycles after its launch, so the one-cycle-late arming is
+            // always settled for it. It keeps the tag compare of the open read off this path.
+            answer_armed <= open && waiting && open_tag == waiting_tag;
+
             if (response_match) begin
                 waiting <= 1'b0;
-                if (open && open_tag == response_tag) begin
+                if (answer_armed) begin
                     open   <= 1'b0;
                     done   <= 1'b1;
                     status <= response_status;
@@ -101,7 +123,7 @@ module reg_port_master
             end
 
             // NEW ACCESS
-            if (access_valid) begin
+            if (access_seen) begin
                 done <= 1'b0;
                 open <= 1'b0;
                 if (in_reset) begin
@@ -120,7 +142,7 @@ module reg_port_master
             end
 
             // An unsent read is withdrawn once the SPI has its answer
-            if (access_close) begin
+            if (close_seen) begin
                 open <= 1'b0;
                 if (pending && !pending_write && !launch)
                     pending <= 1'b0;

@@ -15,13 +15,13 @@ module reg_port_slave
     output logic                      reg_write,
     output logic [7:0]                reg_offset,
     output logic [31:0]               reg_wdata,
-    input  logic [31:0]               reg_rdata,        // sampled one cycle after reg_valid
+    input  logic [31:0]               reg_rdata,        // held from one cycle after reg_valid
     input  logic                      reg_known,
     output logic                      in_reset          // to the clk_eth side
 );
 
     logic [TAG_WIDTH-1:0] request_tag;
-    logic                 sample;
+    logic                 answer_due;
 
     // LOCAL BUS
     // request_data is the crossing's destination register, so the fields stay put until the
@@ -40,20 +40,20 @@ module reg_port_slave
     end
 
     // RESPONSE
+    // The blocks answer from the held offset until the next request, so the answer is offered
+    // to the crossing as it stands, from the cycle after reg_valid until the crossing takes it.
+    // The crossing's source register is the only copy. It is not offered in the cycle of a new
+    // request, when the answer still belongs to the old offset and the tag to the new one.
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            sample         <= 1'b0;
-            response_valid <= 1'b0;
-            response_data  <= '0;
-        end else begin
-            sample <= request_valid;
-            if (sample) begin
-                response_valid <= 1'b1;
-                response_data  <= {reg_known ? STATUS_OK : STATUS_BAD_ADDRESS, reg_rdata, request_tag};
-            end else if (response_ready) begin
-                response_valid <= 1'b0;
-            end
-        end
+        if (rst)
+            answer_due <= 1'b0;
+        else if (request_valid)
+            answer_due <= 1'b1;
+        else if (response_ready)
+            answer_due <= 1'b0;
     end
+
+    assign response_valid = answer_due && !request_valid;
+    assign response_data  = {reg_known ? STATUS_OK : STATUS_BAD_ADDRESS, reg_rdata, request_tag};
 
 endmodule

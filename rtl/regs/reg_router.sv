@@ -37,7 +37,7 @@ module reg_router
     output logic                        port_write,
     output logic [7:0]                  port_offset,
     output logic [31:0]                 port_wdata,
-    output logic [PORTS-1:0]            port_close,
+    output logic [PORTS-1:0]            port_close,       // registered, one cycle after access_close
     input  logic [PORTS-1:0]            port_done,
     input  logic [PORTS-1:0][1:0]       port_status,
     input  logic [PORTS-1:0][31:0]      port_rdata
@@ -59,17 +59,15 @@ module reg_router
     } target_t;
 
     // DECODE
+    // Plain compares and constants only, since the decode sits between the slave's flops and
+    // the dispatch flops within one clk_eth cycle.
     target_t                target;
     logic [INDEX_WIDTH-1:0] target_index;
     logic [7:0]             target_offset;
     logic                   target_read_only;
     logic [7:0]             link_offset;
-    logic [7:0]             link_number;
-    logic [1:0]             link_field;
 
     assign link_offset = access_address[7:0];
-    assign link_number = access_address[15:8] - 8'd1;
-    assign link_field  = link_number[1:0];
 
     always_comb begin
         target           = TARGET_BAD;
@@ -78,41 +76,45 @@ module reg_router
         target_read_only = 1'b0;
 
         if (access_address[15:8] == 8'h00) begin
-            if (access_address[7:0] <= 8'h04) begin
+            if (access_address[7:3] == 5'd0 && access_address[2:0] <= 3'd4) begin
                 target = TARGET_GLOBAL;
-            end else if (access_address[7:0] == 8'h10 || access_address[7:0] == 8'h11) begin
+            end else if (access_address[7:1] == 7'b0001_000) begin
                 // QM_FREE_CELLS and QM_PARITY_ERRORS sit in the clk_q block under link field 3
                 target           = TARGET_PORT;
                 target_index     = INDEX_WIDTH'(PORT_Q);
                 target_offset    = {2'b11, access_address[5:0]};
                 target_read_only = 1'b1;
             end
-        end else if (link_number < 8'(LINKS)) begin
-            casez (link_offset)
-                8'h00, 8'h01, 8'b0011_????: begin
-                    target        = TARGET_PORT;
-                    target_index  = INDEX_WIDTH'(PORT_PIX);
-                    target_offset = {link_field, link_offset[5:0]};
-                end
-                8'h02, 8'h03, 8'h04, 8'b0010_????: begin
-                    target        = TARGET_PORT;
-                    target_index  = INDEX_WIDTH'(PORT_Q);
-                    target_offset = {link_field, link_offset[5:0]};
-                end
-                8'h05, 8'h06, 8'b0001_????: begin
-                    target       = TARGET_PORT;
-                    target_index = INDEX_WIDTH'(PORT_RXC) + INDEX_WIDTH'(link_number);
-                end
-                8'b0100_????: begin
-                    target       = TARGET_PORT;
-                    target_index = INDEX_WIDTH'(PORT_PCAM) + INDEX_WIDTH'(link_number);
-                end
-                8'b0101_????, 8'b0110_????: begin
-                    target       = TARGET_ETH;
-                    target_index = INDEX_WIDTH'(link_number);
-                end
-                default: ;
-            endcase
+        end
+
+        for (int link = 0; link < LINKS; link++) begin
+            if (access_address[15:8] == 8'(link + 1)) begin
+                casez (link_offset)
+                    8'h00, 8'h01, 8'b0011_????: begin
+                        target        = TARGET_PORT;
+                        target_index  = INDEX_WIDTH'(PORT_PIX);
+                        target_offset = {2'(link), link_offset[5:0]};
+                    end
+                    8'h02, 8'h03, 8'h04, 8'b0010_????: begin
+                        target        = TARGET_PORT;
+                        target_index  = INDEX_WIDTH'(PORT_Q);
+                        target_offset = {2'(link), link_offset[5:0]};
+                    end
+                    8'h05, 8'h06, 8'b0001_????: begin
+                        target       = TARGET_PORT;
+                        target_index = INDEX_WIDTH'(PORT_RXC + link);
+                    end
+                    8'b0100_????: begin
+                        target       = TARGET_PORT;
+                        target_index = INDEX_WIDTH'(PORT_PCAM + link);
+                    end
+                    8'b0101_????, 8'b0110_????: begin
+                        target       = TARGET_ETH;
+                        target_index = INDEX_WIDTH'(link);
+                    end
+                    default: ;
+                endcase
+            end
         end
     end
 
@@ -156,69 +158,117 @@ module reg_router
         end
     end
 
-    // ANSWER
+    // READ STATE
     // clk_eth blocks are read LOCAL_WAIT cycles after their valid, ports when their response
-    // arrives. The wait lets a block take a few cycles, such as the supervisor's counter ring.
-    localparam logic [3:0] LOCAL_WAIT = 4'd8;
+    // arrives. The wait covers the supervisor's counter ring and the flops at either end of the
+    // local bus.
+    localparam logic [3:0] LOCAL_WAIT = 4'd10;
 
     target_t                read_target;
-    logic [INDEX_WIDTH-1:0] read_index;
+    logic [PORTS-1:0]       read_port;
+    logic [LINKS-1:0]       read_eth;
+    logic                   read_global;
+    logic                   read_bad;
     logic [3:0]             local_wait;
-    logic [1:0]             local_status;
-    logic [31:0]            local_rdata;
+    logic                   local_ready;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            read_target  <= TARGET_BAD;
-            read_index   <= '0;
-            local_wait   <= '0;
-            local_status <= STATUS_BUSY;
-            local_rdata  <= '0;
+            read_target <= TARGET_BAD;
+            read_port   <= '0;
+            read_eth    <= '0;
+            read_global <= 1'b0;
+            read_bad    <= 1'b0;
+            local_wait  <= '0;
+            local_ready <= 1'b0;
         end else begin
             if (local_wait != 4'd0)
                 local_wait <= local_wait - 4'd1;
+            if (local_wait == 4'd1)
+                local_ready <= 1'b1;
 
             if (access_valid && !access_write) begin
-                read_target  <= target;
-                read_index   <= target_index;
-                local_wait   <= LOCAL_WAIT + 4'd1;
-                local_status <= target == TARGET_BAD ? STATUS_BAD_ADDRESS : STATUS_BUSY;
-                local_rdata  <= '0;
-            end
-
-            if (local_wait == 4'd1) begin
-                if (read_target == TARGET_GLOBAL) begin
-                    local_status <= STATUS_OK;
-                    local_rdata  <= global_rdata;
-                end else if (read_target == TARGET_ETH) begin
-                    local_status <= eth_reg_known[read_index[LINK_WIDTH-1:0]] ? STATUS_OK : STATUS_BAD_ADDRESS;
-                    local_rdata  <= eth_reg_rdata[read_index[LINK_WIDTH-1:0]];
-                end
+                read_target <= target;
+                read_port   <= '0;
+                read_eth    <= '0;
+                if (target == TARGET_PORT)
+                    read_port[target_index] <= 1'b1;
+                if (target == TARGET_ETH)
+                    read_eth[target_index[LINK_WIDTH-1:0]] <= 1'b1;
+                read_global <= target == TARGET_GLOBAL;
+                read_bad    <= target == TARGET_BAD;
+                local_wait  <= LOCAL_WAIT;
+                local_ready <= 1'b0;
             end
         end
     end
 
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            port_close <= '0;
+        else
+            port_close <= access_close && read_target == TARGET_PORT ? read_port : '0;
+    end
+
+    // ANSWER CAPTURE
+    // Every answer enters a flop at the router before any logic, because the ports and blocks
+    // are spread over the die. A flop that does not belong to the open read is held at zero by
+    // its synchronous reset, so the selection below is an OR of these flops.
+    logic [PORTS-1:0]       capture_done;
+    logic [PORTS-1:0][1:0]  capture_status;
+    logic [PORTS-1:0][31:0] capture_port;
+    logic [LINKS-1:0]       capture_known;
+    logic [LINKS-1:0][31:0] capture_eth;
+    logic [31:0]            capture_global;
+    logic                   capture_local;
+
+    always_ff @(posedge clk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            capture_done[port]   <= read_port[port] ? port_done[port] : 1'b0;
+            capture_status[port] <= read_port[port] ? port_status[port] : 2'd0;
+            capture_port[port]   <= read_port[port] ? port_rdata[port] : '0;
+        end
+        for (int link = 0; link < LINKS; link++) begin
+            capture_known[link] <= read_eth[link] && local_ready ? eth_reg_known[link] : 1'b0;
+            capture_eth[link]   <= read_eth[link] && local_ready ? eth_reg_rdata[link] : '0;
+        end
+        capture_global <= read_global && local_ready ? global_rdata : '0;
+        capture_local  <= local_ready;
+    end
+
     // ANSWER
-    // The answer is registered, because the port selection otherwise ran straight into the SPI
-    // slave's decision logic across the die. The slave takes it at EDGE_DECIDE, six SCK periods
-    // after the dispatch, so one clk_eth cycle of latency only shows a port's done one cycle late.
+    // The slave takes the answer at EDGE_DECIDE, six SCK periods after the dispatch. Status
+    // and data are decided separately, and the slave drops the data of any status but OK.
+    logic [31:0] answer_or;
+    logic [1:0]  status_or;
+
+    always_comb begin
+        answer_or = capture_global;
+        status_or = '0;
+        for (int port = 0; port < PORTS; port++) begin
+            answer_or = answer_or | capture_port[port];
+            status_or = status_or | capture_status[port];
+        end
+        for (int link = 0; link < LINKS; link++)
+            answer_or = answer_or | capture_eth[link];
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             answer_status <= STATUS_BUSY;
             answer_rdata  <= '0;
-        end else if (read_target == TARGET_PORT) begin
-            answer_status <= port_done[read_index] ? port_status[read_index] : STATUS_BUSY;
-            answer_rdata  <= port_rdata[read_index];
         end else begin
-            answer_status <= local_status;
-            answer_rdata  <= local_rdata;
+            answer_rdata <= answer_or;
+            if (read_bad)
+                answer_status <= STATUS_BAD_ADDRESS;
+            else if (read_global || read_eth != '0)
+                answer_status <= !capture_local ? STATUS_BUSY
+                               : read_global || capture_known != '0 ? STATUS_OK : STATUS_BAD_ADDRESS;
+            else if (capture_done != '0)
+                answer_status <= status_or;
+            else
+                answer_status <= STATUS_BUSY;
         end
-    end
-
-    always_comb begin
-        port_close = '0;
-        if (access_close && read_target == TARGET_PORT)
-            port_close[read_index] = 1'b1;
     end
 
 endmodule

@@ -39,28 +39,63 @@ module spi_slave
     cdc_sync_bit #(.RESET_VALUE(1'b1)) u_cs_n_sync (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n_sync));
     cdc_sync_bit u_mosi_sync (.clk(clk), .rst(rst), .d(spi_mosi), .q(mosi_sync));
 
+    // EDGE FLAGS
+    // Each flag says which edge the next rising SCK edge is, from edge_count one cycle earlier.
+    // Rising edges are at least 4 clk_eth cycles apart, so a flag has always settled, and the
+    // compares stay out of the enables of the address, data and MISO registers.
+    logic [6:0] edge_count;
+    logic       at_command, at_address, at_write, at_prefix_start, at_prefix_end;
+    logic       at_decide, at_status, at_last;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            at_command      <= 1'b0;
+            at_address      <= 1'b0;
+            at_write        <= 1'b0;
+            at_prefix_start <= 1'b0;
+            at_prefix_end   <= 1'b0;
+            at_decide       <= 1'b0;
+            at_status       <= 1'b0;
+            at_last         <= 1'b0;
+        end else begin
+            at_command      <= edge_count == EDGE_COMMAND - 7'd1;
+            at_address      <= edge_count == EDGE_ADDRESS - 7'd1;
+            at_write        <= edge_count == EDGE_WRITE - 7'd1;
+            at_prefix_start <= edge_count == EDGE_ADDRESS - 7'd2;
+            at_prefix_end   <= edge_count == EDGE_DECIDE - 7'd2;
+            at_decide       <= edge_count == EDGE_DECIDE - 7'd1;
+            at_status       <= edge_count == EDGE_STATUS - 7'd1;
+            at_last         <= edge_count == EDGE_LAST - 7'd1;
+        end
+    end
+
     // SHIFT AND DECODE
     logic        sck_last;
     logic        sck_rise;
-    logic [6:0]  edge_count;
-    logic [6:0]  edge_number;
     logic [30:0] shift_in;
     logic [31:0] shift_next;
-    logic [7:0]  command;
+    logic        read_command;
+    logic        write_command;
+    logic [5:0]  prefix;
+    logic        prefix_phase;
+    logic        data_phase;
     logic [31:0] shift_out;
     logic        status_low;
     logic        read_open;
 
-    assign sck_rise    = sck_sync && !sck_last;
-    assign edge_number = edge_count + 7'd1;
-    assign shift_next  = {shift_in[30:0], mosi_sync};
+    assign sck_rise   = sck_sync && !sck_last;
+    assign shift_next = {shift_in[30:0], mosi_sync};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             sck_last       <= 1'b0;
             edge_count     <= '0;
             shift_in       <= '0;
-            command        <= '0;
+            read_command   <= 1'b0;
+            write_command  <= 1'b0;
+            prefix         <= '0;
+            prefix_phase   <= 1'b0;
+            data_phase     <= 1'b0;
             shift_out      <= '0;
             status_low     <= 1'b0;
             read_open      <= 1'b0;
@@ -74,13 +109,17 @@ module spi_slave
         end else begin
             sck_last     <= sck_sync;
             spi_miso_oe  <= !cs_n_sync;
+            access_write <= write_command;     // settled long before either access
             access_valid <= 1'b0;
             access_close <= 1'b0;
 
             if (cs_n_sync) begin
-                edge_count <= '0;
-                command    <= '0;
-                spi_miso   <= 1'b0;
+                edge_count    <= '0;
+                read_command  <= 1'b0;
+                write_command <= 1'b0;
+                prefix_phase  <= 1'b0;
+                data_phase    <= 1'b0;
+                spi_miso      <= 1'b0;
                 if (read_open) begin
                     read_open    <= 1'b0;
                     access_close <= 1'b1;
@@ -88,49 +127,63 @@ module spi_slave
             end else if (sck_rise) begin
                 shift_in <= shift_next[30:0];
                 if (edge_count != 7'h7F)
-                    edge_count <= edge_number;
+                    edge_count <= edge_count + 7'd1;
 
                 // MISO moves just after the edge on which the host took the previous bit
                 spi_miso <= 1'b0;
 
-                if (edge_number == EDGE_COMMAND)
-                    command <= shift_next[7:0];
+                if (at_command) begin
+                    read_command  <= shift_next[7:0] == COMMAND_READ;
+                    write_command <= shift_next[7:0] == COMMAND_WRITE;
+                end
 
-                if (edge_number == EDGE_ADDRESS) begin
+                if (at_address) begin
                     access_address <= shift_next[15:0];
-                    if (command == COMMAND_READ) begin
+                    if (read_command) begin
                         access_valid <= 1'b1;
-                        access_write <= 1'b0;
                         read_open    <= 1'b1;
                     end
                 end
 
-                if (edge_number == EDGE_WRITE && command == COMMAND_WRITE) begin
+                if (at_write && write_command) begin
                     access_valid <= 1'b1;
-                    access_write <= 1'b1;
                     access_wdata <= shift_next;
                 end
 
-                if (command == COMMAND_READ) begin
-                    if (edge_number >= EDGE_ADDRESS && edge_number < EDGE_DECIDE)
-                        spi_miso <= STATUS_PREFIX[5 - 3'(edge_number - EDGE_ADDRESS)];
-
-                    if (edge_number == EDGE_DECIDE) begin
-                        status_low   <= answer_status[0];
-                        shift_out    <= answer_status == STATUS_OK ? answer_rdata : '0;
-                        spi_miso     <= answer_status[1];
-                        read_open    <= 1'b0;
-                        access_close <= 1'b1;
-                    end
-
-                    if (edge_number == EDGE_STATUS)
-                        spi_miso <= status_low;
-
-                    if (edge_number > EDGE_STATUS && edge_number <= EDGE_LAST) begin
-                        spi_miso  <= shift_out[31];
-                        shift_out <= {shift_out[30:0], 1'b0};
-                    end
+                // READ ANSWER
+                if (at_prefix_start) begin
+                    prefix       <= STATUS_PREFIX;
+                    prefix_phase <= read_command;
                 end
+
+                if (prefix_phase) begin
+                    spi_miso <= prefix[5];
+                    prefix   <= {prefix[4:0], 1'b0};
+                end
+
+                if (at_prefix_end)
+                    prefix_phase <= 1'b0;
+
+                if (read_command && at_decide) begin
+                    status_low   <= answer_status[0];
+                    shift_out    <= answer_status == STATUS_OK ? answer_rdata : '0;
+                    spi_miso     <= answer_status[1];
+                    read_open    <= 1'b0;
+                    access_close <= 1'b1;
+                end
+
+                if (read_command && at_status) begin
+                    spi_miso   <= status_low;
+                    data_phase <= 1'b1;
+                end
+
+                if (data_phase) begin
+                    spi_miso  <= shift_out[31];
+                    shift_out <= {shift_out[30:0], 1'b0};
+                end
+
+                if (at_last)
+                    data_phase <= 1'b0;
             end
         end
     end

@@ -1042,7 +1042,7 @@ module hub_top (
     logic [LINKS-1:0] flush_event_pix;
 
     for (genvar link = 0; link < LINKS; link++) begin : g_pix_counters
-        assign pix_counters[link][3] = pix_abandoned[link][0] + pix_abandoned[link][1];
+        assign pix_counters[link][3] = '0;     // frames abandoned, summed in the block from pix_abandoned
         assign pix_counters[link][7] = '0;     // cycles blocked on credits, no such count in the fragmenter
     end
 
@@ -1061,6 +1061,7 @@ module hub_top (
         .link_epoch(pix_link_epoch),
         .link_credits(pix_link_credits),
         .counters(pix_counters),
+        .abandoned(pix_abandoned),
         .lost_counters(pix_lost),
         .flush_toggle(pix_flush_toggle),
         .flush_request(pix_flush_request),

@@ -50,6 +50,7 @@ module tb_reg_blocks;
     logic [LINKS-1:0][7:0][31:0] pix_count;
     logic [LINKS-1:0][7:0][31:0] pix_step = '0;
     logic [LINKS-1:0][1:0][31:0] lost_count = '0;
+    logic [LINKS-1:0][31:0]      abandoned_other = '0;    // second class, added to entry 3
     logic [13:0][31:0]           pcam_count;
     logic [13:0][31:0]           pcam_step = '0;
     logic [4:0][31:0]            eth_count;
@@ -81,6 +82,12 @@ module tb_reg_blocks;
     end
 
     // BLOCKS
+    logic [LINKS-1:0][1:0][31:0] abandoned;
+
+    for (genvar link = 0; link < LINKS; link++) begin : g_abandoned
+        assign abandoned[link] = {abandoned_other[link], pix_count[link][3]};
+    end
+
     logic [2:0]                  express_pcp_min;
     logic [11:0]                 fifo_xoff_words, fifo_xon_words;
     logic [LINKS-1:0][12:0]      cells_used = {13'd300, 13'd200, 13'd100};
@@ -118,7 +125,7 @@ module tb_reg_blocks;
         .reg_valid (valid[PIX]), .reg_write (write), .reg_offset (offset), .reg_wdata (wdata),
         .reg_rdata (rdata[PIX]), .reg_known (known[PIX]),
         .link_state (link_state), .link_epoch (link_epoch), .link_credits (link_credits),
-        .counters (pix_count), .lost_counters (lost_count), .flush_toggle (flush_toggle),
+        .counters (pix_count), .abandoned (abandoned), .lost_counters (lost_count), .flush_toggle (flush_toggle),
         .flush_request (flush_request), .flush_event (flush_event)
     );
 
@@ -139,7 +146,17 @@ module tb_reg_blocks;
 
     // ACCESS
     // As reg_port_slave does it: valid for one cycle with the fields held after it, and the
-    // answer taken in the cycle after valid.
+    // answer taken in the cycle after valid. The clk_eth block takes the bus into flops and
+    // registers its answer, so the router reads it three cycles after valid, and its counters
+    // see a write one cycle after valid.
+    function automatic int answer_lag(input int block);
+        return block == ETH ? 3 : 1;
+    endfunction
+
+    function automatic int clear_lag(input int block);
+        return block == ETH ? 1 : 0;
+    endfunction
+
     task automatic access(input int block, input bit is_write, input logic [7:0] where, input logic [31:0] data,
                           output logic [31:0] value, output logic hit);
         @(negedge clk);
@@ -149,6 +166,7 @@ module tb_reg_blocks;
         wdata        = data;
         @(negedge clk);
         valid = '0;
+        repeat (answer_lag(block) - 1) @(negedge clk);
         value = rdata[block];
         hit   = known[block];
         repeat (3) @(negedge clk);
@@ -220,6 +238,13 @@ module tb_reg_blocks;
             expect_read(PIX, 8'(link << 6) | 8'h39, 32'(101 + 2 * link), "frames lost at a flush, class 1");
         end
         lost_count = '0;
+        for (int link = 0; link < LINKS; link++) begin
+            pix_count[link][3]    = 32'(1000 * link + 7);
+            abandoned_other[link] = 32'(50 + link);
+        end
+        for (int link = 0; link < LINKS; link++)
+            expect_read(PIX, 8'(link << 6) | 8'h33, 32'(1000 * link + 57 + link), "frames abandoned, both classes");
+        abandoned_other = '0;
         for (int i = 8'h40; i <= 8'h4D; i++)
             expect_read(PCAM, 8'(i), 32'h0, "upstream counter at reset");
         for (int i = 8'h60; i <= 8'h64; i++)
@@ -315,6 +340,10 @@ module tb_reg_blocks;
         write        = 1'b1;
         offset       = where;
         wdata        = $urandom;
+        if (clear_lag(block) > 0) begin
+            @(negedge clk);
+            valid = '0;
+        end
         case (block)
             RXC:  rx_step[index] = 32'd1;
             Q:    if (link == 3) parity_step = 1'b1; else q_step[link][index] = 32'd1;
@@ -335,6 +364,11 @@ module tb_reg_blocks;
 
         // a count in the cycle before the clear is not
         @(negedge clk);
+        if (clear_lag(block) > 0) begin
+            valid[block] = 1'b1;
+            write        = 1'b1;
+            offset       = where;
+        end
         case (block)
             RXC:  rx_step[index] = 32'd7;
             Q:    if (link == 3) parity_step = 1'b1; else q_step[link][index] = 32'd7;
@@ -349,11 +383,14 @@ module tb_reg_blocks;
         pix_step = '0;
         pcam_step = '0;
         eth_step = '0;
-        valid[block] = 1'b1;
-        write        = 1'b1;
-        offset       = where;
-        @(negedge clk);
-        valid = '0;
+        valid    = '0;
+        if (clear_lag(block) == 0) begin
+            valid[block] = 1'b1;
+            write        = 1'b1;
+            offset       = where;
+            @(negedge clk);
+            valid = '0;
+        end
         repeat (2) @(negedge clk);
         expect_read(block, where, 32'd0, {name, " after a clear with a count in the cycle before"});
 

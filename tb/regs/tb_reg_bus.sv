@@ -259,7 +259,7 @@ module tb_reg_bus;
     // The port's access in the first cycle after its in-reset flag falls is the one that
     // the reset rule is about, so each access is classified here.
     for (genvar p = 0; p < PORTS; p++) begin : g_probe
-        assign probe_access[p]   = dut.g_port[p].u_master.access_valid;
+        assign probe_access[p]   = dut.g_port[p].u_master.access_seen;
         assign probe_in_reset[p] = dut.g_port[p].u_master.in_reset;
         assign probe_done[p]     = dut.g_port[p].u_master.done;
 
@@ -501,7 +501,7 @@ module tb_reg_bus;
                     logic [7:0]  status;
                     logic [31:0] data;
                     logic [31:0] value = {16'hF000 + 16'(port), 16'(step)};
-                    real         access_ps = (write ? 111.0 : 47.0) * half_ps + 30000.0;
+                    real         access_ps = (write ? 111.0 : 47.0) * half_ps + 38000.0;
                     real         release_ps = access_ps - 3.0 * far_period[port] - 20000.0 + (real'(step) - 16.0) * 2000.0;
                     int          count_before;
                     far_hold[port] = 1'b1;
