@@ -1,7 +1,7 @@
 Clock-crossing and reset library
 ================================
 
-Every signal that passes between two clock domains goes through one of the modules in ``rtl/lib``. They are built from one two-flop synchronizer (``cdc_sync_bit``), and the FIFOs share one restart handshake (``cdc_restart``). nextpnr does not time paths between domains, so each module below states the routed-delay bound that its safety relies on. The post-route check measures these bounds.
+Every signal that passes between two clock domains goes through one of the modules in ``rtl/lib``. They are built from one two-flop synchronizer (``cdc_sync_bit``), and the FIFOs share one restart handshake (``cdc_restart``). nextpnr does not time paths between domains, so each module below states the routed-delay bound that its safety relies on. The post-route check measures these bounds. It also bounds the few crossings that end in an I/O cell register without a library module, such as the SRAM's OE_N gearbox (:doc:`io_timing`, "Hold and I/O cell crossings").
 
 Synchronizer flops
 ------------------

@@ -57,7 +57,7 @@ The I/O cell figures come from the vendor timing model of speed grade 8 as extra
      - Trellis, ``SLOGICB``
    * - skew and jitter between two loads of the primary clock network, including two outputs of one PLL
      - 0.3
-     - assumed. nextpnr gives global nets zero delay.
+     - assumed. The data sheet gives the primary clock skew within a device in its External Switching Characteristics section, which we have not read. nextpnr gives global nets zero delay.
    * - insertion delay from a PCLKT pin to a clock load
      - 1.0 to 3.0
      - assumed
@@ -96,7 +96,7 @@ Turnarounds
 
 The tristate register switches our DQ drivers at the clk_q edges that start and end a write data cycle, so they are on for at least one whole period of 12 ns. The SRAM leaves the bus free for less than that, from tKQHZ after the edge that ends a read data cycle to tKQLZ after the edge that takes the write data, which is 12 - 3.0 + 1.3 = 10.3 ns with the figures below, less the spread of the paths. No placement of φ fits a whole-period drive into that gap at both ends. We therefore meet the read-to-write turnaround with the clock phase, and let OE_N govern the write-to-read turnaround.
 
-OE_N is asynchronous. Its ODDRX1F on clk_sram drives it high from the falling clk_sram edge before every edge that takes write data to the falling edge after it. While OE_N is high the SRAM does not turn its drivers on for the read that follows the write. They come on when OE_N falls, after ours are off, and the read data is valid tOEV later, still ahead of the capture. No idle cycle is added, so the queue manager's slots and bandwidth are unchanged (:doc:`queue_manager`). The ODDRX1F takes its two inputs from clk_q registers 8 ns before its own clock edge. That crossing ends in an I/O cell, which the post-route crossing check does not look at (see "Open points").
+OE_N is asynchronous. Its ODDRX1F on clk_sram drives it high from the falling clk_sram edge before every edge that takes write data to the falling edge after it. While OE_N is high the SRAM does not turn its drivers on for the read that follows the write. They come on when OE_N falls, after ours are off, and the read data is valid tOEV later, still ahead of the capture. No idle cycle is added, so the queue manager's slots and bandwidth are unchanged (:doc:`queue_manager`). The ODDRX1F takes its two inputs from clk_q registers 8 ns before its own clock edge. The post-route crossing check bounds that crossing (see "Hold and I/O cell crossings").
 
 The SRAM's figures below are typical of a 1.8 V 1M x 36 pipelined no-turnaround part at a 200 MHz speed grade. No part is chosen. The simulation model takes exactly these values as its parameter defaults, and ``make sram-figures`` fails when this table and the model differ.
 
@@ -383,6 +383,188 @@ Lock inputs and board reset
 
 serN_lock, desN_lock and board_rst_n are asynchronous. Each lock passes a two-flop ``cdc_sync_bit`` in clk_eth and the board reset a ``reset_sync`` in each domain, so they have no setup or hold budget. A lock change shorter than two clk_eth periods (16 ns) may be missed.
 
+Hold and I/O cell crossings
+---------------------------
+
+Hold inside the FPGA
+~~~~~~~~~~~~~~~~~~~~
+
+nextpnr (0.11.1 here) checks hold at every register input, but its model gives the primary clock network no delay and takes a route's maximum delay as its minimum. It prints a hold result only when it finds a violation ("Hold/min time violations"), and its JSON report has no hold entry (only Fmax, critical paths and utilization). It printed none for the test pair below or for the whole design (seed 1), so its check cannot show the margin that clock skew takes.
+
+``scripts/hold.py`` therefore runs after routing in every pnr run (the pnr rule sets ``HOLD_REPORT``, and the crossing script starts it) and writes ``hold.txt`` next to the crossing report of each seed. For every register input whose clock also clocks a register in its fan-in, it takes the earliest arrival of new data and compares it with the hold requirement of that input plus the primary clock skew:
+
+- arrival: the source's minimum clock to output, the routed path of every net walked back pip by pip with the smaller of each pip's two delays, and the minimum delay of every cell passed,
+- required: the input's largest hold figure plus 0.3 ns of skew between two loads of the primary network,
+- slack: arrival less required, which must not be negative.
+
+The endpoints are the data, enable and reset inputs of the fabric flops, the write port of the distributed RAM, every input of the block RAM, and the data, tristate, enable and reset inputs of the I/O cell registers and gearboxes (output and tristate registers, ODDRX1F and ODDR71B). The input register, IDDRX1F and IDDR71B are sources with their own clock to output. The gearboxes of the 7:1 interfaces take their fabric data on the divided clock, so those paths are ordinary same-clock paths here. The transfer between the edge clock and the divided clock inside the I/O cell is not a routed path and is not checked. It rests on the CLKDIVF and ECLKSYNCB alignment.
+
+The check is conservative in one place. A pair of registers on opposite edges of one clock is checked as if both took the same edge, which gives away half a period.
+
+The check fails, besides on a negative slack, when the walked maximum of a route differs from nextpnr's own route delay (so the walk did not follow the routed path), when a net on a checked path has no route to its sink, when a clock with same-clock paths is not on the primary network or does not reach a register's clock pin through its routed tree, and when a cell on a path has no figure. The report lists every figure it used, the worst endpoint per clock and per fabric or I/O group, and every violation. The pnr rule fails on a violation or an error once nextpnr has finished, and ``make full`` fails on them and on a seed without a readable report.
+
+.. list-table:: Hold figures, speed grade 8
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - slice flop clock to Q, minimum
+     - 0.328
+     - Trellis, ``SLOGICB``
+   * - LUT, A to D to F, minimum
+     - 0.153
+     - Trellis, ``SLOGICB``
+   * - LUT to OFX, FXA or FXB to OFX, M to OFX, minimum
+     - 0.200, 0.142, 0.145
+     - Trellis, ``SLOGICB``
+   * - carry in to sum, carry in to carry out, LUT to carry out, minimum
+     - 0.179, 0.050, 0.144
+     - Trellis, ``SCCU2C``
+   * - distributed RAM, write clock to F, minimum
+     - 0.706
+     - Trellis, ``SDPRAME``
+   * - RAMW half of a slice, input to write data or address
+     - 0
+     - assumed, no entry
+   * - DCCA, for a reset carried on the primary network
+     - 0
+     - assumed, no entry
+   * - block RAM clock to output, minimum
+     - 4.074
+     - Trellis, ``DP16KD``
+   * - multiplier without registers, A or B to P, minimum
+     - 2.205
+     - Trellis, ``MULT18X18D:REGS=NONE``
+   * - input register clock to INFF, IDDRX1F clock to RXDATA
+     - 0.364, 0.281
+     - Trellis, ``IOLOGIC:MODE=IREG`` and ``IDDRX1F``
+   * - IDDR71B clock to RXDATA
+     - 0.353
+     - Trellis, ``IOLOGIC:MODE=IDDRX2F``, assumed to hold for IDDR71B
+   * - slice flop hold of DI and M, CE, LSR, maximum
+     - 0.232, 0.116, 0
+     - Trellis, ``SLOGICB``
+   * - distributed RAM hold of WD, WAD, WRE, maximum
+     - 0.224, 0.278, 0
+     - Trellis, ``SDPRAME``
+   * - block RAM hold of data, address and the largest of CE, WE and CS, port A and port B, OCE and RST
+     - 0.030, 0.005, 0.154 and 0.197, 0.086, 0.323, 0
+     - Trellis, ``DP16KD``
+   * - output and tristate register hold of TXDATA0 and TSDATA0, CE hold, LSR hold
+     - 0, 0.062, 0
+     - Trellis, ``IOLOGIC:MODE=OREG``, ``TSREG`` and ``IREG``
+   * - ODDRX1F and ODDR71B hold of TXDATA at the clock
+     - 0
+     - Trellis, ``IOLOGIC:MODE=ODDRX2F``, assumed to hold for ODDRX1F and ODDR71B
+   * - skew between two loads of the primary clock network
+     - 0.3
+     - assumed, the row of the FPGA figures above
+
+Every Trellis row is a model value and not a guaranteed limit, as in "Sources". ``tests/cases/hold`` holds a pair of registers joined by a direct wire, a counter, an input register, an output register and an ODDRX1F on one clock, placed with its pins. ``make hold-test`` (part of ``crossings-test``) runs the check on it with the table above, which passes, and with three edited tables that must fail: a skew of 2.0 ns, a flop hold of 3.0 ns and a figure that does not parse.
+
+Crossings into I/O cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-route crossing check takes as sinks the fabric flops and the data, tristate, enable and reset inputs of every I/O cell register and gearbox, in the domain of the cell's clock. A crossing into an I/O cell must match a row of ``constraints/crossings.csv`` like any other. The packed I/O cell keeps no source line, so its row names the cell as nextpnr does: the pad with ``$tr_io$IOL`` for a gearbox on an output pin, and the ``BB`` instance with ``$IOL`` for a bidirectional pin. ``crossings-test`` runs the check on ``tests/cases/crossings/io.sv``, where clk_a registers feed an ODDRX1F, an output register and a tristate register on clk_b. It passes with the full table and fails with a table that lacks the ODDRX1F row and with one whose bound is 0.05 ns.
+
+OE_N and sram_clk gearboxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The OE_N gearbox takes D0 and D1 at the rising clk_sram edge φ = 8.0 ns after the clk_q edge that launched them, and each passes one LUT, the OR with ``qm_sram_oe_n``. The sram_clk gearbox leaves reset when ``rst_q``, a clk_q flop, releases its LSR, and that release must also be in place by the next clk_sram edge. The slowest path must fit into φ:
+
+.. list-table:: Bound on the routing from clk_q into the clk_sram gearboxes
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - clk_q edge to clk_sram edge (φ)
+     - 8.000
+     - "Clock phase"
+   * - slice flop clock to Q, maximum
+     - -0.395
+     - Trellis, ``SLOGICB``
+   * - one LUT, maximum
+     - -0.180
+     - Trellis, ``SLOGICB``
+   * - TXDATA setup at the gearbox clock, the larger of OREG (0.113) and ODDRX2F (0.092)
+     - -0.113
+     - Trellis, assumed to hold for ODDRX1F
+   * - skew and jitter between clk_q and clk_sram
+     - -0.300
+     - assumed, "Sources"
+   * - routing left
+     - 7.012
+     -
+
+We take 7.0 ns of routing with at most one LUT as the bound of both rows in ``constraints/crossings.csv``. The reset row has no LUT and a setup of 0.092 ns (OREG LSR), so 7.0 ns is safe for it as well. A late release of ``rst_q`` would only start sram_clk one cycle later, while the SRAM is idle. Hold needs no bound here. The next value leaves at the clk_q edge 4.0 ns after the clk_sram edge, so it cannot reach the gearbox inside that edge's hold time.
+
+.. list-table:: Routed crossings into the clk_sram gearboxes
+   :header-rows: 1
+
+   * - Source (clk_q)
+     - Sink
+     - LUTs
+     - Routing, seed 1 (ns)
+     - Routing, seed 2 (ns)
+     - Bound (ns)
+   * - ``sram_write_cycle``
+     - OE_N, D0
+     - 1
+     - 0.78
+     - 0.78
+     - 7.0
+   * - ``qm_sram_oe_n``, the term common to D0 and D1, which the netlist names ``queue.u_closed.rst``
+     - OE_N, D0 and D1
+     - 1
+     - 1.51 and 1.47
+     - 1.88 and 2.07
+     - 7.0
+   * - ``qm_sram_dq_oe``
+     - OE_N, D1
+     - 1
+     - 1.59
+     - 1.78
+     - 7.0
+   * - ``rst_q`` (``copy_q.rst``)
+     - sram_clk, LSR
+     - 0
+     - 2.71
+     - 4.21
+     - 7.0
+
+The slowest OE_N path, on seed 2, takes 0.395 + 0.180 + 2.07 = 2.65 ns from the clk_q edge, and 4.9 ns of its routing bound remain. The reset path of seed 2 uses 4.21 ns of its 7.0 ns. These are the only crossings into I/O cells in the hub. Every other I/O cell register takes its data from its own clock domain, and the hold check covers those paths.
+
+Results on the whole design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make synth`` and the pnr rule for seeds 1 and 2, on commit f889784 with the checks of this note added (static placer, router2). The hold check found no negative slack but failed on routing, as below. Seed 2 gave 0.057 ns on every clock, because its block RAM address path is longer, and the same routing failure.
+
+.. list-table:: Worst hold slack per clock, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Endpoints
+     - Worst slack (ns)
+     - Worst path
+   * - clk_pix
+     - 20,091
+     - 0.016
+     - ``rd_fetch_ptr`` into a block RAM address (ADB hold 0.086 ns), 0.074 ns of routing
+   * - clk_q, clk_eth, clk_cam, clk_cam_phase, desN_pclk, rgmiiN_rxc
+     - 51,764 together
+     - 0.057
+     - a flop into the M input of a neighbouring flop, 0.261 ns of routing
+   * - I/O cell endpoints, all clocks
+     - 562
+     - 0.152
+     - ``camera.lane_word`` into an ODDR71B (clk_cam)
+
+clk_sram and clk_eth90 have no same-clock paths. Every smallest slack is a short route between neighbouring cells, so it moves with the skew figure alone: a data-sheet skew above 0.316 ns makes the clk_pix path fail and one above 0.357 ns the direct wires.
+
+The check also found that seven nets on the primary network have no routing at all: the clocks clk_q, clk_eth, clk_pix, des0_pclk and des1_pclk, and the resets ``rst_eth`` and ``rst_pix``, which the design puts on DCCAs. In the written configuration the tiles of their registers carry no arc from a global line to the clock input, while a clk_cam register's tile has one (``CLK0 G_HPBX0300``). nextpnr's global router routed eight of the fifteen global nets ("Routing globals" in the log, lines 0 to 7), the general router routed none of the other seven, and nextpnr reported neither. In the nextpnr source we read, the global router gives a net with a load other than a clock pin only lines 0 to 7 and passes over such a net once they are taken. The seven nets all have such loads (resets, block RAM clocks), so the run matches that reading, but we have not traced it in 0.11.1 itself. Its timing gives these nets no delay, so its Fmax figures do not show it either. The bitstream of such a run cannot work, and the hold check reports one error per net (``route of rst_eth``, ``clock $glbnet$clk_q not routed``). The cure belongs to the clock plan (:doc:`spec`, "Clock plan"): fewer global nets with loads other than clock pins, for example the two resets off the DCCAs, until every global net is routed.
+
 What was run
 ------------
 
@@ -393,6 +575,7 @@ What was run
 - The design as it stood before these changes, with the SRAM model and board model of this note, in scenario R8 (``+run_us=1300 +down=min65 +down_load=0.9``). Its fabric enable was given the tristate register's typical path in the board model, which is shorter than its own.
 - ``make qm-test`` with the new SRAM model. Its basic case also passes with ``+sram_check_bus=1``.
 - Place and route of the whole hub was not run for this change, and nothing was measured on a board.
+- For the hold and I/O cell crossing checks: ``make crossings-test``, which includes ``make hold-test`` and whose cases are listed in "Hold and I/O cell crossings", and ``make synth`` with the pnr rule for seeds 1 and 2 of the whole hub. The rule's last step, which judges ``hold.txt``, was added after these runs, and the same judge was run on both reports by hand, as was ``scripts/pnr_summary.py`` on the two seeds. The crossing check passed on both seeds with every crossing listed and inside its bound. The hold check found no negative slack and failed on both seeds on the unrouted global nets. The skew figure, the data-sheet figures and the unrouted-net finding were not checked on hardware or with the vendor's tools.
 
 .. list-table:: Pins by the registers in their I/O cells
    :header-rows: 1
@@ -437,7 +620,9 @@ Open points
 
 - Every SRAM, deserializer, RGMII partner, data-sheet and board figure is assumed until the parts and the board are chosen. The SRAM budget's smallest slacks are 0.54 ns (read to write) and 0.67 ns (read capture hold), and the read-to-write turnaround needs a tKQHZ of 3.54 ns or less.
 - The write-to-read turnaround rests on OE_N, so on tOELZ, tOEV and tOEHZ, which are assumed like the clock figures.
-- The OE_N gearbox takes its inputs from clk_q registers 8 ns before its clk_sram edge. nextpnr does not time this crossing against that bound, and the post-route crossing check looks only at fabric flops. It must be added to the post-route checks before the design is signed off.
+- Seven global nets (clk_q, clk_eth, clk_pix, des0_pclk, des1_pclk, ``rst_eth``, ``rst_pix``) are not routed in the full-device runs, and the hold check fails on them. The clock plan must change before any bitstream can work (see "Results on the whole design").
+- The hold check's skew of 0.3 ns is assumed. The smallest hold slacks are 0.016 ns (seed 1, clk_pix into a block RAM address) and 0.057 ns (direct wires between flops), so a data-sheet skew above 0.316 ns fails the check.
+- The hold figures of the ODDRX1F, ODDR71B, IDDR71B, the RAMW half of a slice and the DCCA are assumed, and the transfer between the edge clock and the divided clock inside the 7:1 gearboxes is not checked.
 - The RGMII receive budget rests on the data sheet's centred DDRX1 figures, which we have not read, and on the tap count that nextpnr writes for SCLK_CENTERED.
 - The top-level testbench's board model uses the typical path delays, so the simulation does not cover the corners of the budget.
 - The clock insertion from a PCLKT pin is assumed for the deserializer ports.

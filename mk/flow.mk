@@ -62,12 +62,14 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha
 # Every seed writes its timing report, the post-route crossing report and a placement picture.
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py scripts/hold.py
 	@mkdir -p $(@D)
 	CROSSINGS_TABLE=constraints/crossings.csv CROSSINGS_REPORT=$(@D)/crossings.txt PLACEMENT_CSV=$(@D)/placement.csv \
+	HOLD_REPORT=$(@D)/hold.txt \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
 	    --report $(@D)/report.json --post-route scripts/crossings.py \
 	    --textcfg $@.tmp --log $(@D)/nextpnr.log -q
+	python3 scripts/hold.py $(@D)/hold.txt
 	mv $@.tmp $@
 
 pnr-seeds: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)

@@ -1,6 +1,7 @@
 import csv
 import os
 import re
+import runpy
 import traceback
 
 TABLE = os.environ.get("CROSSINGS_TABLE", "constraints/crossings.csv")
@@ -8,6 +9,10 @@ REPORT = os.environ.get("CROSSINGS_REPORT", "crossings.txt")
 
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
 FF_INPUTS = ("DI", "M", "CE")
+
+
+def io_input(port):
+    return port.startswith("TXDATA") or port.startswith("TSDATA") or port in ("CE", "LSR", "SLIP")
 
 
 def load_table():
@@ -108,11 +113,17 @@ def main():
             found.append((str(cell.name), domain_of_clock(port_net(cell, port)), 0, 0))
         elif kind in ("IOLOGIC", "SIOLOGIC"):
             found.append((str(cell.name), domain_of_clock(port_net(cell, "CLK")), 0, 0))
-        elif kind == "TRELLIS_COMB" and depth < 24:
+        elif kind in ("TRELLIS_COMB", "MULT18X18D") and depth < 24:
             wck = port_net(cell, "WCK")
             if wck is not None:
                 found.append((str(cell.name), domain_of_clock(wck), 0, 0))
-            for port in COMB_INPUTS:
+            inputs = COMB_INPUTS
+            if kind == "MULT18X18D":
+                inputs = []
+                for port, info in cell.ports:
+                    if info.net is not None and re.match(r"(A|B|SIGNED)", str(port)):
+                        inputs.append(str(port))
+            for port in inputs:
                 upstream = port_net(cell, port)
                 if upstream is None or upstream.driver.cell is None:
                     continue
@@ -127,15 +138,28 @@ def main():
         return found
 
     # SINKS
+    # Fabric flops, and the registers and gearboxes of the I/O cells, which take their data on CLK.
     unmapped = set()
     for name, cell in cells.items():
-        if str(cell.type) != "TRELLIS_FF":
+        kind = str(cell.type)
+        if kind == "TRELLIS_FF":
+            inputs = FF_INPUTS
+        elif kind in ("IOLOGIC", "SIOLOGIC"):
+            # the port map is walked with a plain loop, because a comprehension takes a second
+            # iterator from it, which the nextpnr binding does not provide
+            inputs = []
+            for port, info in cell.ports:
+                if info.net is not None and io_input(str(port)):
+                    inputs.append(str(port))
+            if not inputs:
+                continue
+        else:
             continue
         sink_domain = domain_of_clock(port_net(cell, "CLK"))
         if sink_domain is None:
             unmapped.add(net_name(port_net(cell, "CLK")))
             continue
-        for port in FF_INPUTS:
+        for port in inputs:
             net = port_net(cell, port)
             if net is None or net.driver.cell is None:
                 continue
@@ -200,3 +224,8 @@ except Exception:
     with open(REPORT, "w") as handle:
         handle.write("# ERROR\n" + traceback.format_exc())
     raise
+
+# HOLD
+# nextpnr takes one post-route script, so the hold check runs from here when a report is asked for.
+if os.environ.get("HOLD_REPORT"):
+    runpy.run_path(os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold.py"), init_globals={"ctx": ctx})

@@ -43,6 +43,35 @@ def seed_result(folder):
     return clocks, crossings, judge.returncode == 0
 
 
+def io_crossings(folder):
+    # I/O cell registers are the cells that nextpnr names with the suffix $IOL
+    pattern = re.compile(r"^(\S+)\s+\S+ (\S+) route=([\d.]+)ns bound=(\S+) levels=\d+ (\S+) -> (\S+\$IOL\.\S+)$")
+    found = []
+    path = Path(folder) / "crossings.txt"
+    for line in path.read_text().splitlines() if path.exists() else []:
+        match = pattern.match(line)
+        if match:
+            verdict, rule, route, bound, source, sink = match.groups()
+            margin = float(bound) - float(route) if bound != "-" else float("-inf")
+            found.append((margin, verdict, rule, float(route), bound, source, sink))
+    return sorted(found)
+
+
+def hold_result(folder):
+    judge = subprocess.run([sys.executable, str(Path(__file__).parent / "hold.py"), str(Path(folder) / "hold.txt")],
+                           capture_output=True, text=True)
+    worst = {}
+    for clock, slack in re.findall(r"^hold: (\S+) worst slack (-?[\d.]+) ns", judge.stdout, re.M):
+        worst[clock] = float(slack)
+    lines = judge.stdout.strip().splitlines()
+    problems = [line for line in lines if line.startswith(("ERROR", "VIOLATION"))]
+    last = lines[-1].replace("hold: ", "", 1) if lines else "no report"
+    # nextpnr prints its own hold check only when it finds a violation
+    log = Path(folder) / "nextpnr.log"
+    own = len(re.findall(r"Hold/min time violation for", log.read_text())) if log.exists() else None
+    return worst, last, judge.returncode == 0, own, problems
+
+
 def main():
     counts = synth_counts(sys.argv[1])
     luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
@@ -78,6 +107,37 @@ def main():
     for folder, (_, crossings, ok) in zip(sys.argv[2:], seeds):
         print(f"- {Path(folder).name} crossings: {crossings}")
         failed |= not ok
+    print()
+
+    # I/O CELL CROSSINGS
+    for folder in sys.argv[2:]:
+        paths = io_crossings(folder)
+        if not paths:
+            print(f"- {Path(folder).name} I/O cell crossings: none found, so the check did not look")
+            failed = True
+            continue
+        margin, verdict, rule, route, bound, source, sink = paths[0]
+        print(f"- {Path(folder).name} I/O cell crossings: {len(paths)}, tightest {rule} {verdict} "
+              f"route {route:.2f} ns against {bound} ns ({source} -> {sink})")
+    print()
+
+    # HOLD
+    holds = [hold_result(folder) for folder in sys.argv[2:]]
+    clocks = sorted({clock for worst, _, _, _, _ in holds for clock in worst})
+    print("| Hold, worst slack in ns | " + " | ".join(f"seed {Path(f).name[4:]}" for f in sys.argv[2:]) + " |")
+    print("|---|" + "---|" * len(holds))
+    for clock in clocks:
+        cells = [f"{worst[clock]:.3f}" + ("" if worst[clock] >= 0 else " FAIL") if clock in worst else "missing"
+                 for worst, _, _, _, _ in holds]
+        print(f"| {clock} | " + " | ".join(cells) + " |")
+        failed |= any(worst.get(clock, 0) < 0 for worst, _, _, _, _ in holds)
+    print()
+    for folder, (worst, line, ok, own, problems) in zip(sys.argv[2:], holds):
+        own_text = "no log" if own is None else f"{own} violations"
+        print(f"- {Path(folder).name} hold: {line}. nextpnr's own hold check: {own_text}")
+        for problem in problems[:10]:
+            print(f"  - {problem}")
+        failed |= not ok or own != 0
     # The first folder is the committed seed. It and at least one other must meet every clock.
     met = [Path(folder).name for folder in sys.argv[2:] if not seed_failed.get(folder, True)]
     committed = Path(sys.argv[2]).name
