@@ -8,7 +8,7 @@ The RTL is ``rtl/frag/fragmenter_merger.sv`` and ``rtl/frag/frag_prefetch.sv`` (
 Ports
 -----
 
-The ports are those of :doc:`units`, section "Fragmenter and video merger", with two more for the separator (:doc:`separator`): ``rx_in_reset`` in and ``link_new_epoch`` out. Arrays are packed and indexed by class. The parameter ``CLASSES`` is 2. Bodies name a third class with 255 (retired and last EOF), as the model does.
+The ports are those of :doc:`units`, section "Fragmenter and video merger", with three more: ``rx_in_reset`` in and ``link_new_epoch`` out for the separator (:doc:`separator`), and ``flush_request`` in from the register block. Arrays are packed and indexed by class. The parameter ``CLASSES`` is 2. Bodies name a third class with 255 (retired and last EOF), as the model does.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The ports are those of :doc:`units`, section "Fragmenter and video merger", with
    * - pf_valid, pf_data, pf_ready, pf_commit, pf_free, pf_in_reset
      - in, in, out, in, out, out
      - [CLASSES] x (1, 36, 1, 1, 11, 1)
-     - write ports of the two ``cdc_frame_fifo`` (36 bits, 1024 words), clk_q. ``wr_discard`` is tied low.
+     - write ports of the two ``cdc_frame_fifo`` (36 bits, 1024 words) behind a register slice, clk_q. ``pf_ready`` is high while the FIFO had three free words a cycle earlier, and ``pf_free`` is the FIFO's free count less four (section "Prefetch and bytes"). ``wr_discard`` is tied low.
    * - video_rgb, video_hs, video_vs, video_de, video_gap_left
      - in
      - 24, 1, 1, 1, 6
@@ -28,7 +28,7 @@ The ports are those of :doc:`units`, section "Fragmenter and video merger", with
    * - ser_rgb, ser_hs, ser_vs, ser_de
      - out
      - 24, 1, 1, 1
-     - merged video, 2 clk_pix after the input
+     - merged video, 2 clk_pix after the input, from flops
    * - rx_msg_valid, rx_msg
      - in
      - 1, 48
@@ -45,6 +45,10 @@ The ports are those of :doc:`units`, section "Fragmenter and video merger", with
      - in
      - 1, 1
      - from the supervisor. A fall of link_usable is a flush cause by itself.
+   * - flush_request
+     - in
+     - 1
+     - host flush from the register block, a flush cause like ``flush_cause``. It has its own port so that the two sources meet after the input flops.
    * - link_state, link_epoch
      - out
      - 2, 2
@@ -84,9 +88,19 @@ The port has no ready and takes a word on every edge. The separator produces at 
 Pipeline
 --------
 
-Word n of the delayed video is sampled on edge n into the input stage, together with three values derived from ``video_gap_left``: whether a control message fits (4 words), whether a data fragment fits (3 words), and the payload bytes that fit, 3 x (w - 2) with w the capped gap. On the same edge each class compares the bytes still to send of its frame with that byte count. The merger decides for word n during the following cycle, from the input stage and the state after edge n, and edge n + 1 loads the merged word into ``ser_rgb``. Active words, HS, VS and DE pass through both registers unchanged, so the merged video is 2 clk_pix after the input, the budget given in :doc:`spec`.
+Word n of the delayed video and its ``video_gap_left`` are sampled on edge n into the input flops, as they come from the display receiver. The merger decides for word n during the following cycle, and edge n + 1 loads the merged word into ``ser_rgb``. Active words, HS, VS and DE pass through both registers unchanged, so the merged video is 2 clk_pix after the input, the budget given in :doc:`spec`.
+
+In the decision cycle the unit forms from the input flops the line start (DE or HS rising against the previous word), whether a control message fits (4 words), whether a data fragment fits (3 words), and the payload bytes that fit, 3 x (w - 2) with w the capped gap. Each class keeps the gap words that its frame, or the rest of its started frame, needs in one fragment: two header words and one payload word for every three bytes. Whether the rest fits is then a six-bit compare with the gap, and a fragment that fills the gap takes exactly w - 2 payload words from that count.
 
 A decision is taken on every blank word with no fragment on the wire. The first word of a fragment is the decision's own word. The header's second word, with the hcrc, is computed from the registered header on the next blank word, and the payload or body words follow one per blank word. A line start inside a fragment cannot happen, because the fragment was sized from ``video_gap_left``.
+
+The decision is kept short as follows.
+
+- The state part of each message condition (request due, credit message due, probe due, link in RUN) is registered a cycle ahead from the next state, as plan flags. The decision combines them with the word's line start and gap.
+- The fragment registers load, on every word without a fragment, the fragment that would start on it: the control message that is due, else the first class that holds an admitted frame or can admit one. The start itself only sets ``busy``.
+- The word of a fragment on the wire is formed from registers alone. The start is the last select in front of ``ser_rgb``, between the first word of the new fragment and the word from registers (video, fragment word or idle).
+
+The start cannot be a flop of its own. The start for word n depends on the DE and gap of word n, which enter the unit on edge n, and the merged word n must be in ``ser_rgb`` on edge n + 1 to keep the 48 clk_pix of :doc:`spec`. A registered start needs the DE and gap of word n a cycle ahead of its video. The display receiver cannot give them without a change of its own. Its line start flags reach 40 words past the delayed word only from its newest word, so a delay line one clock shorter (L = 39) would also shorten the lookahead and cap fragments at 39 words, which changes the figures of :doc:`tunnel`. Dropping the serializer port's own register would also give the clock back, but that register belongs to the serializer port. We kept the delay line, the lookahead and the serializer port as they are and left the start as the single late select described above.
 
 .. list-table:: When an input takes effect
    :header-rows: 1
@@ -103,10 +117,14 @@ A decision is taken on every blank word with no fragment on the wire. The first 
      - edge e, at least one edge after the epoch started
      - edge e
      - the requests of that epoch, from the word sampled on edge e
-   * - flush_cause, link_usable, rise of rx_in_reset (a flush cause in RUN; in RESYNC the controller goes to LEARN, and in DOWN it leaves DOWN through LEARN, because the reassembler lost the frames that the grant of the coming request left out)
+   * - flush_cause, flush_request, link_usable
      - edge e
      - edge e + 1
      - the word sampled on edge e + 1
+   * - rise of rx_in_reset (a flush cause in RUN; in RESYNC the controller goes to LEARN, and in DOWN it leaves DOWN through LEARN, because the reassembler lost the frames that the grant of the coming request left out)
+     - edge e
+     - edge e + 2
+     - the word sampled on edge e + 2
    * - rx_msg
      - edge e
      - edge e + 2
@@ -116,14 +134,16 @@ A decision is taken on every blank word with no fragment on the wire. The first 
      - the next edge
      - the word sampled on that edge
 
-A message takes one cycle more than a flush because its ledger entry is read from block RAM on the way (below). Within one edge the merger decision counts first and the event after it, which is the order in which the model takes a word and then a message.
+A message takes one cycle more than a flush because its ledger entry is read from block RAM on the way (below). The rise of ``rx_in_reset`` takes one cycle more because it is found between two input flops. Within one edge the merger decision counts first and the event after it, which is the order in which the model takes a word and then a message.
 
 Prefetch and bytes
 ------------------
 
-Each class has a ``cdc_frame_fifo`` of 1024 words of 36 bits, which maps to two DP16KD. The reader takes the descriptor into a register (length, and the frame's credits ceil(length / 64)) and then pulls data words into a 16-byte circular buffer whenever the buffer holds 12 bytes or fewer. A payload word takes three bytes from the buffer, and the last word of a fragment takes one to three and is padded with zero. ``rd_release`` is held high, so space returns as soon as a word is read, because a frame is never read twice.
+Each class has a ``cdc_frame_fifo`` of 1024 words of 36 bits, which maps to two DP16KD. The queue manager's word, commit and valid enter a register slice in clk_q, and the slice writes the FIFO on the next edge if ``pf_ready`` was high when the word was offered. The FIFO's free count is itself a cycle old, so ``pf_ready`` asks for three free words, which keeps every word it accepts. ``pf_free`` is the count less four. The queue manager starts a frame only when ``pf_free`` covers it (:doc:`queue_manager`), and with the four words held back ``pf_ready`` stays high through every frame that it starts, so ``pf_ready`` is still low only while ``pf_in_reset`` is high for that writer. A word in the slice when a restart closes the FIFO is dropped with the rest of the FIFO.
 
-A frame becomes ready for admission in the cycle after its buffer holds six bytes or the whole frame. It stays ready until its EOF fragment has taken its last byte or until it is dropped. The pull decision only looks at the registered byte count, which keeps the emitter out of the FIFO read path, and the threshold of 12 leaves at least three bytes for every payload word. Once the descriptor is visible the whole frame has been committed, and the rest of it becomes visible at one word per clk_q. The reader takes at most 0.75 words per clk_pix (55.7 Mwords/s), below the 83.3 MHz of clk_q, so a fragment never waits for its payload. ``count_underrun`` counts payload words that found the buffer short. It must stay zero.
+The reader takes the descriptor into a register (length, and the frame's credits ceil(length / 64)). Two cycles later it holds the frame's gap words, 2 + ceil(length / 3). The division splits the length into 64a + b, so that (length + 2) / 3 = 21a + (a + b + 2) / 3, and splits the small quotient once more into fours. A pulled data word waits one cycle in a stage register and then enters a 16-byte circular buffer, which keeps the FIFO's read handshake out of the buffer's write enables. The reader pulls whenever the buffer and the stage hold 12 bytes or fewer. All four bytes of a word are written, also past the end of the frame, because four slots are free at every write. A payload word takes three bytes from the buffer, and the last word of a fragment takes one to three and is padded with zero. ``rd_release`` is held high, so space returns as soon as a word is read, because a frame is never read twice. The SRAM parity bits 35:32 of each word are not used here, because the queue manager checks them on its read.
+
+A frame becomes ready for admission in the cycle after its buffer holds six bytes or the whole frame, at the earliest four edges after its descriptor. It stays ready until its EOF fragment has taken its last byte or until it is dropped. The pull decision only looks at registers, which keeps the emitter out of the FIFO read path, and the threshold of 12 leaves at least three bytes for every payload word. Once the descriptor is visible the whole frame has been committed, and the rest of it becomes visible at one word per clk_q. The reader takes at most 0.75 words per clk_pix (55.7 Mwords/s), below the 83.3 MHz of clk_q, so a fragment never waits for its payload. A cycle count of the pull rule alone, outside the RTL, gives at least seven bytes in the buffer with a word every clk_pix and three bytes taken on every clk_pix, and five when a word arrives on three clk_pix of four. ``count_underrun`` counts payload words that found the buffer short. It must stay zero.
 
 Merger order
 ------------
@@ -136,7 +156,7 @@ At each decision the first of these that applies starts:
 #. A data fragment of class 0, then class 1, in RUN.
 #. Otherwise the idle word, all zero.
 
-For data, a class with a ready frame that is not yet admitted is admitted if the credits cover it, even when its first fragment does not fit. If class 0 does not start, class 1 is tried next with the credits left. To keep this off the critical path the unit compares the credit count with every sum of needs that the earlier classes can take in the same word and selects the compare. The sums are registered a cycle ahead. This is exact because a frame becomes ready at the earliest one edge after its descriptor (and its need) is loaded. Each class also forms its own data header from registers, so the decision only selects a header. An admitted class starts a fragment if at least three words fit. The fragment carries min(bytes left, 3 x (w - 2)) bytes, so at most 114, and sets eof when that is the rest of the frame.
+For data, a class with a ready frame that is not yet admitted is admitted if the credits cover it, even when its first fragment does not fit. If class 0 does not start, class 1 is tried next with the credits left. To keep this off the critical path the unit compares the credit count with every sum of needs that the earlier classes can take in the same word and selects the compare. The sums are registered a cycle ahead, which is exact because a frame becomes ready at the earliest four edges after its descriptor (and its need) is loaded. Each compare adds the credit count and the credits returned a cycle earlier in carry-save form, so one carry chain is left. It is taken over nine bits and not modulo 256, which differs only above 255 credits. In a word with a data start every earlier class could neither start nor admit, so the start is the first class that holds an admitted frame or can admit one with no earlier admission. Each class forms its own data header from registers, and the decision only selects a header. An admitted class starts a fragment if at least three words fit. The fragment carries min(bytes left, 3 x (w - 2)) bytes, so at most 114, and sets eof when that is the rest of the frame.
 
 The line-start counter, the "resync sent in this gap" flag and the probe timer follow the model exactly. A line start counts on the word where DE or HS rises, before that word's decision.
 
@@ -147,7 +167,8 @@ Each class has its own ledger. Entries are the frames from ``oldest`` to ``next_
 
 - An admission writes the entry of ``next_frame``, adds the frame's credits to the cumulative count and subtracts them from the credit count.
 - A credit message releases every entry of a class at or before its retired number with one read: the entry after the retired frame holds the cumulative count of everything before it, and the difference from the released count so far is the credits to return. A retired number at or past the newest entry releases the whole class, as the model does.
-- The RAM is read with the address taken from ``rx_msg`` itself and registered at its output, which is why a message takes two edges. An entry written on either of those two edges is taken from a copy of the write.
+- Frame f is kept at address f - 1, so the retired number in ``rx_msg`` addresses the entry after the retired frame with no adder in front of the RAM's address register. The RAM output is registered, which is why a message takes two edges. An entry written on either of those two edges is taken from a copy of the write.
+- Both differences of a release (the entry's count or the whole class, less the released count) are formed from registers, and the release flags only select them. The held-count step and the class terms are added in carry-save form.
 - The credit count is 8 bits and modulo 256. The held-frame return adds the low byte of (count - last count) to it, which equals the model's 16-bit difference as long as credits stay in 0 to 72.
 - Credits returned by a message wait one cycle in a separate register and are added in front of the admission compare, so the next decision sees them as the model does.
 - The probe age is kept per class as a registered flag, computed from the head entry's admission time. It is cleared when the class empties or gets a new head, and set 5940 clk_pix after the head's admission. The time wraps after 2^24 clk_pix (226 ms), so a head older than that can look young again for up to 80 us.
@@ -218,6 +239,57 @@ A flag says whether ``last_started`` belongs to an epoch that ran. An advance fr
 
 Counters step one cycle after their event.
 
+Unit boundaries
+---------------
+
+Every input from another unit enters a flop of this unit before any logic, and every output leaves a flop, so a wire between units has a whole cycle. The table names the flop on each side. Where the far side is not a flop, the table says so. That side belongs to the other unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Far side
+     - This unit
+   * - video_rgb, video_hs, video_vs, video_de, video_gap_left
+     - ``display_rx`` output registers
+     - ``s1_rgb``, ``s1_hs``, ``s1_vs``, ``s1_de``, ``s1_gap``
+   * - rx_msg, rx_msg_valid
+     - separator's message FIFO read port (``cdc_word_fifo``). ``rd_data`` comes from its LUT RAM and ``rd_valid`` from a pointer compare, not from flops.
+     - ``msg_p``, ``msg_valid_p``, and the ledger RAMs' address registers, which take the retired numbers of ``rx_msg`` unchanged
+   * - rx_in_reset
+     - the same FIFO's restart ``hold``, an OR of its restart flops
+     - ``msg_reset_p``
+   * - up_retired, up_held_count, up_grant, up_valid, up_epoch, up_seen
+     - the clk_pix side of ``up_state_cross`` (``cdc_bus`` ``dst_data`` and ``dst_valid`` flops) in this unit's block of ``hub_top``. The pclk_cam side crosses into these flops with no logic.
+     - used from those flops
+   * - link_usable
+     - ``usable_sync`` (``cdc_sync_bit``) output flop
+     - ``usable_q``
+   * - flush_cause
+     - ``flush_cross`` (``cdc_pulse``) ``dst_pulse`` flop
+     - ``flush_q``
+   * - flush_request
+     - register block ``flush_request`` flop
+     - ``request_q``
+   * - pf_valid, pf_data, pf_commit
+     - queue manager read side. ``pf_valid`` and ``pf_commit`` are decoded from its output valid, queue and last flags, not flops.
+     - ``slice_valid``, ``slice_data``, ``slice_commit`` of each ``frag_prefetch``
+   * - pf_ready, pf_free
+     - queue manager room, stop and dequeue registers
+     - ``pf_ready`` and ``pf_free`` flops of each ``frag_prefetch``
+   * - pf_in_reset
+     - the same registers
+     - ``wr_closed`` flop of each ``cdc_frame_fifo``
+   * - ser_rgb, ser_hs, ser_vs, ser_de
+     - ``ser_stage`` of the serializer port
+     - ``ser_rgb``, ``ser_hs``, ``ser_vs``, ``ser_de``
+   * - link_state, link_epoch, link_credits, count_*
+     - register block read select
+     - ``state``, ``epoch``, ``credits`` and counter flops
+   * - link_new_epoch, link_state, link_epoch
+     - link-state crossing of ``hub_top`` (generation bit and ``status_sent``), through a compare and an XOR in that block
+     - ``link_new_epoch``, ``state``, ``epoch``
+
 Resets
 ------
 
@@ -228,68 +300,76 @@ Resets
 Resources and timing
 --------------------
 
-``make -f mk/frag.mk frag-synth`` synthesizes the unit alone with ``synth_ecp5`` and places and routes it out of context on the LFE5U-85F (CABGA756, grade 8) with clk_pix constrained to 99 MHz and clk_q to 111 MHz. It fails above 3,600 LUT4 or 6 DP16KD or below either clock target.
+``make -f mk/frag.mk frag-synth`` synthesizes the unit alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context on the LFE5U-85F (CABGA756, grade 8) with the static placer and router2, as the full-device flow does, with clk_pix constrained to 99 MHz and clk_q to 111 MHz. It fails above 3,600 LUT4 or 6 DP16KD or below either clock target on seed 1. ``make -f mk/frag.mk frag-seeds`` synthesizes the same netlist, places it with seeds 1 to 4, three at a time, and prints the Fmax of each seed. It fails when a seed gives no report or when fewer than two seeds meet both targets.
+
+The figures below compare the RTL before the boundary changes with the RTL now, both synthesized and placed with these settings. Earlier figures in this unit's history were made without ``-nowidelut`` and with the default placer, which gave 3,752 LUT4 and 717 PFUMX for the same RTL as the first column, so they do not compare with these.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Count
+     - Before
+     - Now
    * - LUT4
-     - 3,752
+     - 3,415
+     - 3,523
    * - CCU2C
-     - 627
-   * - PFUMX, L6MUX21
-     - 717, 75
+     - 639
+     - 724
    * - TRELLIS_FF
      - 2,351
+     - 2,539
    * - DP16KD
+     - 6
      - 6 (4 for the FIFOs, 2 for the ledgers)
+   * - TRELLIS_COMB in nextpnr
+     - 5,065
+     - 5,435
 
-``make -f mk/frag.mk frag-seeds`` synthesizes the same netlist and places it with seeds 1 to 4 side by side, under the same constraints, and prints the Fmax of each seed. It fails when a seed gives no report.
+The LUT4 line is inside the 3,600 budget. Counted as nextpnr's TRELLIS_COMB, which takes a CCU2C as two cells, the unit is well over it, before and now. Together the boundary flops, the write slices, the byte stage, the plan flags and the word counts add 188 flops, 108 LUT4 and 85 CCU2C.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - clk_pix Fmax before
-     - clk_pix Fmax
-     - clk_q Fmax
+     - clk_pix before
+     - clk_pix now
+     - clk_q now
    * - 1
-     - 104.4 MHz
-     - 108.9 MHz
-     - 202.8 MHz
+     - 98.5 MHz
+     - 102.1 MHz
+     - 165.7 MHz
    * - 2
-     - 97.3 MHz
-     - 103.9 MHz
-     - 202.8 MHz
+     - 89.2 MHz
+     - 100.6 MHz
+     - 193.0 MHz
    * - 3
-     - 97.2 MHz
-     - 104.4 MHz
-     - 210.6 MHz
+     - 85.1 MHz
+     - 93.4 MHz
+     - 172.7 MHz
    * - 4
-     - 96.4 MHz
-     - 106.4 MHz
-     - 197.7 MHz
+     - 84.5 MHz
+     - 99.5 MHz
+     - 199.7 MHz
 
-The "before" column is the RTL ahead of the changes below, with 3,760 LUT4, so seeds 2 to 4 missed the 99 MHz target. The changes keep every port cycle for cycle and cut the merger decision and the message paths in clk_pix:
+Seeds 1, 2 and 4 meet 99 MHz and seed 3 does not. No seed reaches the 115 MHz that the full device needs for margin. Every critical path is about three quarters routing (7.4 to 8.2 ns of 9.8 to 10.7 ns). They run from the credit compare, or from the word's flags through the message conditions, through the admission and the class start into the class registers (the fragment header and the last started frame). The changes that gave the gain:
 
-- the credit compares read registered sums of needs (above),
-- the data header of each class is built from registers and the decision only selects it,
-- the credit-body change flag, the ledger window compare and the held-count step are computed for every outcome of the epoch change and the release, which then only select.
-
-clk_pix still misses 115 MHz on every seed, which the full device needs for margin. At seeds 1 to 3 the longest path now starts at the restart handshake of a prefetch FIFO and runs through the FIFO's read fetch or the byte buffer's write enable. At seed 4 it runs from a received message through the held-count step into the merger's start decision. The unit is 152 LUT4 over its 3,600 budget, so ``frag-synth`` fails. Nothing else was cut to make room.
+- the gap words per class, so that the fit compare is six bits wide and needs no multiply by three in the decision,
+- the plan flags, the fragment registers loaded from the picked fragment, and the start as the last select before ``ser_rgb``,
+- the credit compare and the release sum in carry-save form, with the release differences kept apart so that the late flags only select,
+- the byte stage, the registered pull counts and the four-byte writes in the prefetch reader.
 
 Verification
 ------------
 
-``make -f mk/frag.mk frag-test`` lints the RTL with Verilator ``-Wall`` and elaborates it in Icarus, builds the Verilator testbench and runs every case in ``tests/cases/frag``. It takes about 20 s once built and ends with ``N passed, M failed``.
+``make -f mk/frag.mk frag-test`` lints the RTL with Verilator ``-Wall`` and elaborates it in Icarus, builds the Verilator testbench and runs every case in ``tests/cases/frag``. It ends with ``N passed, M failed``.
 
 The testbench (``tb/frag``) is a C++ harness around a small wrapper. It links the C++ model's sources from ``cmodel/src`` and runs a ``HubEnd`` beside the RTL and a ``ModuleEnd`` as the far end. The clocks are 74.25 MHz for clk_pix, 111 MHz for clk_q and 41.58 MHz for the camera, on the model's tick grid.
 
 - The raster is ``DisplayRaster`` with 160 x 14 total and 96 x 10 active, or 720p. ``video_gap_left`` and the model's lookahead are both the raster's words to the next line start, capped at 40.
 - A writer stands in for the queue manager. It writes random frames with valid FCS and a descriptor into both FIFOs and commits each on its last word.
 - The RTL's merged words go to the ``ModuleEnd``. Its camera words go to the model ``HubEnd`` and to a separator in the harness that builds ``rx_msg``. The camera side runs two clk_pix ahead, so a message is presented two edges before the model applies it.
+- ``rx_in_reset`` is told to the model two words after it rises, as the RTL takes it (section "Pipeline"). ``flush_request`` is tied low, and host flushes come on ``flush_cause``.
 - A frame is handed to the model ``HubEnd`` in the cycle that the RTL shows it ready (a probe of the reader). The model's prefetch rate is set high enough that the frame is whole in that cycle. This is the stated latency difference between the two: the model has no crossing or SRAM latency, so the harness follows the RTL.
 - The upstream credit state is driven from the model hub's receiver, ``up_grant`` from the model's own grant and ``up_epoch`` from the model's epoch. Scheduled events (flush, lock loss, prefetch restart) are applied to the model before the RTL edge that takes them, so that these values are the model's values after the event. With ``+up_load`` the module also sends upstream frames, so the retired numbers change, the grant falls below 72 when frames are held at the hub, and the last frames seen in the requests are not 255.
 - For ``+up_lag=N`` words after each new epoch the harness drives a state of the epoch before, with retired numbers, held count, grant and last frames seen that all differ from the model's. The model hub is built with ``up_state_clocks = N``, so it sends no request and keeps the start values in its credit messages for the same words. The default is 1, the least the RTL allows.
@@ -374,7 +454,7 @@ Checks, on every cycle unless stated:
 
 Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::reset_tunnel_state`` keeps its frame queue and its line counter, while the RTL loses both, so after that reset the case checks only the far end, the state right after the reset (LEARN, then RESYNC with the module's epoch plus one), the final state, and that the RTL counted no frame lost at a flush, because it lost its started numbers in the reset.
 
-``make -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. All 22 were caught in the last run. The edits of four faults were rewritten for lines that had changed, with the same fault: the prefetch restart and the message FIFO restart as flush causes, and the two held-count faults.
+``make -j3 -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. The edits of eleven faults were rewritten for lines that the boundary changes rewrote, with the same fault: admission without a credit check (now in the admission and in the data start), no probe, probe ahead of the credit message, one word too many fits (now in the byte count, the payload words and both fit compares), ledger read one entry off, prefetch restart and message FIFO restart not flush causes, a word pulled on the edge of a drop, bulk probe age ignored, grant taken from another epoch, and request before the grant. Four faults were added for the new logic: a write slice that accepts with one free word, a credit refresh one line early, a data start that ignores the credits, and a byte stage that pulls past the buffer. All 26 were caught in the last run.
 
 .. list-table::
    :header-rows: 1
@@ -384,70 +464,82 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - First failure
    * - hcrc and body CRC initial value 0x00
      - basic_small
-     - merged word differs at cycle 150
+     - merged word differs at cycle 151 (RESYNC)
    * - held count taken as a plain count
      - lost_credit
-     - merged word differs
+     - window exceeded at cycle 186799 (credits 85 plus 21 reserved)
    * - no probe
      - lost_eof
-     - merged word differs
-   * - probe age of the bulk ledger ignored
-     - lost_bulk_eof
-     - merged word differs, and no probe after the lost EOF
+     - merged word differs at cycle 36737 (RUN)
    * - credit messages applied in RESYNC
      - lost_ack
-     - merged word differs
+     - merged word differs at cycle 189799 (RUN)
    * - probe ahead of the credit message
      - mixed_events
-     - merged word differs
+     - merged word differs at cycle 48802 (RUN)
    * - one word too many fits before a line start
      - basic_small
-     - merged word differs
+     - merged word differs at cycle 590 (RUN)
    * - admission without a credit check
      - window_full
-     - merged word differs
+     - merged word differs at cycle 17665 (RUN)
    * - ledger read one entry off
      - basic_small
-     - window exceeded (credits 45 plus 64 reserved)
+     - window exceeded at cycle 2941 (credits 45 plus 64 reserved)
    * - prefetch restart not a flush cause
      - clkq_reset
-     - state differs from the model
+     - state differs from the model at cycle 133382
    * - SoC blank data passed through
      - header_pattern
-     - merged word differs in LEARN
+     - merged word differs at cycle 97 (LEARN)
    * - held count of a message in msg_q not forwarded to the next
      - messages_twice
-     - window exceeded (credits 103)
+     - window exceeded at cycle 187228 (credits 96 plus 0 reserved)
    * - a word pulled on the edge of a drop not counted
      - module_flush
-     - payload one byte off after the flush
+     - merged word differs at cycle 134175 (RUN)
    * - grant fixed at 72
      - mixed_short_frames
-     - resync request body differs
+     - merged word differs at cycle 63008 (RESYNC)
    * - restart of the message FIFO not a flush cause
      - msg_fifo_reset
-     - state differs from the model
+     - state differs from the model at cycle 133336
    * - no new-epoch pulse after the reset
      - basic_small
-     - pulse count
+     - pulse count (2 new-epoch pulses for 1 flushes and 1 exits from LEARN)
+   * - probe age of the bulk ledger ignored
+     - lost_bulk_eof
+     - merged word differs at cycle 36737 (RUN)
    * - grant and state taken from a state of another epoch
      - grant_gate
-     - merged word differs (request at cycle 150)
+     - merged word differs at cycle 150 (RESYNC)
    * - request sent before the grant is taken
      - grant_gate
-     - merged word differs (request at cycle 149)
+     - merged word differs at cycle 149 (RESYNC)
    * - 255 in the request's last-frame-seen bytes
      - mixed_events
-     - merged word differs (request body)
+     - merged word differs at cycle 20107 (RESYNC)
    * - frames lost counted without the acknowledge's named number
      - lost_at_flush
      - lost-at-a-flush counters differ from the model
    * - frames lost counted at every acknowledge
      - learn_reset
-     - 66 frames counted after the reset
+     - 68 + 0 frames counted lost at the flush after the reset
    * - started numbers kept through a flush in RESYNC
      - resync_flush
      - lost-at-a-flush counters differ from the model
+   * - write slice accepts with one free word
+     - window_full
+     - merged word differs at cycle 5280 (RUN)
+   * - credit refresh one line early
+     - basic_small
+     - merged word differs at cycle 585 (RUN)
+   * - data start ignores the credits
+     - window_full
+     - merged word differs at cycle 17665 (RUN)
+   * - byte stage pulls past the buffer
+     - basic_small
+     - merged word differs at cycle 631 (RUN)
 
 Not covered:
 
@@ -456,5 +548,7 @@ Not covered:
 - The prefetch FIFOs are never filled, and the writer never stalls on ``pf_free``.
 - The real separator's behaviour while the link is DOWN is its own. The testbench's stands in for the model's.
 - Only Verilator runs the testbench. Icarus only elaborates the RTL.
+- ``flush_request`` is tied low in the testbench. It joins the flush causes behind its own flop, as ``flush_cause`` does.
+- The writer of the testbench follows ``pf_ready`` alone, so the rule that ``pf_ready`` stays high through a frame that ``pf_free`` admitted is argued above and not checked here. The top-level runs use the queue manager itself.
 - ``up_valid`` is always high in the harness, so the gate is tested on the epoch tag and not on gaps between states.
 - The frames lost at a flush are compared with the model and tested in three directed cases. A count after a module reset, or after a hub reset in RESYNC, is not exercised.

@@ -8,7 +8,7 @@ FRAG_CASES := $(sort $(wildcard tests/cases/frag/*.args))
 FRAG_VERILATOR_FLAGS := --cc --exe --build -j 0 -Wno-fatal --top-module tb_frag \
 	-CFLAGS "-O2 -std=c++17 -I$(CURDIR)/cmodel/include" --x-assign unique --x-initial unique
 
-.PHONY: frag-test frag-lint frag-synth frag-seeds frag-mutants
+.PHONY: frag-test frag-lint frag-synth frag-seeds frag-seeds-report frag-mutants
 
 # UNIT TESTBENCH
 $(FRAG_BUILD)/sim/Vtb_frag: $(FRAG_LIB) $(FRAG_RTL) $(FRAG_TB) $(FRAG_CPP) $(wildcard cmodel/include/vireo/*.hpp)
@@ -38,41 +38,49 @@ frag-lint:
 
 # PLANTED FAULTS
 # Each line of tests/cases/frag/mutants.txt edits a copy of the RTL, and the named case must fail.
-frag-mutants:
-	@mkdir -p $(FRAG_BUILD)/mutants
-	@passed=0; failed=0; \
-	while IFS='|' read -r name case file edit; do \
-		test -n "$$name" || continue; \
-		dir=$(FRAG_BUILD)/mutants/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
-		cp $(FRAG_RTL) $$dir/rtl/; sed -i "$$edit" $$dir/rtl/$$file; \
-		if cmp -s $$dir/rtl/$$file rtl/frag/$$file; then echo "$$name: edit did not apply"; failed=$$((failed + 1)); continue; fi; \
-		if ! verilator $(FRAG_VERILATOR_FLAGS) --Mdir $$dir/sim $(FRAG_LIB) $$dir/rtl/frag_prefetch.sv \
-			$$dir/rtl/fragmenter_merger.sv $(FRAG_TB) $(abspath $(FRAG_CPP)) > $$dir/verilate.log 2>&1; then \
-			echo "$$name: build failed"; failed=$$((failed + 1)); continue; fi; \
-		if timeout 120 $$dir/sim/Vtb_frag $$(cat tests/cases/frag/$$case.args) > $$dir/run.log 2>&1; then \
-			echo "$$name: not caught by $$case"; failed=$$((failed + 1)); \
-		elif grep -q '^FAIL' $$dir/run.log; then \
-			echo "$$name: caught by $$case, $$(grep -m1 '^FAIL' $$dir/run.log)"; passed=$$((passed + 1)); \
-		else \
-			echo "$$name: $$case ended without a verdict"; failed=$$((failed + 1)); \
-		fi; \
-	done < tests/cases/frag/mutants.txt; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# Every fault leaves a verdict file, so `make -j3 -f mk/frag.mk frag-mutants` runs three at a time.
+FRAG_MUTANTS      := $(shell cut -d'|' -f1 tests/cases/frag/mutants.txt)
+FRAG_VERDICTS     := $(addsuffix /verdict,$(addprefix $(FRAG_BUILD)/mutants/,$(FRAG_MUTANTS)))
+FRAG_MUTANT_FLAGS := $(subst -j 0,-j 2,$(FRAG_VERILATOR_FLAGS))
+
+$(FRAG_BUILD)/mutants/%/verdict: $(FRAG_LIB) $(FRAG_RTL) $(FRAG_TB) $(FRAG_CPP) tests/cases/frag/mutants.txt
+	@dir=$(@D); rm -rf $$dir; mkdir -p $$dir/rtl; \
+	grep "^$*|" tests/cases/frag/mutants.txt | { IFS='|' read -r name case file edit; \
+	cp $(FRAG_RTL) $$dir/rtl/; sed -i "$$edit" $$dir/rtl/$$file; \
+	if cmp -s $$dir/rtl/$$file rtl/frag/$$file; then echo "FAIL $$name: edit did not apply"; \
+	elif ! verilator $(FRAG_MUTANT_FLAGS) --Mdir $$dir/sim $(FRAG_LIB) $$dir/rtl/frag_prefetch.sv \
+		$$dir/rtl/fragmenter_merger.sv $(FRAG_TB) $(abspath $(FRAG_CPP)) > $$dir/verilate.log 2>&1; then \
+		echo "FAIL $$name: build failed"; \
+	elif timeout 300 $$dir/sim/Vtb_frag $$(cat tests/cases/frag/$$case.args) > $$dir/run.log 2>&1; then \
+		echo "FAIL $$name: not caught by $$case"; \
+	elif grep -q '^FAIL' $$dir/run.log; then \
+		echo "PASS $$name: caught by $$case, $$(grep -m1 '^FAIL' $$dir/run.log | cut -c 1-120)"; \
+	else \
+		echo "FAIL $$name: $$case ended without a verdict"; \
+	fi; } > $@
+
+frag-mutants: $(FRAG_VERDICTS)
+	@test -n "$(FRAG_MUTANTS)" || { echo "frag: no planted faults"; exit 1; }
+	@cat $(FRAG_VERDICTS)
+	@passed=$$(cat $(FRAG_VERDICTS) | grep -c '^PASS'); \
+	echo "$$passed passed, $$(( $(words $(FRAG_MUTANTS)) - passed )) failed"; \
+	test $$passed -eq $(words $(FRAG_MUTANTS))
 
 # SYNTHESIS
-# Out of context, one link. Fails above 3,600 LUT4 or 6 DP16KD, or below either clock target.
+# Out of context, one link, with the synthesis and placer settings of the full-device flow.
+# Fails above 3,600 LUT4 or 6 DP16KD, or below either clock target.
 FRAG_PIX_MHZ := 99
 FRAG_Q_MHZ   := 111
+FRAG_PNR     := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router router2 \
+	--freq $(FRAG_PIX_MHZ) --timing-allow-fail
 
 frag-synth:
 	@mkdir -p $(FRAG_BUILD)/synth
 	printf 'ctx.addClock("clk_pix", $(FRAG_PIX_MHZ))\nctx.addClock("clk_q", $(FRAG_Q_MHZ))\n' > $(FRAG_BUILD)/synth/clocks.py
 	yosys -q -l $(FRAG_BUILD)/synth/yosys.log \
-		-p "read_slang $(FRAG_LIB) $(FRAG_RTL); synth_ecp5 -top fragmenter_merger -json $(FRAG_BUILD)/synth/frag.json; tee -o $(FRAG_BUILD)/synth/stat.txt stat" > /dev/null
+		-p "read_slang $(FRAG_LIB) $(FRAG_RTL); synth_ecp5 -nowidelut -top fragmenter_merger -json $(FRAG_BUILD)/synth/frag.json; tee -o $(FRAG_BUILD)/synth/stat.txt stat" > /dev/null
 	rm -f $(FRAG_BUILD)/synth/report.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(FRAG_BUILD)/synth/frag.json \
-		--freq $(FRAG_PIX_MHZ) --pre-pack $(FRAG_BUILD)/synth/clocks.py --seed 1 --timing-allow-fail \
+	$(FRAG_PNR) --json $(FRAG_BUILD)/synth/frag.json --pre-pack $(FRAG_BUILD)/synth/clocks.py --seed 1 \
 		--report $(FRAG_BUILD)/synth/report.json --log $(FRAG_BUILD)/synth/nextpnr.log > /dev/null 2>&1
 	@luts=$$(awk '$$2 == "LUT4" {print $$1} $$1 == "LUT4" {print $$2}' $(FRAG_BUILD)/synth/stat.txt | tail -1); \
 	ebrs=$$(awk '$$2 == "DP16KD" {print $$1} $$1 == "DP16KD" {print $$2}' $(FRAG_BUILD)/synth/stat.txt | tail -1); \
@@ -83,21 +91,29 @@ frag-synth:
 		'"clk_pix \(.fmax.clk_pix.achieved) MHz, clk_q \(.fmax.clk_q.achieved) MHz", (.fmax.clk_pix.achieved >= $$pix and .fmax.clk_q.achieved >= $$q)' \
 		$(FRAG_BUILD)/synth/report.json
 
-# The same netlist placed with seeds 1 to 4 side by side. Reports Fmax per seed.
+# The same netlist placed with seeds 1 to 4, three at a time. frag-seeds-report prints Fmax per
+# seed and fails when a seed has no report or fewer than two seeds meet both clock targets.
 FRAG_SEEDS := 1 2 3 4
 
 frag-seeds:
 	@mkdir -p $(FRAG_BUILD)/seeds
 	printf 'ctx.addClock("clk_pix", $(FRAG_PIX_MHZ))\nctx.addClock("clk_q", $(FRAG_Q_MHZ))\n' > $(FRAG_BUILD)/seeds/clocks.py
 	yosys -q -l $(FRAG_BUILD)/seeds/yosys.log \
-		-p "read_slang $(FRAG_LIB) $(FRAG_RTL); synth_ecp5 -top fragmenter_merger -json $(FRAG_BUILD)/seeds/frag.json; tee -o $(FRAG_BUILD)/seeds/stat.txt stat" > /dev/null
+		-p "read_slang $(FRAG_LIB) $(FRAG_RTL); synth_ecp5 -nowidelut -top fragmenter_merger -json $(FRAG_BUILD)/seeds/frag.json; tee -o $(FRAG_BUILD)/seeds/stat.txt stat" > /dev/null
 	rm -f $(FRAG_BUILD)/seeds/report*.json
-	for seed in $(FRAG_SEEDS); do \
-		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $(FRAG_BUILD)/seeds/frag.json \
-			--freq $(FRAG_PIX_MHZ) --pre-pack $(FRAG_BUILD)/seeds/clocks.py --seed $$seed --timing-allow-fail \
-			--report $(FRAG_BUILD)/seeds/report$$seed.json --log $(FRAG_BUILD)/seeds/nextpnr$$seed.log > /dev/null 2>&1 & \
-	done; wait
-	@for seed in $(FRAG_SEEDS); do \
+	printf '%s\n' $(FRAG_SEEDS) | xargs -P 3 -I{} sh -c '$(FRAG_PNR) --json $(FRAG_BUILD)/seeds/frag.json \
+		--pre-pack $(FRAG_BUILD)/seeds/clocks.py --seed {} --report $(FRAG_BUILD)/seeds/report{}.json \
+		--log $(FRAG_BUILD)/seeds/nextpnr{}.log > /dev/null 2>&1'
+	$(MAKE) -f mk/frag.mk frag-seeds-report
+
+frag-seeds-report:
+	@grep -E 'LUT4|CCU2C|TRELLIS_FF|DP16KD' $(FRAG_BUILD)/seeds/stat.txt
+	@met=0; for seed in $(FRAG_SEEDS); do \
 		jq -e -r --arg seed $$seed '"seed \($$seed): clk_pix \(.fmax.clk_pix.achieved) MHz, clk_q \(.fmax.clk_q.achieved) MHz"' \
 			$(FRAG_BUILD)/seeds/report$$seed.json || { echo "frag-seeds: no report for seed $$seed"; exit 1; }; \
-	done
+		if jq -e --argjson pix $(FRAG_PIX_MHZ) --argjson q $(FRAG_Q_MHZ) \
+			'.fmax.clk_pix.achieved >= $$pix and .fmax.clk_q.achieved >= $$q' $(FRAG_BUILD)/seeds/report$$seed.json > /dev/null; \
+		then met=$$((met + 1)); fi; \
+	done; \
+	echo "$$met of $(words $(FRAG_SEEDS)) seeds meet clk_pix $(FRAG_PIX_MHZ) MHz and clk_q $(FRAG_Q_MHZ) MHz"; \
+	test $$met -ge 2

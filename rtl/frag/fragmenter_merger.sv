@@ -40,6 +40,7 @@ module fragmenter_merger #(
     // SUPERVISOR AND STATUS
     input  logic                     link_usable,
     input  logic                     flush_cause,
+    input  logic                     flush_request,     // host flush from the register block
     output logic [1:0]               link_state,
     output logic [1:0]               link_epoch,
     output logic [6:0]               link_credits,      // downstream credits available
@@ -96,6 +97,7 @@ module fragmenter_merger #(
     logic [CLASSES-1:0]       frame_ready;
     logic [CLASSES-1:0][10:0] frame_length;
     logic [CLASSES-1:0][4:0]  frame_need;
+    logic [CLASSES-1:0][9:0]  frame_words;      // gap words for the whole frame in one fragment
     logic [CLASSES-1:0][23:0] peek;
     logic [CLASSES-1:0][4:0]  buffered;
     logic [CLASSES-1:0][1:0]  take;
@@ -118,6 +120,7 @@ module fragmenter_merger #(
             .ready       (frame_ready[c]),
             .length      (frame_length[c]),
             .need        (frame_need[c]),
+            .words       (frame_words[c]),
             .peek        (peek[c]),
             .buffered    (buffered[c]),
             .take        (take[c]),
@@ -128,12 +131,20 @@ module fragmenter_merger #(
     end
 
     // INPUT REGISTERS
-    // A flush or a change of link_usable takes effect on the edge after the one that samples
-    // it, and a message on the second edge after, because its ledger entry is read from block
-    // RAM on the way. The link counts as usable out of reset, so the controller starts in
-    // LEARN as the model does and drops to DOWN a cycle later if it is not.
+    // Every input from another unit lands in a flop here first. A flush or a change of
+    // link_usable takes effect on the edge after the one that samples it, and a message on
+    // the second edge after, because its ledger entry is read from block RAM on the way. The
+    // rise of rx_in_reset also takes two edges, because it is found between two flops. The
+    // link counts as usable out of reset, so the controller starts in LEARN as the model does
+    // and drops to DOWN a cycle later if it is not.
+    //
+    // A restart of the separator's FIFO means a pclk_cam reset, which loses the frames held in
+    // the reassembler. In RUN it is a flush cause, and outside RUN the grant already fixed
+    // would leave their credits out, so the controller goes through LEARN.
     logic        usable_q;
     logic        flush_q;
+    logic        request_q;
+    logic        msg_reset_p;
     logic        msg_reset_q;
     logic        upstream_lost_q;                      // the separator's FIFO began a restart
     logic        msg_valid_p;
@@ -143,22 +154,23 @@ module fragmenter_merger #(
 
     always_ff @(posedge clk_pix or posedge rst_pix) begin
         if (rst_pix) begin
-            usable_q     <= 1'b1;
-            flush_q      <= 1'b0;
-            msg_reset_q  <= 1'b1;
+            usable_q    <= 1'b1;
+            flush_q     <= 1'b0;
+            request_q   <= 1'b0;
+            msg_reset_p <= 1'b1;
+            msg_reset_q <= 1'b1;
             upstream_lost_q <= 1'b0;
-            msg_valid_p  <= 1'b0;
-            msg_p        <= '0;
-            msg_valid_q  <= 1'b0;
-            msg_q        <= '0;
+            msg_valid_p <= 1'b0;
+            msg_p       <= '0;
+            msg_valid_q <= 1'b0;
+            msg_q       <= '0;
         end else begin
-            // A restart of the separator's FIFO means a pclk_cam reset, which loses the frames
-            // held in the reassembler. In RUN it is a flush cause, and outside RUN the grant
-            // already fixed would leave their credits out, so the controller goes through LEARN.
-            usable_q        <= link_usable;
-            flush_q         <= flush_cause;
-            upstream_lost_q <= rx_in_reset && !msg_reset_q;
-            msg_reset_q     <= rx_in_reset;
+            usable_q    <= link_usable;
+            flush_q     <= flush_cause;
+            request_q   <= flush_request;
+            msg_reset_p <= rx_in_reset;
+            msg_reset_q <= msg_reset_p;
+            upstream_lost_q <= msg_reset_p && !msg_reset_q;
             msg_valid_p <= rx_msg_valid;
             msg_p       <= rx_msg;
             msg_valid_q <= msg_valid_p;
@@ -167,40 +179,45 @@ module fragmenter_merger #(
     end
 
     // VIDEO STAGE
+    // The word and its gap are registered as they come from the display receiver, and
+    // everything derived from them is computed from these flops in the decision cycle.
     logic [23:0] s1_rgb;
     logic        s1_hs, s1_vs, s1_de;
+    logic [5:0]  s1_gap;
+    logic        prior_hs, prior_de;
     logic        s1_line_start;
     logic        s1_control_fits;
     logic        s1_data_room;
     logic [6:0]  s1_fit_bytes;
     logic [5:0]  gap_capped;
-
-    logic [6:0]  fit_in;
-
-    assign gap_capped = video_gap_left > 6'd40 ? 6'd40 : video_gap_left;
-    assign fit_in     = gap_capped > 6'd2 ? 7'({gap_capped - 6'd2, 1'b0}) + 7'(gap_capped - 6'd2) : 7'd0;
+    logic [5:0]  gap_words;             // payload words that fit
 
     always_ff @(posedge clk_pix or posedge rst_pix) begin
         if (rst_pix) begin
-            s1_rgb          <= '0;
-            s1_hs           <= 1'b0;
-            s1_vs           <= 1'b0;
-            s1_de           <= 1'b0;
-            s1_line_start   <= 1'b0;
-            s1_control_fits <= 1'b0;
-            s1_data_room    <= 1'b0;
-            s1_fit_bytes    <= '0;
+            s1_rgb   <= '0;
+            s1_hs    <= 1'b0;
+            s1_vs    <= 1'b0;
+            s1_de    <= 1'b0;
+            s1_gap   <= '0;
+            prior_hs <= 1'b0;
+            prior_de <= 1'b0;
         end else begin
-            s1_rgb          <= video_rgb;
-            s1_hs           <= video_hs;
-            s1_vs           <= video_vs;
-            s1_de           <= video_de;
-            s1_line_start   <= (video_de && !s1_de) || (video_hs && !s1_hs);
-            s1_control_fits <= gap_capped >= 6'd4;
-            s1_data_room    <= gap_capped > 6'd2;
-            s1_fit_bytes    <= fit_in;
+            s1_rgb   <= video_rgb;
+            s1_hs    <= video_hs;
+            s1_vs    <= video_vs;
+            s1_de    <= video_de;
+            s1_gap   <= video_gap_left;
+            prior_hs <= s1_hs;
+            prior_de <= s1_de;
         end
     end
+
+    assign gap_capped      = s1_gap > 6'd40 ? 6'd40 : s1_gap;
+    assign gap_words       = s1_gap > 6'd40 ? 6'd38 : s1_gap > 6'd2 ? s1_gap - 6'd2 : 6'd0;
+    assign s1_fit_bytes    = gap_capped > 6'd2 ? 7'({gap_capped - 6'd2, 1'b0}) + 7'(gap_capped - 6'd2) : 7'd0;
+    assign s1_line_start   = (s1_de && !prior_de) || (s1_hs && !prior_hs);
+    assign s1_control_fits = |s1_gap[5:2];
+    assign s1_data_room    = |s1_gap[5:2] || &s1_gap[1:0];
 
     // STATE
     logic [1:0]  state;
@@ -222,6 +239,7 @@ module fragmenter_merger #(
     logic [CLASSES-1:0]       started;
     logic [CLASSES-1:0]       drop_pending;
     logic [CLASSES-1:0][10:0] remaining;
+    logic [CLASSES-1:0][9:0]  rest_words;       // gap words for the rest in one fragment
     logic [CLASSES-1:0][7:0]  frame_number;
     logic [CLASSES-1:0][7:0]  next_frame;
     logic [CLASSES-1:0][7:0]  next_seq;
@@ -232,8 +250,7 @@ module fragmenter_merger #(
     logic [CLASSES-1:0][7:0]  cum_reserved;
     logic [CLASSES-1:0][7:0]  cum_released;
     logic [CLASSES-1:0][23:0] head_time;
-
-    logic [CLASSES-1:0]       head_old;
+    logic [CLASSES-1:0]       head_old;         // the head entry is 80 us old
 
     // link controller events
     logic       event_flush;
@@ -256,32 +273,24 @@ module fragmenter_merger #(
     logic [6:0]  payload_left;
     logic        frag_cut;
 
-    // LOOKAHEAD
-    // Compares against the words that fit are made on the edge that samples the gap, from the
-    // bytes left of each frame. Those only change on a fragment start, and the words after a
-    // start carry that fragment, so no decision reads a stale compare.
+    // FIT
+    // A frame fits when the gap holds its words, two header words and a payload word for every
+    // three bytes. The words are kept beside the bytes, so the compare with the gap is six bits
+    // wide. A fragment that fills the gap takes exactly gap - 2 payload words.
     logic [CLASSES-1:0]       fits_rest;        // the rest of the started frame fits
     logic [CLASSES-1:0]       fits_frame;       // the whole waiting frame fits
     logic [CLASSES-1:0][10:0] rest_after;       // bytes left after a fragment that fills the gap
     logic [CLASSES-1:0][10:0] frame_after;
-    logic                     credit_changed;
-    logic                     probe_timer_done;
+    logic [CLASSES-1:0][9:0]  words_after;
 
-    always_ff @(posedge clk_pix or posedge rst_pix) begin
-        if (rst_pix) begin
-            fits_rest   <= '0;
-            fits_frame  <= '0;
-            rest_after  <= '0;
-            frame_after <= '0;
-        end else begin
-            for (int c = 0; c < CLASSES; c++) begin
-                fits_rest[c]   <= remaining[c] <= 11'(fit_in);
-                fits_frame[c]  <= frame_length[c] <= 11'(fit_in);
-                rest_after[c]  <= remaining[c] - 11'(fit_in);
-                frame_after[c] <= frame_length[c] - 11'(fit_in);
-            end
+    always_comb
+        for (int c = 0; c < CLASSES; c++) begin
+            fits_rest[c]   = rest_words[c] <= 10'd40 && s1_gap >= 6'(rest_words[c]);
+            fits_frame[c]  = frame_words[c] <= 10'd40 && s1_gap >= 6'(frame_words[c]);
+            rest_after[c]  = remaining[c] - 11'(s1_fit_bytes);
+            frame_after[c] = frame_length[c] - 11'(s1_fit_bytes);
+            words_after[c] = (started[c] ? rest_words[c] : frame_words[c]) - 10'(gap_words);
         end
-    end
 
     // MESSAGE STAGE
     logic        message;
@@ -303,9 +312,10 @@ module fragmenter_merger #(
 
     // LEDGER MEMORY
     // One block RAM per class, an entry per frame number: credits reserved before the frame
-    // and its admission time. The RAM reads the entry after the retired frame when rx_msg
-    // arrives and registers it at its output. An entry written on either of the two edges
-    // since that read comes from a copy of the write.
+    // and its admission time. Frame f is kept at address f - 1, so the retired number in
+    // rx_msg addresses the entry after the retired frame with no adder in front of the RAM's
+    // address register. The RAM registers the entry at its output. An entry written on either
+    // of the two edges since that read comes from a copy of the write.
     logic [CLASSES-1:0]       ledger_write;
     logic [CLASSES-1:0][7:0]  ledger_cum;
     logic [CLASSES-1:0][23:0] ledger_time;
@@ -317,6 +327,7 @@ module fragmenter_merger #(
         logic [31:0] read_data_q;
         logic [6:0]  read_frame;
         logic [6:0]  read_frame_p;
+        logic [6:0]  write_frame;
         logic        last_write;
         logic [6:0]  last_frame;
         logic [31:0] last_data;
@@ -324,11 +335,12 @@ module fragmenter_merger #(
         logic        hit_last;          // entry written on the edge that moved the message to msg_q
         logic        hit_prior;         // entry written on the edge of the RAM read
 
-        assign read_frame = 7'(rx_msg[39 - 8 * c -: 8] + 8'd1);
+        assign read_frame  = 7'(rx_msg[39 - 8 * c -: 8]);
+        assign write_frame = next_frame[c][6:0] - 7'd1;
 
         always_ff @(posedge clk_pix) begin
             if (ledger_write[c])
-                entries[next_frame[c][6:0]] <= {cum_reserved[c], now};
+                entries[write_frame] <= {cum_reserved[c], now};
             read_data   <= entries[read_frame];
             read_data_q <= read_data;
         end
@@ -345,10 +357,10 @@ module fragmenter_merger #(
             end else begin
                 read_frame_p <= read_frame;
                 last_write   <= ledger_write[c];
-                last_frame   <= next_frame[c][6:0];
+                last_frame   <= write_frame;
                 last_data    <= {cum_reserved[c], now};
                 prior_data   <= last_data;
-                hit_last     <= ledger_write[c] && next_frame[c][6:0] == read_frame_p;
+                hit_last     <= ledger_write[c] && write_frame == read_frame_p;
                 hit_prior    <= last_write && last_frame == read_frame_p;
             end
         end
@@ -375,8 +387,19 @@ module fragmenter_merger #(
     logic [CLASSES-1:0][7:0]  after_retired_q;
     logic [7:0]               held_delta_q;     // credits are counted modulo 256
 
+    // Both differences of each class are formed from registers, and the late release flags
+    // only select them. The terms are added in carry-save form, so one carry chain follows.
+    // The differences are kept apart, because a shared subtractor would put the select in
+    // front of its carry chain.
+    logic [CLASSES-1:0][7:0]  release_part;
+    (* keep *) logic [CLASSES-1:0][7:0] release_all_delta;
+    (* keep *) logic [CLASSES-1:0][7:0] release_some_delta;
+    logic [7:0]               returned_sum;
+    logic [7:0]               returned_carry;
+
     always_comb begin
-        returned = credit_message ? held_delta_q : 8'd0;
+        returned_sum   = credit_message ? held_delta_q : 8'd0;
+        returned_carry = '0;
         for (int c = 0; c < CLASSES; c++) begin
             entries_held[c] = oldest[c] != next_frame[c];
             release_some[c] = credit_message && entries_held[c] && in_window_q[c];
@@ -384,9 +407,14 @@ module fragmenter_merger #(
             released_to[c]  = release_all[c] ? cum_reserved[c] : ledger_cum[c];
             oldest_next[c]  = new_epoch ? 8'd0 : !release_some[c] ? oldest[c]
                             : release_all[c] ? next_frame[c] : after_retired_q[c];
-            if (release_some[c])
-                returned = returned + (released_to[c] - cum_released[c]);
+            release_all_delta[c]  = cum_reserved[c] - cum_released[c];
+            release_some_delta[c] = ledger_cum[c] - cum_released[c];
+            release_part[c] = !release_some[c] ? 8'd0 : release_all[c] ? release_all_delta[c] : release_some_delta[c];
+            {returned_sum, returned_carry} = {returned_sum ^ returned_carry ^ release_part[c],
+                                              (returned_sum & returned_carry | returned_sum & release_part[c]
+                                               | returned_carry & release_part[c]) << 1};
         end
+        returned       = returned_sum + returned_carry;
         held_seen_next = new_epoch ? 8'd0 : credit_message ? msg_q[7:0] : held_seen;
     end
 
@@ -433,6 +461,7 @@ module fragmenter_merger #(
     // takes nothing. Until a state of the epoch arrives the credit messages carry the start
     // values, and no request is sent.
     logic                    up_current;
+    logic                    grant_taken_next;
     logic [CLASSES-1:0][7:0] retired_q;
     logic [15:0]             held_count_q;
     logic [39:0]             credit_body_live;
@@ -441,7 +470,8 @@ module fragmenter_merger #(
     // The body is formed without the epoch change first, because new_epoch comes late.
     localparam logic [39:0] CREDIT_START = {24'hFFFFFF, 16'h0000};
 
-    assign up_current = up_valid && up_epoch == epoch;
+    assign up_current       = up_valid && up_epoch == epoch;
+    assign grant_taken_next = !new_epoch && (grant_taken || up_current);
 
     always_comb begin
         credit_body_live = {24'hFFFFFF, up_current ? up_held_count : held_count_q};
@@ -461,10 +491,8 @@ module fragmenter_merger #(
             for (int c = 0; c < CLASSES; c++)
                 retired_q[c] <= credit_body_next[39 - 8 * c -: 8];
             held_count_q <= credit_body_next[15:0];
-            if (new_epoch) begin
-                grant_taken <= 1'b0;
-            end else if (up_current && !grant_taken) begin
-                grant_taken <= 1'b1;
+            grant_taken <= grant_taken_next;
+            if (!new_epoch && up_current && !grant_taken) begin
                 grant       <= up_grant;
                 seen_q      <= up_seen;
             end
@@ -501,25 +529,38 @@ module fragmenter_merger #(
     logic [CLASS_BITS-1:0] data_class;
     logic [6:0]  data_bytes;
     logic        data_eof;
-    logic [7:0]  data_frame;
     logic [1:0]  start_type;
     logic [39:0] start_body;
     logic [39:0] start_header;
+
+    // The state part of every due condition is registered a cycle ahead from the next state
+    // (PLAN below), so the decision only combines these flops with the word's own flags.
+    logic        plan_resync_q;         // a request is due on any word
+    logic        plan_resync_line_q;    // a request is due on a line start
+    logic        plan_credit_q;
+    logic        plan_credit_line_q;
+    logic        plan_probe_q;          // a probe is due if a head entry is old
+    logic        plan_run_q;
+    logic        plan_message_q;        // a request or a credit message is due on any word
+    logic        plan_message_line_q;
+    logic        any_due;
+    logic        control_word;
 
     assign blank      = !s1_de;
     assign free_word  = blank && !busy;
     assign lines_seen = (s1_line_start && lines < REFRESH_LINES) ? lines + 4'd1 : lines;
 
-    assign resync_due = state == RESYNC && grant_taken && !(resync_sent && !s1_line_start);
-    assign credit_due = (state == RESYNC || state == RUN)
-                        && (credit_changed || lines_seen >= REFRESH_LINES);
-    assign probe_due  = state == RUN && |head_old && probe_timer_done;
+    assign resync_due = plan_resync_q || (plan_resync_line_q && s1_line_start);
+    assign credit_due = plan_credit_q || (plan_credit_line_q && s1_line_start);
+    assign probe_due  = plan_probe_q && |head_old;
+    assign any_due    = plan_message_q || (plan_message_line_q && s1_line_start) || probe_due;
 
-    assign start_resync  = free_word && s1_control_fits && resync_due;
-    assign start_credit  = free_word && s1_control_fits && !start_resync && credit_due;
-    assign start_probe   = free_word && s1_control_fits && !start_resync && !start_credit && probe_due;
-    assign start_control = start_resync || start_credit || start_probe;
-    assign considered    = free_word && state == RUN && !start_control;
+    assign control_word  = free_word && s1_control_fits;
+    assign start_resync  = control_word && resync_due;
+    assign start_credit  = control_word && !resync_due && credit_due;
+    assign start_probe   = control_word && !resync_due && !credit_due && probe_due;
+    assign start_control = control_word && any_due;
+    assign considered    = free_word && plan_run_q && !start_control;
 
     // Express goes first. A class short of credits lets the next class try, and a frame is
     // admitted even where its first fragment does not fit. Every credit compare is made for
@@ -530,7 +571,13 @@ module fragmenter_merger #(
     logic [SETS-1:0][7:0]            need_of_set;
     logic [CLASSES*SETS-1:0][8:0]    need_with;         // need of a set plus one class
     logic [CLASSES*SETS-1:0]         covers;
-    logic [SETS-1:0][7:0]            credits_left;      // after admitting a set
+    (* keep *) logic [SETS-1:0][7:0] credits_left;      // after admitting a set
+    logic [9:0]                      cover_short;       // the need, inverted
+    logic [9:0]                      cover_sum;
+    logic [9:0]                      cover_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0]                     cover_total;       // only the carry out, bit 10, is used
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
         for (int m = 0; m < SETS; m++) begin
@@ -540,9 +587,17 @@ module fragmenter_merger #(
                     need_of_set[m] = need_of_set[m] + 8'(frame_need[k]);
             credits_left[m] = credits_returned - need_of_set[m];
         end
+        // credits + returned_q >= need in carry-save form, so one carry chain is left. The sum
+        // is not taken modulo 256 here, which only differs above 255 credits.
         for (int c = 0; c < CLASSES; c++)
-            for (int m = 0; m < SETS; m++)
-                covers[c * SETS + m] = {1'b0, credits_returned} >= need_with[c * SETS + m];
+            for (int m = 0; m < SETS; m++) begin
+                cover_short = ~{1'b0, need_with[c * SETS + m]};
+                cover_sum   = {2'b00, credits} ^ {2'b00, returned_q} ^ cover_short;
+                cover_carry = {2'b00, credits & returned_q} | {2'b00, credits} & cover_short
+                              | {2'b00, returned_q} & cover_short;
+                cover_total = {1'b0, cover_sum} + {cover_carry, 1'b0} + 11'd1;
+                covers[c * SETS + m] = cover_total[10];
+            end
     end
 
     // The needs are registered a cycle before they are compared. A frame is ready at the
@@ -557,22 +612,30 @@ module fragmenter_merger #(
                     need_with[c * SETS + m] <= 9'(need_of_set[m]) + 9'(frame_need[c]);
     end
 
+    // A class is willing when it holds an admitted frame or can admit one. In a word with a
+    // data start every earlier class was unwilling, so no earlier admission takes credits,
+    // and the start itself is the OR of the willing flags.
+    logic [CLASSES-1:0] willing;
+
+    // The admissions are worked out for a considered word and gated by it at the end.
+    logic [CLASSES-1:0] admit_word;
+    logic [CLASSES-1:0] start_word;
+
     always_comb begin
-        admit       = '0;
-        start_class = '0;
-        start_data  = 1'b0;
-        data_class  = '0;
+        admit_word = '0;
+        start_word = '0;
         for (int c = 0; c < CLASSES; c++) begin
-            if (considered && !start_data) begin
-                if (!admitted[c] && frame_ready[c] && covers[c * SETS + int'(admit)])
-                    admit[c] = 1'b1;
-                if ((admitted[c] || admit[c]) && s1_data_room) begin
-                    start_class[c] = 1'b1;
-                    start_data     = 1'b1;
-                    data_class     = CLASS_BITS'(c);
-                end
+            willing[c] = admitted[c] || (frame_ready[c] && covers[c * SETS]);
+            if (start_word == '0) begin
+                if (!admitted[c] && frame_ready[c] && covers[c * SETS + int'(admit_word)])
+                    admit_word[c] = 1'b1;
+                if ((admitted[c] || admit_word[c]) && s1_data_room)
+                    start_word[c] = 1'b1;
             end
         end
+        admit       = considered ? admit_word : '0;
+        start_class = considered ? start_word : '0;
+        start_data  = considered && s1_data_room && |willing;
     end
 
     // Each class builds its header from registers alone, and the start only selects one.
@@ -591,26 +654,27 @@ module fragmenter_merger #(
                                next_seq[c], class_frame[c], class_bytes[c], 5'd0};
         end
 
+    // The fragment registers load the fragment that would start on this word, picked from
+    // the due flags and the credit compares alone. The start itself only sets busy and the
+    // first word, so its late decision fans out to few loads. A data start takes the first
+    // class that is admitted or can be, and a control start the first due message.
+    logic control_pick;
+
     always_comb begin
-        data_eof   = 1'b0;
-        data_bytes = '0;
-        data_frame = '0;
-        for (int c = 0; c < CLASSES; c++)
-            if (start_class[c]) begin
-                data_eof   = class_eof[c];
-                data_bytes = class_bytes[c];
-                data_frame = class_frame[c];
-            end
+        control_pick = s1_control_fits && any_due;
+        data_class   = CLASS_BITS'(CLASSES - 1);
+        for (int c = CLASSES - 1; c >= 0; c--)
+            if (willing[c])
+                data_class = CLASS_BITS'(c);
+        data_eof   = class_eof[data_class];
+        data_bytes = class_bytes[data_class];
     end
 
     always_comb begin
-        start_type     = start_resync ? TYPE_RESYNC : start_credit ? TYPE_CREDIT : TYPE_PROBE;
-        start_body     = start_resync ? resync_body : start_credit ? credit_body : probe_body;
+        start_type     = resync_due ? TYPE_RESYNC : credit_due ? TYPE_CREDIT : TYPE_PROBE;
+        start_body     = resync_due ? resync_body : credit_due ? credit_body : probe_body;
         control_header = {4'hA, start_type, epoch, 2'b00, 1'b0, 1'b0, 8'd0, 8'd0, 7'd6, 5'd0};
-        start_header   = start_data ? '0 : control_header;
-        for (int c = 0; c < CLASSES; c++)
-            if (start_class[c])
-                start_header = class_header[c];
+        start_header   = control_pick ? control_header : class_header[data_class];
     end
 
     // WORD OUT
@@ -622,7 +686,7 @@ module fragmenter_merger #(
 
     assign emitting     = blank && busy;
     assign payload_word = !frag_control && emit_pos != 2'd1;
-    assign payload_take = payload_left >= 7'd3 ? 2'd3 : 2'(payload_left);
+    assign payload_take = |payload_left[6:2] || &payload_left[1:0] ? 2'd3 : 2'(payload_left);
     assign frag_done    = emitting && (frag_control ? emit_pos == 2'd3 : payload_word && payload_left <= 7'd3);
 
     // one CRC for the header's second word and the body's second word
@@ -630,26 +694,41 @@ module fragmenter_merger #(
 
     assign frag_crc = crc8_40(emit_pos == 2'd1 ? frag_header : frag_body);
 
+    // The word of a fragment on the wire comes from registers alone. The start decision and
+    // DE only choose between it, the first word of a new fragment and the idle word.
+    logic [23:0] emit_word;
+
     always_comb begin
-        word = 24'h000000;
-        take = '0;
-        if (start_control || start_data) begin
-            word = start_header[39:16];
-        end else if (emitting) begin
-            if (emit_pos == 2'd1) begin
-                word = {frag_header[15:0], frag_crc};
-            end else if (frag_control) begin
-                word = emit_pos == 2'd2 ? frag_body[39:16] : {frag_body[15:0], frag_crc};
-            end else begin
-                if (!frag_cut)
-                    word = peek[frag_class];
-                if (payload_take < 2'd3) word[7:0]  = 8'h00;
-                if (payload_take < 2'd2) word[15:8] = 8'h00;
-                if (!frag_cut)
-                    take[frag_class] = payload_take;
-            end
+        emit_word = '0;
+        if (emit_pos == 2'd1) begin
+            emit_word = {frag_header[15:0], frag_crc};
+        end else if (frag_control) begin
+            emit_word = emit_pos == 2'd2 ? frag_body[39:16] : {frag_body[15:0], frag_crc};
+        end else begin
+            if (!frag_cut)
+                emit_word = peek[frag_class];
+            if (payload_take < 2'd3) emit_word[7:0]  = 8'h00;
+            if (payload_take < 2'd2) emit_word[15:8] = 8'h00;
         end
     end
+
+    // A start needs a free blank word, so the start alone selects between the new header and
+    // what the registers give, and it is the last select in front of ser_rgb.
+    logic        start_any;
+    logic [23:0] held_word;
+
+    assign start_any = free_word && (control_pick || (plan_run_q && s1_data_room && |willing));
+
+    always_comb begin
+        word = 24'h000000;
+        if (busy)
+            word = emit_word;
+        held_word = s1_de ? s1_rgb : word;
+    end
+
+    always_comb
+        for (int c = 0; c < CLASSES; c++)
+            take[c] = emitting && payload_word && !frag_cut && frag_class == CLASS_BITS'(c) ? payload_take : 2'd0;
 
     always_ff @(posedge clk_pix or posedge rst_pix) begin
         if (rst_pix) begin
@@ -658,7 +737,7 @@ module fragmenter_merger #(
             ser_vs  <= 1'b0;
             ser_de  <= 1'b0;
         end else begin
-            ser_rgb <= s1_de ? s1_rgb : word;
+            ser_rgb <= start_any ? start_header[39:16] : held_word;
             ser_hs  <= s1_hs;
             ser_vs  <= s1_vs;
             ser_de  <= s1_de;
@@ -683,7 +762,7 @@ module fragmenter_merger #(
     // The merger decision of this cycle comes first and the sampled event after it, which is
     // the order in which the C++ model takes a word and then a message.
 
-    assign event_flush = flush_q || |fifo_restart || (upstream_lost_q && state == RUN);
+    assign event_flush = flush_q || request_q || |fifo_restart || (upstream_lost_q && state == RUN);
     assign event_down  = !usable_q && state != DOWN;
 
     always_comb begin
@@ -749,24 +828,32 @@ module fragmenter_merger #(
     end
 
     // merger timers
+    logic       credit_changed_next;
+    logic       probe_timer_done_next;
+    logic       resync_sent_next;
+    logic [3:0] lines_next;
+
+    always_comb begin
+        if (new_epoch)
+            credit_changed_next = start_credit ? credit_body != CREDIT_START : last_credit != CREDIT_START;
+        else
+            credit_changed_next = start_credit ? credit_body_live != credit_body : credit_body_live != last_credit;
+        probe_timer_done_next = new_epoch || (!start_probe && since_probe >= PROBE_CLOCKS - 13'd1);
+        resync_sent_next      = start_resync || (resync_sent && !s1_line_start);
+        lines_next            = start_credit ? 4'd0 : lines_seen;
+    end
+
     always_ff @(posedge clk_pix or posedge rst_pix) begin
         if (rst_pix) begin
             resync_sent      <= 1'b0;
             lines            <= '0;
             last_credit      <= {24'hFFFFFF, 16'h0000};
-            credit_changed   <= 1'b0;
             since_probe      <= PROBE_CLOCKS;
-            probe_timer_done <= 1'b1;
             now              <= '0;
         end else begin
-            if (new_epoch)
-                credit_changed <= start_credit ? credit_body != CREDIT_START : last_credit != CREDIT_START;
-            else
-                credit_changed <= start_credit ? credit_body_live != credit_body : credit_body_live != last_credit;
-            probe_timer_done <= new_epoch || (!start_probe && since_probe >= PROBE_CLOCKS - 13'd1);
             now         <= now + 24'd1;
-            resync_sent <= start_resync || (resync_sent && !s1_line_start);
-            lines       <= start_credit ? 4'd0 : lines_seen;
+            resync_sent <= resync_sent_next;
+            lines       <= lines_next;
             if (start_credit)
                 last_credit <= credit_body;
             if (new_epoch)
@@ -778,7 +865,44 @@ module fragmenter_merger #(
         end
     end
 
+    // PLAN
+    // The due conditions of the next word, from the next state. They must follow every
+    // register they are made from, so they use the same next values.
+    logic resync_any_next, resync_line_next, credit_any_next, credit_line_next;
+
+    always_comb begin
+        resync_any_next  = state_next == RESYNC && grant_taken_next && !resync_sent_next;
+        resync_line_next = state_next == RESYNC && grant_taken_next;
+        credit_any_next  = (state_next == RESYNC || state_next == RUN)
+                           && (credit_changed_next || lines_next >= REFRESH_LINES);
+        credit_line_next = (state_next == RESYNC || state_next == RUN) && lines_next == REFRESH_LINES - 4'd1;
+    end
+
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix) begin
+            plan_resync_q       <= 1'b0;
+            plan_resync_line_q  <= 1'b0;
+            plan_credit_q       <= 1'b0;
+            plan_credit_line_q  <= 1'b0;
+            plan_message_q      <= 1'b0;
+            plan_message_line_q <= 1'b0;
+            plan_probe_q        <= 1'b0;
+            plan_run_q          <= 1'b0;
+        end else begin
+            plan_resync_q       <= resync_any_next;
+            plan_resync_line_q  <= resync_line_next;
+            plan_credit_q       <= credit_any_next;
+            plan_credit_line_q  <= credit_line_next;
+            plan_message_q      <= resync_any_next || credit_any_next;
+            plan_message_line_q <= resync_line_next || credit_line_next;
+            plan_probe_q        <= state_next == RUN && probe_timer_done_next;
+            plan_run_q          <= state_next == RUN;
+        end
+    end
+
     // classes and ledger
+    // The probe age is registered and is only set while the class holds entries, so the
+    // probe needs no ledger compare. A new head starts young.
     always_comb
         for (int c = 0; c < CLASSES; c++)
             ledger_write[c] = admit[c];
@@ -789,6 +913,7 @@ module fragmenter_merger #(
             started      <= '0;
             drop_pending <= '0;
             remaining    <= '0;
+            rest_words   <= '0;
             frame_number <= '0;
             next_frame   <= '0;
             next_seq     <= '0;
@@ -808,8 +933,10 @@ module fragmenter_merger #(
                     started[c]  <= start_class[c] && !class_eof[c];
                 end
 
-                if (start_class[c])
-                    remaining[c] <= class_eof[c] ? 11'd0 : started[c] ? rest_after[c] : frame_after[c];
+                if (start_class[c]) begin
+                    remaining[c]  <= class_eof[c] ? 11'd0 : started[c] ? rest_after[c] : frame_after[c];
+                    rest_words[c] <= words_after[c];
+                end
 
                 if (admit[c])
                     frame_number[c] <= next_frame[c];
@@ -878,7 +1005,7 @@ module fragmenter_merger #(
             if (!busy) begin
                 busy         <= start_control || start_data;
                 emit_pos     <= 2'd1;
-                frag_control <= start_control;
+                frag_control <= control_pick;
                 frag_eof     <= data_eof;
                 frag_class   <= data_class;
                 frag_header  <= start_header;
@@ -925,7 +1052,7 @@ module fragmenter_merger #(
         end else begin
             for (int c = 0; c < CLASSES; c++) begin
                 if (start_class[c] && !started[c])
-                    last_started[c] <= data_frame;
+                    last_started[c] <= class_frame[c];
                 else if (acknowledge || learn || (advance && state != RUN))
                     last_started[c] <= NO_FRAME;
             end

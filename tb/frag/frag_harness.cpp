@@ -558,7 +558,7 @@ int main(int argc, char** argv) {
         if (lockstep) {
             if (flush_at >= 0 && n == flush_at + 1) hub.flush(FlushCause::host);
             if (n == host_flush_at) hub.flush(FlushCause::host);
-            if (msg_reset_at >= 0 && n == msg_reset_at + 1) hub.flush(FlushCause::reset);
+            if (msg_reset_at >= 0 && n == msg_reset_at + 2) hub.flush(FlushCause::reset);
             if (n == lock_lost_at) hub.lock_lost();
             if (lock_lost_at >= 0 && n == lock_lost_at + 3000) hub.lock_restored();
             if (model_flush_at == n) {

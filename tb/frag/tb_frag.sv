@@ -88,7 +88,7 @@ module tb_frag (
         .up_retired  ({up_retired_1, up_retired_0}),
         .up_held_count, .up_grant, .up_valid, .up_epoch,
         .up_seen     ({up_seen_1, up_seen_0}),
-        .link_usable, .flush_cause, .link_state, .link_epoch, .link_new_epoch,
+        .link_usable, .flush_cause, .flush_request (1'b0), .link_state, .link_epoch, .link_new_epoch,
         .count_fragments,
         .count_frames,
         .count_abandoned,
