@@ -74,6 +74,11 @@ One per link. It holds the link controller of :doc:`tunnel`, the two prefetch FI
      - 1, 1
      - clk_pix
      - from the link supervisor through synchronizers. flush_cause is a pulse.
+   * - flush_request
+     - in
+     - 1
+     - clk_pix
+     - a flush written to LINK_CONTROL through the register block, a pulse
    * - link_state, link_epoch, tunnel counters
      - out
      - 2, 2, 32 each
