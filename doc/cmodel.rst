@@ -18,7 +18,7 @@ The make fragment ``mk/cmodel.mk`` builds into ``build/cmodel`` with ``g++ -O2 -
    * - ``cmodel``
      - ``libvireo_tunnel.a``, the driver ``tunnelsim`` and the test program ``tunnel_tests``
    * - ``cmodel-test``
-     - unit tests and short directed scenarios, about 10 s, closing with ``N passed, M failed``
+     - unit tests and short directed scenarios, about 10 s on an idle machine, closing with ``N passed, M failed``
    * - ``model-runs``
      - the throughput sweeps and full scenarios, outside CI, raw CSV and ``summary.txt`` in ``build/cmodel/runs``
    * - ``cmodel-mutants``
@@ -69,6 +69,8 @@ Interface
      - XOFF state of the ingress queue
    * - ``flush(cause)``, ``lock_lost()``, ``lock_restored()``, ``camera_clock_stop()``, ``camera_clock_start()``, ``reset_tunnel_state()``
      - link events, applied in the call
+   * - ``Receiver::restart_alone(epoch)``
+     - a reset of the hub's receiver alone (the reassembler's pclk_cam_n), with the epoch then running. The reassembler's testbench uses it.
    * - ``counters()``, ``state()``, ``epoch()``, ``credits()``
      - observation
    * - ``EndConfig::up_state_clocks``
@@ -113,6 +115,8 @@ These points are not settled by :doc:`tunnel`, and the model takes them as follo
 - Dropped frames are counted once. A partial frame dropped by a flush is counted at the receiver. So is a first fragment cut by a lock loss or reset, because the rest of that frame arrives without a start. Frames of another epoch, or received while the end has no epoch, are counted there once per frame number. The sender's abandoned-frame count is kept for the register but is not part of the accounting.
 - A frame of which nothing reached the receiver before a flush is counted by its sender, as :doc:`tunnel` describes. The receiver records per class the last frame number it saw (``next_frame - 1``) at each epoch change, and the hub's request and the module's acknowledge carry it in bytes 2 and 3, with 255 in byte 4. The sender keeps the number of the last frame it started in the epoch that ended, and counts at the resync message. The hub counts only when the epoch that ended reached RUN, and the module only when it had adopted that epoch, so a sender after a reset, after LEARN or after a flush in RESYNC counts nothing.
 - Three receiver rules keep that count exact in the tests, and :doc:`tunnel` does not state them. A data fragment of the epoch just before the receiver's own, with a frame number after the one the receiver names, is not counted at the receiver, because its sender counts it at the flush. Without this an upstream frame still on the wire when the hub flushes is counted by both ends. A receiver that has lost its state in a reset names the last number it counted since then, which includes the frames of the learnt epoch it dropped while waiting for a request. And the hub counts a first fragment cut by its link going down before it advances the epoch, so the cut frame is among the numbers it names.
+- A reset of an end (``reset_tunnel_state``) keeps its receiver's last frames seen, as a clk_pix reset keeps the reassembler's. For a module this is more than :doc:`tunnel` asks, which lets it name 255 after its reset. The model's module therefore counts exactly where a module built to the letter would count again the frames it had received before its reset, and the tests of module restarts ask for exact accounting.
+- A reset of the hub's receiver alone (``Receiver::restart_alone``) loses those numbers, as a pclk_cam_n reset loses the reassembler's. Until its next epoch change the receiver names 255 for the epoch before the one it came out of reset in, so every frame of that epoch that arrives is left to the sender. At that change it names ``next_frame - 1`` for the epoch it came out of reset in and 255 for any other (:doc:`tunnel`, "Counting dropped frames"). The test ``receiver_restart_alone_names`` checks the three cases, including the one that follows LEARN, which the reassembler's testbench does not reach.
 - A hub that learns its epoch after a reset restarts its held return count there. Held frames that leave between the reset and LEARN are already inside the grant. Counting them again puts the module's credits above the window, at 91 and 83 of 72 in ``restart_hub`` with seeds 9 and 13, and ``hub_restart_alone`` runs seed 9 for that reason.
 - Each class has a 4096-byte prefetch, and a frame takes ceil((n + 4) / 512) cells of the queue.
 - The probe interval of 80 us is 5940 clk_pix downstream and 3327 camera clocks upstream.
@@ -156,4 +160,5 @@ Known limits
 ------------
 
 - Frames lost at a flush are counted as :doc:`tunnel` limits it. After a flush in RESYNC the frames lost at the first flush are not counted if the first acknowledge was lost, and a sender that lost its state in a reset counts nothing. A hub reset in RESYNC while the module still runs the epoch before makes the hub name 255 for that epoch, and the module then counts again frames that the hub had already delivered. No test covers this case.
+- ``HubEnd`` has no event for a reset of its receiver alone. The reassembler's testbench calls ``Receiver::restart_alone`` on the hub's receiver and flushes the hub only from RUN, so the hub never goes through LEARN after such a reset in a full-link run.
 - Upstream, frames of 67 to about 80 bytes are the worst case (97.5 Mb/s), not 64-byte frames, because they need a second fragment with its own 4-word header for a few bytes.

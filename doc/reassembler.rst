@@ -37,7 +37,7 @@ The rules are those of ``Receiver::data_fragment`` and are applied at the header
 
 The length and window rules use ``frag_length`` at the header, so they are decided before the payload arrives. The FCS is checked one clock after ``frag_end``, and the last word is written and committed in that clock.
 
-A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does, except a fragment of the epoch just before the current one whose number is after ``up_seen`` of its class. Its sender counts that frame as lost at the flush (:doc:`tunnel`), so counting it here too would count it twice.
+A fragment cut by a line start, by ``link_up`` falling or by a new epoch (``frag_cut``) drops its partial frame at once. The model drops it at the class's next fragment, with the same count (sequence for a line start, flush otherwise). A data fragment of another epoch is counted once per frame number (stale), as ``Receiver::count_foreign`` does, except a fragment of the epoch just before the current one whose number is after ``up_seen`` of its class. Its sender counts that frame as lost at the flush (:doc:`tunnel`), so counting it here too would count it twice. The rule also holds before the first epoch change after a pclk_cam reset, when ``up_seen`` is 255 and every such frame is left to the sender.
 
 Frame numbers are compared modulo 256 as in :doc:`tunnel`.
 
@@ -64,7 +64,9 @@ A new epoch is seen when ``link_epoch`` changes or ``new_epoch`` pulses. The uni
 - keeps ``next_frame - 1`` of the old epoch for each class, the last frame number that reached it, in a table indexed by the old epoch's value, and puts the entry of the epoch before the new one (new epoch minus 1) in ``up_seen``. It sets ``up_seen_known`` if the unit saw that epoch begin (it did not when its own reset fell inside the epoch),
 - sets ``up_epoch`` to ``link_epoch``.
 
-The table is needed because an epoch does not always end into its successor. After a clk_pix reset the unit first sees the controller's reset epoch (0) and then the epoch it learns from the module (the module's epoch plus 1). The request of that epoch must name the frames seen in the module's epoch, not in the reset epoch, in which the module sent nothing. The epoch value and the generation bit of the link state reach the unit in one word, so one epoch change is seen once. A reset of pclk_cam_n sets every entry to 255.
+The table is needed because an epoch does not always end into its successor. After a clk_pix reset the unit first sees the controller's reset epoch (0) and then the epoch it learns from the module (the module's epoch plus 1). The request of that epoch must name the frames seen in the module's epoch, not in the reset epoch, in which the module sent nothing. The epoch value and the generation bit of the link state reach the unit in one word, so one epoch change is seen once.
+
+A reset of pclk_cam_n sets every entry to 255. At the first epoch change after it the unit names, as :doc:`tunnel` requires of a receiver whose reset fell inside the ending epoch, ``next_frame - 1`` when the ending epoch is the one it came out of reset in, and 255 for any other. The second case is the controller going through LEARN after the reset and learning the module's epoch, which the unit never ran. The last stale frame taken as counted (``foreign_last``) is set to the number named in both cases, so a later fragment of that frame is not counted again.
 
 A held entry that leaves adds its credits to the held return count (16 bits, modulo 65,536) instead of retiring a number, and takes them off ``held_credits``. The grant is ``WINDOW - held_credits`` taken one cycle after the epoch change, when ``held_credits`` includes every frame that was waiting, and it stays fixed until the next epoch change. The new epoch is published on ``up_epoch`` in the same cycle as that grant. A grant that followed ``held_credits`` would rise as held frames leave, and the link controller, which may take it late, would then receive those credits twice, once in the grant and once in the held return count.
 
@@ -191,7 +193,7 @@ Counters
 Reset
 -----
 
-A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch 0, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs. ``up_epoch`` follows ``link_epoch`` from the third clock edge after the release. The first clock after the release only loads the epoch and is not taken as a new epoch, because the unit did not see that epoch begin. Every frame held or waiting is lost with the counters that would have counted it. The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
+A reset of pclk_cam_n alone clears the retire state, the counters and ``up_*`` (epoch 0, retired 255, held count 0, grant ``WINDOW``, seen 255 and not known), and restarts the FIFOs. ``up_epoch`` follows ``link_epoch`` from the third clock edge after the release. The first clock after the release only loads the epoch and is not taken as a new epoch, because the unit did not see that epoch begin. Every frame held or waiting is lost with the counters that would have counted it. Frames of the ending epoch delivered before the reset are counted once more, by the sender or as missing here (:doc:`tunnel`, "Counting dropped frames"). The link controller sees the reset as a rise of the separator's ``rx_in_reset`` and treats it as lost upstream state (:doc:`tunnel`), so the grant of the next request is taken from the state after the reset. The first header after the release is judged as usual. A reset of clk_eth alone restarts the FIFOs from the read side, which the write side treats as above.
 
 Decisions
 ---------
@@ -274,6 +276,29 @@ The figures are from the run of ``reasm-synth`` after the frame FIFO's read side
 
 pclk_cam meets 56 MHz at every seed in both configurations. Its worst paths run from the FIFO restart state or the epoch event through the frame rules into the retire queue and the FIFO write. clk_eth meets 167 MHz at every seed in both configurations since the frame FIFO's read side was registered (:doc:`crossings_lib`). Before that it reached only 105.5 to 139.9 MHz, limited by the combinational chain from the read side's restart synchronizer through ``rd_hold`` and the fetch decision into the fetch pointer.
 
+The naming rule after a pclk_cam reset (the stale rule without the begin condition and the choice of ``foreign_last`` at the first epoch change) was checked with ``REASM_SEEDS="1 2"`` only. The table above is from before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the naming rule, seeds 1 and 2
+     - CLASSES=2, WINDOW=72
+     - CLASSES=3, WINDOW=96
+   * - LUT4 and CCU2C (Yosys)
+     - 2,529 and 588
+     - 3,597 and 763
+   * - TRELLIS_COMB, TRELLIS_FF, DP16KD (seed 1)
+     - 4,087, 1,789, 9
+     - 5,641, 2,421, 13
+   * - Fmax pclk_cam
+     - 66.5 and 65.4 MHz
+     - 60.2 and 60.8 MHz
+   * - Fmax clk_eth
+     - 176.3 and 180.4 MHz
+     - 168.6 and 188.4 MHz
+
+Both clocks meet their targets on both seeds. The clk_eth domain was not changed, and its spread between runs is placement alone. The three-class seed 1 is 1.6 MHz above 167 MHz.
+
 Verification
 ------------
 
@@ -340,7 +365,7 @@ The model's state is taken as follows.
    * - up_grant
      - ``WINDOW - Receiver::held_credits()``
    * - up_seen[c]
-     - ``Receiver::next_frame(c) - 1`` sampled before each epoch change, 255 after a pclk_cam reset
+     - ``Receiver::seen(c)`` after each epoch change, 255 after a pclk_cam reset. A pclk_cam reset is ``Receiver::restart_alone`` with the epoch then running.
    * - up_seen_known
      - the testbench has seen an epoch change since the last pclk_cam reset
 
@@ -421,6 +446,9 @@ All cases offer the full upstream load of 1 Gb/s unless a lower one is given.
    * - pcam_reset
      - four pclk_cam resets with a header in the first cycle after each, load 40 Mb/s
      - those headers, reset and missing drops
+   * - pcam_reset_named
+     - as pcam_reset with another seed
+     - a class named 255 at the first epoch change after a reset (``seen_none_after_reset``), reset drops
    * - eth_reset
      - four clk_eth resets with a read in the first cycle after each, 1522 and 64-byte frames in class 0
      - those reads, reset drops, held returns
@@ -481,7 +509,7 @@ Planted faults
      - random_1
      - 1
 
-Two faults of the first list changed. missing_kept (missing numbers are counted but not retired) survived ``lost_eof``, ``bit_errors`` and ``pcam_reset``. The next frame of the class retires the missing numbers too, when it commits or is dropped, so the fault shows only while a multi-fragment frame that follows a wholly lost frame is still partial, and no case holds a settled comparison there. It is not equivalent, and it stays in the script folder and in the target's comment, but it is not run. probe_kept was drawn in its place. stale_each is run on ``random_1`` instead of ``held_lock``, because in ``held_lock`` the module has no data to send while the lock is lost, so no fragment of another epoch reaches the hub.
+Two faults of the first list changed. missing_kept (missing numbers are counted but not retired) survived ``lost_eof``, ``bit_errors`` and ``pcam_reset``. The next frame of the class retires the missing numbers too, when it commits or is dropped, so the fault shows only while a multi-fragment frame that follows a wholly lost frame is still partial, and no case holds a settled comparison there. It is not equivalent, and it stays in the script folder and in the target's comment, but it is not run. probe_kept was drawn in its place. stale_each is run on ``random_1`` instead of ``held_lock``, because in ``held_lock`` the module has no data to send while the lock is lost, so no fragment of another epoch reaches the hub. The script of seen_lost still named the line of ``up_seen`` from before the per-epoch table and changed nothing, so the target failed on it. It now replaces the table's entry with the old ``up_seen`` at the epoch change, and double_flush catches it.
 
 Not covered
 ~~~~~~~~~~~
@@ -490,6 +518,7 @@ Not covered
 - A third class is never sent, so the three-class build checks only the window of 96 and the idle class.
 - The frame word format has one class bit, so the class of a third-class frame cannot be checked in its last word.
 - Line cuts are made only in fragments without eof, as the cases were written. ``Receiver::cut_at_line`` also handles a cut single-fragment frame, but no case makes one.
+- After a pclk_cam reset the model's hub flushes only from RUN, so the epoch that ends is always the one the unit came out of reset in. The LEARN path, in which the unit names 255 for an epoch it never ran, is checked by the C++ model's test ``receiver_restart_alone_names`` alone.
 - Lock losses and hub flushes are made only while the hub is in RUN. Outside RUN the model drops partial frames at a flush that does not change the epoch, and the reassembler has no input that tells it so.
 - If the write port of the FIFO opens again within four pclk_cam of a pclk_cam reset, the first fragment is stored and the pcam_reset case fails.
 - A fragment that begins with a lock loss after an earlier loss can make the RTL count missing frames that the model does not, because the model never parses the cut header. No case has a bit error rate and lock losses together except random_1.

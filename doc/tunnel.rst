@@ -192,12 +192,16 @@ Counting dropped frames
 
 A dropped frame is counted once. A partial frame dropped by a flush, a first fragment cut by a lock loss or a reset, and a frame of another epoch (counted once per frame number) all count at the receiving end. When a flush finds a fragment already on the wire, the fragment is finished, and a reset cuts it.
 
-A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). A receiver whose own reset fell inside the ending epoch names the last number that it counted since the reset (255 when none). A data fragment of the epoch just before the receiver's whose number is after the one it named is not counted by the receiver, because its sender counts that frame. The hub's reassembler keeps that number per epoch value and names the one of the epoch just before the new one, also when another epoch came in between (the reset epoch 0 after a clk_pix reset). It does not survive a reset of pclk_cam_n, and the supervisor also holds that domain in reset while the camera clock is stopped. After either, the module can count as lost a frame that the hub had already delivered. The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
+A frame whose every fragment, or whose first header, is lost just before a flush leaves no trace at the receiver, so the sender counts it. Each end keeps, per class, the last frame number that reached it in the epoch before the new one (``next_frame - 1`` at the epoch change, 255 when none did). Every frame up to that number is delivered, held or counted at the receiver, including numbers that a probe or a later frame showed missing. The receiver puts these numbers in bytes 2 to 4 of its resync message (the hub in its request, the module in its acknowledge). A receiver whose own reset fell inside the ending epoch names the last number of that epoch that it counted since the reset, and 255 when it counted none. It names 255 until its first epoch change after the reset, because it knows no number of the epoch before the one it came out of reset in. A data fragment of the epoch just before the receiver's whose number is after the one it named is not counted by the receiver, because its sender counts that frame. After a reset this holds from the start, with 255 as the number named, so a frame of the ending epoch that arrives after the reset is counted by its sender alone.
 
-The count is exact while each flush is followed by one resync exchange. Two limits remain, and both undercount rather than count twice:
+The hub's reassembler keeps these numbers per epoch value and names the one of the epoch just before the new one, also when another epoch came in between (the reset epoch 0 after a clk_pix reset). A reset of pclk_cam_n sets every entry to 255, and the supervisor also holds that domain in reset while the camera clock is stopped. At its first epoch change after such a reset the reassembler names ``next_frame - 1`` for the epoch it came out of reset in and 255 for any other. When it names 255, the module counts as lost at the flush the frames of the ending epoch that the hub delivered before the reset, and no other frame twice (the last limit below). The sender keeps the number of the last frame it started in the epoch that the flush ended, and when the message arrives it counts every frame after the named number up to that one as lost at the flush, (started - named) mod 256 frames when the started number is after the named one, and none otherwise.
+
+The count is exact while each flush is followed by one resync exchange and no end is reset. Two limits undercount:
 
 - After a flush in RESYNC the hub has sent no data in the epoch that ends, so it counts nothing at the next acknowledge. Frames lost at the first flush are then counted by neither end if the acknowledge of that first exchange was lost.
 - A sender that loses its state in a reset (the hub in LEARN, a module after its own reset) has no started number and counts nothing.
+
+One limit counts twice. A receiver reset inside an epoch counts again the frames of that epoch delivered before the reset, at most all of them. It counts them as missing when a later frame of the epoch reaches it after the reset (its ``next_frame`` restarts at 0), and otherwise its sender counts them after the 255 that it names.
 
 Held frames and the return count
 --------------------------------

@@ -3,6 +3,8 @@ Tunnel protocol model
 
 The tunnel protocol is checked with an explicit-state Murphi model (``model/tunnel.m``) run by rumur. It holds one link with its hub end and its module end at message level. Every message that the specification defines is modelled, and the rules of the hub link controller and of the module are followed as written, with the decisions and changes listed below. Loss, lock loss, flush causes, one-sided restarts, paused ports and both timers are modelled as events that can occur in any order.
 
+The queue manager's descriptor pipeline has a model of its own (``model/qm_pipeline.m``). Its additions for the header check are described at the end of this note.
+
 Model contents
 --------------
 
@@ -20,13 +22,15 @@ Each end holds the sender of the direction it transmits and the receiver of the 
    * - Sender (one per direction)
      - credit count, last held count seen, per class the next frame number, next sequence number, the size of a frame whose EOF is still to go, and the ledger (credits of each reserved frame, oldest first)
    * - Receiver (one per direction)
-     - per class the last frame seen and the partial frame (number, credits, expected sequence number), the queue of complete frames in delivery order (class, number, credits, held across an epoch change), the cumulative held count
+     - per class the last frame seen and the partial frame (number, credits, expected sequence number), the queue of complete frames in delivery order (class, number, credits, held across an epoch change), the cumulative held count. With accounting also per class the number named in its resync message and the last frame of another epoch counted, and whether it restarted since its last epoch change.
+   * - Frame accounting (data direction only, checking state)
+     - frames started and not yet delivered or counted, whether the sender still has to count the losses of its ended epoch, and whether a limit of the count was met
    * - Channel (one per direction)
      - up to 2 messages in order
    * - Link
      - link up, and a flag set once faults and new frames have stopped
 
-The messages are data fragments (class, seq, frame, sof, eof, epoch, and the frame's credits as a checking field), credit (retired frame per class, held count, epoch), probe (last EOF sent per class, epoch), resync request and acknowledge (epoch, grant) and flush request (epoch).
+The messages are data fragments (class, seq, frame, sof, eof, epoch, and the frame's credits as a checking field), credit (retired frame per class, held count, epoch), probe (last EOF sent per class, epoch), resync request and acknowledge (epoch, grant, and with accounting the last frame seen per class, bytes 2 to 4 of the body) and flush request (epoch).
 
 Events:
 
@@ -69,6 +73,9 @@ Sizes
    * - epoch
      - 2 bits
      - as specified
+   * - ``PENDING``
+     - 8
+     - range of the frame count of the accounting runs. Frames not yet ended are at most the W reserved in the running epoch's ledger and the W of the epoch before that are not yet delivered or counted (held frames among them), 6 with W = 3. A second ended epoch still to count is a limit, and the count stops then. An assertion stops the run if a frame starts at a count of 8.
 
 The moduli are derived from the window.
 
@@ -100,10 +107,39 @@ Properties
      - error
    * - tunnel recovers with the full window: from every state, once faults and new frames stop, both ends can reach RUN in one epoch with W credits in both directions
      - liveness, and deadlock detection (stuttering)
+   * - frame counted twice: a count finds no started frame waiting for it
+     - assertion, accounting runs
+   * - frame never counted: whenever both ends run one epoch with nothing in flight, buffered, partial or reserved, every frame started in the data direction has been delivered or counted
+     - assertion, accounting runs
 
 Credits never go negative because a frame is only admitted when the count covers it, and the count is a 0 to W range that the checker bounds on every assignment.
 
-The liveness property is written as ``!calm | goal``. Calm is never left and every state can step into it, so this is the same as asking for the goal from every state, and it spares the checker the non-calm half.
+The liveness property is written as ``!calm | goal``, and the accounting runs drop it (below). Calm is never left and every state can step into it, so this is the same as asking for the goal from every state, and it spares the checker the non-calm half.
+
+Frame accounting
+----------------
+
+The accounting follows "Counting dropped frames" of :doc:`tunnel`. Every frame started in the data direction must end exactly once in one of three ways: it leaves the receiver's buffer (delivered), the receiver counts it as dropped, or its sender counts it as lost at the flush. The model keeps one count of frames started and not yet ended. The receiver counts, one frame each:
+
+- a partial frame dropped by a flush, a later fragment that breaks it, a probe or a restart,
+- a frame whose first fragment is missing, at its first fragment that arrives,
+- every number skipped by a later frame or by a probe (missing),
+- a complete frame lost in a restart,
+- a data fragment of another epoch, once per frame number, except one of the epoch just before its own whose number is after the one it named.
+
+A module waiting for a request after its own flush drops data of its own epoch without counting it, and the hub counts those frames after the number that the module names.
+
+At an epoch change the receiver fixes the number it names, its last frame seen, 255 when none. A receiver restarted since its last epoch change names none. The hub sends it in every request, and the module in its acknowledge and in every repeat. The sender counts at the first of these messages that it takes after its epoch ended, every frame after the named number up to its last started frame. The hub counts at the acknowledge only for an epoch that reached RUN, and the module at an adopted request only if it had adopted its previous epoch.
+
+The limits of the specification are met in the model, and each one lifts both accounting checks until the link is next quiet:
+
+- a flush in RESYNC while the hub still has to count the epoch before (the frames lost at the first flush are counted by neither end),
+- a restart of the data direction's sender, which counts nothing,
+- a resync message that names none, which a restarted receiver sends.
+
+The accounting runs leave out restarts, so only the first limit can occur in them, and the runs without accounting check restarts for everything else. The accounting adds state that changes at every frame, so it runs with one class in each direction. The liveness property is dropped from the accounting runs, because it is the same protocol as in the runs without accounting, which check it with restarts as well. Rumur's deadlock check stays.
+
+The last frame started of the ended epoch is always the number before 0, because the sender's numbers are shifted to put its next frame at 0 until its epoch ends (see the reductions), so the sender needs no state for it. The last stale frame is set to one value whenever no data of another epoch can reach the receiver any more, and the number named as well once no resync message can still carry it. In an accounting run, a state in which a limit was met keeps no count, and the count and the limit flag are cleared whenever the link is quiet. These steps change no result.
 
 Reductions
 ----------
@@ -120,11 +156,13 @@ These reductions keep each run within the 5-minute limit. The first two are exac
 What the model leaves out
 -------------------------
 
-- Data flows in one direction per run. ``tunnel-model`` runs the file as written (downstream data, two classes) and a variant made by ``tests/cases/tunnel_model/upstream.sed`` (upstream data, one class). The probe between two classes is therefore only checked downstream. With both directions at once the run passed 16 million states and did not finish within the limit.
+- Data flows in one direction per run. ``tunnel-model`` runs the file as written (downstream data, two classes), a variant made by ``tests/cases/tunnel_model/upstream.sed`` (upstream data, one class), and the two accounting runs made by ``account.sed`` with ``one_class.sed`` or ``upstream.sed``. The make target checks that every line a script sets is in the copy it runs. The probe between two classes is therefore only checked downstream. With both directions at once the run passed 16 million states and did not finish within the limit.
 - Words, gaps, line starts, CRCs, lengths and the merger order are not modelled. A message is one event.
 - The 80 us probe period and the eight-line keepalive are not timed. Both can fire at any moment their condition allows.
 - Frames have at most two fragments and two credits, and there is no third class.
-- Error counters, the camera path restart and video are not modelled. The count of frames lost at a flush, and the last frames seen that the resync messages carry for it, are left out, so the Murphi model does not show that a frame is counted once.
+- Error counters, the camera path restart and video are not modelled.
+- The accounting runs have one class and no restarts. Exactly-once counting with two classes, and the over-count that a receiver reset causes (:doc:`tunnel`), are not checked in Murphi. The C++ model's tests and the reassembler's testbench check the naming rule after a reset of the hub's receiver.
+- A receiver that restarted names none, so the model does not follow the rule that it names the last number counted since its reset.
 - The claim that the hub is never more than one epoch ahead of the module is not checked as an invariant. It does not hold when the module has restarted and sends the reset value of its epoch register (below). What the claim protects against is a stale message taken as current, and that shows up as a violation of the properties above.
 
 Results
@@ -139,14 +177,22 @@ Results
      - Result
    * - downstream data, two classes
      - 2,090,028
-     - 174 to 175 s
+     - 264 s at a load of about 60 with the accounting in the file. Earlier runs at a load of 50 to 70 ran out in the liveness pass, after a search of 220 s, and so did the file before the accounting was added (search 248 s, liveness pass unfinished after 600 s). 174 to 175 s on a quiet machine before.
      - no error
    * - upstream data, one class
      - 2,151,586
-     - 151 to 225 s
+     - 252 s at a load of about 60 with the accounting in the file, 151 to 225 s before
+     - no error
+   * - accounting, downstream data, one class, no restarts
+     - 2,185,590
+     - 78 and 124 s at a load of about 55 to 60
+     - no error
+   * - accounting, upstream data, one class, no restarts
+     - 4,132,346
+     - 125 and 299 s at a load of about 55 to 60
      - no error
 
-The times are from two runs each, the second on a busier machine. Both runs use more than half of their 5-minute limit, so on a loaded machine they can run out, and that is reported as a failure.
+The first two runs keep ``ACCOUNT`` false, and their accounting state stays at one value, so they explore the same states as before it was added, to the state. The last ``make tunnel-model`` ran all four in 876 s with no error. Under the load of a shared machine the times vary by more than a factor of two, the liveness pass of the first two runs is the part that runs out, and that is reported as a failure. The upstream accounting run has reached its limit once.
 
 Decisions taken to write the model
 ----------------------------------
@@ -206,7 +252,7 @@ Each change below is made in the model, and the behaviour as specified is kept a
 Planted bugs
 ------------
 
-``tunnel-model-bugs`` builds the model with ``BUG`` set to each value listed in ``tests/cases/tunnel_model/bugs.txt`` and requires the listed report. Bugs 1 and 5 need only one class, so they run with ``one_class.sed`` applied to the downstream model, which halves their run time. Each trace below is a directed test for the C++ model and the RTL.
+``tunnel-model-bugs`` builds the model with ``BUG`` set to each value listed in ``tests/cases/tunnel_model/bugs.txt`` and requires the listed report. Bugs 1 and 5 need only one class, so they run with ``one_class.sed`` applied to the downstream model, which halves their run time. Bugs 7 and 8 run in the accounting runs. Each trace below is a directed test for the C++ model and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +285,14 @@ Planted bugs
      - hub sends credit messages of no frame in LEARN
      - upstream
      - sender credit count above the window
+   * - 7
+     - the sender counts lost frames from the number before the one named
+     - accounting, downstream, one class
+     - frame counted twice
+   * - 8
+     - the receiver counts a frame of the epoch before its own that comes after the number it named
+     - accounting, upstream
+     - frame counted twice
 
 Bug 1, lost credit after a flush with frames held:
 
@@ -266,6 +320,85 @@ Bug 4, one-sided restart without an epoch change:
 #. The module takes it as a repeat and acknowledges with its old grant W.
 #. The hub takes W credits while the module still holds the partial frame.
 
+Bug 7, one frame too many counted lost (11 steps):
+
+#. The hub sends a one-fragment frame and the first fragment of a two-fragment frame.
+#. The module takes a flush cause and sends a flush request. Both fragments reach it while it waits for a request, and it drops them uncounted.
+#. The hub takes the flush request, starts a new epoch and sends its request.
+#. The module adopts it and names the frame before the two, the last it saw.
+#. The hub counts from the number before the one named, three frames where two were started.
+
+Bug 8, a frame of the ending epoch counted at both ends:
+
+#. The module sends both fragments of a frame. The hub takes a flush cause, names the frame before it as its last seen and sends its request.
+#. The frame's first fragment reaches the hub in the new epoch. Its number is after the one named, but the hub counts it as stale.
+#. The module adopts the request and counts the same frame as lost at the flush.
+
+Neither accounting run found a counterexample with the rules as specified. The C++ model and the reassembler's testbench had one disagreement, about the number a reset hub receiver names (:doc:`reassembler`), which gave the C++ test ``receiver_restart_alone_names`` and the testbench case ``pcam_reset_named``.
+
+Descriptor pipeline model
+-------------------------
+
+``model/qm_pipeline.m`` is the cycle-level model of the queue manager's lists that :doc:`queue_manager` describes. It now reads every frame's cell count from the frame cell table, written at the enqueue, and never from the header. With ``HEADER_FAULTS`` set (``tests/cases/tunnel_model/header_faults.sed``) a header fetch of queue 0 has three outcomes, chosen in each cycle:
+
+- good, and the frame is sent,
+- the header fails the header check, and the frame is dropped,
+- the header word has a parity error that persists, and it is fetched again.
+
+The retry bound is a model constant, ``RETRIES`` = 2. After ``RETRIES`` failed fetches the frame is dropped and its cells freed from the frame cell table. :doc:`queue_manager` sets the RTL's bound. A dropped frame is walked as any other transfer, dequeued when the first word of its last cell returns, and its cells go to the free list through a free request. Faults on queue 0 alone stand for both queues, because the queues differ only in their numbers. A parity error that goes away only delays the fetch, which the free start of the transfer covers.
+
+What the header's bits are is outside the lists' protocol and is not modelled. The lists take the cells of a frame from the frame cell table alone, so a header read wrong can change only whether the frame is sent or dropped. Which corruptions the check catches (identity bits, zero bits, cell count) and a corrupted header that passes the check (its frame's words are sent wrong and the far end's FCS check drops it) are matters of the words of one frame, which the unit testbench covers (:doc:`queue_manager`, "Verification").
+
+The registered stop acts one cycle after the prefetch FIFO's restart or refused word. The model's stop event may come in any cycle of a transfer, so it already holds every cycle in which the registered stop can act, and the model keeps the stop as that event. A version with a stop register of its own reached more than 800,000 states, against 618,354, with no trace that the event form lacks, so it was not kept.
+
+.. list-table:: Checks added
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - no header is fetched again after ``RETRIES`` failed fetches
+     - invariant
+   * - the ownership, data, order and link usage invariants of :doc:`queue_manager` hold with dropped frames
+     - invariants
+
+The run with header faults checks safety and rumur's deadlock check, not the liveness property, for the same reason as the tunnel's accounting runs. A queue that waited for ever on a persistent parity error would break the retry invariant first.
+
+.. list-table:: Results of the descriptor pipeline model, 15 threads
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - as written (``make qm-model``), no header faults
+     - about 618,000 searched, as before the header check was added (618,354)
+     - search 279 s at a load of about 60, liveness pass unfinished after 900 s. ``make qm-model`` at a load of about 64 ran out at 300 s in the liveness pass. Before the header check, 125 s in all on a quieter machine.
+     - no error in the search, liveness not shown under load
+   * - header faults (``make -f mk/model.mk qm-header-model``)
+     - 1,408,391
+     - 395 s at a load of about 55. The make target at a load of about 64 ran out at 300 s after 830,000 states.
+     - no error, above the 5-minute limit under that load
+
+.. list-table:: Planted bugs, ``tests/cases/tunnel_model/qm_bugs.txt``, run with header faults
+   :header-rows: 1
+
+   * - BUG
+     - Planted change
+     - Report
+     - Trace
+   * - 1
+     - a dropped frame's cells are freed but the frame stays on its queue
+     - ownership
+     - 8 cycles: a one-cell frame is enqueued, its header fails the check, and at its end its cell is both queued and in a free request
+   * - 2
+     - a dropped frame's cells are freed twice
+     - ownership
+     - 9 cycles: the same frame's cell is in two free requests
+   * - 3
+     - no retry bound
+     - no header is fetched again after ``RETRIES`` failed fetches
+     - 5 cycles: a frame whose header has a persistent parity error is fetched a third time
+
 Running
 -------
 
@@ -275,6 +408,12 @@ Running
    * - Target
      - Passes when
    * - ``make -f mk/model.mk tunnel-model``
-     - both runs report no error within 5 minutes each
+     - the four runs of the results table report no error within 5 minutes each
    * - ``make -f mk/model.mk tunnel-model-bugs``
      - every planted bug stops its run with the listed report within 5 minutes
+   * - ``make qm-model`` (``mk/qm.mk``)
+     - the descriptor pipeline model as written, without header faults, reports no error within 5 minutes
+   * - ``make -f mk/model.mk qm-header-model``
+     - the run with header faults reports no error within 5 minutes
+   * - ``make -f mk/model.mk qm-header-model-bugs``
+     - every planted bug of ``qm_bugs.txt`` stops its run with the listed report

@@ -27,9 +27,10 @@ $(CMODEL_SIM): $(CMODEL_DIR)/tools/tunnelsim.cpp $(CMODEL_LIB)
 $(CMODEL_TEST): $(wildcard $(CMODEL_DIR)/tests/*.cpp) $(CMODEL_LIB)
 	$(CMODEL_CXX) $(CMODEL_FLAGS) $(filter %.cpp,$^) $(CMODEL_LIB) -pthread -o $@
 
-# The tests take about 20 s, so a run past two minutes is a hang and fails.
+# The tests take about 20 s on an idle machine and more than two minutes on a shared one
+# under full load, so a run past five minutes is a hang and fails.
 cmodel-test: cmodel
-	timeout 120 $(CMODEL_TEST)
+	timeout 300 $(CMODEL_TEST)
 
 cmodel-mutants: cmodel
 	bash $(CMODEL_DIR)/tools/mutants.sh $(CMODEL_BUILD)/mutants

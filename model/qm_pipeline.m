@@ -8,6 +8,14 @@ const
   LIMIT: 3;             -- link limit in cells
   FBDEPTH: 2;           -- ready free cells
   RFDEPTH: 3;           -- free requests from the read side
+  RETRIES: 2;           -- failed header fetches before the frame is dropped
+  HEADER_FAULTS: false; -- headers can fail the check or have a persistent parity error
+
+  -- 0 is the pipeline as designed. Each other value plants one fault:
+  -- 1 a dropped frame's cells are freed but the frame stays on its queue
+  -- 2 a dropped frame's cells are freed twice
+  -- 3 no retry bound, a header with a persistent parity error is fetched for ever
+  BUG: 0;
 
 type
   cell_t: 0..NCELLS-1;
@@ -45,7 +53,7 @@ type
 
 var
   npt: array [cell_t] of cell_t;
-  header: array [cell_t] of len_t;          -- frame length in cells, as stored in SRAM
+  table: array [cell_t] of len_t;           -- frame cell table, cells of the frame at its first cell
 
   head: array [queue_t] of cell_t;
   tail: array [queue_t] of cell_t;
@@ -75,6 +83,9 @@ var
 
   qs: array [queue_t] of qstate_t;
   hlen: array [queue_t] of len_t;
+  dropping: array [queue_t] of boolean;     -- the kept header failed, the frame is walked and dropped
+  tries: array [queue_t] of 0..RETRIES;     -- header fetches failed on parity
+  stuck: array [queue_t] of boolean;        -- the head frame's header word has a persistent parity error
   nh: array [queue_t] of nexthead_t;
   walked: array [queue_t] of chain_t;
 
@@ -142,7 +153,11 @@ end;
 -- CHOICES PER CYCLE
 -- write side    0 nothing, 1 first word, 2 new cell, 3 last word,
 --               4 enqueue, 5 link reset abort, 6 end of dropped frame
--- read returns  0 nothing, 2 frame done, 3 prefetch reset
+-- read returns  0 nothing, 2 frame done, 3 stop (prefetch FIFO restart)
+-- header fetch  0 good, 1 queue 0's header fails the header check, 2 it has a parity
+--               error that persists. Faults on queue 0 alone stand for both, because
+--               the queues differ only in their numbers. A parity error that goes away
+--               only delays the fetch, which the issuer choice covers.
 -- issuer        0 nothing, 1 start, 2 next cell, 3 last cell done, each with
 --               the pop taken or held back
 -- Each choice is packed with its queue into one ruleset index.
@@ -192,6 +207,21 @@ end;
 function pop_held(x: 0..6): boolean;
 begin
   return x >= 5;
+end;
+
+function header_op(x: 0..2): 0..2;
+begin
+  return x;
+end;
+
+function header_queue(x: 0..2): queue_t;
+begin
+  return 0;
+end;
+
+function fetching(q: queue_t): boolean;
+begin
+  return qs[q] = Q_IDLE & count[q] > 0;
 end;
 
 function write_legal(w: 0..6): boolean;
@@ -246,7 +276,7 @@ end;
 startstate
 begin
   undefine npt;
-  undefine header;
+  undefine table;
   undefine head;
   undefine tail;
   for q: queue_t do count[q] := 0; endfor;
@@ -275,6 +305,9 @@ begin
   for q: queue_t do
     qs[q] := Q_IDLE;
     undefine hlen[q];
+    dropping[q] := false;
+    tries[q] := 0;
+    stuck[q] := false;
     undefine nh[q];
     nh[q].st := NH_IDLE;
     undefine walked[q];
@@ -296,17 +329,19 @@ end;
 
 -- ONE CLOCK CYCLE
 
-ruleset wx: 0..7; ex: 0..4; ix: 0..6 do
+ruleset wx: 0..7; ex: 0..4; ix: 0..6; hx: 0..2 do
 rule "cycle"
   write_legal(write_op(wx)) & event_legal(event_op(ex), event_queue(ex))
   & (issue_legal(issue_op(ix), issue_queue(ix))
      | (issue_op(ix) = 0 & event_op(ex) = 3 & issuing & iq = event_queue(ex)))
   & !(event_op(ex) = 3 & issuing & iq = event_queue(ex) & issue_op(ix) != 0)
   & (pop_held(ix) | issue_op(ix) = 1 | issue_op(ix) = 2 | pop_allowed())
+  & (hx = 0 | HEADER_FAULTS & qs[header_queue(hx)] = Q_IDLE & !stuck[header_queue(hx)])
 ==>
 var
   w: 0..6;  wq: queue_t;
   e: 0..3;  eq: queue_t;
+  h: 0..2;  hq: queue_t;
   i: 0..3;  iqsel: queue_t;
   wr_en: boolean;  wr_addr: cell_t;  wr_data: cell_t;
   rd_en: boolean;  rd_addr: cell_t;  rd_tag: tag_t;  rd_q: queue_t;
@@ -323,10 +358,13 @@ var
   fb_old: 0..FBDEPTH;
   fresh_old: 1..NCELLS;
   pop_ok: boolean;
+  free_twice: boolean;
+  keep_frame: boolean;
 begin
   pop_ok := pop_allowed();
   w := write_op(wx);  wq := write_queue(wx);
   e := event_op(ex);  eq := event_queue(ex);
+  h := header_op(hx);  hq := header_queue(hx);
   i := issue_op(ix);  iqsel := issue_queue(ix);
   wside := false;
   wfree_old := wfree_valid;
@@ -339,6 +377,8 @@ begin
   deq := false;  undefine deq_q;  undefine deq_head;
   enq := false;  undefine enq_q;  undefine enq_ch;
   fr_valid := false;  undefine fr;
+  free_twice := false;
+  keep_frame := false;
 
   -- EBR OUTPUT REGISTER
   if rp2.valid then
@@ -409,7 +449,7 @@ begin
     enq := true;
     enq_q := wq;
     enq_ch := wchain;
-    header[wchain.c[0]] := wchain.n;
+    table[wchain.c[0]] := wchain.n;
     undefine wchain;
     ws := W_IDLE;
   case 5:
@@ -427,8 +467,12 @@ begin
   case 2:
     assert gq[eq].n > 0 "frame done on an empty queue";
     assert chains_equal(walked[eq], gq[eq].f[0]) "frame read from the wrong cells";
-    deq := true;
     deq_q := eq;
+    keep_frame := dropping[eq] & BUG = 1;
+    deq := !keep_frame;
+    if dropping[eq] & BUG = 2 then
+      free_twice := true;
+    endif;
     -- A write landing in this cycle is not in the register yet.
     if count[eq] > 1 then
       if wreq.valid & wreq.addr = nh[eq].addr then
@@ -439,19 +483,27 @@ begin
     endif;
     fr := walked[eq];
     fr_valid := true;
-    for j: 0..MAXCELLS-1 do
-      if j < fr.n then undefine header[fr.c[j]]; endif;
-    endfor;
-    used := used - fr.n;
-    for k: 0..MAXFRAMES-2 do gq[eq].f[k] := gq[eq].f[k + 1]; endfor;
-    undefine gq[eq].f[MAXFRAMES - 1];
-    gq[eq].n := gq[eq].n - 1;
+    if !keep_frame then
+      for j: 0..MAXCELLS-1 do
+        if j < fr.n then undefine table[fr.c[j]]; endif;
+      endfor;
+      used := used - fr.n;
+      for k: 0..MAXFRAMES-2 do gq[eq].f[k] := gq[eq].f[k + 1]; endfor;
+      undefine gq[eq].f[MAXFRAMES - 1];
+      gq[eq].n := gq[eq].n - 1;
+    endif;
     qs[eq] := Q_IDLE;
     undefine hlen[eq];
+    dropping[eq] := false;
+    tries[eq] := 0;
+    stuck[eq] := false;
     undefine nh[eq];
     nh[eq].st := NH_IDLE;
     undefine walked[eq];
   case 3:
+    -- The stop is registered in the RTL, so it acts a cycle after the prefetch FIFO's
+    -- restart or refused word. The restart may come in any cycle of a transfer here,
+    -- which holds every cycle the registered stop can act in.
     if issuing & iq = eq then
       issuing := false;
       undefine iq;
@@ -547,20 +599,41 @@ begin
   endfor;
 
   -- HEADER FETCH
-  -- The header of a new head frame is taken at once. Its real delay only moves the
-  -- earliest start, which the issuer choice covers.
+  -- The header of a new head frame is fetched at once. Its real delay only moves the
+  -- earliest start, which the issuer choice covers. The cell count always comes from the
+  -- frame cell table. A header that fails the check drops its frame, and one with a parity
+  -- error is fetched again until RETRIES fetches have failed.
   for q: queue_t do
-    if qs[q] = Q_IDLE & count[q] > 0 then
-      hlen[q] := header[head[q]];
-      qs[q] := Q_READY;
+    if fetching(q) then
+      if h = 2 & hq = q then
+        stuck[q] := true;
+      endif;
+      if stuck[q] then
+        if tries[q] + 1 < RETRIES | BUG = 3 & tries[q] < RETRIES then
+          tries[q] := tries[q] + 1;
+        else
+          hlen[q] := table[head[q]];
+          dropping[q] := true;
+          qs[q] := Q_READY;
+        endif;
+      else
+        hlen[q] := table[head[q]];
+        dropping[q] := h = 1 & hq = q;
+        tries[q] := 0;
+        qs[q] := Q_READY;
+      endif;
     endif;
   endfor;
 
   -- FREE REQUESTS
-  if deq then
+  if deq | keep_frame then
     assert rf_n < RFDEPTH "read side free queue overflow";
     rfree[rf_n] := fr;
     rf_n := rf_n + 1;
+    if free_twice & rf_n < RFDEPTH then
+      rfree[rf_n] := fr;
+      rf_n := rf_n + 1;
+    endif;
   endif;
 
   -- FREE LIST APPEND
@@ -772,5 +845,11 @@ invariant "order: the frame being read is the oldest of its queue"
       (walked[q].c[0] = gq[q].f[0].c[0] & hlen[q] = gq[q].f[0].n)
   endforall;
 
+invariant "no header is fetched again after RETRIES failed fetches"
+  forall q: queue_t do tries[q] < RETRIES endforall;
+
+-- The runs with header faults check safety and deadlock only. The lists see a
+-- dropped frame as any other transfer, and the invariant above bounds the retries,
+-- so a frame with a bad header leaves as every other frame does.
 liveness "every queued frame can leave"
-  forall q: queue_t do count[q] = 0 endforall;
+  HEADER_FAULTS | forall q: queue_t do count[q] = 0 endforall;

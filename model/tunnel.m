@@ -8,6 +8,9 @@ const
   NH: 4;             -- held return count modulo NH
   DEPTH: 2;          -- messages in flight per direction
   EPOCHS: 4;
+  ACCOUNT: false;    -- check the frame accounting
+  RESTARTS: true;    -- ends may restart
+  PENDING: 8;        -- frames started and not yet counted, in the data direction
 
   -- 0 runs the protocol as fixed. Each other value plants one bug:
   -- 1 held return count sent as a plain count per message
@@ -16,6 +19,8 @@ const
   -- 4 hub restart keeps its epoch and resyncs without LEARN
   -- 5 hub takes credit messages in RESYNC
   -- 6 hub sends credit messages of no frame in LEARN
+  -- 7 sender counts frames lost at a flush from the number before the one named
+  -- 8 receiver counts a frame of the previous epoch after the number it named
   BUG: 0;
 
 type
@@ -38,7 +43,7 @@ type
     sof: boolean;
     eof: boolean;
     size: Size;                        -- credits reserved for the frame
-    frames: array [Class] of Frame;    -- retired (credit) or last EOF sent (probe)
+    frames: array [Class] of Frame;    -- retired (credit), last EOF sent (probe), last seen (resync)
     count: Count;                      -- held-frame return count
     grant: Credit;
   end;
@@ -73,6 +78,9 @@ type
 
   Receiver: record
     seen: array [Class] of Frame;
+    named: array [Class] of Frame;     -- last seen in the epoch before, undefined after a restart
+    foreign: array [Class] of Frame;   -- last frame of another epoch counted
+    fresh: boolean;                    -- restarted, no epoch change since
     partial: array [Class] of Partial;
     queued: 0..W;
     queue: array [0..W-1] of Complete;
@@ -98,6 +106,11 @@ var
   wire: array [Dir] of Channel;        -- DN carries hub messages
   linkup: boolean;
   calm: boolean;                       -- faults and new frames have stopped
+
+  -- Frame accounting of the data direction. These are checking state only.
+  pending: 0..PENDING;                 -- started, not yet delivered or counted
+  ran: array [Dir] of boolean;         -- the sender's ended epoch is still to count its losses
+  inexact: boolean;                    -- a stated limit of the count was met
 
 -- ARITHMETIC
 
@@ -171,6 +184,30 @@ begin
   m.epoch := e;
 end;
 
+-- FRAME ACCOUNTING
+-- Every frame started in the data direction must be delivered, counted as dropped by
+-- its receiver or counted as lost at a flush by its sender, exactly once. A count that
+-- finds no frame waiting for it is a double count. The limits that the specification
+-- states set inexact, which lifts both checks until the link is next quiet.
+
+function DataDir(): Dir;
+begin
+  if DATA_UP then return UP; end;
+  return DN;
+end;
+
+procedure Tally(d: Dir; n: 0..NF);
+begin
+  if ACCOUNT & d = DataDir() & n > 0 then
+    if pending < n then
+      assert inexact "frame counted twice";
+      pending := 0;
+    else
+      pending := pending - n;
+    end;
+  end;
+end;
+
 -- RECEIVER
 
 function Occupancy(d: Dir): 0..2*W+2*CLASSES;
@@ -225,6 +262,9 @@ end;
 procedure DropPartials(d: Dir);
 begin
   for c: Class do
+    if !isundefined(rx[d].partial[c].frame) then
+      Tally(d, 1);
+    end;
     undefine rx[d].partial[c];
   end;
 end;
@@ -241,18 +281,36 @@ begin
       undefine rx[d].queue[i].frame;
     end;
   end;
+  -- The number named in the resync message. A receiver restarted inside the ending
+  -- epoch counted nothing of it that the model keeps, so it names none.
   for c: Class do
+    if ACCOUNT then
+      if rx[d].fresh then
+        undefine rx[d].named[c];
+      else
+        rx[d].named[c] := rx[d].seen[c];
+      end;
+      rx[d].foreign[c] := rx[d].seen[c];
+    end;
     rx[d].seen[c] := NF - 1;
   end;
+  rx[d].fresh := false;
   rx[d].count := 0;
 end;
 
+-- A restart drops the partial frames and every frame in the buffer, counted.
 procedure ClearReceiver(d: Dir);
 begin
+  if !isundefined(rx[d].queued) then
+    DropPartials(d);
+    Tally(d, rx[d].queued);
+  end;
   undefine rx[d];
   for c: Class do
     rx[d].seen[c] := NF - 1;
+    rx[d].foreign[c] := NF - 1;
   end;
+  rx[d].fresh := ACCOUNT;
   rx[d].queued := 0;
   rx[d].count := 0;
 end;
@@ -286,6 +344,7 @@ begin
       return;
     end;
     undefine rx[d].partial[c];
+    Tally(d, 1);
   end;
 
   -- rest of a frame that lost its start
@@ -294,7 +353,11 @@ begin
   end;
 
   assert After(m.frame, rx[d].seen[c]) "frame repeated or out of order";
+  Tally(d, (m.frame + NF - rx[d].seen[c] - 1) % NF);
   rx[d].seen[c] := m.frame;
+  if !m.sof then
+    Tally(d, 1);
+  end;
   if m.sof then
     assert Occupancy(d) + m.size <= W "receive buffer overrun";
     if m.eof then
@@ -313,12 +376,32 @@ begin
     if !isundefined(rx[d].partial[c].frame) then
       if AtOrAfter(m.frames[c], rx[d].partial[c].frame) then
         undefine rx[d].partial[c];
+        Tally(d, 1);
       end;
     end;
     if After(m.frames[c], rx[d].seen[c]) then
+      Tally(d, (m.frames[c] + NF - rx[d].seen[c]) % NF);
       rx[d].seen[c] := m.frames[c];
     end;
   end;
+end;
+
+-- Data of another epoch is counted once per frame number, except a frame of the epoch
+-- just before the receiver's that comes after the number the receiver named. Its sender
+-- counts that one. Stale data of a module whose sender the model has cleared carries no
+-- frame and stands for no frame started.
+procedure TakeStale(d: Dir; m: Msg; own: Epoch);
+var c: Class;
+begin
+  if !ACCOUNT | isundefined(m.frame) then return; end;
+  c := m.cls;
+  if (m.epoch + 1) % EPOCHS = own & BUG != 8 then
+    if isundefined(rx[d].named[c]) then return; end;
+    if After(m.frame, rx[d].named[c]) then return; end;
+  end;
+  if m.frame = rx[d].foreign[c] then return; end;
+  rx[d].foreign[c] := m.frame;
+  Tally(d, 1);
 end;
 
 procedure CreditFor(d: Dir; e: Epoch; var m: Msg);
@@ -390,6 +473,26 @@ begin
   tx[d].credits := total;
 end;
 
+-- The sender's last frame of the ended epoch is NF - 1, because Align kept its next frame
+-- at 0 until the epoch ended. It counts every frame after the named one, once.
+procedure CountLost(d: Dir; m: Msg);
+var from: Frame;
+begin
+  if !ACCOUNT | d != DataDir() | !ran[d] then return; end;
+  ran[d] := false;
+  for c: Class do
+    if isundefined(m.frames[c]) then
+      inexact := true;
+    else
+      from := m.frames[c];
+      if BUG = 7 then from := Dec(from); end;
+      if After(NF - 1, from) then
+        Tally(d, (NF - 1 + NF - from) % NF);
+      end;
+    end;
+  end;
+end;
+
 -- data and probes go out in RUN only
 function Sending(d: Dir): boolean;
 begin
@@ -408,6 +511,12 @@ end;
 
 procedure HubNewEpoch();
 begin
+  -- An epoch left from RESYNC sent nothing, and the losses of the one before it are then
+  -- counted by neither end (a limit of the specification).
+  if ACCOUNT & DataDir() = DN then
+    if ran[DN] then inexact := true; end;
+    ran[DN] := hub.state = H_RUN;
+  end;
   hub.epoch := (hub.epoch + 1) % EPOCHS;
   ClearSender(DN);
   NewEpochReceiver(UP);
@@ -451,6 +560,7 @@ begin
       if m.epoch != hub.epoch then
         -- stale acknowledge
       elsif hub.state = H_RESYNC then
+        CountLost(DN, m);
         tx[DN].credits := m.grant;
         hub.state := H_RUN;
       else
@@ -468,7 +578,7 @@ begin
       if m.epoch = hub.epoch then
         TakeFragment(UP, m);
       else
-        -- stale data
+        TakeStale(UP, m, hub.epoch);
       end;
     case PROBE:
       if m.epoch = hub.epoch then
@@ -499,6 +609,8 @@ end;
 procedure ModuleAdopt(m: Msg);
 var a: Msg;
 begin
+  CountLost(UP, m);
+  ran[UP] := ACCOUNT & DataDir() = UP;
   module.epoch := m.epoch;
   ClearSender(UP);
   tx[UP].credits := m.grant;
@@ -511,6 +623,7 @@ begin
   module.state := M_RUN;
   Control(a, ACK, module.epoch);
   a.grant := module.grant;
+  if ACCOUNT then a.frames := rx[DN].named; end;
   Push(UP, a);
 end;
 
@@ -537,13 +650,14 @@ begin
       else
         Control(a, ACK, module.epoch);
         a.grant := module.grant;
+        if ACCOUNT then a.frames := rx[DN].named; end;
         Push(UP, a);
       end;
     case DATA:
       if m.epoch = module.epoch then
         TakeFragment(DN, m);
       else
-        -- stale data
+        TakeStale(DN, m, module.epoch);
       end;
     case PROBE:
       if m.epoch = module.epoch then
@@ -570,7 +684,12 @@ begin
         -- Repeat of the old epoch. After a reset there is no acknowledge to
         -- repeat, and the flush request will end the epoch anyway.
       end;
-    case DATA, PROBE, CREDIT:
+    case DATA:
+      -- Data of its own epoch waits for the sender's count. That of another is stale.
+      if m.epoch != module.epoch then
+        TakeStale(DN, m, module.epoch);
+      end;
+    case PROBE, CREDIT:
       -- waiting for a new epoch
     else
       error "module: unexpected message while flushing";
@@ -691,6 +810,63 @@ begin
   return hub.epoch != module.epoch;
 end;
 
+-- Once both ends run one epoch with nothing in flight, held or reserved, every frame
+-- started has been counted.
+function Quiet(): boolean;
+var d: Dir;
+begin
+  d := DataDir();
+  if !linkup | hub.state != H_RUN | module.state != M_RUN then return false; end;
+  if hub.epoch != module.epoch then return false; end;
+  if wire[DN].length > 0 | wire[UP].length > 0 | rx[d].queued > 0 then return false; end;
+  for c: Class do
+    if !isundefined(rx[d].partial[c].frame) then return false; end;
+    if tx[d].held[c] > 0 | tx[d].sending[c] > 0 then return false; end;
+  end;
+  return true;
+end;
+
+-- Data of another epoch than the receiver's is in flight towards it, or its sender can
+-- still send some before the receiver's next epoch change or restart.
+function StaleDue(d: Dir): boolean;
+var own: Epoch;
+begin
+  if d = UP then
+    if isundefined(hub.epoch) then return false; end;
+    own := hub.epoch;
+  else
+    own := module.epoch;
+  end;
+  for i: 0..DEPTH-1 do
+    if i < wire[d].length then
+      if wire[d].slot[i].kind = DATA & !isundefined(wire[d].slot[i].frame) then
+        if wire[d].slot[i].epoch != own then return true; end;
+      end;
+    end;
+  end;
+  -- A module in another epoch than the hub sends no frame (Dead).
+  return d = DN & hub.state = H_RUN & hub.epoch != own;
+end;
+
+-- Accounting state that no later step can read is set to one value, so that states
+-- differing only there are not explored twice.
+procedure Forget();
+var d: Dir;
+begin
+  d := DataDir();
+  if inexact then
+    pending := 0;
+  end;
+  if !StaleDue(d) then
+    for c: Class do
+      rx[d].foreign[c] := NF - 1;
+    end;
+    if d = DN & !ran[DN] | d = UP & hub.state = H_RUN then
+      undefine rx[d].named;
+    end;
+  end;
+end;
+
 procedure Normalize();
 begin
   if Dead() then
@@ -699,6 +875,12 @@ begin
   Rotate();
   Align(DN);
   Align(UP);
+  Forget();
+  if Quiet() then
+    assert inexact | pending = 0 "frame never counted";
+    pending := 0;
+    inexact := false;
+  end;
 end;
 
 -- START
@@ -718,6 +900,13 @@ begin
     undefine wire[d];
     wire[d].length := 0;
   end;
+  for d: Dir do
+    rx[d].fresh := false;
+  end;
+  ran[DN] := false;
+  ran[UP] := ACCOUNT & DataDir() = UP;
+  pending := 0;
+  inexact := false;
   linkup := true;
   calm := false;
 end;
@@ -732,6 +921,8 @@ ruleset d: Dir; c: Class; s: Size; fragments: 1..2 do
   ==>
   var m: Msg;
   begin
+    assert pending < PENDING "frame count range";
+    if ACCOUNT & !inexact then pending := pending + 1; end;
     tx[d].credits := tx[d].credits - s;
     tx[d].ledger[c][tx[d].held[c]] := s;
     tx[d].held[c] := tx[d].held[c] + 1;
@@ -811,6 +1002,7 @@ ruleset d: Dir do
     rx[d].queued > 0
   ==>
   begin
+    Tally(d, 1);
     if rx[d].queue[0].old then
       rx[d].count := (rx[d].count + rx[d].queue[0].size) % NH;
     end;
@@ -885,6 +1077,7 @@ var m: Msg;
 begin
   Control(m, REQUEST, hub.epoch);
   m.grant := hub.grant;
+  if ACCOUNT then m.frames := rx[UP].named; end;
   if !InFlight(DN, m) then
     Push(DN, m);
   end;
@@ -989,13 +1182,16 @@ end;
 -- A reset lasts far longer than a message stays in flight. What the end sent
 -- before it has arrived or been lost, and what arrives during it is lost.
 rule "hub restart"
-  !calm & wire[DN].length = 0
+  RESTARTS & !calm & wire[DN].length = 0
 ==>
 begin
   undefine wire[UP];
   wire[UP].length := 0;
   ClearSender(DN);
   ClearReceiver(UP);
+  -- a sender that lost its state counts nothing (a limit of the specification)
+  if ACCOUNT & DataDir() = DN then inexact := true; end;
+  ran[DN] := false;
   undefine hub.grant;
   if BUG = 4 & !isundefined(hub.epoch) then
     hub.grant := W;
@@ -1009,13 +1205,15 @@ end;
 
 ruleset e: Epoch do
 rule "module restart"
-  !calm & wire[UP].length = 0
+  RESTARTS & !calm & wire[UP].length = 0
 ==>
 begin
   undefine wire[DN];
   wire[DN].length := 0;
   ClearSender(UP);
   ClearReceiver(DN);
+  if ACCOUNT & DataDir() = UP then inexact := true; end;
+  ran[UP] := false;
   module.epoch := e;
   undefine module.grant;
   module.state := M_LEARN;
@@ -1043,6 +1241,8 @@ end;
 
 -- Every state can step to calm, and calm is never left, so asking for the
 -- goal only from calm states is the same property and much cheaper to prove.
+-- The accounting runs leave it to the runs without accounting, which hold the same
+-- protocol with restarts as well.
 liveness "tunnel recovers with the full window"
-  !calm | hub.state = H_RUN & module.state = M_RUN & hub.epoch = module.epoch
+  ACCOUNT | !calm | hub.state = H_RUN & module.state = M_RUN & hub.epoch = module.epoch
   & tx[DN].credits = W & tx[UP].credits = W;

@@ -41,7 +41,7 @@ void HubEnd::advance_epoch() {
     sender_.abandon_frame(false);
     sender_.new_epoch(epoch_, ran);
     receiver_.drop_partials(DropReason::flush);
-    receiver_.new_epoch();
+    receiver_.new_epoch(epoch_);
     grant_ = config_.window - receiver_.held_credits();
     counters_.flushes++;
     epoch_started();

@@ -122,6 +122,7 @@ void Receiver::count_foreign(const Header& header, DropReason reason, bool previ
     ClassState& state = classes_[header.cls];
     if (header.frame == state.foreign_last) return;
     if (previous_epoch && !state_lost_ && at_or_after(header.frame, uint8_t(state.seen + 1))) return;
+    if (previous_epoch && alone_lost_ && at_or_after(header.frame, uint8_t(state.seen + 1))) return;
     state.foreign_last = header.frame;
     counters_.frames_dropped[header.cls][int(reason)]++;
 }
@@ -227,7 +228,7 @@ void Receiver::drop_partials(DropReason reason) {
     for (int cls = 0; cls < kUsedClasses; ++cls) drop_partial(cls, reason);
 }
 
-void Receiver::new_epoch() {
+void Receiver::new_epoch(int epoch) {
     for (Complete& waiting : forward_) {
         if (waiting.held) continue;
         waiting.held = true;
@@ -237,6 +238,11 @@ void Receiver::new_epoch() {
     // frames of the epoch this end learnt were counted as they came.
     for (ClassState& state : classes_) {
         state.seen = state_lost_ ? state.foreign_last : uint8_t(state.next_frame - 1);
+        // After a reset of this receiver alone only the epoch it joined has a number.
+        if (alone_lost_ && epoch >= 0) {
+            uint8_t ended = uint8_t((epoch + 3) & 3);
+            state.seen = ended == joined_epoch_ ? uint8_t(state.next_frame - 1) : kNoFrame;
+        }
         state.foreign_last = state.seen;
         state.next_seq = 0;
         state.next_frame = 0;
@@ -245,6 +251,7 @@ void Receiver::new_epoch() {
     }
     held_count_ = 0;
     state_lost_ = false;
+    alone_lost_ = false;
 }
 
 void Receiver::lose_state() {
@@ -262,6 +269,21 @@ void Receiver::lose_state() {
     }
     new_epoch();
     state_lost_ = true;
+}
+
+// A reset of this receiver alone, as of the hub's pclk_cam_n, loses its last frames seen
+// too, so it names 255 for the epoch before the one it joined and leaves every frame of that
+// epoch to the sender. At its next epoch change it names for the epoch it joined the last
+// number counted since (next_frame - 1), and 255 for any other. The ends' own resets keep
+// the numbers, as a clk_pix reset keeps the reassembler's.
+void Receiver::restart_alone(uint8_t epoch) {
+    lose_state();
+    for (ClassState& state : classes_) {
+        state.seen = kNoFrame;
+        state.foreign_last = kNoFrame;
+    }
+    alone_lost_ = true;
+    joined_epoch_ = uint8_t(epoch & 3);
 }
 
 bool Receiver::idle() const {

@@ -258,6 +258,76 @@ TEST(merger_order) {
     return true;
 }
 
+// RECEIVER RESET NAMING
+struct SilentListener : Receiver::Listener {
+    void on_header(const Header&) override {}
+    void on_message(const Header&, const uint8_t*) override {}
+};
+
+// A fragment that is not a first fragment is dropped and counted, which moves next_frame
+void counted_fragment(Receiver& receiver, int cls, uint8_t frame, uint8_t epoch) {
+    static const uint8_t body[128] = {};
+    Header header;
+    header.epoch = epoch;
+    header.cls = uint8_t(cls);
+    header.frame = frame;
+    header.seq = frame;
+    header.eof = true;
+    header.length = 1;
+    receiver.data_fragment(header, body);
+}
+
+TEST(receiver_restart_alone_names) {
+    EndConfig config;
+    Counters counters;
+    SilentListener listener;
+
+    // joined epoch: 255 for a class with nothing counted since, the last number for the other
+    Receiver joined(Dir::up, config, counters, listener);
+    for (int frame = 0; frame < 10; ++frame) counted_fragment(joined, 0, uint8_t(frame), 1);
+    for (int frame = 0; frame < 5; ++frame) counted_fragment(joined, 1, uint8_t(frame), 1);
+    joined.restart_alone(1);
+    counted_fragment(joined, 1, 6, 1);
+    joined.new_epoch(2);
+    EXPECT(joined.seen(0) == kNoFrame);
+    EXPECT(joined.seen(1) == 6);
+
+    // A frame of the epoch before the joined one is left to the sender, which is named 255.
+    Receiver alone(Dir::up, config, counters, listener);
+    for (int frame = 0; frame < 10; ++frame) counted_fragment(alone, 0, uint8_t(frame), 1);
+    alone.restart_alone(2);
+    uint64_t stale_before = counters.frames_dropped[0][int(DropReason::stale)];
+    Header previous;
+    previous.epoch = 1;
+    previous.frame = 4;
+    alone.count_foreign(previous, DropReason::stale, true);
+    EXPECT(counters.frames_dropped[0][int(DropReason::stale)] == stale_before);
+
+    // Any other epoch is named 255. Frame 9 of an older epoch is counted as stale, although
+    // it was the number seen before the reset, because the reset lost that number.
+    Receiver learnt(Dir::up, config, counters, listener);
+    for (int frame = 0; frame < 10; ++frame) counted_fragment(learnt, 0, uint8_t(frame), 1);
+    learnt.restart_alone(3);
+    stale_before = counters.frames_dropped[0][int(DropReason::stale)];
+    Header older;
+    older.epoch = 1;
+    older.frame = 9;
+    learnt.count_foreign(older, DropReason::stale, false);
+    EXPECT(counters.frames_dropped[0][int(DropReason::stale)] == stale_before + 1);
+    counted_fragment(learnt, 1, 5, 3);
+    learnt.new_epoch(2);
+    EXPECT(learnt.seen(0) == kNoFrame);
+    EXPECT(learnt.seen(1) == kNoFrame);
+
+    // a reset of a whole end keeps the numbers
+    Receiver kept(Dir::up, config, counters, listener);
+    for (int frame = 0; frame < 10; ++frame) counted_fragment(kept, 0, uint8_t(frame), 1);
+    kept.lose_state();
+    kept.new_epoch(2);
+    EXPECT(kept.seen(0) == 9);
+    return true;
+}
+
 // SCENARIOS
 bool scenario(const char* name, std::string& log, uint64_t seed = 1) {
     ScenarioResult result;

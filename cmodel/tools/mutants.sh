@@ -15,7 +15,7 @@ mutants=(
   "src/sender.cpp|    if (probe_enabled \&\& control_fits|    if (false \&\& control_fits|merger_order"
   "src/sender.cpp|    held_seen_ = count;||lost_credit"
   "src/ends.cpp|    sender_.probe_enabled = state == HubState::run;|    sender_.probe_enabled = false;|lost_eof"
-  "src/ends.cpp|    receiver_.new_epoch();\n    grant_ = config_.window - receiver_.held_credits();|    receiver_.new_epoch();\n    grant_ = config_.window;|resync_grant"
+  "src/ends.cpp|    receiver_.new_epoch(epoch_);\n    grant_ = config_.window - receiver_.held_credits();|    receiver_.new_epoch(epoch_);\n    grant_ = config_.window;|resync_grant"
   "src/ends.cpp|    if (!delayed.de) out.data = word;|    if (!delayed.de \&\& word) out.data = word;|blanking"
   "src/ends.cpp|    epoch_ = header.epoch;\n    sender_.new_epoch(epoch_);|    epoch_ = header.epoch;|module_restart"
   "src/receiver.cpp|    counters_.frames_dropped\[cls\]\[int(reason)\]++;\n    state.foreign_last = header_.frame;|    state.foreign_last = header_.frame;|lock_lost"
@@ -27,6 +27,9 @@ mutants=(
   "src/receiver.cpp|    if (previous_epoch \&\& !state_lost_ \&\& at_or_after(header.frame, uint8_t(state.seen + 1))) return;||hub_restart"
   "src/ends.cpp|    if (!usable() \&\& state_ != HubState::down)\n        receiver_.cut(DropReason::flush, receiver_.fragment_epoch() == epoch_);\n    if (state_ == HubState::run) {\n        advance_epoch();|    if (state_ == HubState::run) {\n        advance_epoch();\n        if (!usable()) receiver_.cut(DropReason::flush, false);|lock_lost"
   "include/vireo/paths.hpp|        state_lost_ = false;\n        held_count_ = 0;|        state_lost_ = false;|hub_restart"
+  "src/receiver.cpp|        state.seen = kNoFrame;\n        state.foreign_last = kNoFrame;|        state.seen = kNoFrame;|receiver_restart_alone"
+  "src/receiver.cpp|            state.seen = ended == joined_epoch_ ? uint8_t(state.next_frame - 1) : kNoFrame;|            state.seen = uint8_t(state.next_frame - 1);|receiver_restart_alone"
+  "src/receiver.cpp|    if (previous_epoch \&\& alone_lost_ \&\& at_or_after(header.frame, uint8_t(state.seen + 1))) return;||receiver_restart_alone"
 )
 
 passed=0

@@ -217,6 +217,8 @@ module reassembler #(
 
     // A frame of the epoch just before this one whose number is after the last frame seen in
     // that epoch is counted by its sender as lost at the flush, so it is not counted here too.
+    // After a reset up_seen is 255, so every such frame is left to the sender until the next
+    // epoch change, as the controller names 255 for that epoch.
 
     always_comb begin
         class_seen_next = 8'd0;
@@ -229,7 +231,7 @@ module reassembler #(
         if (rst_pcam)
             act_sender_counts <= 1'b0;
         else if (frag_start)
-            act_sender_counts <= frag_epoch == epoch_now - 2'd1 && begin_seen && class_known
+            act_sender_counts <= frag_epoch == epoch_now - 2'd1 && class_known
                                  && at_or_after(frag_frame, class_seen_next);
     end
 
@@ -404,6 +406,8 @@ module reassembler #(
         // The request names the last frame seen in the epoch before the new one. An epoch can
         // end into another that is not its successor (the reset value after a clk_pix reset,
         // then the one learnt), so the number is kept per epoch value and not only for the last.
+        // After a reset every entry is 255, because the unit counted nothing of those epochs
+        // since. Frames of other epochs that it counts as stale are of an epoch it names no more.
         logic [3:0][7:0] seen_table;
         logic [7:0]      seen_named;
 
@@ -603,7 +607,7 @@ module reassembler #(
                     next_seq     <= '0;
                     next_frame   <= '0;
                     done_through <= 8'd255;
-                    foreign_last <= seen_next;
+                    foreign_last <= begin_seen ? seen_next : seen_named;
                 end
 
                 // drops outside the header

@@ -461,11 +461,14 @@ int main(int argc, char** argv) {
     });
 
     // EPOCH TRACKING
-    // up_seen is next_frame - 1 just before the epoch changes, so next_frame is sampled at
-    // every word and again before every flush that the bench makes.
+    // up_seen is the model's number named at the epoch change. Outside the first epoch change
+    // after a pclk_cam reset that is next_frame - 1 just before the change, so next_frame is
+    // sampled at every word and again before every flush that the bench makes, as a check of
+    // the model.
     UpState expected;
     expected.grant = window;
     uint8_t sampled_next[kMaxClasses] = {0, 0, 0};
+    uint64_t seen_none_after_reset = 0, seen_rule_errors = 0;
     bool saw_begin = false;
     uint8_t last_epoch = link.hub.epoch();
     uint64_t last_flushes = link.hub.counters().flushes;
@@ -740,7 +743,7 @@ int main(int argc, char** argv) {
         // MODEL ACTIONS
         if (step == pcam_reset_step) {
             // the RTL loses its whole upstream state, and the model's receiver does the same
-            model.lose_state();
+            model.restart_alone(link.hub.epoch());
             base = link.hub.counters();
             std::fill(expected.seen, expected.seen + kMaxClasses, kNoFrame);
             expected.known = false;
@@ -779,7 +782,17 @@ int main(int argc, char** argv) {
         bool epoch_start = link.hub.counters().flushes != last_flushes;
         last_flushes = link.hub.counters().flushes;
         if (epoch != last_epoch || epoch_start) {
-            for (int c = 0; c < kUsedClasses; ++c) expected.seen[c] = uint8_t(sampled_next[c] - 1);
+            // The number named is the model's own. At the first epoch change after a pclk_cam
+            // reset a class of which nothing was counted since the reset is named 255.
+            for (int c = 0; c < kUsedClasses; ++c) {
+                expected.seen[c] = model.seen(c);
+                if (!saw_begin && pcam_resets_made > 0 && model.seen(c) == kNoFrame) seen_none_after_reset++;
+                if ((saw_begin || pcam_resets_made == 0) && model.seen(c) != uint8_t(sampled_next[c] - 1)) {
+                    error("step %" PRId64 ": class %d named %d, next_frame - 1 was %d", step, c, model.seen(c),
+                          uint8_t(sampled_next[c] - 1));
+                    seen_rule_errors++;
+                }
+            }
             expected.known = saw_begin;
             saw_begin = true;
         }
@@ -968,6 +981,8 @@ int main(int argc, char** argv) {
                 module_resets_made, pauses_made);
     std::printf("resets: %" PRIu64 " pclk_cam, %" PRIu64 " clk_eth, %" PRIu64 " frames cut by a restart\n",
                 pcam_resets_made, eth_resets_made, bench.restart_cuts);
+    std::printf("classes named 255 at the first epoch change after a pclk_cam reset: %" PRIu64 "\n",
+                seen_none_after_reset);
 
     // FRAMES
     check(drained, "link drained, model holds %d/%d frames, RTL FIFOs %s", model.waiting(0), model.waiting(1),
@@ -979,6 +994,9 @@ int main(int argc, char** argv) {
     check(link.board.corrupt == 0 && link.board.duplicated == 0 && link.board.reordered == 0,
           "model deliveries: %" PRIu64 " corrupt, %" PRIu64 " duplicated, %" PRIu64 " reordered", link.board.corrupt,
           link.board.duplicated, link.board.reordered);
+
+    check(seen_rule_errors == 0, "model names next_frame - 1 outside a pclk_cam reset: %" PRIu64 " wrong",
+          seen_rule_errors);
 
     // UPSTREAM STATE
     UpState final_rtl = rtl_state(top, classes);
@@ -1076,6 +1094,7 @@ int main(int argc, char** argv) {
         {"restart_cuts", bench.restart_cuts},
         {"resyncs", hub.resyncs},
         {"up_seen_known", final_rtl.known},
+        {"seen_none_after_reset", seen_none_after_reset},
     };
     for (const std::string& name : options.expect) {
         auto found = reached.find(name);

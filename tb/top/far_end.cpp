@@ -566,24 +566,40 @@ void tx_snapshot(const RgmiiPort& port, uint64_t* into) {
     into[4] = port.tx_aborted;
 }
 
-// After a pclk_cam_n reset (a SOFT_RESET or a stopped camera clock) the hub names no frame of the
-// ending epoch as seen, so the far end
-// counts as lost at the flush the frames of that epoch that the hub had already delivered.
-// They are at most the frames delivered since the far end's last resync before the reset.
+// After a pclk_cam_n reset (a SOFT_RESET or a stopped camera clock) the hub names, for the
+// ending epoch, the last frame it counted since the reset, 255 when none. The far end then
+// counts as lost at the flush the frames of that epoch that the hub had delivered before the
+// reset, and only at its first resync after the reset. The allowance is the lesser of those
+// frames (all frames delivered since the far end's resync before the reset) and the far end's
+// lost count at that first resync.
 uint64_t delivered_at_resync[kLinks] = {};
 uint64_t resyncs_seen[kLinks] = {};
 uint64_t named_lost_allowed[kLinks] = {};
+bool named_lost_open[kLinks] = {};
+uint64_t named_lost_delivered[kLinks] = {};
+uint64_t named_lost_before[kLinks] = {};
+
+uint64_t module_lost(int link) {
+    const vireo::Counters& module = ends[link].module->counters();
+    return module.frames_lost_at_flush[0] + module.frames_lost_at_flush[1];
+}
 
 void note_resync(int link) {
     uint64_t resyncs = ends[link].module->counters().resyncs;
     if (resyncs == resyncs_seen[link]) return;
     resyncs_seen[link] = resyncs;
     delivered_at_resync[link] = up_delivered(link);
+    if (named_lost_open[link]) {
+        named_lost_open[link] = false;
+        named_lost_allowed[link] += std::min(named_lost_delivered[link], module_lost(link) - named_lost_before[link]);
+    }
 }
 
 void allow_named_lost(int link) {
     note_resync(link);
-    named_lost_allowed[link] += up_delivered(link) - delivered_at_resync[link];
+    if (!named_lost_open[link]) named_lost_before[link] = module_lost(link);
+    named_lost_open[link] = true;
+    named_lost_delivered[link] = up_delivered(link) - delivered_at_resync[link];
 }
 
 void mark_reset(int link, int domain, bool start, int64_t now_ps) {
@@ -1507,7 +1523,7 @@ void upstream_accounting(int link, uint64_t sent, uint64_t delivered, uint64_t e
     if (!modelled) lost = 0;
     counted += refused + queued + lost;
     uint64_t missing = sent - delivered;
-    uint64_t allowed = std::min(named_lost_allowed[link], lost);
+    uint64_t allowed = named_lost_allowed[link];
     bool ok = counted <= missing + allowed && missing - exposed_missing <= counted;
     check(tag, ok,
           format("%" PRIu64 " offered, %" PRIu64 " delivered, %" PRIu64 " missing (%" PRIu64
@@ -1516,7 +1532,7 @@ void upstream_accounting(int link, uint64_t sent, uint64_t delivered, uint64_t e
                  sent, delivered, missing, exposed_missing, counted, parts.c_str(), refused, lost,
                  modelled ? "" : " (the model has no frames_lost_at_flush, taken as 0)", queued,
                  named_lost_allowed[link]
-                     ? format(", up to %" PRIu64 " delivered before a pclk_cam_n reset may count as lost",
+                     ? format(", up to %" PRIu64 " delivered before a pclk_cam_n reset may count as lost at the next resync",
                               named_lost_allowed[link]).c_str()
                      : ""));
 }

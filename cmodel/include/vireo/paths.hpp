@@ -199,8 +199,9 @@ public:
     uint8_t fragment_epoch() const { return header_.epoch; }
 
     void drop_partials(DropReason reason);
-    void new_epoch();
+    void new_epoch(int epoch = -1);
     void lose_state();
+    void restart_alone(uint8_t epoch);
     void join_epoch() {
         state_lost_ = false;
         held_count_ = 0;
@@ -283,6 +284,8 @@ private:
     uint16_t held_count_ = 0;
     int fixed_used_ = -1;              // credits in use when a testbench fixed the window check
     bool state_lost_ = false;           // reset, and no epoch taken since
+    bool alone_lost_ = false;           // restart_alone, and no epoch change since
+    uint8_t joined_epoch_ = 0;          // the epoch running at restart_alone
 
     std::deque<Complete> forward_;
     Tick now_ = 0;

@@ -1,1 +1,1 @@
-s/up_seen\[c\] <= next_frame - 8'd1;/up_seen[c] <= up_seen[c];/
+s/up_seen\[c\]              <= seen_named;/up_seen[c]              <= up_seen[c];/

@@ -1,0 +1,2 @@
+s/^  ACCOUNT: false;/  ACCOUNT: true;/
+s/^  RESTARTS: true;/  RESTARTS: false;/

@@ -1,0 +1,1 @@
+s/^  HEADER_FAULTS: false;/  HEADER_FAULTS: true;/
