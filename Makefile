@@ -42,7 +42,7 @@ unit-test:
 	$(MAKE) -j4 $(UNIT_TESTS)
 
 # outside CI
-model: tunnel-model tunnel-model-bugs qm-model
+model: tunnel-model tunnel-model-bugs qm-model qm-header-model qm-header-model-bugs
 
 clean:
 	rm -rf $(BUILD)/*

@@ -345,7 +345,7 @@ Descriptor pipeline model
 - the header fails the header check, and the frame is dropped,
 - the header word has a parity error that persists, and it is fetched again.
 
-The retry bound is a model constant, ``RETRIES`` = 2. After ``RETRIES`` failed fetches the frame is dropped and its cells freed from the frame cell table. :doc:`queue_manager` sets the RTL's bound. A dropped frame is walked as any other transfer, dequeued when the first word of its last cell returns, and its cells go to the free list through a free request. Faults on queue 0 alone stand for both queues, because the queues differ only in their numbers. A parity error that goes away only delays the fetch, which the free start of the transfer covers.
+The retry bound is a model constant, ``RETRIES`` = 2. After ``RETRIES`` failed fetches the frame is dropped and its cells freed from the frame cell table. :doc:`queue_manager` sets the RTL's bound at four fetches. Two are enough for the model, because the fetches of one header are alike apart from their count. A dropped frame is walked as any other transfer, dequeued when the first word of its last cell returns, and its cells go to the free list through a free request. Faults on queue 0 alone stand for both queues, because the queues differ only in their numbers. A parity error that goes away only delays the fetch, which the free start of the transfer covers.
 
 What the header's bits are is outside the lists' protocol and is not modelled. The lists take the cells of a frame from the frame cell table alone, so a header read wrong can change only whether the frame is sent or dropped. Which corruptions the check catches (identity bits, zero bits, cell count) and a corrupted header that passes the check (its frame's words are sent wrong and the far end's FCS check drops it) are matters of the words of one frame, which the unit testbench covers (:doc:`queue_manager`, "Verification").
 

@@ -168,7 +168,7 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - frames_down link N accounted
      - The frames missing at the end equal the drops counted for them: RX FIFO drops (0x15) and limit drops (0x22) at the hub, the far end's receiver drops, and the frames the hub counted lost at a flush (0x38, 0x39). A frame that a reset of a domain holding it could have dropped may be missing uncounted, as the spec's reset table allows.
    * - frames_up link N accounted
-     - The frames handed to the far end equal the frames delivered intact on the transmit pins, plus the reassembler's drops (0x46 to 0x4C), plus the far end's ingress drops, its frames lost at a flush and its frames still queued at the end. Only a pclk_cam_n reset exposes frames, because it clears the reassembler's counters. A clk_eth reset exposes none, because the FIFO restart counts every frame it drops. A pclk_cam_n reset, or a camera clock stop that holds that domain in reset, also lets the far end count as lost at the flush frames that the hub had delivered (:doc:`tunnel`, "Counting dropped frames"). The count may exceed the missing frames by at most the frames delivered between the far end's last resync and the start of such a reset on the link, and by none on a link without one.
+     - The frames handed to the far end equal the frames delivered intact on the transmit pins, plus the reassembler's drops (0x46 to 0x4C), plus the far end's ingress drops, its frames lost at a flush and its frames still queued at the end. Only a pclk_cam_n reset exposes frames, because it clears the reassembler's counters. A clk_eth reset exposes none, because the FIFO restart counts every frame it drops. A pclk_cam_n reset, or a camera clock stop that holds that domain in reset, also lets the far end count as lost at the flush frames that the hub had delivered (:doc:`tunnel`, "Counting dropped frames"). The excess is allowed only at the far end's first resync after such a reset, and at most the frames delivered before the reset and the lost count of that resync. A link without such a reset has none.
    * - rx_counters link N
      - FCS errors (0x12), runts (0x13) and oversize frames (0x14) equal what the partner sent
    * - rgmii_tx link N
