@@ -226,7 +226,7 @@ The budget of the whole RGMII MAC with its FIFOs, pause and counters is 2,000 LU
 Verification
 ------------
 
-The testbench ``tb/mac_tx/tb_mac_tx.sv`` runs under Verilator 5 (``make -f mk/mac_tx_tb.mk mac-tx-test``). It was written from this note, not from the RTL. Behavioural class FIFOs drive the read ports. A committed frame shows its first word about five clk_eth cycles after the commit and then one more word per pclk_cam period of 41.58 MHz. The FIFOs hold 2048 words each, return a frame's space only when it is released, can restart (``tx_in_reset``) at any point, and stall when pclk_cam stops. The pause requests change at random points of the clk_eth period, and ``pause_rx_valid`` is a one-cycle pulse. The bench has no clock of its own for rxc_n. It drives ``rxc`` from clk_eth and holds ``rst_rxc`` only until the first release of rst_eth, so the pause timer runs on clk_eth's edges and no rst_eth of the cases resets it. The RGMII pins are decoded through the ODDRX1F models of :doc:`sim_models`, with TXC built as in the top level (clk_eth90, ones then zeros), the low nibble and TX_EN taken at its rising edge and the rest at its falling edge.
+The testbench ``tb/mac_tx/tb_mac_tx.sv`` runs under Verilator 5 (``make -f mk/mac_tx_tb.mk mac-tx-test``). It was written from this note, not from the RTL. Behavioural class FIFOs drive the read ports. A committed frame shows its first word about five clk_eth cycles after the commit and then one more word per pclk_cam period of 41.58 MHz. The FIFOs hold 2048 words each, return a frame's space only when it is released, can restart (``tx_in_reset``) at any point, and stall when pclk_cam stops. The pause requests change at random points of the clk_eth period, and ``pause_rx_valid`` is a pulse of one rxc cycle. By default ``rxc`` is clk_eth itself. With ``+rxc_own=1`` it comes from a separate oscillator whose offset (``+rxc_ppm``) and start phase (``+rxc_phase_ps``) are set per case, and the bench can then stop it and reset rxc_n on its own. ``rst_rxc`` is asserted at any point of the rxc period, held for up to four rxc edges and released 0.3 ns after a further three, as a ``reset_sync`` would. The RGMII pins are decoded through the ODDRX1F models of :doc:`sim_models`, with TXC built as in the top level (clk_eth90, ones then zeros), the low nibble and TX_EN taken at its rising edge and the rest at its falling edge.
 
 The testbench keeps its own reference model and checks:
 
@@ -241,12 +241,22 @@ The testbench keeps its own reference model and checks:
 - every PAUSE frame byte for byte (addresses, type, opcode, quanta, padding and FCS from a bit-serial CRC that is checked against the check value 0xCBF43926), with the quanta floor of 64,
 - the XOFF PAUSE as the first burst that starts 20 or more cycles after the request rises, and the XON PAUSE likewise after it falls, each within one maximum frame and gap (1,570 cycles),
 - refreshes between ``pause_quanta`` x 32 - 32 and ``pause_quanta`` x 32 + 1,642 cycles after the previous PAUSE, and no extra PAUSE frames,
-- that no data frame starts while the reference pause timer (quanta x 64 cycles from the pulse) is running, except in the first 8 cycles after the pulse, and that data waiting for 40 cycles is sent once the timer has been zero for 40 cycles,
-- ``paused`` against the reference timer, from 4 cycles after the pulse and from 5 cycles after the timer's end,
-- all five counters whenever the wire has been idle for 16 cycles, during every reset and at the end,
+- the start of every data frame against the stop and resume bounds of "PAUSE frames received", and that a waiting frame starts at the third or fourth edge after the pause ends (see below),
+- ``paused`` on every clk_eth edge against the level of the received PAUSE, low in rst_eth and at its release edge and high at the first edge after the release,
+- that data waiting for 40 cycles is sent once the pause has been over for 40 cycles,
+- all five counters whenever the wire has been idle for 16 cycles and no honoured report is still on its way to the counter, during every reset and at the end,
 - after rst_eth, TX_EN low within two bytes, 12 idle bytes before the first burst, and the PAUSE first when a request is still high.
 
 Latency through the transmitter is not specified, so the checks allow 8 cycles from a decision to the wire and 20 cycles from a request change.
+
+The reference of a received PAUSE is kept in rxc, as the rule is written. It samples ``pause_rx_valid`` at each rxc edge, changes the level at the next edge (R), keeps it for quanta x 64 rxc edges, and is cleared by ``rst_rxc``, which also drops a report sampled but not yet at R. Neither rst_eth nor a FIFO restart touches it. Each change of the level is then placed among the clk_eth edges. The first clk_eth edge after it is the first edge of the bounds. An rxc edge that falls exactly on a clk_eth edge is in the capture window, so the bench allows what may happen from that edge and requires what must happen only from the next one. From these edges the bench takes:
+
+- ``paused`` keeps the old level up to the first edge, may show either level at the second, and shows the new level from the third,
+- no data frame starts from the fourth edge after a rise until the third edge after the fall, and a rst_rxc that clears a level in force counts as a fall at its assertion,
+- after a fall, a frame that is waiting starts at the third or fourth edge. A frame counts as waiting when a port has shown ``tx_valid`` for 4 cycles, the pins have been idle for 20 bytes, no frame has been read and not sent, and no PAUSE request, XOFF or XON is outstanding,
+- ``cnt_pause_honoured`` has stepped for a report with quanta not zero from the fifth edge after R. A report whose third to fifth edges meet rst_eth high may or may not be counted after the reset.
+
+The bounds count edges at which the transmitter decides to start a frame, and the pins show the frame later. The bench takes that delay from the release rule, because both rules name the pin registers. The FIFO sees ``tx_release`` at the edge after the one that loads the last byte into the pin registers, so the cycle in which the bench samples the release is that load plus one. The delay from the load to the decoded byte is learned from the first frame and checked for every later frame. On ``rtl/mac/mac_tx.sv`` it is one edge, so a frame whose first preamble byte is decoded in cycle D was started at edge D - 2. A check of the bounds before the delay is known fails, so the pause cases start their PAUSE frames after the first frame has been released.
 
 The release window follows from the same 8 cycles. The release comes on the edge after the one that loads the last byte into the pin registers, and the bench allows 1 to 8 cycles from that load to the byte decoded at the pins. A release must therefore come no earlier than 7 cycles before the clk_eth cycle in which the bench decodes the frame's last byte, and no later than that cycle. Run with ``+trace=1``, all nine cases show every release of the RTL in that cycle. A release with a word read fails the first of the release checks even when it falls inside the window.
 
@@ -273,16 +283,59 @@ A restart whose ``tx_in_reset`` is first high at the edge that loads the last by
      - received PAUSE in a frame, during a FIFO restart, replaced by a later one and ended by quanta zero, with request episodes at the same time
    * - eth_reset
      - rst_eth in a data frame and in a PAUSE frame, six each
+   * - pause_eth_reset
+     - 12 rst_eth inside a received PAUSE (early, late, or so that the pause ends about 5 to 40 cycles after the release), some with a PAUSE received during the reset, rxc at +60 ppm
+   * - pause_rxc_reset
+     - 12 rst_rxc: inside a received PAUSE, between the sample of ``pause_rx_valid`` and R (once with a pause in force), after rxc has stopped for 1.0 to 1.12 us in a PAUSE, and with no PAUSE in force, rxc at -100 ppm
+   * - pause_rx_ppm_fast, pause_rx_ppm_slow
+     - 18 episodes each with rxc at +100 and -100 ppm and its own phase: pauses of 20 to 2,500 quanta left to expire, quanta zero in force and with no pause, refreshes before expiry with fewer or more quanta, quanta 1 and 2, and quanta 0xFFFF ended by quanta zero
 
-Each case also fails when it did not reach what it was set up for, for example no gap of exactly 12 bytes at line rate, an underrun that did not abort its frame or whose tail was not released, no frame aborted by a restart after its last word was read, no restart in the cycle of a release, no refresh, or no PAUSE sent while paused. The reset case shows a frame and a received PAUSE in the first clk_eth cycle after the release. For the frame the behavioural FIFO opens with a frame already visible, which is earlier than the real FIFO can show one.
+Each case also fails when it did not reach what it was set up for, for example no gap of exactly 12 bytes at line rate, an underrun that did not abort its frame or whose tail was not released, no frame aborted by a restart after its last word was read, no restart in the cycle of a release, no refresh, or no PAUSE sent while paused. The reset case shows a frame and a received PAUSE in the first clk_eth cycle after the release. For the frame the behavioural FIFO opens with a frame already visible, which is earlier than the real FIFO can show one. The pause cases fail unless waiting frames were resumed after each kind of end they drive, unless most of their rst_eth fell inside a PAUSE and at least two left it in force 12 edges after the release, and unless every variant of rst_rxc and of the quanta was reached.
 
-``make -f mk/mac_tx_tb.mk mac-tx-mutants`` plants each fault of ``tests/cases/mac_tx/mutants.txt`` in a copy of the RTL and passes only if the named case fails on every one. The list names a gap of 11 bytes, bulk ahead of express, a refresh after the pause time, PAUSE frames held by a received PAUSE, a timer loaded in bytes, a release with the read of the last word (the earlier rule), a restart after the last word was read that lets the frame go out whole, an abort without TX_ER, quanta zero ignored, a wrong PAUSE CRC, no quanta floor and no gap after reset. The faults of a timer loaded in bytes and of quanta zero ignored are planted in the rxc timer. On ``rtl/mac/mac_tx.sv`` all nine cases pass and each of the 12 faults is caught by its case.
+``make -f mk/mac_tx_tb.mk mac-tx-mutants`` plants each fault of ``tests/cases/mac_tx/mutants.txt`` in a copy of the RTL and passes only if the named case fails on every one. The list names a gap of 11 bytes, bulk ahead of express, a refresh after the pause time, PAUSE frames held by a received PAUSE, a timer loaded in bytes, a release with the read of the last word (the earlier rule), a restart after the last word was read that lets the frame go out whole, an abort without TX_ER, quanta zero ignored, a wrong PAUSE CRC, no quanta floor and no gap after reset. The faults of a timer loaded in bytes and of quanta zero ignored are planted in the rxc timer. Eight faults concern the pause across resets and clocks:
 
-The bench follows the registered port only where the interface's timing moved. It connects ``rxc`` and ``rst_rxc`` as described above, checks ``paused`` low from 5 cycles after the reference timer's end instead of 4 because of the rxc port register, accepts the release of a frame cut late by a restart in the first two cycles of ``tx_in_reset``, and expects the release of an underrun tail on the second edge after its last word. No case has been added for the registered port or for the pause kept across a reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - Checks that fail
+   * - rst_eth also resets the rxc report and timer
+     - pause_eth_reset
+     - data frame started in a pause, ``paused`` against the level, no resume after a pause that outlived rst_eth
+   * - level synchronizer resets low
+     - pause_eth_reset
+     - ``paused`` at the first edge after the release
+   * - clk_eth end of the honoured toggle cleared in rst_eth
+     - pause_eth_reset
+     - ``cnt_pause_honoured``
+   * - rst_rxc leaves the level set
+     - pause_rxc_reset
+     - ``paused`` against the level, waiting frame not started by the fourth edge
+   * - rst_rxc keeps the report port
+     - pause_rxc_reset
+     - ``cnt_pause_honoured``, ``paused`` against the level
+   * - honoured toggle cleared in rst_rxc
+     - pause_rxc_reset
+     - ``cnt_pause_honoured``
+   * - report and timer clocked by clk_eth
+     - pause_rx_ppm_fast
+     - ``paused`` against the level, waiting frame not started by the fourth edge
+   * - level ends one rxc cycle early
+     - pause_rx_ppm_slow
+     - data frame started in a pause, ``paused`` before the level could arrive
+
+The bench prints the first three errors of each kind and a count per kind at the end, so a run shows every check that a fault trips. On ``rtl/mac/mac_tx.sv`` all 13 cases pass and each of the 20 faults is caught by its case.
+
+The bench follows the registered port only where the interface's timing moved. It accepts the release of a frame cut late by a restart in the first two cycles of ``tx_in_reset`` and expects the release of an underrun tail on the second edge after its last word. The nine earlier cases keep ``rxc`` on clk_eth.
 
 Not covered:
 
-- The rule that a received PAUSE survives rst_eth is not checked. The bench's reference still clears its pause timer at rst_eth, and the eth_reset case passes because none of its resets falls inside a received PAUSE. A reset of rxc_n alone, an rxc that differs from clk_eth, and a report during rst_eth are not driven either.
+- The synchronizers are never metastable in simulation, so ``paused`` shows a new level at the second edge and a waiting frame starts at the third, except where an rxc edge falls exactly on a clk_eth edge. The later side of each bound is allowed but hardly reached, and a transmitter one edge late on those bounds would pass.
+- The start bounds rest on the pin delay that the release gives. A transmitter whose release and start were both one edge off would pass them.
+- rxc differs from clk_eth by 60 and 100 ppm only, with one start phase per case. At 100 ppm the phase sweeps a whole clk_eth cycle in 10,000 cycles, so a pause shorter than that sees only part of the sweep.
+- The pause of 0xFFFF quanta is ended by quanta zero and never runs out, and no pause longer than 2,500 quanta expires.
+- rst_eth is not asserted while rst_rxc is high, and no PAUSE is received while rxc is stopped.
 - The bench assumes the packed ports ``[1:0]`` and ``[1:0][35:0]`` for the class arrays and no clk_eth90 port.
 - The FIFO restart handshake is modelled only by its effect on the read port, and the real FIFO's output stage is not modelled.
 - A restart or underrun before a frame reaches the wire may either drop the frame silently or send it with TX_ER. The bench accepts both.

@@ -47,13 +47,22 @@ module tb_mac_tx;
   int          resets_pause  = 0;
   int          link          = 1;
   int          trace         = 0;
+  int          rxc_own       = 0;     // 1: rxc runs from its own oscillator
+  int          rxc_ppm       = 0;
+  int          rxc_phase_ps  = 0;
+  int          resets_in_pause = 0;
+  int          rxc_resets    = 0;
+  int          rx_ppm_pauses = 0;
+  bit          configured    = 1'b0;
 
   // SIGNALS
   logic              clk_eth = 1'b0;
   logic              clk_eth90 = 1'b0;
   logic              pclk_cam = 1'b0;
   logic              rst_eth = 1'b1;
-  logic              rst_rxc = 1'b1;    // the pause timer's rxc side, released once with rst_eth
+  logic              rst_rxc = 1'b1;
+  logic              rxc_free = 1'b0;
+  logic              rxc_line;
   logic [1:0]        tx_valid = '0;
   logic [1:0][35:0]  tx_data = '0;
   logic [1:0]        tx_ready;
@@ -81,7 +90,7 @@ module tb_mac_tx;
     .tx_in_reset        (tx_in_reset),
     .queue_pause_req    (queue_pause_req),
     .fifo_pause_req     (fifo_pause_req),
-    .rxc                (clk_eth),
+    .rxc                (rxc_line),
     .rst_rxc            (rst_rxc),
     .pause_rx_valid     (pause_rx_valid),
     .pause_rx_quanta    (pause_rx_quanta),
@@ -115,6 +124,25 @@ module tb_mac_tx;
     if (pclk_run) pclk_cam = ~pclk_cam;
   end
 
+  // Without its own oscillator rxc is clk_eth itself, as in the earlier cases.
+  bit rxc_run = 1'b1;
+
+  assign rxc_line = rxc_own != 0 ? rxc_free : clk_eth;
+
+  // Each edge is placed from the exact time, so rounding to 1 ps never accumulates into drift.
+  initial begin
+    real half;
+    real edge_at;
+    wait (configured);
+    half = 4.0 / (1.0 + real'(rxc_ppm) * 1.0e-6);
+    edge_at = real'(rxc_phase_ps) / 1000.0 + half;
+    forever begin
+      #(edge_at - $realtime);
+      if (rxc_run) rxc_free = ~rxc_free;
+      edge_at += half;
+    end
+  end
+
   // RANDOM NUMBERS
   int unsigned random_state;
 
@@ -133,9 +161,17 @@ module tb_mac_tx;
   int errors = 0;
   int checks = 0;
 
+  int error_kinds [string];
+
+  // The first three errors of each kind are shown, a kind being the message without its numbers.
   function automatic void fail(string message);
+    string kind = "";
+    for (int i = 0; i < message.len(); i++)
+      if (message[i] < "0" || message[i] > "9") kind = {kind, string'(message[i])};
     errors++;
-    if (errors <= 25) $display("[%0t] ERROR %s", $realtime, message);
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3 && error_kinds.num() <= 25) $display("[%0t] ERROR %s", $realtime, message);
   endfunction
 
   function automatic void expect_true(bit condition, string message);
@@ -239,10 +275,40 @@ module tb_mac_tx;
   // reference tallies of the five counters
   longint  tally_frames = 0, tally_bytes = 0, tally_pause_sent = 0, tally_honoured = 0, tally_aborted = 0;
 
-  // received PAUSE reference
-  longint  ref_timer = 0;
-  longint  pulse_cycle = -100000;
+  // received PAUSE reference, rxc side
+  typedef enum int {EV_RISE, EV_REPLACE, EV_EXPIRE, EV_ZERO, EV_RXC_RESET} rx_event_kind_e;
+
+  typedef struct {
+    realtime        at;
+    rx_event_kind_e kind;
+    bit             level;        // the level after the event
+    bit             honour;
+  } rx_event_t;
+
+  bit        rx_sampled = 1'b0;     // pause_rx_valid seen at the last rxc edge
+  int        rx_sampled_quanta = 0;
+  bit        rx_level = 1'b0;
+  longint    ref_timer = 0;         // rxc cycles of pause left
+  rx_event_t rx_events [$];
+  int        reports_dropped = 0;
+
+  // received PAUSE reference, clk_eth side
   longint  timer_zero_since = 0;
+  realtime previous_edge_at = 0.0;
+  bit      sync_old = 1'b0, sync_new = 1'b0;
+  longint  sync_either_from = 0, sync_new_from = 0;
+  bit      hold_open = 1'b0;
+  longint  hold_from = 0, hold_until = 0;
+  bit      hold_history [256];      // a data frame may not start at this edge
+  bit      hold_seen = 1'b0;
+  int      pin_lag = -1;            // edges from the load into the pin registers to the decoded byte
+  bit      resume_armed = 1'b0;
+  longint  resume_first = 0, resume_last = 0;
+  rx_event_kind_e resume_kind;
+  longint  honour_low [$], honour_high [$];
+  bit      honour_hit [$];
+  longint  honour_last = -100;
+  int      honour_slack = 0;
 
   // PAUSE request reference
   bit      request = 1'b0;
@@ -261,8 +327,6 @@ module tb_mac_tx;
   bit      burst_cut = 1'b0;
   longint  burst_start = 0;
   longint  burst_end = -100000;
-  longint  start_timer = 0;
-  longint  start_pulse_age = 0;
   int      idle_count = 1000;
   int      gap_before = 0;
   bit      live_reported = 1'b0;
@@ -280,6 +344,12 @@ module tb_mac_tx;
   int      pause_while_paused = 0, held_by_pause = 0, resets_done_frame = 0, resets_done_pause = 0;
   int      first_cycle_frames = 0, first_cycle_pulses = 0, pause_first_after_reset = 0, underruns_done = 0;
   int      xoff_done = 0, rx_pauses_done = 0, small_quanta_clamped = 0;
+  int      resumes [5];
+  int      falls [5];
+  int      refreshes_in_force = 0, zero_in_force = 0, zero_idle = 0, honour_uncertain = 0;
+  int      resets_done_in_pause = 0, resets_held_across = 0, reports_in_reset = 0;
+  int      rxc_resets_done = 0, rxc_resets_in_pause = 0, rxc_stops_in_pause = 0, rxc_resets_idle = 0;
+  int      ppm_pauses_done = 0, paused_after_release = 0;
   int      last_class = -1;
   longint  zero_release_cycle = -100000;
   bit      mid_frame_pulse_pending = 1'b0;
@@ -418,8 +488,9 @@ module tb_mac_tx;
     expect_true(cnt_bytes == 32'(tally_bytes), $sformatf("%s: cnt_bytes %0d, expected %0d", where, cnt_bytes, tally_bytes));
     expect_true(cnt_pause_sent == 32'(tally_pause_sent),
                 $sformatf("%s: cnt_pause_sent %0d, expected %0d", where, cnt_pause_sent, tally_pause_sent));
-    expect_true(cnt_pause_honoured == 32'(tally_honoured),
-                $sformatf("%s: cnt_pause_honoured %0d, expected %0d", where, cnt_pause_honoured, tally_honoured));
+    expect_true(cnt_pause_honoured >= 32'(tally_honoured) && cnt_pause_honoured <= 32'(tally_honoured + honour_slack),
+                $sformatf("%s: cnt_pause_honoured %0d, expected %0d to %0d", where, cnt_pause_honoured, tally_honoured,
+                          tally_honoured + honour_slack));
     expect_true(cnt_aborted == 32'(tally_aborted),
                 $sformatf("%s: cnt_aborted %0d, expected %0d", where, cnt_aborted, tally_aborted));
   endfunction
@@ -434,6 +505,178 @@ module tb_mac_tx;
   // a burst that is, or may still turn out to be, a PAUSE frame
   function automatic bit pause_on_wire();
     return in_burst && (burst.size() < 9 || burst[8] == 8'h01);
+  endfunction
+
+  // RECEIVED PAUSE REFERENCE, RXC SIDE
+  // R is the rxc edge after the one that samples pause_rx_valid high. The level changes at R and
+  // stays high for exactly quanta x 64 rxc cycles. rst_rxc clears it and drops a report not yet at R.
+  function automatic void rx_event(rx_event_kind_e kind, bit level, bit honour);
+    rx_event_t event_now;
+    event_now.at = $realtime;
+    event_now.kind = kind;
+    event_now.level = level;
+    event_now.honour = honour;
+    rx_events.push_back(event_now);
+  endfunction
+
+  always @(posedge rxc_line or posedge rst_rxc) begin
+    if (rst_rxc) begin
+      if (rx_sampled) reports_dropped++;
+      if (rx_level) rx_event(EV_RXC_RESET, 1'b0, 1'b0);
+      rx_sampled = 1'b0;
+      rx_level = 1'b0;
+      ref_timer = 0;
+    end else begin
+      if (rx_sampled) begin
+        if (rx_sampled_quanta == 0)
+          rx_event(EV_ZERO, 1'b0, 1'b0);
+        else
+          rx_event(rx_level ? EV_REPLACE : EV_RISE, 1'b1, 1'b1);
+        rx_level = rx_sampled_quanta != 0;
+        ref_timer = longint'(rx_sampled_quanta) * 64;
+      end else if (rx_level) begin
+        ref_timer--;
+        if (ref_timer == 0) begin
+          rx_level = 1'b0;
+          rx_event(EV_EXPIRE, 1'b0, 1'b0);
+        end
+      end
+      rx_sampled = pause_rx_valid;
+      rx_sampled_quanta = int'(pause_rx_quanta);
+    end
+  end
+
+  // RECEIVED PAUSE REFERENCE, CLK_ETH SIDE
+  // An rxc event is placed between two clk_eth edges, E1 being the first edge after it. An event
+  // on a clk_eth edge itself falls in the capture window, so E1 may be that edge or the next, and
+  // the bounds take the earlier one for what may happen and the later one for what must.
+  task automatic rx_events_to_edges(bit reset_now);
+    while (rx_events.size() > 0 && rx_events[0].at < $realtime) begin
+      rx_event_t event_now = rx_events.pop_front();
+      longint first_late = cycle;
+      longint first_early = event_now.at == previous_edge_at ? cycle - 1 : cycle;
+      bit changed = event_now.kind != EV_REPLACE && (event_now.kind != EV_ZERO || sync_new);
+      if (event_now.kind == EV_ZERO) begin
+        if (sync_new) zero_in_force++;
+        else zero_idle++;
+      end
+      if (event_now.kind == EV_REPLACE) refreshes_in_force++;
+      if (changed) begin
+        sync_old = sync_new;
+        sync_new = event_now.level;
+        sync_either_from = first_early + 1;
+        sync_new_from = first_late + 2;
+        if (event_now.level) begin
+          // stop: a frame can start up to the third edge after R, none from the fourth
+          hold_open = 1'b1;
+          hold_from = first_late + 3;
+          hold_seen = 1'b1;
+        end else begin
+          // resume: none before the third edge, a waiting frame at the third or fourth
+          hold_open = 1'b0;
+          hold_until = first_early + 2;
+          falls[event_now.kind]++;
+          if (frame_waiting() && !reset_now) begin
+            if (pin_lag < 0) fail("pause ended with a frame waiting before the pin latency was known");
+            resume_armed = 1'b1;
+            resume_first = first_early + 2;
+            resume_last = first_late + 3;
+            resume_kind = event_now.kind;
+          end
+        end
+      end
+      if (event_now.honour) begin
+        honour_low.push_back(first_early + 2);
+        honour_high.push_back(first_late + 4);
+        honour_hit.push_back(1'b0);
+      end
+    end
+    previous_edge_at = $realtime;
+
+    hold_history[cycle % 256] = hold_open ? cycle >= hold_from : (hold_from <= cycle && cycle < hold_until);
+    if (rx_level || hold_history[cycle % 256] || sync_new || cycle < sync_new_from) timer_zero_since = cycle;
+    if (resume_armed && reset_now) resume_armed = 1'b0;
+    if (resume_armed && cycle > resume_last + pin_lag + 10) begin
+      fail($sformatf("waiting data frame not started by the fourth edge after the pause ended (%s)",
+                     resume_kind.name()));
+      resume_armed = 1'b0;
+    end
+
+    // The count steps at the fourth or fifth edge after R. A reset high at the third to fifth
+    // edge may lose it.
+    for (int i = 0; i < honour_low.size(); i++)
+      if (reset_now && cycle >= honour_low[i] && cycle <= honour_high[i]) honour_hit[i] = 1'b1;
+    while (honour_high.size() > 0 && cycle >= honour_high[0]) begin
+      if (honour_hit[0]) begin
+        honour_slack++;
+        honour_uncertain++;
+      end else begin
+        tally_honoured++;
+      end
+      honour_last = honour_high[0];
+      void'(honour_low.pop_front());
+      void'(honour_high.pop_front());
+      void'(honour_hit.pop_front());
+    end
+  endtask
+
+  // no report of the received PAUSE still on its way to the counter
+  function automatic bit honour_settled();
+    return !rx_sampled && rx_events.size() == 0 && honour_high.size() == 0 && cycle > honour_last;
+  endfunction
+
+  // a data frame visible on a port, the gap long done at the pins and no PAUSE frame pending
+  function automatic bit frame_waiting();
+    if (in_burst || idle_count < 20 || rst_eth || cycle - release_cycle < 30 || draining() || pending_taken() > 0)
+      return 1'b0;
+    if (request || xoff_due || xon_due || !quiet_request()) return 1'b0;
+    for (int c = 0; c < 2; c++)
+      if (!tx_in_reset[c] && restart_left[c] == 0 && valid_run[c] >= 4 && fifo_frames[c].size() > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // paused as it stood after edge m
+  function automatic void check_paused(bit reset_now);
+    longint m = cycle - 1;
+    string where = $sformatf("edge %0d", m);
+    checks++;
+    if (reset_now || m == release_cycle) begin
+      if (paused !== 1'b0) fail($sformatf("paused high in rst_eth or at its release (%s)", where));
+    end else if (m == release_cycle + 1) begin
+      // the hold resets high and the status is no longer forced low
+      if (paused !== 1'b1) fail($sformatf("paused low at the first edge after the release of rst_eth (%s)", where));
+      else paused_after_release++;
+    end else if (m >= sync_new_from) begin
+      if (paused !== sync_new)
+        fail($sformatf("paused %b, the received PAUSE level %b reached clk_eth by %0d (%s)", paused, sync_new,
+                       sync_new_from, where));
+    end else if (m < sync_either_from) begin
+      if (paused !== sync_old)
+        fail($sformatf("paused %b before the received PAUSE level could reach clk_eth (%s)", paused, where));
+    end
+  endfunction
+
+  // a data frame whose first preamble byte was decoded in this cycle, started pin_lag + 1 edges before
+  function automatic void check_data_start();
+    longint start_edge;
+    if (pin_lag < 0) begin
+      if (hold_seen) fail("data frame after a received PAUSE with the pin latency unknown");
+      return;
+    end
+    start_edge = burst_start - pin_lag - 1;
+    checks++;
+    if (cycle - start_edge >= 256) fail("start edge out of the hold history");
+    else if (hold_history[start_edge % 256])
+      fail($sformatf("data frame started at edge %0d while a received PAUSE held data (%0d rxc cycles left)",
+                     start_edge, ref_timer));
+    if (resume_armed) begin
+      if (start_edge > resume_last)
+        fail($sformatf("waiting data frame started at edge %0d, after the fourth edge (%0d) after the pause ended (%s)",
+                       start_edge, resume_last, resume_kind.name()));
+      else if (start_edge >= resume_first)
+        resumes[resume_kind]++;
+      resume_armed = 1'b0;
+    end
   endfunction
 
   // CLK_ETH SIDE
@@ -460,25 +703,9 @@ module tb_mac_tx;
     end
     for (int c = 0; c < 2; c++) valid_run[c] = tx_valid[c] ? valid_run[c] + 1 : 0;
 
-    // received PAUSE reference timer
-    if (reset_now) begin
-      ref_timer = 0;
-    end else if (pause_rx_valid) begin
-      if (ref_timer > 0) pauses_replaced++;
-      if (pause_rx_quanta == 0 && ref_timer > 0) zero_release_cycle = cycle;
-      if (in_burst && !burst_cut && burst.size() > 8 && burst[8] == 8'h02) begin
-        pauses_mid_frame++;
-        mid_frame_pulse_pending = 1'b1;
-      end
-      if (tx_in_reset != 2'b00) pauses_in_restart++;
-      ref_timer = longint'(pause_rx_quanta) * 64;
-      pulse_cycle = cycle;
-      if (pause_rx_quanta != 0) tally_honoured++;
-      rx_pauses_done++;
-    end else if (ref_timer > 0) begin
-      ref_timer--;
-    end
-    if (ref_timer > 0) timer_zero_since = cycle;
+    // received PAUSE reference, which neither rst_eth nor a FIFO restart touches
+    check_paused(reset_now);
+    rx_events_to_edges(reset_now);
 
     // FIFO model
     for (int c = 0; c < 2; c++) begin
@@ -492,19 +719,11 @@ module tb_mac_tx;
     end
     rst_seen = reset_now;
 
-    // paused output and counters, away from edges of the reference
-    if (!reset_now && cycle - release_cycle >= 4) begin
-      if (ref_timer > WIRE_SLACK && cycle - pulse_cycle >= 4)
-        expect_true(paused === 1'b1, "paused low while a received PAUSE is in force");
-      if (ref_timer == 0 && cycle - timer_zero_since >= 5)
-        expect_true(paused === 1'b0, "paused high with the pause timer expired");
-      if (!in_burst && cycle - burst_end >= 16 && cycle - pulse_cycle >= 8)
-        check_counters("idle");
-    end
-    if (reset_now && cycle - reset_cycle > 2 && eth_epoch > 0) begin
-      expect_true(paused === 1'b0, "paused high during rst_eth");
+    // counters, away from edges of the reference
+    if (!reset_now && cycle - release_cycle >= 4 && !in_burst && cycle - burst_end >= 16 && honour_settled())
+      check_counters("idle");
+    if (reset_now && cycle - reset_cycle > 2 && eth_epoch > 0 && honour_settled())
       check_counters("in reset");
-    end
 
     // deadlines
     if (!reset_now && (xoff_due || xon_due) && !due_reported && !pause_on_wire() && cycle > due_cycle + PAUSE_DEADLINE) begin
@@ -607,8 +826,6 @@ module tb_mac_tx;
       burst_error = 1'b0;
       burst_cut = 1'b0;
       burst_start = cycle;
-      start_timer = ref_timer;
-      start_pulse_age = cycle - pulse_cycle;
       if (idle_count < 12) fail($sformatf("inter-frame gap of %0d bytes", idle_count));
       if (idle_count == 12) gaps_of_12++;
       gap_before = idle_count;
@@ -628,8 +845,7 @@ module tb_mac_tx;
     bit is_pause = burst[8] == 8'h01;
     bit line_check = line_rate != 0 && frames_left[1] > 0 && previous_data_burst;
     if (!is_pause) begin
-      if (start_timer > 0 && start_pulse_age > WIRE_SLACK)
-        fail($sformatf("data frame started with %0d cycles of received PAUSE left", start_timer));
+      check_data_start();
       if ((xoff_due || xon_due) && burst_start >= due_cycle + DUE_SLACK)
         fail($sformatf("data frame started %0d cycles after a PAUSE fell due", burst_start - due_cycle));
       if (first_after_reset && request) fail("data frame before the PAUSE after rst_eth");
@@ -716,6 +932,12 @@ module tb_mac_tx;
     if (trace != 0)
       $display("[%0t] frame %0d released %0d cycles after its last byte", $realtime, frame.id,
                frame.release_edge - burst_last_cycle);
+    // The FIFO sees the release at the edge after the load of the last byte into the pin registers,
+    // which gives the fixed latency from those registers to the decoder.
+    if (pin_lag < 0 && frame.release_edge <= burst_last_cycle) pin_lag = int'(burst_last_cycle - frame.release_edge + 1);
+    else if (pin_lag >= 0 && burst_last_cycle - frame.release_edge + 1 != pin_lag)
+      fail($sformatf("frame %0d released %0d cycles before its last byte was decoded, earlier frames %0d", frame.id,
+                     burst_last_cycle - frame.release_edge, pin_lag - 1));
     if (frame.release_edge < burst_last_cycle - WIRE_SLACK + 1 || frame.release_edge > burst_last_cycle)
       fail($sformatf("frame %0d released %0d cycles after its last byte was decoded, expected %0d to 0",
                      frame.id, frame.release_edge - burst_last_cycle, 1 - WIRE_SLACK));
@@ -837,15 +1059,160 @@ module tb_mac_tx;
     end
   endtask
 
-  task automatic pulse_pause(int quanta);
-    @(posedge clk_eth);
-    #0.5;
+  // one rxc cycle of pause_rx_valid, from the next rxc edge or at once
+  task automatic pulse_pause(int quanta, bit at_once = 1'b0);
+    if (!at_once) begin
+      @(posedge rxc_line);
+      #0.5;
+    end
+    if (rx_level) pauses_replaced++;
+    if (quanta == 0 && rx_level) zero_release_cycle = cycle;
+    if (in_burst && !burst_cut && burst.size() > 8 && burst[8] == 8'h02) begin
+      pauses_mid_frame++;
+      mid_frame_pulse_pending = 1'b1;
+    end
+    if (tx_in_reset != 2'b00) pauses_in_restart++;
+    rx_pauses_done++;
     pause_rx_valid = 1'b1;
     pause_rx_quanta = 16'(quanta);
-    @(posedge clk_eth);
+    @(posedge rxc_line);
     #0.5;
     pause_rx_valid = 1'b0;
     pause_rx_quanta = 16'(pick(0, 65535));
+  endtask
+
+  task automatic wait_rxc(int count);
+    repeat (count) @(posedge rxc_line);
+  endtask
+
+  // rst_rxc asserted at any point of the cycle and released just after a further three rxc edges
+  task automatic rxc_reset_pulse(int edges);
+    #(real'(pick(0, 7999)) / 1000.0);
+    rst_rxc = 1'b1;
+    rxc_resets_done++;
+    wait_rxc(edges + 3);
+    #0.3;
+    rst_rxc = 1'b0;
+  endtask
+
+  // length of a pause in rxc cycles, within 100 ppm of clk_eth cycles
+  function automatic int pause_cycles(int quanta);
+    return quanta * 64;
+  endfunction
+
+  // The start bounds need the pin latency, which the first whole frame gives.
+  task automatic wait_pin_lag();
+    while (pin_lag < 0) wait_cycles(10);
+  endtask
+
+  // PAUSE frames of several quanta while rxc drifts against clk_eth
+  task automatic rx_ppm_process();
+    if (rx_ppm_pauses > 0) wait_pin_lag();
+    for (int n = 0; n < rx_ppm_pauses; n++) begin
+      int quanta = pick(20, 400);
+      wait_cycles(pick(300, 1500));
+      case (n % 6)
+        0: begin
+          pulse_pause(quanta);
+          wait_cycles(pause_cycles(quanta) + 100);
+        end
+        1: begin
+          // quanta zero while the pause is in force
+          quanta = pick(500, 2000);
+          pulse_pause(quanta);
+          wait_cycles(pick(200, pause_cycles(quanta) - 200));
+          pulse_pause(0);
+        end
+        2: begin
+          // refreshed before expiry, with more or fewer quanta than the first
+          pulse_pause(quanta);
+          wait_cycles(pause_cycles(quanta) * pick(50, 95) / 100);
+          quanta = pick(0, 1) == 1 ? pick(1, 30) : pick(400, 2000);
+          pulse_pause(quanta);
+          wait_cycles(pause_cycles(quanta) + 100);
+        end
+        3: begin
+          // quanta zero with no pause in force, then the shortest pauses
+          pulse_pause(0);
+          wait_cycles(pick(50, 300));
+          pulse_pause(1);
+          wait_cycles(pick(200, 400));
+          pulse_pause(2);
+          wait_cycles(200);
+        end
+        4: begin
+          // the longest pause, ended by quanta zero
+          pulse_pause(65535);
+          wait_cycles(pick(1000, 20000));
+          pulse_pause(0);
+        end
+        default: begin
+          // the long pause that drift shows most, let to expire
+          quanta = pick(1500, 2500);
+          pulse_pause(quanta);
+          wait_cycles(pause_cycles(quanta) + 100);
+        end
+      endcase
+      ppm_pauses_done++;
+    end
+  endtask
+
+  task automatic rxc_reset_process();
+    if (rxc_resets > 0) wait_pin_lag();
+    for (int n = 0; n < rxc_resets; n++) begin
+      int quanta = pick(200, 1500);
+      wait_cycles(pick(500, 2000));
+      while (rx_level || rst_eth) wait_cycles(10);
+      case (n % 4)
+        0: begin
+          pulse_pause(quanta);
+          wait_cycles(pick(100, pause_cycles(quanta) - 200));
+          if (rx_level) rxc_resets_in_pause++;
+          rxc_reset_pulse(pick(0, 4));
+        end
+        1: begin
+          // between the sample of pause_rx_valid and R, so the report is dropped
+          if (n % 8 == 5) begin
+            pulse_pause(quanta);
+            wait_cycles(pick(100, 1000));
+          end
+          @(posedge rxc_line);
+          #0.5;
+          pause_rx_valid = 1'b1;
+          pause_rx_quanta = 16'(pick(1, 2000));
+          rx_pauses_done++;
+          @(posedge rxc_line);
+          #(real'(pick(600, 7200)) / 1000.0);
+          rst_rxc = 1'b1;
+          pause_rx_valid = 1'b0;
+          rxc_resets_done++;
+          wait_rxc(pick(0, 4) + 3);
+          #0.3;
+          rst_rxc = 1'b0;
+        end
+        2: begin
+          // rxc stops in a pause, and the supervisor resets rxc_n about 1 us later
+          pulse_pause(quanta);
+          wait_cycles(pick(100, pause_cycles(quanta) - 400));
+          rxc_run = 1'b0;
+          if (rx_level) rxc_stops_in_pause++;
+          wait_cycles(pick(125, 140));
+          #(real'(pick(0, 7999)) / 1000.0);
+          rst_rxc = 1'b1;
+          rxc_resets_done++;
+          wait_cycles(pick(100, 400));
+          rxc_run = 1'b1;
+          wait_rxc(3);
+          #0.3;
+          rst_rxc = 1'b0;
+        end
+        default: begin
+          // with no pause in force
+          rxc_resets_idle++;
+          rxc_reset_pulse(pick(0, 4));
+        end
+      endcase
+    end
   endtask
 
   task automatic rx_pause_process();
@@ -938,8 +1305,20 @@ module tb_mac_tx;
   task automatic eth_reset(int variant);
     int hold = pick(1, 6);
     bit instant = pick(0, 1) == 1;
-    bit early_pulse = pick(0, 1) == 1;
-    if (variant == 1) begin
+    bit early_pulse = variant != 2 && pick(0, 1) == 1;
+    bit report_in_reset = variant == 2 && pick(0, 2) == 0;
+    bit level_at_reset;
+    if (variant == 2) begin
+      // inside a received PAUSE, early, late, or so that it ends just after the release
+      int quanta = pick(40, 400);
+      while (rx_level) wait_cycles(10);
+      pulse_pause(quanta);
+      case (pick(0, 2))
+        0: wait_cycles(pick(50, pause_cycles(quanta) / 2));
+        1: wait_cycles(pick(pause_cycles(quanta) / 2, pause_cycles(quanta) - 300));
+        default: wait_cycles(pause_cycles(quanta) - hold - pick(8, 45));
+      endcase
+    end else if (variant == 1) begin
       // raise a request and cut its PAUSE frame on the wire
       while (!quiet_request() || request) wait_cycles(50);
       #(real'(pick(0, 7999)) / 1000.0);
@@ -954,6 +1333,7 @@ module tb_mac_tx;
     end
     #(real'(pick(1, 7999)) / 1000.0);
     rst_eth = 1'b1;
+    level_at_reset = rx_level;
     reset_cycle = cycle;
     bytes_after_reset = 0;
     eth_epoch++;
@@ -961,12 +1341,17 @@ module tb_mac_tx;
     tally_bytes = 0;
     tally_pause_sent = 0;
     tally_honoured = 0;
+    honour_slack = 0;
     tally_aborted = 0;
     xoff_due = 1'b0;
     xon_due = 1'b0;
     last_xoff_start = -1;
     mid_frame_pulse_pending = 1'b0;
     foreach (taken[i]) taken[i].lost = 1'b1;
+    if (report_in_reset) begin
+      pulse_pause(pick(20, 200));
+      reports_in_reset++;
+    end
     wait_cycles(hold + 2);
     for (int c = 0; c < 2; c++) begin
       if (instant) begin
@@ -991,14 +1376,15 @@ module tb_mac_tx;
     end
     if (instant) first_cycle_frames++;
     if (early_pulse) begin
-      pause_rx_valid = 1'b1;
-      pause_rx_quanta = 16'(pick(10, 60));
       first_cycle_pulses++;
-      @(posedge clk_eth);
-      #0.5;
-      pause_rx_valid = 1'b0;
+      pulse_pause(pick(10, 60), rxc_own == 0);
     end
-    if (variant == 1) begin
+    if (variant == 2) begin
+      if (level_at_reset) resets_done_in_pause++;
+      wait_cycles(12);
+      if (level_at_reset && rx_level) resets_held_across++;
+      while (rx_level) wait_cycles(10);
+    end else if (variant == 1) begin
       wait_cycles(pick(3000, 6000));
       while (xoff_due) wait_cycles(10);
       #(real'(pick(0, 7999)) / 1000.0);
@@ -1011,10 +1397,11 @@ module tb_mac_tx;
   endtask
 
   task automatic reset_process();
-    int total = resets_frame + resets_pause;
+    int total = resets_frame + resets_pause + resets_in_pause;
+    if (resets_in_pause > 0) wait_pin_lag();
     for (int n = 0; n < total; n++) begin
       wait_cycles(pick(2000, 6000));
-      eth_reset(n < resets_pause ? 1 : 0);
+      eth_reset(n < resets_pause ? 1 : n < resets_pause + resets_frame ? 0 : 2);
     end
   endtask
 
@@ -1039,6 +1426,15 @@ module tb_mac_tx;
     void'($value$plusargs("resets_pause=%d", resets_pause));
     void'($value$plusargs("link=%d", link));
     void'($value$plusargs("trace=%d", trace));
+    void'($value$plusargs("rxc_own=%d", rxc_own));
+    void'($value$plusargs("rxc_ppm=%d", rxc_ppm));
+    void'($value$plusargs("rxc_phase_ps=%d", rxc_phase_ps));
+    void'($value$plusargs("resets_in_pause=%d", resets_in_pause));
+    void'($value$plusargs("rxc_resets=%d", rxc_resets));
+    void'($value$plusargs("rx_ppm_pauses=%d", rx_ppm_pauses));
+    configured = 1'b1;
+    if (rxc_own == 0 && (rxc_ppm != 0 || rxc_phase_ps != 0 || rxc_resets > 0))
+      fail("rxc offset, phase and resets need +rxc_own=1");
     random_state = seed * 32'h9E37_79B9 + 1;
     pause_quanta = 16'(quanta_reg);
     link_index = 2'(link);
@@ -1053,9 +1449,13 @@ module tb_mac_tx;
     wait_cycles(10);
     #0.3;
     rst_eth = 1'b0;
-    rst_rxc = 1'b0;
     release_cycle = cycle;
     idle_count = 0;
+    if (rxc_own != 0) begin
+      wait_rxc(3);
+      #0.3;
+    end
+    rst_rxc = 1'b0;
 
     fork
       writer(0);
@@ -1065,11 +1465,13 @@ module tb_mac_tx;
       underrun_process();
       restart_process();
       reset_process();
+      rx_ppm_process();
+      rxc_reset_process();
     join
 
     // drain
-    while (fifo_frames[0].size() > 0 || fifo_frames[1].size() > 0 || in_burst || ref_timer > 0 ||
-           xoff_due || xon_due || rst_eth || restart_left[0] > 0 || restart_left[1] > 0)
+    while (fifo_frames[0].size() > 0 || fifo_frames[1].size() > 0 || in_burst || ref_timer > 0 || !honour_settled() ||
+           xoff_due || xon_due || rst_eth || rst_rxc || restart_left[0] > 0 || restart_left[1] > 0)
       wait_cycles(1);
     wait_cycles(300);
     report();
@@ -1094,6 +1496,16 @@ module tb_mac_tx;
              resets_done_frame, resets_done_pause, first_cycle_frames, first_cycle_pulses);
     $display("counters frames %0d bytes %0d pause_sent %0d honoured %0d aborted %0d",
              cnt_frames, cnt_bytes, cnt_pause_sent, cnt_pause_honoured, cnt_aborted);
+    $display("rxc %0s, %0d ppm, phase %0d ps, pin latency %0d edges, paused high at the first edge after a release %0d",
+             rxc_own != 0 ? "own" : "clk_eth", rxc_ppm, rxc_phase_ps, pin_lag, paused_after_release);
+    $display("received PAUSE ends by expiry %0d, quanta zero %0d, rxc reset %0d, waiting frames resumed %0d, %0d, %0d",
+             falls[EV_EXPIRE], falls[EV_ZERO], falls[EV_RXC_RESET], resumes[EV_EXPIRE], resumes[EV_ZERO],
+             resumes[EV_RXC_RESET]);
+    $display("refreshes in force %0d, quanta zero in force %0d and idle %0d, reports dropped by rst_rxc %0d, counts a reset may lose %0d",
+             refreshes_in_force, zero_in_force, zero_idle, reports_dropped, honour_uncertain);
+    $display("rst_eth in a received PAUSE %0d (pause still in force 12 edges after the release %0d, report in reset %0d), rst_rxc %0d (in a PAUSE %0d, rxc stopped in a PAUSE %0d, idle %0d)",
+             resets_done_in_pause, resets_held_across, reports_in_reset, rxc_resets_done, rxc_resets_in_pause,
+             rxc_stops_in_pause, rxc_resets_idle);
 
     // A run that did not reach what it was set up for fails.
     expect_true(data_whole > 0, "no data frame sent");
@@ -1126,7 +1538,25 @@ module tb_mac_tx;
       expect_true(first_cycle_frames > 0 && first_cycle_pulses > 0, "no transfer in the first cycle after a reset");
     end
     if (resets_pause > 0) expect_true(pause_first_after_reset > 0, "no PAUSE resent after a reset");
+    if (resets_in_pause > 0) begin
+      expect_true(resets_done_in_pause * 2 >= resets_in_pause && resets_held_across >= 2,
+                  "too few rst_eth inside a received PAUSE");
+      expect_true(resumes[EV_EXPIRE] > 0, "no waiting frame resumed after a pause that outlived rst_eth");
+      expect_true(reports_in_reset > 0, "no PAUSE received during rst_eth");
+      expect_true(paused_after_release > 0, "paused never checked at the first edge after a release");
+    end
+    if (rxc_resets > 0) begin
+      expect_true(rxc_resets_in_pause > 0 && resumes[EV_RXC_RESET] > 0, "no waiting frame resumed by rst_rxc");
+      expect_true(rxc_stops_in_pause > 0 && reports_dropped > 0 && rxc_resets_idle > 0, "rxc reset variants not all run");
+    end
+    if (rx_ppm_pauses > 0) begin
+      expect_true(ppm_pauses_done == rx_ppm_pauses, "received PAUSE episodes not all run");
+      expect_true(resumes[EV_EXPIRE] >= rx_ppm_pauses / 4 && resumes[EV_ZERO] > 0,
+                  "too few waiting frames resumed after a received PAUSE");
+      expect_true(refreshes_in_force > 0 && zero_in_force > 0 && zero_idle > 0, "quanta variants not all received");
+    end
 
+    foreach (error_kinds[kind]) $display("errors %0d: %s", error_kinds[kind], kind);
     $display("checks %0d, errors %0d", checks, errors);
     if (errors != 0) $fatal(1, "FAIL seed %0d", seed);
     $display("PASS seed %0d", seed);
