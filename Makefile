@@ -24,6 +24,7 @@ include mk/top.mk
 include mk/cmodel.mk
 include mk/model.mk
 include mk/crossings.mk
+include mk/floorplan.mk
 include mk/faults.mk
 
 .PHONY: all test unit-test model release clean

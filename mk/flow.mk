@@ -62,10 +62,13 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha
 # Every seed writes its timing report, the post-route crossing report and a placement picture.
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py \
+		scripts/floorplan.py scripts/region_check.py
 	@mkdir -p $(@D)
 	CROSSINGS_TABLE=constraints/crossings.csv CROSSINGS_REPORT=$(@D)/crossings.txt PLACEMENT_CSV=$(@D)/placement.csv \
+	REGION_REPORT=$(@D)/regions.txt REGION_PLACEMENT=$(@D)/regions.csv \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	    --pre-place scripts/floorplan.py --pre-route scripts/region_check.py \
 	    --report $(@D)/report.json --post-route scripts/crossings.py \
 	    --textcfg $@.tmp --log $(@D)/nextpnr.log -q
 	mv $@.tmp $@
@@ -89,5 +92,5 @@ full: $(BUILD)/synth/$(TOP).json
 	else \
 		echo "full: seed 1 has no configuration, so no bitstream"; status=1; \
 	fi; \
-	python3 scripts/placement_png.py $(BUILD)/pnr/seed1/placement.csv $(BUILD)/pnr/seed1/placement.png || status=1; \
+	python3 scripts/placement_png.py $(BUILD)/pnr/seed1/regions.csv $(BUILD)/pnr/seed1/placement.png || status=1; \
 	exit $$status
