@@ -32,7 +32,7 @@ The read request leaves the slave when it sees edge 24, the last address bit. Th
 
 MISO is enabled (``spi_miso_oe``) from the synchronized CS_N, so it is released 3 to 4 clk_eth cycles after CS_N rises and driven as long after it falls. The top level must drive the pin as high impedance while ``spi_miso_oe`` is low, and must not let the host start a transaction while rst_eth is asserted.
 
-At 20 MHz the slave sees edge 30 either 37 or 38 clk_eth cycles after edge 24. The access reaches the input flop of a port master three cycles after edge 24 is seen (slave, router and master flops), and an answer needs two cycles from the master's done flag to the slave (the router's capture flop and its answer flop). Counted from the port, a read therefore has 37 - 3 - 2 = 32 clk_eth cycles (256 ns) for its round trip in the worst phase. The answer is OK when the round trip below is no longer than this window.
+At 20 MHz the slave sees edge 30 either 37 or 38 clk_eth cycles after edge 24. The access reaches the input flop of a port master four cycles after edge 24 is seen (slave, the router's input stage and dispatch flops, master), and an answer needs two cycles from the master's done flag to the slave (the router's capture flop and its answer flop). Counted from the port, a read therefore has 37 - 4 - 2 = 31 clk_eth cycles (248 ns) for its round trip in the worst phase. The answer is OK when the round trip below is no longer than this window.
 
 Each ``cdc_bus`` holds an accepted word for one source cycle before it launches it, so every crossing takes about two source cycles more than a plain handshake. The round trips below were measured in the testbench at 20 MHz, from the master's input flop to its done flag. The first column is the longest over the fast, slow and odd_rate cases and, for the ports whose clock runs throughout, the busy case. The second is the longest in the resets case, where the first access after a far reset also waits for the request crossing to reopen (the destination reset leaves the acknowledge high).
 
@@ -46,26 +46,26 @@ Each ``cdc_bus`` holds an accepted word for one source cycle before it launches 
    * - clk_pix
      - 152 ns
      - 168 ns
-     - 104 ns
+     - 96 ns
    * - clk_q
      - 144 ns
      - 160 ns
-     - 112 ns
+     - 104 ns
    * - rxc_n
      - 112 ns
      - 120 ns
-     - 144 ns
+     - 136 ns
    * - pclk_cam_n
      - 232 ns
      - 264 ns
-     - 24 ns
+     - 16 ns
 
-The margin is that of normal operation, 256 ns less the first column. The pclk_cam_n ports leave three clk_eth cycles. On the first access after a far reset they can take 8 ns more than the window, and the bench's resets case sees such reads answer BUSY at some of its steps. A host must treat BUSY on the first read of a camera port after its reset as a normal answer and read again, and the bench checks that the second read answers OK with the right data.
+The margin is that of normal operation, 248 ns less the first column. The pclk_cam_n ports leave two clk_eth cycles. On the first access after a far reset they can take 16 ns more than the window, and the bench's resets case sees such reads answer BUSY at some of its steps. A host must treat BUSY on the first read of a camera port after its reset as a normal answer and read again, and the bench checks that the second read answers OK with the right data.
 
 Address routing
 ---------------
 
-The router sends an access to its target from flops loaded in the cycle after the slave issues it. Addresses that no target holds answer BAD_ADDRESS at once. A far port or clk_eth block that does not know an offset of its range answers ``reg_known`` low, which also gives BAD_ADDRESS. While that domain is in reset such an offset reads IN_RESET.
+The router takes each access into an input stage that splits the address into its page and offset group, and sends it to its target from flops loaded in the next cycle. The decode between the two is two levels of logic, because the one-cycle decode from the slave's flops limited clk_eth in the full device (run 12 of ``runs/pnr-05.md``). Addresses that no target holds answer BAD_ADDRESS at once. A far port or clk_eth block that does not know an offset of its range answers ``reg_known`` low, which also gives BAD_ADDRESS. While that domain is in reset such an offset reads IN_RESET.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,10 @@ We chose this over moving the bus to a slower clock. A slower clock would add cr
      - Logic after them
    * - slave
      - ``access_valid``, address, data and close
-     - decode in the router
+     - page and group compares
+   * - router input stage
+     - valid, write, close, offset, data, page and group flags
+     - the two-level decode
    * - router dispatch
      - valid per target, shared write, offset and data, one-hot read select, registered close
      - none before the target

@@ -25,6 +25,12 @@ $(BUILD)/stamps/rtl.sha: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+$(BUILD)/stamps/floorplan.sha: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOORPLAN)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 $(BUILD)/stamps/lpf.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(LPF) | sha256sum > $@.new
@@ -62,11 +68,22 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha
 # Every seed writes its timing report, the post-route crossing report and a placement picture.
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py scripts/hold.py
+# FLOORPLAN=off places without the regions. The region check then only reports where each
+# unit landed, for the picture, and does not fail the run.
+FLOORPLAN ?= on
+PNR_FLOORPLAN_on  := --pre-place scripts/floorplan.py
+PNR_FLOORPLAN_off :=
+REGION_ENFORCE_on  := 1
+REGION_ENFORCE_off := 0
+
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py \
+		scripts/hold.py scripts/floorplan.py scripts/region_check.py $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(@D)
 	CROSSINGS_TABLE=constraints/crossings.csv CROSSINGS_REPORT=$(@D)/crossings.txt PLACEMENT_CSV=$(@D)/placement.csv \
-	HOLD_REPORT=$(@D)/hold.txt \
+	HOLD_REPORT=$(@D)/hold.txt REGION_REPORT=$(@D)/regions.txt REGION_PLACEMENT=$(@D)/regions.csv \
+	REGION_ENFORCE=$(REGION_ENFORCE_$(FLOORPLAN)) \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	    $(PNR_FLOORPLAN_$(FLOORPLAN)) --pre-route scripts/region_check.py \
 	    --report $(@D)/report.json --post-route scripts/crossings.py \
 	    --textcfg $@.tmp --log $(@D)/nextpnr.log -q
 	python3 scripts/hold.py $(@D)/hold.txt
@@ -91,5 +108,5 @@ full: $(BUILD)/synth/$(TOP).json
 	else \
 		echo "full: seed 1 has no configuration, so no bitstream"; status=1; \
 	fi; \
-	python3 scripts/placement_png.py $(BUILD)/pnr/seed1/placement.csv $(BUILD)/pnr/seed1/placement.png || status=1; \
+	python3 scripts/placement_png.py $(BUILD)/pnr/seed1/regions.csv $(BUILD)/pnr/seed1/placement.png || status=1; \
 	exit $$status

@@ -37,7 +37,7 @@ module reg_router
     output logic                        port_write,
     output logic [7:0]                  port_offset,
     output logic [31:0]                 port_wdata,
-    output logic [PORTS-1:0]            port_close,       // registered, one cycle after access_close
+    output logic [PORTS-1:0]            port_close,       // two cycles after access_close
     input  logic [PORTS-1:0]            port_done,
     input  logic [PORTS-1:0][1:0]       port_status,
     input  logic [PORTS-1:0][31:0]      port_rdata
@@ -58,16 +58,60 @@ module reg_router
         TARGET_PORT
     } target_t;
 
+    // INPUT STAGE
+    // The access is taken into flops with the address split into page and offset groups, so
+    // the decode below is two levels of logic between flops. It costs one clk_eth cycle of the
+    // read window.
+    localparam int PAGES = LINKS + 1;
+
+    logic             stage_valid;
+    logic             stage_write;
+    logic             stage_close;
+    logic [7:0]       stage_address;
+    logic [31:0]      stage_wdata;
+    logic [PAGES-1:0] stage_page;       // address[15:8] == page
+    logic             stage_global;     // global registers 0 to 4
+    logic             stage_qm_global;  // QM_FREE_CELLS and QM_PARITY_ERRORS
+    logic             group_pix, group_q, group_rxc, group_pcam, group_eth;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stage_valid <= 1'b0;
+            stage_write <= 1'b0;
+            stage_close <= 1'b0;
+        end else begin
+            stage_valid <= access_valid;
+            stage_close <= access_close;
+            if (access_valid)
+                stage_write <= access_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (access_valid) begin
+            stage_address <= access_address[7:0];
+            stage_wdata   <= access_wdata;
+            for (int page = 0; page < PAGES; page++)
+                stage_page[page] <= access_address[15:8] == 8'(page);
+            stage_global    <= access_address[7:3] == 5'd0 && access_address[2:0] <= 3'd4;
+            stage_qm_global <= access_address[7:1] == 7'b0001_000;
+            group_pix  <= access_address[7:0] == 8'h00 || access_address[7:0] == 8'h01 || access_address[7:4] == 4'h3;
+            group_q    <= access_address[7:0] == 8'h02 || access_address[7:0] == 8'h03 || access_address[7:0] == 8'h04
+                          || access_address[7:4] == 4'h2;
+            group_rxc  <= access_address[7:0] == 8'h05 || access_address[7:0] == 8'h06 || access_address[7:4] == 4'h1;
+            group_pcam <= access_address[7:4] == 4'h4;
+            group_eth  <= access_address[7:4] == 4'h5 || access_address[7:4] == 4'h6;
+        end
+    end
+
     // DECODE
-    // Plain compares and constants only, since the decode sits between the slave's flops and
-    // the dispatch flops within one clk_eth cycle.
     target_t                target;
     logic [INDEX_WIDTH-1:0] target_index;
     logic [7:0]             target_offset;
     logic                   target_read_only;
     logic [7:0]             link_offset;
 
-    assign link_offset = access_address[7:0];
+    assign link_offset = stage_address[7:0];
 
     always_comb begin
         target           = TARGET_BAD;
@@ -75,45 +119,36 @@ module reg_router
         target_offset    = link_offset;
         target_read_only = 1'b0;
 
-        if (access_address[15:8] == 8'h00) begin
-            if (access_address[7:3] == 5'd0 && access_address[2:0] <= 3'd4) begin
-                target = TARGET_GLOBAL;
-            end else if (access_address[7:1] == 7'b0001_000) begin
-                // QM_FREE_CELLS and QM_PARITY_ERRORS sit in the clk_q block under link field 3
-                target           = TARGET_PORT;
-                target_index     = INDEX_WIDTH'(PORT_Q);
-                target_offset    = {2'b11, access_address[5:0]};
-                target_read_only = 1'b1;
-            end
+        if (stage_page[0] && stage_global) begin
+            target = TARGET_GLOBAL;
+        end else if (stage_page[0] && stage_qm_global) begin
+            // QM_FREE_CELLS and QM_PARITY_ERRORS sit in the clk_q block under link field 3
+            target           = TARGET_PORT;
+            target_index     = INDEX_WIDTH'(PORT_Q);
+            target_offset    = {2'b11, link_offset[5:0]};
+            target_read_only = 1'b1;
         end
 
         for (int link = 0; link < LINKS; link++) begin
-            if (access_address[15:8] == 8'(link + 1)) begin
-                casez (link_offset)
-                    8'h00, 8'h01, 8'b0011_????: begin
-                        target        = TARGET_PORT;
-                        target_index  = INDEX_WIDTH'(PORT_PIX);
-                        target_offset = {2'(link), link_offset[5:0]};
-                    end
-                    8'h02, 8'h03, 8'h04, 8'b0010_????: begin
-                        target        = TARGET_PORT;
-                        target_index  = INDEX_WIDTH'(PORT_Q);
-                        target_offset = {2'(link), link_offset[5:0]};
-                    end
-                    8'h05, 8'h06, 8'b0001_????: begin
-                        target       = TARGET_PORT;
-                        target_index = INDEX_WIDTH'(PORT_RXC + link);
-                    end
-                    8'b0100_????: begin
-                        target       = TARGET_PORT;
-                        target_index = INDEX_WIDTH'(PORT_PCAM + link);
-                    end
-                    8'b0101_????, 8'b0110_????: begin
-                        target       = TARGET_ETH;
-                        target_index = INDEX_WIDTH'(link);
-                    end
-                    default: ;
-                endcase
+            if (stage_page[link + 1]) begin
+                if (group_pix) begin
+                    target        = TARGET_PORT;
+                    target_index  = INDEX_WIDTH'(PORT_PIX);
+                    target_offset = {2'(link), link_offset[5:0]};
+                end else if (group_q) begin
+                    target        = TARGET_PORT;
+                    target_index  = INDEX_WIDTH'(PORT_Q);
+                    target_offset = {2'(link), link_offset[5:0]};
+                end else if (group_rxc) begin
+                    target       = TARGET_PORT;
+                    target_index = INDEX_WIDTH'(PORT_RXC + link);
+                end else if (group_pcam) begin
+                    target       = TARGET_PORT;
+                    target_index = INDEX_WIDTH'(PORT_PCAM + link);
+                end else if (group_eth) begin
+                    target       = TARGET_ETH;
+                    target_index = INDEX_WIDTH'(link);
+                end
             end
         end
     end
@@ -137,22 +172,22 @@ module reg_router
             global_valid  <= 1'b0;
             eth_reg_valid <= '0;
             port_valid    <= '0;
-            if (access_valid) begin
+            if (stage_valid) begin
                 global_valid  <= target == TARGET_GLOBAL;
-                global_write  <= access_write;
-                global_offset <= access_address[2:0];
-                global_wdata  <= access_wdata;
+                global_write  <= stage_write;
+                global_offset <= stage_address[2:0];
+                global_wdata  <= stage_wdata;
 
-                eth_reg_write  <= access_write;
+                eth_reg_write  <= stage_write;
                 eth_reg_offset <= link_offset;
-                eth_reg_wdata  <= access_wdata;
+                eth_reg_wdata  <= stage_wdata;
                 if (target == TARGET_ETH)
                     eth_reg_valid[target_index[LINK_WIDTH-1:0]] <= 1'b1;
 
-                port_write  <= access_write;
+                port_write  <= stage_write;
                 port_offset <= target_offset;
-                port_wdata  <= access_wdata;
-                if (target == TARGET_PORT && !(access_write && target_read_only))
+                port_wdata  <= stage_wdata;
+                if (target == TARGET_PORT && !(stage_write && target_read_only))
                     port_valid[target_index] <= 1'b1;
             end
         end
@@ -187,7 +222,7 @@ module reg_router
             if (local_wait == 4'd1)
                 local_ready <= 1'b1;
 
-            if (access_valid && !access_write) begin
+            if (stage_valid && !stage_write) begin
                 read_target <= target;
                 read_port   <= '0;
                 read_eth    <= '0;
@@ -207,7 +242,7 @@ module reg_router
         if (rst)
             port_close <= '0;
         else
-            port_close <= access_close && read_target == TARGET_PORT ? read_port : '0;
+            port_close <= stage_close && read_target == TARGET_PORT ? read_port : '0;
     end
 
     // ANSWER CAPTURE
