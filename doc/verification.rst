@@ -191,6 +191,10 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
      - With ``+check_recovery``, counted from a baseline taken just before the first event, once every far end has synced. A link with events must show at least one far-end resync, its supervisor counters (0x50 to 0x53) must count exactly its serializer lock losses, deserializer lock losses, camera clock stops and one flush per event, and its flushed bit in IRQ_STATUS must be set. A link without events must show no resync, no count and no flushed bit. A case with resets or with the header error of lost_at_flush fails this check, because it does not count them.
    * - register_id, sram_timing
      - ID reads 0x7654_0001 with status OK. The SRAM model saw no setup, hold or bus error with the assumed part figures of :doc:`io_timing`, and the board model saw no time at which the hub and the SRAM both drove DQ at the SRAM's pins.
+   * - stuck_header_counters
+     - With ``+stuck_header_us``, after the drain: the stuck word was read exactly four times, QM_PARITY_ERRORS (0x0011) reads 4, IRQ_STATUS bit 6 is set, QM_FREE_CELLS (0x0010) reads 8191, QUEUE_HEADER_DROPS (0x27) reads 1 on the stuck frame's link and 0 on the others and read 1 already 40 us after the first fetch, and on every link the frames enqueued (0x20) equal the frames dequeued (0x23, 0x24) plus the header drops
+   * - stuck_header_moving
+     - With ``+stuck_header_us``, the stuck frame's queue dequeued at least one frame between the read 40 us after the first fetch and the end
    * - ser_lock mid-fragment link N
      - the serializer lock was dropped while a data fragment was on the port
    * - EVENT flushes link N, reset DOMAIN flushes
@@ -309,6 +313,9 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
    * - overlap_recovery
      - camera clock of link 2 stopped for 300 us from 1000 us, and the serializer lock of link 0 lost mid-fragment for 100 us from 1050 us, overlapping (``+overlap_events``). Each outage is longer than a short frame.
      - recovery link N, flushes link N, and the drain of both directions (``+drain_upstream``)
+   * - stuck_header
+     - one bit of word 0 of the first cell of the frame whose header is fetched first after 600 us inverted in every read from then on, default traffic on all links
+     - stuck_header_counters and stuck_header_moving. frames_down link N accounted allows the dropped frame as the header drop that 0x27 counts.
 
 The full-length runs in ``tests/cases/top/long`` use the 720p60 and 800p30 rasters.
 
@@ -400,6 +407,170 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
      - against the hub itself, the events of overlap_recovery, with the reference of the first active word after link 0's serializer lock returns marked wrong
      - video link 0
 
+Stuck header bit
+----------------
+
+A stuck SRAM bit in word 0 of a frame's first cell gives a parity error in every fetch of that frame's header. The rule that bounds the fetches is in :doc:`queue_manager`, sections "Header retries" and "Header check", and the registers are those of :doc:`interface`. Two testbenches check it, the unit testbench of the queue manager (``tb/qm/tb_queue_manager.sv``, ``make qm-test``) and the top-level scenario ``stuck_header``.
+
+Both use the corruption hook of the SRAM model, which inverts the masked bits of the next read of one address. The testbench arms it again after every corrupted read, so every read of the word comes back wrong while the memory keeps the word as written.
+
+In the top-level run the stuck word is the header address of the first header fetch after ``+stuck_header_us`` into the traffic, and ``+stuck_header_mask`` (bit 3, a length bit, by default) is the bit. Registers are read 40 us after that fetch and again after the drain.
+
+Unit cases
+~~~~~~~~~~
+
+The unit testbench learns each frame's first cell from the header write on the SRAM pins. ``+stuck=1`` chooses the first frame written after ``+stuck_after`` cycles on link ``+stuck_link``, class ``+stuck_class`` (express by default), with ``+stuck_cells`` cells, and inverts bit ``+stuck_bit`` of its header in every read. ``+stuck=2`` inverts the first read only. With ``+directed=stuck`` the frame is written behind a frame that waits on a held prefetch FIFO, with a third frame behind it, and the hold is released once all three are queued. The stuck frame's fetches then meet an otherwise idle unit, so the timeline of "Header retries" is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Stuck frame and bit
+   * - stuck_exact
+     - directed, no other traffic
+     - 64 bytes (1 cell) on link 1, bit 3
+   * - stuck_exact_cells
+     - directed, no other traffic
+     - 1124 bytes (3 cells) on link 2, bit 20 (first cell field)
+   * - stuck_load
+     - 400 frames of 64 to 1522 bytes per link at line rate on all three links
+     - first one-cell frame of link 1 after 4,000 cycles, bit 3
+   * - stuck_load_cells
+     - as stuck_load, another seed
+     - first 3-cell frame of link 1 after 4,000 cycles, bit 33 (parity of bits 15:8)
+   * - stuck_load_bulk
+     - as stuck_load, another seed
+     - first 2-cell bulk frame of link 0 after 5,000 cycles, bit 30
+   * - stuck_transient
+     - 300 frames per link at line rate on all three links
+     - first 2-cell frame of link 2 after 3,000 cycles, bit 3, first read only
+
+Every case also runs the checks the testbench applies to all cases (frame content and order, counters at the end, 8191 free cells). The stuck cases add these checks.
+
+- The stuck word is read exactly four times, and never after the drop. Each read comes 8 to 17 cycles after the one before, because a further fetch is requested 8 cycles after the previous grant and granted within 9 more. A transient error gives exactly two reads.
+- ``cnt_parity_err`` rises by exactly 4 from the first fetch to the drop, 1 for a transient error.
+- ``cnt_header_drop`` of the link rises by exactly 1, and ``cnt_deq_frames`` of the queue does not move from the first fetch until then. No word of the frame reaches the prefetch FIFO. A transient frame must be delivered and nothing dropped.
+- The first frame that the queue commits after the stuck one is the frame behind it, and the scoreboard checks its content.
+- No other queue that has a frame waiting and room for it in its prefetch FIFO goes without a written word for longer than B cycles during the standstill, and no link drops a frame at its limit.
+- The standstill, from the first fetch to the drop showing in ``cnt_header_drop``, is at most S cycles.
+- After the drain the free list, the ready cells and the cells never used make 8192 cells. The three counts are read from the unit's own registers, because ``cnt_free_cells`` counts the cells no link holds and so would not show cells missing from the free list.
+- In the directed cases: fetches at 0, 8, 16 and 24, the w walk reads at 34 to 33 + w and no other read, the drop shown at 42 + w, the next frame's first fetch at 44 + w, and across the drop ``cnt_free_cells`` rises by c and the link's ``cnt_cells_used`` falls by c.
+
+The testbench counts cycles from the first fetch's read command on the unit's SRAM outputs, one cycle after the read slot is granted. The timeline of "Header retries" then gives the figures above. The walk of a frame of c cells has w = 1 read for one cell and 128 (c - 1) for more.
+
+The bounds follow from "Header retries" and "Reading frames".
+
+- A transfer of w reads takes at most 1 + ceil(8 (w + 5) / 5) + 9 cycles: the descriptor slot, w reads at five of every eight slots behind up to five header fetches, and the dequeue 9 cycles after the last read. For the longest frame, 381 data words, that is T = 628 cycles.
+- The stuck frame is ready at most 58 cycles after its first fetch. Its walk then waits for the transfer in progress and one frame of each other link, 3T, and a bulk frame also for one express frame of its own link, 4T. The counter shows the drop one cycle after the dequeue. So S = 58 + kT + 1 + ceil(8 (w + 5) / 5) + 9 + 1, with k = 3 for express and 4 for bulk, which is 1,963 cycles for an express frame of one cell, 2,371 for one of 3 cells and 2,999 for a bulk frame of 3 cells.
+- Another queue waits at most for the same transfers once its header is ready, so B = 58 + 3T = 1,942 cycles for express and 58 + 4T = 2,570 for bulk.
+
+:doc:`queue_manager` gives no figure for the wait before the walk starts, so that part of S and B, one frame per link and at most one express frame ahead of a bulk frame, is the testbench's own reading of "Reading frames". The top-level run reads the registers 40 us after the first fetch, which covers the largest S, 2,999 cycles or 36 us.
+
+.. list-table:: Unit case results, cycles from the first fetch
+   :header-rows: 1
+
+   * - Case
+     - Fetches
+     - Drop shown
+     - Bound S
+     - Next frame's first fetch
+     - Longest wait of another queue (B)
+   * - stuck_exact
+     - 0, 8, 16, 24
+     - 43
+     - 43 exactly
+     - 45 (exactly)
+     - 0
+   * - stuck_exact_cells
+     - 0, 8, 16, 24
+     - 298
+     - 298 exactly
+     - 300 (exactly)
+     - 0
+   * - stuck_load
+     - 0, 8, 16, 24
+     - 761
+     - 1,963
+     - 2,162
+     - 1,006 (queue 4, 1,942)
+   * - stuck_load_cells
+     - 0, 8, 16, 24
+     - 452
+     - 2,371
+     - 5,896
+     - 2 (queue 5, 2,570)
+   * - stuck_load_bulk
+     - 0, 8, 16, 24
+     - 249
+     - 2,794
+     - 251
+     - 216 (queue 4, 1,942)
+   * - stuck_transient
+     - 0, 8
+     - no drop
+     -
+     -
+     - 871 (queue 0, 1,942)
+
+Each check was seen to fail on a copy of the queue manager RTL with one planted fault, built in the build folder and run by hand. The copies are not part of ``make qm-test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - Checks that failed
+   * - fetch bound removed, so a header is fetched until its parity is good
+     - stuck_exact, stuck_load
+     - fetch count, drop never shown, standstill over S, free list. In stuck_load also two other queues over B (1,997 and 2,090 cycles against 1,942).
+   * - frame dropped at its first failed fetch
+     - stuck_exact, stuck_transient
+     - fetch count, parity count, next frame, every directed timeline check. The transient frame not delivered and dropped.
+   * - frame dropped at its third failed fetch
+     - stuck_exact_cells, stuck_load_cells
+     - fetch count, parity count, next frame, the directed timeline
+   * - a dropped frame also counted in ``cnt_deq_frames``
+     - stuck_load
+     - dequeue count during the standstill
+   * - ``cnt_header_drop`` not stepped
+     - stuck_exact
+     - drop never shown
+   * - ``cnt_header_drop`` stepped by 2
+     - stuck_exact
+     - drop counted once
+   * - walk of a one-cell frame 100 words long
+     - stuck_exact, stuck_load
+     - parity count (the words read past the frame have bad parity), walk reads, drop and next fetch times
+   * - cells of a dropped frame not appended to the free list
+     - stuck_exact_cells, stuck_load_cells
+     - free list alone. ``cnt_free_cells`` read 8191 at the end and every other check passed.
+   * - cells of a dropped frame not taken off its link's count
+     - stuck_exact, stuck_load
+     - cell counts across the drop, and the common end checks (8190 free cells)
+   * - drop flag never cleared, so the next frame is dropped too
+     - stuck_exact, stuck_load
+     - next frame
+   * - fetch bound removed and no transfer started while any queue has a failed fetch
+     - stuck_load
+     - other queues over B (1.25 million cycles), with the checks of the first row
+   * - data words served ahead of header fetches
+     - stuck_load, stuck_transient
+     - fetch spacing (29, 355 and 78 cycles, and 358 for the transient error)
+   * - every fetch requested one cycle late
+     - stuck_exact
+     - fetch times, walk, drop and next fetch times
+   * - frame kept when its last fetch fails but its header passes the header check
+     - stuck_exact
+     - words sent to the prefetch FIFO, drop never shown
+   * - frame dropped after any failed fetch, even when a later one is good
+     - stuck_transient
+     - transient frame not delivered and dropped
+
+Three checks guard the setting of a case rather than the design, so each was run once with a setting that breaks it, on the RTL as it is: stuck_load choosing a 6-cell frame (no frame is chosen), stuck_load with a link limit of 6 cells (limit drops), and the ``fill`` case with a stuck 3-cell frame, where every cell is used again (the stuck word is read after the drop).
+
+The top-level checks were run once against a build whose queue manager had the fetch bound removed, as in the first row. Both failed: the word was read 31,753 times, QM_PARITY_ERRORS read 31,277, QM_FREE_CELLS 8172 and QUEUE_HEADER_DROPS 0, and the queue dequeued no frame between the read 40 us after the first fetch and the end. frames_down link 0 accounted and credits link N failed as well.
+
 Targets
 -------
 
@@ -436,4 +607,7 @@ Not checked yet
 - Throughput is measured only in top-long, which needs about 30 to 55 ms of alignment before its 720p frames and is not part of CI.
 - The recovery bounds of the short runs are the testbench's own, derived above. The one-frame bounds are checked only by the full-length recover run.
 - Camera lanes are sampled at the nominal bit period from the clock lane edge. Skew between the hub's lanes is not modelled.
+- The stuck cell is never used again in the stuck cases, which fail if the stuck word is read after the drop. A second drop when the cell is a first cell again, and the parity error passed on when it is a later cell, are not exercised. Neither is a prefetch FIFO restart during the walk.
+- The stuck cases run in Verilator only.
+- stuck_header picks its stuck frame from the first header fetch after 600 us, whatever its link, class and size, and checks the counters, not the timeline.
 - The camera delay is learnt per port and only its constancy is checked. The specification's budget of 16 clk_cam is not compared, because :doc:`camera_path` gives 12 or 13 depending on the phase of pclk_cam_n.

@@ -366,6 +366,323 @@ module tb_queue_manager;
         sram_dq_in <= word;
     end
 
+    // STUCK HEADER BIT
+    // +stuck=1 inverts one bit of word 0 of a chosen frame's first cell in every SRAM read,
+    // +stuck=2 in the first read only. The frame is the first header written after
+    // +stuck_after cycles for link +stuck_link, class +stuck_class, with +stuck_cells cells.
+    // The SRAM model's hook corrupts one armed read, so it is armed again after each one.
+    int stuck = 0;
+    int stuck_link = 1;
+    int stuck_class = 0;
+    int stuck_cells = 1;
+    int stuck_bit = 3;
+    int stuck_after = 2000;
+    int stuck_wanted = 0;                       // frame to choose, 0 for any
+
+    int          stuck_now = 0;                 // cycles since the end of the first reset
+    bit          stuck_armed = 1'b0;
+    int          stuck_id = 0;
+    int          stuck_next_id = 0;             // the frame behind it in its queue
+    int          stuck_position = 0;            // place of the frame in its expected queue
+    int          stuck_queue = -1;
+    logic [19:0] stuck_address;
+    int          stuck_corrupted_seen = 0;
+    int          stuck_reads = 0;               // reads of the stuck word
+    int          stuck_fetch_cycle [8];
+    int          stuck_parity_then = 0;
+    int          stuck_drop_cycle = -1;         // first cycle that cnt_header_drop shows the frame
+    int          stuck_drops_then = 0;
+    int          stuck_dequeued_then = 0;
+    int          stuck_next_fetch = -1;         // first read of the next frame's header
+    int          stuck_next_seen = 0;           // frame delivered first on the queue after the drop
+    bit          stuck_delivered = 1'b0;
+    int          stuck_words_out = 0;           // words written while the stuck frame heads its queue
+    int          stuck_walk_reads = 0, stuck_walk_first = -1, stuck_walk_last = -1;
+    int          stuck_free_then = -1, stuck_used_then = -1;
+    int          stuck_free_after = -1, stuck_used_after = -1;
+    int          stuck_other_wait [QUEUES];
+    int          stuck_other_max [QUEUES];
+    int          stuck_reads_late = 0;          // reads of the stuck word after the drop
+    bit          stuck_exact = 1'b0;            // read side otherwise idle, so the timeline is exact
+    int          first_cell_of [int];
+    logic [19:0] write_address [2];
+    bit          write_valid [2];
+
+    // reads of a walk over c cells: word 1 of one cell, or up to word 0 of the last cell
+    function automatic int walk_words(input int cells);
+        return cells == 1 ? 1 : 128 * (cells - 1);
+    endfunction
+
+    // bound on one transfer of w reads, with five of every eight slots behind five header
+    // fetches and the dequeue 9 cycles after the last read, plus the descriptor slot
+    function automatic int transfer_bound(input int w);
+        return 1 + (8 * (w + 5) + 4) / 5 + 9;
+    endfunction
+
+    // Another queue waits at most for the transfer in progress and one frame of each other link,
+    // and a bulk queue also for the express frame of its own link. Its header is ready within
+    // 58 cycles of the fetch. The longest frame has 381 data words.
+    function automatic int other_bound(input int q);
+        return 58 + (q % CLASSES == 0 ? 3 : 4) * transfer_bound(381);
+    endfunction
+
+    // worst standstill from the first fetch to the drop showing in cnt_header_drop
+    function automatic int standstill_bound(input int cells);
+        return 58 + (stuck_class == 0 ? 3 : 4) * transfer_bound(381) + transfer_bound(walk_words(cells)) + 1;
+    endfunction
+
+    // printed whatever the error count, so that each stuck check shows when it fires
+    function automatic void stuck_fail(input string what);
+        errors++;
+        $display("ERROR at %0t ps: %s", $time, what);
+    endfunction
+
+    function automatic bit queue_waiting(input int q);
+        if (expected_size(q) == 0 || pf_reset_left[q] != 0 || pf_hold[q])
+            return 1'b0;
+        return PF_DEPTH - pf_used[q] > words_of(expected_front(q));
+    endfunction
+
+    // Sampled on the falling edge, where the ports hold this cycle's values and the scoreboard
+    // has taken every cycle before, whichever order the rising-edge processes run in.
+    always @(negedge clk) begin
+        if (!rst && stuck != 0) begin
+            stuck_now++;
+
+            // header writes name their first cell, and the newest frame of their queue is theirs
+            if (write_valid[1] && sram_dq_oe && write_address[1][6:0] == 7'd0
+                && sram_dq_out[31:19] == write_address[1][19:7] && sram_dq_out[15:11] == 5'd0) begin
+                int q, id;
+                q  = int'(sram_dq_out[18:17]) * CLASSES + int'(sram_dq_out[16]);
+                id = expected_size(q) != 0 ? expected_ring[q][(expected_tail[q] - 1) % RING] : 0;
+                if (id != 0 && frame_length[id] == int'(sram_dq_out[10:0]) && !first_cell_of.exists(id)) begin
+                    first_cell_of[id] = int'(sram_dq_out[31:19]);
+                    if (!stuck_armed && stuck_now >= stuck_after && q == stuck_link * CLASSES + stuck_class
+                        && cells_of(id) == stuck_cells && (stuck_wanted == 0 || id == stuck_wanted)) begin
+                        stuck_armed    = 1'b1;
+                        stuck_id       = id;
+                        stuck_queue    = q;
+                        stuck_position = expected_tail[q] - 1;
+                        stuck_address  = write_address[1];
+                        u_sram.corrupt_read(stuck_address, 36'd1 << stuck_bit);
+                        $display("stuck bit %0d in word 0x%05x, first cell of frame %0d (%0d bytes, %0d cells) on queue %0d at cycle %0d",
+                                 stuck_bit, stuck_address, id, frame_length[id], cells_of(id), q, stuck_now);
+                    end
+                end
+            end
+            write_valid[1]   = write_valid[0];
+            write_address[1] = write_address[0];
+            write_valid[0]   = !sram_ce_n && !sram_we_n;
+            write_address[0] = sram_a;
+
+            // corrupted reads, each with a parity error for the end check
+            if (u_sram.corrupted != stuck_corrupted_seen) begin
+                stuck_corrupted_seen = u_sram.corrupted;
+                injected++;
+                if (stuck == 1)
+                    u_sram.corrupt_read(stuck_address, 36'd1 << stuck_bit);
+            end
+
+            // reads of the stuck word are the frame's header fetches
+            if (stuck_armed && !sram_ce_n && sram_we_n && sram_a == stuck_address) begin
+                if (stuck_drop_cycle >= 0) begin
+                    stuck_reads_late++;
+                end else begin
+                    if (stuck_reads < 8)
+                        stuck_fetch_cycle[stuck_reads] = stuck_now;
+                    if (stuck_reads == 0) begin
+                        stuck_parity_then   = int'(cnt_parity_err);
+                        stuck_drops_then    = int'(cnt_header_drop[stuck_link]);
+                        stuck_dequeued_then = int'(cnt_deq_frames[stuck_link][stuck_class]);
+                    end
+                    stuck_reads++;
+                    // the fourth failed fetch drops the frame
+                    if (stuck == 1 && stuck_reads == 4)
+                        drop_pending[stuck_queue] = stuck_id;
+                end
+            end
+
+            // reads between the last fetch and the drop, all the walk's when the unit is otherwise idle
+            if (stuck_reads >= 4 && stuck_drop_cycle < 0 && !sram_ce_n && sram_we_n && sram_a != stuck_address) begin
+                stuck_walk_reads++;
+                if (stuck_walk_first < 0)
+                    stuck_walk_first = stuck_now;
+                stuck_walk_last = stuck_now;
+            end
+
+            if (stuck_reads > 0 && stuck_now == stuck_fetch_cycle[0] + 30) begin
+                stuck_free_then = int'(cnt_free_cells);
+                stuck_used_then = int'(cnt_cells_used[stuck_link]);
+            end
+
+            // the drop shows in the header drop counter
+            if (stuck_armed && stuck_drop_cycle < 0 && int'(cnt_header_drop[stuck_link]) != stuck_drops_then) begin
+                stuck_drop_cycle = stuck_now;
+                if (int'(cnt_header_drop[stuck_link]) != stuck_drops_then + 1)
+                    stuck_fail($sformatf("header drops of link %0d went from %0d to %0d", stuck_link, stuck_drops_then,
+                                   cnt_header_drop[stuck_link]));
+                if (int'(cnt_deq_frames[stuck_link][stuck_class]) != stuck_dequeued_then)
+                    stuck_fail($sformatf("queue %0d counted %0d dequeued frames during the standstill",
+                                   stuck_queue, int'(cnt_deq_frames[stuck_link][stuck_class]) - stuck_dequeued_then));
+                if (int'(cnt_parity_err) != stuck_parity_then + (stuck == 1 ? 4 : 1) && parity == 0)
+                    stuck_fail($sformatf("%0d parity errors counted for the stuck header", int'(cnt_parity_err) - stuck_parity_then));
+            end
+            if (stuck_drop_cycle >= 0 && stuck_now == stuck_drop_cycle + 10) begin
+                stuck_free_after = int'(cnt_free_cells);
+                stuck_used_after = int'(cnt_cells_used[stuck_link]);
+            end
+
+            // the next frame's first header fetch
+            if (stuck_drop_cycle >= 0 && stuck_next_fetch < 0 && stuck_next_id != 0
+                && first_cell_of.exists(stuck_next_id) && !sram_ce_n && sram_we_n
+                && sram_a == 20'(first_cell_of[stuck_next_id] * 128))
+                stuck_next_fetch = stuck_now;
+            if (stuck_armed && stuck_next_id == 0 && expected_tail[stuck_queue] > stuck_position + 1)
+                stuck_next_id = expected_ring[stuck_queue][(stuck_position + 1) % RING];
+
+            // the first frame the queue delivers after the stuck one must be the next in order
+            if (stuck_armed && stuck_drop_cycle < 0 && pf_valid[stuck_link][stuck_class]
+                && pf_ready[stuck_link][stuck_class] && expected_size(stuck_queue) != 0
+                && expected_front(stuck_queue) == stuck_id)
+                stuck_words_out++;
+            if (stuck_armed && stuck_next_seen == 0 && pf_valid[stuck_link][stuck_class]
+                && pf_ready[stuck_link][stuck_class] && pf_commit[stuck_link][stuck_class]
+                && expected_size(stuck_queue) != 0) begin
+                if (expected_front(stuck_queue) == stuck_id && stuck_drop_cycle < 0)
+                    stuck_delivered = 1'b1;
+                else if (expected_head[stuck_queue] > stuck_position)
+                    stuck_next_seen = expected_front(stuck_queue);
+            end
+
+            // other queues keep moving while the stuck frame stands still
+            for (int q = 0; q < QUEUES; q++) begin
+                if (q != stuck_queue && queue_waiting(q) && !(pf_valid[q / CLASSES][q % CLASSES]
+                                                             && pf_ready[q / CLASSES][q % CLASSES]))
+                    stuck_other_wait[q]++;
+                else
+                    stuck_other_wait[q] = 0;
+                if (stuck_reads > 0 && stuck_drop_cycle < 0 && !stuck_delivered && stuck_other_wait[q] > stuck_other_max[q])
+                    stuck_other_max[q] = stuck_other_wait[q];
+            end
+        end
+    end
+
+    task automatic check_stuck();
+        int q, w, f0, standstill;
+        q = stuck_queue;
+        if (!stuck_armed) begin
+            stuck_fail("no frame was chosen for the stuck bit");
+            return;
+        end
+        w  = walk_words(stuck_cells);
+        f0 = stuck_fetch_cycle[0];
+        standstill = stuck_drop_cycle - f0;
+        begin
+            string fetches;
+            fetches = "";
+            for (int k = 0; k < stuck_reads && k < 8; k++)
+                fetches = {fetches, $sformatf(" %0d", stuck_fetch_cycle[k] - f0)};
+            $display("stuck header: frame %0d, %0d fetches at cycles%s (from the first)", stuck_id, stuck_reads, fetches);
+        end
+        if (stuck_drop_cycle >= 0)
+            $display("stuck header: drop shown at %0d, %0d other reads %0d to %0d after the fourth fetch, next header at %0d",
+                     standstill, stuck_walk_reads, stuck_walk_first - f0, stuck_walk_last - f0, stuck_next_fetch - f0);
+        $display("stuck header: free cells %0d then %0d, link %0d cells %0d then %0d, next frame %0d, delivered first after it %0d",
+                 stuck_free_then, stuck_free_after, stuck_link, stuck_used_then, stuck_used_after, stuck_next_id, stuck_next_seen);
+        for (int k = 0; k < QUEUES; k++)
+            if (k != q)
+                $display("stuck header: queue %0d waited at most %0d cycles with a frame and room (bound %0d)",
+                         k, stuck_other_max[k], other_bound(k));
+
+        for (int k = 0; k < QUEUES; k++)
+            if (k != q && stuck_other_max[k] > other_bound(k))
+                stuck_fail($sformatf("queue %0d held %0d cycles during the standstill, bound %0d", k, stuck_other_max[k],
+                               other_bound(k)));
+        for (int l = 0; l < LINKS; l++)
+            if (int'(cnt_limit_drop[l]) != 0)
+                stuck_fail($sformatf("link %0d dropped %0d frames at its limit", l, cnt_limit_drop[l]));
+
+        // QM_FREE_CELLS follows the cells the links hold, so the free list itself is counted
+        // too. After the drain every cell is in it, among the ready cells or never used.
+        if (int'(dut.u_lists.free_count) + 8192 - int'(dut.u_lists.fresh) + int'(dut.u_lists.ready_count) != 8192)
+            stuck_fail($sformatf("free list %0d, ready %0d and never used %0d do not make 8192 cells", dut.u_lists.free_count,
+                           dut.u_lists.ready_count, 8192 - int'(dut.u_lists.fresh)));
+
+        if (stuck == 2) begin
+            // a parity error on the first fetch alone costs one fetch
+            if (stuck_reads != 2)
+                stuck_fail($sformatf("transient error: header of frame %0d read %0d times, expected 2", stuck_id, stuck_reads));
+            if (!stuck_delivered)
+                stuck_fail($sformatf("transient error: frame %0d not delivered", stuck_id));
+            if (stuck_drop_cycle >= 0)
+                stuck_fail("transient error: a frame was dropped");
+            if (stuck_reads == 2 && (stuck_fetch_cycle[1] - f0 < 8 || stuck_fetch_cycle[1] - f0 > 17))
+                stuck_fail($sformatf("transient error: second fetch %0d cycles after the first", stuck_fetch_cycle[1] - f0));
+            return;
+        end
+
+        if (stuck_reads != 4)
+            stuck_fail($sformatf("header of frame %0d fetched %0d times, expected 4", stuck_id, stuck_reads));
+        if (stuck_delivered || stuck_words_out != 0)
+            stuck_fail($sformatf("frame %0d with a stuck header bit sent %0d words to the prefetch FIFO",
+                                 stuck_id, stuck_words_out));
+        if (stuck_drop_cycle < 0) begin
+            // the standstill lasts to the end of the run
+            stuck_fail($sformatf("frame %0d never shown in the header drop counter of link %0d", stuck_id, stuck_link));
+            standstill = stuck_now - f0;
+        end else begin
+            if (stuck_reads_late != 0)
+                stuck_fail($sformatf("stuck word read %0d times after the drop, which the case does not handle", stuck_reads_late));
+            if (stuck_next_id == 0 || stuck_next_seen != stuck_next_id)
+                stuck_fail($sformatf("queue %0d delivered frame %0d after the drop, expected %0d", q, stuck_next_seen, stuck_next_id));
+        end
+        for (int k = 1; k < 4 && k < stuck_reads; k++)
+            if (stuck_fetch_cycle[k] - stuck_fetch_cycle[k - 1] < 8 || stuck_fetch_cycle[k] - stuck_fetch_cycle[k - 1] > 17)
+                stuck_fail($sformatf("fetch %0d came %0d cycles after the one before", k + 1,
+                               stuck_fetch_cycle[k] - stuck_fetch_cycle[k - 1]));
+        if (standstill > standstill_bound(stuck_cells))
+            stuck_fail($sformatf("queue %0d stood still %0d cycles, bound %0d", q, standstill, standstill_bound(stuck_cells)));
+
+        if (stuck_exact && stuck_drop_cycle >= 0) begin
+            for (int k = 1; k < 4; k++)
+                if (stuck_fetch_cycle[k] - f0 != 8 * k)
+                    stuck_fail($sformatf("fetch %0d at cycle %0d, expected %0d", k + 1, stuck_fetch_cycle[k] - f0, 8 * k));
+            if (stuck_walk_reads != w || stuck_walk_first - f0 != 34 || stuck_walk_last - f0 != 33 + w)
+                stuck_fail($sformatf("walk of %0d reads at cycles %0d to %0d, expected %0d at 34 to %0d",
+                               stuck_walk_reads, stuck_walk_first - f0, stuck_walk_last - f0, w, 33 + w));
+            if (standstill != 42 + w)
+                stuck_fail($sformatf("drop shown at cycle %0d, expected %0d", standstill, 42 + w));
+            if (stuck_next_fetch - f0 != 44 + w)
+                stuck_fail($sformatf("next header fetched at cycle %0d, expected %0d", stuck_next_fetch - f0, 44 + w));
+            if (stuck_free_after - stuck_free_then != stuck_cells || stuck_used_then - stuck_used_after != stuck_cells)
+                stuck_fail($sformatf("free cells %0d to %0d and link cells %0d to %0d, expected a move of %0d",
+                               stuck_free_then, stuck_free_after, stuck_used_then, stuck_used_after, stuck_cells));
+        end
+    endtask
+
+    // The frame before the stuck one waits on a held prefetch FIFO while the stuck frame and the
+    // one behind it are written, so the stuck frame's fetches meet an otherwise idle unit.
+    task automatic directed_stuck();
+        int q, first, length;
+        q = stuck_link * CLASSES + stuck_class;
+        length = stuck_cells == 1 ? 64 : 512 * (stuck_cells - 1) + 100;
+        stuck_exact = 1'b1;
+        stuck_after = 0;
+        pf_hold[q] = 1'b1;
+        first = next_frame;
+        stuck_wanted = first + 1;
+        push_frame(stuck_link, next_frame, 64, stuck_class);
+        push_frame(stuck_link, next_frame + 1, length, stuck_class);
+        push_frame(stuck_link, next_frame + 2, 64, stuck_class);
+        next_frame += 3;
+        while (expected_size(q) < 3 || !first_cell_of.exists(first + 2))
+            @(posedge clk);
+        repeat (50) @(posedge clk);
+        #1;
+        pf_hold[q] = 1'b0;
+        wait_drained(100_000);
+    endtask
+
     // cells of link l held by the frame the write side is receiving
     function automatic int partial_cells(input int l);
         if (stage_taken[l] == 0 || stage_dropped[l])
@@ -825,6 +1142,12 @@ module tb_queue_manager;
         void'($value$plusargs("xoff=%d", xoff));
         void'($value$plusargs("xon=%d", xon));
         void'($value$plusargs("directed=%s", directed));
+        void'($value$plusargs("stuck=%d", stuck));
+        void'($value$plusargs("stuck_link=%d", stuck_link));
+        void'($value$plusargs("stuck_class=%d", stuck_class));
+        void'($value$plusargs("stuck_cells=%d", stuck_cells));
+        void'($value$plusargs("stuck_bit=%d", stuck_bit));
+        void'($value$plusargs("stuck_after=%d", stuck_after));
         void'($urandom(seed));
 
         for (int l = 0; l < LINKS; l++) begin
@@ -849,6 +1172,8 @@ module tb_queue_manager;
 
         if (directed == "next_head") begin
             sweep_next_head();
+        end else if (directed == "stuck") begin
+            directed_stuck();
         end else if (directed == "fill") begin
             fill_all_cells();
             while (generated[0] < frames_per_link || generated[1] < frames_per_link
@@ -935,6 +1260,8 @@ module tb_queue_manager;
             fail("pop stalls never reached");
         if (delivered == 0)
             fail("no frame delivered");
+        if (stuck != 0)
+            check_stuck();
 
         $display("frames delivered %0d, limit drops %0d, pause changes %0d, parity errors %0d",
                  delivered, drop_checks, pause_changes, injected);

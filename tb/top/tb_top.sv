@@ -650,6 +650,99 @@ module tb_top;
                         sram.corrupted, corrupt_header_queue, free_status, free_cells, drops[0], drops[1], drops[2]));
     endtask
 
+    // STUCK HEADER BIT
+    // +stuck_header_us picks the cell of the first header fetch after that time into the
+    // traffic and inverts one bit of its word 0 in every read from then on, as a stuck SRAM
+    // bit would. The SRAM model corrupts one armed read at a time, so the hook is armed again
+    // after each corrupted read.
+    real         stuck_header_us = -1.0;
+    logic [35:0] stuck_header_mask = 36'h0_0000_0008;
+    int          stuck_queue = -1;
+    logic [19:0] stuck_address;
+    int          stuck_reads = 0;
+    int          stuck_dequeued = -1;           // frames dequeued on the stuck queue once the drop showed
+    int          stuck_drop_seen = -1;
+
+`ifndef NETLIST
+    task automatic stuck_header_event();
+        int status, data;
+        `WAIT_UNTIL(traffic_start + stuck_header_us * 1.0e6);
+        do @(posedge dut.clk_q); while (!dut.queue.u_read.do_fetch);
+        stuck_queue = int'(dut.queue.u_read.fetch_queue);
+        stuck_address = dut.queue.u_read.sram_addr;
+        $display("%.3f us: header of queue %0d at SRAM word 0x%05x stuck with mask 0x%09x", $realtime * 1.0e-6,
+                 stuck_queue, stuck_address, stuck_header_mask);
+        fork
+            forever begin
+                int corrupted_then;
+                corrupted_then = sram.corrupted;
+                sram.corrupt_read(stuck_address, stuck_header_mask);
+                wait (sram.corrupted != corrupted_then);
+                stuck_reads++;
+                $display("%.3f us: stuck read %0d of SRAM word 0x%05x", $realtime * 1.0e-6, stuck_reads, stuck_address);
+            end
+        join_none
+
+        // 40 us covers the standstill bound of a 3-cell bulk frame under load, 2,999 clk_q cycles.
+        #(40.0e6);
+        spi_read(16'h0127 + 16'h0100 * (stuck_queue / 2), status, data);
+        stuck_drop_seen = status == 8'hA0 ? data : -1;
+        spi_read(16'h0100 * (stuck_queue / 2 + 1) + 16'h23 + stuck_queue % 2, status, data);
+        stuck_dequeued = status == 8'hA0 ? data : -1;
+        $display("%.3f us: link %0d header drops %0d, class %0d frames dequeued %0d", $realtime * 1.0e-6,
+                 stuck_queue / 2, stuck_drop_seen, stuck_queue % 2, stuck_dequeued);
+    endtask
+
+    // After the drain every cell must be free, the four fetches of the stuck header must be the
+    // only parity errors, and the queue of the stuck frame must have dequeued frames after the drop.
+    task automatic check_stuck_header();
+        int status, data, link, parity, free_cells, irq;
+        int enqueued [3], dequeued [3], drops [3], queue_dequeued;
+        bit read_ok, counts_ok, moving;
+        link = stuck_queue / 2;
+        queue_dequeued = -1;
+        read_ok = stuck_queue >= 0;
+        spi_read(16'h0010, status, free_cells);
+        read_ok &= status == 8'hA0;
+        spi_read(16'h0011, status, parity);
+        read_ok &= status == 8'hA0;
+        spi_read(16'h0003, status, irq);
+        read_ok &= status == 8'hA0;
+        counts_ok = stuck_reads == 4 && parity == 4 && free_cells == 8191 && irq[6] && stuck_drop_seen == 1;
+        for (int index = 0; index < 3; index++) begin
+            int base;
+            base = 16'h0100 + 16'h0100 * index;
+            spi_read(base + 16'h20, status, enqueued[index]);
+            read_ok &= status == 8'hA0;
+            dequeued[index] = 0;
+            for (int offset = 16'h23; offset <= 16'h24; offset++) begin
+                spi_read(base + offset, status, data);
+                read_ok &= status == 8'hA0;
+                dequeued[index] += data;
+                if (index * 2 + offset - 16'h23 == stuck_queue) queue_dequeued = data;
+            end
+            spi_read(base + 16'h27, status, drops[index]);
+            read_ok &= status == 8'hA0;
+            counts_ok &= drops[index] == (index == link ? 1 : 0) && enqueued[index] == dequeued[index] + drops[index];
+        end
+        moving = read_ok && stuck_dequeued >= 0 && queue_dequeued > stuck_dequeued;
+        check("stuck_header_counters", read_ok && counts_ok,
+              $sformatf("queue %0d, %0d stuck reads, QM_PARITY_ERRORS %0d, QM_FREE_CELLS %0d, IRQ_STATUS 0x%02x, drops %0d %0d %0d (%0d at the drop), enqueued %0d %0d %0d, dequeued %0d %0d %0d",
+                        stuck_queue, stuck_reads, parity, free_cells, irq, drops[0], drops[1], drops[2], stuck_drop_seen,
+                        enqueued[0], enqueued[1], enqueued[2], dequeued[0], dequeued[1], dequeued[2]));
+        check("stuck_header_moving", moving,
+              $sformatf("queue %0d dequeued %0d frames after the drop (%0d then, %0d at the end)", stuck_queue,
+                        queue_dequeued - stuck_dequeued, stuck_dequeued, queue_dequeued));
+    endtask
+`else
+    task automatic stuck_header_event();
+    endtask
+
+    task automatic check_stuck_header();
+        check("stuck_header_counters", 1'b0, "the stuck header needs the queue manager's hierarchy, which a netlist has not");
+    endtask
+`endif
+
     // DRAIN
     // A link has drained when its queue (0x25) is empty and the far end holds no partial frame
     // and none to forward. The state must hold again one credit loop later, because a frame in
@@ -764,6 +857,8 @@ module tb_top;
         void'($value$plusargs("recover_us=%f", recover_us));
         void'($value$plusargs("corrupt_header_us=%f", corrupt_header_us));
         void'($value$plusargs("corrupt_header_mask=%h", corrupt_header_mask));
+        void'($value$plusargs("stuck_header_us=%f", stuck_header_us));
+        void'($value$plusargs("stuck_header_mask=%h", stuck_header_mask));
         loopback_mode = $test$plusargs("loopback");
         long_raster = $test$plusargs("raster=long");
         overlap_events = $test$plusargs("overlap_events");
@@ -811,6 +906,8 @@ module tb_top;
         join_none
         if (corrupt_header_us >= 0.0)
             fork corrupt_header_event(); join_none
+        if (stuck_header_us >= 0.0)
+            fork stuck_header_event(); join_none
 
         // traffic runs on until the last event's checks are done
         #(run_us * 1.0e6);
@@ -843,6 +940,7 @@ module tb_top;
                   $sformatf("%0d setup, hold or bus errors, %0d turn-ons with both drivers on at the SRAM",
                             sram.violations, sram_conflicts));
             if (corrupt_header_us >= 0.0) check_header_corruption();
+            if (stuck_header_us >= 0.0) check_stuck_header();
         end
 
         // CAMERA DELAY
