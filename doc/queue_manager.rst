@@ -489,10 +489,10 @@ What the model leaves out
 - The header check, the frame cell table and the header retries. A frame dropped for a bad header is a transfer whose words are thrown away, and the lists see it as any other transfer. The next section says what the model must add to cover them.
 - The registered chain requests, stop and dequeue. The RTL presents a chain read one cycle after its decision and stops or dequeues two cycles after the prefetch FIFO shows the cause. These delays only move requests to the lists later, which the free delay of the return pipeline covers, and the lists act on a request in the cycle it arrives, as in the model.
 
-Header path to be added to the model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Header path in the model
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model does not yet contain the header check, the frame cell table or the retry bound. To cover them it must add the following, cycle by cycle as the rest of the model.
+The descriptor-pipeline model holds the header check, the frame cell table and the retry bound as follows (:doc:`tunnel_model` gives what it leaves out).
 
 - A frame cell table, one entry per cell. The enqueue writes the frame's cell count at its first cell in the cycle of the enqueue. Entries never written are undefined, and any use of one is an error.
 - Per queue, a header state (none, fetching, ready, ready to drop) and a fetch count from 0 to FETCHES - 1. The RTL has FETCHES = 4. The model may use a smaller value if the state space needs it, as long as the value is stated, because the lists see only that the count ends.
@@ -732,7 +732,9 @@ One fault of the testbench was found too. It took a frame as enqueued when its l
 Open points
 ~~~~~~~~~~~
 
-- The header retries have no testbench case yet. The unit testbench makes parity errors at random, one read at a time, so no present case drops a frame for four failed fetches, and the runs with a stuck cell under "Results" used a copy of the testbench outside ``make qm-test``. The pipeline model does not contain the header path (see "Header path to be added to the model").
+- The header retries are checked by the ``stuck_*`` cases of ``make qm-test`` and the top-level ``stuck_header`` scenario (:doc:`verification`, "Stuck header bit"). The descriptor-pipeline model holds the header path with a retry bound of two (:doc:`tunnel_model`).
+- ``QM_FREE_CELLS`` is 8191 less the cells that the links hold, not a count of the free list, so a cell lost from the free list does not show in it. The stuck-header cases read the free list's own count inside the unit for that reason.
+- Under load, the worst wait before a dropped frame's walk starts and the worst wait of another queue are not given here. The bench derives its own bounds (:doc:`verification`).
 - A corrupted header that keeps its first cell, link, class, free bits and cell count is taken with a wrong length. The frame's own words are then sent wrong and the far end's FCS check discards it. The testbench does not make such corruptions and counts them only.
 - Frames longer than 2047 bytes are not handled, because the length field has 11 bits.
 - The counters have no clear, ``cnt_cells_used`` lags a sent frame by three cycles, and the event counters lag by one cycle.
