@@ -492,7 +492,7 @@ What the model leaves out
 Header path in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The list below is what the descriptor-pipeline model needs to cover the header check, the frame cell table and the retry bound. The model was extended from its own brief, not checked against this list item by item, and :doc:`tunnel_model` gives what it holds and leaves out.
+The list below is what the descriptor-pipeline model needs to cover the header check, the frame cell table and the retry bound. The model's header path was written apart from this list and has not been compared with it item by item, and :doc:`tunnel_model` gives what it holds and leaves out.
 
 - A frame cell table, one entry per cell. The enqueue writes the frame's cell count at its first cell in the cycle of the enqueue. Entries never written are undefined, and any use of one is an error.
 - Per queue, a header state (none, fetching, ready, ready to drop) and a fetch count from 0 to FETCHES - 1. The RTL has FETCHES = 4. The model may use a smaller value if the state space needs it, as long as the value is stated, because the lists see only that the count ends.
