@@ -177,9 +177,9 @@ The feedback output of PLL UL is CLKOP, and it is never stepped. The display ali
 
 The left side has two CLKDIVF blocks, and nextpnr gives a CLKDIVF the index of the edge clock it divides. Both banks would otherwise take ECLK0, so the camera edge clock passes through the left ECLKBRIDGECS (both inputs on PLL LL CLKOP), which places it on bank 6 ECLK1 and frees CLKDIVF 1. The display receiver's clock lane feeds PLL UL alone, because nextpnr lets a pin that drives an IDDR71B drive nothing else. Word alignment therefore comes from the data lanes, where DE, HS and VS on lane 2 must form a legal raster (see :doc:`display_rx`), and not from the clock-lane pattern 1100011.
 
-Thirteen clocks and two resets use the primary network, which has 16 lines. The table gives the networks as nextpnr assigned them in the full-device runs of ``runs/pnr-04.md`` (run 11, the same on every seed). Each primary line is driven through a DCCA, 15 of the 56 that the device has.
+The edge clocks stay on their banks' ECLK lines. Every other clock and the two resets rst_pix and rst_eth use the primary network.
 
-.. list-table:: Clock networks in the routed design
+.. list-table:: Edge-clock networks
    :header-rows: 1
 
    * - Net
@@ -191,21 +191,135 @@ Thirteen clocks and two resets use the primary network, which has 16 lines. The 
    * - eclk_tx
      - bank 6 ECLK1
      - ECLKBRIDGECS and ECLKSYNCB from PLL LL CLKOP
-   * - clk_pix, clk_cam
-     - primary
-     - CLKDIVF of bank 7 and bank 6
-   * - clk_eth, clk_eth90, clk_q, clk_sram
-     - primary
-     - PLL UR CLKOP, CLKOS, CLKOS2, CLKOS3
-   * - clk_cam_phase
-     - primary
+
+Primary network
+~~~~~~~~~~~~~~~
+
+Thirteen clocks and two resets use the primary network, which has 16 lines, each driven through a DCCA (15 of the 56 that the device has). The DCCA output reaches the four quadrant lines, each quadrant line feeds its spines, and each spine feeds the taps of its tile rows. In every tile the line ends on an HPBX wire, from which local pips lead to the pins.
+
+Not every line reaches every pin. We searched the routing graph of nextpnr-ecp5 0.11.1 uphill from the pins of a small design (``tests/cases/globals/fabric.sv``) and found:
+
+- A flip-flop CLK and a block-RAM CLKA or CLKB are reached from all 16 lines.
+- A flip-flop LSR is reached directly from lines 4 to 8, 14 and 15 in the tile we searched, and from lines 0 to 3 through general routing in a neighbouring tile. Lines 9 to 13 do not reach it within eight pips, and routing a reset of that design on each of lines 9 to 13 failed.
+- Only lines 0 to 7 enter general routing, so a LUT input can be reached from them alone. rst_eth has such loads in the register bus, and in the full design no line of 8 to 15 reached all of its loads.
+
+nextpnr assigns the lines in its own global router, before router2 runs. It takes the DCCAs in the order of its cell table, which is neither the netlist order nor alphabetical and changes with the netlist. A net whose loads are all flip-flop CLK, distributed-RAM WCK or I/O register CLK pins gets the lowest free line. Any other net, including one that only clocks block RAM, is limited to lines 0 to 7, and once those are taken nextpnr passes over it without a message. router2 then leaves the net unrouted, the timing report treats the clock as ideal, and the configuration is written and packs. Nine clocks drive block RAM (clk_q, clk_eth, clk_pix, des0..2_pclk and rgmii0..2_rxc), so even with both resets off the primary network nextpnr alone cannot route them all, whatever the order. In the runs of ``runs/pnr-04.md`` four pure clocks came first and took lines 0 to 3, and seven nets were left without routing.
+
+We therefore plan and route every primary net in a pre-route script, ``scripts/globals.py``, which the pnr rule passes to nextpnr with ``--pre-route``:
+
+- The script first sets the order. It swaps the connections and sites of the DCCA cells so that nextpnr meets the nets with loads other than clock pins and block-RAM clocks first (the two resets, whose loads include LSRs and LUT inputs), then the block-RAM clocks, then the pure clocks. The netlist is unchanged, only the DCCA cell that drives each net.
+- It then repeats nextpnr's assignment on that order. The resets and the first six block-RAM clocks get lines 0 to 7 and the pure clocks get the next free lines. nextpnr finds each of these nets routed by the script on its own line and binds nothing more.
+- The block-RAM clocks that nextpnr would pass over take the lines left over. A line that fails to reach one of a net's loads is ripped up and the next free line is tried.
+- For each net the script binds the pips from the DCCA to the four quadrant lines, the spine and tap pips of every tile row with a load, and the local pips down to each pin, all at the locked strength, so that router2 leaves them alone.
+- Run again with ``--post-route``, the script walks every load of every DCCA net back to its HPBX wire and checks the tap and spine pips and the quadrant line up to the DCCA. The pnr rule fails on a load that is not reached, on a net that spans two lines, and on a report that lacks the plan or the check (``build/pnr/seedN/globals.txt``).
+
+The order of the DCCAs is read at run time, so the plan follows a changed netlist. The table gives the lines of a seed 1 run of the pnr rule. The placement does not depend on the plan, because the script runs after placement. "nextpnr" in the table means the line that nextpnr's rule gives on the script's order, and the script routes those nets too. Line 15 is free, so the plan has room for one more primary net. A further net with LUT loads would take one of lines 0 to 7 ahead of the block-RAM clocks, and the block-RAM clock it displaces would take line 15.
+
+.. list-table:: Clock networks in the routed design
+   :header-rows: 1
+
+   * - Line
+     - Net
+     - Driver
+     - Line chosen by
+     - Loads
+     - Loads other than clock pins
+   * - 0
+     - rst_eth
+     - ``reset_eth_global`` after the clk_eth ``reset_sync``
+     - nextpnr
+     - 4477
+     - slice and I/O register LSR, LUT inputs
+   * - 1
+     - rst_pix
+     - ``reset_pix_global`` after the clk_pix ``reset_sync``
+     - nextpnr
+     - 6342
+     - slice and I/O register LSR, LUT inputs
+   * - 2
+     - rgmii1_rxc
+     - its PCLK input pin
+     - nextpnr
+     - 1148
+     - block-RAM CLKA
+   * - 3
+     - rgmii2_rxc
+     - its PCLK input pin
+     - nextpnr
+     - 1148
+     - block-RAM CLKA
+   * - 4
+     - rgmii0_rxc
+     - its PCLK input pin
+     - nextpnr
+     - 1148
+     - block-RAM CLKA
+   * - 5
+     - des1_pclk
+     - its PCLK input pin
+     - nextpnr
+     - 2636
+     - block-RAM CLKA and CLKB
+   * - 6
+     - des0_pclk
+     - its PCLK input pin
+     - nextpnr
+     - 2636
+     - block-RAM CLKA and CLKB
+   * - 7
+     - des2_pclk
+     - its PCLK input pin
+     - nextpnr
+     - 2636
+     - block-RAM CLKA and CLKB
+   * - 8
+     - clk_sram
+     - PLL UR CLKOS3
+     - nextpnr
+     - 2
+     - none
+   * - 9
+     - clk_eth90
+     - PLL UR CLKOS
+     - nextpnr
+     - 3
+     - none
+   * - 10
+     - clk_cam_phase
      - PLL LL CLKOS
-   * - des0..2_pclk, rgmii0..2_rxc
-     - primary
-     - their PCLK input pins
-   * - rst_pix, rst_eth
-     - primary
-     - the DCCA instances ``reset_pix_global`` and ``reset_eth_global`` of the top
+     - nextpnr
+     - 122
+     - none
+   * - 11
+     - clk_cam
+     - CLKDIVF of bank 6
+     - nextpnr
+     - 269
+     - none
+   * - 12
+     - clk_q
+     - PLL UR CLKOS2
+     - script
+     - 5185
+     - block-RAM CLKA and CLKB
+   * - 13
+     - clk_eth
+     - PLL UR CLKOP
+     - script
+     - 6807
+     - block-RAM CLKB
+   * - 14
+     - clk_pix
+     - CLKDIVF of bank 7
+     - script
+     - 9321
+     - block-RAM CLKA and CLKB
+   * - 15
+     - free
+     -
+     -
+     -
+     -
 
 The display path runs in clk_pix from the receiver's gearing to the serializer pins, so its delay is a whole and constant number of clocks. The camera reference clocks the camera transmitters, so each camera crossing is mesochronous. The camera FIFO's read start is chosen from the measured phase of pclk_cam_n against clk_cam, away from the ambiguous window, so the delay is the same whole number of clk_cam cycles after every start.
 
@@ -251,7 +365,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
    * - rst_pix
      - board reset, PLL UL unlocked, SOFT_RESET bit 0
      - second clk_pix edge after the sources fall (``reset_sync``)
-     - primary line (DCCA)
+     - primary line (DCCA ``reset_pix_global``) of 0 to 7, see "Clock networks in the routed design"
    * - rst_cam
      - board reset, PLL LL unlocked, SOFT_RESET bit 2
      - second clk_cam edge
@@ -259,7 +373,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
    * - rst_eth
      - board reset, PLL UR unlocked, SOFT_RESET bit 9
      - second clk_eth edge
-     - primary line (DCCA)
+     - primary line (DCCA ``reset_eth_global``) of 0 to 7, see "Clock networks in the routed design"
    * - rst_q
      - board reset, PLL UR unlocked, SOFT_RESET bit 1
      - third clk_q edge, through kept copies (``reset_copy``)

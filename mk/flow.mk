@@ -62,13 +62,15 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha
 # Every seed writes its timing report, the post-route crossing report and a placement picture.
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py scripts/hold.py
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py scripts/hold.py scripts/globals.py
 	@mkdir -p $(@D)
 	CROSSINGS_TABLE=constraints/crossings.csv CROSSINGS_REPORT=$(@D)/crossings.txt PLACEMENT_CSV=$(@D)/placement.csv \
-	HOLD_REPORT=$(@D)/hold.txt \
+	HOLD_REPORT=$(@D)/hold.txt GLOBALS_REPORT=$(@D)/globals.txt \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
+	    --pre-route scripts/globals.py --post-route scripts/globals.py \
 	    --report $(@D)/report.json --post-route scripts/crossings.py \
 	    --textcfg $@.tmp --log $(@D)/nextpnr.log -q
+	python3 scripts/globals.py $(@D)/globals.txt
 	python3 scripts/hold.py $(@D)/hold.txt
 	mv $@.tmp $@
 

@@ -118,6 +118,9 @@ def main():
             pips = {}
             for wire, pip_map in net.wires:
                 pips[wire] = pip_map.pip
+            # A walk on a primary line stops at the tile's HPBX wire, which its tap drives without a
+            # pip, so nextpnr gives such a net its estimate (zero) and the sums cannot be compared.
+            on_primary = net.driver.cell is not None and str(net.driver.cell.type) == "DCCA"
             sinks = {}
             for user in net.users:
                 wire = ctx.getBelPinWire(user.cell.bel, user.port)
@@ -131,7 +134,7 @@ def main():
                 problem = None
                 if wire not in pips:
                     problem = "not found"
-                elif slowest != ctx.getNetinfoRouteDelay(net, user):
+                elif slowest != ctx.getNetinfoRouteDelay(net, user) and not on_primary:
                     problem = f"{slowest} ps walked, {ctx.getNetinfoRouteDelay(net, user)} ps from nextpnr"
                 sinks[(str(user.cell.name), str(user.port))] = (fastest, problem)
             route_cache[key] = sinks
