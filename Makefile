@@ -25,6 +25,7 @@ include mk/cmodel.mk
 include mk/model.mk
 include mk/crossings.mk
 include mk/floorplan.mk
+include mk/globals.mk
 include mk/faults.mk
 include mk/release.mk
 

@@ -77,15 +77,17 @@ REGION_ENFORCE_on  := 1
 REGION_ENFORCE_off := 0
 
 $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha constraints/crossings.csv scripts/crossings.py \
-		scripts/hold.py scripts/floorplan.py scripts/region_check.py $(BUILD)/stamps/floorplan.sha
+		scripts/hold.py scripts/globals.py scripts/floorplan.py scripts/region_check.py $(BUILD)/stamps/floorplan.sha
 	@mkdir -p $(@D)
 	CROSSINGS_TABLE=constraints/crossings.csv CROSSINGS_REPORT=$(@D)/crossings.txt PLACEMENT_CSV=$(@D)/placement.csv \
-	HOLD_REPORT=$(@D)/hold.txt REGION_REPORT=$(@D)/regions.txt REGION_PLACEMENT=$(@D)/regions.csv \
+	HOLD_REPORT=$(@D)/hold.txt GLOBALS_REPORT=$(@D)/globals.txt REGION_REPORT=$(@D)/regions.txt REGION_PLACEMENT=$(@D)/regions.csv \
 	REGION_ENFORCE=$(REGION_ENFORCE_$(FLOORPLAN)) \
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(LPF) --seed $* --placer static --router router2 \
 	    $(PNR_FLOORPLAN_$(FLOORPLAN)) --pre-route scripts/region_check.py \
+	    --pre-route scripts/globals.py --post-route scripts/globals.py \
 	    --report $(@D)/report.json --post-route scripts/crossings.py \
 	    --textcfg $@.tmp --log $(@D)/nextpnr.log -q
+	python3 scripts/globals.py $(@D)/globals.txt
 	python3 scripts/hold.py $(@D)/hold.txt
 	mv $@.tmp $@
 
