@@ -21,6 +21,7 @@ include mk/reasm.mk
 include mk/reasm_tb.mk
 include mk/frag.mk
 include mk/top.mk
+include mk/netlist.mk
 include mk/cmodel.mk
 include mk/model.mk
 include mk/crossings.mk

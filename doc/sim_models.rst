@@ -56,3 +56,44 @@ Not modelled
 - PLL: PHASELOADREG, PLLWAKESYNC, the TRIM and OUTDIVIDER settings, PLL_LOCK_MODE, jitter filtering. CLKFB is not followed, and the model takes the output named by FEEDBK_PATH as the feedback.
 - GSR in every primitive. DELAYF modes other than USER_DEFINED start at zero taps. CLKDIVF divides by 2.0, 3.5, 4.0 and 5.0 only.
 - SRAM: the model has no minimum and maximum of its own figures. tKQ and tOEV are taken as the latest valid times, tKQLZ and tOELZ as the earliest turn-on, tKQHZ and tOEHZ as the latest turn-off and tKQX as the earliest end of the word.
+
+Netlist simulation
+------------------
+
+``make top-netlist`` runs the top-level testbench on the flat netlist that Yosys writes for the short-raster top (:doc:`verification`, section "Netlist run"). Every cell type in that netlist must have exactly one model, and ``sim/netlist/cell_models.py`` checks this before the build. Verilator gets no library folder (``-y``), and its include folders hold no file named after a cell, so a cell without a model also stops the build as an unknown module. We use Yosys's own models wherever Verilator accepts them, and read them from the Yosys installation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Model
+     - Reason
+   * - LUT4, TRELLIS_FF, TRELLIS_DPR16X4
+     - ``ecp5/common_sim.vh`` of Yosys
+     - Yosys's model. The file is read directly rather than through ``cells_sim.v``, because ``cells_sim.v`` also declares DP16KD as an empty black box.
+   * - CCU2C
+     - ``ecp5/ccu2c_sim.vh`` of Yosys
+     - Yosys's model, read directly for the same reason
+   * - ``$_TBUF_``
+     - ``simcells.v`` of Yosys
+     - Synthesis leaves the tristate driver of spi_miso as a generic Yosys cell, which no ECP5 model covers
+   * - TRELLIS_IO
+     - ``sim/netlist/TRELLIS_IO.v``
+     - Synthesis maps every BB of the SRAM data pins to TRELLIS_IO. Yosys's model drives the pad when T floats, and the test for that (``T === 1'bz``) is rejected by Verilator on a pin that reaches the top level. Our copy of the behaviour leaves that test out, because every T comes from a flop. Verilator keeps the first declaration of a module, so this file is read before ``common_sim.vh``.
+   * - DP16KD
+     - ``sim/netlist/DP16KD.v``
+     - Yosys has only the black box
+   * - MULT18X18D
+     - ``sim/netlist/MULT18X18D.v``
+     - Yosys has only the black box
+   * - EHXPLLL, CLKDIVF, DCCA, DELAYF, DELAYG, ECLKBRIDGECS, ECLKSYNCB, IDDR71B, IDDRX1F, ODDR71B, ODDRX1F
+     - ``sim/ecp5/``
+     - Yosys has only black boxes. These are the models of the RTL simulation, so the two runs share their assumptions.
+
+The netlist models cover the configurations that ``synth_ecp5`` writes for this design, and stop the simulation with an error on any other.
+
+- DP16KD has unregistered outputs (NOREG) that start at zero. The widths are 36 bits (port A writes, port B reads, as a pseudo dual-port RAM), 18, 9 and 2 bits, with port B only reading. At 18 and 36 bits the low address bits are the byte enables. A write to one port and a read of the same word on the other port at the same edge return the old word, and a read during a write on the same port follows WRITEMODE. A synchronous reset clears the output and blocks the port's write, as the Yosys memory mapping assumes. Every RST pin is tied low in the current netlist, so the reset is not exercised. Ports of different organisation (1 to 4 bits against 9 to 36 bits) and initial contents at 1 to 4 bits are not modelled. ``make netlist-bram`` synthesizes four memories of these shapes (``tests/cases/netlist/bram_cases.sv``), runs the RTL and the netlist side by side on random writes and reads with frequent address collisions, and fails on any difference and when the hub uses a DP16KD width that the four memories do not.
+- MULT18X18D is the unregistered signed or unsigned 18 by 18 multiplier. Its input, pipeline and output registers are not modelled.
+- TRELLIS_FF starts at its set or reset value, as after GSR. The netlist keeps none of the RTL's initial blocks, and those in ``rtl/lib`` only put flops into their reset state, so both runs start such flops alike. Verilator starts every other variable of the RTL at zero (no ``+verilator+rand+reset`` is given), and every flop without a reset is mapped with a reset value of zero.
+
+The collision of a write and a read on different ports of a DP16KD, and the 36-bit layout of the memory rows, are assumptions of the model that we could not check against vendor documentation.

@@ -417,6 +417,27 @@ Targets
    * - top-coverage
      - line coverage build, runs the smoke scenarios, merges and annotates into ``build/top/coverage`` and prints the figure for the files under ``rtl/``
 
+Netlist run
+-----------
+
+``make top-netlist`` runs the testbench on the synthesized hub instead of the RTL. Yosys reads the short-raster copy of ``hub_top.sv`` with ``read_slang`` and ``synth_ecp5 -nowidelut``, as the synth target does, and writes the flat netlist with ``write_verilog`` to ``build/netlist/hub_top.v``. The testbench is then built with ``+define+NETLIST`` against that netlist and the cell models of :doc:`sim_models` (section "Netlist simulation"). Before the build every cell type of the netlist is matched to exactly one model, and the DP16KD model is compared with the RTL of the hub's memory shapes (``tests/cases/netlist``) on random traffic with frequent address collisions.
+
+Two scenarios run on the netlist, and the target fails unless both pass with every check:
+
+- R12, the plainest full run, with frames in both directions on all three links and every display and camera word checked
+- reset_clk_cam, a reset of clk_cam alone
+
+A flat netlist keeps no hierarchy, so the testbench reads no signal inside a unit with ``NETLIST`` defined. The clocks that it takes from ``hub_top`` (clk_pix, clk_cam, clk_eth, clk_eth90, clk_q) are wires of the top module and keep their names. The SRAM board model needs the hub's data drivers and their enable, which are flops of the top module and are read under their escaped netlist names (``sim/netlist/include/sram_taps.svh``). Two parts of the testbench are left out:
+
+- header_corruption cannot run on the netlist, because it finds the header fetch through signals of the queue manager's read side. With ``NETLIST`` defined it fails its header_corruption check at once.
+- The ``+debug_upacct`` monitor reads the fragmenter and the reassembler and is not built.
+
+Every other scenario uses only pins, registers and the top-level clocks, so it could run on the netlist too. Only the two above are in the target, because of the time that the run takes. stalls, R3 and reset_clk_eth were each run once on the netlist outside the target and passed. header_corruption was run once to show that it fails there.
+
+On the shared machine (a load average of 30 to 60 on 15 cores) the synthesis took 7.5 minutes and the Verilator build of the netlist testbench 27 to 34 minutes, most of it spent compiling the generated C++. In two runs R12 took 447 and 535 s and reset_clk_cam 423 and 529 s, against 180 s and 155 s for the RTL build. Each netlist run printed exactly the check and register lines of its RTL run, every figure included. The target takes about 50 minutes from a clean build directory, so it is not part of ``make test``. It is meant for the release run, which does not call it yet.
+
+Verilator has two states only, so the netlist run cannot show an X. The netlist's flops start at their set or reset value, and the RTL simulation starts at the same values through the initial blocks of ``rtl/lib`` and Verilator's zero start. A flop whose start differs between the two would show only as a mismatch of values, not as an X. The four-state reset check is ``top-fourstate``, on the RTL.
+
 Not checked yet
 ---------------
 

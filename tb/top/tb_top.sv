@@ -123,11 +123,16 @@ module tb_top;
     always @(sram_adv_ld) far_adv_ld <= #(COMMAND_PATH) sram_adv_ld;
     always @(sram_oe_n)   far_oe_n   <= #(COMMAND_PATH) sram_oe_n;
 
+`ifndef NETLIST
     assign hub_drives = dut.g_sram_dq[0].dq_tristate == 1'b0;
 
     for (genvar index = 0; index < 36; index++) begin : g_hub_word
         assign hub_word[index] = dut.g_sram_dq[index].dq_out;
     end
+`else
+    // the flat netlist keeps the same flops under escaped names
+`include "sram_taps.svh"
+`endif
 
     always @(hub_drives)     far_hub_drives   <= #(TRISTATE_PATH) hub_drives;
     always @(hub_word)       far_hub_word     <= #(DATA_PATH) hub_word;
@@ -625,11 +630,15 @@ module tb_top;
 
     task automatic corrupt_header_event();
         `WAIT_UNTIL(traffic_start + corrupt_header_us * 1.0e6);
+`ifndef NETLIST
         do @(posedge dut.clk_q); while (!dut.queue.u_read.do_fetch);
         corrupt_header_queue = int'(dut.queue.u_read.fetch_queue);
         sram.corrupt_read(dut.queue.u_read.sram_addr, corrupt_header_mask);
         $display("%.3f us: header of queue %0d at SRAM word 0x%05x to be corrupted", $realtime * 1.0e-6,
                  corrupt_header_queue, dut.queue.u_read.sram_addr);
+`else
+        check("header_corruption", 1'b0, "the header fetch is found inside the queue manager, which a netlist does not have");
+`endif
     endtask
 
     // After the drain every cell must be free, and only the link of the corrupted header may
@@ -858,6 +867,7 @@ module tb_top;
     end
 
     // DEBUG MONITOR, +debug_upacct
+`ifndef NETLIST
     for (genvar link = 0; link < 3; link++) begin : g_debug
         bit on;
         bit restart_was;
@@ -896,5 +906,6 @@ module tb_top;
                     dut.g_link[link].reassemble.frag_sof, dut.g_link[link].reassemble.frag_eof);
         end
     end
+`endif
 
 endmodule
