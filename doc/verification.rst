@@ -605,7 +605,7 @@ A flat netlist keeps no hierarchy, so the testbench reads no signal inside a uni
 
 Every other scenario uses only pins, registers and the top-level clocks, so it could run on the netlist too. Only the two above are in the target, because of the time that the run takes. stalls, R3 and reset_clk_eth were each run once on the netlist outside the target and passed. header_corruption was run once to show that it fails there.
 
-On the shared machine (a load average of 30 to 60 on 15 cores) the synthesis took 7.5 minutes and the Verilator build of the netlist testbench 27 to 34 minutes, most of it spent compiling the generated C++. In two runs R12 took 447 and 535 s and reset_clk_cam 423 and 529 s, against 180 s and 155 s for the RTL build. Each netlist run printed exactly the check and register lines of its RTL run, every figure included. The target takes about 50 minutes from a clean build directory, so it is not part of ``make test``. It is meant for the release run, which does not call it yet.
+On this machine, with a load average of 30 to 60 on its 15 cores, the synthesis took 7.5 minutes and the Verilator build of the netlist testbench 27 to 34 minutes, most of it spent compiling the generated C++. In two runs R12 took 447 and 535 s and reset_clk_cam 423 and 529 s, against 180 s and 155 s for the RTL build. Each netlist run printed exactly the check and register lines of its RTL run, every figure included. The target takes about 50 minutes from a clean build directory, so it is not part of ``make test``. The release run (``make release``) calls it.
 
 Verilator has two states only, so the netlist run cannot show an X. The netlist's flops start at their set or reset value, and the RTL simulation starts at the same values through the initial blocks of ``rtl/lib`` and Verilator's zero start. A flop whose start differs between the two would show only as a mismatch of values, not as an X. The four-state reset check is ``top-fourstate``, on the RTL.
 
