@@ -140,7 +140,7 @@ A restart is any reset of either side, and power-up counts as one. The FIFO guar
 - From the moment ``wr_rst`` is asserted, and from power-up, ``wr_in_reset`` is high, ``wr_ready`` low and ``wr_free`` zero until the handshake has ended. They change between clock edges only when ``wr_rst`` is asserted.
 - A reset of the read side alone closes the write port 3 or 4 ``wr_clk`` edges after ``rd_rst`` is asserted. Words written and commits made before it closes are lost with every stored word.
 - ``wr_in_reset`` falls at the same edge at which ``wr_ready`` rises, and a word offered in that first cycle is stored.
-- A restart keeps ``wr_in_reset`` high and ``wr_ready`` low for at least five ``wr_clk`` cycles, the shortest handshake of ``cdc_restart``. The queue manager's registered read side needs three, because it takes ``pf_in_reset`` and ``pf_ready`` through a flop before it stops a transfer.
+- A restart keeps ``wr_in_reset`` high and ``wr_ready`` low for at least five ``wr_clk`` cycles, the shortest handshake of ``cdc_restart``. The queue manager's registered read side needs three, because it takes ``pf_in_reset`` and ``pf_ready`` through a flop before it stops a transfer. The fragmenter's write slice takes ``pf_ready`` from a flop of the FIFO's ``wr_free``, so ``pf_ready`` falls and rises one ``wr_clk`` edge after ``wr_in_reset`` does and is still low for at least five cycles.
 
 On its read side:
 

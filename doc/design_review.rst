@@ -157,3 +157,13 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - moderate
      - R7 corrupts the EOF of a bulk frame while express runs at load.
      - Top-level R7: the probe retires the frame within 160 us, express keeps flowing and later bulk frames are delivered; planted selftest ``planted_no_probe``.
+   * - R30
+     - Found in the review of the registered unit boundaries. The fragmenter's write slice gives ``pf_ready`` and ``pf_free`` from flops of the prefetch FIFO's free count, so ``pf_ready`` is still high in the first clk_q cycle of a restart and still low in the first cycle after it. The queue manager's documents required ``pf_ready`` to be low only while ``pf_in_reset`` is high and said that a restart loses no frame in transfer. A commit offered in that first cycle is taken into the slice, dropped by the closed FIFO and dequeued, so its frame is lost where it used to be refused and sent again. Neither unit bench modelled the other side's new timing. One more edge of lag would let a commit be accepted in the cycle after the read side stops the transfer. The frame would then be dequeued while its queue holds, and the queue would start again with the dequeued frame's kept header over the next frame's cells.
+     - minor
+     - RTL kept. Such a restart comes only from a clk_pix reset, which flushes every link and drops the frames already committed in the FIFO. :doc:`queue_manager` ("Reading frames"), :doc:`fragmenter` and :doc:`crossings_lib` state the lag, why the stop and dequeue rules still hold, and the space check's margin (four words held back, two needed).
+     - Port testbench ``tb/frag/tb_prefetch_port.sv`` (``tb/frag/prefetch_port.sh``, three cases in ``tests/cases/frag/prefetch_port``): ``frag_prefetch`` against a model of the queue manager's read side, with 1,033 clk_pix and clk_q restarts. A ``pf_ready`` one edge later, a ``pf_free`` not held at zero in a restart and a ``pf_free`` without its margin each fail. In the last run 5 commits met the first cycle of a restart and none of those frames arrived.
+   * - R31
+     - Found in the review of the interface, clock and latency changes. Documents no longer matched the design: the budget counted 12 primary clocks where the routed design has 13 clocks and 2 resets on the primary lines, the rxc_n reset copies did not name the MAC transmitter's received-PAUSE flops, the floorplan's member list named ``pause_rx_cross``, which left with the PAUSE timer's move into rxc_n, the register bus still ORed the host flush into ``flush_cause`` where it now has a port of its own, and the register read window gave the camera ports' 16 ns margin from a measurement alone.
+     - minor
+     - :doc:`spec`, :doc:`floorplan` and :doc:`register_bus` corrected. The camera round trip is now derived as 8 clk_eth and 7 pclk_cam_n periods, 232.4 ns, and 234.0 ns with pclk_cam_n 1% slow. ``scripts/floorplan.py`` still lists ``pause_rx_cross``, which matches no cell, and is left to its owner.
+     - Documents only. The derived round trip equals the longest one that ``regs-test`` measures (232 ns).

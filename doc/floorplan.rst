@@ -64,9 +64,10 @@ of the table in ``scripts/floorplan.py`` that starts its name.
 =========  =================================================================================
 Side       Instances of link n
 =========  =================================================================================
-MAC        ``g_link[n].receiver``, ``g_link[n].transmitter``, ``g_link[n].reassemble``,
-           ``g_link[n].supervisor``, ``g_link[n].pause_rx_cross``, ``g_link[n].reset_rxc``,
-           ``g_link[n].rxc_divider`` and every block of ``g_link_registers[n]`` but the pcam one
+MAC        ``g_link[n].receiver``, ``g_link[n].transmitter`` (with its received-PAUSE flops
+           in rxc_n), ``g_link[n].reassemble``, ``g_link[n].supervisor``,
+           ``g_link[n].reset_rxc``, ``g_link[n].rxc_divider`` and every block of
+           ``g_link_registers[n]`` but the pcam one
 link       ``g_link[n].fragmenter``, ``g_link[n].separate``, ``g_link[n].capture``,
            ``g_link_registers[n].pcam_registers`` and the rest of ``g_link[n]`` (crossings,
            pcam reset and divider)

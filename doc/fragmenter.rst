@@ -139,7 +139,7 @@ A message takes one cycle more than a flush because its ledger entry is read fro
 Prefetch and bytes
 ------------------
 
-Each class has a ``cdc_frame_fifo`` of 1024 words of 36 bits, which maps to two DP16KD. The queue manager's word, commit and valid enter a register slice in clk_q, and the slice writes the FIFO on the next edge if ``pf_ready`` was high when the word was offered. The FIFO's free count is itself a cycle old, so ``pf_ready`` asks for three free words, which keeps every word it accepts. ``pf_free`` is the count less four. The queue manager starts a frame only when ``pf_free`` covers it (:doc:`queue_manager`), and with the four words held back ``pf_ready`` stays high through every frame that it starts, so ``pf_ready`` is still low only while ``pf_in_reset`` is high for that writer. A word in the slice when a restart closes the FIFO is dropped with the rest of the FIFO.
+Each class has a ``cdc_frame_fifo`` of 1024 words of 36 bits, which maps to two DP16KD. The queue manager's word, commit and valid enter a register slice in clk_q, and the slice writes the FIFO on the next edge if ``pf_ready`` was high when the word was offered. The FIFO's free count is itself a cycle old, so ``pf_ready`` asks for three free words, which keeps every word it accepts. ``pf_free`` is the count less four. The queue manager starts a frame only when ``pf_free`` covers it (:doc:`queue_manager`), and with the four words held back ``pf_ready`` stays high through every frame that it starts. The two flops follow a restart one clk_q edge after ``pf_in_reset``, so ``pf_ready`` is still high in the first cycle of a restart and still low in the first cycle after it. A word offered in that first cycle, and a word in the slice when a restart closes the FIFO, is dropped with the rest of the FIFO. :doc:`queue_manager` ("Reading frames") gives what this means for the queue manager's stop and dequeue.
 
 The reader takes the descriptor into a register (length, and the frame's credits ceil(length / 64)). Two cycles later it holds the frame's gap words, 2 + ceil(length / 3). The division splits the length into 64a + b, so that (length + 2) / 3 = 21a + (a + b + 2) / 3, and splits the small quotient once more into fours. A pulled data word waits one cycle in a stage register and then enters a 16-byte circular buffer, which keeps the FIFO's read handshake out of the buffer's write enables. The reader pulls whenever the buffer and the stage hold 12 bytes or fewer. All four bytes of a word are written, also past the end of the frame, because four slots are free at every write. A payload word takes three bytes from the buffer, and the last word of a fragment takes one to three and is padded with zero. ``rd_release`` is held high, so space returns as soon as a word is read, because a frame is never read twice. The SRAM parity bits 35:32 of each word are not used here, because the queue manager checks them on its read.
 
@@ -541,14 +541,37 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - basic_small
      - merged word differs at cycle 631 (RUN)
 
+The prefetch port has a testbench of its own, ``tb/frag/tb_prefetch_port.sv``, run with ``tb/frag/prefetch_port.sh`` from the top of the repository (Verilator). It drives one ``frag_prefetch`` from a model of the queue manager's read side as :doc:`queue_manager` describes it: the three port inputs into flops, the space check from the copy of ``pf_free``, the stop two cycles after a restart or a refused word, the dequeue two cycles after an accepted commit, and a stopped frame sent again after seven cycles. A reader takes up to three bytes a cycle like the merger and stalls at random, now and then for long enough to fill the FIFO. It checks that:
+
+- ``pf_ready`` and ``pf_free`` are zero from the second cycle of every restart that is not a clk_q reset, and ``pf_ready`` is low while rst_q is asserted,
+- every restart keeps ``pf_in_reset`` high for at least five cycles,
+- no word is refused while ``pf_in_reset`` is low, which is the queue manager's first rule,
+- every frame read is whole, has the length it was sent with and comes after the previous one, a frame goes missing only if a restart began after its commit was offered, and after the last restart every dequeued frame arrives.
+
+Each case fails when it does not reach its counts of restarts, words and commits offered in the first cycle of a restart, stopped transfers and frames started with ``pf_free`` within 16 words of the frame.
+
+.. list-table:: Port testbench cases (tests/cases/frag/prefetch_port)
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - restarts
+     - 400,000 clk_q cycles, a clk_pix reset every 300 to 900 cycles with the writer busy, so that words and commits meet the first cycle of a restart
+   * - fill
+     - 400,000 cycles, a clk_pix reset every 10,000 to 30,000 cycles, long reader stalls, so that frames start with the FIFO nearly full
+   * - q_resets
+     - 200,000 cycles, clk_pix resets and, one in four, clk_q resets
+
+The script also plants the faults of ``tests/cases/frag/prefetch_port/mutants.txt`` in copies of ``frag_prefetch.sv`` and fails unless the named case fails on each. A ``pf_ready`` one more edge late fails ``restarts`` (``pf_ready`` high in the second cycle, and frames lost with no restart after their commit, because a commit accepted there is dequeued), a ``pf_free`` that is not held at zero fails ``restarts``, a ``pf_free`` four above the free count and one without the margin of four both fail ``fill`` (words refused outside a restart and frames read torn), and a ``pf_ready`` set by rst_q, a wrong length and a reader that never pulls fail their cases. The restart length and the drain checks were seen to fail on inputs of the testbench (``+restart_cycles=100`` and ``+drain_cycles=0`` on ``restarts``). A margin of two, tried by hand, passes the cases, as the derivation in :doc:`queue_manager` ("Reading frames") gives. A ``pf_ready`` threshold of one free word is not caught here, because that derivation leaves at least five free words through every admitted frame. It is caught by ``window_full`` above.
+
 Not covered:
 
 - Back-to-back ``rx_msg`` words are only tested as a repeated credit message (messages_twice, mixed_short_frames). Retired numbers outside the ledger window are handled in the RTL but never occur in the runs.
 - The 226 ms wrap of the probe age is not exercised.
-- The prefetch FIFOs are never filled, and the writer never stalls on ``pf_free``.
+- In this testbench the prefetch FIFOs are never filled, and the writer never stalls on ``pf_free``. The port testbench above fills them.
 - The real separator's behaviour while the link is DOWN is its own. The testbench's stands in for the model's.
 - Only Verilator runs the testbench. Icarus only elaborates the RTL.
 - ``flush_request`` is tied low in the testbench. It joins the flush causes behind its own flop, as ``flush_cause`` does.
-- The writer of the testbench follows ``pf_ready`` alone, so the rule that ``pf_ready`` stays high through a frame that ``pf_free`` admitted is argued above and not checked here. The top-level runs use the queue manager itself.
+- The writer of the testbench follows ``pf_ready`` alone. The rule that ``pf_ready`` stays high through a frame that ``pf_free`` admitted is checked by the port testbench above against a model of the queue manager, and the top-level runs use the queue manager itself.
 - ``up_valid`` is always high in the harness, so the gate is tested on the epoch tag and not on gaps between states.
 - The frames lost at a flush are compared with the model and tested in three directed cases. A count after a module reset, or after a hub reset in RESYNC, is not exercised.

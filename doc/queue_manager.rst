@@ -250,8 +250,16 @@ The frame is dequeued two cycles after its last word has been accepted with ``pf
 
 The prefetch FIFO's ``pf_ready``, ``pf_free`` and ``pf_in_reset`` enter flops before any logic (see "Unit boundary"). Paths from them into the chain reads and the lists limited clk_q in the full device (run record of full-device runs 3 to 8, run 8). The stop, the room check and the dequeue work from the copies, and this relies on two rules.
 
-- Because of the space check, ``pf_ready`` must be low only while ``pf_in_reset`` is high. The stop comes two cycles after the first refused word, and the words offered in those cycles are refused too, so no later word of the frame can follow the refused one into the FIFO.
+- Because of the space check, ``pf_ready`` must be low only around a restart (see below), never in a transfer that the space check admitted. The stop comes two cycles after the first refused word, and the words offered in those cycles are refused too, so no later word of the frame can follow the refused one into the FIFO.
 - A restart must keep ``pf_in_reset`` high, and ``pf_ready`` low, for at least three cycles. cdc_frame_fifo keeps its write port closed until the restart handshake has ended (:doc:`crossings_lib`, section "Obligations at a restart"), and ``cdc_restart`` holds it for four settle cycles after the last handshake activity, so a restart lasts at least five cycles. With three cycles no stop can fall between the acceptance of a last word and its dequeue, and every word offered before a stop takes effect is refused.
+
+The fragmenter's write slice (:doc:`fragmenter`, "Prefetch and bytes") gives ``pf_ready`` and ``pf_free`` from flops loaded from the FIFO's own free count, so both follow a restart one clk_q edge after ``pf_in_reset`` does. After a clk_pix reset ``pf_in_reset`` is high with ``pf_ready`` still high in the first cycle of the restart, and ``pf_ready`` is low with ``pf_in_reset`` already low in the first cycle after it. The port testbench of :doc:`fragmenter` checks that ``pf_ready`` and ``pf_free`` are zero from the second cycle of every restart, which is all that the stop and the dequeue can take. The rules above still hold, for these reasons:
+
+- A word offered in the first cycle of a restart is taken into the slice and dropped, because the FIFO is closed when the slice writes it. The read side takes it as accepted. If it is a middle word, the copy of ``pf_in_reset`` stops the transfer two cycles later as usual. If it carries ``pf_commit``, the frame is dequeued and lost with the frames that the restart drops from the FIFO, exactly as a frame committed one cycle earlier. Before the slice such a commit was refused and the frame was sent again.
+- In the first cycle after the restart no word is offered. ``pf_free`` is still zero in that cycle, so the space check cannot start a frame before the FIFO shows free words, and the first word of a transfer follows its start by several cycles.
+- A prefetch FIFO restart with the queue manager running comes only from a clk_pix reset, which flushes every link, so the frames it drops are lost with the flush in any case.
+
+The space check keeps ``pf_ready`` high through every transfer it admits, with the slice's figures as follows. The check in cycle c reads the copy of ``pf_free`` of cycle c - 2, which is the FIFO's ``wr_free`` of cycle c - 3 less four. ``wr_free`` counts every write made before its own cycle, and a word is written one cycle after it is offered. No word of the queue is on its way at the check, because the previous frame of the queue was dequeued two cycles after its last word and its successor's header is fetched after that. A frame of N words, the descriptor included, therefore starts only with ``wr_free`` at least N + 4. When word j is offered in cycle o, ``pf_ready`` is high if ``wr_free`` of cycle o - 1 is at least three. At most j - 1 words of the frame are written by then, so that ``wr_free`` is at least N + 4 - (j - 1), five or more. The margin of four leaves two words in hand, and a margin of two would be the least. The port testbench of :doc:`fragmenter` passes with a margin of two and fails with none.
 
 The room check is also held off in the cycle after the copy shows ``pf_in_reset`` or a refused word.
 
@@ -472,7 +480,7 @@ The first version of the pipeline wrote the NPT in the cycle of the decision, an
 Decisions made to write the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The frame is dequeued at commit, not at the start of the transfer, so a prefetch FIFO restart loses nothing. This is why the next-head register must be kept valid for the whole transfer, and why the snoop exists.
+- The frame is dequeued at commit, not at the start of the transfer, so a prefetch FIFO restart does not lose the frame in transfer (apart from a commit offered in the first cycle of the restart, see "Reading frames"). This is why the next-head register must be kept valid for the whole transfer, and why the snoop exists.
 - The NPT read has two cycles of latency with the output register, and the write is registered, both for timing at 111 MHz.
 - One cell is kept in the free list, and the free list starts as cell 0 with a fresh counter for the rest, so reset needs no table sweep.
 - Free requests go through a queue and wait for a free write port, so the write side never waits for the NPT.

@@ -60,7 +60,7 @@ Each ``cdc_bus`` holds an accepted word for one source cycle before it launches 
      - 264 ns
      - 16 ns
 
-The margin is that of normal operation, 248 ns less the first column. The pclk_cam_n ports leave two clk_eth cycles. On the first access after a far reset they can take 16 ns more than the window, and the bench's resets case sees such reads answer BUSY at some of its steps. A host must treat BUSY on the first read of a camera port after its reset as a normal answer and read again, and the bench checks that the second read answers OK with the right data.
+The margin is that of normal operation, 248 ns less the first column. The pclk_cam_n ports leave two clk_eth cycles. The measured 232 ns is also the worst phase. Counted through ``reg_port_master``, ``cdc_bus`` and ``reg_port_slave``, the request leaves the master's input flop as ``src_req`` on the fourth clk_eth edge, the far side's first synchronizer edge follows within one pclk_cam_n period, the response's ``src_req`` leaves six pclk_cam_n edges later, and done is set on the third clk_eth edge after the near side's first synchronizer edge, which follows within one clk_eth period. That is at most 8 clk_eth and 7 pclk_cam_n periods, 232.4 ns at 41.58 MHz. A synchronizer that resolves late counts as the edge that missed, so hardware adds nothing to this figure. A pclk_cam_n 1% slow, as a deserializer out of lock can give, makes it 234.0 ns, which still leaves 14 ns. On the first access after a far reset the camera ports can take 16 ns more than the window, and the bench's resets case sees such reads answer BUSY at some of its steps. A host must treat BUSY on the first read of a camera port after its reset as a normal answer and read again, and the bench checks that the second read answers OK with the right data.
 
 Address routing
 ---------------
@@ -221,7 +221,7 @@ The units count on their own and have no clear input, so a block clears a counte
 
 ``reg_block_eth`` also takes its local bus and the supervisor's answer into flops before its decode and registers its answer, so its own registers answer three cycles after eth_reg_valid and its counters see a write one cycle after it. The supervisor keeps its own counters with a clear and drives zero for offsets that are not its own, so its registered answer is ORed into the read select.
 
-0x37 (cycles blocked on credits) reads zero with status OK, because the fragmenter has no such count. The fragmenter has an output ``link_credits`` for LINK_STATE. Frames abandoned by flush (0x33) is the sum of the fragmenter's two class counts, which ``hub_top`` passes to the block apart. The block holds the two counts of the selected link like any other source and adds them after the flops. LINK_CONTROL bit 0 gives one clk_pix pulse that is ORed into the fragmenter's ``flush_cause``.
+0x37 (cycles blocked on credits) reads zero with status OK, because the fragmenter has no such count. The fragmenter has an output ``link_credits`` for LINK_STATE. Frames abandoned by flush (0x33) is the sum of the fragmenter's two class counts, which ``hub_top`` passes to the block apart. The block holds the two counts of the selected link like any other source and adds them after the flops. LINK_CONTROL bit 0 gives one clk_pix pulse from a flop of the block, which goes to the fragmenter's own ``flush_request`` port and joins the flush causes behind the fragmenter's input flop (:doc:`fragmenter`).
 
 The flush and parity interrupt events are found from the count's bit 0 after a flop of their own, and leave the block from a flop, two cycles after the count changes.
 

@@ -267,7 +267,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
    * - rst_rxc_n
      - board reset, rxc_n stopped (supervisor), SOFT_RESET bit 3+n
      - third rxc_n edge, through kept copies
-     - one copy for the MAC receiver, one for its register block
+     - one copy for the MAC receiver and the received-PAUSE flops of the MAC transmitter, one for its register block
    * - rst_pcam_n
      - board reset, pclk_cam_n stopped (supervisor), SOFT_RESET bit 6+n
      - second pclk_cam_n edge
@@ -382,7 +382,7 @@ Pause headroom. From the decision to the partner stopping there can be one of ou
 
 Video delay. The display path is 4 clk_pix of gearing, 40 of delay line, 2 in the merger and 2 in the output registers, 48 clk_pix in all, 16 under the specification's limit of 64. The camera path was budgeted at 2 clk_cam of capture, 2 in the separator, 8 in the FIFO and 4 of gearing, 16 clk_cam. The built path measures 12 or 13 clk_cam by phase bin (see :doc:`camera_path`), inside the specification's limit of 64.
 
-Resources. 51,800 LUTs and 109 EBRs are budgeted, 62% and 52% of the device. Pins are counted in :doc:`pins`. Clocks: 12 primary clocks of 16, 3 PLLs of 4, 2 ECLKSYNCBs and both CLKDIVFs of the left side.
+Resources. 51,800 LUTs and 109 EBRs are budgeted, 62% and 52% of the device. Pins are counted in :doc:`pins`. Clocks: 13 primary clocks and 2 resets on 15 of the 16 primary lines (see "Clock networks in the routed design" above), 3 PLLs of 4, 2 ECLKSYNCBs and both CLKDIVFs of the left side.
 
 Out-of-context timing targets are a third faster than each clock: clk_q 111 MHz, clk_eth and rxc 167 MHz, clk_pix 99 MHz, camera domains 56 MHz.
 
