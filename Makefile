@@ -38,7 +38,7 @@ all: test
 test: tools-check lint unit-test pins-check pins-test crossings-test cmodel-test top-smoke synth pack io-cells faults
 	@echo "make test: all stages passed"
 
-UNIT_TESTS := lib-test prims-test mac-test mac-tx-test qm-test disp-test cam-test regs-test sup-test sep-test reasm-test frag-test
+UNIT_TESTS := lib-test prims-test mac-test mac-tx-test qm-test disp-test cam-test regs-test sup-test sep-test reasm-test frag-test frag-port-test
 
 # the unit benches are independent, so they run four at a time
 unit-test:

@@ -117,3 +117,8 @@ frag-seeds-report:
 	done; \
 	echo "$$met of $(words $(FRAG_SEEDS)) seeds meet clk_pix $(FRAG_PIX_MHZ) MHz and clk_q $(FRAG_Q_MHZ) MHz"; \
 	test $$met -ge 2
+
+# PREFETCH PORT AGAINST A MODEL OF THE QUEUE MANAGER'S READ SIDE
+.PHONY: frag-port-test
+frag-port-test:
+	sh tb/frag/prefetch_port.sh $(BUILD)/frag/prefetch_port

@@ -2,7 +2,7 @@
 # Every result of the release record, from committed files, in one build folder. make test goes
 # first because it builds the synthesized netlist and the smoke binary that the others share.
 RELEASE_DIR   := $(BUILD)/release
-RELEASE_STEPS := full top-long top-coverage top-fourstate top-netlist model
+RELEASE_STEPS := full top-long top-coverage top-fourstate top-netlist model flow-checks
 
 .PHONY: release
 
@@ -19,3 +19,7 @@ release-%:
 	start=$$(date +%s); status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $* > $(RELEASE_DIR)/$*.log 2>&1 || status=$$?; \
 	echo "$$status $$(( $$(date +%s) - start ))" > $(RELEASE_DIR)/$*.rc
+
+# the floorplan and global-routing checks place small designs, about fifteen minutes together
+.PHONY: flow-checks
+flow-checks: floorplan-test globals-test

@@ -11,6 +11,7 @@ QUOTED = {
     "top-fourstate": r"^(PASS|FAIL) |^\d+ passed, \d+ failed",
     "top-netlist": r"^(PASS|FAIL) |^\d+ passed, \d+ failed",
     "model": r"states, .* rules fired|^bug |^FAIL",
+    "flow-checks": r"^floorplan-test|^globals-test|FAIL",
 }
 
 
