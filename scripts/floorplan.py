@@ -20,7 +20,7 @@ REGIONS = [
 # first path that matches decides, so the catch-all paths of a link come last.
 LINK_UNITS = {
     "mac": ["g_link[{n}].receiver.", "g_link[{n}].transmitter.", "g_link[{n}].reassemble.",
-            "g_link[{n}].supervisor.", "g_link[{n}].pause_rx_cross.", "g_link[{n}].reset_rxc.",
+            "g_link[{n}].supervisor.", "g_link[{n}].reset_rxc.",
             "g_link[{n}].rxc_divider.", "g_link_registers[{n}]."],
     "link": ["g_link[{n}].fragmenter.", "g_link[{n}].separate.", "g_link[{n}].capture.",
              "g_link_registers[{n}].pcam_registers."],
