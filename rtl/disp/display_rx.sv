@@ -111,9 +111,16 @@ module display_rx #(
     // LINE START LOOKAHEAD
     // start_history[k] holds the line start flag of the word k + 1 older than
     // the one in lane_words, which is the newest word the lookahead covers.
-    logic [LOOKAHEAD-2:0] start_history;
-    logic [LOOKAHEAD:1]   ahead;
-    logic [5:0]           distance;
+    // The nearest start is found within groups of eight words first and then among the
+    // groups, because one priority chain over the whole lookahead limited clk_pix.
+    localparam int GROUPS = (LOOKAHEAD + 7) / 8;
+
+    logic [LOOKAHEAD-2:0]   start_history;
+    logic [LOOKAHEAD:1]     ahead;
+    logic [8*GROUPS:1]      ahead_padded;
+    logic [GROUPS-1:0]      group_found;
+    logic [GROUPS-1:0][5:0] group_distance;
+    logic [5:0]             distance;
 
     always_ff @(posedge clk_pix or posedge rst) begin
         if (rst) start_history <= '0;
@@ -125,9 +132,21 @@ module display_rx #(
         for (int k = 1; k < LOOKAHEAD; k++)
             ahead[k] = start_history[LOOKAHEAD - 1 - k];
 
+        ahead_padded = (8 * GROUPS)'(ahead);
+        for (int g = 0; g < GROUPS; g++) begin
+            group_found[g]    = 1'b0;
+            group_distance[g] = 6'(LOOKAHEAD);
+            for (int k = 8; k >= 1; k--)
+                if (ahead_padded[8 * g + k]) begin
+                    group_found[g]    = 1'b1;
+                    group_distance[g] = 6'(8 * g + k);
+                end
+        end
+
         distance = 6'(LOOKAHEAD);
-        for (int k = LOOKAHEAD; k >= 1; k--)
-            if (ahead[k]) distance = 6'(k);
+        for (int g = GROUPS - 1; g >= 0; g--)
+            if (group_found[g])
+                distance = group_distance[g];
     end
 
     // OUTPUT REGISTERS
