@@ -134,7 +134,7 @@ We chose this over moving the bus to a slower clock. A slower clock would add cr
 
 The master loads its hold slot from the router's write, offset and data flops, which keep the access until the next one, with the enable taken from ``access_seen``. The slave drops the data of any status but OK, so the router decides status and data apart and needs no mux on the data.
 
-The supervisor takes the clk_eth local bus straight from the router's flops into its own decode, which is outside this unit.
+The supervisor takes the clk_eth local bus into flops of its own before its decode, because in the full device the router's offset broadcast through the supervisors' shared decode limited clk_eth (run 13 of ``runs/pnr-05.md``).
 
 Local buses
 -----------
@@ -163,7 +163,7 @@ Every far port presents this bus in its own domain:
 
 A unit can answer from a register loaded on reg_valid or decode the held offset combinationally, as long as the answer holds until the next access. Several units in one domain OR their answers, each driving zero data and reg_known low for offsets that are not its own. Writes to read-only registers reach the unit, which ignores them (except the two global queue manager registers, which the router drops).
 
-The clk_eth blocks get the same signals with one ``eth_reg_valid`` bit per link and shared write, offset and data. The router captures their answer 10 clk_eth cycles after eth_reg_valid. The supervisor's counters take up to 6 cycles to read, its answer must be in its own register 8 cycles after eth_reg_valid, and ``reg_block_eth`` adds two flops.
+The clk_eth blocks get the same signals with one ``eth_reg_valid`` bit per link and shared write, offset and data. The router captures their answer 11 clk_eth cycles after eth_reg_valid. The supervisor takes the bus into flops, its counters take up to 6 cycles more to read, so its answer is in its own register at most 8 cycles after eth_reg_valid, and ``reg_block_eth`` adds two flops. One cycle of margin is left.
 
 Register ports
 --------------

@@ -66,7 +66,7 @@ The supervisor answers on the clk_eth local bus of its link (see :doc:`register_
 
 RASTER and SUPERVISOR_STATUS are not yet in the register map of :doc:`interface`.
 
-The five counters share one adder. They circulate through it in a ring, one counter a cycle, and counts wait in a 3-bit pending count until their counter comes round. A clear marks its counter and restarts its pending count, so a count in the same cycle as the clear is added after it and the counter reads 1. A counter read completes up to 6 cycles after reg_valid. This saved about 250 LUTs over five separate counters.
+The five counters share one adder. They circulate through it in a ring, one counter a cycle, and counts wait in a 3-bit pending count until their counter comes round. A clear marks its counter and restarts its pending count, so a count in the same cycle as the clear is added after it and the counter reads 1. The local bus enters flops of the supervisor first, and a counter read completes up to 7 cycles after reg_valid. This saved about 250 LUTs over five separate counters.
 
 Ports
 -----

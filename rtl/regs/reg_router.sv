@@ -197,7 +197,7 @@ module reg_router
     // clk_eth blocks are read LOCAL_WAIT cycles after their valid, ports when their response
     // arrives. The wait covers the supervisor's counter ring and the flops at either end of the
     // local bus.
-    localparam logic [3:0] LOCAL_WAIT = 4'd10;
+    localparam logic [3:0] LOCAL_WAIT = 4'd11;
 
     target_t                read_target;
     logic [PORTS-1:0]       read_port;

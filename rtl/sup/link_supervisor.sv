@@ -226,6 +226,25 @@ module link_supervisor #(
         end
     end
 
+    // LOCAL BUS INPUT
+    // The bus comes from the register router's flops across the die, so it enters flops here
+    // before any decode. The router waits for the answer long enough to cover this cycle.
+    logic       bus_valid;
+    logic       bus_write;
+    logic [7:0] bus_offset;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            bus_valid <= 1'b0;
+        else
+            bus_valid <= reg_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        bus_write  <= reg_write;
+        bus_offset <= reg_offset;
+    end
+
     // EVENT COUNTERS
     localparam int EVENTS = 5;
 
@@ -234,12 +253,12 @@ module link_supervisor #(
     logic              count_done;
     logic [31:0]       event_count;
 
-    assign counter_access = reg_valid && reg_offset >= 8'h50 && reg_offset <= 8'h54;
+    assign counter_access = bus_valid && bus_offset >= 8'h50 && bus_offset <= 8'h54;
 
     always_comb begin
         event_clear = '0;
-        if (counter_access && reg_write)
-            event_clear[reg_offset[2:0]] = 1'b1;
+        if (counter_access && bus_write)
+            event_clear[bus_offset[2:0]] = 1'b1;
     end
 
     event_counter_bank #(.COUNTERS(EVENTS)) u_counters (
@@ -247,14 +266,14 @@ module link_supervisor #(
         .rst        (rst),
         .step       ({restart_now, flush_now, pcam_stop, des_loss, ser_loss}),
         .clear      (event_clear),
-        .read       (counter_access && !reg_write),
-        .read_index (reg_offset[2:0]),
+        .read       (counter_access && !bus_write),
+        .read_index (bus_offset[2:0]),
         .read_done  (count_done),
         .read_count (event_count)
     );
 
     // REGISTER READ
-    // A counter read completes up to six cycles after reg_valid, when the counter comes round
+    // A counter read completes up to seven cycles after reg_valid, when the counter comes round
     // the ring. A write of any value clears a counter, so the write data is not looked at.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] write_data_unused;
@@ -272,9 +291,9 @@ module link_supervisor #(
             reg_known <= 1'b0;
         end else if (count_done) begin
             reg_rdata <= event_count;
-        end else if (reg_valid) begin
+        end else if (bus_valid) begin
             reg_known <= 1'b1;
-            case (reg_offset)
+            case (bus_offset)
                 8'h50, 8'h51, 8'h52, 8'h53, 8'h54:
                     reg_rdata <= '0;
                 8'h55: reg_rdata <= {4'd0, lines_per_frame, 4'd0, line_period};
