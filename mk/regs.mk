@@ -95,7 +95,7 @@ regs-mutant:
 		case $$name in \
 			irq_priority)  sed -i 's/irq_status <= (irq_status \& ~irq_clear) | irq_event;/irq_status <= (irq_status | irq_event) \& ~irq_clear;/' $$dir/$$file ;; \
 			tag_check)     sed -i 's/answer_armed <= open \&\& waiting \&\& open_tag == waiting_tag;/answer_armed <= open;/' $$dir/$$file ;; \
-			read_only)     sed -i 's/!(access_write \&\& target_read_only)/1'"'"'b1/' $$dir/$$file ;; \
+			read_only)     sed -i 's/port_valid <= hit_port \& ~(PORTS.(stage_write \&\& hit_qm_global) << PORT_Q);/port_valid <= hit_port;/' $$dir/$$file ;; \
 			counter_clear) sed -i "s/count <= (clear ? '0 : count) + WIDTH'(step);/count <= clear ? '0 : count + WIDTH'(step);/" $$dir/$$file ;; \
 			reset_flag)    sed -i "s/in_reset <= 1'b1;/in_reset <= 1'b0;/" $$dir/$$file ;; \
 			capture_gate)  sed -i "s/capture_port\[port\]   <= read_port\[port\] ? port_rdata\[port\] : '0;/capture_port[port] <= port_rdata[port];/" $$dir/$$file ;; \

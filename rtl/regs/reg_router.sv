@@ -48,15 +48,6 @@ module reg_router
     localparam int PORT_RXC  = 2;
     localparam int PORT_PCAM = 2 + LINKS;
 
-    localparam int INDEX_WIDTH = $clog2(PORTS);
-    localparam int LINK_WIDTH  = $clog2(LINKS);
-
-    typedef enum logic [1:0] {
-        TARGET_BAD,
-        TARGET_GLOBAL,
-        TARGET_ETH,
-        TARGET_PORT
-    } target_t;
 
     // INPUT STAGE
     // The access is taken into flops with the address split into page and offset groups, so
@@ -105,52 +96,47 @@ module reg_router
     end
 
     // DECODE
-    target_t                target;
-    logic [INDEX_WIDTH-1:0] target_index;
+    // The pages and offset groups are disjoint, so each target's hit is a plain AND of two
+    // stage flags and no priority is needed.
+    logic                   hit_global;
+    logic                   hit_qm_global;
+    logic [PORTS-1:0]       hit_port;
+    logic [LINKS-1:0]       hit_eth;
+    logic                   hit_bad;
+    logic                   link_page;
+    logic [1:0]             page_link;
     logic [7:0]             target_offset;
-    logic                   target_read_only;
     logic [7:0]             link_offset;
 
     assign link_offset = stage_address[7:0];
 
     always_comb begin
-        target           = TARGET_BAD;
-        target_index     = '0;
-        target_offset    = link_offset;
-        target_read_only = 1'b0;
+        hit_global    = stage_page[0] && stage_global;
+        hit_qm_global = stage_page[0] && stage_qm_global;
+        link_page     = |stage_page[LINKS:1];
 
-        if (stage_page[0] && stage_global) begin
-            target = TARGET_GLOBAL;
-        end else if (stage_page[0] && stage_qm_global) begin
-            // QM_FREE_CELLS and QM_PARITY_ERRORS sit in the clk_q block under link field 3
-            target           = TARGET_PORT;
-            target_index     = INDEX_WIDTH'(PORT_Q);
-            target_offset    = {2'b11, link_offset[5:0]};
-            target_read_only = 1'b1;
-        end
+        page_link = '0;
+        for (int link = 0; link < LINKS; link++)
+            if (stage_page[link + 1])
+                page_link = 2'(link);
 
+        hit_port = '0;
+        hit_port[PORT_PIX] = link_page && group_pix;
+        hit_port[PORT_Q]   = (link_page && group_q) || hit_qm_global;
         for (int link = 0; link < LINKS; link++) begin
-            if (stage_page[link + 1]) begin
-                if (group_pix) begin
-                    target        = TARGET_PORT;
-                    target_index  = INDEX_WIDTH'(PORT_PIX);
-                    target_offset = {2'(link), link_offset[5:0]};
-                end else if (group_q) begin
-                    target        = TARGET_PORT;
-                    target_index  = INDEX_WIDTH'(PORT_Q);
-                    target_offset = {2'(link), link_offset[5:0]};
-                end else if (group_rxc) begin
-                    target       = TARGET_PORT;
-                    target_index = INDEX_WIDTH'(PORT_RXC + link);
-                end else if (group_pcam) begin
-                    target       = TARGET_PORT;
-                    target_index = INDEX_WIDTH'(PORT_PCAM + link);
-                end else if (group_eth) begin
-                    target       = TARGET_ETH;
-                    target_index = INDEX_WIDTH'(link);
-                end
-            end
+            hit_port[PORT_RXC + link]  = stage_page[link + 1] && group_rxc;
+            hit_port[PORT_PCAM + link] = stage_page[link + 1] && group_pcam;
+            hit_eth[link]              = stage_page[link + 1] && group_eth;
         end
+        hit_bad = !hit_global && hit_port == '0 && hit_eth == '0;
+
+        // QM_FREE_CELLS and QM_PARITY_ERRORS sit in the clk_q block under link field 3
+        if (hit_qm_global)
+            target_offset = {2'b11, link_offset[5:0]};
+        else if (group_pix || group_q)
+            target_offset = {page_link, link_offset[5:0]};
+        else
+            target_offset = link_offset;
     end
 
     // DISPATCH
@@ -173,7 +159,7 @@ module reg_router
             eth_reg_valid <= '0;
             port_valid    <= '0;
             if (stage_valid) begin
-                global_valid  <= target == TARGET_GLOBAL;
+                global_valid  <= hit_global;
                 global_write  <= stage_write;
                 global_offset <= stage_address[2:0];
                 global_wdata  <= stage_wdata;
@@ -181,14 +167,13 @@ module reg_router
                 eth_reg_write  <= stage_write;
                 eth_reg_offset <= link_offset;
                 eth_reg_wdata  <= stage_wdata;
-                if (target == TARGET_ETH)
-                    eth_reg_valid[target_index[LINK_WIDTH-1:0]] <= 1'b1;
+                eth_reg_valid  <= hit_eth;
 
                 port_write  <= stage_write;
                 port_offset <= target_offset;
                 port_wdata  <= stage_wdata;
-                if (target == TARGET_PORT && !(stage_write && target_read_only))
-                    port_valid[target_index] <= 1'b1;
+                // the two global queue manager registers are read only
+                port_valid <= hit_port & ~(PORTS'(stage_write && hit_qm_global) << PORT_Q);
             end
         end
     end
@@ -199,7 +184,6 @@ module reg_router
     // local bus.
     localparam logic [3:0] LOCAL_WAIT = 4'd11;
 
-    target_t                read_target;
     logic [PORTS-1:0]       read_port;
     logic [LINKS-1:0]       read_eth;
     logic                   read_global;
@@ -209,7 +193,6 @@ module reg_router
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            read_target <= TARGET_BAD;
             read_port   <= '0;
             read_eth    <= '0;
             read_global <= 1'b0;
@@ -223,15 +206,10 @@ module reg_router
                 local_ready <= 1'b1;
 
             if (stage_valid && !stage_write) begin
-                read_target <= target;
-                read_port   <= '0;
-                read_eth    <= '0;
-                if (target == TARGET_PORT)
-                    read_port[target_index] <= 1'b1;
-                if (target == TARGET_ETH)
-                    read_eth[target_index[LINK_WIDTH-1:0]] <= 1'b1;
-                read_global <= target == TARGET_GLOBAL;
-                read_bad    <= target == TARGET_BAD;
+                read_port   <= hit_port;
+                read_eth    <= hit_eth;
+                read_global <= hit_global;
+                read_bad    <= hit_bad;
                 local_wait  <= LOCAL_WAIT;
                 local_ready <= 1'b0;
             end
@@ -242,7 +220,7 @@ module reg_router
         if (rst)
             port_close <= '0;
         else
-            port_close <= stage_close && read_target == TARGET_PORT ? read_port : '0;
+            port_close <= stage_close ? read_port : '0;
     end
 
     // ANSWER CAPTURE
