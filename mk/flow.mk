@@ -68,9 +68,10 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/$(TOP).json $(BUILD)/stamps/lpf.sha
 # Every seed writes its timing report, the post-route crossing report and a placement picture.
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-# FLOORPLAN=off places without the regions. The region check then only reports where each
-# unit landed, for the picture, and does not fail the run.
-FLOORPLAN ?= on
+# FLOORPLAN=on places with the regions of scripts/floorplan.py and fails a run with a cell outside
+# its region. The default is off, because the regions made every clock but rxc slower (run 13 of
+# runs/pnr-05.md). The region check then only reports where each unit landed, for the picture.
+FLOORPLAN ?= off
 PNR_FLOORPLAN_on  := --pre-place scripts/floorplan.py
 PNR_FLOORPLAN_off :=
 REGION_ENFORCE_on  := 1
