@@ -8,6 +8,13 @@ deserializer pins for the link side, and the queue manager one region near the S
 regions are written by ``scripts/floorplan.py`` before placement, and ``scripts/region_check.py``
 fails the run after placement if any constrained cell lies outside its region.
 
+The floorplan is not used in the release flow. With the registered unit boundaries in (run 13 of
+``runs/pnr-05.md``) the regions still held on every seed, but every clock except rxc came out 8 to
+17 MHz slower on its best seed than without them, and routing took twice the iterations. Each link
+necessarily spans the die from its RGMII pins on the left to its link pins on the right, so the
+bands do not shorten the long paths, and they crowd the placer. ``make full`` places without the
+regions, and ``FLOORPLAN=on`` runs them with the region check.
+
 Tile grid
 ---------
 
