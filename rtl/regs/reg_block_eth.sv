@@ -28,7 +28,9 @@ module reg_block_eth (
     logic [31:0] supervisor_held;
     logic        supervisor_hit;
 
-    always_ff @(posedge clk or posedge rst) begin
+    // Kept, because the blocks of the three links take the same bus and synthesis would
+    // otherwise merge their copies into one set that drives all three across the die.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             bus_valid       <= 1'b0;
             bus_write       <= 1'b0;

@@ -240,7 +240,9 @@ module link_supervisor #(
             bus_valid <= reg_valid;
     end
 
-    always_ff @(posedge clk) begin
+    // Kept, because the three supervisors' copies have the same inputs and synthesis would
+    // otherwise merge them into one set that drives all three decodes across the die.
+    (* keep *) always_ff @(posedge clk) begin
         bus_write  <= reg_write;
         bus_offset <= reg_offset;
     end
