@@ -8,7 +8,7 @@ Every run used `make full` (static placer, router2, seeds 1 to 4 side by side, n
 | 12 | daaecb9 | class FIFO ports into flops in the MAC transmitter, queue-manager list select and boundary ports registered, register bus flop to flop with every block input through a flop | 42,486 | 32,109 | 69 |
 | 13 | ebeb589 | fragmenter start conditions a cycle ahead, register router input stage, reassembler naming rule; seeds 1 to 4 with the floorplan and seeds 1 to 4 without it | 43,357 | 32,615 | 69 |
 | 14 | 424b791 | global routing script, floorplan on | stopped in placement | | |
-| 15 | 2be6dcf | display receiver's line-start search as a tree, supervisor bus into flops, router hits without priority, global routing script, no floorplan | RUN15_LUT | RUN15_FF | RUN15_EBR |
+| 15 | 2be6dcf | display receiver's line-start search as a tree, supervisor bus into flops, router hits without priority, global routing script, no floorplan | 43,371 | 32,625 | 69 |
 
 LUT4 counts CCU2C as two. Run 14 was stopped during placement once run 13 had shown that the floorplan made the design slower, and its four seeds were restarted as run 15 without it.
 
@@ -18,12 +18,12 @@ Post-route Fmax in MHz, seeds 1/2/3/4. FAIL marks a clock below its target. next
 
 | Clock | Target | Run 11 | Run 12 | Run 13, no floorplan | Run 13, floorplan | Run 15 |
 |---|---|---|---|---|---|---|
-| clk_eth | 125.00 | 100.9 / 101.7 / 99.5 / 108.3 | 122.1 / 110.5 / 97.9 / 114.7 | 119.2 / 118.3 / 116.0 / 114.9 | 104.8 / 85.6 / 108.3 / 97.5 | RUN15_ETH |
-| clk_pix | 74.25 | 72.6 / 74.0 / 69.1 / 72.6 | 73.9 / 74.2 / 68.6 / 72.9 | 73.7 / 71.7 / 76.4 / 77.2 | 70.1 / 60.6 / 63.4 / 66.5 | RUN15_PIX |
-| clk_q | 83.33 | 83.9 / 77.5 / 81.6 / 82.4 | 83.9 / 84.3 / 75.6 / 79.6 | 85.7 / 84.9 / 79.7 / 85.3 | 73.8 / 57.0 / 72.1 / 68.7 | RUN15_Q |
-| rgmii0_rxc | 125.00 | | 126.6 / 125.4 / 136.1 / 130.8 | 140.6 / 120.8 / 124.6 / 139.8 | 147.7 / 153.2 / 151.2 / 140.5 | RUN15_RXC0 |
-| rgmii1_rxc | 125.00 | | 131.8 / 125.5 / 139.4 / 134.3 | 115.9 / 124.7 / 128.3 / 129.6 | 132.6 / 128.2 / 142.6 / 126.6 | RUN15_RXC1 |
-| rgmii2_rxc | 125.00 | | 128.8 / 117.6 / 119.9 / 128.3 | 114.0 / 120.9 / 137.0 / 131.3 | 118.2 / 92.3 / 133.9 / 129.6 | RUN15_RXC2 |
+| clk_eth | 125.00 | 100.9 / 101.7 / 99.5 / 108.3 | 122.1 / 110.5 / 97.9 / 114.7 | 119.2 / 118.3 / 116.0 / 114.9 | 104.8 / 85.6 / 108.3 / 97.5 | 101.1 / 114.3 / 116.6 / 123.3 |
+| clk_pix | 74.25 | 72.6 / 74.0 / 69.1 / 72.6 | 73.9 / 74.2 / 68.6 / 72.9 | 73.7 / 71.7 / 76.4 / 77.2 | 70.1 / 60.6 / 63.4 / 66.5 | 74.3 / 75.2 / 74.3 / 79.6 |
+| clk_q | 83.33 | 83.9 / 77.5 / 81.6 / 82.4 | 83.9 / 84.3 / 75.6 / 79.6 | 85.7 / 84.9 / 79.7 / 85.3 | 73.8 / 57.0 / 72.1 / 68.7 | 88.4 / 85.9 / 79.7 / 83.7 |
+| rgmii0_rxc | 125.00 | | 126.6 / 125.4 / 136.1 / 130.8 | 140.6 / 120.8 / 124.6 / 139.8 | 147.7 / 153.2 / 151.2 / 140.5 | 121.0 / 113.8 / 136.9 / 124.3 |
+| rgmii1_rxc | 125.00 | | 131.8 / 125.5 / 139.4 / 134.3 | 115.9 / 124.7 / 128.3 / 129.6 | 132.6 / 128.2 / 142.6 / 126.6 | 137.2 / 135.5 / 139.6 / 144.3 |
+| rgmii2_rxc | 125.00 | | 128.8 / 117.6 / 119.9 / 128.3 | 114.0 / 120.9 / 137.0 / 131.3 | 118.2 / 92.3 / 133.9 / 129.6 | 106.2 / 125.2 / 128.0 / 125.3 |
 
 Where a clock appears twice in nextpnr's report (once for each edge pair), the table gives the lower figure. The pclk_cam, clk_cam and clk_cam_phase clocks meet their targets on every seed of every run, with at least 6 MHz to spare (des1_pclk 47.4 MHz against 41.58 MHz is the closest).
 
@@ -39,7 +39,15 @@ ERROR clock $glbnet$clk_q not routed to 13409 clock pins, first queue_registers.
 # SUMMARY endpoints=81118 violations=0 errors=7
 ```
 
-nextpnr-ecp5 0.11.1 gives a global net that drives anything but a flip-flop, distributed-RAM or I/O register clock only lines 0 to 7, and passes over such a net silently once those are taken. Nine clocks drive block RAM, so no order of the DCCAs fits them in eight lines. `scripts/globals.py` now runs before routing: it orders the DCCAs, routes the nets that nextpnr would skip on free lines with locked pips, and after routing walks every load back to its DCCA (`doc/spec.rst`, "Clock plan"). The same netlist as run 12, placed and routed again on seed 1 with the script, had all fifteen nets routed, packed with ecppack, and gave clk_eth 116.7, clk_pix 72.7, clk_q 87.4 and rgmii0_rxc 118.3 MHz. Every bitstream made before this script was broken, including the ones of runs/pnr-01.md to pnr-04.md. RUN15_GLOBALS
+nextpnr-ecp5 0.11.1 gives a global net that drives anything but a flip-flop, distributed-RAM or I/O register clock only lines 0 to 7, and passes over such a net silently once those are taken. Nine clocks drive block RAM, so no order of the DCCAs fits them in eight lines. `scripts/globals.py` now runs before routing: it orders the DCCAs, routes the nets that nextpnr would skip on free lines with locked pips, and after routing walks every load back to its DCCA (`doc/spec.rst`, "Clock plan"). The same netlist as run 12, placed and routed again on seed 1 with the script, had all fifteen nets routed, packed with ecppack, and gave clk_eth 116.7, clk_pix 72.7, clk_q 87.4 and rgmii0_rxc 118.3 MHz. Every bitstream made before this script was broken, including the ones of runs/pnr-01.md to pnr-04.md. In run 15 the script's report and the hold check found every load of all fifteen nets routed on every seed:
+
+```
+globals: line 12 $glbnet$clk_q 5383 sinks routed, line chosen by script
+globals: line 13 $glbnet$clk_eth 6865 sinks routed, line chosen by script
+globals: line 14 $glbnet$clk_pix 9581 sinks routed, line chosen by script
+# CHECKED nets=15 errors=0
+- seed1 hold: 82204 endpoints, 0 violations, 0 errors. nextpnr's own hold check: 0 violations
+```
 
 ## Causes and fixes
 
@@ -74,14 +82,25 @@ routing 1.66  6.04 Net g_link[2].supervisor.event_clear_LUT4_Z_2_C_LUT4_C_Z[2] (
 
 Each supervisor now takes the local bus into flops of its own (run 15). The other clk_eth path of seed 4 runs inside a reassembler's read side, from `link_seen` 39 tiles across into the byte total, and is not changed.
 
-RUN15_CAUSES
+**Run 15.** clk_pix met its target on every seed for the first time (74.3 to 79.6 MHz) and clk_q on three. clk_eth still failed on every seed. On seeds 1, 3 and 4 its worst path started at the supervisors' new bus flops, which Yosys had merged into one set because the three copies have the same inputs, so the decode of all three supervisors still ran from one place across the die:
+
+```
+clk-to-q  0.40  0.40 Source g_link[2].supervisor.bus_offset_TRELLIS_FF_Q_7.Q
+          Sink g_link[0].supervisor.restart_now_LUT4_Z_B_LUT4_C_Z_TRELLIS_FF_Q_2.CE
+1.84 ns logic, 8.06 ns routing
+```
+
+The supervisors' and the clk_eth register blocks' bus flops are now kept apart per link (run 16). The rxc misses run inside a MAC receiver, from the received byte into its event flags, 6.1 to 7.6 ns of routing, and from an rxc reset copy into the RX FIFO's release synchronizer; they are not changed. The clk_q miss of seed 3 is inside the queue manager's RX input stage (`in_reset_next`, 9.8 ns of routing).
+
+RUN16_CAUSES
 
 ## Checks
 
-- Crossing check: every seed of runs 12 and 13 passed (1,654 and 1,486 paths). The five crossings that end in I/O cells are all clk_q to clk_sram; the tightest is the SRAM clock gearbox's reset at 2.60 to 6.60 ns against its 7.0 ns bound.
-- Hold: no violation on any seed of runs 12 and 13, worst slack 0.016 ns on clk_q and 0.057 ns elsewhere with the assumed 0.3 ns skew, but each seed reported the seven unrouted nets above as errors, so hold is not shown for those runs.
+- Crossing check: every seed of runs 12, 13 and 15 passed (1,654, 1,486 and 1,486 paths). The five crossings that end in I/O cells are all clk_q to clk_sram; the tightest is the SRAM clock gearbox's reset at 2.60 to 6.60 ns against its 7.0 ns bound.
+- Hold: no violation on any seed of runs 12 and 13, but each seed reported the seven unrouted nets above as errors, so hold is not shown for those runs. Run 15 has every net routed, and no seed has a violation or an error: 82,204 endpoints, worst slack 0.016 ns (clk_eth on seed 1, clk_pix on seed 4) and 0.051 to 0.057 ns elsewhere, with the assumed 0.3 ns skew. nextpnr's own hold check reported no violation.
 - Region check (run 13 with the floorplan): 0 cells outside on every seed.
 
 ## Not run or not checked
 
-- The placement picture is of run 15 seed 1 (`pnr-05-placement.png`). RUN15_PICTURE
+- The placement picture is of run 15 seed 1 (`pnr-05-placement.png`), coloured by the region each cell would have under the floorplan, although run 15 placed without it.
+- RUN16_NOTRUN
