@@ -44,23 +44,23 @@ Outside CI:
 
 ## Status
 
-Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit RTL_COMMIT. Figures from earlier commits say so.
+Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit 5c783a2 (the supervisors' and clk_eth register blocks' bus flops kept apart per link). Figures from earlier commits say so.
 
 ### Met
 
 - Specification of every unit with its ports, the clock and reset plans (with the routed clock networks and each reset's sources and release), every clock crossing with its bound, the tunnel format to the bit, the queue manager with its header retries, the reassembler (`doc/reassembler.rst`), the MAC transmitter with PAUSE (`doc/mac_tx.rst`), the register map, the floorplan (`doc/floorplan.rst`) and the external interface budgets (`doc/io_timing.rst`). Every document cites only the project's own documents.
 - Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design) and R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) in `doc/design_review.rst`, each with its fix or decision and its test.
-- The Murphi models as built (`make model`, MODEL_FIGURES): the tunnel protocol with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, and the descriptor pipeline with the frame cell table and a bounded header retry. `doc/tunnel_model.rst` says what each leaves out.
+- The tunnel protocol model as built (`make model` at commit 2be6dcf): with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, 2,090,028 states downstream with two classes (213 s), 2,151,586 upstream (243 s), and the accounting runs with 2,185,590 and 4,132,346 states (38 s and 65 s); all eight planted bugs are reported. The descriptor-pipeline model now holds the frame cell table and a bounded header retry (three planted bugs reported when it was written). `doc/tunnel_model.rst` says what each leaves out.
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (17 tests and 22 planted model faults, `make cmodel-test`).
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
 - Top-level smoke scenarios (`make top-smoke`, SMOKE_FIGURES): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` has no entry.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
-- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, COVERAGE_FIGURES).
-- The four-state run in Icarus (`make top-fourstate`, FOURSTATE_FIGURES) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
+- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 2be6dcf): 94.8% (3,543 of 3,738 lines), above the 90% bar.
+- The four-state run in Icarus (`make top-fourstate`, commit 2be6dcf) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
-- Hold: no violation on any seed of runs 12, 13 and 15 with an assumed 0.3 ns clock skew, I/O-cell registers included HOLD_FIGURES. Every crossing that ends in an I/O cell (clk_q into the SRAM clock and OE_N gearboxes) is bounded in the routed design on every seed.
+- Hold: no violation on any seed of runs 12, 13 and 15 with an assumed 0.3 ns clock skew, I/O-cell registers included  (run 15, `runs/pnr-05.md`: 82,204 endpoints on each seed, worst slack 0.016 ns; runs 12 and 13 had unrouted global nets, so hold is shown for run 15 only). Every crossing that ends in an I/O cell (clk_q into the SRAM clock and OE_N gearboxes) is bounded in the routed design on every seed.
 - CI (`bash .ci/run` in a clean clone with an empty HOME) CI_FIGURES.
 
 ### Open
@@ -68,6 +68,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Full-device timing (`runs/pnr-05.md`, run 15 at commit RUN15_COMMIT): RUN15_OPEN The release rule (seed 1 and one other seed meet every clock) is not met.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
 - Full-length runs on the current RTL (`make top-long`): LONG_FIGURES
+- `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. QM_MODEL_TIME
 - The release run (`make release` from one commit) has not been made, because timing is not closed.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
@@ -86,7 +87,7 @@ Each unit synthesized and placed out of context, per instance (TRELLIS_COMB afte
 | Link supervisor | 560 | 600 | 0 | 1 | `doc/supervisor.rst` |
 | Register bus and blocks | 3,988 | 2,400 | 0 | 2 | `doc/register_bus.rst` |
 
-Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 93.4 to 102.1 MHz on clk_pix (target 99, three of four seeds meet it), reassembler 176.3 and 180.4 MHz on clk_eth and 65.4 and 66.5 MHz on pclk_cam (targets 167 and 56). The whole design synthesizes to WHOLE_FIGURES. The display receivers and the aligner are given in `doc/display_rx.rst`.
+Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 93.4 to 102.1 MHz on clk_pix (target 99, three of four seeds meet it), reassembler 176.3 and 180.4 MHz on clk_eth and 65.4 and 66.5 MHz on pclk_cam (targets 167 and 56). The whole design synthesizes to 30,857 LUT4 and 6,257 CCU2C (43,371 LUT4 with CCU2C counted as two), 32,625 flip-flops and 69 DP16KD (run 15). The display receivers and the aligner are given in `doc/display_rx.rst`.
 
 ### Known issues
 
