@@ -68,7 +68,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Full-device timing (`runs/pnr-05.md`, run 15 at commit RUN15_COMMIT): RUN15_OPEN The release rule (seed 1 and one other seed meet every clock) is not met.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
 - Full-length runs on the current RTL (`make top-long`): LONG_FIGURES
-- `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. QM_MODEL_TIME
+- `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. Run again alone at a load of about 10, it passed: 618,354 states in 285 s, 15 s inside the limit. The header-fault runs of that model were not repeated.
 - The release run (`make release` from one commit) has not been made, because timing is not closed.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
