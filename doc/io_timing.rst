@@ -563,7 +563,7 @@ Results on the whole design
 
 clk_sram and clk_eth90 have no same-clock paths. Every smallest slack is a short route between neighbouring cells, so it moves with the skew figure alone: a data-sheet skew above 0.316 ns makes the clk_pix path fail and one above 0.357 ns the direct wires.
 
-The check also found that seven nets on the primary network have no routing at all: the clocks clk_q, clk_eth, clk_pix, des0_pclk and des1_pclk, and the resets ``rst_eth`` and ``rst_pix``, which the design puts on DCCAs. In the written configuration the tiles of their registers carry no arc from a global line to the clock input, while a clk_cam register's tile has one (``CLK0 G_HPBX0300``). nextpnr's global router routed eight of the fifteen global nets ("Routing globals" in the log, lines 0 to 7), the general router routed none of the other seven, and nextpnr reported neither. In the nextpnr source we read, the global router gives a net with a load other than a clock pin only lines 0 to 7 and passes over such a net once they are taken. The seven nets all have such loads (resets, block RAM clocks). The order in which 0.11.1 takes the DCCAs was then measured on a small design and on the hub, and it matches that reading. Its timing gives these nets no delay, so its Fmax figures do not show it either. The bitstream of such a run cannot work, and the hold check reports one error per net (``route of rst_eth``, ``clock $glbnet$clk_q not routed``). Nine clocks drive block RAM, so fewer such nets cannot fit in eight lines. The pnr rule therefore runs ``scripts/globals.py`` before routing, which orders the DCCAs and routes the nets that nextpnr would skip on free lines, and after routing, where it walks every load of every DCCA net back to its DCCA (:doc:`spec`, "Clock plan"). With it every global net is routed (run 14 of ``runs/pnr-05.md``).
+The check also found that seven nets on the primary network have no routing at all: the clocks clk_q, clk_eth, clk_pix, des0_pclk and des1_pclk, and the resets ``rst_eth`` and ``rst_pix``, which the design puts on DCCAs. In the written configuration the tiles of their registers carry no arc from a global line to the clock input, while a clk_cam register's tile has one (``CLK0 G_HPBX0300``). nextpnr's global router routed eight of the fifteen global nets ("Routing globals" in the log, lines 0 to 7), the general router routed none of the other seven, and nextpnr reported neither. In the nextpnr source we read, the global router gives a net with a load other than a clock pin only lines 0 to 7 and passes over such a net once they are taken. The seven nets all have such loads (resets, block RAM clocks). The order in which 0.11.1 takes the DCCAs was then measured on a small design and on the hub, and it matches that reading. Its timing gives these nets no delay, so its Fmax figures do not show it either. The bitstream of such a run cannot work, and the hold check reports one error per net (``route of rst_eth``, ``clock $glbnet$clk_q not routed``). Nine clocks drive block RAM, so fewer such nets cannot fit in eight lines. The pnr rule therefore runs ``scripts/globals.py`` before routing, which orders the DCCAs and routes the nets that nextpnr would skip on free lines, and after routing, where it walks every load of every DCCA net back to its DCCA (:doc:`spec`, "Clock plan"). With it every global net is routed on every seed of run 15 (``runs/pnr-05.md``).
 
 What was run
 ------------
