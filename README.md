@@ -55,7 +55,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
-- Top-level smoke scenarios (`make top-smoke`, SMOKE_FIGURES): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` has no entry.
+- Top-level smoke scenarios (`make top-smoke`, commit 5c783a2 in a CI run, 19 scenarios and 23 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` has no entry.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 2be6dcf): 94.8% (3,543 of 3,738 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commit 2be6dcf) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
