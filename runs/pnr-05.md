@@ -1,4 +1,4 @@
-# Full-device runs 12 to 15: registered unit boundaries, a floorplan, every global net routed
+# Full-device runs 12 to 16: registered unit boundaries, a floorplan, every global net routed
 
 Every run used `make full` (static placer, router2, seeds 1 to 4 side by side, no allow-fail or allow-unconstrained option) and read the routed design with the post-route crossing check and, from run 12 on, the hold check.
 
@@ -9,25 +9,26 @@ Every run used `make full` (static placer, router2, seeds 1 to 4 side by side, n
 | 13 | ebeb589 | fragmenter start conditions a cycle ahead, register router input stage, reassembler naming rule; seeds 1 to 4 with the floorplan and seeds 1 to 4 without it | 43,357 | 32,615 | 69 |
 | 14 | 424b791 | global routing script, floorplan on | stopped in placement | | |
 | 15 | 2be6dcf | display receiver's line-start search as a tree, supervisor bus into flops, router hits without priority, global routing script, no floorplan | 43,371 | 32,625 | 69 |
+| 16 | 5c783a2 | supervisors' and clk_eth register blocks' bus flops kept apart per link | 43,406 | 32,693 | 69 |
 
 LUT4 counts CCU2C as two. Run 14 was stopped during placement once run 13 had shown that the floorplan made the design slower, and its four seeds were restarted as run 15 without it.
 
 ## Results
 
-Post-route Fmax in MHz, seeds 1/2/3/4. FAIL marks a clock below its target. nextpnr times every clock net as ideal, so these figures do not depend on how the global nets were routed.
+Post-route Fmax in MHz, seeds 1/2/3/4, as `scripts/pnr_summary.py` reads them from nextpnr's final report. A figure below the target is a miss. nextpnr times every clock net as ideal, so these figures do not depend on how the global nets were routed.
 
-| Clock | Target | Run 11 | Run 12 | Run 13, no floorplan | Run 13, floorplan | Run 15 |
-|---|---|---|---|---|---|---|
-| clk_eth | 125.00 | 100.9 / 101.7 / 99.5 / 108.3 | 122.1 / 110.5 / 97.9 / 114.7 | 119.2 / 118.3 / 116.0 / 114.9 | 104.8 / 85.6 / 108.3 / 97.5 | 101.1 / 114.3 / 116.6 / 123.3 |
-| clk_pix | 74.25 | 72.6 / 74.0 / 69.1 / 72.6 | 73.9 / 74.2 / 68.6 / 72.9 | 73.7 / 71.7 / 76.4 / 77.2 | 70.1 / 60.6 / 63.4 / 66.5 | 74.3 / 75.2 / 74.3 / 79.6 |
-| clk_q | 83.33 | 83.9 / 77.5 / 81.6 / 82.4 | 83.9 / 84.3 / 75.6 / 79.6 | 85.7 / 84.9 / 79.7 / 85.3 | 73.8 / 57.0 / 72.1 / 68.7 | 88.4 / 85.9 / 79.7 / 83.7 |
-| rgmii0_rxc | 125.00 | | 126.6 / 125.4 / 136.1 / 130.8 | 140.6 / 120.8 / 124.6 / 139.8 | 147.7 / 153.2 / 151.2 / 140.5 | 121.0 / 113.8 / 136.9 / 124.3 |
-| rgmii1_rxc | 125.00 | | 131.8 / 125.5 / 139.4 / 134.3 | 115.9 / 124.7 / 128.3 / 129.6 | 132.6 / 128.2 / 142.6 / 126.6 | 137.2 / 135.5 / 139.6 / 144.3 |
-| rgmii2_rxc | 125.00 | | 128.8 / 117.6 / 119.9 / 128.3 | 114.0 / 120.9 / 137.0 / 131.3 | 118.2 / 92.3 / 133.9 / 129.6 | 106.2 / 125.2 / 128.0 / 125.3 |
+| Clock | Target | Run 11 | Run 12 | Run 13, no floorplan | Run 13, floorplan | Run 15 | Run 16 |
+|---|---|---|---|---|---|---|---|
+| clk_eth | 125.00 | 100.9 / 101.7 / 99.5 / 108.3 | 122.1 / 110.5 / 97.9 / 114.7 | 119.2 / 118.3 / 116.0 / 114.9 | 104.8 / 85.6 / 108.3 / 97.5 | 101.1 / 114.3 / 116.6 / 123.3 | 119.4 / 125.3 / 123.6 / 110.9 |
+| clk_pix | 74.25 | 72.6 / 74.0 / 69.1 / 72.6 | 73.9 / 74.2 / 68.6 / 72.9 | 73.7 / 71.7 / 76.4 / 77.2 | 70.1 / 60.6 / 63.4 / 66.5 | 74.3 / 75.2 / 74.3 / 79.6 | 82.8 / 79.6 / 77.6 / 79.3 |
+| clk_q | 83.33 | 83.9 / 77.5 / 81.6 / 82.4 | 83.9 / 84.3 / 75.6 / 79.6 | 85.7 / 84.9 / 79.7 / 85.3 | 73.8 / 57.0 / 72.1 / 68.7 | 88.4 / 85.9 / 79.7 / 83.7 | 87.0 / 82.0 / 80.8 / 78.9 |
+| rgmii0_rxc | 125.00 | | 126.6 / 125.4 / 136.1 / 130.8 | 140.6 / 120.8 / 124.6 / 139.8 | 147.7 / 153.2 / 151.2 / 140.5 | 121.0 / 113.8 / 136.9 / 124.3 | 137.5 / 133.9 / 138.6 / 144.1 |
+| rgmii1_rxc | 125.00 | | 131.8 / 125.5 / 139.4 / 134.3 | 115.9 / 124.7 / 128.3 / 129.6 | 132.6 / 128.2 / 142.6 / 126.6 | 137.2 / 135.5 / 139.6 / 144.3 | 141.2 / 130.0 / 145.1 / 140.4 |
+| rgmii2_rxc | 125.00 | | 128.8 / 117.6 / 119.9 / 128.3 | 114.0 / 120.9 / 137.0 / 131.3 | 118.2 / 92.3 / 133.9 / 129.6 | 106.2 / 125.2 / 128.0 / 125.3 | 118.1 / 116.9 / 116.5 / 128.9 |
 
-Where a clock appears twice in nextpnr's report (once for each edge pair), the table gives the lower figure. The pclk_cam, clk_cam and clk_cam_phase clocks meet their targets on every seed of every run, with at least 6 MHz to spare (des1_pclk 47.4 MHz against 41.58 MHz is the closest).
+The pclk_cam, clk_cam and clk_cam_phase clocks meet their targets on every seed of every run, with at least 5 MHz to spare (des1_pclk at 46.7 MHz against 41.58 MHz in run 15 is the closest).
 
-Run 13 without the floorplan met every clock but clk_eth on seed 4 (114.9 MHz). No seed of runs 12 or 13 meets every clock, so the release rule is not met by them.
+Run 13 without the floorplan met every clock but clk_eth on seed 4 (114.9 MHz). In run 16 clk_pix meets its target on every seed, rgmii0_rxc and rgmii1_rxc on every seed, and clk_eth on seed 2 (125.3 MHz). Seed 1 misses clk_eth (119.4 MHz) and rgmii2_rxc (118.1 MHz); seed 2 misses clk_q (82.0 MHz) and rgmii2_rxc (116.9 MHz). No seed of any run meets every clock, so the release rule is not met.
 
 ## Global nets
 
@@ -92,15 +93,22 @@ clk-to-q  0.40  0.40 Source g_link[2].supervisor.bus_offset_TRELLIS_FF_Q_7.Q
 
 The supervisors' and the clk_eth register blocks' bus flops are now kept apart per link (run 16). The rxc misses run inside a MAC receiver, from the received byte into its event flags, 6.1 to 7.6 ns of routing, and from an rxc reset copy into the RX FIFO's release synchronizer; they are not changed. The clk_q miss of seed 3 is inside the queue manager's RX input stage (`in_reset_next`, 9.8 ns of routing).
 
-RUN16_CAUSES
+**Run 16.** Keeping the bus flops apart removed the supervisor decode from the top of the clk_eth report, and seed 2 met clk_eth. What is left:
+
+- rgmii2_rxc on three seeds: paths inside link 2's MAC receiver, from its FCS and byte flags into the PAUSE quanta register's enable and the runt flag, 1.1 to 1.5 ns of logic and 7.1 to 7.5 ns of routing. The receiver's logic is spread away from its pins; the unit itself reaches 170 to 203 MHz out of context.
+- clk_q on three seeds: from one link's RX input stage in the queue manager into another link's (`g_rx[0].u_stage.in_reset_next` to `g_rx[1].u_stage.in_reset_next`), 2.6 to 2.7 ns of logic and 8.9 to 9.5 ns of routing, and on seed 3 the queue manager's reset copy into the SRAM data output flops, 11.7 ns of routing. The stages of the three links sit by their RX FIFOs, so any logic they share spans the die.
+- clk_eth on seeds 1, 3 and 4 (110.9 to 123.6 MHz).
+
+Three well-founded attempts have now been made on these clocks (registered boundaries, the floorplan, restructured decode and search logic). The next fixes would be to keep the RX stages' logic apart per link, to drop the reset from the SRAM data output flops, and to pipeline the MAC receiver's frame-end decisions; none is made.
 
 ## Checks
 
-- Crossing check: every seed of runs 12, 13 and 15 passed (1,654, 1,486 and 1,486 paths). The five crossings that end in I/O cells are all clk_q to clk_sram; the tightest is the SRAM clock gearbox's reset at 2.60 to 6.60 ns against its 7.0 ns bound.
-- Hold: no violation on any seed of runs 12 and 13, but each seed reported the seven unrouted nets above as errors, so hold is not shown for those runs. Run 15 has every net routed, and no seed has a violation or an error: 82,204 endpoints, worst slack 0.016 ns (clk_eth on seed 1, clk_pix on seed 4) and 0.051 to 0.057 ns elsewhere, with the assumed 0.3 ns skew. nextpnr's own hold check reported no violation.
+- Crossing check: every seed of runs 12, 13, 15 and 16 passed (1,654, 1,486, 1,486 and 1,486 paths). The five crossings that end in I/O cells are all clk_q to clk_sram; the tightest is the SRAM clock gearbox's reset at 2.60 to 6.60 ns against its 7.0 ns bound.
+- Hold: no violation on any seed of runs 12 and 13, but each seed reported the seven unrouted nets above as errors, so hold is not shown for those runs. Run 15 has every net routed, and no seed has a violation or an error: 82,204 endpoints, worst slack 0.016 ns (clk_eth on seed 1, clk_pix on seed 4) and 0.051 to 0.057 ns elsewhere, with the assumed 0.3 ns skew. nextpnr's own hold check reported no violation. Run 16 gives the same: 82,320 endpoints on each seed, no violation, no error, worst slack 0.016 ns, and all fifteen global nets routed on every seed.
 - Region check (run 13 with the floorplan): 0 cells outside on every seed.
 
 ## Not run or not checked
 
-- The placement picture is of run 15 seed 1 (`pnr-05-placement.png`), coloured by the region each cell would have under the floorplan, although run 15 placed without it.
-- RUN16_NOTRUN
+- The placement picture `pnr-05-placement.png` is coloured by the region each cell would have under the floorplan, although runs 15 and 16 placed without it.
+- The placement picture is now of run 16 seed 1 (it replaced run 15's in this record).
+- No bitstream was packed by `make full`, because no seed met every clock (nextpnr writes no configuration then). The configuration that the global routing script produced on run 12's netlist, seed 1, was packed by hand with ecppack.
