@@ -96,7 +96,7 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 
 - Release timing rule not met, as above. The floorplan made timing worse and is not used in the release flow.
 - Boundaries that still have logic on one side: the fragmenter's start decision is one late select in front of its output register, and no cycle came out of its video delay line (`doc/fragmenter.rst`); the separator's message FIFO read port (data from LUT RAM, valid from a pointer compare); the queue manager's decoded `pf_valid` and `pf_commit`; the top level's link-state compare. The boundary rule was checked by reading, not by a tool.
-- Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four. Both limits are inside the unit (the write grant, the start decision).
+- Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four. Both limits are inside the unit (the write grant, the start decision). The display receiver's and the supervisor's last changes were checked by their benches and the full-device runs but not placed out of context alone, and their planted-fault runs were not repeated.
 - The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,846 LUTs against their 4,800 with two classes. The fragmenter takes 5,435 TRELLIS_COMB when carries count as two.
 - The first read of a camera-domain register after that domain's reset can answer BUSY, now up to 16 ns past the read window; the host reads again (`doc/register_bus.rst`). The camera ports keep two clk_eth cycles of margin in normal operation.
 - Every SRAM, RGMII, serializer, deserializer and board figure in `doc/io_timing.rst` is assumed, the hold check's 0.3 ns skew and its I/O-cell figures are assumed, and the data-sheet tables were not typed in. The hold check treats registers on opposite edges as one edge, and does not check the transfer between an edge clock and its divided clock inside the 7:1 gearboxes.
