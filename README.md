@@ -58,8 +58,8 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Top-level smoke scenarios (`make top-smoke`, commit 5c783a2 in a CI run, 19 scenarios and 23 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` has no entry.
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-03.md`, binary of commit ebeb589): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 357.7 to 358.3 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
-- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 2be6dcf): 94.8% (3,543 of 3,738 lines), above the 90% bar.
-- The four-state run in Icarus (`make top-fourstate`, commit 2be6dcf) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
+- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commits 2be6dcf and 5c783a2): 94.8% (3,543 of 3,738 lines), above the 90% bar.
+- The four-state run in Icarus (`make top-fourstate`, commits 2be6dcf and 5c783a2) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
 - Hold: no violation on any seed of runs 15 and 16 (`runs/pnr-05.md`, 82,320 endpoints on each seed of run 16, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included. Runs 12 and 13 had unrouted global nets, so hold is not shown for them. Every crossing that ends in an I/O cell (clk_q into the SRAM clock and OE_N gearboxes) is bounded in the routed design on every seed.
 - CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit 5c783a2, the last RTL change, in 34 minutes 11 seconds, and at 364218d in 43 minutes 11 seconds, both on this machine while four place-and-route runs and four full-length simulations shared it. An unloaded run took about 20 minutes before this work (commit ba80863).
@@ -69,7 +69,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Full-device timing (`runs/pnr-05.md`, run 16 at commit 5c783a2): 43,406 LUT4 (CCU2C counted as two), 32,693 flip-flops and 69 EBR. No seed meets every clock. clk_pix meets its target on every seed (77.6 to 82.8 MHz) and rgmii0_rxc and rgmii1_rxc on every seed, clk_eth on seed 2 only (125.3 MHz; 110.9 to 123.6 on the others), clk_q on seed 1 only (87.0; 78.9 to 82.0 on the others), and rgmii2_rxc on seed 4 only (128.9; 116.5 to 118.1 on the others). The remaining paths are inside link 2's MAC receiver, between the queue manager's RX input stages of different links, and in clk_eth logic, each mostly routing; the next fixes are named in the record. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed (1,486 paths), every global net is routed, and hold shows no violation.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
 - No full-length case has run on the last RTL (5c783a2). Its changes since the full-length run above are the display receiver's line-start search, the supervisors' bus flops (taken into flops and kept apart per link), the clk_eth register blocks' kept bus flops and the register router's decode.
-- `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. Run again alone at a load of about 10, it passed: 618,354 states in 285 s, 15 s inside the limit. The header-fault runs of that model were not repeated.
+- `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. Run again alone at a load of about 10, it passed: 618,354 states in 285 s, 15 s inside the limit. A second `make model` at commit 5c783a2 on a quieter machine passed the four tunnel runs (194 s, 208 s and two accounting runs) and all eight planted bugs, and was still in the descriptor-pipeline runs when this was written, so no whole `make model` has passed. The header-fault run of that model took 395 s alone when it was written, over the five-minute limit.
 - The release run (`make release` from one commit) has not been made, because timing is not closed.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
