@@ -29,6 +29,8 @@ A tunnel word is the video data field of one pixel clock in which the video is b
 
 A gap is the run of blank words between two line starts. A fragment never crosses a line start. The downstream merger sees every line start L = 40 clocks ahead through the display delay line, so it never starts a fragment longer than the words left before the next line start. The module's camera sender has the same view of its own raster.
 
+A display without line starts (idle, or stopped with the SoC clock running) gives one endless downstream gap, so the hub's merger cuts a long gap into pieces. It counts the words n since the last line start or piece boundary. While n is 4,016 to 4,095 it starts no message, and the word at n = 4,096 is a piece boundary, which counts as a line start for the sender's rules below (a resync request in every gap, the credit refresh) and starts the count again. A fragment in progress at n = 4,016 ends within 39 words, so at least 41 idle words in a row come before every boundary. No supported raster has 4,096 words between line starts, so pieces only occur on a display without them. A piece is 55.2 us at 74.25 MHz. The upstream tunnel has no pieces and needs the camera's line starts.
+
 Every blank word that carries no fragment is the idle word, all zero. Senders write it, receivers skip it. The SoC's blanking data is never passed through, because a held pixel value could match a header and cost the rest of a gap at the far end.
 
 Fragment layout
@@ -118,6 +120,7 @@ The separator at either end parses each gap on its own.
 
 - Idle words are skipped.
 - A non-zero word starts a header. A header whose marker, reserved bits or hcrc is wrong, or whose length is out of range for its type, ends the gap. The rest of the gap is discarded up to the next line start and the error is counted. Valid fragments later in the gap are lost with it, so the loss shows up as a sequence break.
+- Downstream the discard also ends after 40 idle words in a row. A fragment holds at most 38 zero words in a row, so the next non-zero word starts a header. The pieces of a long gap guarantee such a run.
 - A control message whose body CRC fails is dropped and counted. Parsing goes on after its body, because the header gave its length.
 - A data, credit or probe message whose epoch differs from the receiver's is dropped and counted as stale. Resync messages are taken at any epoch.
 - A line start inside a fragment (which a correct sender never makes) ends the fragment as if its header had failed.
@@ -164,7 +167,7 @@ The hub owns the epoch. Its link controller has four states.
      - idle words only. A credit message sent here could carry the epoch of a live module and release its reservations.
      - first valid header from the module, of any type, with epoch Em: the hub sets its epoch to Em + 1 and goes to RESYNC
    * - RESYNC
-     - a resync request (epoch E, grant G) in the first free slot of every gap, upstream credit messages, and no data. Data and probes of epoch E from the module are taken.
+     - a resync request (epoch E, grant G) in the first free slot once the grant of epoch E has arrived, then in the first free slot of every later gap, upstream credit messages, and no data. Data and probes of epoch E from the module are taken.
      - acknowledge with epoch E: the hub takes the acknowledge's grant as its credit count and goes to RUN. Credit messages received in RESYNC are ignored, because a held return count in them could be taken before the grant that it follows.
    * - RUN
      - data, credit messages and probes
