@@ -361,7 +361,7 @@ Each data input therefore passes a DELAYG of 39 taps, the value nextpnr writes f
 
 As a cross-check with the Trellis figures and the nominal tap of 25 ps (assumed), the 39 taps delay the data by 0.975 ns, so it reaches the IDDRX1F 1.801 to 1.851 ns after the pin. Setup and hold then both hold for a clock insertion from the PCLKT pin between 1.16 and 2.60 ns. Neither the insertion nor the tap size comes from a source we have read, so this does not replace the data-sheet row.
 
-Transmit. The MAC transmitter is not built. TXC leaves from an ODDRX1F on clk_eth90 and TXD and TX_CTL are tied low. When the transmitter sends from ODDRX1F registers on clk_eth, TXC is 2.0 ns (90 degrees) after the data at the pins, less the output spread of 0.034 ns at 2.5 V and the 0.3 ns clock skew, which leaves 1.67 ns of setup and of hold. Against the 1.2 ns that an RGMII transmitter with internal delay must give (TsetupT, TholdT of the same specification, assumed), the slack is 0.47 ns on either side.
+Transmit. TXC leaves from an ODDRX1F on clk_eth90, and ``mac_tx`` sends its frames on TXD and TX_CTL from ODDRX1F registers on clk_eth. TXC is therefore 2.0 ns (90 degrees) after the data at the pins, less the output spread of 0.034 ns at 2.5 V and the 0.3 ns clock skew, which leaves 1.67 ns of setup and of hold. Against the 1.2 ns that an RGMII transmitter with internal delay must give (TsetupT, TholdT of the same specification, assumed), the slack is 0.47 ns on either side.
 
 Display LVDS input
 ------------------
@@ -376,7 +376,7 @@ The nine camera data lanes and three clock lanes leave from ODDR71B on eclk_tx a
 SPI
 ---
 
-The SPI slave oversamples SCK, CS_N and MOSI in clk_eth (:doc:`register_bus`). MOSI is taken from the same synchronizer sample as the SCK edge, so the host's own setup and hold at the pins are the only requirement, and the 25 ns half period at 20 MHz is far above them. MISO changes 16 to 24 ns after the rising SCK edge on which the host took the previous bit, plus 2.56 to 6.16 ns from the fabric register to the pin (a route of 0.5 to 4.0 ns assumed), and the host samples 50 ns after that edge. With a host setup and hold of 5 ns and 0.5 ns of flight (assumed), the setup slack is 14.34 ns and the hold slack 13.56 ns. The SPI slave is not in the top level yet, so MISO is driven low while CS_N is low.
+The SPI slave oversamples SCK, CS_N and MOSI in clk_eth (:doc:`register_bus`). MOSI is taken from the same synchronizer sample as the SCK edge, so the host's own setup and hold at the pins are the only requirement, and the 25 ns half period at 20 MHz is far above them. MISO changes 16 to 24 ns after the rising SCK edge on which the host took the previous bit, plus 2.56 to 6.16 ns from the fabric register to the pin (a route of 0.5 to 4.0 ns assumed), and the host samples 50 ns after that edge. With a host setup and hold of 5 ns and 0.5 ns of flight (assumed), the setup slack is 14.34 ns and the hold slack 13.56 ns. MISO carries the read answers while CS_N is low and is high impedance while CS_N is high.
 
 Lock inputs and board reset
 ---------------------------
@@ -568,7 +568,7 @@ The check also found that seven nets on the primary network have no routing at a
 What was run
 ------------
 
-- ``make synth pack`` of the whole hub, and ``make io-cells``, which packs the synthesized hub again with ``--write`` and reads the registers of every pin's I/O cell from the packed design. Of the 269 pins, 233 have registers in their I/O cells, as in the table below. The DQ cells are in IREG_OREG mode. The check rejects the design as it stood before these changes (94 pins without their registers, among them every DQ pin, every deserializer input and every RGMII input without its 39 taps) and three edited copies of the packed design in ``tests/cases/io``.
+- ``make synth pack`` of the whole hub, and ``make io-cells``, which packs the synthesized hub again with ``--write`` and reads the registers of every pin's I/O cell from the packed design. Of the 269 pins, 248 have registers in their I/O cells at commit e1a7ecd, as in the table below. The DQ cells are in IREG_OREG mode. The check rejects the design as it stood before these changes (94 pins without their registers, among them every DQ pin, every deserializer input and every RGMII input without its 39 taps) and three edited copies of the packed design in ``tests/cases/io``.
 - ``make sram-figures``, which ``make prims-test`` runs first. It compares the figures table above with the SRAM model and rejects four edited copies in ``tests/cases/io``.
 - ``make prims-test``. ``tb/prims/tb_sram.sv`` drives DQ clear of both turnarounds with the bus checks on, checks that OE_N raised half a cycle ahead keeps the drivers off and that the word is valid only tOEV after OE_N falls, and sees a forced contention reported. ``tb/prims/tb_ddrx1.sv`` covers the BB and DELAYG models.
 - ``make top-smoke``. All 14 scenarios pass, with their listed misses, and ``sram_timing`` passes in every one with no setup, hold or bus error and no turn-on with both drivers on. The 11 self-test runs pass.
@@ -589,13 +589,13 @@ What was run
    * - IDDRX1F and 39 taps of input delay
      - 15, rgmiiN_rxd, rgmiiN_rx_ctl
    * - ODDRX1F
-     - 116, serializer ports with serN_pclk, SRAM command, sram_oe_n, sram_clk, rgmiiN_txc
+     - 131, serializer ports with serN_pclk, SRAM command, sram_oe_n, sram_clk, rgmiiN_txc, rgmiiN_txd, rgmiiN_tx_ctl
    * - IDDR71B and input delay
      - 12, disp_lane
    * - ODDR71B
      - 12, cam_data, cam_clk
    * - none
-     - 36, the clock inputs (soc_pclk, cam_ref_clk, osc_25m, rgmiiN_rxc, desN_pclk), the lock inputs, board_rst_n, the SPI pins, irq_n, and rgmiiN_txd and rgmiiN_tx_ctl, which are tied low
+     - 21, the clock inputs (soc_pclk, cam_ref_clk, osc_25m, rgmiiN_rxc, desN_pclk), the lock inputs, board_rst_n, the SPI pins and irq_n
 
 .. list-table:: SRAM bus check in the top-level testbench, scenario R8
    :header-rows: 1
