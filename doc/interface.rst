@@ -73,7 +73,7 @@ Top-level ports
      - out
      - 28
      - LVCMOS18
-     - serializer parallel port of link N, launched on the falling edge of serN_pclk so the serializer samples on the rising edge
+     - serializer parallel port of link N, launched on the falling edge of serN_pclk so the serializer samples on the rising edge. R is in bits 23:16, G in 15:8 and B in 7:0, and bit n of a tunnel word leaves on serN_data[n].
    * - desN_data[11:0], desN_hs, desN_vs, desN_pclk
      - in
      - 15
