@@ -187,6 +187,8 @@ The window wraps at s = 0, the 3|4 bin edge 13.74 ns after the clk_cam edge. Jus
 
 The wrap is placed by the phase measurement, so in the routed design it carries the measurement's own offset, which the bounds under Routed-delay bounds limit. The window moves with it by the same amount and keeps its width. The testbenches have no such offset.
 
+After the camera reference stops and returns, the delay may take any value in the window. The CLKDIVF that divides eclk_tx by 3.5 is never reset or aligned, so the phase of clk_cam against the reference is not kept across a relock of PLL LL.
+
 Restart
 -------
 
