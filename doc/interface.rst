@@ -78,7 +78,7 @@ Top-level ports
      - in
      - 15
      - LVCMOS18
-     - deserializer parallel port of link N. desN_hs is the camera's line valid and desN_vs its frame valid.
+     - deserializer parallel port of link N. desN_hs is the camera's line valid and desN_vs its frame valid. A camera whose PCLK runs while desN_hs never rises is not supported. Its upstream gap never ends. The link may reach RUN, but a lost flush request, or a lost credit message whose content has not changed, is not sent again, and after one bad header the hub discards everything the module sends until desN_hs rises, the link goes DOWN or pclk_cam_n is reset.
    * - serN_lock, desN_lock
      - in
      - 2
