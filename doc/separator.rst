@@ -209,7 +209,7 @@ A reset of pclk_cam_n alone does the following:
 
 - ``clean_*`` are low while ``rst_pcam`` is asserted and for one clock after it is released. The word in the first cycle after the release is taken as usual and comes out 2 clocks later.
 - The parser is in IDLE and the LV history is low. A blank non-zero word in the first cycle starts a header. If the reset fell inside a fragment, that header almost always fails, so the rest of the gap is skipped and one header error is counted.
-- The counters, the sequence state and the header-seen flag of the gap are zero.
+- The counters, the sequence state and the header-seen flag of the gap are zero. The next seq expected in class 0 and in class 1 is 0, so a first fragment with seq 0 is no break and any other seq counts one.
 - The message FIFO restarts through its handshake. Words still in it are dropped, ``rx_in_reset`` is high in clk_pix during the restart, and messages offered before the write port opens again (about 13 pclk_cam after the release) are counted in ``lost_messages``.
 
 The controller must treat this reset as a flush cause, as the reset plan of :doc:`spec` requires for pclk_cam_n.
