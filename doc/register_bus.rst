@@ -8,9 +8,9 @@ The host reaches every register through one SPI slave in clk_eth. The slave over
 SPI timing
 ----------
 
-SCK, CS_N and MOSI each pass a two-flop ``cdc_sync_bit``. A rising SCK edge is seen 2 to 3 clk_eth cycles after it reaches the pin, and MOSI is taken from the same sample. SCK must stay high and low for at least 2 clk_eth cycles (16 ns), which 20 MHz meets with 25 ns.
+SCK, CS_N and MOSI each pass a two-flop ``cdc_sync_bit``. A rising SCK edge is seen 2 to 3 clk_eth cycles after it reaches the pin, and MOSI is taken from the same sample. SCK must stay high and low for at least 2 clk_eth cycles (16 ns), which 20 MHz meets with 25 ns. CS_N must stay high for at least 2 clk_eth cycles (16 ns) between transactions. The slave clears its edge count, command and open read in any cycle in which it sees CS_N high, so it needs one clean sample, which any high time above one cycle plus the first flop's setup and hold gives.
 
-MISO comes from a register that is loaded in the cycle after the slave sees a rising SCK edge. It therefore changes 16 to 24 ns after the rising edge on which the host took the previous bit, plus the output delay. At 20 MHz the host samples 50 ns after that edge. We drive each read bit as follows, counting rising SCK edges from 1 at the first command bit:
+MISO comes from a register that is loaded in the cycle after the slave sees a rising SCK edge. It therefore changes 16 to 24 ns after the rising edge on which the host took the previous bit, plus the output delay. At 20 MHz the host samples 50 ns after that edge. We drive MISO as follows, counting rising SCK edges from 1 at the first command bit:
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,8 @@ MISO comes from a register that is loaded in the cycle after the slave sees a ri
      - status bit 0
    * - 32 to 63
      - read data bits 31 to 0, zero unless the status is OK
+   * - every edge of a write or of an unknown command
+     - 0
 
 The read request leaves the slave when it sees edge 24, the last address bit. The four status codes differ only in their two last bits, so the answer is needed only when edge 30 is seen. A read therefore has 6 SCK periods to fetch its data, 300 ns at 20 MHz less one clk_eth cycle of sampling. If the data has not arrived by then the status is BUSY. A write is applied when edge 56 is seen. Edges after 56 (write) or 64 (read) are ignored, an unknown command is ignored, and a write whose CS_N rises before edge 56 is dropped.
 
