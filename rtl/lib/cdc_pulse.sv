@@ -14,12 +14,18 @@ module cdc_pulse (
     logic dst_toggle;
     logic dst_seen;
 
+    // The toggle and the destination's copy of it have no reset, so a reset of one side alone
+    // leaves both halves agreeing. They start at zero, as synth_ecp5 maps the initial value to
+    // the flop's REGSET.
+    initial begin
+        src_toggle = 1'b0;
+        dst_seen   = 1'b0;
+    end
+
     // SOURCE
     // A pulse while src_busy is high is dropped, because a second toggle could cancel the first.
-    always_ff @(posedge src_clk or posedge src_rst) begin
-        if (src_rst)
-            src_toggle <= 1'b0;
-        else if (src_pulse && !src_busy)
+    always_ff @(posedge src_clk) begin
+        if (src_pulse && !src_busy)
             src_toggle <= ~src_toggle;
     end
 
@@ -28,16 +34,18 @@ module cdc_pulse (
     assign src_busy = src_toggle != src_ack;
 
     // DESTINATION
-    cdc_sync_bit u_toggle_sync (.clk(dst_clk), .rst(dst_rst), .d(src_toggle), .q(dst_toggle));
+    // dst_seen follows the toggle through a destination reset, so a change that arrives during
+    // the reset is taken without a pulse.
+    cdc_sync_bit u_toggle_sync (.clk(dst_clk), .rst(1'b0), .d(src_toggle), .q(dst_toggle));
+
+    always_ff @(posedge dst_clk)
+        dst_seen <= dst_toggle;
 
     always_ff @(posedge dst_clk or posedge dst_rst) begin
-        if (dst_rst) begin
-            dst_seen  <= 1'b0;
+        if (dst_rst)
             dst_pulse <= 1'b0;
-        end else begin
-            dst_seen  <= dst_toggle;
+        else
             dst_pulse <= dst_toggle != dst_seen;
-        end
     end
 
 endmodule

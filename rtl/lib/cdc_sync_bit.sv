@@ -16,6 +16,13 @@ module cdc_sync_bit #(
     (* async_reg = "true" *) logic              bit_sync_meta;
     (* async_reg = "true" *) logic [STAGES-2:0] bit_sync_ff;
 
+    // Configuration starts each flop at its REGSET, which is the reset value. Chains with no
+    // reset rely on this.
+    initial begin
+        bit_sync_meta = RESET_VALUE;
+        bit_sync_ff   = {(STAGES - 1){RESET_VALUE}};
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             bit_sync_meta <= RESET_VALUE;
