@@ -10,6 +10,7 @@ Synchronizer flops
 
 - The output follows the input after ``STAGES`` destination edges, or one more when the input changes close to an edge.
 - The net from ``_sync_meta`` to the first ``_sync_ff`` must be under 2.0 ns, which leaves most of a period for metastability to resolve.
+- Every flop also has ``RESET_VALUE`` as its initial value, so a chain whose ``rst`` is tied low (in ``cdc_pulse``, ``cdc_bus`` and the MAC transmitter) is defined from time zero in a four-state simulation.
 
 Reset synchronizer
 ------------------
@@ -43,7 +44,11 @@ Single-bit and word crossings
      - 3, plus one source edge
      - each Gray bit under the smaller of the two clock periods
 
-``cdc_pulse`` flips ``src_toggle`` for each accepted source pulse. The destination synchronizes the toggle and issues one ``dst_pulse`` per change. It sends its copy back, and ``src_busy`` is high until that copy matches the toggle, which takes about three destination and three source cycles. A pulse offered while ``src_busy`` is high is dropped, because a second toggle could cancel the first. Callers that cannot drop a pulse must wait for ``src_busy`` to fall.
+``cdc_pulse`` flips ``src_toggle`` for each accepted source pulse. The destination synchronizes the toggle into ``dst_toggle``, copies it into ``dst_seen`` and issues one ``dst_pulse`` per difference between the two. It sends ``dst_seen`` back, and ``src_busy`` is high until that copy matches the toggle, which takes about three destination and three source cycles. A pulse offered while ``src_busy`` is high is dropped, because a second toggle could cancel the first. Callers that cannot drop a pulse must wait for ``src_busy`` to fall.
+
+``src_toggle``, the toggle synchronizer and ``dst_seen`` have no reset. They carry the one bit of state that both sides must agree on, and a reset that cleared it on one side only would make the two halves differ and give a destination pulse with no source event behind it. ``dst_seen`` keeps following ``dst_toggle`` while ``dst_rst`` is high, and only ``dst_pulse`` is held low. The acknowledge synchronizer still takes ``src_rst``.
+
+The four flops start at zero from initial values. We checked what ``synth_ecp5`` does with them. It maps an initial value on a flop without a reset to the ``TRELLIS_FF`` parameter ``REGSET`` (``RESET`` for zero, ``SET`` for one) with ``LSR`` tied low, and leaves ``GSR`` disabled. The configuration logic loads every flop with its ``REGSET`` value at start-up, so the device starts where the simulation does. A flop with an asynchronous reset must have an initial value equal to its reset value, because ``dfflegalize`` stops with "unsupported initial value and async reset value combination" otherwise. The synthesized ``cdc_pulse`` is unchanged in size (4 LUT4, 7 TRELLIS_FF).
 
 ``cdc_bus`` captures ``src_data`` in ``src_hold`` when ``src_valid`` and ``src_ready`` are both high, and sets ``src_full``. The word is launched on the next edge (``src_launch``), and the request ``src_req`` rises one edge after that. The destination copies ``src_hold`` to ``dst_data`` on the rising edge of its synchronized request and pulses ``dst_valid`` for one cycle. ``dst_data`` then holds until the next pulse. The request and acknowledge both return to zero before ``src_ready`` rises again, so one word takes about seven source cycles and five destination cycles. ``src_hold`` does not change between acceptance and the return of the acknowledge, which is why one destination period is enough for the data path.
 
@@ -57,8 +62,59 @@ Resets of one side alone
 These three modules do not run the restart handshake of the FIFOs.
 
 - ``cdc_bus``: a source reset closes the port (``src_ready`` low) and clears ``src_full``, which drops a word accepted but not yet launched. A launched word finishes its handshake and is delivered once, because ``src_launch``, ``src_req``, ``src_hold`` and the acknowledge synchronizer have no reset. At power-up the destination reset holds ``dst_ack`` high, which clears ``src_launch`` and ``src_req``. A destination reset treats any pending request as taken, so the word in flight, or a word accepted before the source sees the reset, can be lost. A word is never delivered twice or mixed with another.
-- ``cdc_pulse``: a reset of one side alone can lose the pulse in flight or produce one extra destination pulse, because the toggle level then disagrees between the two sides. Crossings where that matters reset both sides together or use ``cdc_word_fifo``.
+- ``cdc_pulse``: a reset of either side alone, or of both, never produces a destination pulse. A source reset leaves the crossing as it was, so a pulse in flight is delivered. ``src_busy`` is then high for up to three source cycles after the release when the toggle is one, until the acknowledge synchronizer has refilled, and a pulse offered in those cycles is dropped. A destination reset drops every pulse whose toggle reaches ``dst_toggle`` while the reset is held. A pulse whose toggle arrives after the release is delivered once, even if it was accepted before the reset. If the destination clock is stopped during its reset, a pulse accepted in that time is therefore delivered after the release.
 - ``cdc_gray_count``: a source reset moves the count to zero in one jump, and the destination can show one wrong value for a cycle. Counter crossings are read as statistics, or both sides are reset together.
+
+Toggle crossings in the hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We checked every crossing in the hub that carries an event as a toggle or a level change for what a reset of one side alone does. Only the four ``cdc_pulse`` instances needed a change, and the change to ``cdc_pulse`` covers all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Source, destination
+     - Finding
+   * - ``camera_restart_cross`` (``cdc_pulse``)
+     - clk_eth, clk_cam
+     - Restarted camera n after a clk_eth or clk_cam reset alone, once link n had one camera restart. Mended in ``cdc_pulse``.
+   * - ``parity_irq_cross`` (``cdc_pulse``)
+     - clk_q, clk_eth
+     - Set IRQ_STATUS bit 6 again after a clk_q or clk_eth reset alone, once one parity error had been reported. Mended in ``cdc_pulse``.
+   * - ``flush_cross`` (``cdc_pulse``)
+     - clk_eth, clk_pix
+     - Gave a second flush of link n after a clk_pix reset alone, or an extra one after a clk_eth reset alone, once link n had an odd number of flush causes. Mended in ``cdc_pulse``.
+   * - ``flush_irq_cross`` (``cdc_pulse``)
+     - clk_pix, clk_eth
+     - Set IRQ_STATUS bit n after a clk_pix or clk_eth reset alone, once link n had an odd number of flush events. Mended in ``cdc_pulse``.
+   * - ``flush_toggle`` in ``reg_block_pix``
+     - clk_pix, clk_pix
+     - No crossing. The flush count and the edge detector share clk_pix and rst_pix, so they are reset together and the count returning to zero gives no event.
+   * - ``honour_toggle`` in ``mac_tx``
+     - rxc_n, clk_eth
+     - No false event. Neither end has a reset, and the clk_eth end follows the toggle through rst_eth.
+   * - ``clock_toggle`` and ``clock_activity``
+     - pclk_cam_n or rxc_n, clk_eth
+     - The toggle has no reset. A clk_eth reset alone clears the synchronizer, which can count one extra edge. ``stopped`` is cleared by the same reset and the frequency window restarts, so the edge changes no decision. Not changed.
+   * - ``pclk_toggle`` and ``cam_toggle`` in ``camera_tx``
+     - pclk_cam_n and clk_cam, clk_cam_phase
+     - Sampled as a waveform for the phase measurement, not as events. A reset of one side makes its toggle irregular, and no bin is offered until seven regular windows agree again. Not changed.
+   * - ``cdc_bus`` in ``reg_bus`` (request and response)
+     - clk_eth, each far domain
+     - No word is delivered twice. A response that lands after a clk_eth reset finds ``waiting`` low and is ignored. Not changed.
+   * - ``up_state_cross`` (``cdc_bus``)
+     - pclk_cam_n, clk_pix
+     - Carries state, which is sent again every 256 quiet cycles, so an extra or lost word changes nothing. Not changed.
+   * - ``status_cross`` (``cdc_bus``) with the generation bit
+     - clk_pix, pclk_cam_n
+     - A reset of either side alone can give one extra ``new_epoch`` in the pclk_cam_n domain. It comes in the same word that shows the link down (clk_pix reset) or the first word after the pclk_cam_n reset, which the separator and the reassembler already treat as a restart. Not changed.
+   * - ``u_phase_cross`` (``cdc_bus``) in ``camera_tx``
+     - clk_cam_phase, clk_cam
+     - Both resets come from rst_cam. Not changed.
+   * - ``pause_irq_sync`` and its edge detector
+     - clk_q, clk_eth
+     - A level, not a toggle. A clk_eth reset alone while a queue still requests pause reports that pause again in IRQ_STATUS bit 3 + n, which the same reset has just cleared. Not changed.
 
 Frame FIFO
 ----------
@@ -302,9 +358,11 @@ The FIFO testbenches write random frames (or numbered words) with random commits
 
 The word FIFO testbench makes the same checks on numbered words, except for the time the far side takes to close and the checks on ``wr_free``, which it does not have.
 
+The ``cdc_pulse`` runs end with six directed cases after the random traffic. The count of accepted pulses is brought to an odd value, and then to an even value, and each time the source alone, the destination alone and both together are reset at a random point and released just after an edge. A pulse is offered at the first source edge after the last release and a second one later. The testbench checks that the destination gives exactly as many pulses as the source accepted, that the first pulse is delivered once unless ``src_busy`` refused it, and that ``src_busy`` has fallen 8 destination and 8 source cycles after the release. ``+reset_case=N`` runs case N alone. Run one case at a time against the earlier ``cdc_pulse`` (toggle and destination copy reset by their own sides), the two one-sided cases after an odd count fail in both runs. The other four pass on it, because after an even count or a reset of both sides its state equals its reset state. They are kept for the mend, where the planted faults below show they can fail.
+
 The ``cdc_bus`` runs named ``bus_source_sweep`` reset the source alone, each time a little later after the edge that accepted a word, so that the reset steps through the handshake in fifths of a source period. The testbench counts the phase in which each reset lands (idle, accepted, launched, request crossing, acknowledge crossing, request falling, release crossing, acknowledge falling) and fails if any phase receives fewer than one reset in a hundred. It checks that every word arrives whole, in order and at most once, and that a word launched before the reset is delivered. The crossing request must never fall before ``dst_ack`` has risen. That check runs in every ``cdc_bus`` run, except for requests raised within four source and four destination periods after a destination reset is released, because that reset forces the acknowledge.
 
-``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, a write port that is ready in the first cycle of a restart, and a write port that starts open at power-up. A restart handshake that starts idle at power-up opens the read port. For the registered read port it contains a read port that closes one edge late, a fetch that runs one word past the commit pointer, a tail overwritten while it is full, an ``rd_used`` that is not zeroed during a restart, and a fetch that waits for an empty RAM register, which halves the read rate. For ``cdc_bus`` it contains a request and a launch that a source reset clears.
+``make -f mk/lib.mk lib-mutants`` copies the RTL, plants one bug from ``tests/cases/lib/mutants.txt`` in the copy, and runs the named testbench, which must fail. The list contains a pointer reset without the handshake on each published pointer of both FIFOs, a responder that stays open, a commit that misses its last word, an output stage overrun and a read port open during the restart, and one bug in each of the other modules. For the registered write port it contains a free-space lead and a free count that each miss a write, a free space that ignores releases, a write port that is ready in the first cycle of a restart, and a write port that starts open at power-up. A restart handshake that starts idle at power-up opens the read port. For the registered read port it contains a read port that closes one edge late, a fetch that runs one word past the commit pointer, a tail overwritten while it is full, an ``rd_used`` that is not zeroed during a restart, and a fetch that waits for an empty RAM register, which halves the read rate. For ``cdc_bus`` it contains a request and a launch that a source reset clears. For ``cdc_pulse`` it contains a toggle that a source reset clears or sets, a ``dst_seen`` that a destination reset clears, and a toggle synchronizer that a destination reset clears or sets.
 
 What the testbenches do not cover:
 

@@ -255,7 +255,7 @@ The interrupt events come from three places:
      - the queue manager's parity error count steps
      - ``cdc_pulse`` from clk_q
 
-A ``cdc_pulse`` drops a pulse that comes while the previous one is still crossing, which loses nothing here because the status bit is already set. A reset of clk_pix or clk_q alone can give one extra event, which only sets a status bit.
+A ``cdc_pulse`` drops a pulse that comes while the previous one is still crossing, which loses nothing here because the status bit is already set. A reset of one side of a ``cdc_pulse`` alone gives no event (:doc:`crossings_lib`, "Resets of one side alone").
 
 ``reg_counter`` is the counter that units place in their own domain. ``clear`` is the decoded write strobe and ``step`` the count (STEP_WIDTH bits, for byte counters). A count in the cycle of a clear is added after it, so the counter then reads the step.
 
