@@ -358,7 +358,7 @@ The FIFO testbenches write random frames (or numbered words) with random commits
 
 The word FIFO testbench makes the same checks on numbered words, except for the time the far side takes to close and the checks on ``wr_free``, which it does not have.
 
-The ``cdc_pulse`` runs end with six directed cases after the random traffic. The count of accepted pulses is brought to an odd value, and then to an even value, and each time the source alone, the destination alone and both together are reset at a random point and released just after an edge. A pulse is offered at the first source edge after the last release and a second one later. The testbench checks that the destination gives exactly as many pulses as the source accepted, that the first pulse is delivered once unless ``src_busy`` refused it, and that ``src_busy`` has fallen 8 destination and 8 source cycles after the release. ``+reset_case=N`` runs case N alone. Run one case at a time against the earlier ``cdc_pulse`` (toggle and destination copy reset by their own sides), the two one-sided cases after an odd count fail in both runs. The other four pass on it, because after an even count or a reset of both sides its state equals its reset state. They are kept for the mend, where the planted faults below show they can fail.
+The ``cdc_pulse`` runs end with six directed cases after the random traffic. The count of accepted pulses is brought to an odd value, and then to an even value, and each time the source alone, the destination alone and both together are reset at a random point and released just after an edge. A pulse is offered at the first source edge after the last release and a second one later. The testbench checks that the destination gives exactly as many pulses as the source accepted, that the first pulse is delivered once unless ``src_busy`` refused it, and that ``src_busy`` has fallen 8 destination and 8 source cycles after the release. ``+reset_case=N`` runs case N alone. Run one case at a time against the earlier ``cdc_pulse`` (toggle and destination copy reset by their own sides), the two one-sided cases after an odd count fail in both runs. The other four pass on it, because after an even count or a reset of both sides its state equals its reset state. The two-sided case after an odd count catches the planted destination faults below. The three cases after an even count fail on neither the earlier module nor any planted fault, and are kept as the control for a toggle at zero.
 
 The ``cdc_bus`` runs named ``bus_source_sweep`` reset the source alone, each time a little later after the edge that accepted a word, so that the reset steps through the handshake in fifths of a source period. The testbench counts the phase in which each reset lands (idle, accepted, launched, request crossing, acknowledge crossing, request falling, release crossing, acknowledge falling) and fails if any phase receives fewer than one reset in a hundred. It checks that every word arrives whole, in order and at most once, and that a word launched before the reset is delivered. The crossing request must never fall before ``dst_ack`` has risen. That check runs in every ``cdc_bus`` run, except for requests raised within four source and four destination periods after a destination reset is released, because that reset forces the acknowledge.
 
