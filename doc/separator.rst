@@ -111,7 +111,7 @@ Ports
      - in
      - 1
      - pclk_cam_n
-     - one pulse per new epoch of the controller (flush or lost state), through a ``cdc_pulse``
+     - one pulse per new epoch of the controller (flush or lost state), from the generation bit that crosses with the link state
    * - clean_data, clean_hs, clean_vs
      - out
      - 12, 1, 1
@@ -158,7 +158,7 @@ Ports
      - clk_pix
      - the message FIFO is restarting, for example after a pclk_cam_n reset
 
-The sequence state restarts on ``new_epoch`` and also whenever ``link_epoch`` changes, which covers a pulse lost by ``cdc_pulse`` in a one-sided reset. The pulse is still needed for a reset of the controller that leaves the epoch at its old value. ``fragmenter_merger`` does not export its new-epoch strobe yet, so until it does the input can be tied low, at the cost of at most one false sequence break per class in that case.
+The sequence state restarts on ``new_epoch`` and also whenever ``link_epoch`` changes. The pulse is needed for a reset of the controller that leaves the epoch at its old value. A reset of clk_pix or pclk_cam_n alone can flip the generation bit once more, and the extra pulse only restarts the sequence state again.
 
 Counters
 --------

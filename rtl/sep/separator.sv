@@ -9,7 +9,7 @@ module separator #(
     input  logic                   cap_vs,
     input  logic [1:0]             link_epoch,          // synchronized from clk_pix
     input  logic                   link_up,             // synchronized from clk_pix
-    input  logic                   new_epoch,           // pulse, from clk_pix through cdc_pulse
+    input  logic                   new_epoch,           // pulse, from the generation bit of the link state
 
     output logic [11:0]            clean_data,
     output logic                   clean_hs,
