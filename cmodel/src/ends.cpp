@@ -9,6 +9,7 @@ HubEnd::HubEnd(const EndConfig& config)
     : config_(config), sender_(Dir::down, config, counters_),
       receiver_(Dir::up, config, counters_, *this) {
     sender_.credit_source = &receiver_;
+    piece_words_ = config_.piece_start_words;
     state_lost_ = true;
     grant_ = config_.window;
     enter(HubState::learn);
@@ -111,6 +112,16 @@ VideoWord HubEnd::display_clock(const VideoWord& delayed, int words_to_line_star
     prev_de_ = delayed.de;
     prev_hs_ = delayed.hs;
 
+    // A piece boundary counts as a line start for the sender's repetition rules
+    bool boundary = false;
+    if (line_start) {
+        piece_words_ = 0;
+    } else if (++piece_words_ == kPieceWords) {
+        piece_words_ = 0;
+        boundary = true;
+    }
+    bool quiet = piece_words_ >= kPieceWords - kQuietWords;
+
     bool up_ready = up_wait_ == 0;
     if (up_wait_ > 0) up_wait_--;
     sender_.resync_mode = state_ == HubState::resync && up_ready ? Sender::ResyncMode::every_gap
@@ -118,7 +129,7 @@ VideoWord HubEnd::display_clock(const VideoWord& delayed, int words_to_line_star
     sender_.credit_source = up_ready ? &receiver_ : nullptr;
 
     VideoWord out = delayed;
-    uint32_t word = sender_.clock(!delayed.de, line_start, words_to_line_start);
+    uint32_t word = sender_.clock(!delayed.de, line_start || boundary, quiet ? 0 : words_to_line_start);
     if (!delayed.de) out.data = word;
     return out;
 }

@@ -159,6 +159,11 @@ uint32_t FragmentTap::word(uint32_t data, bool blank, bool line_start) {
 
     switch (state_) {
     case Parse::skip:
+        // the far end's downstream discard also ends after a run of idle words
+        if (dir_ == Dir::down) {
+            idle_run_ = data == 0 ? idle_run_ + 1 : 0;
+            if (idle_run_ >= kResumeIdleWords) state_ = Parse::idle;
+        }
         return data;
     case Parse::idle:
         if (data == 0) return data;
@@ -172,6 +177,7 @@ uint32_t FragmentTap::word(uint32_t data, bool blank, bool line_start) {
         if (++index_ < params.header_words) return data;
         if (unpack_header(bits_, dir_, header_) != HeaderFault::none) {
             state_ = Parse::skip;
+            idle_run_ = 0;
             return data;
         }
         hit_ = match && match(header_);
@@ -183,6 +189,7 @@ uint32_t FragmentTap::word(uint32_t data, bool blank, bool line_start) {
         state_ = Parse::body;
         if (hit_ && target_word < params.header_words) {
             state_ = Parse::skip;
+            idle_run_ = 0;
             return data ^ flip_mask;
         }
         return data;

@@ -10,6 +10,10 @@ CameraTiming timing_800p30() { return CameraTiming(); }
 VideoWord DisplayRaster::word() const {
     const DisplayTiming& t = timing_;
     VideoWord word;
+    if (idle) {
+        word.data = blank_data;
+        return word;
+    }
     int hs_start = t.h_active + t.h_front;
     int vs_start = t.v_active + t.v_front;
     word.de = h_ < t.h_active && v_ < t.v_active;
@@ -20,6 +24,7 @@ VideoWord DisplayRaster::word() const {
 }
 
 int DisplayRaster::words_to_line_start() const {
+    if (idle) return kLookaheadCap;
     const DisplayTiming& t = timing_;
     int hs_start = t.h_active + t.h_front;
     int words;

@@ -61,6 +61,11 @@ void Receiver::word(uint32_t data, bool blank, bool line_start) {
         if (--body_words_ == 0) finish_body();
         return;
     case Parse::skip:
+        // A downstream gap may never end, so a run of idle words longer than any run of zero
+        // words in a fragment also ends the discard.
+        if (dir_ != Dir::down) return;
+        idle_run_ = data == 0 ? idle_run_ + 1 : 0;
+        if (idle_run_ >= kResumeIdleWords) state_ = Parse::idle;
         return;
     }
 }
@@ -70,6 +75,7 @@ void Receiver::finish_header() {
     if (fault != HeaderFault::none) {
         counters_.header_errors++;
         state_ = Parse::skip;
+        idle_run_ = 0;
         return;
     }
     fixed_used_ = -1;

@@ -87,6 +87,8 @@ void Sender::new_epoch(uint8_t epoch, bool ended_ran) {
     ledger_.clear();
     held_seen_ = 0;
     ended_ran_ = ended_ran;
+    // The request of a new epoch goes in the first free slot, not after the next line start
+    resync_sent_in_gap_ = false;
     for (ClassState& state : classes_) {
         state.next_frame = 0;
         state.next_seq = 0;

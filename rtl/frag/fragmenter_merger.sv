@@ -184,8 +184,10 @@ module fragmenter_merger #(
     logic [23:0] s1_rgb;
     logic        s1_hs, s1_vs, s1_de;
     logic [5:0]  s1_gap;
+    logic [5:0]  s1_gap_ahead;          // video_gap_left as it came, also in the quiet run
     logic        prior_hs, prior_de;
     logic        s1_line_start;
+    logic        quiet_next;            // the word now entering s1 starts nothing
     logic        s1_control_fits;
     logic        s1_data_room;
     logic [6:0]  s1_fit_bytes;
@@ -199,6 +201,7 @@ module fragmenter_merger #(
             s1_vs    <= 1'b0;
             s1_de    <= 1'b0;
             s1_gap   <= '0;
+            s1_gap_ahead <= '0;
             prior_hs <= 1'b0;
             prior_de <= 1'b0;
         end else begin
@@ -206,7 +209,8 @@ module fragmenter_merger #(
             s1_hs    <= video_hs;
             s1_vs    <= video_vs;
             s1_de    <= video_de;
-            s1_gap   <= video_gap_left;
+            s1_gap   <= quiet_next ? 6'd0 : video_gap_left;
+            s1_gap_ahead <= video_gap_left;
             prior_hs <= s1_hs;
             prior_de <= s1_de;
         end
@@ -218,6 +222,39 @@ module fragmenter_merger #(
     assign s1_line_start   = (s1_de && !prior_de) || (s1_hs && !prior_hs);
     assign s1_control_fits = |s1_gap[5:2];
     assign s1_data_room    = |s1_gap[5:2] || &s1_gap[1:0];
+
+    // PIECES
+    // A display without line starts gives one endless gap, which is cut into pieces of 4,096
+    // words. The 80 words before each boundary start nothing, so the far end sees at least 41
+    // idle words there. The quiet run is applied as a zero gap at the s1 input, which keeps it
+    // out of the start decision. It needs the line start of the entering word, which the
+    // lookahead of the word in s1 gives (a distance of 1).
+    logic [11:0] piece_words;           // words since the last line start or boundary, up to the word before s1
+    logic [11:0] piece_words_next;
+    logic        piece_end_q;           // the word in s1 is a piece boundary
+    logic        piece_end_next;
+    logic        piece_last_q;          // piece_words is 4,094
+    logic        near_end_q;            // piece_words is 4,014 to 4,093
+    logic        s1_piece_start;        // line start or piece boundary
+
+    assign piece_words_next = s1_line_start ? 12'd0 : piece_words + 12'd1;
+    assign piece_end_next   = piece_last_q && !s1_line_start;
+    assign s1_piece_start   = s1_line_start || piece_end_q;
+    assign quiet_next       = near_end_q && !s1_line_start && s1_gap_ahead != 6'd1;
+
+    always_ff @(posedge clk_pix or posedge rst_pix) begin
+        if (rst_pix) begin
+            piece_words  <= '0;
+            piece_end_q  <= 1'b0;
+            piece_last_q <= 1'b0;
+            near_end_q   <= 1'b0;
+        end else begin
+            piece_words  <= piece_words_next;
+            piece_end_q  <= piece_end_next;
+            piece_last_q <= piece_words_next == 12'd4094;
+            near_end_q   <= piece_words_next >= 12'd4014 && piece_words_next <= 12'd4093;
+        end
+    end
 
     // STATE
     logic [1:0]  state;
@@ -548,7 +585,7 @@ module fragmenter_merger #(
 
     assign blank      = !s1_de;
     assign free_word  = blank && !busy;
-    assign lines_seen = (s1_line_start && lines < REFRESH_LINES) ? lines + 4'd1 : lines;
+    assign lines_seen = (s1_piece_start && lines < REFRESH_LINES) ? lines + 4'd1 : lines;
 
     assign resync_due = plan_resync_q || (plan_resync_line_q && s1_line_start);
     assign credit_due = plan_credit_q || (plan_credit_line_q && s1_line_start);
@@ -839,7 +876,7 @@ module fragmenter_merger #(
         else
             credit_changed_next = start_credit ? credit_body_live != credit_body : credit_body_live != last_credit;
         probe_timer_done_next = new_epoch || (!start_probe && since_probe >= PROBE_CLOCKS - 13'd1);
-        resync_sent_next      = start_resync || (resync_sent && !s1_line_start);
+        resync_sent_next      = !new_epoch && (start_resync || (resync_sent && !s1_piece_start));
         lines_next            = start_credit ? 4'd0 : lines_seen;
     end
 
@@ -867,15 +904,17 @@ module fragmenter_merger #(
 
     // PLAN
     // The due conditions of the next word, from the next state. They must follow every
-    // register they are made from, so they use the same next values.
+    // register they are made from, so they use the same next values. A piece boundary on the
+    // next word is known now, so its line-start terms join those of any word.
     logic resync_any_next, resync_line_next, credit_any_next, credit_line_next;
 
     always_comb begin
-        resync_any_next  = state_next == RESYNC && grant_taken_next && !resync_sent_next;
         resync_line_next = state_next == RESYNC && grant_taken_next;
-        credit_any_next  = (state_next == RESYNC || state_next == RUN)
-                           && (credit_changed_next || lines_next >= REFRESH_LINES);
+        resync_any_next  = resync_line_next && (!resync_sent_next || piece_end_next);
         credit_line_next = (state_next == RESYNC || state_next == RUN) && lines_next == REFRESH_LINES - 4'd1;
+        credit_any_next  = (state_next == RESYNC || state_next == RUN)
+                           && (credit_changed_next || lines_next >= REFRESH_LINES)
+                           || (credit_line_next && piece_end_next);
     end
 
     always_ff @(posedge clk_pix or posedge rst_pix) begin

@@ -120,6 +120,7 @@ private:
     enum class Parse { idle, header, body, skip } state_ = Parse::idle;
     int index_ = 0;
     int length_ = 0;
+    int idle_run_ = 0;
     uint64_t bits_ = 0;
     bool hit_ = false;
     Header header_;

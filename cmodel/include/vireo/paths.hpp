@@ -21,6 +21,14 @@ constexpr Tick kTicksPerUs = 259875;
 constexpr Tick kTicksPerUnit = 250;   // one unit of the 14/25 base
 constexpr Tick kNever = INT64_MAX / 4;
 
+// DOWNSTREAM PIECES
+// A display without line starts is cut into pieces of kPieceWords clk_pix. The last
+// kQuietWords of a piece start no message, and a far end that dropped a bad header parses
+// again after kResumeIdleWords idle words in a row.
+constexpr int kPieceWords = 4096;
+constexpr int kQuietWords = 80;
+constexpr int kResumeIdleWords = 40;
+
 struct EndConfig {
     int window = 72;                    // credits of 64 bytes
     int prefetch_bytes = 4096;          // per class
@@ -31,6 +39,7 @@ struct EndConfig {
     int cell_bytes = 512;
     int credit_refresh_lines = 8;
     int up_state_clocks = 1;            // hub: clk_pix from a new epoch to the receiver's state of it
+    int piece_start_words = 0;          // hub: display words counted in the first piece before its first word
 };
 
 enum class DropReason { fcs, sequence, missing, flush, stale, reset, overrun, count };
@@ -273,6 +282,7 @@ private:
     uint64_t header_bits_ = 0;
     Header header_;
     int body_words_ = 0;
+    int idle_run_ = 0;                  // idle words in a row while discarding
     uint64_t accumulator_ = 0;
     int held_bits_ = 0;
     uint8_t body_[128];

@@ -37,6 +37,7 @@ public:
     int v() const { return v_; }
     const DisplayTiming& timing() const { return timing_; }
     uint32_t blank_data = 0;   // what the SoC drives while DE is low
+    bool idle = false;         // DE, HS and VS never change, as on a display without video
 
 private:
     DisplayTiming timing_;

@@ -57,6 +57,7 @@ public:
     int credits() const { return sender_.credits(); }
     int grant() const { return grant_; }
     uint64_t epochs_started() const { return epochs_started_; }
+    int piece_words() const { return piece_words_; }   // of the last display word, 0 at a line start or boundary
     bool idle() const { return sender_.idle() && receiver_.idle(); }
     const Counters& counters() const { return counters_; }
     const Sender& sender() const { return sender_; }
@@ -86,6 +87,7 @@ private:
     bool prev_hs_ = false;
     bool prev_de_ = false;
     bool prev_lv_ = false;
+    int piece_words_ = 0;
 };
 
 // MODULE END
