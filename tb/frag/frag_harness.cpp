@@ -192,6 +192,11 @@ int main(int argc, char** argv) {
     const int64_t event_at = plusarg_int("event_at", cycles / 3);
     // clk_pix from a new epoch until the reassembler's state of it arrives
     const int up_lag = std::max(1, int(plusarg_int("up_lag", 1)));
+    // the display stops its video at this cycle and stays idle, the SoC clock running
+    const int64_t display_stop = plusarg_int("display_stop", raster_name == "idle" ? 0 : -1);
+    // From this cycle on, the display resumes at an HS leading edge inside a quiet run, runs
+    // for 8,000 words and stops again, over and over.
+    const int64_t display_resume = plusarg_int("display_resume", -1);
 
     std::printf("case %s, raster %s, %" PRId64 " cycles, seed %" PRId64 "\n", test.c_str(),
                 raster_name.c_str(), cycles, plusarg_int("seed", 1));
@@ -220,6 +225,9 @@ int main(int argc, char** argv) {
     hub_config.prefetch_rate_mbps = 4000000;   // the frame is whole once the RTL shows it
     hub_config.prefetch_bytes = 1 << 20;
     hub_config.up_state_clocks = up_lag;
+    // The RTL counts the word in its input flops at the release of the reset and the word
+    // before the model's first, so its first piece starts two words earlier.
+    hub_config.piece_start_words = 2;
     HubEnd hub(hub_config);
     ModuleEnd module;
 
@@ -235,6 +243,10 @@ int main(int argc, char** argv) {
     Check* c_underrun = make_check("no payload underrun");
     Check* c_progress = make_check("frames delivered after the event");
     Check* c_directed = make_check("directed case outcome");
+    Check* c_request = make_check("request of a new epoch in the first free slot after its grant");
+    Check* c_repeat = make_check("request repeated within one piece in RESYNC");
+    Check* c_quiet = make_check("at least 41 idle words before every piece boundary");
+    Check* c_resume = make_check("far end parses again within one piece of a header error");
 
     module.set_delivery([&](const Frame& frame, Tick) {
         int cls = frame.cls;
@@ -375,8 +387,16 @@ int main(int argc, char** argv) {
     };
     bool lose_first = false;            // the next first fragment's header is lost before a flush
     int64_t lost_flush_at = -1;
+    bool corrupt_down = false;          // the next data header is lost at the far end
+    int64_t header_error_at = -1;
+    uint64_t delivered_at_error = 0;
+    int64_t resumed_at = -1;
     FragmentTap down_tap(Dir::down);
     down_tap.match = [&](const Header& h) {
+        if (corrupt_down && h.type == MsgType::data) {
+            corrupt_down = false;
+            return true;
+        }
         if (lose_first && h.type == MsgType::data && h.sof) {
             lose_first = false;
             return true;
@@ -404,6 +424,34 @@ int main(int argc, char** argv) {
     std::vector<std::pair<int64_t, int64_t>> down_windows;   // stamps at which the model hub is DOWN
     int events = 0;
     int masked_words = 0;
+    int64_t stop_from = display_stop;
+    int64_t resume_at = -1;
+    int resumes = 0;
+    int resume_starts = 0;              // resume words that carried a header
+
+    // PIECE CHECKS
+    // The model's piece count gives the boundaries. The RTL's requests are read off its
+    // output by a tap that changes nothing.
+    std::deque<int64_t> boundaries;
+    int prev_piece_words = -1;
+    int idle_run = 0;
+    int want_epoch = -1;                // the epoch whose first request is awaited
+    int64_t want_since = -1;
+    bool want_done = true;
+    int64_t resync_since = -1;
+    int64_t last_request_at = -1;
+    bool repeat_reported = false;
+    bool was_resync = false;
+    uint64_t requests_at_flush = 0;
+    uint64_t requests_held = 0;         // requests seen while the acknowledges were lost
+    int request_epoch = -1;
+    uint64_t requests_seen = 0;
+    FragmentTap watch(Dir::down);
+    watch.match = [&](const Header& h) {
+        if (h.type == MsgType::resync) request_epoch = h.epoch;
+        return false;
+    };
+    const int request_bound = up_lag + 130;     // grant, a fragment on the wire and the quiet run
 
     Tick now = 0;
     for (int64_t n = 0; n < cycles; ++n) {
@@ -488,6 +536,12 @@ int main(int argc, char** argv) {
                 // the acknowledges are lost, and the module flushes on its own in RESYNC
                 flush_at = n + 1;
                 resync_flush_stage = 1;
+            } else if (test == "display_stop") {
+                // a flush on the stopped display, and the acknowledges lost for three pieces
+                flush_at = n + 1;
+                ack_hold_until = flush_at + 3 * kPieceWords;
+            } else if (test == "idle_header_error") {
+                corrupt_down = true;
             }
         }
         if (n == lost_flush_at) {
@@ -509,7 +563,8 @@ int main(int argc, char** argv) {
         if (msg_reset_at >= 0) top->rx_in_reset = n >= msg_reset_at && n < msg_reset_at + 20;
         if (n == flush_at) {
             flush_pulse = true;
-            drop_acks = test == "lost_ack" || test == "resync_flush";
+            drop_acks = test == "lost_ack" || test == "resync_flush" || test == "display_stop";
+            requests_at_flush = requests_seen;
         }
 
         // a random event every 40000 clocks, with the model told on the next edge
@@ -545,6 +600,7 @@ int main(int argc, char** argv) {
         if (test == "lost_ack" && drop_acks && module.counters().held_frames_returned > 0 && ack_hold_until < 0)
             ack_hold_until = n + 3000;
         if (drop_acks && n == ack_hold_until) {
+            requests_held = requests_seen - requests_at_flush;
             // the acknowledges were lost while the held frames went out, so the hub saw their
             // credit messages in RESYNC
             drop_acks = false;
@@ -589,8 +645,30 @@ int main(int argc, char** argv) {
         }
 
         // VIDEO WORD n
+        if (display_resume >= 0 && lockstep && resume_at < 0 && stop_from >= 0 &&
+            n >= std::max(display_resume, stop_from + 6000)) {
+            // The model has counted word n - 1. The resume word is picked 41 words ahead, so
+            // that the lookahead before it sees its line start.
+            int hs_start = timing.h_active + timing.h_front;
+            for (int64_t k = n + 41; k < n + 41 + 4 * kPieceWords && resume_at < 0; ++k) {
+                int count = int((hub.piece_words() + k - (n - 1)) % kPieceWords);
+                int h = int((display.h() + k - n) % timing.h_total);
+                if (count >= kPieceWords - 40 && count < kPieceWords - 1 && h == hs_start) resume_at = k;
+            }
+            resumes++;
+        }
+        if (resume_at >= 0 && n == resume_at + 8000) {
+            stop_from = n + 100;
+            resume_at = -1;
+        }
+        bool stopped = stop_from >= 0 && n >= stop_from && !(resume_at >= 0 && n >= resume_at);
+        display.idle = stopped;
         VideoWord video = display.word();
-        int gap = std::min(display.words_to_line_start(), 40);
+        int ahead = display.words_to_line_start();
+        if (stopped) ahead = resume_at >= 0 && resume_at - n <= 40 ? int(resume_at - n) : 40;
+        else if (stop_from >= 0 && n < stop_from && n + ahead >= stop_from) ahead = 40;
+        int gap = std::min(ahead, 40);
+        bool long_stop = stopped && n >= stop_from + 64 && (resume_at < 0 || resume_at > n + 200);
         display.step();
         top->video_rgb = video.data;
         top->video_hs = video.hs;
@@ -697,6 +775,8 @@ int main(int argc, char** argv) {
             mask_until = hub.sender().fragment_in_progress() ? n + 41 : -1;
         expected.push_back(model_out);
         inputs.push_back(video);
+        if (lockstep && prev_piece_words == kPieceWords - 1 && hub.piece_words() == 0) boundaries.push_back(n);
+        prev_piece_words = hub.piece_words();
 
         if (lockstep && !in_reset) {
             expect(c_state, top->link_state == int(hub.state()) && top->link_epoch == hub.epoch(),
@@ -742,6 +822,30 @@ int main(int argc, char** argv) {
                        "cycle %" PRId64 ": RTL %06x model %06x (de %d, state %s)", n, got.data,
                        want.data, int(in.de), state_name(top->link_state));
             }
+            int64_t word_index = n - 1;
+            while (!boundaries.empty() && boundaries.front() < word_index) boundaries.pop_front();
+            if (!boundaries.empty() && boundaries.front() == word_index) {
+                expect(c_quiet, idle_run >= 41, "word %" PRId64 ": %d idle words before the piece boundary",
+                       word_index, idle_run);
+                boundaries.pop_front();
+            }
+            idle_run = !got.de && got.data == 0 ? idle_run + 1 : 0;
+            if (word_index == resume_at && !got.de && got.data != 0) resume_starts++;
+
+            VideoWord watched = got;
+            request_epoch = -1;
+            if (!in_reset) watch(watched);
+            if (request_epoch >= 0) {
+                requests_seen++;
+                last_request_at = word_index;
+                if (!want_done && request_epoch == want_epoch) {
+                    want_done = true;
+                    expect(c_request, word_index - want_since <= request_bound,
+                           "word %" PRId64 ": request of epoch %d %" PRId64 " words after the epoch started",
+                           word_index, want_epoch, word_index - want_since);
+                }
+            }
+
             // the far end listens to the RTL
             VideoWord wire = got;
             uint64_t hits = down_tap.hits;
@@ -749,6 +853,11 @@ int main(int argc, char** argv) {
             if (down_tap.hits != hits && test == "lost_at_flush") {
                 lost_flush_at = n + 1;
                 std::printf("first fragment of class %d frame %d lost at cycle %" PRId64 ", flush follows\n",
+                            down_tap.last_hit.cls, down_tap.last_hit.frame, n);
+            } else if (down_tap.hits != hits && test == "idle_header_error") {
+                header_error_at = word_index;
+                delivered_at_error = delivered_frames[0] + delivered_frames[1];
+                std::printf("header of class %d frame %d lost at the far end at cycle %" PRId64 "\n",
                             down_tap.last_hit.cls, down_tap.last_hit.frame, n);
             } else if (down_tap.hits != hits) {
                 lose_eofs = false;
@@ -759,7 +868,35 @@ int main(int argc, char** argv) {
                             down_tap.last_hit.cls, down_tap.last_hit.frame, n);
             }
             module.display_clock(wire);
+            if (header_error_at >= 0 && resumed_at < 0 && module.receiver().mid_fragment())
+                resumed_at = word_index;
         }
+
+        // The first request of an epoch is awaited from the first cycle in RESYNC with it. On a
+        // stopped display it must come in the first free slot after the grant, and in RESYNC a
+        // request must follow within one piece of the last one on any display.
+        if (!in_reset && top->link_state == 2) {
+            if (!was_resync || top->link_epoch != want_epoch) resync_since = n;
+            if (top->link_epoch != want_epoch) {
+                want_epoch = top->link_epoch;
+                want_since = n;
+                want_done = !long_stop;
+            }
+            if (!want_done && n - want_since > request_bound + 2) {
+                want_done = true;
+                expect(c_request, false, "cycle %" PRId64 ": no request of epoch %d %d words after it started", n,
+                       want_epoch, request_bound);
+            }
+            int64_t since = std::max(last_request_at, resync_since);
+            if (!repeat_reported && n - since > kPieceWords + request_bound + 2) {
+                repeat_reported = true;
+                expect(c_repeat, false, "cycle %" PRId64 ": no request for %" PRId64 " words in RESYNC, epoch %d", n,
+                       n - since, top->link_epoch);
+            }
+        } else {
+            repeat_reported = false;
+        }
+        was_resync = !in_reset && top->link_state == 2;
 
         if (eof_lost_at >= 0 && probe_after_loss < 0 && top->count_probe != probes_at_loss) {
             probe_after_loss = n;
@@ -852,7 +989,8 @@ int main(int argc, char** argv) {
     }
     expect(c_underrun, top->count_underrun == 0, "%u underruns", top->count_underrun);
     bool lost_eof = test == "lost_eof" || test == "lost_bulk_eof";
-    bool errors_expected = lost_eof || test == "learn_reset" || test == "lost_credit" || test == "lost_at_flush";
+    bool errors_expected = lost_eof || test == "learn_reset" || test == "lost_credit" || test == "lost_at_flush" ||
+                           test == "idle_header_error";
     expect(c_format, far.buffer_overruns == 0, "%" PRIu64 " overruns", far.buffer_overruns);
     if (!errors_expected)
         expect(c_format, far.header_errors == 0 && far.body_crc_errors == 0 && far.sequence_breaks == 0,
@@ -909,6 +1047,35 @@ int main(int argc, char** argv) {
     if (test == "msg_fifo_reset")
         expect(c_directed, top->count_flushes == flushes_at_event + 1, "message FIFO restart not a flush");
     if (test == "mixed") expect(c_directed, events >= 5, "only %d events", events);
+    if (display_stop >= 0) {
+        std::printf("display stopped at cycle %" PRId64 ": %" PRIu64 " piece boundaries checked, %" PRIu64
+                    " first requests checked, %" PRIu64 " requests in all\n",
+                    display_stop, c_quiet->runs, c_request->runs, requests_seen);
+        if (display_resume < 0)
+            expect(c_directed, c_quiet->runs >= uint64_t((cycles - display_stop) / kPieceWords) - 1,
+               "%" PRIu64 " piece boundaries checked", c_quiet->runs);
+    }
+    if (test == "basic" && display_stop == 0)
+        expect(c_directed, c_request->runs >= 2, "%" PRIu64 " first requests checked on the idle display",
+               c_request->runs);
+    if (test == "display_stop") {
+        std::printf("%" PRIu64 " requests while the acknowledges were lost\n", requests_held);
+        expect(c_directed, ack_hold_until > 0 && !drop_acks && requests_held >= 3,
+               "%" PRIu64 " requests in three pieces of lost acknowledges", requests_held);
+    }
+    if (test == "idle_header_error") {
+        std::printf("header error at word %" PRId64 ", far end parsing again at word %" PRId64 "\n",
+                    header_error_at, resumed_at);
+        expect(c_directed, header_error_at >= 0 && far.header_errors == 1, "%" PRIu64 " header errors at the far end",
+               far.header_errors);
+        expect(c_resume, header_error_at >= 0 && resumed_at >= 0 && resumed_at - header_error_at <= kPieceWords + 41,
+               "header error at word %" PRId64 ", parsing again at word %" PRId64, header_error_at, resumed_at);
+    }
+    if (display_resume >= 0) {
+        std::printf("display resumed %d times, %d times with a fragment on the resume word\n", resumes, resume_starts);
+        expect(c_directed, resumes >= 5 && resume_starts >= 1, "%d resumes, %d with a fragment on the resume word",
+               resumes, resume_starts);
+    }
     if (test == "module_flush")
         expect(c_directed, top->count_flushes == flushes_at_event + 1, "flush request not taken: %u flushes before, %u after",
                flushes_at_event, top->count_flushes);
