@@ -328,6 +328,197 @@ TEST(receiver_restart_alone_names) {
     return true;
 }
 
+// DOWNSTREAM DISCARD
+struct CountingListener : Receiver::Listener {
+    int messages = 0;
+    void on_header(const Header&) override {}
+    void on_message(const Header&, const uint8_t*) override { messages++; }
+};
+
+// A credit message, then the words given, then the message again
+std::vector<uint32_t> credit_words(Dir dir) {
+    Header header;
+    header.type = MsgType::credit;
+    header.length = kControlBytes;
+    uint8_t body[kControlBytes] = {1, 2, 3, 0, 0, 0};
+    body[5] = crc8(body, 5);
+    uint32_t words[64];
+    int count = build_fragment(dir, header, body, kControlBytes, words);
+    return std::vector<uint32_t>(words, words + count);
+}
+
+// Messages taken after a bad header, a run of idle words and a good message, in one gap
+int taken_after_idle_run(Dir dir, int idle_words, uint32_t breaker = 0) {
+    EndConfig config;
+    Counters counters;
+    CountingListener listener;
+    Receiver receiver(dir, config, counters, listener);
+    std::vector<uint32_t> words = credit_words(dir);
+    std::vector<uint32_t> gap{words[0], words[1] ^ 1};
+    for (size_t i = 2; i < words.size(); ++i) gap.push_back(words[i]);
+    if (breaker) {
+        gap.push_back(breaker);
+        gap.insert(gap.end(), 39, 0);
+        gap.push_back(breaker);
+    }
+    gap.insert(gap.end(), idle_words, 0);
+    gap.insert(gap.end(), words.begin(), words.end());
+    for (size_t i = 0; i < gap.size(); ++i) receiver.word(gap[i], true, i == 0);
+    return counters.header_errors == 1 ? listener.messages : -1;
+}
+
+TEST(downstream_discard_ends_after_40_idle_words) {
+    EXPECT(taken_after_idle_run(Dir::down, 40) == 1);
+    EXPECT(taken_after_idle_run(Dir::down, 39) == 0);
+    // a non-zero word restarts the run
+    EXPECT(taken_after_idle_run(Dir::down, 0, 0x000100) == 0);
+    EXPECT(taken_after_idle_run(Dir::down, 40, 0x000100) == 1);
+    // upstream the discard lasts to the next line start
+    EXPECT(taken_after_idle_run(Dir::up, 400) == 0);
+    return true;
+}
+
+// IDLE DISPLAY
+// A display whose DE, HS and VS never change. The hub's first request of every epoch must go
+// in the first free slot after its grant, the last 80 words of each piece start nothing, a
+// request is repeated within one piece while it is not answered, and the far end parses again
+// after a lost header.
+struct PieceWatch {
+    FragmentTap tap{Dir::down};
+    int prev_words = 0;
+    int idle_run = 0;
+    uint64_t boundaries = 0;
+    uint64_t late_starts = 0;           // headers begun in the quiet run
+    uint64_t short_runs = 0;            // boundaries after fewer than 41 idle words
+    int request_epoch = -1;
+    int64_t word = 0;
+    int64_t last_request = -1;
+    std::vector<int64_t> request_words;
+
+    PieceWatch() {
+        tap.match = [this](const Header& header) {
+            // the header began on the word before, counted as prev_words
+            if (prev_words >= kPieceWords - kQuietWords) late_starts++;
+            if (header.type == MsgType::resync) request_epoch = header.epoch;
+            return false;
+        };
+    }
+
+    void operator()(VideoWord& out, int piece_words) {
+        request_epoch = -1;
+        VideoWord copy = out;
+        tap(copy);
+        if (piece_words == 0 && prev_words == kPieceWords - 1) {
+            boundaries++;
+            if (idle_run < 41) short_runs++;
+        }
+        idle_run = !out.de && out.data == 0 ? idle_run + 1 : 0;
+        if (request_epoch >= 0) request_words.push_back(word);
+        prev_words = piece_words;
+        word++;
+    }
+};
+
+TEST(idle_display_requests_pieces_and_resume) {
+    LinkConfig config;
+    config.seed = 5;
+    Link link(config);
+    link.display_.idle = true;
+    Tick stop = Tick(4) * 1000 * kTicksPerUs;
+    link.add_source(kDown, TrafficSpec{{1522, 64, 700}, {1, 0}, 1.0, 1, 0, stop});
+    link.add_source(kUp, TrafficSpec{{1522, 64, 700}, {0, 1}, 0.1, 1, 0, stop});
+
+    // first requests: the epoch of every display word, and the word its request came
+    PieceWatch watch;
+    int epoch_seen = -1;
+    int64_t epoch_word = 0;
+    int64_t worst_wait = -1;
+    int first_requests = 0;
+    bool waiting = false;
+    uint64_t header_errors = 0;
+    bool corrupt = false;
+    int64_t corrupt_word = -1;
+    int64_t resume_word = -1;
+    FragmentTap lose(Dir::down);
+    lose.match = [&](const Header& header) {
+        if (!corrupt || header.type != MsgType::data) return false;
+        corrupt = false;
+        return true;
+    };
+    link.down_tap = [&](VideoWord& out) {
+        HubEnd& hub = link.hub;
+        if (hub.state() == HubState::resync && hub.epoch() != epoch_seen) {
+            epoch_seen = hub.epoch();
+            epoch_word = watch.word;
+            waiting = true;
+        }
+        watch(out, hub.piece_words());
+        if (waiting && watch.request_epoch == epoch_seen) {
+            waiting = false;
+            first_requests++;
+            worst_wait = std::max(worst_wait, watch.word - 1 - epoch_word);
+        }
+        uint64_t hits = lose.hits;
+        lose(out);
+        if (lose.hits != hits) corrupt_word = watch.word - 1;
+    };
+
+    // the acknowledges of a flush at 1 ms are lost for three pieces
+    FragmentTap drop(Dir::up);
+    bool drop_acks = false;
+    drop.target_word = 7;
+    drop.match = [&](const Header& header) { return drop_acks && header.type == MsgType::resync; };
+    link.up_tap = [&](CameraWord& out) { drop(out); };
+    Tick flush_at = Tick(1000) * kTicksPerUs;
+    Tick hold = Tick(3) * kPieceWords * kTicksPerPix;
+    size_t requests_before = 0;
+    link.at(flush_at, [&] {
+        link.hub.flush(FlushCause::host);
+        drop_acks = true;
+        requests_before = watch.request_words.size();
+    });
+    size_t requests_held = 0;
+    link.at(flush_at + hold, [&] {
+        drop_acks = false;
+        requests_held = watch.request_words.size() - requests_before;
+    });
+    // a data header lost at the far end at 2 ms
+    link.at(Tick(2000) * kTicksPerUs, [&] {
+        corrupt = true;
+        header_errors = link.module.counters().header_errors;
+    });
+
+    Tick step = 10 * kTicksPerUs;
+    while (link.now() < stop) {
+        link.run_until(link.now() + step);
+        if (corrupt_word >= 0 && resume_word < 0 && link.module.receiver().mid_fragment()) resume_word = watch.word;
+    }
+
+    log += "  " + std::to_string(first_requests) + " first requests, longest wait " + std::to_string(worst_wait) +
+           " words, " + std::to_string(requests_held) + " requests while acknowledges were lost, " +
+           std::to_string(watch.boundaries) + " boundaries, header lost at word " + std::to_string(corrupt_word) +
+           ", parsing again by word " + std::to_string(resume_word) + "\n";
+    EXPECT(first_requests >= 3 && !waiting);
+    EXPECT(worst_wait <= config.hub.up_state_clocks + 130);
+    EXPECT(requests_held >= 3);
+    for (size_t i = requests_before + 1; i < requests_before + requests_held; ++i)
+        EXPECT(watch.request_words[i] - watch.request_words[i - 1] <= kPieceWords + 130);
+    EXPECT(watch.boundaries >= 60 && watch.short_runs == 0 && watch.late_starts == 0);
+    EXPECT(corrupt_word >= 0 && link.module.counters().header_errors == header_errors + 1);
+    EXPECT(resume_word >= 0 && resume_word - corrupt_word <= kPieceWords + 100);
+    EXPECT(link.hub.state() == HubState::run && link.module.state() == ModuleState::synced);
+
+    link.stop_sources(link.now());
+    EXPECT(link.drain(link.now() + Tick(200) * 1000 * kTicksPerUs));
+    std::string report;
+    bool down = link.accounting_ok(kDown, &report);
+    bool up = link.accounting_ok(kUp, &report);
+    if (!down || !up) log += report;
+    EXPECT(down && up);
+    EXPECT(link.board.delivered_count(kDown, 0) > 100 && link.board.delivered_count(kDown, 1) > 100);
+    return true;
+}
+
 // SCENARIOS
 bool scenario(const char* name, std::string& log, uint64_t seed = 1) {
     ScenarioResult result;
@@ -347,6 +538,8 @@ TEST(hub_restart_alone) {
     return scenario("restart_hub", log, 1) && scenario("restart_hub", log, 12) && scenario("restart_hub", log, 3) &&
            scenario("restart_hub", log, 9);
 }
+// held frames leave between the reset and LEARN
+TEST(hub_restart_alone_held_frames) { return scenario("restart_hub", log, 26); }
 TEST(frame_lost_before_flush) { return scenario("lost_before_flush", log, 1) && scenario("lost_before_flush", log, 2); }
 TEST(module_restart_alone) { return scenario("restart_module", log, 1) && scenario("restart_module", log, 4); }
 TEST(blanking_data_equal_to_header) { return scenario("blanking_header", log); }

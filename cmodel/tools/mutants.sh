@@ -30,6 +30,14 @@ mutants=(
   "src/receiver.cpp|        state.seen = kNoFrame;\n        state.foreign_last = kNoFrame;|        state.seen = kNoFrame;|receiver_restart_alone"
   "src/receiver.cpp|            state.seen = ended == joined_epoch_ ? uint8_t(state.next_frame - 1) : kNoFrame;|            state.seen = uint8_t(state.next_frame - 1);|receiver_restart_alone"
   "src/receiver.cpp|    if (previous_epoch \&\& alone_lost_ \&\& at_or_after(header.frame, uint8_t(state.seen + 1))) return;||receiver_restart_alone"
+  "src/sender.cpp|    // The request of a new epoch goes in the first free slot, not after the next line start\n    resync_sent_in_gap_ = false;\n||idle_display"
+  "src/ends.cpp|        piece_words_ = 0;\n        boundary = true;|        piece_words_ = 0;|idle_display"
+  "src/ends.cpp|quiet ? 0 : words_to_line_start|words_to_line_start|idle_display"
+  "src/ends.cpp|    bool quiet = piece_words_ >= kPieceWords - kQuietWords;|    bool quiet = piece_words_ > kPieceWords - kQuietWords;|idle_display"
+  "src/receiver.cpp|        if (idle_run_ >= kResumeIdleWords) state_ = Parse::idle;|        if (idle_run_ > kResumeIdleWords) state_ = Parse::idle;|downstream_discard"
+  "src/receiver.cpp|        if (dir_ != Dir::down) return;\n        idle_run_|        idle_run_|downstream_discard"
+  "src/receiver.cpp|        idle_run_ = data == 0 ? idle_run_ + 1 : 0;|        idle_run_ = idle_run_ + 1;|downstream_discard"
+  "src/receiver.cpp|        if (idle_run_ >= kResumeIdleWords) state_ = Parse::idle;|        if (false) state_ = Parse::idle;|idle_display"
 )
 
 passed=0
