@@ -75,6 +75,10 @@ Interface
      - observation
    * - ``EndConfig::up_state_clocks``
      - hub only: clk_pix from a new epoch until the controller sees the receiver's state of it (1 by default, the least the RTL allows). Until then the hub sends no request and its credit messages carry 255 and 0.
+   * - ``EndConfig::piece_start_words``, ``HubEnd::piece_words()``
+     - hub only: the words already counted in the first piece before the first display word (0 by default), and the count of the last display word, 0 at a line start or piece boundary
+   * - ``DisplayRaster::idle``
+     - the raster gives zero words with DE, HS and VS low and no line start in its lookahead, as a display without video does
 
 ``Link`` in ``vireo/link.hpp`` is the harness used by the tests and runs. It generates the 720p60, 1080p30 and 800p30 rasters, the traffic sources with a 26 us pause reaction, bit errors at a given rate on the tunnel words, and the scoreboard. ``FragmentTap`` follows the fragments on one wire so that a test can flip a bit in a chosen word of a chosen message.
 
@@ -92,6 +96,7 @@ The following are exact, word for word and clock for clock, given the same video
 - the idle word in every blank word without a fragment;
 - fragment boundaries, because the merger decides at each free blank word from the words left to the next line start;
 - the merger order (resync, credit, probe, express, bulk, idle) and the credit refresh after eight line starts;
+- the pieces of a downstream gap without line starts: 4,096 words from the last line start or boundary, no start in the last 80, and the boundary taken as a line start by the sender's repetition rules;
 - the sequence and frame numbers, the ledger, retirement order, the held-frame return count, the probe contents and the resync exchange.
 
 The following are not modelled, so the RTL may differ from the model by a few clocks there:
@@ -109,6 +114,8 @@ These points are not settled by :doc:`tunnel`, and the model takes them as follo
 
 - Frame number 255 is handled by plain modulo-256 arithmetic, as the frame before 0. Reading 255 as a special "none" deadlocks a full window: with a 48-credit window and 1045-byte frames, a credit message that retires frames 254 and 255 together is ignored and nothing else can be sent.
 - A flush lets the fragment on the wire finish. A reset of an end's tunnel state cuts it, and the far end fills the tail with whatever words follow.
+- The flag that limits a resync message to one per gap is cleared by a line start, a piece boundary and a new epoch, at both ends. A module that changes its epoch therefore sends its flush request of the new epoch in the same gap.
+- The downstream receiver ends a discard after 40 idle words in a row, and the upstream one only at the next line start. ``FragmentTap`` follows the same rule, so a test can hit a second message in a gap without line starts.
 - A frame is admitted (credits reserved) at the first free blank word where its class is considered. A frame admitted but not started at a flush stays queued and is sent in the new epoch.
 - The hub sends credit messages in RESYNC and RUN, and applies received credit messages only in RUN, because the acknowledge sets the credit count and would overwrite any count taken before it.
 - After a reset the module takes the epoch of the first hub header that is not a resync request, sends flush requests, and drops received data until it adopts a request.
@@ -117,7 +124,7 @@ These points are not settled by :doc:`tunnel`, and the model takes them as follo
 - Three receiver rules keep that count exact in the tests, and :doc:`tunnel` does not state them. A data fragment of the epoch just before the receiver's own, with a frame number after the one the receiver names, is not counted at the receiver, because its sender counts it at the flush. Without this an upstream frame still on the wire when the hub flushes is counted by both ends. A receiver that has lost its state in a reset names the last number it counted since then, which includes the frames of the learnt epoch it dropped while waiting for a request. And the hub counts a first fragment cut by its link going down before it advances the epoch, so the cut frame is among the numbers it names.
 - A reset of an end (``reset_tunnel_state``) keeps its receiver's last frames seen, as a clk_pix reset keeps the reassembler's. For a module this is more than :doc:`tunnel` asks, which lets it name 255 after its reset. The model's module therefore counts exactly where a module built to the letter would count again the frames it had received before its reset, and the tests of module restarts ask for exact accounting.
 - A reset of the hub's receiver alone (``Receiver::restart_alone``) loses those numbers, as a pclk_cam_n reset loses the reassembler's. Until its next epoch change the receiver names 255 for the epoch before the one it came out of reset in, so every frame of that epoch that arrives is left to the sender. At that change it names ``next_frame - 1`` for the epoch it came out of reset in and 255 for any other (:doc:`tunnel`, "Counting dropped frames"). The test ``receiver_restart_alone_names`` checks the three cases, including the one that follows LEARN, which the reassembler's testbench does not reach.
-- A hub that learns its epoch after a reset restarts its held return count there. Held frames that leave between the reset and LEARN are already inside the grant. Counting them again puts the module's credits above the window, at 91 and 83 of 72 in ``restart_hub`` with seeds 9 and 13, and ``hub_restart_alone`` runs seed 9 for that reason.
+- A hub that learns its epoch after a reset restarts its held return count there. Held frames that leave between the reset and LEARN are already inside the grant. Counting them again puts the module's credits above the window, at 91 of 72 in ``restart_hub`` with seed 26, and ``hub_restart_alone_held_frames`` runs that seed for that reason.
 - Each class has a 4096-byte prefetch, and a frame takes ceil((n + 4) / 512) cells of the queue.
 - The probe interval of 80 us is 5940 clk_pix downstream and 3327 camera clocks upstream.
 

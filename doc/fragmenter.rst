@@ -150,15 +150,26 @@ Merger order
 
 At each decision the first of these that applies starts:
 
-#. A resync request, in RESYNC, if none has been sent since the last line start, and 4 words fit.
-#. A credit message, in RESYNC or RUN, when the body differs from the last one sent or eight line starts have passed since then, and 4 words fit.
+#. A resync request, in RESYNC once the grant is taken, if none has been sent since the last line start, piece boundary or new epoch, and 4 words fit.
+#. A credit message, in RESYNC or RUN, when the body differs from the last one sent or eight line starts or piece boundaries have passed since then, and 4 words fit.
 #. A probe, in RUN, when the oldest ledger entry is at least 5940 clk_pix old (80 us) and 5940 clk_pix have passed since the last probe, and 4 words fit.
 #. A data fragment of class 0, then class 1, in RUN.
 #. Otherwise the idle word, all zero.
 
 For data, a class with a ready frame that is not yet admitted is admitted if the credits cover it, even when its first fragment does not fit. If class 0 does not start, class 1 is tried next with the credits left. To keep this off the critical path the unit compares the credit count with every sum of needs that the earlier classes can take in the same word and selects the compare. The sums are registered a cycle ahead, which is exact because a frame becomes ready at the earliest four edges after its descriptor (and its need) is loaded. Each compare adds the credit count and the credits returned a cycle earlier in carry-save form, so one carry chain is left. It is taken over nine bits and not modulo 256, which differs only above 255 credits. In a word with a data start every earlier class could neither start nor admit, so the start is the first class that holds an admitted frame or can admit one with no earlier admission. Each class forms its own data header from registers, and the decision only selects a header. An admitted class starts a fragment if at least three words fit. The fragment carries min(bytes left, 3 x (w - 2)) bytes, so at most 114, and sets eof when that is the rest of the frame.
 
-The line-start counter, the "resync sent in this gap" flag and the probe timer follow the model exactly. A line start counts on the word where DE or HS rises, before that word's decision.
+The line-start counter, the "resync sent in this gap" flag and the probe timer follow the model exactly. A line start counts on the word where DE or HS rises, before that word's decision, and a piece boundary (below) counts in the same way. A new epoch clears the flag, so the first request of an epoch goes in the first free slot after its grant, also in a gap that never ends.
+
+Long gaps
+---------
+
+A display whose DE, HS and VS never change gives one endless gap. The unit cuts it into pieces of 4,096 words, as :doc:`tunnel` requires in "Words and gaps". A 12-bit counter holds the words since the last line start or piece boundary, and the word that would take it to 4,096 is the next boundary, where it starts again from zero.
+
+- The words at counts 4,016 to 4,095 are the quiet run. Their gap is forced to zero as it enters ``s1_gap``, so no message or fragment starts there. A fragment started at count 4,015 ends at 4,054, so at least 41 idle words come before every boundary, and a far end that dropped a bad header parses again at the boundary.
+- The forcing must know whether the entering word starts a line, and that word is not yet in the input flops. The lookahead of the word in front of it tells, because a ``video_gap_left`` of 1 means that the next word starts a line. An unforced copy of the gap (``s1_gap_ahead``) keeps this value through the quiet run. A line start inside the quiet run, which only happens when the video resumes, is then free like any other.
+- A boundary is known a cycle ahead, so the plan flags fold its line-start terms into their terms for any word. The start decision therefore sees no new signal, and the only new logic on the video path is the zero select in front of ``s1_gap``.
+
+Every line of a supported raster is far shorter than 4,016 words, so a running display never reaches the quiet run.
 
 Ledger and credits
 ------------------
@@ -191,7 +202,7 @@ The controller follows :doc:`tunnel` and the changes in :doc:`tunnel_model`. In 
      - idle words
      - any rx_msg word (header-only or full) with epoch Em: epoch Em + 1, new epoch, to RESYNC
    * - RESYNC
-     - once the grant is taken, a request (epoch, grant, last frames seen) in the first slot of each gap, and credit messages
+     - a request (epoch, grant, last frames seen) in the first free slot once the grant is taken, then in the first slot of every later gap or piece, and credit messages
      - acknowledge of its epoch: frames lost at the flush counted, credits = grant of the acknowledge, to RUN. Flush request of its epoch: the epoch advances, stays in RESYNC.
    * - RUN
      - data, credit messages, probes
@@ -302,57 +313,68 @@ Resources and timing
 
 ``make -f mk/frag.mk frag-synth`` synthesizes the unit alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context on the LFE5U-85F (CABGA756, grade 8) with the static placer and router2, as the full-device flow does, with clk_pix constrained to 99 MHz and clk_q to 111 MHz. It fails above 3,600 LUT4 or 6 DP16KD or below either clock target on seed 1. ``make -f mk/frag.mk frag-seeds`` synthesizes the same netlist, places it with seeds 1 to 4, three at a time, and prints the Fmax of each seed. It fails when a seed gives no report or when fewer than two seeds meet both targets.
 
-The figures below compare the RTL before the boundary changes with the RTL now, both synthesized and placed with these settings. Earlier figures in this unit's history were made without ``-nowidelut`` and with the default placer, which gave 3,752 LUT4 and 717 PFUMX for the same RTL as the first column, so they do not compare with these.
+The figures below compare the RTL before the boundary changes, the RTL of commit e1a7ecd with them, and the RTL of commit f5ce177 with the pieces of a long gap, all from ``make -f mk/frag.mk frag-seeds`` with these settings. Earlier figures in this unit's history were made without ``-nowidelut`` and with the default placer, which gave 3,752 LUT4 and 717 PFUMX for the same RTL as the first column, so they do not compare with these.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Before
-     - Now
+     - e1a7ecd
+     - f5ce177
    * - LUT4
      - 3,415
      - 3,523
+     - 3,547
    * - CCU2C
      - 639
      - 724
+     - 735
    * - TRELLIS_FF
      - 2,351
      - 2,539
+     - 2,560
    * - DP16KD
+     - 6
      - 6
      - 6 (4 for the FIFOs, 2 for the ledgers)
    * - TRELLIS_COMB in nextpnr
      - 5,065
      - 5,435
+     - 5,489
 
-The LUT4 line is inside the 3,600 budget. Counted as nextpnr's TRELLIS_COMB, which takes a CCU2C as two cells, the unit is well over it, before and now. Together the boundary flops, the write slices, the byte stage, the plan flags and the word counts add 188 flops, 108 LUT4 and 85 CCU2C.
+The LUT4 line is inside the 3,600 budget. Counted as nextpnr's TRELLIS_COMB, which takes a CCU2C as two cells, the unit is well over it in every column. Together the boundary flops, the write slices, the byte stage, the plan flags and the word counts add 188 flops, 108 LUT4 and 85 CCU2C. The piece counter, its flags and the unforced gap copy add 21 flops, 24 LUT4 and 11 CCU2C.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - clk_pix before
-     - clk_pix now
-     - clk_q now
+     - clk_pix e1a7ecd
+     - clk_pix f5ce177
+     - clk_q f5ce177
    * - 1
      - 98.5 MHz
      - 102.1 MHz
-     - 165.7 MHz
+     - 101.4 MHz
+     - 190.3 MHz
    * - 2
      - 89.2 MHz
      - 100.6 MHz
-     - 193.0 MHz
+     - 103.4 MHz
+     - 195.7 MHz
    * - 3
      - 85.1 MHz
      - 93.4 MHz
-     - 172.7 MHz
+     - 103.7 MHz
+     - 195.7 MHz
    * - 4
      - 84.5 MHz
      - 99.5 MHz
-     - 199.7 MHz
+     - 100.7 MHz
+     - 207.3 MHz
 
-Seeds 1, 2 and 4 meet 99 MHz and seed 3 does not. No seed reaches the 115 MHz that the full device needs for margin. Every critical path is about three quarters routing (7.4 to 8.2 ns of 9.8 to 10.7 ns). They run from the credit compare, or from the word's flags through the message conditions, through the admission and the class start into the class registers (the fragment header and the last started frame). The changes that gave the gain:
+At e1a7ecd seeds 1, 2 and 4 meet 99 MHz and seed 3 does not. At f5ce177 every seed meets it, from 100.7 to 103.7 MHz. The pieces put no logic on the critical paths, so we read the better seed 3 as placement spread and not as a gain. No seed reaches the 115 MHz that the full device needs for margin. Every critical path is about three quarters routing (7.5 to 7.9 ns of 9.7 to 9.9 ns at f5ce177). They run from the credit compare, or from the word's flags through the message conditions, through the admission and the class start into the class registers (the fragment header and the last started frame), the credit count or ``ser_rgb``. The changes that gave the gain:
 
 - the gap words per class, so that the fit compare is six bits wide and needs no multiply by three in the decision,
 - the plan flags, the fragment registers loaded from the picked fragment, and the start as the last select before ``ser_rgb``,
@@ -367,6 +389,8 @@ Verification
 The testbench (``tb/frag``) is a C++ harness around a small wrapper. It links the C++ model's sources from ``cmodel/src`` and runs a ``HubEnd`` beside the RTL and a ``ModuleEnd`` as the far end. The clocks are 74.25 MHz for clk_pix, 111 MHz for clk_q and 41.58 MHz for the camera, on the model's tick grid.
 
 - The raster is ``DisplayRaster`` with 160 x 14 total and 96 x 10 active, or 720p. ``video_gap_left`` and the model's lookahead are both the raster's words to the next line start, capped at 40.
+- With ``+raster=idle`` the display is idle from the start, and with ``+display_stop=N`` the small raster stops at cycle N: all words are then zero with DE, HS and VS low, and the lookahead sees no line start past the stop. With ``+display_resume=N`` the display resumes after cycle N at an HS leading edge inside a quiet run, 41 words after the harness picks that word from the model's piece count, runs for 8,000 words and stops again, over and over.
+- The model hub is built with ``piece_start_words = 2``, because the RTL counts the reset contents of its input flops and the word before the model's first, so both cut the same pieces.
 - A writer stands in for the queue manager. It writes random frames with valid FCS and a descriptor into both FIFOs and commits each on its last word.
 - The RTL's merged words go to the ``ModuleEnd``. Its camera words go to the model ``HubEnd`` and to a separator in the harness that builds ``rx_msg``. The camera side runs two clk_pix ahead, so a message is presented two edges before the model applies it.
 - ``rx_in_reset`` is told to the model two words after it rises, as the RTL takes it (section "Pipeline"). ``flush_request`` is tied low, and host flushes come on ``flush_cause``.
@@ -383,6 +407,9 @@ Checks, on every cycle unless stated:
 - ``link_state`` and ``link_epoch`` equal the model's.
 - Credits plus reserved credits are at most 72.
 - Every frame the module delivers is one that was written, whole and in order per class.
+- At least 41 idle words precede every piece boundary of the model's count.
+- In RESYNC a request follows the last one, or the entry to RESYNC, within 4,096 + up_lag + 132 words.
+- On a display stopped for at least 64 words, the first request of an epoch appears within up_lag + 130 words of the first cycle in RESYNC with that epoch. This is the grant, a fragment already on the wire and the quiet run. A tap that changes nothing reads the requests off the merged words.
 - At the end, the counters equal the model's (``count_lost_at_flush`` included), ``link_new_epoch`` has pulsed once per new epoch and once after the reset, the module saw no buffer overrun (and no header, body or sequence error where nothing was broken on purpose), the link is in RUN with 72 credits and an empty ledger, frames were delivered after the directed event, and ``count_underrun`` is zero.
 
 .. list-table:: Cases
@@ -451,10 +478,25 @@ Checks, on every cycle unless stated:
    * - resync_flush
      - at cycle 50,000 a flush, every acknowledge lost, and once the module has adopted the new epoch a flush of its own, so the hub advances again in RESYNC and must count nothing at the acknowledge that follows
      - pass, lockstep, nothing counted
+   * - idle_power_up
+     - power-up on an idle display, 300,000 clocks with upstream traffic. The module's flush request of the epoch that LEARN gave moves the hub to epoch 2 inside the endless gap.
+     - pass, lockstep, first requests of epochs 1 and 2 checked, 73 boundaries
+   * - idle_mixed
+     - as mixed_events on an idle display
+     - pass, lockstep, 11 flushes, 146 boundaries
+   * - display_stop
+     - the display stops at cycle 60,000, and at cycle 120,000 a flush with every acknowledge lost for three pieces (12,288 words)
+     - pass, lockstep, 4 requests while the acknowledges were lost, 83 boundaries
+   * - idle_header_error
+     - the display stops at cycle 60,000, and from cycle 100,000 the far end loses the header of the next data fragment
+     - pass, lockstep, far end parsing again 462 words after the error
+   * - display_resume
+     - the display stops at cycle 60,000 and resumes from cycle 100,000 at HS leading edges inside quiet runs
+     - pass, lockstep, 16 resumes, 9 with a fragment started on the resume word
 
 Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::reset_tunnel_state`` keeps its frame queue and its line counter, while the RTL loses both, so after that reset the case checks only the far end, the state right after the reset (LEARN, then RESYNC with the module's epoch plus one), the final state, and that the RTL counted no frame lost at a flush, because it lost its started numbers in the reset.
 
-``make -j3 -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. The edits of eleven faults were rewritten for lines that the boundary changes rewrote, with the same fault: admission without a credit check (now in the admission and in the data start), no probe, probe ahead of the credit message, one word too many fits (now in the byte count, the payload words and both fit compares), ledger read one entry off, prefetch restart and message FIFO restart not flush causes, a word pulled on the edge of a drop, bulk probe age ignored, grant taken from another epoch, and request before the grant. Four faults were added for the new logic: a write slice that accepts with one free word, a credit refresh one line early, a data start that ignores the credits, and a byte stage that pulls past the buffer. All 26 were caught in the last run.
+``make -j3 -f mk/frag.mk frag-mutants`` plants each fault of ``tests/cases/frag/mutants.txt`` in a copy of the RTL and requires the named case to fail. The edits of eleven faults were rewritten for lines that the boundary changes rewrote, with the same fault: admission without a credit check (now in the admission and in the data start), no probe, probe ahead of the credit message, one word too many fits (now in the byte count, the payload words and both fit compares), ledger read one entry off, prefetch restart and message FIFO restart not flush causes, a word pulled on the edge of a drop, bulk probe age ignored, grant taken from another epoch, and request before the grant. Four faults were added for the new logic: a write slice that accepts with one free word, a credit refresh one line early, a data start that ignores the credits, and a byte stage that pulls past the buffer. Eight faults cover the pieces: the request flag kept through a new epoch, no quiet run, a quiet run one word short, a boundary that is no line start for the request, for the credit refresh or for the line counter, a boundary one word late, and a quiet run that ignores a line start on the entering word. All 34 were caught in the run of commit 0ae729e.
 
 .. list-table::
    :header-rows: 1
@@ -467,22 +509,22 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - merged word differs at cycle 151 (RESYNC)
    * - held count taken as a plain count
      - lost_credit
-     - window exceeded at cycle 186799 (credits 85 plus 21 reserved)
+     - merged word differs at cycle 185742 (RUN)
    * - no probe
      - lost_eof
-     - merged word differs at cycle 36737 (RUN)
+     - merged word differs at cycle 17263 (RUN)
    * - credit messages applied in RESYNC
      - lost_ack
      - merged word differs at cycle 189799 (RUN)
    * - probe ahead of the credit message
      - mixed_events
-     - merged word differs at cycle 48802 (RUN)
+     - merged word differs at cycle 401857 (RUN)
    * - one word too many fits before a line start
      - basic_small
-     - merged word differs at cycle 590 (RUN)
+     - merged word differs at cycle 418 (RUN)
    * - admission without a credit check
      - window_full
-     - merged word differs at cycle 17665 (RUN)
+     - merged word differs at cycle 15555 (RUN)
    * - ledger read one entry off
      - basic_small
      - window exceeded at cycle 2941 (credits 45 plus 64 reserved)
@@ -494,13 +536,13 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - merged word differs at cycle 97 (LEARN)
    * - held count of a message in msg_q not forwarded to the next
      - messages_twice
-     - window exceeded at cycle 187228 (credits 96 plus 0 reserved)
+     - window exceeded at cycle 187014 (credits 65 plus 24 reserved)
    * - a word pulled on the edge of a drop not counted
      - module_flush
-     - merged word differs at cycle 134175 (RUN)
+     - merged word differs at cycle 133539 (RUN)
    * - grant fixed at 72
      - mixed_short_frames
-     - merged word differs at cycle 63008 (RESYNC)
+     - merged word differs at cycle 183008 (RESYNC)
    * - restart of the message FIFO not a flush cause
      - msg_fifo_reset
      - state differs from the model at cycle 133336
@@ -509,7 +551,7 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - pulse count (2 new-epoch pulses for 1 flushes and 1 exits from LEARN)
    * - probe age of the bulk ledger ignored
      - lost_bulk_eof
-     - merged word differs at cycle 36737 (RUN)
+     - merged word differs at cycle 17263 (RUN)
    * - grant and state taken from a state of another epoch
      - grant_gate
      - merged word differs at cycle 150 (RESYNC)
@@ -518,7 +560,7 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - merged word differs at cycle 149 (RESYNC)
    * - 255 in the request's last-frame-seen bytes
      - mixed_events
-     - merged word differs at cycle 20107 (RESYNC)
+     - merged word differs at cycle 20024 (RESYNC)
    * - frames lost counted without the acknowledge's named number
      - lost_at_flush
      - lost-at-a-flush counters differ from the model
@@ -530,16 +572,40 @@ Lockstep was reached in every case except after the clk_pix reset. ``HubEnd::res
      - lost-at-a-flush counters differ from the model
    * - write slice accepts with one free word
      - window_full
-     - merged word differs at cycle 5280 (RUN)
+     - merged word differs at cycle 5384 (RUN)
    * - credit refresh one line early
      - basic_small
      - merged word differs at cycle 585 (RUN)
    * - data start ignores the credits
      - window_full
-     - merged word differs at cycle 17665 (RUN)
+     - merged word differs at cycle 15555 (RUN)
    * - byte stage pulls past the buffer
      - basic_small
-     - merged word differs at cycle 631 (RUN)
+     - merged word differs at cycle 427 (RUN)
+   * - request flag kept through a new epoch
+     - idle_power_up
+     - merged word differs at cycle 171 (RESYNC)
+   * - no quiet run
+     - display_stop
+     - merged word differs at cycle 63984 (RUN)
+   * - quiet run one word short
+     - display_stop
+     - merged word differs at cycle 305625 (RUN)
+   * - piece boundary not a line start for the request
+     - display_stop
+     - merged word differs at cycle 121385 (RESYNC)
+   * - piece boundary not a line start for the credit refresh
+     - idle_power_up
+     - merged word differs at cycle 278535 (RUN)
+   * - piece boundary not counted in the line counter
+     - idle_power_up
+     - merged word differs at cycle 278535 (RUN)
+   * - piece boundary one word late
+     - idle_power_up
+     - merged word differs at cycle 278535 (RUN)
+   * - quiet run ignores a line start on the entering word
+     - display_resume
+     - merged word differs at cycle 129385 (RUN)
 
 The prefetch port has a testbench of its own, ``tb/frag/tb_prefetch_port.sv``, run with ``tb/frag/prefetch_port.sh`` from the top of the repository (Verilator). It drives one ``frag_prefetch`` from a model of the queue manager's read side as :doc:`queue_manager` describes it: the three port inputs into flops, the space check from the copy of ``pf_free``, the stop two cycles after a restart or a refused word, the dequeue two cycles after an accepted commit, and a stopped frame sent again after seven cycles. A reader takes up to three bytes a cycle like the merger and stalls at random, now and then for long enough to fill the FIFO. It checks that:
 
@@ -575,3 +641,6 @@ Not covered:
 - The writer of the testbench follows ``pf_ready`` alone. The rule that ``pf_ready`` stays high through a frame that ``pf_free`` admitted is checked by the port testbench above against a model of the queue manager, and the top-level runs use the queue manager itself.
 - ``up_valid`` is always high in the harness, so the gate is tested on the epoch tag and not on gaps between states.
 - The frames lost at a flush are compared with the model and tested in three directed cases. A count after a module reset, or after a hub reset in RESYNC, is not exercised.
+- The quiet run takes the line start of the entering word from the lookahead, which the testbench's rasters always give in agreement with the edges of DE and HS. A display receiver whose lookahead and edges disagree, for example around a realignment, is not exercised here.
+- On a display without line starts a lost credit message returns only after eight pieces (442 us), because the boundary counts as one line start of the eight of the refresh. No case loses a credit message on such a display.
+- The stopped displays of the testbench hold DE, HS and VS low. A display that stops with DE or HS held high is not run, although the counter does not depend on their level.
