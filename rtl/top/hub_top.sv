@@ -892,9 +892,11 @@ module hub_top (
             .cnt_aborted(transmit_counters[link][4])
         );
 
+        // TXC keeps running through an rst_eth, because its RST would be a clk_eth to clk_eth90
+        // crossing with a quarter period to reach the I/O cell, and the PHY only needs TX_CTL low.
         ODDRX1F txc_out (
             .SCLK(clk_eth90),
-            .RST(rst_eth),
+            .RST(1'b0),
             .D0(1'b1),
             .D1(1'b0),
             .Q(rgmii_txc[link])
