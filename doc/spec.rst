@@ -399,7 +399,7 @@ Rules that every unit follows:
 Clock crossings
 ---------------
 
-Every signal that crosses between domains goes through one of the library's synchronizers. The synchronizer flops carry the name suffixes ``_sync_meta`` and ``_sync_ff`` so that the post-route check can find every crossing by name, and a crossing that it cannot match to this list fails the check.
+Every signal that crosses between domains goes through one of the library's synchronizers. The synchronizer flops carry the name suffixes ``_sync_meta`` and ``_sync_ff`` so that the post-route check can find every crossing by name, and a crossing that it cannot match to this list fails the check. The check follows a path back through logic and through the global buffers that carry ``rst_pix`` and ``rst_eth``, and a net whose driver it cannot trace also fails it.
 
 .. list-table::
    :header-rows: 1

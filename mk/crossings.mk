@@ -11,12 +11,14 @@ CASE_PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 
 $(CROSSINGS_BUILD)/%/design.json: $(CROSSINGS_CASES)/%.sv $(CROSSINGS_LIB)
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_slang $(CROSSINGS_LIB) $< --top crossing_$*; synth_ecp5 -top crossing_$* -json $@"
+	yosys -q -l $(@D)/yosys.log -p "read_slang --empty-blackboxes $(ECP5_BB) $(CROSSINGS_LIB) $< --top crossing_$*; synth_ecp5 -top crossing_$* -json $@"
 
 # the I/O cell cases are placed with their pins, so that the registers go into the I/O cells
-$(CROSSINGS_BUILD)/io/design.json: $(CROSSINGS_CASES)/io.sv
+CROSSINGS_PIN_CASES := io global
+
+$(CROSSINGS_PIN_CASES:%=$(CROSSINGS_BUILD)/%/design.json): $(CROSSINGS_BUILD)/%/design.json: $(CROSSINGS_CASES)/%.sv
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_slang --empty-blackboxes $(ECP5_BB) $< --top crossing_io; synth_ecp5 -nowidelut -top crossing_io -json $@"
+	yosys -q -l $(@D)/yosys.log -p "read_slang --empty-blackboxes $(ECP5_BB) $< --top crossing_$*; synth_ecp5 -nowidelut -top crossing_$* -json $@"
 
 $(HOLD_BUILD)/pair/design.json: $(HOLD_CASES)/pair.sv
 	@mkdir -p $(@D)
@@ -50,14 +52,33 @@ define crossing_io_case
 	python3 scripts/hold.py $(CROSSINGS_BUILD)/io-$(2)-hold.txt
 endef
 
-crossings-test: $(CROSSINGS_BUILD)/good/design.json $(CROSSINGS_BUILD)/bad/design.json $(CROSSINGS_BUILD)/io/design.json hold-test
+# design, table, expected verdict word, pattern that a line of that verdict must contain
+define crossing_pin_case
+	CROSSINGS_TABLE=$(CROSSINGS_CASES)/$(2) CROSSINGS_REPORT=$(CROSSINGS_BUILD)/$(1)-$(3).txt \
+	    $(CASE_PNR) --json $(CROSSINGS_BUILD)/$(1)/design.json --lpf $(CROSSINGS_CASES)/$(1).lpf \
+	    --post-route scripts/crossings.py -q -l $(CROSSINGS_BUILD)/$(1)-$(3).log
+	if [ "$(3)" = ok ]; then \
+	    python3 scripts/crossings_report.py $(CROSSINGS_BUILD)/$(1)-$(3).txt; \
+	else \
+	    ! python3 scripts/crossings_report.py $(CROSSINGS_BUILD)/$(1)-$(3).txt; \
+	fi
+	grep -q '^$(3) .*$(4)' $(CROSSINGS_BUILD)/$(1)-$(3).txt
+endef
+
+crossings-test: $(foreach case,good bad sensor deep $(CROSSINGS_PIN_CASES),$(CROSSINGS_BUILD)/$(case)/design.json) hold-test
 	$(call crossing_case,good,table.csv,ok)
 	$(call crossing_case,bad,table.csv,UNLISTED)
 	$(call crossing_case,good,table_tight.csv,SLOW)
 	$(call crossing_io_case,io_table.csv,ok,-> pin_gate.tr_io.IOL.TXDATA0$$)
 	$(call crossing_io_case,io_unlisted.csv,UNLISTED,-> pin_gate.tr_io.IOL.TXDATA0$$)
 	$(call crossing_io_case,io_tight.csv,SLOW,-> pin_gate.tr_io.IOL.TXDATA0$$)
-	@echo "crossings-test: the good designs pass, an unsynchronized bus, an unlisted I/O cell crossing and missed bounds fail"
+	$(call crossing_pin_case,global,global_table.csv,ok,release_a_TRELLIS_FF_Q -> pin_clock.tr_io.IOL.LSR$$)
+	$(call crossing_pin_case,global,global_unlisted.csv,UNLISTED,release_a_TRELLIS_FF_Q -> pin_clock.tr_io.IOL.LSR$$)
+	$(call crossing_case,sensor,flag.csv,UNTRACED)
+	grep -q '^UNTRACED net reading\[0\] is driven by sensor.DTROUT0 of type DTR' $(CROSSINGS_BUILD)/sensor-UNTRACED.txt
+	$(call crossing_case,deep,flag.csv,UNTRACED)
+	grep -q '^UNTRACED net .* is more than 256 logic levels from a source$$' $(CROSSINGS_BUILD)/deep-UNTRACED.txt
+	@echo "crossings-test: the good designs pass, an unsynchronized bus, an unlisted I/O cell crossing, an unlisted reset behind a global buffer, a driver of unknown type, a cone too deep to walk and missed bounds fail"
 
 # HOLD
 # name, figures file (empty for the script's own table), expected verdict (ok, VIOLATION or ERROR)

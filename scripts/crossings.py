@@ -9,6 +9,11 @@ REPORT = os.environ.get("CROSSINGS_REPORT", "crossings.txt")
 
 COMB_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
 FF_INPUTS = ("DI", "M", "CE")
+MAX_DEPTH = 256
+
+# cell types that drive nets without a register or a logic cone behind them, as in the hold check
+UNCLOCKED = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF",
+             "DQSBUFM", "DDRDLL", "DLLDELD", "GSR", "USRMCLK", "OSCG"}
 
 
 def io_input(port):
@@ -50,6 +55,7 @@ def port_net(cell, port):
 def main():
     domains, rules = load_table()
     lines, failures, checked = [], 0, 0
+    untraced = {}
 
     def domain_of_clock(net):
         name = net_name(net).replace("$glbnet$", "")
@@ -111,9 +117,15 @@ def main():
         elif kind == "DP16KD":
             port = "CLKA" if str(driver.port).startswith("DOA") else "CLKB"
             found.append((str(cell.name), domain_of_clock(port_net(cell, port)), 0, 0))
-        elif kind in ("IOLOGIC", "SIOLOGIC"):
+        elif kind in ("IOLOGIC", "SIOLOGIC") and (str(driver.port) == "INFF" or str(driver.port).startswith("RXDATA")):
             found.append((str(cell.name), domain_of_clock(port_net(cell, "CLK")), 0, 0))
-        elif kind in ("TRELLIS_COMB", "MULT18X18D") and depth < 24:
+        elif kind in ("IOLOGIC", "SIOLOGIC") and str(driver.port) == "INDD":
+            pass  # unregistered input, a pin like TRELLIS_IO
+        elif kind in ("TRELLIS_COMB", "MULT18X18D") and depth >= MAX_DEPTH:
+            untraced[key] = f"net {key} is more than {MAX_DEPTH} logic levels from a source"
+            memo.pop(key)
+            return found
+        elif kind in ("TRELLIS_COMB", "MULT18X18D"):
             wck = port_net(cell, "WCK")
             if wck is not None:
                 found.append((str(cell.name), domain_of_clock(wck), 0, 0))
@@ -134,6 +146,18 @@ def main():
                 for source, domain, levels, delay in sources(upstream, depth + 1):
                     found.append((source, domain, levels + 1, delay + hop))
             found = merged(found)
+        elif kind == "DCCA":
+            # a global buffer is a wire, so its source keeps its levels and gains the route into CLKI
+            upstream = port_net(cell, "CLKI")
+            if upstream is not None and upstream.driver.cell is not None:
+                hop = 0
+                for user in upstream.users:
+                    if str(user.cell.name) == str(cell.name) and str(user.port) == "CLKI":
+                        hop = ctx.getNetinfoRouteDelay(upstream, user)
+                for source, domain, levels, delay in sources(upstream, depth):
+                    found.append((source, domain, levels, delay + hop))
+        elif kind not in UNCLOCKED:
+            untraced[key] = f"net {key} is driven by {cell.name}.{driver.port} of type {kind}, which the check cannot trace"
         memo[key] = found
         return found
 
@@ -200,6 +224,10 @@ def main():
     for clock in sorted(unmapped):
         failures += 1
         lines.append(f"UNMAPPED clock net {clock}")
+
+    for key in sorted(untraced):
+        failures += 1
+        lines.append(f"UNTRACED {untraced[key]}")
 
     placement = os.environ.get("PLACEMENT_CSV")
     if placement:

@@ -4,6 +4,7 @@ import sys
 
 LINE = re.compile(r"^(ok|UNLISTED|LOGIC|SLOW)\s+(\S+)->(\S+) (\S+) route=([\d.]+)ns bound=(\S+) levels=(\d+) (\S+) -> (\S+)$")
 UNMAPPED = re.compile(r"^UNMAPPED clock net (\S*)$")
+UNTRACED = re.compile(r"^UNTRACED net (\S+) .+$")
 SUMMARY = re.compile(r"^# SUMMARY paths=(\d+) failures=(\d+)$")
 
 
@@ -26,7 +27,7 @@ def main(path):
                 failed += 1
                 print(line)
             continue
-        if UNMAPPED.match(line):
+        if UNMAPPED.match(line) or UNTRACED.match(line):
             failed += 1
             print(line)
             continue
