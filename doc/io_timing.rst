@@ -361,7 +361,7 @@ Each data input therefore passes a DELAYG of 39 taps, the value nextpnr writes f
 
 As a cross-check with the Trellis figures and the nominal tap of 25 ps (assumed), the 39 taps delay the data by 0.975 ns, so it reaches the IDDRX1F 1.801 to 1.851 ns after the pin. Setup and hold then both hold for a clock insertion from the PCLKT pin between 1.16 and 2.60 ns. Neither the insertion nor the tap size comes from a source we have read, so this does not replace the data-sheet row.
 
-Transmit. The MAC transmitter is not built. TXC leaves from an ODDRX1F on clk_eth90 and TXD and TX_CTL are tied low. When the transmitter sends from ODDRX1F registers on clk_eth, TXC is 2.0 ns (90 degrees) after the data at the pins, less the output spread of 0.034 ns at 2.5 V and the 0.3 ns clock skew, which leaves 1.67 ns of setup and of hold. Against the 1.2 ns that an RGMII transmitter with internal delay must give (TsetupT, TholdT of the same specification, assumed), the slack is 0.47 ns on either side.
+Transmit. TXD and TX_CTL leave from the transmitter's ODDRX1F registers on clk_eth, which rst_eth holds low, and TXC from an ODDRX1F on clk_eth90 with no reset, so TXC keeps running through a clk_eth reset (:doc:`mac_tx`). TXC is 2.0 ns (90 degrees) after the data at the pins, less the output spread of 0.034 ns at 2.5 V and the 0.3 ns clock skew, which leaves 1.67 ns of setup and of hold. Against the 1.2 ns that an RGMII transmitter with internal delay must give (TsetupT, TholdT of the same specification, assumed), the slack is 0.47 ns on either side.
 
 Display LVDS input
 ------------------
@@ -468,6 +468,16 @@ Crossings into I/O cells
 
 The post-route crossing check takes as sinks the fabric flops and the data, tristate, enable and reset inputs of every I/O cell register and gearbox, in the domain of the cell's clock. A crossing into an I/O cell must match a row of ``constraints/crossings.csv`` like any other. The packed I/O cell keeps no source line, so its row names the cell as nextpnr does: the pad with ``$tr_io$IOL`` for a gearbox on an output pin, and the ``BB`` instance with ``$IOL`` for a bidirectional pin. ``crossings-test`` runs the check on ``tests/cases/crossings/io.sv``, where clk_a registers feed an ODDRX1F, an output register and a tristate register on clk_b. It passes with the full table and fails with a table that lacks the ODDRX1F row and with one whose bound is 0.05 ns.
 
+From each sink the check walks back through LUTs, carry chains, multipliers and global buffers to the registers that launch the path. A reset carried on a DCCA therefore reaches its sinks as a path from its ``reset_sync`` flop. The route into the DCCA and the route of the global net count as routing, and the DCCA counts as no logic level. Input pins, PLLs, clock dividers and edge-clock cells start no clocked path. A net driven by any other cell type, or one more than 256 logic levels from its sources, fails the check with an ``UNTRACED`` line that names the net, the driving cell and its type. ``crossings-test`` runs three cases for this:
+
+- ``global.sv``, where a clk_a reset on a DCCA resets an ODDRX1F on clk_b and is sampled by a clk_b register. It passes with a row for each and fails with a table that lacks the gearbox row.
+- ``sensor.sv``, where a clk_b register samples the DTR temperature reading, a cell type that the check does not know.
+- ``deep.sv``, where a clk_a register takes a comparison of two 320-bit registers, whose carry chain is too deep to walk.
+
+The last two fail although their one listed crossing is inside its bound.
+
+In the routed hub, ``rst_eth`` and ``rst_pix`` reach only registers and I/O cells of their own domains, and no other global net feeds a data, enable or reset input, so the two resets need no row. This was found with the nextpnr command of the pnr rule on seeds 1 to 4 at commit d27d75e. The TXC gearboxes have no reset for this reason (:doc:`mac_tx`). A reset from ``rst_eth`` would have to reach them by the clk_eth90 edge 2.0 ns after its clk_eth edge. By the terms of the table in "OE_N and sram_clk gearboxes", with the OREG LSR setup of 0.092 ns, that leaves 2.000 - 0.395 - 0.092 - 0.300 = 1.21 ns of routing. The routed path took 1.02 ns on seeds 1 and 2 at commit e1a7ecd, and the DCCA has no delay figure of its own, so the margin of 0.19 ns would rest on an assumed zero.
+
 OE_N and sram_clk gearboxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -568,7 +578,7 @@ The check also found that seven nets on the primary network have no routing at a
 What was run
 ------------
 
-- ``make synth pack`` of the whole hub, and ``make io-cells``, which packs the synthesized hub again with ``--write`` and reads the registers of every pin's I/O cell from the packed design. Of the 269 pins, 233 have registers in their I/O cells, as in the table below. The DQ cells are in IREG_OREG mode. The check rejects the design as it stood before these changes (94 pins without their registers, among them every DQ pin, every deserializer input and every RGMII input without its 39 taps) and three edited copies of the packed design in ``tests/cases/io``.
+- ``make synth pack`` of the whole hub, and ``make io-cells``, which packs the synthesized hub again with ``--write`` and reads the registers of every pin's I/O cell from the packed design. Of the 269 pins, 248 have registers in their I/O cells at commit d27d75e, as in the table below. The DQ cells are in IREG_OREG mode. The check rejects the design as it stood before these changes (94 pins without their registers, among them every DQ pin, every deserializer input and every RGMII input without its 39 taps) and three edited copies of the packed design in ``tests/cases/io``.
 - ``make sram-figures``, which ``make prims-test`` runs first. It compares the figures table above with the SRAM model and rejects four edited copies in ``tests/cases/io``.
 - ``make prims-test``. ``tb/prims/tb_sram.sv`` drives DQ clear of both turnarounds with the bus checks on, checks that OE_N raised half a cycle ahead keeps the drivers off and that the word is valid only tOEV after OE_N falls, and sees a forced contention reported. ``tb/prims/tb_ddrx1.sv`` covers the BB and DELAYG models.
 - ``make top-smoke``. All 14 scenarios pass, with their listed misses, and ``sram_timing`` passes in every one with no setup, hold or bus error and no turn-on with both drivers on. The 11 self-test runs pass.
@@ -576,6 +586,7 @@ What was run
 - ``make qm-test`` with the new SRAM model. Its basic case also passes with ``+sram_check_bus=1``.
 - Place and route of the whole hub was not run for this change, and nothing was measured on a board.
 - For the hold and I/O cell crossing checks: ``make crossings-test``, which includes ``make hold-test`` and whose cases are listed in "Hold and I/O cell crossings", and ``make synth`` with the pnr rule for seeds 1 and 2 of the whole hub. The rule's last step, which judges ``hold.txt``, was added after these runs, and the same judge was run on both reports by hand, as was ``scripts/pnr_summary.py`` on the two seeds. The crossing check passed on both seeds with every crossing listed and inside its bound. The hold check found no negative slack and failed on both seeds on the unrouted global nets. The skew figure, the data-sheet figures and the unrouted-net finding were not checked on hardware or with the vendor's tools.
+- For the walk through global buffers: ``make crossings-test``, and the nextpnr command of the pnr rule on seeds 1 to 4 at commit d27d75e, with the design of commit e1a7ecd on seeds 1 and 2 for the TXC reset. On every seed of d27d75e the crossing check passed 1,486 paths with none unlisted or untraced, and the hold check found no violation over 82,320 endpoints. The design of e1a7ecd failed it on both seeds with the three TXC resets unlisted. The check without the walk, run on that design packed but not placed, reported none of them. No seed met every clock, and no bitstream was written.
 
 .. list-table:: Pins by the registers in their I/O cells
    :header-rows: 1
@@ -589,13 +600,13 @@ What was run
    * - IDDRX1F and 39 taps of input delay
      - 15, rgmiiN_rxd, rgmiiN_rx_ctl
    * - ODDRX1F
-     - 116, serializer ports with serN_pclk, SRAM command, sram_oe_n, sram_clk, rgmiiN_txc
+     - 131, serializer ports with serN_pclk, SRAM command, sram_oe_n, sram_clk, rgmiiN_txc, rgmiiN_txd, rgmiiN_tx_ctl
    * - IDDR71B and input delay
      - 12, disp_lane
    * - ODDR71B
      - 12, cam_data, cam_clk
    * - none
-     - 36, the clock inputs (soc_pclk, cam_ref_clk, osc_25m, rgmiiN_rxc, desN_pclk), the lock inputs, board_rst_n, the SPI pins, irq_n, and rgmiiN_txd and rgmiiN_tx_ctl, which are tied low
+     - 21, the clock inputs (soc_pclk, cam_ref_clk, osc_25m, rgmiiN_rxc, desN_pclk), the lock inputs, board_rst_n, the SPI pins and irq_n
 
 .. list-table:: SRAM bus check in the top-level testbench, scenario R8
    :header-rows: 1

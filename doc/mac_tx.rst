@@ -90,6 +90,8 @@ RGMII pins
 
 TXD[3:0] and TX_CTL leave through ODDRX1F cells clocked by clk_eth, with the low nibble and TX_EN on the rising edge and the high nibble and TX_EN xor TX_ER on the falling edge. TXC is an ODDRX1F on clk_eth90 (ones then zeros), so the clock is centred in the data at the partner, which is the RGMII delayed-clock mode assumed in :doc:`io_timing`. The TXC cell is in the top level, the data cells in ``mac_tx``.
 
+The data cells are reset by rst_eth, so TX_CTL and TXD are low while clk_eth is in reset and the partner sees an idle line. The TXC cell has no reset and runs whenever clk_eth90 runs, which is what an RGMII PHY expects. A reset from rst_eth would be a clk_eth to clk_eth90 crossing into the I/O cell with a quarter period to cover its route on the primary network, which leaves too little margin (see "Crossings into I/O cells" in :doc:`io_timing`).
+
 Ports
 -----
 
