@@ -355,6 +355,36 @@ struct FarEnd {
     int64_t deaf_until_ps = -1;
     vireo::FragmentTap probe_tap{vireo::Dir::down};
 
+    // display without line starts
+    bool display_idle = false;      // zero from power-up
+    bool display_stopped = false;   // zero from a stop event on
+    uint64_t words = 0;             // port samples given to the far end
+    bool prev_de = false;
+    bool prev_hs = false;
+    bool quiet_watch = false;       // no line start since the display went quiet
+    int idle_run = 0;
+    int64_t since_quiet = 0;        // words since a run of 41 idle words
+    int64_t longest_since_quiet = 0;
+    int64_t watched_words = 0;
+    uint64_t quiet_runs = 0;
+
+    // a bad data header in an endless gap, and the far end parsing again
+    uint64_t taps_seen = 0;
+    int64_t bad_header_word = -1;
+    int64_t quiet_after_word = -1;  // 40th idle word in a row after the bad header
+    int64_t resumed_word = -1;      // next non-zero word after that run
+    bool resumed = false;
+    uint64_t sequence_breaks_before = 0;
+
+    // a resync request with a bad body
+    vireo::FragmentTap request_tap{vireo::Dir::down};
+    bool request_armed = false;
+    uint64_t body_flips = 0;
+    int64_t bad_request_word = -1;
+    int64_t bad_request_ps = -1;
+    int64_t repeat_word = -1;
+    int64_t repeat_ps = -1;
+
     // camera check
     struct Entry {
         int64_t edge;
@@ -441,8 +471,9 @@ struct Event {
 };
 
 std::vector<Event> events;
-const char* kEventKinds[] = {"stall",    "hub_pause", "header_error", "payload_error", "ser_lock", "des_lock",
-                             "cam_stop", "mode",      "reset",        "bulk_eof_error"};
+const char* kEventKinds[] = {"stall",        "hub_pause",  "header_error", "payload_error",    "ser_lock",
+                             "des_lock",     "cam_stop",   "mode",         "reset",            "bulk_eof_error",
+                             "display_stop", "link_flush", "await_run",    "relock_eth_reset", "parity_reset"};
 
 int event_code(const std::string& kind) {
     for (int i = 0; i < int(sizeof kEventKinds / sizeof kEventKinds[0]); ++i)
@@ -726,6 +757,32 @@ void reference_idle(int link, bool idle) {
     mac.idle_run = idle ? mac.idle_run + 1 : 0;
 }
 
+// The next resync request after the arming gets one bit of its first body word flipped, so
+// that its body CRC fails at the far end, and the request after it is timed. The tap follows
+// the wire from the start, because one that began inside a fragment would skip the rest of an
+// endless gap.
+void arm_request_tap(FarEnd& end) {
+    FarEnd* self = &end;
+    end.request_tap.target_word = vireo::dir_params(vireo::Dir::down).header_words;
+    end.request_tap.flip_mask = 1;
+    end.request_tap.match = [self](const vireo::Header& seen) {
+        if (!self->request_armed || seen.type != vireo::MsgType::resync) return false;
+        if (self->bad_request_word < 0) {
+            self->bad_request_word = int64_t(self->words);
+            self->bad_request_ps = current_ps;
+            self->body_flips++;
+            std::printf("%.3f us: resync request with a bad body\n", current_ps * 1e-6);
+            return true;
+        }
+        if (self->repeat_word < 0) {
+            self->repeat_word = int64_t(self->words);
+            self->repeat_ps = current_ps;
+            std::printf("%.3f us: resync request repeated\n", current_ps * 1e-6);
+        }
+        return false;
+    };
+}
+
 }  // namespace
 
 // DPI: SETUP
@@ -763,6 +820,7 @@ extern "C" void tb_setup() {
         // planted: every probe on the wire fails its body CRC at the far end
         end.probe_tap.match = [](const vireo::Header& seen) { return seen.type == vireo::MsgType::probe; };
         end.probe_tap.target_word = 3;
+        arm_request_tap(end);
         end.up_source.patterns = profile(up, true);
         end.up_source.load = up_load;
         end.up_source.seed = settings.seed * 31 + uint64_t(link);
@@ -776,6 +834,11 @@ extern "C" void tb_setup() {
     }
     for (int i = 0; i < kRing; ++i) due_ring_edge[i] = -1;
     parse_events(plusarg("events", ""));
+    int64_t idle_displays = plusarg_int("idle_displays", 0);
+    for (int link = 0; link < kLinks; ++link) {
+        ends[link].display_idle = (idle_displays >> link & 1) != 0;
+        ends[link].quiet_watch = ends[link].display_idle;
+    }
 
     reference_mode = Verilated::commandArgsPlusMatch("loopback")[0] != '\0';
     plant = plusarg("plant", "");
@@ -833,6 +896,8 @@ extern "C" void tb_event(int index, int* kind, int* link, int64_t* start_ps, int
 extern "C" int tb_display_word(int display, int64_t n) {
     vireo::DisplayRaster& raster = *displays[display];
     vireo::VideoWord word = raster.word();
+    // an idle or stopped display sends zero words with the SoC clock running
+    if (ends[display].display_idle || ends[display].display_stopped) word = vireo::VideoWord();
     if (word.de) {
         uint64_t bits = mix(settings.seed * 1000003 + uint64_t(display) * 0x10000000000ull + uint64_t(n));
         word.data = uint32_t(bits) & 0xFFFFFF;
@@ -859,6 +924,60 @@ extern "C" void tb_display_timing(int display, int64_t arg) {
     else if (arg == 1080) check("events", false, "a mode change to 1080p30 needs +raster=long");
     else tb_display_mode(display);
 }
+
+// QUIET RUNS
+// A display without line starts gives one endless gap, which the hub cuts into pieces of
+// 4,096 words with at least 41 idle words before each boundary. Counted from the last line
+// start at the port, no more than 4,096 words may therefore pass between two such runs. The
+// word from which the count starts is not fixed to the word, so one more is allowed. After a
+// bad data header the far end must parse the first non-zero word that follows 40 idle words.
+constexpr int64_t kPieceWords = 4096;
+constexpr int kQuietWords = 41;
+constexpr int kResumeWords = 40;
+
+namespace {
+
+void quiet_gap(FarEnd& end, const vireo::VideoWord& seen) {
+    end.words++;
+    bool line_start = (seen.de && !end.prev_de) || (seen.hs && !end.prev_hs);
+    end.prev_de = seen.de;
+    end.prev_hs = seen.hs;
+    bool idle_word = !seen.de && seen.data == 0;
+    end.idle_run = idle_word ? end.idle_run + 1 : 0;
+
+    if (line_start) {
+        end.since_quiet = 0;
+        end.quiet_watch = end.display_idle || end.display_stopped;
+    } else if (end.quiet_watch) {
+        end.watched_words++;
+        if (end.idle_run >= kQuietWords) {
+            if (end.idle_run == kQuietWords) end.quiet_runs++;
+            end.since_quiet = 0;
+        } else {
+            end.since_quiet++;
+        }
+        end.longest_since_quiet = std::max(end.longest_since_quiet, end.since_quiet);
+    }
+
+    // a header flip planted on a display without line starts
+    const vireo::Counters& module = end.module->counters();
+    if (end.down_tap.hits != end.taps_seen) {
+        end.taps_seen = end.down_tap.hits;
+        if (end.display_idle || end.display_stopped) {
+            end.bad_header_word = int64_t(end.words);
+            end.sequence_breaks_before = module.sequence_breaks;
+        }
+    }
+    if (end.bad_header_word < 0 || end.resumed_word >= 0) return;
+    if (end.quiet_after_word < 0) {
+        if (end.idle_run >= kResumeWords) end.quiet_after_word = int64_t(end.words);
+    } else if (!idle_word) {
+        end.resumed_word = int64_t(end.words);
+        end.resumed = end.module->receiver().mid_fragment();
+    }
+}
+
+}  // namespace
 
 // DPI: SERIALIZER PORT
 // A port that has not shown video yet, or that was reset, may send zero data with its
@@ -902,7 +1021,7 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     };
 
     if (end.video == FarEnd::Video::wait) {
-        if (match && !idle) {
+        if (match && (!idle || end.display_idle)) {
             if (++end.video_matches >= 200) end.video = FarEnd::Video::run;
         } else if (!idle) {
             end.video_matches = 0;
@@ -936,7 +1055,9 @@ extern "C" void tb_ser_sample(int link, int64_t edge, int data, int hs, int vs, 
     }
     end.down_tap(seen);
     if (plant == "no_probe" && link == 0) end.probe_tap(seen);
+    end.request_tap(seen);
     end.module->display_clock(seen);
+    quiet_gap(end, seen);
     note_resync(link);
     time_resyncs(link, now_ps);
     static const bool debug_upacct = plusarg_int("debug_upacct", 0) != 0;
@@ -1263,7 +1384,9 @@ enum Action {
     burst,
     camera_undefined,
     rx_counters_cleared,
-    reset_window
+    reset_window,
+    display_stop,
+    flip_request
 };
 
 extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
@@ -1415,12 +1538,29 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
     case reset_window:
         mark_reset(link, int(arg >> 1), arg & 1, now_ps);
         break;
+    case display_stop:
+        end.display_stopped = true;
+        end.quiet_watch = true;
+        end.since_quiet = 0;
+        break;
+    case flip_request:
+        end.request_armed = true;
+        break;
     default:
         break;
     }
 }
 
 extern "C" int tb_module_resyncs(int link) { return int(ends[link].module->counters().resyncs); }
+extern "C" int tb_request_flipped(int link) { return ends[link].bad_request_word >= 0; }
+
+// frames delivered since a time, downstream (0) or upstream (1)
+extern "C" int tb_frames_since(int link, int dir, int64_t from_ps) {
+    int count = 0;
+    for (int cls = 0; cls < 2; ++cls)
+        for (Tick at : board.streams[dir][link][cls].delivered_at) count += at >= ticks(from_ps);
+    return count;
+}
 extern "C" int tb_camera_restarts(int link) { return ends[link].cam_restarts; }
 extern "C" int tb_camera_running(int link) { return ends[link].cam == FarEnd::Video::run; }
 extern "C" int tb_module_synced(int link) { return ends[link].module->state() == vireo::ModuleState::synced; }
@@ -1966,22 +2106,26 @@ extern "C" int tb_finish(int64_t now_ps) {
 
     for (int link = 0; link < kLinks; ++link) {
         FarEnd& end = ends[link];
-        bool video_ok = end.video_errors.count == 0 && end.pixels_checked > 0 && end.video == FarEnd::Video::run;
+        // a display that is idle from power-up has no active word to check
+        bool words_ok = end.display_idle ? end.blank_checked > 0 : end.pixels_checked > 0;
+        bool video_ok = end.video_errors.count == 0 && words_ok && end.video == FarEnd::Video::run;
         check(format("video link %d", link), video_ok,
-              format("%" PRIu64 " active and %" PRIu64 " blank words checked, %s at the end, %" PRIu64 " errors%s%s",
+              format("%" PRIu64 " active and %" PRIu64 " blank words checked%s, %s at the end, %" PRIu64 " errors%s%s",
                      end.pixels_checked, end.blank_checked,
+                     end.display_idle ? " (display idle)" : end.display_stopped ? " (display stopped)" : "",
                      end.video == FarEnd::Video::run ? "running" : "not running", end.video_errors.count,
                      end.video_errors.count ? ", first: " : "", end.video_errors.first.c_str()));
 
         // a lock lost inside a fragment cuts that fragment at the far end
         const vireo::Counters& module = end.module->counters();
-        bool format_ok = module.header_errors == end.header_flips && module.body_crc_errors == 0 &&
+        bool format_ok = module.header_errors == end.header_flips && module.body_crc_errors == end.body_flips &&
                          module.truncated_fragments <= end.lock_losses && module.buffer_overruns == 0;
         check(format("tunnel_format link %d", link), format_ok && module.resyncs > 0,
-              format("far end: %" PRIu64 " header errors (%" PRIu64 " planted), %" PRIu64 " body CRC errors, %" PRIu64
-                     " truncated (%" PRIu64 " lock losses), %" PRIu64 " overruns, %" PRIu64 " resyncs, %" PRIu64
-                     " frames delivered",
-                     module.header_errors, end.header_flips, module.body_crc_errors, module.truncated_fragments,
+              format("far end: %" PRIu64 " header errors (%" PRIu64 " planted), %" PRIu64 " body CRC errors (%" PRIu64
+                     " planted), %" PRIu64 " truncated (%" PRIu64 " lock losses), %" PRIu64 " overruns, %" PRIu64
+                     " resyncs, %" PRIu64 " frames delivered",
+                     module.header_errors, end.header_flips, module.body_crc_errors, end.body_flips,
+                     module.truncated_fragments,
                      end.lock_losses, module.buffer_overruns, module.resyncs,
                      module.frames_delivered[0] + module.frames_delivered[1]));
 
@@ -1995,6 +2139,43 @@ extern "C" int tb_finish(int64_t now_ps) {
                      end.cam == FarEnd::Video::run ? "running" : "not running", end.cam_errors.count,
                      end.cam_errors.count ? ", first: " : "", end.cam_errors.first.c_str())
                   + (end.cam_errors.count > 1 ? ", last: " + end.cam_errors.last : std::string()));
+
+        if (end.display_idle || end.display_stopped) {
+            bool long_enough = end.watched_words > kPieceWords;
+            check(format("quiet_runs link %d", link), long_enough && end.longest_since_quiet <= kPieceWords + 1,
+                  format("%" PRId64 " words without a line start, %" PRIu64 " runs of %d idle words, at most %" PRId64
+                         " words from one to the next (bound %" PRId64 ")%s",
+                         end.watched_words, end.quiet_runs, kQuietWords, end.longest_since_quiet, kPieceWords + 1,
+                         long_enough ? "" : ", shorter than one piece"));
+        }
+
+        if (end.bad_header_word >= 0) {
+            int64_t quiet = end.quiet_after_word < 0 ? -1 : end.quiet_after_word - end.bad_header_word;
+            bool ok = quiet >= 0 && quiet <= kPieceWords && end.resumed &&
+                      module.sequence_breaks > end.sequence_breaks_before;
+            check(format("header_resume link %d", link), ok,
+                  format("bad data header at word %" PRId64 " of an endless gap, 40 idle words in a row %s (bound %" PRId64
+                         "), %s, %" PRIu64 " sequence breaks after it",
+                         end.bad_header_word,
+                         quiet < 0 ? std::string("never").c_str() : format("%" PRId64 " words later", quiet).c_str(),
+                         kPieceWords,
+                         end.resumed_word < 0 ? "no non-zero word after them"
+                                              : end.resumed ? "the next non-zero word parsed as a header"
+                                                            : "the next non-zero word not parsed (far end still discarding)",
+                         module.sequence_breaks - end.sequence_breaks_before));
+        }
+
+        if (end.request_armed) {
+            int64_t apart = end.bad_request_word < 0 || end.repeat_word < 0 ? -1 : end.repeat_word - end.bad_request_word;
+            check(format("request_repeat link %d", link), apart >= 0 && apart <= kPieceWords,
+                  end.bad_request_word < 0
+                      ? std::string("no resync request went by after the flush")
+                      : format("request with a bad body at %.3f us, repeated %s (bound %" PRId64 " clk_pix)",
+                               end.bad_request_ps * 1e-6,
+                               apart < 0 ? std::string("never").c_str()
+                                         : format("%" PRId64 " clk_pix later, at %.3f us", apart, end.repeat_ps * 1e-6).c_str(),
+                               kPieceWords));
+        }
 
         RgmiiPort& port = ports[link];
         check(format("rgmii_tx link %d", link), port.tx_bad == 0,

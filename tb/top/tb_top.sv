@@ -620,6 +620,134 @@ module tb_top;
         end
     endtask
 
+    // LINK STATE
+    // LINK_STATE is read until it shows RUN. A read takes about 3.5 us of the SPI bus.
+    real board_release = 0.0;
+
+    task automatic await_run(input int link, input real limit, output real at, output int value);
+        int status;
+        at = -1.0;
+        value = -1;
+        while ($realtime < limit) begin
+            spi_read(16'h0100 + 16'h0100 * link, status, value);
+            if (status == 8'hA0 && value[1:0] == 2'd3) begin
+                at = $realtime;
+                break;
+            end
+        end
+    endtask
+
+    // The link, or every link, must reach RUN within the limit from the event's start. A link
+    // polled after another is timed by the read that first finds it in RUN.
+    task automatic await_run_event(input int link, input longint limit_ps);
+        real limit;
+        limit = $realtime + real'(limit_ps);
+        for (int index = 0; index < 3; index++) begin
+            real at;
+            int  value;
+            if (link >= 0 && index != link) continue;
+            await_run(index, limit, at, value);
+            check($sformatf("link_state link %0d", index), at >= 0.0,
+                  at >= 0.0 ? $sformatf("LINK_STATE 0x%08x (RUN) %.1f us after the board reset, limit %.1f us",
+                                        value, (at - board_release) * 1.0e-6, (limit - board_release) * 1.0e-6)
+                            : $sformatf("LINK_STATE 0x%08x, not RUN %.1f us after the board reset", value,
+                                        (limit - board_release) * 1.0e-6));
+        end
+    endtask
+
+    // HOST FLUSH
+    // The host flushes the link through LINK_CONTROL. With arg 1 the first resync request that
+    // follows reaches the far end with a bad body. The bound on RUN is counted from that
+    // request: one piece to the repeat (4,096 clk_pix, 55.2 us), one short camera line to the
+    // acknowledge (160 clk_cam, 3.85 us), and 5 us for the crossing and the register read.
+    localparam real FLUSH_RUN_US = 64.0;
+
+    task automatic link_flush_event(input int link, input longint arg);
+        real written, flipped, at, limit;
+        int  status, value, down, up;
+        bit  flipped_seen;
+        if (arg != 0) tb_far_end(link, FLIP_REQUEST, now_ps(), 0);
+        spi_write(16'h0101 + 16'h0100 * link, 1);
+        written = $realtime;
+        limit = written + 1000.0e6;
+        while (arg != 0 && tb_request_flipped(link) == 0 && $realtime < limit) #(CAM_PS);
+        flipped = $realtime;
+        flipped_seen = arg == 0 || tb_request_flipped(link) != 0;
+        at = -1.0;
+        value = -1;
+        if (flipped_seen) await_run(link, limit, at, value);
+        else spi_read(16'h0100 + 16'h0100 * link, status, value);
+        check($sformatf("flush link %0d run", link), at >= 0.0 && at - flipped <= FLUSH_RUN_US * 1.0e6,
+              !flipped_seen ? $sformatf("no resync request at the far end within 1000 us of the flush written at %.3f us, LINK_STATE 0x%08x",
+                                        written * 1.0e-6, value)
+              : at < 0.0 ? $sformatf("flush written at %.3f us, bad request %.1f us later, LINK_STATE 0x%08x %.1f us after it, bound %.0f us",
+                                     written * 1.0e-6, (flipped - written) * 1.0e-6, value, (limit - flipped) * 1.0e-6,
+                                     FLUSH_RUN_US)
+              : $sformatf("flush written at %.3f us, bad request %.1f us later, LINK_STATE 0x%08x (RUN) %.1f us after it, bound %.0f us",
+                          written * 1.0e-6, (flipped - written) * 1.0e-6, value, (at - flipped) * 1.0e-6, FLUSH_RUN_US));
+
+        // frames cross again in both directions
+        if (at >= 0.0) #(200.0e6);
+        down = at >= 0.0 ? tb_frames_since(link, 0, longint'(at)) : 0;
+        up = at >= 0.0 ? tb_frames_since(link, 1, longint'(at)) : 0;
+        check($sformatf("flush link %0d frames", link), down > 0 && up > 0,
+              at < 0.0 ? "the link is not in RUN"
+                       : $sformatf("%0d frames down and %0d up delivered in the 200 us after RUN", down, up));
+    endtask
+
+    // CAMERA RELOCK, THEN CLK_ETH RESET
+    // The deserializer lock falls with the PCLK running and returns, so the camera path restarts
+    // once. gap_us after the return, in the camera's active lines, clk_eth is reset alone. No
+    // camera may restart then or at the supervisor's first window 1 ms later. Restarts are
+    // refused from the reset on, so the camera check compares every word, and the restart
+    // counters, cleared by the reset, must still read zero after that window.
+    task automatic relock_reset_event(input int link, input longint length_ps, input longint gap_us);
+        int    resyncs_then [3], restarts_then [3];
+        int    status, data;
+        real   back, reset_at;
+        bit    ok;
+        string detail;
+        snapshot(resyncs_then, restarts_then);
+        tb_far_end(link, CAMERA_RESTART, now_ps(), 1);
+        tb_far_end(link, CAMERA_UNDEFINED, now_ps(), 1);
+        des_lock[link] = 1'b0;
+        tb_far_end(link, DES_LOCK_LOST, now_ps(), 0);
+        #(real'(length_ps));
+        des_lock[link] = 1'b1;
+        back = $realtime;
+        tb_far_end(link, DES_LOCK_BACK, now_ps(), longint'(recovery_bound_us(EV_DES_LOCK) * 1.0e6));
+        #(20.0e6);
+        tb_far_end(link, CAMERA_UNDEFINED, now_ps(), 0);
+        `WAIT_UNTIL(back + real'(gap_us) * 1.0e6);
+
+        spi_read(16'h0154 + 16'h0100 * link, status, data);
+        ok = status == 8'hA0 && data == 1 && tb_camera_running(link) != 0 && tb_module_resyncs(link) > resyncs_then[link];
+        check($sformatf("relock camera link %0d", link), ok,
+              $sformatf("lock lost for %.1f us, %.1f us after its return: camera path restarts 0x%02x %0d, camera %s, far end %s",
+                        real'(length_ps) * 1.0e-6, real'(gap_us), status, data,
+                        tb_camera_running(link) != 0 ? "running" : "not running",
+                        tb_module_resyncs(link) > resyncs_then[link] ? "resynced" : "not resynced"));
+        tb_far_end(link, CAMERA_RESTART, now_ps(), 0);
+
+        wait (des_vs[link] == 1'b0);
+        wait (des_vs[link] == 1'b1);
+        reset_at = $realtime;
+        $display("%.3f us: clk_eth reset in the active lines of camera %0d", $realtime * 1.0e-6, link);
+        reset_event(DOMAIN_ETH, 0, 64'd2000000);
+        `WAIT_UNTIL(reset_at + 1.0e9 + 4.0 * frame_ps);
+
+        ok = 1'b1;
+        detail = "";
+        for (int index = 0; index < 3; index++) begin
+            spi_read(16'h0154 + 16'h0100 * index, status, data);
+            ok &= status == 8'hA0 && data == 0;
+            detail = {detail, $sformatf("camera %0d status 0x%02x %0d; ", index, status, data)};
+        end
+        check("relock_eth_reset restarts", ok,
+              {detail, $sformatf("camera path restarts since the clk_eth reset at %.3f us, read %.1f us after it",
+                                 reset_at * 1.0e-6, ($realtime - reset_at) * 1.0e-6)});
+    endtask
+
     // HEADER CORRUPTION
     // +corrupt_header_us corrupts the header of the first header fetch after that time into the
     // traffic, as the word comes back from the SRAM. The default mask flips two length bits of
@@ -752,6 +880,48 @@ module tb_top;
     endtask
 `endif
 
+    // PARITY ERROR, THEN A DOMAIN RESET
+    // Word 1 of the next frame whose header is fetched, its first data word, is read once with
+    // parity bit 32 inverted, so its data stays good and the frame is delivered. Once the count
+    // and the interrupt show it, the host clears IRQ_STATUS bit 6 and resets one domain alone.
+    // A reset is no parity error, so bit 6 must read 0 after it. The flushed bits may be set by
+    // the flush that the reset causes.
+`ifndef NETLIST
+    task automatic parity_reset_event(input int domain, input longint length_ps);
+        int    corrupted_then, status, parity_status, parity, irq_status, irq, cleared, after, parity_after;
+        string name;
+        real   limit;
+        name = domain == DOMAIN_Q ? "clk_q" : domain == DOMAIN_ETH ? "clk_eth" : $sformatf("domain %0d", domain);
+        do @(posedge dut.clk_q); while (!dut.queue.u_read.do_fetch);
+        corrupted_then = sram.corrupted;
+        sram.corrupt_read(dut.queue.u_read.sram_addr + 20'd1, 36'h1_0000_0000);
+        $display("%.3f us: parity bit 32 of SRAM word 0x%05x to be inverted in its next read", $realtime * 1.0e-6,
+                 dut.queue.u_read.sram_addr + 20'd1);
+        limit = $realtime + 100.0e6;
+        while (sram.corrupted == corrupted_then && $realtime < limit) @(posedge dut.clk_q);
+        #(2.0e6);
+        spi_read(16'h0011, parity_status, parity);
+        spi_read(16'h0003, irq_status, irq);
+        check("parity_error", sram.corrupted == corrupted_then + 1 && parity_status == 8'hA0 && parity == 1 &&
+                              irq_status == 8'hA0 && irq[6],
+              $sformatf("%0d reads corrupted, QM_PARITY_ERRORS status 0x%02x %0d, IRQ_STATUS status 0x%02x 0x%08x",
+                        sram.corrupted - corrupted_then, parity_status, parity, irq_status, irq));
+
+        spi_write(16'h0003, 32'h40);
+        spi_read(16'h0003, status, cleared);
+        reset_event(domain, 0, length_ps);
+        spi_read(16'h0003, irq_status, after);
+        spi_read(16'h0011, parity_status, parity_after);
+        check($sformatf("parity_irq reset %s", name), status == 8'hA0 && !cleared[6] && irq_status == 8'hA0 && !after[6],
+              $sformatf("IRQ_STATUS 0x%08x after the clear, 0x%08x after the reset (bit 6 must be 0), QM_PARITY_ERRORS 0x%02x %0d",
+                        cleared, after, parity_status, parity_after));
+    endtask
+`else
+    task automatic parity_reset_event(input int domain, input longint length_ps);
+        check("parity_error", 1'b0, "the data word is found inside the queue manager, which a netlist does not have");
+    endtask
+`endif
+
     // DRAIN
     // A link has drained when its queue (0x25) is empty and the far end holds no partial frame
     // and none to forward. The state must hold again one credit loop later, because a frame in
@@ -837,6 +1007,11 @@ module tb_top;
             EV_CAM_STOP:       cam_stop_event(link, length_ps);
             EV_MODE:           tb_display_timing(link, arg);
             EV_RESET:          reset_event(int'(arg), link, length_ps);
+            EV_DISPLAY_STOP:   tb_far_end(link, DISPLAY_STOP, now_ps(), 0);
+            EV_LINK_FLUSH:     link_flush_event(link, arg);
+            EV_AWAIT_RUN:      await_run_event(link, length_ps);
+            EV_RELOCK_RESET:   relock_reset_event(link, length_ps, arg);
+            EV_PARITY_RESET:   parity_reset_event(int'(arg), length_ps);
             default:           check("events", 1'b0, $sformatf("unknown event kind %0d", kind));
         endcase
     endtask
@@ -884,6 +1059,7 @@ module tb_top;
 
         #(START_PS + 2.0e6);
         board_rst_n = 1'b1;
+        board_release = $realtime;
 
         #(settle_us * 1.0e6);
         traffic_start = $realtime;

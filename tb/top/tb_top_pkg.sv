@@ -35,6 +35,8 @@ package tb_top_pkg;
     localparam int CAMERA_UNDEFINED = 16;
     localparam int RX_COUNTERS_CLEARED = 17;
     localparam int RESET_WINDOW = 18;       // arg: domain * 2 + 1 at the start, domain * 2 at the end
+    localparam int DISPLAY_STOP = 19;
+    localparam int FLIP_REQUEST = 20;
 
     // EVENT KINDS, as listed in far_end.cpp
     localparam int EV_STALL = 0;
@@ -47,6 +49,11 @@ package tb_top_pkg;
     localparam int EV_MODE = 7;
     localparam int EV_RESET = 8;
     localparam int EV_BULK_EOF_ERROR = 9;
+    localparam int EV_DISPLAY_STOP = 10;
+    localparam int EV_LINK_FLUSH = 11;
+    localparam int EV_AWAIT_RUN = 12;
+    localparam int EV_RELOCK_RESET = 13;
+    localparam int EV_PARITY_RESET = 14;
 
     // RESET DOMAINS, by their SOFT_RESET bit
     localparam int DOMAIN_PIX = 0;
@@ -79,6 +86,8 @@ package tb_top_pkg;
                                             input longint arg);
     import "DPI-C" function int tb_module_resyncs(input int link);
     import "DPI-C" function int tb_module_synced(input int link);
+    import "DPI-C" function int tb_request_flipped(input int link);
+    import "DPI-C" function int tb_frames_since(input int link, input int dir, input longint from_ps);
     import "DPI-C" function int tb_lost_eof_pending(input int link, input longint now_ps);
     import "DPI-C" function int tb_camera_restarts(input int link);
     import "DPI-C" function int tb_camera_running(input int link);
