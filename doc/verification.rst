@@ -101,12 +101,14 @@ Rasters
 
 The three displays start 37 words apart. Active pixels are random. Blank display words carry zero unless a scenario sets the SoC blanking data (``+blank_data``).
 
+A display named in ``+idle_displays`` (a mask of links) sends zero words from power-up, and the ``display_stop`` event makes a display send zero words from then on. The SoC clock lane keeps running in both cases, and DE, HS and VS stay low, so the link sees one endless gap.
+
 The display aligner dwells 2^17 words at each phase, which takes 30 to 55 ms at 720p and far too long for a short run. The short-raster build therefore compiles a copy of ``hub_top.sv`` in ``build/top/rtl`` in which the aligner instance gets ``DWELL_LOG2 = 10`` and ``RASTER_TIMEOUT_LOG2 = 12``, the values of the display unit's own testbench. Verilator takes no ``defparam`` below the first level. The build stops if the copy cannot be made. ``top-long`` uses the RTL as it is.
 
 Far end and traffic
 -------------------
 
-Each link has one ``ModuleEnd``. Every sample of the serializer port goes to it while serN_lock is high, and each deserializer word comes from its camera sender, which writes fragments into the blanking of the module's own raster. A bit error is planted with the model's ``FragmentTap`` on the wire between the two.
+Each link has one ``ModuleEnd``. Every sample of the serializer port goes to it while serN_lock is high, and each deserializer word comes from its camera sender, which writes fragments into the blanking of the module's own raster. A bit error is planted with the model's ``FragmentTap`` on the wire between the two. A second tap follows every downstream word from power-up, because a tap that starts inside a fragment skips the rest of its gap, and an endless gap never ends. After a ``link_flush`` event with argument 1 it flips one bit of the first body word of the next resync request, so that request fails its body CRC at the far end.
 
 Frames are built by the glue. Express frames carry a VLAN tag with PCP 5 to 7, bulk frames are untagged, and every frame names its direction, link, class, sequence number and size right after the EtherType, with pseudo-random bytes after that. Downstream frames enter at the RGMII receive pins and are delivered by the far end. Upstream frames are handed to the far end's sender and are taken off the RGMII transmit pins.
 
@@ -158,9 +160,9 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
    * - Check
      - Rule
    * - video link N
-     - Once the port shows video, every sample equals the word due: data of active words, HS, VS and DE of every word. Before that, and in the window of a clk_pix reset, the port may only be idle (zero data, syncs low). The port must show video and be running at the end.
+     - Once the port shows video, every sample equals the word due: data of active words, HS, VS and DE of every word. Before that, and in the window of a clk_pix reset, the port may only be idle (zero data, syncs low). The port must show video and be running at the end. A display that is idle from power-up has no active word, so its blank words must have been checked instead.
    * - tunnel_format link N
-     - The far end parsed the blank words with exactly as many header errors as were planted, no body CRC error, no buffer overrun and no truncated fragment beyond one for each serializer lock loss, and it has resynced at least once
+     - The far end parsed the blank words with exactly as many header errors and body CRC errors as were planted, no buffer overrun and no truncated fragment beyond one for each serializer lock loss, and it has resynced at least once
    * - camera link N
      - Every lane word equals the word captured at the deserializer pins a fixed number of clk_cam earlier. The delay is learnt over the first 50 active words, or named by ``+expect_cam_delay``, and must then be the same after every restart. Blank words must be zero. The lanes may be idle only before the first start and in the window of a restart event. From a deserializer lock loss until 20 us after the lock returns the lanes are not checked, because the words on the port are not video and the specification leaves their fate to the restart that follows. The path must be running at the end.
    * - frames_down link N intact, frames_up link N intact
@@ -209,10 +211,37 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
      - after the traffic has drained, LINK_STATE shows RUN and all 72 credits. A link has drained when its cells in use (0x25) read zero and the far end holds no partial frame and none to forward, and both still hold 100 us later, because a frame in a prefetch FIFO shows in neither place. With ``+drain_upstream`` the far end's sender must also have no frame queued and hold all its credits. The wait is polled every 10 us after ``drain_us`` and bounded by ``+drain_limit_us`` (2000 us by default), and every register read of the run comes after it
    * - rx_fifo_drops link N
      - no frame dropped at the RX FIFO (R8)
+   * - quiet_runs link N
+     - On a link whose display is idle or stopped, counted from its last line start at the port, at most 4,097 words pass between two runs of 41 idle words, and the link was watched for longer than one piece (see "Displays without line starts")
+   * - header_resume link N
+     - A data header flipped while the link's display is idle or stopped: 40 idle words in a row follow within 4,096 words of the bad header, the far end parses the next non-zero word as a header, and its sequence breaks rise
+   * - request_repeat link N
+     - After ``link_flush`` with a bad request body, the next resync request reaches the far end within 4,096 clk_pix of the bad one
+   * - link_state link N
+     - With ``await_run``, LINK_STATE shows RUN before the event's limit. The time from the board reset is printed.
+   * - flush link N run, flush link N frames
+     - With ``link_flush``, LINK_STATE shows RUN within 64 us of the bad request (or of the flush without one), and a frame is delivered in each direction in the 200 us after that
+   * - relock camera link N, relock_eth_reset restarts
+     - With ``relock_eth_reset``, 40 us after the deserializer lock returns the camera path restart counter (0x54) reads 1, the camera runs and the far end has resynced. After the clk_eth reset and the supervisor's first window, the restart counters of all links, which the reset cleared, read 0. The camera check refuses restarts from the reset on, so it compares every word through both.
+   * - parity_error, parity_irq reset DOMAIN
+     - With ``parity_reset``, one data word read with a bad parity bit gives QM_PARITY_ERRORS 1 and IRQ_STATUS bit 6. After the host clears bit 6 and resets the domain alone, bit 6 reads 0. The flushed bits are not compared, because the reset flushes every link.
    * - throughput_down link N, throughput_up link N
      - in full-length runs, at least 300 Mb/s downstream and 80 Mb/s upstream over the measuring window
 
 The bound of lost_eof comes from :doc:`tunnel`, section "Probe". The lost frame was admitted before its EOF fragment went by, so its ledger entry passes the 80 us probe time at the latest 80 us after the loss. A probe sent before the loss holds the next one back to at most 80 us after it, which is again within 80 us of the loss. The same section gives 80 us as the worst credit loop, and that covers the wait for a free slot, the far end's retire on receipt and its credit message. The check allows 80 us plus 80 us, 160 us from the corrupted header to the credit message that returns the frame.
+
+Displays without line starts
+----------------------------
+
+The bounds come from :doc:`tunnel` ("Words and gaps", "Receiving a gap", the RESYNC row of the link controller) and :doc:`interface` ("Video at the ports").
+
+- Piece boundaries lie 4,096 words apart, counted from the last line start, and at least 41 idle words come before each. Between the ends of two such runs no more than 4,096 words pass. The specification does not say whether the line start itself is word 0 or word 1 of the count, so quiet_runs allows 4,097.
+- A bad header starts no later than n = 4,015 of its piece, so the quiet run before the next boundary, and with it 40 idle words in a row, comes within 4,096 words of it.
+- A request goes in the first free slot once its grant has arrived, and again in the first free slot of every later gap, a piece included. The grant is not visible at the pins, so request_repeat counts from the bad request, which came after the grant. The next boundary is at most 4,096 clk_pix later, and no fragment is in progress there.
+- After the repeat the module answers in the first slot of its camera blanking, within one short camera line (160 clk_cam, 3.85 us). With 5 us for the crossing and the register read, the link must show RUN within 55.2 + 3.85 + 5, or 64 us of the bad request.
+- At power-up the supervisor judges its first 1 ms window after clk_eth leaves reset, and the link is usable from then on. One piece and one camera line later the link is in RUN. idle_display_powerup polls LINK_STATE until 1,250 us after the board reset, which leaves about 190 us for the PLLs and the alignment. Links 0 and 1 reached RUN 1,037 and 1,041 us after the board reset in that run (``make top-smoke`` at commit fd2d18c).
+
+The checks that pass on the RTL as it is were each run once by hand on a bad input, outside ``make top-smoke``: relock camera link 2 fails with the lock lost for 0 us (0x54 reads 0), relock_eth_reset restarts fails with a second deserializer lock loss about 550 us after the reset (``+overlap_events``, camera 2 reads 1), and parity_error fails with ``+parity_mask=0`` (QM_PARITY_ERRORS reads 0). quiet_runs fails in the self-test planted_quiet_runs. With a copy of the far-end model that ends the discard after 40 idle words, built in the build folder, header_resume passed in idle_display_header_error.
 
 Recovery bounds
 ---------------
@@ -255,6 +284,14 @@ Scenarios
 ---------
 
 Every short run starts traffic 250 us after the board reset. Events are placed about 950 us into the traffic, once the supervisor's first window has passed, and run one after another. With ``+overlap_events`` each event starts at its own time instead, whether or not another is still awaiting its recovery.
+
+Each event of ``+events`` is written ``kind:link:start_us:length_us[:arg]``. The events below serve the cases for displays without line starts and the later resets.
+
+- ``display_stop``: the display of the link sends zero words from then on.
+- ``await_run`` (link ``all`` for every link): LINK_STATE is read until it shows RUN, for at most ``length_us``.
+- ``link_flush``: the host writes LINK_CONTROL bit 0. With arg 1 the first resync request after it gets a bad body.
+- ``relock_eth_reset``: the deserializer lock is lost for ``length_us`` with the PCLK running on, and arg microseconds after its return clk_eth is reset alone at the next rise of the camera's VS.
+- ``parity_reset``: a parity error on one data word, then the domain of arg (1 clk_q, 9 clk_eth) reset alone for ``length_us``.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +353,21 @@ Every short run starts traffic 250 us after the board reset. Events are placed a
    * - stuck_header
      - one bit of word 0 of the first cell of the frame whose header is fetched first after 600 us inverted in every read from then on, default traffic on all links
      - stuck_header_counters and stuck_header_moving. frames_down link N accounted allows the dropped frame as the header drop that 0x27 counts.
+   * - idle_display_powerup
+     - display 2 idle from power-up (``+idle_displays=4``), displays 0 and 1 with video
+     - link_state link N for every link, quiet_runs link 2, and frames in both directions on link 2
+   * - idle_display_lost_request
+     - every link in RUN by 1,000 us, display 1 stopped at 950 us, and 20 us later the host flushes link 1 with the first request's body corrupted
+     - request_repeat link 1, flush link 1 run and flush link 1 frames, quiet_runs link 1
+   * - idle_display_header_error
+     - display 0 stopped at 900 us, and the header of a downstream data fragment on link 0 flipped 100 us later
+     - header_resume link 0 and quiet_runs link 0. The frames lost in the discard are counted by the far end as sequence breaks and missing frames, so frames_down link 0 accounted stays exact.
+   * - reset_eth_after_camera_restart
+     - deserializer lock of link 2 lost for 3 us at 950 us with its PCLK running at its own phase, then 40 us after its return a clk_eth reset in the camera's active lines
+     - relock camera link 2, the clk_eth reset checks, relock_eth_reset restarts, and every word of camera 2 through the reset and the first window after it
+   * - reset_q_after_parity_error, reset_eth_after_parity_error
+     - a parity error on one SRAM data word at 950 us, IRQ_STATUS bit 6 cleared, then clk_q or clk_eth reset alone
+     - parity_error and parity_irq reset clk_q or clk_eth, with the reset's own checks
 
 The full-length runs in ``tests/cases/top/long`` use the 720p60 and 800p30 rasters.
 
@@ -406,6 +458,9 @@ The loopback run carries a far-end stall, a header and a payload error, a serial
    * - planted_wrong_pixel
      - against the hub itself, the events of overlap_recovery, with the reference of the first active word after link 0's serializer lock returns marked wrong
      - video link 0
+   * - planted_quiet_runs
+     - display 2 idle from power-up, and every idle word that the reference hub sends on link 2 carries a value
+     - quiet_runs link 2
 
 Stuck header bit
 ----------------
@@ -631,4 +686,8 @@ Not checked yet
 - The stuck cell is never used again in the stuck cases, which fail if the stuck word is read after the drop. A second drop when the cell is a first cell again, and the parity error passed on when it is a later cell, are not exercised. Neither is a prefetch FIFO restart during the walk.
 - The stuck cases run in Verilator only.
 - stuck_header picks its stuck frame from the first header fetch after 600 us, whatever its link, class and size, and checks the counters, not the timeline.
+- The piece boundaries are not visible at the port. quiet_runs finds a missing quiet run only on a link busy enough to leave no 41 idle words by chance. In the smoke scenarios at most 1,049 words passed between two such runs (idle_display_header_error, commit fd2d18c), so no scenario exercises the quiet run itself, and header_resume passes whenever such a chance run comes first.
+- header_resume reads the far end's parse state from the model (``Receiver::mid_fragment``), and passes only with a far end that follows the 40-idle-word rule.
+- The drain settles the three links together, so a link that never drains fails credits link N on the other two as well.
+- The clk_eth reset of reset_eth_after_camera_restart falls at one place in the camera frame and at one phase of the relock.
 - The camera delay is learnt per port and only its constancy is checked. The specification's budget of 16 clk_cam is not compared, because :doc:`camera_path` gives 12 or 13 depending on the phase of pclk_cam_n.

@@ -1231,6 +1231,8 @@ extern "C" int tb_reference_word(int link, int word, int words_left, int64_t now
     reference.hub->advance(ticks(now_ps));
     vireo::VideoWord merged = reference.hub->display_clock(delayed, words_left);
     if (plant == "blank_leak" && !delayed.de && merged.data == 0) return int(delayed.data);
+    // planted: the idle words of link 2 carry a value, so no quiet run is left
+    if (plant == "busy_gap" && link == 2 && !delayed.de && merged.data == 0) return 1;
     return int(merged.data);
 }
 

@@ -882,10 +882,12 @@ module tb_top;
 
     // PARITY ERROR, THEN A DOMAIN RESET
     // Word 1 of the next frame whose header is fetched, its first data word, is read once with
-    // parity bit 32 inverted, so its data stays good and the frame is delivered. Once the count
+    // parity bit 32 inverted (+parity_mask), so its data stays good and the frame is delivered. Once the count
     // and the interrupt show it, the host clears IRQ_STATUS bit 6 and resets one domain alone.
     // A reset is no parity error, so bit 6 must read 0 after it. The flushed bits may be set by
     // the flush that the reset causes.
+    logic [35:0] parity_mask = 36'h1_0000_0000;
+
 `ifndef NETLIST
     task automatic parity_reset_event(input int domain, input longint length_ps);
         int    corrupted_then, status, parity_status, parity, irq_status, irq, cleared, after, parity_after;
@@ -894,9 +896,9 @@ module tb_top;
         name = domain == DOMAIN_Q ? "clk_q" : domain == DOMAIN_ETH ? "clk_eth" : $sformatf("domain %0d", domain);
         do @(posedge dut.clk_q); while (!dut.queue.u_read.do_fetch);
         corrupted_then = sram.corrupted;
-        sram.corrupt_read(dut.queue.u_read.sram_addr + 20'd1, 36'h1_0000_0000);
-        $display("%.3f us: parity bit 32 of SRAM word 0x%05x to be inverted in its next read", $realtime * 1.0e-6,
-                 dut.queue.u_read.sram_addr + 20'd1);
+        sram.corrupt_read(dut.queue.u_read.sram_addr + 20'd1, parity_mask);
+        $display("%.3f us: SRAM word 0x%05x to be read with mask 0x%09x", $realtime * 1.0e-6,
+                 dut.queue.u_read.sram_addr + 20'd1, parity_mask);
         limit = $realtime + 100.0e6;
         while (sram.corrupted == corrupted_then && $realtime < limit) @(posedge dut.clk_q);
         #(2.0e6);
@@ -1043,6 +1045,7 @@ module tb_top;
         void'($value$plusargs("corrupt_header_mask=%h", corrupt_header_mask));
         void'($value$plusargs("stuck_header_us=%f", stuck_header_us));
         void'($value$plusargs("stuck_header_mask=%h", stuck_header_mask));
+        void'($value$plusargs("parity_mask=%h", parity_mask));
         loopback_mode = $test$plusargs("loopback");
         long_raster = $test$plusargs("raster=long");
         overlap_events = $test$plusargs("overlap_events");

@@ -12,7 +12,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which is empty now), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
+It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which now lists the failing checks of the six scenarios for displays without line starts, a camera relock before a clk_eth reset, and a parity error before a domain reset), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
 
 Outside CI:
 
@@ -55,7 +55,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
-- Top-level smoke scenarios (`make top-smoke`, commit 5c783a2 in a CI run, 19 scenarios and 23 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` has no entry.
+- Top-level smoke scenarios (`make top-smoke`, commit 5c783a2 in a CI run, 19 scenarios and 23 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` had no entry at that commit.
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-03.md`, binary of commit ebeb589): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 357.7 to 358.3 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commits 2be6dcf and 5c783a2): 94.8% (3,543 of 3,738 lines), above the 90% bar.
