@@ -944,13 +944,16 @@ int main(int argc, char** argv) {
         held_count_seen = std::max<uint64_t>(held_count_seen, rtl.held_count);
     };
 
-    link.run_until(stop);
+    link.run_until(stop + us(20));
 
     // DRAIN
-    // The sources have stopped. The link runs until the model holds nothing, the sender has
-    // nothing left and the RTL's FIFOs are empty.
+    // The sources have stopped, and 20 us later every frame they began has reached the module.
+    // The link runs until the model holds nothing, the sender has nothing left and the RTL's
+    // FIFOs are empty.
     // Frames still queued in the module are withdrawn, because the sender's backlog under the
-    // full load takes longer than the drain to send.
+    // full load takes longer than the drain to send. The frames over 1,536 bytes are counted
+    // below on the assumption that the withdrawn frames are the last ones made, which holds
+    // only once no frame is still entering the module.
     bench.paused_until = 0;
     link.withdraw_queued();
     Tick limit = link.now() + ms(30);

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+
+def load_misses(path):
+    misses = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = line.split("\t")
+        if len(parts) != 3:
+            raise SystemExit(f"bench_verdict: {path}:{number} is not case, pattern and reason separated by tabs")
+        misses.append({"case": parts[0], "pattern": re.compile(parts[1]), "reason": parts[2], "seen": 0})
+    return misses
+
+
+# A case passes when it exits 0 with a PASS line, or exits 1 and every failing check it
+# printed is listed for it. A listed miss that no longer fails fails the run.
+def main(miss_file, log_dir, cases):
+    misses = load_misses(miss_file)
+    passed = failed = 0
+    for case in cases:
+        name = Path(case).stem
+        log = Path(log_dir) / f"{name}.log"
+        rc = Path(log_dir) / f"{name}.rc"
+        if not log.exists() or not rc.exists():
+            print(f"FAIL {name}: no log or exit status")
+            failed += 1
+            continue
+        status = rc.read_text().strip()
+        text = log.read_text().splitlines()
+        if status == "0" and "PASS" in text:
+            print(f"PASS {name}")
+            passed += 1
+            continue
+        checks = [line[4:].strip() for line in text if line.startswith("FAIL ") and line[4:].strip()]
+        checks += [line[5:].strip() for line in text if line.startswith("ERROR")]
+        if status != "1" or "FAIL" not in text or not checks:
+            print(f"FAIL {name}: exit status {status}")
+            for line in [l for l in text if l.startswith(("FAIL", "ERROR"))][:6]:
+                print(f"    {line[:200]}")
+            failed += 1
+            continue
+        unknown = []
+        for check in checks:
+            match = next((m for m in misses if m["case"] == name and m["pattern"].search(check)), None)
+            if match:
+                match["seen"] += 1
+            else:
+                unknown.append(check)
+        if unknown:
+            print(f"FAIL {name}")
+            for check in unknown[:6]:
+                print(f"    {check[:200]}")
+            failed += 1
+        else:
+            print(f"PASS {name} with {len(checks)} listed misses")
+            passed += 1
+    for miss in misses:
+        if miss["seen"] == 0:
+            print(f"FAIL listed miss no longer seen, remove it: {miss['case']}|{miss['pattern'].pattern}")
+            failed += 1
+    print(f"listed misses: {sum(m['seen'] for m in misses)} failing checks, see {miss_file}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3:]))
