@@ -870,11 +870,20 @@ module fragmenter_merger #(
     logic       resync_sent_next;
     logic [3:0] lines_next;
 
+    // The four compares are kept as wires, so that synthesis cannot fold the late start_credit
+    // and new_epoch into the compare chains, and only selects among their results.
+    (* keep *) logic body_vs_live, last_vs_live, body_vs_start, last_vs_start;
+
+    assign body_vs_live  = credit_body_live != credit_body;
+    assign last_vs_live  = credit_body_live != last_credit;
+    assign body_vs_start = credit_body != CREDIT_START;
+    assign last_vs_start = last_credit != CREDIT_START;
+
     always_comb begin
         if (new_epoch)
-            credit_changed_next = start_credit ? credit_body != CREDIT_START : last_credit != CREDIT_START;
+            credit_changed_next = start_credit ? body_vs_start : last_vs_start;
         else
-            credit_changed_next = start_credit ? credit_body_live != credit_body : credit_body_live != last_credit;
+            credit_changed_next = start_credit ? body_vs_live : last_vs_live;
         probe_timer_done_next = new_epoch || (!start_probe && since_probe >= PROBE_CLOCKS - 13'd1);
         resync_sent_next      = !new_epoch && (start_resync || (resync_sent && !s1_piece_start));
         lines_next            = start_credit ? 4'd0 : lines_seen;
