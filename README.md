@@ -12,7 +12,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which now lists the failing checks of the six scenarios for displays without line starts, a camera relock before a clk_eth reset, and a parity error before a domain reset), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
+It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which lists two findings under known issues; the reassembler bench has its own list in `tests/cases/reasm/known_misses.txt`), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
 
 Outside CI:
 
@@ -44,7 +44,7 @@ Outside CI:
 
 ## Status
 
-Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit 5c783a2 (the supervisors' and clk_eth register blocks' bus flops kept apart per link). Figures from earlier commits say so.
+Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit dc68c8e (the merger's credit-body compares kept as wires). Figures from earlier commits say so.
 
 ### Met
 
@@ -54,19 +54,22 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (17 tests and 22 planted model faults, `make cmodel-test`).
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
+- The downstream tunnel runs on a display without line starts (idle, or stopped with the SoC clock running): the merger cuts the endless gap into pieces of 4,096 words with at least 41 idle words before each boundary, the request of a new epoch goes in the first free slot once its grant has arrived, and a far end that dropped a bad header parses again after 40 idle words (`doc/tunnel.rst`, "Words and gaps"). The C++ model follows the same rules. The fragmenter bench (five new cases, eight planted faults), the model tests (two new tests, eight planted faults) and the top-level scenarios `idle_display_powerup`, `idle_display_lost_request` and `idle_display_header_error` check it; the first two fail on the RTL before the change (link 2 stuck in RESYNC epoch 2 at power-up, no second request after a lost one for 1 ms).
+- A reset of either side of a `cdc_pulse` alone no longer gives a false pulse, so a clk_eth reset after a camera restart restarts no camera and a clk_q or clk_eth reset after an SRAM parity error sets no parity interrupt. Every toggle crossing of the hub was checked for the same case (`doc/crossings_lib.rst`). The library bench resets each side alone and both together after odd and even counts (five planted faults), and the top-level scenarios `reset_eth_after_camera_restart`, `reset_q_after_parity_error` and `reset_eth_after_parity_error` fail on the RTL before the change.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
-- Top-level smoke scenarios (`make top-smoke`, commit 5c783a2 in a CI run, 19 scenarios and 23 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. `tests/cases/top/known_misses.txt` had no entry at that commit.
+- Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-03.md`, binary of commit ebeb589): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 357.7 to 358.3 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commits 2be6dcf and 5c783a2): 94.8% (3,543 of 3,738 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commits 2be6dcf and 5c783a2) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
-- Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
-- Hold: no violation on any seed of runs 15 and 16 (`runs/pnr-05.md`, 82,320 endpoints on each seed of run 16, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included. Runs 12 and 13 had unrouted global nets, so hold is not shown for them. Every crossing that ends in an I/O cell (clk_q into the SRAM clock and OE_N gearboxes) is bounded in the routed design on every seed.
+- Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, and every seed of runs 17 and 18 in `runs/pnr-06.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
+- Hold: no violation on any seed of runs 17 and 18 (`runs/pnr-06.md`, 82,406 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
+- Crossings: the post-route check passes on every seed of runs 17 and 18 (1,486 paths). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.63 ns against 7.0 ns (run 18).
 - CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit 5c783a2, the last RTL change, in 34 minutes 11 seconds, and at 364218d in 43 minutes 11 seconds, both on this machine while four place-and-route runs and four full-length simulations shared it. An unloaded run took about 20 minutes before this work (commit ba80863).
 
 ### Open
 
-- Full-device timing (`runs/pnr-05.md`, run 16 at commit 5c783a2): 43,406 LUT4 (CCU2C counted as two), 32,693 flip-flops and 69 EBR. No seed meets every clock. clk_pix meets its target on every seed (77.6 to 82.8 MHz) and rgmii0_rxc and rgmii1_rxc on every seed, clk_eth on seed 2 only (125.3 MHz; 110.9 to 123.6 on the others), clk_q on seed 1 only (87.0; 78.9 to 82.0 on the others), and rgmii2_rxc on seed 4 only (128.9; 116.5 to 118.1 on the others). The remaining paths are inside link 2's MAC receiver, between the queue manager's RX input stages of different links, and in clk_eth logic, each mostly routing; the next fixes are named in the record. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed (1,486 paths), every global net is routed, and hold shows no violation.
+- Full-device timing (`runs/pnr-06.md`, run 18 at commit dc68c8e): 43,648 LUT4 (CCU2C counted as two), 32,756 flip-flops and 69 EBR. No seed meets every clock. clk_pix and rgmii1_rxc meet their targets on every seed (clk_pix 78.5 to 81.9 MHz), clk_eth and rgmii2_rxc on seed 4 only (127.5 and 127.9 MHz; clk_eth 113.0 to 118.5 and rgmii2_rxc 102.0 to 121.5 on the others), clk_q on seed 2 only (85.6; 76.8 to 80.1 on the others), and rgmii0_rxc on seed 1 only (134.2; 114.1 to 120.5). The remaining paths are inside each link's MAC receiver, between the queue manager's RX input stages of different links, and in the MAC transmitter's pause count, each mostly routing; the next fixes are named in `runs/pnr-05.md`. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed, every global net is routed, and hold shows no violation.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
 - No full-length case has run on the last RTL (5c783a2). Its changes since the full-length run above are the display receiver's line-start search, the supervisors' bus flops (taken into flops and kept apart per link), the clk_eth register blocks' kept bus flops and the register router's decode.
 - `make model` fails: the descriptor-pipeline model explored more than 610,000 states in 41 s but had not finished its liveness pass when its five-minute limit ended (commit 2be6dcf, with the machine's load between 6 and 20), so the model and its header-fault runs did not pass in that run. Run again alone at a load of about 10, it passed: 618,354 states in 285 s, 15 s inside the limit. A second `make model` at commit 5c783a2 on a quieter machine passed the four tunnel runs (194 s, 208 s and two accounting runs) and all eight planted bugs, and was still in the descriptor-pipeline runs when this was written, so no whole `make model` has passed. The header-fault run of that model took 395 s alone when it was written, over the five-minute limit.
@@ -111,3 +114,13 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - The next-pointer table takes 7 EBRs where the plan has 6, because the 6-block split missed timing. The supervisor uses 560 of its 600 LUTs.
 - The C++ model gives 315.5 to 326.0 Mb/s for 1045-byte frames with a 48-credit window, not the 274 to 278 Mb/s of the review's case. The 1522/200 mix still misses the bar at 276.9 Mb/s, which is why the window is 72.
 - Primitive behaviours that are assumptions of our simulation models (PHASESEL coding, the 7:1 bit order, the DELAYF and DELAYG taps, the BB buffer, and the DP16KD, MULT18X18D and TRELLIS_IO models of the netlist run) are listed in `doc/sim_models.rst`.
+- Two findings of the reset scenarios are listed misses and not mended: a runt or an oversize frame that arrives while its RX FIFO restarts after a clk_q reset is abandoned by the MAC receiver without a count, and after a clk_eth reset with upstream traffic unpaused the far end counts again as lost at the flush frames that the reassembled-frame FIFO restart already counted (8 counted where 6 are missing at commit dc68c8e). The specification does not say which counter the first belongs to.
+- The reassembler bench's `bit_errors` case no longer loses every fragment of a frame to its bit errors since the request of a new epoch moved earlier, so its `dropped_missing` coverage goal is a listed miss; `pcam_reset` still reaches that count.
+- Displays without line starts: the quiet run before a piece boundary trusts the display receiver's lookahead to agree with the DE and HS edges, and a mismatch (for example around a realignment) is not tested. No stopped display in the benches holds DE or HS high. On such a display a lost credit message comes again only after eight pieces (442 us), because a boundary counts as one of the refresh's eight line starts. The C++ model keeps its piece count through a clk_pix reset where the RTL restarts it. `idle_display_header_error` cannot show a hub that leaves no quiet run, because at any load the far end takes the hub leaves 40 idle words in a row by chance (at most 1,049 words apart). The planted model fault that keeps the held count through LEARN is now caught only by the seed of `hub_restart_alone_held_frames`.
+- A camera that never raises line valid is not supported: the upstream tunnel has no pieces, so a lost flush request or unchanged credit message is not sent again and one bad header stops the upstream until line valid rises (`doc/interface.rst`). A module's own flush request can wait for the next camera line when it sent an acknowledge earlier in the same gap.
+- `cdc_pulse` drops a pulse that reaches the destination while the destination is in reset, and a destination whose clock is stopped during its reset takes a pulse accepted then after its release. A clk_eth reset alone while a queue still requests PAUSE reports that PAUSE again in IRQ_STATUS (a level crossing, not changed), and `status_cross` can give one extra new-epoch pulse after a one-sided reset, which only restarts the separator's sequence state. The library bench does not model metastability.
+- The crossing check takes fabric flip-flop resets as no crossing sink, so a global reset that reached another domain's flip-flops would go unreported; listing every load of every DCCA net found none on the four seeds of a development run at commit d27d75e (not recorded as a run). The DCCA has no delay figure in either post-route check and counts as zero. The check's depth limit (256 levels) counts from the first visit to a net, so whether it fires depends on the order of the walk. A routed design cannot be loaded into nextpnr again to rerun the checks (the global routes of the script do not reload), so the checks run inside the place-and-route step only.
+- TXC now runs through a clk_eth reset and follows clk_eth90 while PLL UR is out of lock, where the reset used to hold it low.
+- The register-bus bench always holds CS_N high for at least 50 ns and does not check MISO during a write, and no document gives a minimum time from CS_N falling to the first SCK rise (an edge seen while the synchronized CS_N is still high is lost).
+- In `doc/design_review.rst` the test columns of three rows still describe the reassembler and the MAC transmitter as not built, as they were when those rows were written.
+- In the top-level checks a link that never drains also fails the `credits` check of the other two links, because the drain settles the three together.
