@@ -23,7 +23,7 @@ Outside CI:
 | `make full` | place and route on seeds 1 to 4 with the global routing script, the crossing, hold and region checks, summary, bitstream of seed 1 and placement picture; passes only when seed 1 and one other seed meet every clock. `FLOORPLAN=on` places with the regions of `doc/floorplan.rst` |
 | `make top-long` | the full-length 720p60 runs (`tests/cases/top/long/`), about two hours each, run side by side |
 | `make top-fourstate`, `make top-coverage` | the Icarus reset run with its planted X and Z, and line coverage of the RTL over the smoke scenarios (fails below 90%) |
-| `make top-netlist` | the smoke scenarios R12 and reset_clk_cam on the netlist that Yosys writes (about 50 minutes from a clean build) |
+| `make top-netlist` | the smoke scenarios R12 and reset_clk_cam on the netlist that Yosys writes (14 minutes from a clean build on a quiet machine, about 50 on a loaded one) |
 | `make floorplan-test`, `make globals-test` | the region check and the global routing script on small designs, with their bad inputs (about 15 minutes together) |
 | `make release` | every check above from one commit, with a summary in `build/release/summary.md` |
 | `make pins` | regenerate `constraints/hub.lpf` and the tables of `doc/pins.rst` from the Trellis database |
@@ -59,9 +59,9 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
 - Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-03.md`, binary of commit ebeb589): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 357.7 to 358.3 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
-- The smoke test on the synthesized netlist (`make top-netlist`, commit 364218d before the last RTL changes): R12 and reset_clk_cam pass and print the same check and register lines as the RTL run. No mismatch between RTL and netlist was found.
+- The smoke test on the synthesized netlist (`make top-netlist`, commit dc68c8e, 14 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times are removed.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commits 2be6dcf and 5c783a2): 94.8% (3,543 of 3,738 lines), above the 90% bar.
-- The four-state run in Icarus (`make top-fourstate`, commits 2be6dcf and 5c783a2) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
+- The four-state run in Icarus (`make top-fourstate`, commit dc68c8e) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, and every seed of runs 17 and 18 in `runs/pnr-06.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
 - Hold: no violation on any seed of runs 17 and 18 (`runs/pnr-06.md`, 82,406 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
 - Crossings: the post-route check passes on every seed of runs 17 and 18 (1,486 paths). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.63 ns against 7.0 ns (run 18).
