@@ -167,3 +167,13 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - minor
      - :doc:`spec`, :doc:`floorplan` and :doc:`register_bus` corrected. The camera round trip is now derived as 8 clk_eth and 7 pclk_cam_n periods, 232.4 ns, and 234.0 ns with pclk_cam_n 1% slow. ``scripts/floorplan.py`` still lists ``pause_rx_cross``, which matches no cell, and is left to its owner.
      - Documents only. The derived round trip equals the longest one that ``regs-test`` measures (232 ns).
+   * - R32
+     - Found in the review of the pieces of a long downstream gap. A stopped display that holds DE high with HS and VS static leaves no blank word, so the merger sends no request, credit message or fragment, the pieces never apply, and the supervisor, which does not look at DE, never flushes the link. Frames wait in the prefetch FIFOs until DE falls. The review found no case in which fewer than 41 idle words come before a boundary or a far end resumes inside a fragment.
+     - minor
+     - Documents: the pieces apply to a display whose DE stays low, and one that holds DE high carries nothing until DE falls (:doc:`tunnel`, "Words and gaps", and :doc:`interface`). Listed in the README's known issues.
+     - Fragmenter bench cases ``idle_power_up``, ``idle_mixed``, ``idle_header_error``, ``display_stop`` and ``display_resume``, and top-level ``idle_display_*`` scenarios. The case with DE held high was worked by reading and is not run.
+   * - R33
+     - Found in the review of the ``cdc_pulse`` reset change. A pulse accepted while the destination clock is stopped and its reset is held is dropped when the reset releases more than about one destination edge after the clock returns (a throwaway Icarus bench delivered 1 of 2 pulses with the release 4 edges late), where the crossing note said it was delivered.
+     - minor
+     - :doc:`crossings_lib` corrected. Every destination reset of a ``cdc_pulse`` in the hub includes a PLL lock, which returns after its clock, and restarts the state the pulse acts on, so nothing changes at the pins.
+     - Library bench ``tb/lib/tb_cdc_pulse.sv`` with each side reset alone and both together after odd and even counts; top-level ``reset_eth_after_camera_restart`` and ``reset_q_after_parity_error``. The stopped-clock case is not in a committed bench.

@@ -101,7 +101,7 @@ Video at the ports
 - Every active pixel, HS, VS and DE value that enters on the display lanes leaves on the serializer port of the same link exactly 48 clk_pix later, on every line and through every tunnel event. Only the data lines of blank words (DE low) differ. They carry tunnel words as :doc:`tunnel` defines, or zero.
 - Every camera pixel, HS and VS value that enters on a deserializer port leaves on the camera LVDS lanes 12 or 13 clk_cam later. The number is chosen by the measured phase of pclk_cam_n against clk_cam (see :doc:`camera_path`), so it is the same after every restart at the same phase and never changes without a restart. After the camera reference stops and returns, the delay may take any value in its window of width T (:doc:`camera_path`, "Delay"), because the phase of clk_cam against the reference is not kept across a relock. Blank words (HS low) leave as zero.
 - While the display receiver is not aligned, the serializer port sends zero data with HS, VS and DE low.
-- A display whose DE, HS and VS never change still carries its link's tunnel. The hub cuts the endless gap into pieces of 4,096 clk_pix (55.2 us), repeats a lost resync request within one piece and a lost credit message within eight, and leaves at least 41 idle words before each piece boundary, after which a far end that dropped a bad header parses again (:doc:`tunnel`, "Words and gaps").
+- A display whose DE stays low and whose HS and VS never change still carries its link's tunnel. The hub cuts the endless gap into pieces of 4,096 clk_pix (55.2 us), repeats a lost resync request within one piece and a lost credit message within eight, and leaves at least 41 idle words before each piece boundary, after which a far end that dropped a bad header parses again (:doc:`tunnel`, "Words and gaps").
 
 Register bus
 ------------

@@ -29,7 +29,7 @@ A tunnel word is the video data field of one pixel clock in which the video is b
 
 A gap is the run of blank words between two line starts. A fragment never crosses a line start. The downstream merger sees every line start L = 40 clocks ahead through the display delay line, so it never starts a fragment longer than the words left before the next line start. The module's camera sender has the same view of its own raster.
 
-A display without line starts (idle, or stopped with the SoC clock running) gives one endless downstream gap, so the hub's merger cuts a long gap into pieces. It counts the words n since the last line start or piece boundary. While n is 4,016 to 4,095 it starts no message, and the word at n = 4,096 is a piece boundary, which counts as a line start for the sender's rules below (a resync request in every gap, the credit refresh) and starts the count again. A fragment in progress at n = 4,016 ends within 39 words, so at least 41 idle words in a row come before every boundary. No supported raster has 4,096 words between line starts, so pieces only occur on a display without them. A piece is 55.2 us at 74.25 MHz. The upstream tunnel has no pieces and needs the camera's line starts.
+A display without line starts whose DE stays low (idle, or stopped with the SoC clock running) gives one endless downstream gap, so the hub's merger cuts a long gap into pieces. A display that holds DE high has no blank word, so its tunnel carries nothing until DE falls, and nothing flushes the link. It counts the words n since the last line start or piece boundary. While n is 4,016 to 4,095 it starts no message, and the word at n = 4,096 is a piece boundary, which counts as a line start for the sender's rules below (a resync request in every gap, the credit refresh) and starts the count again. A fragment in progress at n = 4,016 ends within 39 words, so at least 41 idle words in a row come before every boundary. No supported raster has 4,096 words between line starts, so pieces only occur on a display without them. A piece is 55.2 us at 74.25 MHz. The upstream tunnel has no pieces and needs the camera's line starts.
 
 Every blank word that carries no fragment is the idle word, all zero. Senders write it, receivers skip it. The SoC's blanking data is never passed through, because a held pixel value could match a header and cost the rest of a gap at the far end.
 

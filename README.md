@@ -116,9 +116,9 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - Primitive behaviours that are assumptions of our simulation models (PHASESEL coding, the 7:1 bit order, the DELAYF and DELAYG taps, the BB buffer, and the DP16KD, MULT18X18D and TRELLIS_IO models of the netlist run) are listed in `doc/sim_models.rst`.
 - Two findings of the reset scenarios are listed misses and not mended: a runt or an oversize frame that arrives while its RX FIFO restarts after a clk_q reset is abandoned by the MAC receiver without a count, and after a clk_eth reset with upstream traffic unpaused the far end counts again as lost at the flush frames that the reassembled-frame FIFO restart already counted (8 counted where 6 are missing at commit dc68c8e). The specification does not say which counter the first belongs to.
 - The reassembler bench's `bit_errors` case no longer loses every fragment of a frame to its bit errors since the request of a new epoch moved earlier, so its `dropped_missing` coverage goal is a listed miss; `pcam_reset` still reaches that count.
-- Displays without line starts: the quiet run before a piece boundary trusts the display receiver's lookahead to agree with the DE and HS edges, and a mismatch (for example around a realignment) is not tested. No stopped display in the benches holds DE or HS high. On such a display a lost credit message comes again only after eight pieces (442 us), because a boundary counts as one of the refresh's eight line starts. The C++ model keeps its piece count through a clk_pix reset where the RTL restarts it. `idle_display_header_error` cannot show a hub that leaves no quiet run, because at any load the far end takes the hub leaves 40 idle words in a row by chance (at most 1,049 words apart). The planted model fault that keeps the held count through LEARN is now caught only by the seed of `hub_restart_alone_held_frames`.
+- Displays without line starts: the quiet run before a piece boundary trusts the display receiver's lookahead to agree with the DE and HS edges, and a mismatch (for example around a realignment) is not tested. A stopped display that holds DE high leaves no blank word, so its tunnel carries nothing and nothing flushes the link until DE falls (`doc/tunnel.rst`); no bench holds DE or HS high on a stopped display. The merger takes a line start from the HS rising edge, which matches the display receiver's lookahead only with the top level's HS_ACTIVE of 1; a build with active-low HS would disagree (found by reading, not run). On such a display a lost credit message comes again only after eight pieces (442 us), because a boundary counts as one of the refresh's eight line starts. The C++ model keeps its piece count through a clk_pix reset where the RTL restarts it. `idle_display_header_error` cannot show a hub that leaves no quiet run, because at any load the far end takes the hub leaves 40 idle words in a row by chance (at most 1,049 words apart). The planted model fault that keeps the held count through LEARN is now caught only by the seed of `hub_restart_alone_held_frames`.
 - A camera that never raises line valid is not supported: the upstream tunnel has no pieces, so a lost flush request or unchanged credit message is not sent again and one bad header stops the upstream until line valid rises (`doc/interface.rst`). A module's own flush request can wait for the next camera line when it sent an acknowledge earlier in the same gap.
-- `cdc_pulse` drops a pulse that reaches the destination while the destination is in reset, and a destination whose clock is stopped during its reset takes a pulse accepted then after its release. A clk_eth reset alone while a queue still requests PAUSE reports that PAUSE again in IRQ_STATUS (a level crossing, not changed), and `status_cross` can give one extra new-epoch pulse after a one-sided reset, which only restarts the separator's sequence state. The library bench does not model metastability.
+- `cdc_pulse` drops a pulse that reaches the destination while the destination is in reset, including one accepted while the destination clock is stopped and its reset is held by a PLL lock that returns after the clock (each such reset restarts the state the pulse acts on). A clk_eth reset alone while a queue still requests PAUSE reports that PAUSE again in IRQ_STATUS (a level crossing, not changed), and `status_cross` can give one extra new-epoch pulse after a one-sided reset, which only restarts the separator's sequence state. The library bench does not model metastability.
 - The crossing check takes fabric flip-flop resets as no crossing sink, so a global reset that reached another domain's flip-flops would go unreported; listing every load of every DCCA net found none on the four seeds of a development run at commit d27d75e (not recorded as a run). The DCCA has no delay figure in either post-route check and counts as zero. The check's depth limit (256 levels) counts from the first visit to a net, so whether it fires depends on the order of the walk. A routed design cannot be loaded into nextpnr again to rerun the checks (the global routes of the script do not reload), so the checks run inside the place-and-route step only.
 - TXC now runs through a clk_eth reset and follows clk_eth90 while PLL UR is out of lock, where the reset used to hold it low.
 - The register-bus bench always holds CS_N high for at least 50 ns and does not check MISO during a write, and no document gives a minimum time from CS_N falling to the first SCK rise (an edge seen while the synchronized CS_N is still high is lost).
