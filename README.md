@@ -49,7 +49,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 ### Met
 
 - Specification of every unit with its ports, the clock and reset plans (with the routed clock networks and each reset's sources and release), every clock crossing with its bound, the tunnel format to the bit, the queue manager with its header retries, the reassembler (`doc/reassembler.rst`), the MAC transmitter with PAUSE (`doc/mac_tx.rst`), the register map, the floorplan (`doc/floorplan.rst`) and the external interface budgets (`doc/io_timing.rst`). Every document cites only the project's own documents.
-- Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design) and R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) in `doc/design_review.rst`, each with its fix or decision and its test.
+- Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design) and R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) and R32 to R33 (the pieces of a long downstream gap and the one-sided resets of `cdc_pulse`, read the same way) in `doc/design_review.rst`, each with its fix or decision and its test.
 - The tunnel protocol model as built (`make model` at commit 2be6dcf): with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, 2,090,028 states downstream with two classes (213 s), 2,151,586 upstream (243 s), and the accounting runs with 2,185,590 and 4,132,346 states (38 s and 65 s); all eight planted bugs are reported. The descriptor-pipeline model now holds the frame cell table and a bounded header retry (three planted bugs reported when it was written). `doc/tunnel_model.rst` says what each leaves out.
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (17 tests and 22 planted model faults, `make cmodel-test`).
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
