@@ -352,29 +352,34 @@ The LUT4 line is inside the 3,600 budget. Counted as nextpnr's TRELLIS_COMB, whi
      - clk_pix before
      - clk_pix e1a7ecd
      - clk_pix f5ce177
-     - clk_q f5ce177
+     - clk_pix dc68c8e
+     - clk_q dc68c8e
    * - 1
      - 98.5 MHz
      - 102.1 MHz
      - 101.4 MHz
-     - 190.3 MHz
+     - 101.8 MHz
+     - 191.8 MHz
    * - 2
      - 89.2 MHz
      - 100.6 MHz
      - 103.4 MHz
-     - 195.7 MHz
+     - 95.1 MHz
+     - 188.1 MHz
    * - 3
      - 85.1 MHz
      - 93.4 MHz
      - 103.7 MHz
-     - 195.7 MHz
+     - 101.5 MHz
+     - 195.4 MHz
    * - 4
      - 84.5 MHz
      - 99.5 MHz
      - 100.7 MHz
-     - 207.3 MHz
+     - 102.3 MHz
+     - 185.6 MHz
 
-At e1a7ecd seeds 1, 2 and 4 meet 99 MHz and seed 3 does not. At f5ce177 every seed meets it, from 100.7 to 103.7 MHz. The pieces put no logic on the critical paths, so we read the better seed 3 as placement spread and not as a gain. No seed reaches the 115 MHz that the full device needs for margin. Every critical path is about three quarters routing (7.5 to 7.9 ns of 9.7 to 9.9 ns at f5ce177). They run from the credit compare, or from the word's flags through the message conditions, through the admission and the class start into the class registers (the fragment header and the last started frame), the credit count or ``ser_rgb``. The changes that gave the gain:
+At e1a7ecd seeds 1, 2 and 4 meet 99 MHz and seed 3 does not. At f5ce177 every seed meets it, from 100.7 to 103.7 MHz. The pieces put no logic on the critical paths, so we read the better seed 3 as placement spread and not as a gain. At dc68c8e the four credit-body compares are kept as wires, so that the late start_credit and new_epoch only select among their results. Out of context seeds 1, 3 and 4 then meet 99 MHz and seed 2 gives 95.1 MHz, but in the full device the change raised clk_pix from 71.7 to 75.6 MHz to 78.5 to 81.9 MHz on the four seeds (runs 17 and 18 in the run records), so it is kept. No seed reaches the 115 MHz that the full device needs for margin. Every critical path is about three quarters routing (7.5 to 7.9 ns of 9.7 to 9.9 ns at f5ce177). They run from the credit compare, or from the word's flags through the message conditions, through the admission and the class start into the class registers (the fragment header and the last started frame), the credit count or ``ser_rgb``. The changes that gave the gain:
 
 - the gap words per class, so that the fit compare is six bits wide and needs no multiply by three in the decision,
 - the plan flags, the fragment registers loaded from the picked fragment, and the start as the last select before ``ser_rgb``,

@@ -60,7 +60,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-03.md`, binary of commit ebeb589): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 357.7 to 358.3 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit dc68c8e, 14 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times are removed.
-- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commits 2be6dcf and 5c783a2): 94.8% (3,543 of 3,738 lines), above the 90% bar.
+- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit dc68c8e): 94.9% (3,562 of 3,755 lines), above the 90% bar.
 - The four-state run in Icarus (`make top-fourstate`, commit dc68c8e) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, and every seed of runs 17 and 18 in `runs/pnr-06.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
 - Hold: no violation on any seed of runs 17 and 18 (`runs/pnr-06.md`, 82,406 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
@@ -91,7 +91,7 @@ Each unit synthesized and placed out of context, per instance (TRELLIS_COMB afte
 | Link supervisor | 560 | 600 | 0 | 1 | `doc/supervisor.rst` |
 | Register bus and blocks | 3,988 | 2,400 | 0 | 2 | `doc/register_bus.rst` |
 
-Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 93.4 to 102.1 MHz on clk_pix (target 99, three of four seeds meet it), reassembler 176.3 and 180.4 MHz on clk_eth and 65.4 and 66.5 MHz on pclk_cam (targets 167 and 56). The whole design synthesizes to 30,857 LUT4 and 6,257 CCU2C (43,371 LUT4 with CCU2C counted as two), 32,625 flip-flops and 69 DP16KD (run 15). The display receivers and the aligner are given in `doc/display_rx.rst`.
+Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 95.1 to 102.3 MHz on clk_pix at commit dc68c8e (target 99, three of four seeds meet it), reassembler 176.3 and 180.4 MHz on clk_eth and 65.4 and 66.5 MHz on pclk_cam (targets 167 and 56). The whole design synthesizes to 30,857 LUT4 and 6,257 CCU2C (43,371 LUT4 with CCU2C counted as two), 32,625 flip-flops and 69 DP16KD (run 15). The display receivers and the aligner are given in `doc/display_rx.rst`.
 
 ### Known issues
 
@@ -99,7 +99,7 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 
 - Release timing rule not met, as above. The floorplan made timing worse and is not used in the release flow.
 - Boundaries that still have logic on one side: the fragmenter's start decision is one late select in front of its output register, and no cycle came out of its video delay line (`doc/fragmenter.rst`); the separator's message FIFO read port (data from LUT RAM, valid from a pointer compare); the queue manager's decoded `pf_valid` and `pf_commit`; the top level's link-state compare. The boundary rule was checked by reading, not by a tool.
-- Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four. Both limits are inside the unit (the write grant, the start decision). The display receiver's and the supervisor's last changes were checked by their benches and the full-device runs but not placed out of context alone, and their planted-fault runs were not repeated.
+- Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four (95.1 MHz at dc68c8e). Both limits are inside the unit (the write grant, the start decision). The display receiver's and the supervisor's last changes were checked by their benches and the full-device runs but not placed out of context alone, and their planted-fault runs were not repeated.
 - The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,846 LUTs against their 4,800 with two classes. The fragmenter takes 5,435 TRELLIS_COMB when carries count as two.
 - The first read of a camera-domain register after that domain's reset can answer BUSY, now up to 16 ns past the read window; the host reads again (`doc/register_bus.rst`). The camera ports keep two clk_eth cycles of margin in normal operation.
 - Every SRAM, RGMII, serializer, deserializer and board figure in `doc/io_timing.rst` is assumed, the hold check's 0.3 ns skew and its I/O-cell figures are assumed, and the data-sheet tables were not typed in. The hold check treats registers on opposite edges as one edge, and does not check the transfer between an edge clock and its divided clock inside the 7:1 gearboxes.
