@@ -313,7 +313,7 @@ Resources and timing
 
 ``make -f mk/frag.mk frag-synth`` synthesizes the unit alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context on the LFE5U-85F (CABGA756, grade 8) with the static placer and router2, as the full-device flow does, with clk_pix constrained to 99 MHz and clk_q to 111 MHz. It fails above 3,600 LUT4 or 6 DP16KD or below either clock target on seed 1. ``make -f mk/frag.mk frag-seeds`` synthesizes the same netlist, places it with seeds 1 to 4, three at a time, and prints the Fmax of each seed. It fails when a seed gives no report or when fewer than two seeds meet both targets.
 
-The figures below compare the RTL before the boundary changes, the RTL of commit e1a7ecd with them, and the RTL of commit f5ce177 with the pieces of a long gap, all from ``make -f mk/frag.mk frag-seeds`` with these settings. Earlier figures in this unit's history were made without ``-nowidelut`` and with the default placer, which gave 3,752 LUT4 and 717 PFUMX for the same RTL as the first column, so they do not compare with these.
+The figures below compare the RTL before the boundary changes, the RTL of commit e1a7ecd with them, the RTL of commit f5ce177 with the pieces of a long gap, and that of dc68c8e with the credit compares kept, all from ``make -f mk/frag.mk frag-seeds`` with these settings. Earlier figures in this unit's history were made without ``-nowidelut`` and with the default placer, which gave 3,752 LUT4 and 717 PFUMX for the same RTL as the first column, so they do not compare with these.
 
 .. list-table::
    :header-rows: 1
@@ -322,19 +322,24 @@ The figures below compare the RTL before the boundary changes, the RTL of commit
      - Before
      - e1a7ecd
      - f5ce177
+     - dc68c8e
    * - LUT4
      - 3,415
      - 3,523
      - 3,547
+     - 3,556
    * - CCU2C
      - 639
      - 724
+     - 735
      - 735
    * - TRELLIS_FF
      - 2,351
      - 2,539
      - 2,560
+     - 2,560
    * - DP16KD
+     - 6
      - 6
      - 6
      - 6 (4 for the FIFOs, 2 for the ledgers)
@@ -342,6 +347,7 @@ The figures below compare the RTL before the boundary changes, the RTL of commit
      - 5,065
      - 5,435
      - 5,489
+     - 5,498
 
 The LUT4 line is inside the 3,600 budget. Counted as nextpnr's TRELLIS_COMB, which takes a CCU2C as two cells, the unit is well over it in every column. Together the boundary flops, the write slices, the byte stage, the plan flags and the word counts add 188 flops, 108 LUT4 and 85 CCU2C. The piece counter, its flags and the unforced gap copy add 21 flops, 24 LUT4 and 11 CCU2C.
 

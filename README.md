@@ -84,7 +84,7 @@ Each unit synthesized and placed out of context, per instance (TRELLIS_COMB afte
 |---|---|---|---|---|---|
 | RGMII MAC receiver and transmitter | 1,776 | 2,000 | 4 | 4 | `doc/mac_tx.rst` |
 | Queue manager and SRAM controller | 4,880 (before the registered boundaries) | 5,000 | 9 | 14 | `doc/queue_manager.rst` |
-| Fragmenter and video merger | 3,523 (LUT4), 5,435 TRELLIS_COMB | 3,600 | 6 | 6 | `doc/fragmenter.rst` |
+| Fragmenter and video merger | 3,556 (LUT4), 5,498 TRELLIS_COMB (commit dc68c8e) | 3,600 | 6 | 6 | `doc/fragmenter.rst` |
 | Separator and reassembler, two classes | 4,846 | 4,800 | 9 | 12 | `doc/reassembler.rst` |
 | Separator and reassembler, three classes | 6,349 | 5,280 | 13 | 13 | later change |
 | Camera transmitter (the capture stage is not counted) | 340 | 1,600 | 0 | 4 | `doc/camera_path.rst` |
@@ -100,7 +100,7 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - Release timing rule not met, as above. The floorplan made timing worse and is not used in the release flow.
 - Boundaries that still have logic on one side: the fragmenter's start decision is one late select in front of its output register, and no cycle came out of its video delay line (`doc/fragmenter.rst`); the separator's message FIFO read port (data from LUT RAM, valid from a pointer compare); the queue manager's decoded `pf_valid` and `pf_commit`; the top level's link-state compare. The boundary rule was checked by reading, not by a tool.
 - Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four (95.1 MHz at dc68c8e). Both limits are inside the unit (the write grant, the start decision). The display receiver's and the supervisor's last changes were checked by their benches and the full-device runs but not placed out of context alone, and their planted-fault runs were not repeated.
-- The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,846 LUTs against their 4,800 with two classes. The fragmenter takes 5,435 TRELLIS_COMB when carries count as two.
+- The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,846 LUTs against their 4,800 with two classes. The fragmenter takes 5,498 TRELLIS_COMB when carries count as two.
 - The first read of a camera-domain register after that domain's reset can answer BUSY, now up to 16 ns past the read window; the host reads again (`doc/register_bus.rst`). The camera ports keep two clk_eth cycles of margin in normal operation.
 - Every SRAM, RGMII, serializer, deserializer and board figure in `doc/io_timing.rst` is assumed, the hold check's 0.3 ns skew and its I/O-cell figures are assumed, and the data-sheet tables were not typed in. The hold check treats registers on opposite edges as one edge, and does not check the transfer between an edge clock and its divided clock inside the 7:1 gearboxes.
 - The global routing script relies on nextpnr treating DCCA cells alike apart from their connections and site, and on the order in which 0.11.1 takes them; it checks its own result after routing. Its line-to-LSR findings come from one tile.
