@@ -31,12 +31,12 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - The far end's port is paused for 33.6 ms with two reassembled frames in the buffer. A lock loss and resync restored the full window, the sender filled the buffer, and the held frames later retired old-epoch frame numbers into the new epoch.
      - serious
      - The resync grant is the free space only. Held frames return their credits as a plain count.
-     - Murphi tunnel model (buffer overrun invariant). C++ model directed test of a resync with held frames. Top-level scenario R4 (received pause of 0xFFFF, lock loss, recovery) passes its downstream checks. The held upstream frames are not exercised, because the reassembler and the MAC transmitter are not built.
+     - Murphi tunnel model (buffer overrun invariant). C++ model directed test of a resync with held frames. Top-level scenario R4 (received pause of 0xFFFF, lock loss, recovery, with upstream traffic) passes its downstream and upstream frame and accounting checks (smoke run at commit dc68c8e).
    * - R5
      - A clk_eth reset alone reset the read pointer of the reassembled-frame buffer to the start of a frame already sent, so the MAC sent it twice. The RX FIFO (clk_q reset) and the prefetch FIFO (clk_pix reset) had the same fault.
      - serious
      - Both pointers of a crossing FIFO restart together through a handshake, the other side holds its port, and no pointer jumps across a synchronizer.
-     - cdc_frame_fifo testbench with each side reset alone in mid-traffic and a transfer in the first cycle after the reset, and the queue manager's and MAC receiver's reset cases. Top-level scenario R5 resets clk_q, clk_pix and clk_eth alone through SOFT_RESET with line-rate bursts, so that a transfer is offered in the first cycle after each reset. Its register access, flush, credit and downstream frame checks pass. Its upstream frame checks are listed misses, because the reassembler is not built.
+     - cdc_frame_fifo testbench with each side reset alone in mid-traffic and a transfer in the first cycle after the reset, and the queue manager's and MAC receiver's reset cases. Top-level scenario R5 resets clk_q, clk_pix and clk_eth alone through SOFT_RESET with line-rate bursts, so that a transfer is offered in the first cycle after each reset. Its register access, flush, credit, downstream and upstream frame checks pass (smoke run at commit dc68c8e).
    * - R6
      - A clk_pix reset alone restarted the fragmenter at frame 0 with a full ledger while the module held frame 99. The hub overran the module's buffer, and the next retire of frame 100 released every new reservation.
      - serious
@@ -51,7 +51,7 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - 65-byte frames need 17 data words and a header word, so six streams at 300 Mb/s load the SRAM to 75%, not 72%. The capacity figure relied on reads taking 99% of the SRAM in aligned vertical blanking.
      - minor
      - The budget states 75%. Writes are guaranteed 3 of every 8 cycles, reads take the rest, and the capacity margin is quoted for active lines alone.
-     - Specification budget. Queue manager testbench. Top-level scenario R8 (65-byte frames at 0.9 load on all links) delivers its frames intact. Its RX FIFO drop check is a listed miss, because PAUSE needs the MAC transmitter, which is not built.
+     - Specification budget. Queue manager testbench. Top-level scenario R8 (65-byte frames at 0.9 load on all links) delivers its frames intact with no RX FIFO drop (smoke run at commit dc68c8e).
    * - R9
      - The module's port is paused with 72 credits of frames held when the link flushes. The resync grants 0. The three frames leave within one camera line, and the single credit message returning 72 credits as a plain count fails its CRC. No probe fires because the ledger is empty, and the link stays at 0 credits until the next flush.
      - serious

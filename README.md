@@ -122,5 +122,4 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - The crossing check takes fabric flip-flop resets as no crossing sink, so a global reset that reached another domain's flip-flops would go unreported; listing every load of every DCCA net found none on the four seeds of a development run at commit d27d75e (not recorded as a run). The DCCA has no delay figure in either post-route check and counts as zero. The check's depth limit (256 levels) counts from the first visit to a net, so whether it fires depends on the order of the walk. A routed design cannot be loaded into nextpnr again to rerun the checks (the global routes of the script do not reload), so the checks run inside the place-and-route step only.
 - TXC now runs through a clk_eth reset and follows clk_eth90 while PLL UR is out of lock, where the reset used to hold it low.
 - The register-bus bench always holds CS_N high for at least 50 ns and does not check MISO during a write, and no document gives a minimum time from CS_N falling to the first SCK rise (an edge seen while the synchronized CS_N is still high is lost).
-- In `doc/design_review.rst` the test columns of three rows still describe the reassembler and the MAC transmitter as not built, as they were when those rows were written.
 - In the top-level checks a link that never drains also fails the `credits` check of the other two links, because the drain settles the three together.
