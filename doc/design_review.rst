@@ -31,7 +31,7 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - The far end's port is paused for 33.6 ms with two reassembled frames in the buffer. A lock loss and resync restored the full window, the sender filled the buffer, and the held frames later retired old-epoch frame numbers into the new epoch.
      - serious
      - The resync grant is the free space only. Held frames return their credits as a plain count.
-     - Murphi tunnel model (buffer overrun invariant). C++ model directed test of a resync with held frames. Top-level scenario R4 (received pause of 0xFFFF, lock loss, recovery, with upstream traffic) passes its downstream and upstream frame and accounting checks (smoke run at commit dc68c8e).
+     - Murphi tunnel model (buffer overrun invariant). C++ model directed test of a resync with held frames. Top-level scenario R4 (received pause of 0xFFFF, lock loss, recovery, with upstream traffic) passes its downstream and upstream frame and accounting checks and returns the credits of 3 held frames on link 1 (smoke run at commit dc68c8e).
    * - R5
      - A clk_eth reset alone reset the read pointer of the reassembled-frame buffer to the start of a frame already sent, so the MAC sent it twice. The RX FIFO (clk_q reset) and the prefetch FIFO (clk_pix reset) had the same fault.
      - serious
