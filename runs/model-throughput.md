@@ -106,3 +106,7 @@ The restart runs first found three accounting faults, all in the model rather th
 ## Rerun after the Murphi model's protocol changes
 
 The hub now sends idle words only in LEARN, and a module without state sends flush requests with its reset epoch and learns the hub's epoch from any valid header without adopting a request directly. After that change `make cmodel-test` gave 15 passed, 0 failed, and `build/cmodel/tunnelsim scenario all` gave "scenarios: 15 run, 0 failed", on the commit that made the change. The throughput sweeps were not rerun: they contain no restart, so the change does not reach them.
+
+## Rerun after the pieces of a long gap
+
+The model now cuts a downstream gap without line starts into pieces of 4,096 words, sends the request of a new epoch in the first free slot once its grant has arrived, and ends a downstream discard after 40 idle words in a row (commit f5ce177). `make -f mk/cmodel.mk model-runs MODEL_JOBS=14` at commit f99f08b, 1 minute 54 seconds, gave the same summary as above to the last digit (355.9 Mb/s downstream at 64 bytes, 97.5 Mb/s upstream at 71 bytes, the mix at 381.0 and 114.5, the 48-credit window at 276.9), and "scenarios: 16 run, 0 failed". The sweeps have rasters with line starts, so the pieces never occur in them.
