@@ -49,15 +49,15 @@ Each figure below names the run record in `runs/` or the make target and commit 
 ### Met
 
 - Specification of every unit with its ports, the clock and reset plans (with the routed clock networks and each reset's sources and release), every clock crossing with its bound, the tunnel format to the bit, the queue manager with its header retries, the reassembler (`doc/reassembler.rst`), the MAC transmitter with PAUSE (`doc/mac_tx.rst`), the register map, the floorplan (`doc/floorplan.rst`) and the external interface budgets (`doc/io_timing.rst`). Every document cites only the project's own documents.
-- Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design) and R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) and R32 to R33 (the pieces of a long downstream gap and the one-sided resets of `cdc_pulse`, read the same way) in `doc/design_review.rst`, each with its fix or decision and its test.
+- Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design), R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) and R32 to R33 (the pieces of a long downstream gap and the one-sided resets of `cdc_pulse`, read the same way) in `doc/design_review.rst`, each with its fix or decision and its test.
 - The protocol models as built pass whole (`make model` at commit 12cc2ef, 15 minutes 52 seconds, with four full-length simulations on the machine; rumur from Debian's package). The tunnel model, with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, explores 2,090,028 states downstream with two classes (121 s) and 2,151,586 upstream (129 s), and the accounting runs 2,185,590 and 4,132,346 states (18 s and 37 s); all eight planted bugs are reported. The descriptor-pipeline model with the frame cell table and the bounded header retry explores 618,354 states (211 s) and, with header faults, 1,408,391 states (40 s); its three planted bugs are reported. Each run is inside its five-minute limit. `doc/tunnel_model.rst` says what each leaves out.
-- The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`, rerun with the pieces of a long gap at commit f99f08b). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (17 tests and 22 planted model faults, `make cmodel-test`).
-- The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 116 ODDRX1F outputs (`make io-cells`, in CI).
+- The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`, rerun with the pieces of a long gap at commit f99f08b). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (20 tests and 30 planted model faults, `make cmodel-test`).
+- The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 131 ODDRX1F outputs, TXD and TX_CTL among them (`make io-cells`, in CI, 248 of 269 pins with I/O-cell registers at commit dc68c8e).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
 - The downstream tunnel runs on a display without line starts (idle, or stopped with the SoC clock running): the merger cuts the endless gap into pieces of 4,096 words with at least 41 idle words before each boundary, the request of a new epoch goes in the first free slot once its grant has arrived, and a far end that dropped a bad header parses again after 40 idle words (`doc/tunnel.rst`, "Words and gaps"). The C++ model follows the same rules. The fragmenter bench (five new cases, eight planted faults), the model tests (two new tests, eight planted faults) and the top-level scenarios `idle_display_powerup`, `idle_display_lost_request` and `idle_display_header_error` check it; the first two fail on the RTL before the change (link 2 stuck in RESYNC epoch 2 at power-up, no second request after a lost one for 1 ms).
 - A reset of either side of a `cdc_pulse` alone no longer gives a false pulse, so a clk_eth reset after a camera restart restarts no camera and a clk_q or clk_eth reset after an SRAM parity error sets no parity interrupt. Every toggle crossing of the hub was checked for the same case (`doc/crossings_lib.rst`). The library bench resets each side alone and both together after odd and even counts (five planted faults), and the top-level scenarios `reset_eth_after_camera_restart`, `reset_q_after_parity_error` and `reset_eth_after_parity_error` fail on the RTL before the change.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
-- Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender), video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
+- Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender) except in the listed misses, video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
 - Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-04.md`, binary of commit dc68c8e, the last RTL): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 359.2 to 359.9 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
 - The smoke test on the synthesized netlist (`make top-netlist`, commit dc68c8e, 14 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times are removed.
 - Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit dc68c8e): 94.9% (3,562 of 3,755 lines), above the 90% bar.
