@@ -1,19 +1,8 @@
 #!/usr/bin/env python3
-import re
 import sys
 from pathlib import Path
 
-
-def load_misses(path):
-    misses = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        parts = line.split("\t")
-        if len(parts) != 3:
-            raise SystemExit(f"bench_verdict: {path}:{number} is not case, pattern and reason separated by tabs")
-        misses.append({"case": parts[0], "pattern": re.compile(parts[1]), "reason": parts[2], "seen": 0})
-    return misses
+from top_verdict import load_misses
 
 
 # A case passes when it exits 0 with a PASS line, or exits 1 and every failing check it
@@ -45,7 +34,7 @@ def main(miss_file, log_dir, cases):
             continue
         unknown = []
         for check in checks:
-            match = next((m for m in misses if m["case"] == name and m["pattern"].search(check)), None)
+            match = next((m for m in misses if m["scenario"] == name and m["pattern"].search(check)), None)
             if match:
                 match["seen"] += 1
             else:
@@ -60,7 +49,7 @@ def main(miss_file, log_dir, cases):
             passed += 1
     for miss in misses:
         if miss["seen"] == 0:
-            print(f"FAIL listed miss no longer seen, remove it: {miss['case']}|{miss['pattern'].pattern}")
+            print(f"FAIL listed miss no longer seen, remove it: {miss['scenario']}|{miss['pattern'].pattern}")
             failed += 1
     print(f"listed misses: {sum(m['seen'] for m in misses)} failing checks, see {miss_file}")
     print(f"{passed} passed, {failed} failed")
