@@ -2,7 +2,7 @@
 import sys
 from pathlib import Path
 
-from top_verdict import load_misses
+from top_verdict import load_misses, summarize, unlisted
 
 
 # A case passes when it exits 0 with a PASS line, or exits 1 and every failing check it
@@ -32,13 +32,7 @@ def main(miss_file, log_dir, cases):
                 print(f"    {line[:200]}")
             failed += 1
             continue
-        unknown = []
-        for check in checks:
-            match = next((m for m in misses if m["scenario"] == name and m["pattern"].search(check)), None)
-            if match:
-                match["seen"] += 1
-            else:
-                unknown.append(check)
+        unknown = unlisted(name, checks, misses)
         if unknown:
             print(f"FAIL {name}")
             for check in unknown[:6]:
@@ -47,13 +41,7 @@ def main(miss_file, log_dir, cases):
         else:
             print(f"PASS {name} with {len(checks)} listed misses")
             passed += 1
-    for miss in misses:
-        if miss["seen"] == 0:
-            print(f"FAIL listed miss no longer seen, remove it: {miss['scenario']}|{miss['pattern'].pattern}")
-            failed += 1
-    print(f"listed misses: {sum(m['seen'] for m in misses)} failing checks, see {miss_file}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return summarize(misses, miss_file, passed, failed)
 
 
 if __name__ == "__main__":

@@ -16,6 +16,29 @@ def load_misses(path):
     return misses
 
 
+# The checks of one run that no listed miss of its scenario matches. Each match is counted.
+def unlisted(name, checks, misses):
+    unknown = []
+    for check in checks:
+        match = next((m for m in misses if m["scenario"] in ("*", name) and m["pattern"].search(check)), None)
+        if match:
+            match["seen"] += 1
+        else:
+            unknown.append(check)
+    return unknown
+
+
+# A listed miss that no longer fails fails the run, so the list stays current.
+def summarize(misses, miss_file, passed, failed):
+    for miss in misses:
+        if miss["seen"] == 0:
+            print(f"FAIL listed miss no longer seen, remove it: {miss['scenario']}|{miss['pattern'].pattern}")
+            failed += 1
+    print(f"listed misses: {sum(m['seen'] for m in misses)} failing checks, see {miss_file}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main(miss_file, log_dir, cases):
     misses = load_misses(miss_file)
     passed = failed = 0
@@ -41,32 +64,18 @@ def main(miss_file, log_dir, cases):
             print(f"FAIL {name}: {status[-1]}")
             failed += 1
             continue
-        unknown, known = [], []
-        for line in text:
-            if not line.startswith("FAIL "):
-                continue
-            check = line[5:]
-            match = next((m for m in misses if m["scenario"] in ("*", name) and m["pattern"].search(check)), None)
-            if match:
-                match["seen"] += 1
-                known.append(check)
-            else:
-                unknown.append(check)
+        checks = [line[5:] for line in text if line.startswith("FAIL ")]
+        unknown = unlisted(name, checks, misses)
+        known = len(checks) - len(unknown)
         if unknown or not known:
             print(f"FAIL {name}")
             for check in unknown:
                 print(f"    {check[:200]}")
             failed += 1
         else:
-            print(f"PASS {name} with {len(known)} listed misses")
+            print(f"PASS {name} with {known} listed misses")
             passed += 1
-    for miss in misses:
-        if miss["seen"] == 0:
-            print(f"FAIL listed miss no longer seen, remove it: {miss['scenario']}|{miss['pattern'].pattern}")
-            failed += 1
-    print(f"listed misses: {sum(m['seen'] for m in misses)} failing checks, see {miss_file}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return summarize(misses, miss_file, passed, failed)
 
 
 if __name__ == "__main__":
