@@ -44,14 +44,16 @@ Frame numbers are compared modulo 256 as in :doc:`tunnel`.
 Retire and credits
 ------------------
 
-Each class keeps ``last_retired`` and a retire queue of committed frames in commit order. An entry holds the FIFO write position just after the frame, the frame's credits and the number up to which the class retires when the entry leaves (``through``). The queues of all classes share one DP16KD, 128 entries per class.
+Each class keeps ``last_retired`` and a retire queue of committed frames in commit order. An entry holds the frame's credits and the number up to which the class retires when the entry leaves (``through``). The queues of all classes share one DP16KD, 128 entries per class.
 
 - A committed frame pushes an entry with ``through`` equal to its number.
 - A dropped or missing frame retires at once when its class has no entry of the current epoch waiting. Otherwise the ``through`` of the newest entry becomes its number, so it retires together with that frame and never ahead of it.
-- The oldest entry leaves when the FIFO's release position has reached its write position. The release position is computed on the write side from the words written and ``wr_free`` (written minus depth plus ``wr_free``), which never runs ahead of what the MAC transmitter has released. ``last_retired`` then becomes ``through``.
+- The oldest entry leaves when the release count of its class is ahead of the number of entries that have left. ``last_retired`` then becomes ``through``.
 - The credits a frame takes are ceil(bytes / 64), counted at each fragment's header from its length, as ``Receiver::data_fragment`` does. ``used_credits`` is the sum over partial and waiting frames.
 
-A frame leaves the buffer, and retires, when the MAC transmitter releases its last word. A frame sent with an error (below) is released all the same.
+A frame leaves the buffer, and retires, when the MAC transmitter releases it. A frame sent with an error (below) is released all the same.
+
+The release count is kept per class in clk_eth. It is 8 bits wide, steps once for every ``tx_release`` and has no reset, so a reset of clk_eth leaves it as it was. ``tx_release`` is taken into a flop without reset first, at the same edge at which the FIFO takes the release, and the count steps one edge later. The asynchronous assertion of rst_eth therefore never reaches the count's adder. The count crosses to pclk_cam_n in Gray code (``cdc_gray_count``), and the write side keeps the number of releases it has accounted for. The MAC transmitter releases each frame exactly once and in the order of the FIFO, so the difference of the two (modulo 256) is the number of waiting frames that have left the buffer. It never exceeds the 128 entries of a queue. The FIFO's own release pointer still returns the space, one word per clk_eth cycle, and the entries do not wait for it. The free space then trails the release count by at most one frame, which the 2,048 words hold beside the ``WINDOW`` credits.
 
 Epochs and held frames
 ----------------------
@@ -75,12 +77,14 @@ The link controller takes the grant for its resync request only from a state wit
 FIFO restart
 ------------
 
-A reset of clk_eth, or of pclk_cam_n, restarts the class FIFOs through their handshake, and every stored frame is lost. On ``wr_in_reset`` of class c the unit:
+A reset of clk_eth, or of pclk_cam_n, restarts the class FIFOs through their handshake, and every frame still in a FIFO is lost. A frame that the MAC transmitter released before the restart has left the buffer and is delivered, even when the FIFO's release pointer had not yet returned its space. When ``wr_in_reset`` of class c rises, the unit:
 
-- counts every waiting frame as dropped (reset),
+- keeps the number of waiting frames,
 - retires the current-epoch entries up to the newest entry's ``through``,
 - adds the credits of held entries to the held return count, because those frames have left the buffer,
 - drops the partial frame (reset).
+
+When ``wr_in_reset`` falls, the frames that the release count shows as released beyond the accounted ones are counted as delivered, up to the number kept, and the rest of that number as dropped (reset). The accounted number then takes the release count's value. The count is final by then. Every release that counts comes before the reset of clk_eth, and the Gray register already holds it, so it reaches the output register of the crossing within four pclk_cam_n edges of the reset (two synchronizer flops, the output register and one edge more for a first flop that resolves to the old value). The read side raises its restart request with the reset itself, and the handshake keeps ``wr_in_reset`` high until at least the eleventh pclk_cam_n edge after the request, however fast clk_eth runs (two edges to see the request, the acknowledge, two edges to see the request fall, the acknowledge falling and four settle cycles). After a reset of pclk_cam_n no waiting frame is kept, and the accounted number only takes the count's value.
 
 Both resets are also flush causes (:doc:`spec`, reset plan), so the link resynchronizes behind them. A fragment that arrives while ``wr_in_reset`` is high, or that finds ``wr_ready`` low, drops its frame (reset).
 
@@ -200,14 +204,14 @@ Decisions
 
 Where this note and ``vireo::Receiver`` differed, or this note was silent, we followed the model or settled the point as follows.
 
-- ``frames_delivered`` counts a frame when it leaves the buffer, as ``Receiver::deliver`` does, and held frames are included. A committed frame that is lost to a FIFO restart counts only as dropped (reset).
+- ``frames_delivered`` counts a frame when it leaves the buffer, as ``Receiver::deliver`` does, and held frames are included. A committed frame that is lost to a FIFO restart counts only as dropped (reset). A frame released before a restart counts as delivered when ``wr_in_reset`` falls.
 - Credits are taken at each fragment's header from ``frag_length``, as the model does, and not byte by byte.
 - The FCS check needs at least 5 bytes, as ``fcs_ok`` does, so a frame of four zero bytes cannot pass on the CRC residue alone.
 - A fragment of another epoch is counted at its ``frag_end``. The model counts it at the end of its body, so a cut fragment of another epoch is not counted.
 - ``link_up`` is an input of the unit, so that a cut by a line start (sequence) can be told from a cut by the link going down (flush), and so that the partial frames are dropped when the controller goes to DOWN, as ``HubEnd::flush`` does.
 - A partial frame that several causes drop in one clock is counted once, by the first of: FIFO restart (reset), new epoch or ``link_up`` low (flush), cut (sequence), header rules, a write refused by the FIFO (reset).
 - A reset of pclk_cam_n gives no ``frag_cut``. Both units share ``rst_pcam``, so the partial frames go with the reset.
-- ``through`` is not stored. ``up_retired`` of a class is the number before its oldest waiting entry of the current epoch, or the last number dropped, missing or committed when no such entry waits. This gives the same value as the ``through`` rule, because every number between two committed frames of a class has been dropped or counted missing before the later frame commits. An entry therefore holds the frame number, its credits and the FIFO position, 25 bits. While the memory read of the next entry is in flight (two clocks) ``up_retired`` keeps its value, which is behind and therefore safe.
+- ``through`` is not stored. ``up_retired`` of a class is the number before its oldest waiting entry of the current epoch, or the last number dropped, missing or committed when no such entry waits. This gives the same value as the ``through`` rule, because every number between two committed frames of a class has been dropped or counted missing before the later frame commits. An entry therefore holds the frame number and its credits, 13 bits. While the memory read of the next entry is in flight (two clocks) ``up_retired`` keeps its value, which is behind and therefore safe.
 - Held entries are always the oldest of their class, because a new epoch marks every waiting entry. The unit keeps a count of held entries at the head of each queue instead of a flag per entry.
 - ``wr_discard`` is registered and reaches the FIFO one clock after the drop, to keep the frame rules out of the FIFO's pointer path. The next frame of the class writes its first word no sooner than three clocks after its header, so none of it is discarded.
 - The retire queue cannot overflow. Every entry takes at least one credit, and the window rule keeps the credits of all waiting and partial frames at ``WINDOW`` (at most 96) or below, against 128 entries.
