@@ -63,7 +63,7 @@ These three modules do not run the restart handshake of the FIFOs.
 
 - ``cdc_bus``: a source reset closes the port (``src_ready`` low) and clears ``src_full``, which drops a word accepted but not yet launched. A launched word finishes its handshake and is delivered once, because ``src_launch``, ``src_req``, ``src_hold`` and the acknowledge synchronizer have no reset. At power-up the destination reset holds ``dst_ack`` high, which clears ``src_launch`` and ``src_req``. A destination reset treats any pending request as taken, so the word in flight, or a word accepted before the source sees the reset, can be lost. A word is never delivered twice or mixed with another.
 - ``cdc_pulse``: a reset of either side alone, or of both, never produces a destination pulse. A source reset leaves the crossing as it was, so a pulse in flight is delivered. ``src_busy`` is then high for up to three source cycles after the release when the toggle is one, until the acknowledge synchronizer has refilled, and a pulse offered in those cycles is dropped. A destination reset drops every pulse whose toggle reaches ``dst_toggle`` while the reset is held. A pulse whose toggle arrives after the release is delivered once, even if it was accepted before the reset. If the destination clock is stopped during its reset, a pulse accepted in that time is delivered only when the reset releases within about one destination edge of the clock's return. The four destination resets in the hub include a PLL lock, which returns after its clock, so such a pulse is dropped like any pulse that arrives during the reset. The same reset restarts the state that the pulse would act on (the tunnel, the camera path, IRQ_STATUS), so nothing is lost at the pins.
-- ``cdc_gray_count``: a source reset moves the count to zero in one jump, and the destination can show one wrong value for a cycle. Counter crossings are read as statistics, or both sides are reset together.
+- ``cdc_gray_count``: a source reset moves the count to zero in one jump, and the destination can show one wrong value for a cycle. Counter crossings are read as statistics, or both sides are reset together, or the source has no reset. A destination reset alone clears ``dst_count``, which shows the source count again in one jump two edges after the release.
 
 Toggle crossings in the hub
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,6 +112,9 @@ We checked every crossing in the hub that carries an event as a toggle or a leve
    * - ``u_phase_cross`` (``cdc_bus``) in ``camera_tx``
      - clk_cam_phase, clk_cam
      - Both resets come from rst_cam. Not changed.
+   * - ``u_release_cross`` (``cdc_gray_count``) in ``reassembler``
+     - clk_eth, pclk_cam_n
+     - Carries the release count of a class. The count and the Gray register have no reset, so a clk_eth reset alone keeps every release made before it. A pclk_cam_n reset alone clears the destination, and the jump back to the count falls inside the FIFO restart that the same reset starts, whose end the reassembler takes as the new base (:doc:`reassembler`, "FIFO restart").
    * - ``pause_irq_sync`` and its edge detector
      - clk_q, clk_eth
      - A level, not a toggle. A clk_eth reset alone while a queue still requests pause reports that pause again in IRQ_STATUS bit 3 + n, which the same reset has just cleared. Not changed.

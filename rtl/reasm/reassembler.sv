@@ -58,8 +58,6 @@ module reassembler #(
     localparam int          MAX_FRAME_BYTES = 1536;
     localparam int          QUEUE_LOG2      = 7;       // 128 retire entries per class
 
-    typedef logic [11:0] position_t;                   // FIFO word position, depth 2048 plus wrap bit
-
     // Frame numbers compare modulo 256.
     function automatic logic at_or_after(input logic [7:0] a, input logic [7:0] b);
         return 8'(a - b) < 8'd128;
@@ -106,7 +104,6 @@ module reassembler #(
     // CLASS FIFO PORTS
     logic [CLASSES-1:0]            wr_valid, wr_ready, wr_commit, wr_discard, wr_in_reset;
     logic [CLASSES-1:0][35:0]      wr_data;
-    logic [CLASSES-1:0][11:0]      wr_free;
 
     for (genvar c = 0; c < CLASSES; c++) begin : g_fifo
         /* verilator lint_off PINCONNECTEMPTY */
@@ -119,7 +116,7 @@ module reassembler #(
             .wr_commit   (wr_commit[c]),
             .wr_discard  (wr_discard[c]),
             .wr_in_reset (wr_in_reset[c]),
-            .wr_free     (wr_free[c]),
+            .wr_free     (),
             .rd_clk      (clk_eth),
             .rd_rst      (rst_eth),
             .rd_valid    (tx_valid[c]),
@@ -294,9 +291,8 @@ module reassembler #(
     end
 
     // RETIRE QUEUE MEMORY
-    // Entry: frame number, credits and the FIFO position just after the frame. The class is the
-    // top of the address.
-    localparam int ENTRY_BITS = 8 + 5 + 12;
+    // Entry: frame number and credits. The class is the top of the address.
+    localparam int ENTRY_BITS = 8 + 5;
 
     (* ram_style = "block" *)
     logic [ENTRY_BITS-1:0] queue_memory [4 << QUEUE_LOG2];
@@ -423,13 +419,9 @@ module reassembler #(
         logic [QUEUE_LOG2-1:0] head, tail;
         logic                  head_valid;
         logic [4:0]            head_credits;
-        position_t             head_position;
         logic [7:0]            waiting_credits, held_credits;
         logic                  oldest_known;
         logic [7:0]            oldest_number;
-
-        // FIFO write position
-        position_t written, committed, released;
 
         assign class_crc[c]          = crc;
         assign class_pack[c]         = pack;
@@ -528,38 +520,51 @@ module reassembler #(
                 wr_discard[c] <= drop_any;
         end
 
-        // The write side mirrors the FIFO's own pointers, and the read side's release position
-        // follows from wr_free, which never runs ahead of the releases.
-        logic wrote;
+        // RELEASE COUNT
+        // The count has no reset, so a clk_eth reset keeps every release made before it. The
+        // release is sampled by a flop without reset first, so that the reset's asynchronous
+        // assertion cannot tear the adder.
+        logic       release_seen;
+        logic [7:0] release_count, release_count_next, released_frames;
 
-        assign wrote = wr_valid[c] && wr_ready[c];
-
-        always_ff @(posedge pclk_cam or posedge rst_pcam) begin
-            if (rst_pcam) begin
-                written   <= '0;
-                committed <= '0;
-                released  <= '0;
-            end else begin
-                if (wr_in_reset[c]) begin
-                    written   <= '0;
-                    committed <= '0;
-                end else if (wr_discard[c]) begin
-                    written <= committed;
-                end else begin
-                    written <= written + position_t'(wrote);
-                    if (commit)
-                        committed <= written + position_t'(wrote);
-                end
-                released <= written + position_t'(wr_free[c]) + 12'd2048;
-            end
+        initial begin
+            release_seen  = 1'b0;
+            release_count = '0;
         end
+
+        assign release_count_next = release_count + 8'(release_seen);
+
+        always_ff @(posedge clk_eth) begin
+            release_seen  <= tx_release[c];
+            release_count <= release_count_next;
+        end
+
+        cdc_gray_count #(.WIDTH(8)) u_release_cross (
+            .src_clk   (clk_eth),
+            .src_rst   (1'b0),
+            .src_count (release_count_next),
+            .dst_clk   (pclk_cam),
+            .dst_rst   (rst_pcam),
+            .dst_count (released_frames)
+        );
+
+        // RESTART ACCOUNTING
+        // Waiting frames are split when wr_in_reset falls, because a release made just before a
+        // clk_eth reset can still be crossing when it rises. The handshake outlasts the crossing.
+        logic [7:0]            accounted, released_waiting, restart_sent;
+        logic                  restart_seen, restart_end;
+        logic [QUEUE_LOG2:0]   restart_waiting;
+
+        assign released_waiting = released_frames - accounted;
+        assign restart_end      = restart_seen && !restart;
+        assign restart_sent     = released_waiting > 8'(restart_waiting) ? 8'(restart_waiting) : released_waiting;
 
         // QUEUE HEAD
         logic       reached, pop, pop_held, pop_current;
         logic [7:0] current_entries;
         logic       fetching;                          // head entry arrives from the memory
 
-        assign reached         = position_t'(head_position - released - 12'd1) >= 12'd2048;
+        assign reached         = released_waiting != '0;
         assign pop             = head_valid && reached && !restart;
         assign pop_held        = pop && held_entries != '0;
         assign pop_current     = pop && held_entries == '0;
@@ -567,7 +572,25 @@ module reassembler #(
 
         assign class_wants_fetch[c] = !head_valid && !fetching && entries != '0 && !restart;
         assign class_push[c]        = commit;
-        assign class_entry[c]       = {partial_number, allocated, written + position_t'(wrote)};
+        assign class_entry[c]       = {partial_number, allocated};
+
+        always_ff @(posedge pclk_cam or posedge rst_pcam) begin
+            if (rst_pcam) begin
+                accounted       <= '0;
+                restart_seen    <= 1'b1;
+                restart_waiting <= '0;
+            end else begin
+                restart_seen <= restart;
+                if (restart && !restart_seen)
+                    restart_waiting <= entries;
+                else if (restart_end)
+                    restart_waiting <= '0;
+                if (restart_end)
+                    accounted <= released_frames;
+                else
+                    accounted <= accounted + 8'(pop);
+            end
+        end
 
         // COUNTS
         assign class_fcs[c]           = finish_fcs;
@@ -579,7 +602,8 @@ module reassembler #(
         assign class_missing[c]       = (header && later_frame ? 9'(ahead) : 9'd0)
                                         + (probe_missing ? 9'(probe_ahead) + 9'd1 : 9'd0);
         assign class_reset[c]         = 9'(kill_reset) + 9'(kill_write) + 9'(reset_drop) + 9'(finish_reset)
-                                        + 9'(finish_full) + (restart ? 9'(entries) : 9'd0);
+                                        + 9'(finish_full)
+                                        + (restart_end ? 9'(restart_waiting) - 9'(restart_sent) : 9'd0);
         assign class_held_returned[c] = 9'(pop_held) + (restart ? 9'(held_entries) : 9'd0);
         assign class_return[c]        = epoch_event ? 8'd0
                                         : (restart ? held_credits : (pop_held ? 8'(head_credits) : 8'd0));
@@ -699,7 +723,6 @@ module reassembler #(
                 tail            <= '0;
                 head_valid      <= 1'b0;
                 head_credits    <= '0;
-                head_position   <= '0;
                 fetching        <= 1'b0;
                 waiting_credits <= '0;
                 held_credits    <= '0;
@@ -725,8 +748,7 @@ module reassembler #(
                     head_valid <= 1'b0;
                 else if (fetching) begin
                     head_valid    <= 1'b1;
-                    head_credits  <= queue_read[16:12];
-                    head_position <= queue_read[11:0];
+                    head_credits  <= queue_read[4:0];
                 end
 
                 if (epoch_event) begin
@@ -774,10 +796,10 @@ module reassembler #(
             end
         end
 
-        reasm_counter #(.COUNT_WIDTH(COUNT_WIDTH), .STEP_WIDTH(1), .PENDING_WIDTH(1)) u_delivered (
+        reasm_counter #(.COUNT_WIDTH(COUNT_WIDTH), .STEP_WIDTH(8), .PENDING_WIDTH(16)) u_delivered (
             .clk    (pclk_cam),
             .rst    (rst_pcam),
-            .events (pop),
+            .events (restart_end ? restart_sent : 8'(pop)),
             .count  (frames_delivered[c])
         );
     end
