@@ -165,6 +165,7 @@ A commit moves the commit pointer by a whole frame at once, which Gray code cann
 - The first word of a committed frame reaches ``rd_valid`` 2 ``wr_clk`` edges and 7 ``rd_clk`` edges after the commit.
 - The rest of the frame becomes visible at one word per ``wr_clk``. A reader that must not stall inside a frame has to read no faster than that. This holds in all three uses, because each reader takes words more slowly than its writer's clock (31.25 Mwords/s for the MAC transmitter against 41.58 MHz, and readers on 83.33 MHz and 74.25 MHz against 125 MHz and 83.33 MHz writers).
 - Released space reaches ``wr_free`` and ``wr_ready`` 2 ``rd_clk`` edges and 5 ``wr_clk`` edges after the release, and then one word per ``rd_clk``.
+- A read-side restart clears the part of a release that is still being published, so ``wr_free`` cannot tell which frames were released before it. The MAC receiver and the queue manager take only space decisions from ``wr_free``, which the restart resets to the full depth anyway. The reassembler counts delivered frames from a release count of its own (:doc:`reassembler`, "Retire and credits").
 
 The write port has to run at 167 MHz on rxc, so ``wr_ready``, ``wr_free`` and ``wr_in_reset`` come from registers and the path into the write pointer starts at a flop. ``wr_rst`` sets and clears these registers asynchronously, and the port is taken from them alone, so no path runs from ``wr_rst`` through the port into the writer's logic. The registers also start in their reset state (initial values, which is how the ECP5 flops come out of configuration), because a reset that is already high at time zero gives no edge in simulation. The write side uses these registers:
 

@@ -170,10 +170,10 @@ These points are not fixed by the sections above. Each is settled the way a user
 
 - While a frame is read, ``tx_ready`` of its class is high in a cycle exactly when, in the cycle before, the reader was reading (or started the frame), ``tx_ready`` was low, the port registers did not show the frame's last word being taken, no restart was seen, and the queue held at most one word counting a word that arrived in that cycle. A drained underrun frame is read in the same way without the queue term. A word is read at an edge where ``tx_valid`` and ``tx_ready`` are both high, and it enters the queue on the next edge.
 - A word is due when the word ahead of it has sent its last byte, and the frame underruns when the queue is empty at that point. At the start of a frame the reader asks in the first, third and fifth preamble cycles until a word comes, so ``tx_valid`` must be high in one of them. In a frame with the queue full when the shifter takes a word, the reader asks in the second, fourth and sixth cycles after that until a word comes, and the word is needed eight cycles after the take. Otherwise the TX_ER byte takes the place of the first byte of the missing word.
-- Let L be the clk_eth edge that loads a data frame's last byte into the pin registers. The frame is aborted when ``tx_in_reset`` of its class is high at any edge from the one that starts the frame to the edge before L, also after its last word has been read, because the frame is not released before then and the reassembler counts it as lost to the restart. The tail of an underrun frame, which is already ended with TX_ER, is released on the second edge after its last word is read, so the underrun is counted by ``cnt_aborted`` alone. Both releases come from flops, so no path runs from a class FIFO's read port through the transmitter into a FIFO.
+- Let L be the clk_eth edge that loads a data frame's last byte into the pin registers. The frame is aborted when ``tx_in_reset`` of its class is high at any edge from the one that starts the frame to the edge before L, also after its last word has been read, because the frame is not released before then and is lost with the rest of the FIFO. The tail of an underrun frame, which is already ended with TX_ER, is released on the second edge after its last word is read, so the underrun is counted by ``cnt_aborted`` alone. Both releases come from flops, so no path runs from a class FIFO's read port through the transmitter into a FIFO.
 - A restart during the preamble of a data frame also ends it with the TX_ER byte, because TX_EN is already high.
 - The class of the next frame is chosen from the port registers, that is from the read ports as they were one edge earlier, leaving out a port that was asked for a word at that edge. A FIFO that starts a restart in that edge is found empty at the frame's first word, and the frame ends with the TX_ER byte in its preamble.
-- A restart whose ``tx_in_reset`` is first high at edge L or L+1 does not stop the frame, and the release of the frame (high after edge L) then falls in the first or second cycle of the restart, which the FIFO ignores. The reassembler counts that frame as lost to the restart although it was sent whole, so it is counted twice. This window is two clk_eth cycles, one more than with an unregistered ``tx_in_reset``. A reset of clk_eth in the half cycle after the release cuts the last byte at the pins of a frame that was released, so that frame is counted by neither end. That window is one clk_eth cycle or less.
+- A restart whose ``tx_in_reset`` is first high at edge L or L+1 does not stop the frame, and the release of the frame (high after edge L) then falls in the first or second cycle of the restart, which the FIFO ignores. Such a restart comes from a reset of pclk_cam_n, which also clears the reassembler's counts, and the module counts the frame as lost at the flush although it was sent whole, so it is counted twice. This window is two clk_eth cycles, one more than with an unregistered ``tx_in_reset``. A reset of clk_eth in the cycle after edge L clears the release before the FIFO and the reassembler's release count take it at edge L+1, so the frame counts as lost to the restart, and the reset can also cut its last byte at the pins. From edge L+1 on, the release is counted and the frame counts as delivered.
 - While the rest of an underrun frame is read and dropped, PAUSE frames can still be sent, but no data frame starts. A drain that waits on a stopped pclk_cam_n ends at the FIFO restart that follows.
 - Every frame, aborted or not, is followed by at least 12 idle bytes. TXD is zero in the gap and during the TX_ER byte.
 - The quanta of a PAUSE frame are chosen when it starts, from the request as it stands then. A request that rises and falls again before its XOFF has gone out cancels the XOFF, so no XON is sent to a partner that was never paused. An XON is sent only after an XOFF.
@@ -262,7 +262,7 @@ The bounds count edges at which the transmitter decides to start a frame, and th
 
 The release window follows from the same 8 cycles. The release comes on the edge after the one that loads the last byte into the pin registers, and the bench allows 1 to 8 cycles from that load to the byte decoded at the pins. A release must therefore come no earlier than 7 cycles before the clk_eth cycle in which the bench decodes the frame's last byte, and no later than that cycle. Run with ``+trace=1``, all nine cases show every release of the RTL in that cycle. A release with a word read fails the first of the release checks even when it falls inside the window.
 
-A restart whose ``tx_in_reset`` is first high at the edge that loads the last byte, or one edge later, does not cut the frame. The frame's release then comes in the first or second cycle of ``tx_in_reset``, and the bench accepts a release there for that frame only. Note that the FIFO ignores a release while it restarts (:doc:`crossings_lib`), so such a frame is sent whole and is also counted with the frames that the restart drops.
+A restart whose ``tx_in_reset`` is first high at the edge that loads the last byte, or one edge later, does not cut the frame. The frame's release then comes in the first or second cycle of ``tx_in_reset``, and the bench accepts a release there for that frame only. Note that the FIFO ignores a release while it restarts (:doc:`crossings_lib`), and the restart comes from a pclk_cam_n reset, so such a frame is sent whole and is also counted as lost by the module.
 
 .. list-table:: Test cases (tests/cases/mac_tx)
    :header-rows: 1
