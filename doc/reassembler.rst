@@ -303,6 +303,29 @@ The naming rule after a pclk_cam reset (the stale rule without the begin conditi
 
 Both clocks meet their targets on both seeds. The clk_eth domain was not changed, and its spread between runs is placement alone. The three-class seed 1 is 1.6 MHz above 167 MHz.
 
+The unit with the release count of "Retire and credits" was run with all four seeds of ``reasm-synth`` at ce583f2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release count, seeds 1 to 4
+     - CLASSES=2, WINDOW=72
+     - CLASSES=3, WINDOW=96
+   * - LUT4 and CCU2C (Yosys)
+     - 2,551 and 608
+     - 3,569 and 793
+   * - TRELLIS_COMB, TRELLIS_FF, DP16KD (seed 1)
+     - 4,173, 1,805, 9
+     - 5,709, 2,457, 13
+   * - Fmax pclk_cam
+     - 61.9, 64.8, 61.9 and 61.0 MHz
+     - 57.3, 56.1, 56.4 and 57.5 MHz
+   * - Fmax clk_eth
+     - 181.7, 183.3, 187.6 and 178.3 MHz
+     - 170.8, 179.9, 178.0 and 164.9 MHz
+
+Every seed meets both targets except clk_eth of the three-class seed 4, 2.1 MHz below 167 MHz. The worst pclk_cam path of the two-class seed 4 still runs from ``wr_closed`` through the frame rules into ``bytes_total`` and a counter's events, and none of the new logic is on it. The hub's two-class pclk_cam runs at 41.58 MHz, so 61.0 MHz leaves 47 % in hand. Three classes are not built in the hub.
+
 Verification
 ------------
 
