@@ -343,8 +343,8 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - queue lists, SRAM controller state, queued frames
      - RX FIFOs and prefetch FIFOs restart through their handshakes. All three links flush, because the frame being sent on each link loses its source.
    * - clk_eth
-     - MAC transmitters, reassembler read sides, supervisors, registers (back to defaults), counters of this domain
-     - reassembled-frame FIFOs restart through their handshakes. All three links flush. A PAUSE that a partner sent stays in force, because its timer runs in rxc_n.
+     - MAC transmitters, reassembler read sides except their release counts, supervisors, registers (back to defaults), counters of this domain
+     - reassembled-frame FIFOs restart through their handshakes. Frames released before the reset count as delivered, the rest of the waiting frames as lost to the restart. All three links flush. A PAUSE that a partner sent stays in force, because its timer runs in rxc_n.
    * - rxc_n
      - MAC receiver n and its counters, and the PAUSE that link n's partner sent, which then ends
      - RX FIFO n restarts through its handshake. No flush, because rxc_n holds no tunnel state.
