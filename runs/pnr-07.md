@@ -1,6 +1,6 @@
 # Full-device run 19: the reassembler's release count
 
-The run used `make full` (static placer, router2, seeds 1 to 4 side by side, no allow-fail or allow-unconstrained option) with the global routing script, the post-route crossing check and the hold check. It took 14 min 42 s on a machine that also ran two simulation jobs.
+The run used `make full` (static placer, router2, seeds 1 to 4 side by side, no allow-fail or allow-unconstrained option) with the global routing script, the post-route crossing check and the hold check. It took 14 min 42 s while other simulation jobs shared the machine.
 
 | Run | Commit | What changed | LUT4 | FF | EBR |
 |---|---|---|---|---|---|
