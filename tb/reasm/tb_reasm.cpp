@@ -29,6 +29,8 @@ constexpr int kMaxClasses = 3;
 constexpr int kDelay = 6;          // camera words between the wire taps and both receivers
 constexpr int kSettle = 64;        // camera clocks of unchanged model state before a comparison
 constexpr int kLongestFrame = 1536;
+constexpr int kWindowBytes = 1000;    // a long frame, whose space the FIFO returns over 250 clk_eth or more
+constexpr int kWindowCycles = 400;    // clk_eth after its release in which a window reset lands
 
 // OPTIONS
 struct Options {
@@ -53,6 +55,7 @@ struct Options {
     int overruns = 0;
     int pcam_resets = 0;
     int eth_resets = 0;
+    int eth_window_resets = 0;
     bool long_exact = false;
     int trace = -1;                    // class whose fragments and retire state are printed
     std::vector<std::string> expect;
@@ -102,6 +105,7 @@ Options parse(int argc, char** argv) {
         else if (arg == "--overruns") options.overruns = std::atoi(value().c_str());
         else if (arg == "--pcam-resets") options.pcam_resets = std::atoi(value().c_str());
         else if (arg == "--eth-resets") options.eth_resets = std::atoi(value().c_str());
+        else if (arg == "--eth-window-resets") options.eth_window_resets = std::atoi(value().c_str());
         else if (arg == "--long-exact") options.long_exact = true;
         else if (arg == "--trace") options.trace = std::atoi(value().c_str());
         else if (arg == "--expect") options.expect.push_back(value());
@@ -178,6 +182,16 @@ struct Released {
     int cls;
     std::vector<uint8_t> bytes;
     int64_t cam_cycle;
+    int64_t eth_edge;                  // clk_eth edge that took tx_release
+    int64_t first_cam = -1;            // first pclk_cam edge after the count reached its Gray register
+};
+
+// A clk_eth reset that landed a set number of edges after the release of a long frame
+struct WindowReset {
+    int cls;                           // class of the long frame
+    int delay;                         // clk_eth edges from its release
+    bool second_read;                  // the reader was inside the next frame
+    int recent;                        // releases in the last kWindowCycles edges, the long frame included
 };
 
 class Bench {
@@ -232,6 +246,7 @@ public:
     }
 
     void eth_edge() {
+        int64_t edge = edges_;
         uint32_t ready = 0;
         uint32_t release = 0;
         bool take = false;
@@ -282,13 +297,21 @@ public:
         top->tx_release = release;
         top->clk_eth = 1;
         top->eval();
+        edges_++;
         top->clk_eth = 0;
         top->tx_ready = 0;
         top->tx_release = 0;
         top->eval();
 
         if (take && last) {
-            released.push_back({cls_, std::move(bytes_), cam_cycle});
+            size_t size = bytes_.size();
+            while (!recent_.empty() && recent_.front() < edge - kWindowCycles) recent_.pop_front();
+            recent_.push_back(edge);
+            if (window_delay >= 0 && countdown_ < 0 && window_open && size >= kWindowBytes) {
+                countdown_ = window_delay;
+                trigger_class_ = cls_;
+            }
+            released.push_back({cls_, std::move(bytes_), cam_cycle, edge});
             bytes_.clear();
             cls_ = -1;
             gap_ = 20;
@@ -298,6 +321,16 @@ public:
             top->eval();
             first_after_reset_ = true;
         }
+        if (countdown_ >= 0 && countdown_-- == 0) fire_window_reset(edge);
+    }
+
+    // The reset is asserted after the edge, so a delay of 0 lands before the count steps
+    void fire_window_reset(int64_t edge) {
+        while (!recent_.empty() && recent_.front() < edge - kWindowCycles) recent_.pop_front();
+        window_fired.push_back({trigger_class_, window_delay, cls_ >= 0, int(recent_.size())});
+        window_delay = -1;
+        countdown_ = -1;
+        reset_eth(24);
     }
 
     // Frame word format: bit 35 marks the last word, 34:33 its byte count less one, 32 the class
@@ -351,6 +384,7 @@ public:
     void reset_eth(int cycles) {
         top->rst_eth = 1;
         top->eval();
+        reset_fired = true;
         reset_cycles_ = cycles;
         cls_ = -1;
         bytes_.clear();
@@ -358,6 +392,8 @@ public:
 
     bool reader_idle() const { return cls_ < 0; }
     bool in_eth_reset() const { return reset_cycles_ > 0; }
+    bool window_counting() const { return countdown_ >= 0; }
+    int64_t edges() const { return edges_; }
 
     std::unique_ptr<Vtb_reasm> top;
     int classes = 2;
@@ -370,6 +406,10 @@ public:
     uint64_t underruns = 0;
     uint64_t word_errors = 0;
     uint64_t first_attempts = 0;
+    bool reset_fired = false;
+    int window_delay = -1;             // edges from a long frame's release to the reset, -1 unarmed
+    bool window_open = false;          // set by the camera side while a restart would fit the line
+    std::vector<WindowReset> window_fired;
 
 private:
     int cls_ = -1;
@@ -382,6 +422,10 @@ private:
     Tick pix_time_ = 1234;
     int reset_cycles_ = 0;
     bool first_after_reset_ = false;
+    int64_t edges_ = 0;
+    int countdown_ = -1;
+    int trigger_class_ = -1;
+    std::deque<int64_t> recent_;
 };
 
 // Classes beyond the build read as 255, the value the model gives its unused third class
@@ -578,6 +622,15 @@ int main(int argc, char** argv) {
         link.at(stop * (2 * i + 1) / (2 * options.pcam_resets + 1), [&] { pcam_requests++; });
     for (int i = 0; i < options.eth_resets; ++i)
         link.at(stop * (2 * i + 2) / (2 * options.eth_resets + 2), [&] { eth_requests++; bench.hold++; });
+    // A window reset keeps the reader running and lands after the release of a long frame
+    int window_requests = 0;
+    for (int i = 0; i < options.eth_window_resets; ++i)
+        link.at(stop * (i + 1) / (options.eth_window_resets + 1), [&] { window_requests++; });
+    auto draw_delay = [&](size_t index) {
+        static const int bands[4][2] = {{0, 8}, {9, 100}, {101, 250}, {251, kWindowCycles}};
+        const int* band = bands[index % 4];
+        return band[0] + int(random() % uint64_t(band[1] - band[0] + 1));
+    };
 
     // WIRE TAPS
     auto now_ok = [&] { return link.now() > ms(2); };
@@ -664,6 +717,54 @@ int main(int argc, char** argv) {
     int last_hold = 0;
 
     std::deque<Released> pending[kMaxClasses];
+
+    // CLK_ETH RESTARTS
+    // Frames released before a clk_eth reset and not yet counted are owed by the restart. One
+    // restart is open at a time, because the next waits for the flush of the last.
+    struct Restart {
+        std::deque<Released> owed;
+        int64_t rise = -1;             // pclk_cam edge at which wr_in_reset rose
+        int64_t fall = -1;
+        int after_fall = 0;            // owed frames counted since the fall
+        bool late = false;
+        uint64_t delivered_base = 0;
+        uint64_t expected = 0;
+    };
+    Restart restart[kMaxClasses];
+    uint64_t restart_reset_base = 0, restart_model_base = 0;
+    uint64_t released_at_restart = 0, restart_early = 0, restart_late = 0;
+    uint64_t delivered_at_fall = 0, several_at_restart = 0;
+    uint64_t restart_checks = 0, restart_count_errors = 0;
+    uint32_t restart_prev = 0;
+    size_t window_handled = 0;
+    bool window_filling = false;
+    Tick window_fill_until = 0;
+    auto model_resets = [&] {
+        uint64_t total = 0;
+        for (int c = 0; c < kUsedClasses; ++c) total += link.hub.counters().frames_dropped[c][int(DropReason::reset)];
+        return total;
+    };
+
+    // DELIVERY TIME
+    // A frame is counted by the 7th pclk_cam edge after its release count reached the Gray
+    // register (four edges to cross, one to leave the queue, two in the counter).
+    constexpr int kDeliveryEdges = 7;
+    uint64_t frames_timed = 0, frames_late = 0;
+    int64_t worst_edges = 0;
+    auto time_delivery = [&](const Released& frame, int c) {
+        frames_timed++;
+        int64_t edges = frame.first_cam < 0 ? 0 : bench.cam_cycle - frame.first_cam + 1;
+        worst_edges = std::max(worst_edges, edges);
+        if (frame.first_cam < 0) {
+            frames_late++;
+            error("step %" PRId64 ": class %d frame of %zu bytes counted before its release crossed", step, c,
+                  frame.bytes.size());
+        } else if (edges > kDeliveryEdges) {
+            frames_late++;
+            error("step %" PRId64 ": class %d frame of %zu bytes counted at pclk_cam edge %" PRId64
+                  " after its release crossed", step, c, frame.bytes.size(), edges);
+        }
+    };
     uint64_t frames_read[kMaxClasses] = {};
     uint64_t frame_errors = 0;
     int64_t last_tag[kMaxClasses] = {-1, -1, -1};
@@ -764,6 +865,24 @@ int main(int argc, char** argv) {
                 frame_errors++;
             }
         }
+        if (step == eth_flush_step) {
+            // the restart's counts are final long before the flush
+            bool match = top->dropped_reset - restart_reset_base == model_resets() - restart_model_base;
+            uint32_t delivered_now[kMaxClasses] = {top->frames_delivered_0, top->frames_delivered_1,
+                                                   top->frames_delivered_2};
+            for (int c = 0; c < kUsedClasses; ++c)
+                match = match && delivered_now[c] - restart[c].delivered_base == restart[c].expected;
+            restart_checks++;
+            if (!match) {
+                restart_count_errors++;
+                error("step %" PRId64 ": restart counted delivered +%u/+%u, dropped_reset +%" PRIu64
+                      ", model delivered +%" PRIu64 "/+%" PRIu64 ", reset +%" PRIu64, step,
+                      delivered_now[0] - uint32_t(restart[0].delivered_base),
+                      delivered_now[1] - uint32_t(restart[1].delivered_base),
+                      uint64_t(top->dropped_reset) - restart_reset_base, restart[0].expected, restart[1].expected,
+                      model_resets() - restart_model_base);
+            }
+        }
         if (step == pcam_flush_step || step == eth_flush_step) {
             // the link controller has seen the reset, a flush cause in RUN
             if (run_state()) {
@@ -821,7 +940,7 @@ int main(int argc, char** argv) {
         // The reader keeps reading for a pclk_cam reset, because a held reader stops the credits
         // that the sender needs for the marked header.
         if (pcam_requests > 0 && !pcam_armed && pcam_flush_step < step && pcam_reset_step < step && run_state() &&
-            !bench.in_eth_reset() && bench.hold == 0) {
+            !bench.in_eth_reset() && bench.hold == 0 && !bench.window_counting()) {
             pcam_armed = true;
             pcam_requests--;
         }
@@ -832,12 +951,27 @@ int main(int argc, char** argv) {
             h < 300 && eth_flush_step < step) {
             eth_requests--;
             bench.reset_eth(24);
-            for (int c = 0; c < kUsedClasses; ++c) model.restart_buffer(c);
-            // The reader stays held for five lines, so that frames wait at the flush and are held
-            eth_flush_step = step + 8000;
-            eth_resets_made++;
-            quiet_from = step + 8100;
         }
+
+        // A window reset waits for the release of a long frame far enough from the blanking that
+        // the restart ends before the next fragment. Every other one first holds the reader for
+        // 300 us and lets it go at a line start, so that frames are queued behind the long one.
+        bool window_ready = window_requests > 0 && eth_requests == 0 && bench.hold == int(window_filling) &&
+                            run_state() && !bench.in_eth_reset() && eth_flush_step < step && !pcam_armed &&
+                            pcam_requests == 0 && pcam_flush_step < step && pcam_reset_step < step;
+        if (window_ready && bench.window_delay < 0 && !bench.window_counting()) {
+            bool fill = bench.window_fired.size() % 2 == 1;
+            if (fill && !window_filling) {
+                bench.hold++;
+                window_filling = true;
+                window_fill_until = link.now() + us(300);
+            } else if (!fill || (link.now() >= window_fill_until && h < 40 && link.camera_.v() < 780)) {
+                if (window_filling) bench.hold--;
+                window_filling = false;
+                bench.window_delay = draw_delay(bench.window_fired.size());
+            }
+        }
+        bench.window_open = window_ready && !window_filling && link.camera_.v() < 790 && h >= 40 && h <= 1050;
 
         bench.eth_until(link.now());
         bench.pix_until(link.now());
@@ -874,6 +1008,18 @@ int main(int argc, char** argv) {
             }
             pending[frame.cls].push_back(std::move(frame));
         }
+        for (int c = 0; c < kMaxClasses; ++c) {
+            for (auto* list : {&pending[c], &restart[c].owed})
+                for (Released& frame : *list)
+                    if (frame.first_cam < 0 && bench.edges() >= frame.eth_edge + 3) frame.first_cam = bench.cam_cycle;
+        }
+        uint32_t restarting = top->restart_seen;
+        for (int c = 0; c < kUsedClasses; ++c) {
+            bool now = restarting >> c & 1, before = restart_prev >> c & 1;
+            if (now && !before && restart[c].rise < 0) restart[c].rise = bench.cam_cycle;
+            if (!now && before && restart[c].rise >= 0 && restart[c].fall < 0) restart[c].fall = bench.cam_cycle;
+        }
+        restart_prev = restarting;
         // Frames released before the read side saw a pclk_cam reset left with the RTL's state,
         // and the model dropped them in lose_state.
         if (discard_releases) {
@@ -887,15 +1033,82 @@ int main(int argc, char** argv) {
                                                top->frames_delivered_2};
         for (int c = 0; c < kUsedClasses; ++c) {
             if (delivered_now[c] < delivered_prev[c]) delivered_prev[c] = 0;
+            Restart& open = restart[c];
+            int64_t now_cam = bench.cam_cycle;
             for (; delivered_prev[c] < delivered_now[c]; ++delivered_prev[c]) {
+                if (!open.owed.empty()) {
+                    // Counted before the restart began, by its entry leaving, or after wr_in_reset fell
+                    Released frame = std::move(open.owed.front());
+                    open.owed.pop_front();
+                    if (open.fall < 0 && open.rise >= 0 && now_cam > open.rise + 2) {
+                        restart_early++;
+                        error("step %" PRId64 ": class %d frame released before the restart counted while wr_in_reset "
+                              "was high", step, c);
+                    } else if (open.fall < 0) {
+                        time_delivery(frame, c);
+                    } else {
+                        open.after_fall++;
+                        delivered_at_fall++;
+                    }
+                    continue;
+                }
                 if (pending[c].empty()) {
                     frame_errors++;
                     error("step %" PRId64 ": class %d frame left the RTL's buffer before it was released", step, c);
                     continue;
                 }
+                time_delivery(pending[c].front(), c);
                 release_to_model(pending[c].front());
                 pending[c].pop_front();
             }
+            // The j-th frame counted at the fall shows by edge fall + 2 + j
+            if (open.fall >= 0 && !open.owed.empty() && !open.late && now_cam > open.fall + 3 + open.after_fall) {
+                open.late = true;
+                restart_late += open.owed.size();
+                error("step %" PRId64 ": class %d, %zu frames released before the restart not counted as delivered "
+                      "by pclk_cam edge %d after wr_in_reset fell", step, c, open.owed.size(), 3 + open.after_fall);
+                // Later steps of the counter are taken as frames released since
+                open.owed.clear();
+            }
+        }
+
+        // Frames released before the reset left the buffer and reach the model now. The RTL counts
+        // them when wr_in_reset falls, and every other waiting frame is lost.
+        if (bench.reset_fired) {
+            bench.reset_fired = false;
+            bool window = bench.window_fired.size() > window_handled;
+            window_handled = bench.window_fired.size();
+            restart_reset_base = top->dropped_reset;
+            restart_model_base = model_resets();
+            size_t found = 0;
+            for (int c = 0; c < kUsedClasses; ++c) {
+                Restart& open = restart[c];
+                if (!open.owed.empty() && !open.late) {
+                    restart_late += open.owed.size();
+                    error("step %" PRId64 ": class %d, %zu frames of the last restart never counted", step, c,
+                          open.owed.size());
+                }
+                open = Restart();
+                open.delivered_base = delivered_prev[c];
+                open.expected = pending[c].size();
+                released_at_restart += pending[c].size();
+                found += pending[c].size();
+                for (Released& frame : pending[c]) {
+                    release_to_model(frame);
+                    open.owed.push_back(std::move(frame));
+                }
+                pending[c].clear();
+                model.restart_buffer(c);
+            }
+            several_at_restart += found >= 2;
+            // The reader stays held for five lines, so that frames wait at the flush and are held
+            if (window) {
+                bench.hold++;
+                window_requests--;
+            }
+            eth_flush_step = step + 8000;
+            eth_resets_made++;
+            quiet_from = step + 8100;
         }
 
         // The RTL judges the window at a data header with the releases that have reached the
@@ -926,6 +1139,7 @@ int main(int argc, char** argv) {
         }
         pending_empty = true;
         for (auto& list : pending) pending_empty = pending_empty && list.empty();
+        for (auto& open : restart) pending_empty = pending_empty && open.owed.empty();
         // The RTL judges a data header when it arrives and the model at the end of the body, so
         // the two are compared only between fragments.
         if (now_model == model_prev && pending_empty && step >= quiet_from && !model.mid_fragment()) stable++;
@@ -986,6 +1200,24 @@ int main(int argc, char** argv) {
                 pcam_resets_made, eth_resets_made, bench.restart_cuts);
     std::printf("classes named 255 at the first epoch change after a pclk_cam reset: %" PRIu64 "\n",
                 seen_none_after_reset);
+    uint64_t window_class[kMaxClasses] = {}, window_second_reads = 0, window_several = 0;
+    int window_shortest = kWindowCycles, window_longest = 0;
+    for (const WindowReset& reset : bench.window_fired) {
+        window_class[reset.cls]++;
+        window_second_reads += reset.second_read;
+        window_several += reset.recent >= 2;
+        window_shortest = std::min(window_shortest, reset.delay);
+        window_longest = std::max(window_longest, reset.delay);
+    }
+    if (!bench.window_fired.empty())
+        std::printf("window resets: %zu, %d to %d clk_eth after a release, class 0/1 %" PRIu64 "/%" PRIu64
+                    ", %" PRIu64 " inside a second frame, %" PRIu64 " with several releases\n",
+                    bench.window_fired.size(), window_shortest, window_longest, window_class[0], window_class[1],
+                    window_second_reads, window_several);
+    if (options.eth_resets + options.eth_window_resets > 0)
+        std::printf("restarts: %" PRIu64 " frames released and not yet counted at a reset (%" PRIu64
+                    " resets with two or more), %" PRIu64 " of them counted after wr_in_reset fell\n",
+                    released_at_restart, several_at_restart, delivered_at_fall);
 
     // FRAMES
     check(drained, "link drained, model holds %d/%d frames, RTL FIFOs %s", model.waiting(0), model.waiting(1),
@@ -1041,6 +1273,28 @@ int main(int argc, char** argv) {
     counts.push_back({"held_returned", top->held_returned, hub.held_frames_returned - base.held_frames_returned});
     for (const Count& count : counts)
         check(count.rtl == count.model, "%s: rtl %" PRIu64 ", model %" PRIu64, count.name, count.rtl, count.model);
+
+    // DELIVERY TIME AND RESTARTS
+    check(frames_timed > 0 && frames_late == 0,
+          "delivery time: %" PRIu64 " frames counted by pclk_cam edge %d after their release crossed, %" PRIu64
+          " later (latest at edge %" PRId64 ")",
+          frames_timed, kDeliveryEdges, frames_late, worst_edges);
+    if (options.eth_resets + options.eth_window_resets > 0) {
+        uint64_t never = 0;
+        for (const Restart& open : restart)
+            if (!open.late) never += open.owed.size();
+        check(restart_early == 0 && restart_late + never == 0,
+              "clk_eth restarts: %" PRIu64 " frames released before a reset, %" PRIu64
+              " counted while wr_in_reset was high, %" PRIu64 " not counted in time after it fell",
+              released_at_restart, restart_early, restart_late + never);
+        check(restart_checks == eth_resets_made && restart_count_errors == 0,
+              "clk_eth restarts: delivered and dropped_reset as the model at %" PRIu64 " of %" PRIu64
+              " restarts, %" PRIu64 " wrong",
+              restart_checks - restart_count_errors, eth_resets_made, restart_count_errors);
+    }
+    if (options.eth_window_resets > 0)
+        check(bench.window_fired.size() == size_t(options.eth_window_resets), "window resets: %zu of %d made",
+              bench.window_fired.size(), options.eth_window_resets);
 
     // Frames over 1,536 bytes. The source takes the sizes of its list in turn.
     // The frames withdrawn at the drain are the last of their class that the source made.
@@ -1098,6 +1352,13 @@ int main(int argc, char** argv) {
         {"resyncs", hub.resyncs},
         {"up_seen_known", final_rtl.known},
         {"seen_none_after_reset", seen_none_after_reset},
+        {"eth_window_resets", bench.window_fired.size()},
+        {"eth_window_class0", window_class[0]},
+        {"eth_window_class1", window_class[1]},
+        {"eth_window_second_reads", window_second_reads},
+        {"eth_window_several", window_several},
+        {"eth_released_at_restart", released_at_restart},
+        {"eth_delivered_at_fall", delivered_at_fall},
     };
     for (const std::string& name : options.expect) {
         auto found = reached.find(name);

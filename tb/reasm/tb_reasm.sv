@@ -50,6 +50,7 @@ module tb_reasm #(
 
     output logic        probe_seen,           // separator probe, for the log
     output logic [31:0] frag_seen,            // fragment events, for --trace
+    output logic [2:0]  restart_seen,         // wr_in_reset of each class
     output logic [7:0]  config_classes,
     output logic [7:0]  config_window
 );
@@ -174,6 +175,7 @@ module tb_reasm #(
     logic [2:0][35:0] data_out;
     logic [2:0][7:0]  retired_out, seen_out;
     logic [2:0][31:0] delivered_out;
+    logic [2:0]       restart_out;
 
     assign class_ready   = tx_ready[CLASSES-1:0];
     assign class_release = tx_release[CLASSES-1:0];
@@ -185,6 +187,7 @@ module tb_reasm #(
         retired_out   = '0;
         seen_out      = '0;
         delivered_out = '0;
+        restart_out   = '0;
         for (int c = 0; c < CLASSES; c++) begin
             tx_valid[c]      = class_valid[c];
             tx_in_reset[c]   = class_in_reset[c];
@@ -192,6 +195,7 @@ module tb_reasm #(
             retired_out[c]   = class_retired[c];
             seen_out[c]      = class_seen[c];
             delivered_out[c] = class_delivered[c];
+            restart_out[c]   = reassembler.wr_in_reset[c];
         end
     end
 
@@ -207,5 +211,6 @@ module tb_reasm #(
     assign frames_delivered_0 = delivered_out[0];
     assign frames_delivered_1 = delivered_out[1];
     assign frames_delivered_2 = delivered_out[2];
+    assign restart_seen       = restart_out;
 
 endmodule
