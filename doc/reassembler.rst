@@ -308,19 +308,23 @@ Verification
 
 ``make -f mk/reasm_tb.mk reasm-test`` builds the separator and the reassembler together under Verilator, once with two classes and a window of 72 and once with three classes and 96, and runs every case in ``tests/cases/reasm`` in parallel. Cases whose name begins with ``classes3_`` run on the three-class build. The target prints one line per case and ``N passed, M failed``, and exits non-zero on any failure, on a build failure and on a case that prints no ``PASS``. Lint is part of the RTL's own target and is not repeated here.
 
-The testbench (``tb/reasm/tb_reasm.cpp``) was written from this document. Every case passes on the RTL, and every planted fault below is caught by its case. The RTL needed no change to get there. Each failure of the first run was a wrong assumption of the testbench or of its cases, and the fixes are listed under "Set-up", "Delivery time" and "Cases". No tolerance was added to any check. The option ``--trace C`` prints the fragments of class C and the retire state of both sides, through the ``frag_seen`` port that ``tb_reasm.sv`` adds for it.
+The testbench (``tb/reasm/tb_reasm.cpp``) was written from this document, and its checks of delivery time and of clk_eth restarts follow the release count of "Retire and credits" and "FIFO restart". No tolerance was added to any check. The option ``--trace C`` prints the fragments of class C and the retire state of both sides, through the ``frag_seen`` port that ``tb_reasm.sv`` adds for it. ``tb_reasm.sv`` also brings out ``wr_in_reset`` of each class as ``restart_seen``.
+
+The RTL of commit dc68c8e predates the release count. Its entries wait until the FIFO's release pointer has caught up, which takes one clk_eth per word of the frame. On it every case fails the delivery-time check, and ``eth_reset_after_release`` also fails its restart checks and counters, because a frame released shortly before a restart is counted as dropped (reset). No other check fails on it, apart from the listed miss of ``bit_errors``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``make -f mk/reasm_tb.mk reasm-test`` before the fixes
-     - 1 passed, 15 failed
-   * - ``make -f mk/reasm_tb.mk reasm-test``
-     - 16 passed, 0 failed
-   * - ``make -f mk/reasm_tb.mk reasm-mutants``
-     - 10 caught, 0 not caught
+   * - ``make -f mk/reasm_tb.mk reasm-test`` at commit 07ef1be, before the release-count checks
+     - 17 passed, 0 failed (``bit_errors`` with its listed miss), 19.7 s
+   * - ``make -f mk/reasm_tb.mk reasm-test`` at commit b57e761, RTL of dc68c8e
+     - 0 passed, 18 failed, 15.3 s with 8 jobs. Every case fails the delivery-time check (latest count at edge 136 or 137 for frames of 1,522 bytes or more, at edge 14 in ``clean_64``, against 7)
+   * - ``eth_reset_after_release`` in that run
+     - ``frames_delivered`` 178 and 175 against the model's 234 and 196, ``dropped_reset`` 183 against 106, 77 of the 80 frames released before a reset never counted as delivered, all 40 restarts wrong, none counted after ``wr_in_reset`` fell
+   * - ``make -f mk/reasm_tb.mk reasm-mutants`` at commit b57e761, RTL of dc68c8e
+     - 10 caught, 0 not caught, 32.6 s. Every case already fails the delivery-time check there (below)
 
 Set-up
 ~~~~~~
@@ -332,7 +336,7 @@ clk_eth runs at 125 MHz, and one period in 50 is one model tick long or short, s
 - at a frame boundary it takes the lowest class with ``tx_valid`` high,
 - it reads one word every four clk_eth and pulses ``tx_release`` with the last word,
 - it leaves 20 byte times between frames, as the model's port does,
-- it starts no frame during a port pause or while a clk_eth reset is being prepared,
+- it starts no frame during a port pause or while a clk_eth reset of ``eth_reset`` is being prepared,
 - it drops a frame cut by ``tx_in_reset``.
 
 The module's sender keeps a backlog under the full load, because 1 Gb/s is offered against 80 Mb/s. At the end of the run the frames still queued in the model's module are withdrawn, and only the frames already admitted are sent during the drain.
@@ -341,6 +345,8 @@ Delivery time
 ~~~~~~~~~~~~~
 
 The model's port is paused for good (``Receiver::pause_port``), so the model never forwards a frame by itself. A frame leaves the model only when the same frame has left the RTL's buffer, through ``Receiver::deliver_class``, which takes the oldest waiting frame of the class whatever the commit order across classes. The testbench takes each step of ``frames_delivered[c]`` as one frame of class c that left the buffer, and hands the oldest frame that the reader released in that class to the model in the same clock. The counter steps a fixed two clocks after the retire queue's entry leaves, for held and current frames alike. A frame released to the RTL after the new epoch is therefore retired as held by both sides.
+
+Every frame is timed against a bound derived from "Retire and credits". The reader pulses ``tx_release`` at clk_eth edge E0. The release flop takes it at E0, the count steps at E1 and the Gray register of the crossing takes the new count at E2. Counting the first pclk_cam edge after E2 as edge 1, the count is in the crossing's output register by edge 4 (two synchronizer flops, the output register and one edge for phase). The entry leaves at edge 5 and ``frames_delivered[c]`` steps at edge 7. The bound assumes that the head entry has already been read from the queue memory. This holds because the reader's releases are at least 48 clk_eth (16 pclk_cam) apart and a read takes two clocks. A simulation has no flop that resolves late, so there the count comes at edge 6.
 
 The RTL judges the length and window rules at the header, and the model at the end of the body. The window rule depends on the releases in between, so the testbench calls ``Receiver::fix_window`` one clock after the separator's ``frag_start`` of a current-epoch data header. The model then judges the window with the credits in use at that clock, which hold exactly the releases that the RTL's registered sum holds. The model takes a line start inside a data fragment of its epoch through ``Receiver::cut_at_line``. It applies the header rules to the cut fragment and drops its frame (sequence) at once, as the RTL does, where the model's parser alone would drop it at the class's next fragment.
 
@@ -352,6 +358,9 @@ Checks
 - Whenever the model's upstream state has been unchanged for 64 pclk_cam with no release waiting and no message in the model's parser, ``up_epoch``, ``up_retired[c]``, ``up_held_count``, ``up_grant``, ``up_seen[c]`` and ``up_seen_known`` must equal it. The run must make at least one such comparison.
 - At the end the sources stop, the link is drained until the model holds no frame and the FIFOs are empty, and the state and counters are compared once more.
 - Every case names what it must reach (below).
+- Every frame that leaves by its entry is counted in ``frames_delivered[c]`` by edge 7 of "Delivery time", and never before its release has reached the Gray register.
+- At a clk_eth restart the frames of class c that the reader released and the RTL has not yet counted are owed. Each must be counted either by its entry leaving before the restart, which shows by the second pclk_cam edge after ``wr_in_reset`` rises, or after ``wr_in_reset`` falls, and none while it is high. The unit counts them in the first cycle with ``wr_in_reset`` low, the counter takes them at the next edge and drains one per edge, so with f the edge at which ``wr_in_reset`` falls the j-th owed frame must show by edge f + 2 + j.
+- Before the flush that follows a clk_eth restart, ``frames_delivered[c]`` must have stepped by exactly the frames owed in class c, and ``dropped_reset`` by exactly the model's reset drops since the reset.
 
 The model's state is taken as follows.
 
@@ -381,7 +390,7 @@ The counters are compared with the model's counters at the end of the run, summe
    * - RTL
      - Model
    * - frames_delivered[c]
-     - frames_delivered of class c, plus the frames still waiting. Frames lost to a restart count as dropped (reset) on both sides.
+     - frames_delivered of class c, plus the frames still waiting. A frame released before a restart is delivered on both sides, and the other waiting frames lost to it count as dropped (reset).
    * - dropped_fcs
      - fcs
    * - dropped_sequence + dropped_length
@@ -404,7 +413,11 @@ Resets
 
 For a pclk_cam reset the reset covers the two zero gap words in front of a data header with sof of the current epoch, so that the header's first word arrives in the first cycle after the release. The reader keeps reading, because a held reader stops the credit returns that the sender needs to start a frame. The model's receiver loses its state at the same word (``Receiver::lose_state``), and its counters are taken as the new base. Frames that the reader released before the read side saw the restart (``tx_in_reset``) left with the RTL's state, and the model dropped them in ``lose_state``, so the testbench hands them to neither. We expect the first fragment to find the FIFO still restarting, because the restart handshake takes longer than the four header words, so the model's parser is cut inside that fragment with reason reset. The link controller's flush follows 40 pclk_cam later, while the link is in RUN. A sof header follows two zero words only while the sender has nothing to send, so ``pcam_reset`` offers 40 Mb/s, half the upstream rate.
 
-For a clk_eth reset the reader stops and the reset comes early in an active line, when no fragment is on the wire and at least one committed frame waits, so that the restart finds one. ``rst_eth`` is high for 24 clk_eth, the model restarts its buffers at the same moment (``Receiver::restart_buffer``), and the reader raises ``tx_ready`` on every class in the first clk_eth after the release. The flush follows 8,000 pclk_cam later, about five lines, and the reader stays stopped until then, so the frames that commit in those gaps are held at the flush.
+There are two kinds of clk_eth reset. In ``eth_reset`` the reader stops and the reset comes early in an active line, when no fragment is on the wire, every release has been counted and at least one committed frame waits, so that the restart finds one.
+
+In ``eth_reset_after_release`` the reader keeps running, and the reset lands a set number of clk_eth edges after the reader releases a frame of 1,000 bytes or more, whose space the FIFO returns over at least 250 clk_eth. The delays are drawn in turn from 0 to 8, 9 to 100, 101 to 250 and 251 to 400 edges. A delay of 0 asserts ``rst_eth`` before the next edge, when the count has not yet stepped. The release must come between words 40 and 1,050 of an active line above line 790, so that the restart is over before the blanking carries the next fragment. Every other reset of this kind first holds the reader for 300 us and lets it go at a line start, so that frames queue behind the long one and a second frame is often being read when the reset comes.
+
+In both kinds ``rst_eth`` is high for 24 clk_eth, and the reader raises ``tx_ready`` on every class in the first clk_eth after the release. In the pclk_cam cycle of the reset the frames that the reader released and the RTL has not yet counted are handed to the model (``Receiver::deliver_class``), and the model then restarts its buffers (``Receiver::restart_buffer``), which loses every other waiting frame and the partial frame. The flush follows 8,000 pclk_cam later, about five lines, and the reader stays stopped until then, so the frames that commit in those gaps are held at the flush.
 
 Cases
 ~~~~~
@@ -456,6 +469,9 @@ All cases offer the full upstream load of 1 Gb/s unless a lower one is given.
    * - eth_reset
      - four clk_eth resets with a read in the first cycle after each, 1522 and 64-byte frames in class 0
      - those reads, reset drops, held returns
+   * - eth_reset_after_release
+     - 30 ms at 70 Mb/s of 1500, 64, 64, 1200, 71, 64, 1000, 64 and 90-byte frames, classes 0, 0, 0, 1, 1, 1 in turn, 40 clk_eth resets 0 to 400 clk_eth after the release of a frame of 1,000 bytes or more
+     - all 40 resets, resets after a long frame of each class, resets inside a second frame, resets with two or more releases in the 400 clk_eth before them, frames released and not yet counted at a reset, such frames counted after ``wr_in_reset`` fell, reset drops
    * - long_frames
      - 1522, 1537, 64, 1536 and 1600-byte frames
      - length drops, 1536-byte frames delivered
@@ -471,10 +487,14 @@ All cases offer the full upstream load of 1 Gb/s unless a lower one is given.
 
 The C++ model has two classes, so the three-class build runs with class 2 idle. Its ports are checked for staying empty, with ``up_retired[2]`` and ``up_seen[2]`` at 255.
 
+``eth_reset_after_release`` offers 70 Mb/s, below the 80 Mb/s of the link, because at the full load the module's sender gave the link to class 0 and class 1 carried one frame in 30 ms.
+
 Planted faults
 ~~~~~~~~~~~~~~
 
 ``make -f mk/reasm_tb.mk reasm-mutants`` plants one fault at a time in a copy of ``rtl/reasm/reassembler.sv`` with the sed script ``tests/cases/reasm/mutants/<fault>.sed``, builds the two-class testbench on it and runs the named case. A fault counts as caught only when the case fails on a check. A script command that changes no line, a build failure or a time-out fails the target.
+
+The counts below are from the run at commit b57e761 on the RTL of dc68c8e. There every case already fails the delivery-time check, which each count includes, so that run cannot tell a caught fault from one that is not caught. No fault is planted in the release count or in the counting at the fall of ``wr_in_reset``, because that RTL has neither.
 
 .. list-table::
    :header-rows: 1
@@ -484,34 +504,34 @@ Planted faults
      - Checks failed
    * - no_fcs, the FCS is not checked
      - payload_crc
-     - 5
+     - 6
    * - held_by_number, a held entry retires its number instead of adding to the held return count
      - held_flush
-     - 5
+     - 6
    * - drop_ahead, ``up_retired`` follows every drop and commit although an entry of its class waits
      - line_cut
-     - 1
+     - 2
    * - seen_lost, ``up_seen`` is not kept at an epoch change
      - double_flush
-     - 1
+     - 2
    * - probe_kept, a probe leaves the partial frame that it names
      - lost_eof
-     - 1
+     - 2
    * - no_overrun, the window check is off
      - overrun
-     - 6
+     - 7
    * - restart_keeps, ``wr_in_reset`` leaves the retire queue as it was
      - eth_reset
      - 5
    * - grant_full, the grant ignores held credits
      - held_flush
-     - 2
+     - 4
    * - no_length, the 1,536-byte limit is not checked
      - long_frames
-     - 7
+     - 8
    * - stale_each, a frame of another epoch is counted at every fragment
      - random_1
-     - 1
+     - 2
 
 Two faults of the first list changed. missing_kept (missing numbers are counted but not retired) survived ``lost_eof``, ``bit_errors`` and ``pcam_reset``. The next frame of the class retires the missing numbers too, when it commits or is dropped, so the fault shows only while a multi-fragment frame that follows a wholly lost frame is still partial, and no case holds a settled comparison there. It is not equivalent, and it stays in the script folder and in the target's comment, but it is not run. probe_kept was drawn in its place. stale_each is run on ``random_1`` instead of ``held_lock``, because in ``held_lock`` the module has no data to send while the lock is lost, so no fragment of another epoch reaches the hub. The script of seen_lost still named the line of ``up_seen`` from before the per-epoch table and changed nothing, so the target failed on it. It now replaces the table's entry with the old ``up_seen`` at the epoch change, and double_flush catches it.
 
@@ -528,4 +548,7 @@ Not covered
 - A fragment that begins with a lock loss after an earlier loss can make the RTL count missing frames that the model does not, because the model never parses the cut header. No case has a bit error rate and lock losses together except random_1.
 - The missing_kept fault is not caught (above).
 - Each case runs one seed.
+- Two releases of the reader are at least 48 clk_eth apart, longer than the crossing's bound, so under the release count a restart finds at most one released frame that is not yet counted. The counting of several such frames at one fall of ``wr_in_reset`` is therefore not reached. On the RTL of dc68c8e, whose entries wait for the FIFO's space, 24 of the 40 resets of ``eth_reset_after_release`` found two or more.
+- A clk_eth reset is never made while a fragment is on the wire or while ``wr_in_reset`` could be high during one, because the model drops the partial frame at the reset and not at the edge at which ``wr_in_reset`` rises.
+- The delivery-time bound takes the leave decision from the crossing's output register with no register between them, as "Retire and credits" describes it. An RTL that adds one fails the check by one edge.
 - Icarus does not run the testbench, which is C++.
