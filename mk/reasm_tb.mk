@@ -75,7 +75,7 @@ reasm-test:
 # fault shows only while a multi-fragment frame that follows a wholly lost frame is partial.
 REASM_TB_MUTANTS := no_fcs:payload_crc held_by_number:held_flush drop_ahead:line_cut seen_lost:double_flush \
 	probe_kept:lost_eof no_overrun:overrun restart_keeps:eth_reset grant_full:held_flush \
-	no_length:long_frames stale_each:random_1
+	no_length:long_frames stale_each:random_1 restart_all_lost:eth_reset_after_release split_at_rise:eth_reset_after_release
 REASM_TB_MUTANT_EDITS := tests/cases/reasm/mutants
 REASM_TB_MUTANT_JOBS  ?= 5
 
