@@ -333,7 +333,7 @@ Verification
 
 The testbench (``tb/reasm/tb_reasm.cpp``) was written from this document, and its checks of delivery time and of clk_eth restarts follow the release count of "Retire and credits" and "FIFO restart". No tolerance was added to any check. The option ``--trace C`` prints the fragments of class C and the retire state of both sides, through the ``frag_seen`` port that ``tb_reasm.sv`` adds for it. ``tb_reasm.sv`` also brings out ``wr_in_reset`` of each class as ``restart_seen``.
 
-The RTL of commit dc68c8e predates the release count. Its entries wait until the FIFO's release pointer has caught up, which takes one clk_eth per word of the frame. On it every case fails the delivery-time check, and ``eth_reset_after_release`` also fails its restart checks and counters, because a frame released shortly before a restart is counted as dropped (reset). No other check fails on it, apart from the listed miss of ``bit_errors``.
+Every case passes on the RTL with the release count. The checks were first run on the RTL of commit dc68c8e, which predates it. Its entries wait until the FIFO's release pointer has caught up, which takes one clk_eth per word of the frame. On it every case fails the delivery-time check, and ``eth_reset_after_release`` also fails its restart checks and counters, because a frame released shortly before a restart is counted as dropped (reset). No other check fails on it, apart from the listed miss of ``bit_errors``.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +346,12 @@ The RTL of commit dc68c8e predates the release count. Its entries wait until the
      - 0 passed, 18 failed, 15.3 s with 8 jobs. Every case fails the delivery-time check (latest count at edge 136 or 137 for frames of 1,522 bytes or more, at edge 14 in ``clean_64``, against 7)
    * - ``eth_reset_after_release`` in that run
      - ``frames_delivered`` 178 and 175 against the model's 234 and 196, ``dropped_reset`` 183 against 106, 77 of the 80 frames released before a reset never counted as delivered, all 40 restarts wrong, none counted after ``wr_in_reset`` fell
-   * - ``make -f mk/reasm_tb.mk reasm-mutants`` at commit b57e761, RTL of dc68c8e
-     - 10 caught, 0 not caught, 32.6 s. Every case already fails the delivery-time check there (below)
+   * - ``make -f mk/reasm_tb.mk reasm-test`` at commit 525fc44, RTL of ce583f2 (release count)
+     - 18 passed, 0 failed (``bit_errors`` with its listed miss), 19.9 s. Every frame counted by edge 6 of "Delivery time"
+   * - ``eth_reset_after_release`` in that run
+     - ``frames_delivered`` 234 and 196 and ``dropped_reset`` 106, equal to the model, 14 frames released and not yet counted at a reset, 5 of them counted after ``wr_in_reset`` fell, 40 of 40 restarts right
+   * - ``make -f mk/reasm_tb.mk reasm-mutants`` at commit 102b7a3, RTL of ce583f2
+     - 12 caught, 0 not caught, 25.9 s
 
 Set-up
 ~~~~~~
@@ -517,7 +521,7 @@ Planted faults
 
 ``make -f mk/reasm_tb.mk reasm-mutants`` plants one fault at a time in a copy of ``rtl/reasm/reassembler.sv`` with the sed script ``tests/cases/reasm/mutants/<fault>.sed``, builds the two-class testbench on it and runs the named case. A fault counts as caught only when the case fails on a check. A script command that changes no line, a build failure or a time-out fails the target.
 
-The counts below are from the run at commit b57e761 on the RTL of dc68c8e. There every case already fails the delivery-time check, which each count includes, so that run cannot tell a caught fault from one that is not caught. No fault is planted in the release count or in the counting at the fall of ``wr_in_reset``, because that RTL has neither.
+The counts below are from the run at commit 102b7a3 on the RTL with the release count, where every case passes without a fault.
 
 .. list-table::
    :header-rows: 1
@@ -527,33 +531,39 @@ The counts below are from the run at commit b57e761 on the RTL of dc68c8e. There
      - Checks failed
    * - no_fcs, the FCS is not checked
      - payload_crc
-     - 6
+     - 5
    * - held_by_number, a held entry retires its number instead of adding to the held return count
      - held_flush
-     - 6
+     - 5
    * - drop_ahead, ``up_retired`` follows every drop and commit although an entry of its class waits
      - line_cut
-     - 2
+     - 1
    * - seen_lost, ``up_seen`` is not kept at an epoch change
      - double_flush
-     - 2
+     - 1
    * - probe_kept, a probe leaves the partial frame that it names
      - lost_eof
-     - 2
+     - 1
    * - no_overrun, the window check is off
      - overrun
-     - 7
+     - 6
    * - restart_keeps, ``wr_in_reset`` leaves the retire queue as it was
      - eth_reset
-     - 5
+     - 9
    * - grant_full, the grant ignores held credits
      - held_flush
-     - 4
+     - 3
    * - no_length, the 1,536-byte limit is not checked
      - long_frames
-     - 8
+     - 7
    * - stale_each, a frame of another epoch is counted at every fragment
      - random_1
+     - 1
+   * - restart_all_lost, a restart counts every waiting frame as dropped (reset)
+     - eth_reset_after_release
+     - 6
+   * - split_at_rise, a restart splits its waiting frames when ``wr_in_reset`` rises
+     - eth_reset_after_release
      - 2
 
 Two faults of the first list changed. missing_kept (missing numbers are counted but not retired) survived ``lost_eof``, ``bit_errors`` and ``pcam_reset``. The next frame of the class retires the missing numbers too, when it commits or is dropped, so the fault shows only while a multi-fragment frame that follows a wholly lost frame is still partial, and no case holds a settled comparison there. It is not equivalent, and it stays in the script folder and in the target's comment, but it is not run. probe_kept was drawn in its place. stale_each is run on ``random_1`` instead of ``held_lock``, because in ``held_lock`` the module has no data to send while the lock is lost, so no fragment of another epoch reaches the hub. The script of seen_lost still named the line of ``up_seen`` from before the per-epoch table and changed nothing, so the target failed on it. It now replaces the table's entry with the old ``up_seen`` at the epoch change, and double_flush catches it.
