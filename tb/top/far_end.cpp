@@ -319,9 +319,22 @@ struct RgmiiPort {
     bool counts_cleared = false;
     uint64_t cleared_start[5] = {}; // frames, bytes, pauses, honoured, aborted at the reset's start and end
     uint64_t cleared_end[5] = {};
+    int64_t last_byte_ps = -1;      // last byte of the burst on the transmit pins
 };
 
 RgmiiPort ports[kLinks];
+
+// The single upstream frame of a frame_eth_reset event, as the transmit pins showed it
+struct WatchedFrame {
+    bool armed = false;
+    int cls = 0;
+    uint64_t tag = 0;
+    int size = 0;
+    bool seen = false;
+    bool intact = false;
+    int64_t last_byte_ps = -1;
+};
+WatchedFrame watched_frames[kLinks];
 
 std::vector<uint8_t> pause_frame(int quanta) {
     std::vector<uint8_t> bytes = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01, 0x02, 0x00, 0x5E, 0x30, 0x00, 0x00,
@@ -473,7 +486,8 @@ struct Event {
 std::vector<Event> events;
 const char* kEventKinds[] = {"stall",        "hub_pause",  "header_error", "payload_error",    "ser_lock",
                              "des_lock",     "cam_stop",   "mode",         "reset",            "bulk_eof_error",
-                             "display_stop", "link_flush", "await_run",    "relock_eth_reset", "parity_reset"};
+                             "display_stop", "link_flush", "await_run",    "relock_eth_reset", "parity_reset",
+                             "frame_eth_reset"};
 
 int event_code(const std::string& kind) {
     for (int i = 0; i < int(sizeof kEventKinds / sizeof kEventKinds[0]); ++i)
@@ -1320,6 +1334,7 @@ extern "C" void tb_rgmii_tx(int index, int64_t now_ps, int en, int er, int data)
     RgmiiPort& port = ports[index];
     if (en) {
         port.tx_bytes.push_back(uint8_t(data));
+        port.last_byte_ps = now_ps;
         port.tx_active = true;
         port.tx_error |= bool(er);
         return;
@@ -1347,6 +1362,15 @@ extern "C" void tb_rgmii_tx(int index, int64_t now_ps, int en, int er, int data)
         return;
     }
     if (hub_control_frame(index, bytes, now_ps)) return;
+    WatchedFrame& watched = watched_frames[index];
+    int fdir, flink, fcls, fsize;
+    uint64_t ftag;
+    if (watched.armed && !watched.seen && parse_tag(bytes, fdir, flink, fcls, ftag, fsize) && fdir == kUp &&
+        flink == index && fcls == watched.cls && ftag == watched.tag) {
+        watched.seen = true;
+        watched.intact = bytes == make_frame(kUp, index, watched.cls, watched.tag, watched.size, Kind::good);
+        watched.last_byte_ps = port.last_byte_ps;
+    }
     port.tx_frames++;
     port.tx_bytes_sent += bytes.size();
     if (plusarg_int("debug_upacct", 0))
@@ -1388,7 +1412,8 @@ enum Action {
     rx_counters_cleared,
     reset_window,
     display_stop,
-    flip_request
+    flip_request,
+    quiet
 };
 
 extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
@@ -1548,6 +1573,15 @@ extern "C" void tb_far_end(int link, int action, int64_t now_ps, int64_t arg) {
     case flip_request:
         end.request_armed = true;
         break;
+    case quiet: {
+        // arg 1 silences both sources of the link, arg 0 lets them go on
+        Source& down = ports[link].source;
+        down.on = arg == 0;
+        down.next_start = std::max(down.next_start, now);
+        end.up_source.on = arg == 0;
+        end.up_source.next_start = std::max(end.up_source.next_start, now);
+        break;
+    }
     default:
         break;
     }
@@ -1573,6 +1607,35 @@ extern "C" int tb_lost_eof_pending(int link, int64_t now_ps) {
     if (!lost.armed) return 0;
     if (lost.hit_ps < 0) return 1;
     return now_ps < lost.hit_ps + int64_t(200e6) ? 2 : 0;
+}
+
+// DPI: ONE UPSTREAM FRAME
+// The module sends one good frame of the class, and the transmit pins are watched for it.
+extern "C" int tb_send_upstream(int link, int cls, int size, int64_t now_ps) {
+    FarEnd& end = ends[link];
+    Stream& stream = board.streams[kUp][link][cls];
+    uint64_t tag = stream.next_tag++;
+    stream.sizes[tag] = size;
+    WatchedFrame& watched = watched_frames[link];
+    watched = WatchedFrame();
+    watched.armed = true;
+    watched.cls = cls;
+    watched.tag = tag;
+    watched.size = size;
+    end.module->advance(ticks(now_ps));
+    end.module->send_frame(make_frame(kUp, link, cls, tag, size, Kind::good), cls, tag);
+    return int(tag);
+}
+
+// bytes of the burst now on the transmit pins, preamble and SFD included, 0 between bursts
+extern "C" int tb_tx_burst_bytes(int port) { return ports[port].tx_active ? int(ports[port].tx_bytes.size()) : 0; }
+
+// 1 when the watched frame left the pins intact, 0 when it left damaged, -1 when it has not
+// left whole. The time of its last byte is given in either of the first two cases.
+extern "C" int tb_watched_frame(int link, int64_t* last_byte_ps) {
+    const WatchedFrame& watched = watched_frames[link];
+    *last_byte_ps = watched.last_byte_ps;
+    return !watched.seen ? -1 : watched.intact ? 1 : 0;
 }
 
 // DPI: REGISTERS
@@ -1649,6 +1712,13 @@ extern "C" int tb_upstream_idle(int link) {
 extern "C" int tb_far_end_idle(int link) {
     const vireo::HubEnd* hub = references[link].hub.get();
     return ends[link].module->receiver().idle() && (!hub || hub->sender().idle());
+}
+
+// no frame on either RGMII side, and the far end idle with all its upstream credits
+extern "C" int tb_link_quiet(int link) {
+    const RgmiiPort& port = ports[link];
+    bool partner_idle = port.position >= port.wire.size() && port.pending_pause.empty();
+    return partner_idle && !port.tx_active && tb_far_end_idle(link) && tb_upstream_idle(link);
 }
 
 extern "C" void tb_drain(int link, int drained, int64_t waited_ps, int cells) {

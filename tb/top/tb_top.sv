@@ -316,6 +316,21 @@ module tb_top;
         spi_transfer({8'h0, 8'h02, 16'(address), 32'(data)}, 56, in);
     endtask
 
+    // SOFT_RESET WRITES
+    // The slave applies a write at SCK edge 56, so that edge of every write of SOFT_RESET
+    // with bit 9 set is timed.
+    int          sck_edges = 0;
+    logic [55:0] mosi_bits = '0;
+    real         eth_reset_write_at = -1.0;
+
+    always @(negedge spi_cs_n) sck_edges = 0;
+
+    always @(posedge spi_sck) begin
+        mosi_bits = {mosi_bits[54:0], spi_mosi};
+        sck_edges++;
+        if (sck_edges == 56 && mosi_bits[55:32] == 24'h02_0002 && mosi_bits[9]) eth_reset_write_at = $realtime;
+    end
+
     task automatic read_register(input int address);
         int status, data;
         tb_register_start(address);
@@ -748,6 +763,87 @@ module tb_top;
                                  reset_at * 1.0e-6, ($realtime - reset_at) * 1.0e-6)});
     endtask
 
+    // UPSTREAM FRAME, THEN CLK_ETH RESET
+    // Every source is silenced until the links are in RUN with nothing in flight. The module
+    // then sends one frame of class cls, and the host's write of SOFT_RESET bit 9 starts so
+    // that SCK edge 56 comes gap_ps after the frame's last byte has left the transmit pins.
+    // A frame released before the FIFO restart has left the buffer, so frames delivered of
+    // its class (0x44 + class) must step by one and frames lost to a FIFO restart (0x4C) not
+    // at all. Both counters are in pclk_cam_n, which the reset does not touch.
+    int  frame_reset_bytes = 1500;
+    real frame_reset_window_us = 0.25;          // either side of gap_ps
+
+    task automatic frame_reset_event(input int link, input longint gap_ps, input int cls);
+        int     base, status, value, intact;
+        int     statuses [4];
+        int     delivered_then, delivered_now, lost_then, lost_now;
+        bit     quiet, placed, reads_ok;
+        real    limit, quiet_at, last_byte;
+        longint last_byte_ps;
+        string  links_text, frame_text, condition;
+        base = 16'h0100 + 16'h0100 * link;
+
+        // silent sources, every link in RUN and empty
+        for (int index = 0; index < 3; index++) tb_far_end(index, QUIET, now_ps(), 1);
+        limit = $realtime + 500.0e6;
+        do begin
+            #(10.0e6);
+            quiet = 1'b1;
+            for (int index = 0; index < 3; index++) begin
+                spi_read(16'h0100 + 16'h0100 * index, status, value);
+                quiet &= status == 8'hA0 && value[1:0] == 2'd3;
+                spi_read(16'h0125 + 16'h0100 * index, status, value);
+                quiet &= status == 8'hA0 && value == 0 && tb_link_quiet(index) != 0;
+            end
+        end while (!quiet && $realtime < limit);
+        quiet_at = $realtime;
+
+        spi_read(base + 16'h44 + cls, statuses[0], delivered_then);
+        spi_read(base + 16'h4C, statuses[1], lost_then);
+        void'(tb_send_upstream(link, cls, frame_reset_bytes, now_ps()));
+
+        // a burst past 100 bytes is the frame, not a PAUSE
+        limit = $realtime + 500.0e6;
+        while (tb_tx_burst_bytes(link) < 100 && $realtime < limit) #(RGMII_PS);
+        last_byte = $realtime + real'(8 + frame_reset_bytes - tb_tx_burst_bytes(link)) * RGMII_PS;
+
+        // edge 56 comes 56 SCK periods after CS_N falls
+        eth_reset_write_at = -1.0;
+        `WAIT_UNTIL(last_byte + real'(gap_ps) - 56.0e6 / spi_mhz);
+        reset_event(DOMAIN_ETH, 0, 64'd2000000);
+
+        intact = tb_watched_frame(link, last_byte_ps);
+        placed = intact == 1 && eth_reset_write_at > real'(last_byte_ps) &&
+                 eth_reset_write_at - real'(last_byte_ps) >= real'(gap_ps) - frame_reset_window_us * 1.0e6 &&
+                 eth_reset_write_at - real'(last_byte_ps) <= real'(gap_ps) + frame_reset_window_us * 1.0e6;
+        if (quiet) links_text = $sformatf("links in RUN and quiet at %.3f us", quiet_at * 1.0e-6);
+        else links_text = $sformatf("links not in RUN and quiet at %.3f us", quiet_at * 1.0e-6);
+        if (intact < 0)
+            frame_text = $sformatf("did not leave the pins whole, SCK edge 56 of SOFT_RESET bit 9 at %.3f us",
+                                   eth_reset_write_at * 1.0e-6);
+        else begin
+            if (intact == 1) condition = "intact";
+            else condition = "damaged";
+            frame_text = $sformatf("left the pins %s, last byte at %.3f us, SCK edge 56 of SOFT_RESET bit 9 %.3f us after it",
+                                   condition, real'(last_byte_ps) * 1.0e-6, (eth_reset_write_at - real'(last_byte_ps)) * 1.0e-6);
+        end
+        check($sformatf("frame_eth_reset frame link %0d class %0d", link, cls), quiet && placed,
+              $sformatf("%s, %0d-byte frame %s (window %.2f to %.2f us)", links_text, frame_reset_bytes, frame_text,
+                        real'(gap_ps) * 1.0e-6 - frame_reset_window_us, real'(gap_ps) * 1.0e-6 + frame_reset_window_us));
+
+        // counters after the links have run again
+        spi_read(base + 16'h44 + cls, statuses[2], delivered_now);
+        spi_read(base + 16'h4C, statuses[3], lost_now);
+        reads_ok = 1'b1;
+        foreach (statuses[index]) reads_ok &= statuses[index] == 8'hA0;
+        check($sformatf("frame_eth_reset counters link %0d class %0d", link, cls),
+              reads_ok && delivered_now - delivered_then == 1 && lost_now == lost_then,
+              $sformatf("frames delivered class %0d (0x%04x) %0d before the frame and %0d after the reset (1 more expected), frames lost to a FIFO restart (0x%04x) %0d and %0d (no change expected), status 0x%02x 0x%02x 0x%02x 0x%02x",
+                        cls, base + 16'h44 + cls, delivered_then, delivered_now, base + 16'h4C, lost_then, lost_now,
+                        statuses[0], statuses[1], statuses[2], statuses[3]));
+        for (int index = 0; index < 3; index++) tb_far_end(index, QUIET, now_ps(), 0);
+    endtask
+
     // HEADER CORRUPTION
     // +corrupt_header_us corrupts the header of the first header fetch after that time into the
     // traffic, as the word comes back from the SRAM. The default mask flips two length bits of
@@ -1014,6 +1110,7 @@ module tb_top;
             EV_AWAIT_RUN:      await_run_event(link, length_ps);
             EV_RELOCK_RESET:   relock_reset_event(link, length_ps, arg);
             EV_PARITY_RESET:   parity_reset_event(int'(arg), length_ps);
+            EV_FRAME_RESET:    frame_reset_event(link, length_ps, int'(arg));
             default:           check("events", 1'b0, $sformatf("unknown event kind %0d", kind));
         endcase
     endtask
@@ -1046,6 +1143,7 @@ module tb_top;
         void'($value$plusargs("stuck_header_us=%f", stuck_header_us));
         void'($value$plusargs("stuck_header_mask=%h", stuck_header_mask));
         void'($value$plusargs("parity_mask=%h", parity_mask));
+        void'($value$plusargs("frame_reset_bytes=%d", frame_reset_bytes));
         loopback_mode = $test$plusargs("loopback");
         long_raster = $test$plusargs("raster=long");
         overlap_events = $test$plusargs("overlap_events");

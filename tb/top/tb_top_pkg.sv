@@ -37,6 +37,7 @@ package tb_top_pkg;
     localparam int RESET_WINDOW = 18;       // arg: domain * 2 + 1 at the start, domain * 2 at the end
     localparam int DISPLAY_STOP = 19;
     localparam int FLIP_REQUEST = 20;
+    localparam int QUIET = 21;              // arg 1 silences both sources of the link, 0 restarts them
 
     // EVENT KINDS, as listed in far_end.cpp
     localparam int EV_STALL = 0;
@@ -54,6 +55,7 @@ package tb_top_pkg;
     localparam int EV_AWAIT_RUN = 12;
     localparam int EV_RELOCK_RESET = 13;
     localparam int EV_PARITY_RESET = 14;
+    localparam int EV_FRAME_RESET = 15;
 
     // RESET DOMAINS, by their SOFT_RESET bit
     localparam int DOMAIN_PIX = 0;
@@ -89,6 +91,10 @@ package tb_top_pkg;
     import "DPI-C" function int tb_request_flipped(input int link);
     import "DPI-C" function int tb_frames_since(input int link, input int dir, input longint from_ps);
     import "DPI-C" function int tb_lost_eof_pending(input int link, input longint now_ps);
+    import "DPI-C" function int tb_send_upstream(input int link, input int cls, input int size, input longint now_ps);
+    import "DPI-C" function int tb_tx_burst_bytes(input int port);
+    import "DPI-C" function int tb_watched_frame(input int link, output longint last_byte_ps);
+    import "DPI-C" function int tb_link_quiet(input int link);
     import "DPI-C" function int tb_camera_restarts(input int link);
     import "DPI-C" function int tb_camera_running(input int link);
     import "DPI-C" function void tb_flush_baseline(input longint now_ps);
