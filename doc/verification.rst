@@ -223,6 +223,10 @@ Every check prints one PASS or FAIL line with its figures. A scenario passes onl
      - With ``link_flush``, LINK_STATE shows RUN within 64 us of the bad request (or of the flush without one), and a frame is delivered in each direction in the 200 us after that
    * - relock camera link N, relock_eth_reset restarts
      - With ``relock_eth_reset``, 40 us after the deserializer lock returns the camera path restart counter (0x54) reads 1, the camera runs and the far end has resynced. After the clk_eth reset and the supervisor's first window, the restart counters of all links, which the reset cleared, read 0. The camera check refuses restarts from the reset on, so it compares every word through both.
+   * - frame_eth_reset frame link N class C, frame_eth_reset counters link N class C
+     - With ``frame_eth_reset``, the links were in RUN and quiet, the frame reached the partner intact and edge 56 came within 0.25 us of the set time after its last byte. Frames delivered of class C then stepped by exactly 1 and frames lost to a FIFO restart not at all (:doc:`reassembler`, "FIFO restart").
+   * - release_count link N
+     - In every pclk_cam_n cycle outside a restart, each class's frames that the reassembler's release count shows as released and not yet accounted are no more than its retire entries waiting (:doc:`reassembler`, "Retire and credits"). The check reads the reassembler's hierarchy, so it runs in every RTL scenario and not on the netlist.
    * - parity_error, parity_irq reset DOMAIN
      - With ``parity_reset``, one data word read with a bad parity bit gives QM_PARITY_ERRORS 1 and IRQ_STATUS bit 6. After the host clears bit 6 and resets the domain alone, bit 6 reads 0. The flushed bits are not compared, because the reset flushes every link.
    * - throughput_down link N, throughput_up link N
@@ -292,6 +296,7 @@ Each event of ``+events`` is written ``kind:link:start_us:length_us[:arg]``. The
 - ``link_flush``: the host writes LINK_CONTROL bit 0. With arg 1 the first resync request after it gets a bad body.
 - ``relock_eth_reset``: the deserializer lock is lost for ``length_us`` with the PCLK running on, and arg microseconds after its return clk_eth is reset alone at the next rise of the camera's VS.
 - ``parity_reset``: a parity error on one data word, then the domain of arg (1 clk_q, 9 clk_eth) reset alone for ``length_us``.
+- ``frame_eth_reset``: every source is silenced, and once every link is in RUN and quiet the host reads frames delivered of class arg (0x44 + arg) and frames lost to a FIFO restart (0x4C) of the link. Module n then sends one class-arg frame of ``+frame_reset_bytes`` (1,500 by default) upstream. The SOFT_RESET bit 9 write is started from the frame's burst on the transmit pins so that its SCK edge 56 lands ``length_us`` after the frame's last byte, timed by a monitor on MOSI. The usual clk_eth reset checks follow, and the two counters are read again.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +373,11 @@ Each event of ``+events`` is written ``kind:link:start_us:length_us[:arg]``. The
    * - reset_q_after_parity_error, reset_eth_after_parity_error
      - a parity error on one SRAM data word at 950 us, IRQ_STATUS bit 6 cleared, then clk_q or clk_eth reset alone
      - parity_error and parity_irq reset clk_q or clk_eth, with the reset's own checks
+   * - reset_eth_after_delivery, reset_eth_after_delivery_late
+     - ``frame_eth_reset`` on link 0 class 0 and then link 1 class 1, with edge 56 of the clk_eth reset 0.5 us after the frame's last byte (4.75 us in the late control)
+     - frame_eth_reset frame and counters. On the RTL of dc68c8e, before the release count, both counters checks and frames_up link 0 and 1 accounted fail in reset_eth_after_delivery (delivered 5 to 5, lost 0 to 1), and the late control passes.
+
+release_count was run once by hand on a bad input, outside ``make top-smoke``: with a copy of the reassembler whose accounted count does not take the release count when ``wr_in_reset`` falls, built in the build folder, reset_pclk_cam fails it on link 2 (class 0 above its entries in 52,941 cycles), while every other check of that scenario passes. reset_eth_after_delivery passes on that copy, because its frame has left the queue before the reset.
 
 The full-length runs in ``tests/cases/top/long`` use the 720p60 and 800p30 rasters.
 
@@ -690,4 +700,5 @@ Not checked yet
 - header_resume reads the far end's parse state from the model (``Receiver::mid_fragment``), and passes only with a far end that follows the 40-idle-word rule.
 - The drain settles the three links together, so a link that never drains fails credits link N on the other two as well.
 - The clk_eth reset of reset_eth_after_camera_restart falls at one place in the camera frame and at one phase of the relock.
+- reset_eth_after_delivery tests one gap per class, with one frame size and one place in the camera frame. The cycles around the release itself (:doc:`mac_tx`, the edges L and L+1) are exercised only by the unit testbenches. The last byte is predicted at 8 ns per byte on the pins, so a different TXC rate shows only as a failure of the frame check. The reset checks of the two events in one scenario print under the same names.
 - The camera delay is learnt per port and only its constancy is checked. The specification's budget of 16 clk_cam is not compared, because :doc:`camera_path` gives 12 or 13 depending on the phase of pclk_cam_n.

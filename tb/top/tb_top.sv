@@ -1227,6 +1227,9 @@ module tb_top;
                             sram.violations, sram_conflicts));
             if (corrupt_header_us >= 0.0) check_header_corruption();
             if (stuck_header_us >= 0.0) check_stuck_header();
+`ifndef NETLIST
+            check_release_counts();
+`endif
         end
 
         // CAMERA DELAY
@@ -1240,6 +1243,38 @@ module tb_top;
         if (failed != 0 && !$test$plusargs("keep_going")) $fatal(1, "%0d checks failed", failed);
         $finish;
     end
+
+    // RELEASE COUNT MONITOR
+    // Outside a restart the frames that the reassembler's release count shows as released
+    // and not yet accounted must all be waiting in the retire queue. A release that crossed
+    // after the end of a restart would break this, and the entry would leave too early.
+`ifndef NETLIST
+    int release_waiting_cycles [3][2];
+    int release_over_entries [3][2];
+
+    for (genvar link = 0; link < 3; link++) begin : g_release_monitor
+        for (genvar cls = 0; cls < 2; cls++) begin : g_class
+            always @(posedge dut.g_link[link].reassemble.pclk_cam)
+                if (!dut.g_link[link].reassemble.g_class[cls].restart
+                    && !dut.g_link[link].reassemble.g_class[cls].restart_end) begin
+                    if (dut.g_link[link].reassemble.g_class[cls].released_waiting != 0)
+                        release_waiting_cycles[link][cls]++;
+                    if (dut.g_link[link].reassemble.g_class[cls].released_waiting
+                        > 8'(dut.g_link[link].reassemble.g_class[cls].entries))
+                        release_over_entries[link][cls]++;
+                end
+        end
+    end
+
+    task automatic check_release_counts();
+        for (int link = 0; link < 3; link++)
+            check($sformatf("release_count link %0d", link),
+                  release_over_entries[link][0] == 0 && release_over_entries[link][1] == 0,
+                  $sformatf("cycles with released frames not yet accounted: %0d and %0d, with more of them than entries waiting: %0d and %0d (classes 0 and 1)",
+                            release_waiting_cycles[link][0], release_waiting_cycles[link][1],
+                            release_over_entries[link][0], release_over_entries[link][1]));
+    endtask
+`endif
 
     // DEBUG MONITOR, +debug_upacct
 `ifndef NETLIST
