@@ -177,3 +177,8 @@ Each finding below is a concrete case in which the plan failed, found by reading
      - minor
      - :doc:`crossings_lib` corrected. Every destination reset of a ``cdc_pulse`` in the hub includes a PLL lock, which returns after its clock, and restarts the state the pulse acts on, so nothing changes at the pins.
      - Library bench ``tb/lib/tb_cdc_pulse.sv`` with each side reset alone and both together after odd and even counts; top-level ``reset_eth_after_camera_restart`` and ``reset_q_after_parity_error``. The stopped-clock case is not in a committed bench.
+   * - R34
+     - Found by a test at the hub's pins. A class-c frame sent whole on rgmiiN_txd 0.1 to 1 us before a clk_eth reset was counted as lost to the FIFO restart and never as delivered. The retire entry waited for the FIFO's release pointer, which is published one word per clk_eth, so a read-side restart in the first few microseconds after a release cleared a release the write side had not yet seen.
+     - serious
+     - :doc:`reassembler`: a release count per class in clk_eth without reset, crossing in Gray code, decides when an entry leaves, and a restart splits its waiting frames into delivered and dropped (reset) when ``wr_in_reset`` falls. The MAC receiver and the queue manager take only space decisions from ``wr_free`` (:doc:`crossings_lib`).
+     - Top-level ``reset_eth_after_delivery`` (fails before the change, delivered 5 to 5 and lost 0 to 1) with its control ``reset_eth_after_delivery_late``, and ``release_count link N`` in every RTL scenario; reassembler bench ``eth_reset_after_release`` with two planted faults. ``reset_eth_after_parity_error`` no longer over-counts upstream frames.
