@@ -12,7 +12,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which lists two findings under known issues; the reassembler bench has its own list in `tests/cases/reasm/known_misses.txt`), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
+It checks the tools, lints the whole design, runs every unit testbench, checks the pin plan and its bad-input cases, tests the post-route crossing and hold checks on small designs, runs the C++ tunnel model's tests and the top-level smoke scenarios (their failing checks must all be listed in `tests/cases/top/known_misses.txt`, which lists one finding under known issues; the reassembler bench has its own list in `tests/cases/reasm/known_misses.txt`), synthesizes the whole design, packs it with the generated LPF, checks that every clocked pin register is packed into its I/O cell, and runs the planted-fault table. Tools: Yosys (with read_slang), nextpnr-ecp5, ecppack, Verilator 5, Icarus 13, g++, Python 3. `.ci/run` installs what Debian provides and uses the FPGA tools of the machine image.
 
 Outside CI:
 
@@ -44,7 +44,7 @@ Outside CI:
 
 ## Status
 
-Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit dc68c8e (the merger's credit-body compares kept as wires). Figures from earlier commits say so.
+Each figure below names the run record in `runs/` or the make target and commit that produced it. The RTL was last changed at commit ce583f2 (the reassembler's release count). Figures from earlier commits say so.
 
 ### Met
 
@@ -52,24 +52,25 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design), R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) and R32 to R33 (the pieces of a long downstream gap and the one-sided resets of `cdc_pulse`, read the same way) in `doc/design_review.rst`, each with its fix or decision and its test.
 - The protocol models as built pass whole (`make model` at commit 12cc2ef, 15 minutes 52 seconds, with four full-length simulations on the machine; rumur from Debian's package). The tunnel model, with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, explores 2,090,028 states downstream with two classes (121 s) and 2,151,586 upstream (129 s), and the accounting runs 2,185,590 and 4,132,346 states (18 s and 37 s); all eight planted bugs are reported. The descriptor-pipeline model with the frame cell table and the bounded header retry explores 618,354 states (211 s) and, with header faults, 1,408,391 states (40 s); its three planted bugs are reported. Each run is inside its five-minute limit. `doc/tunnel_model.rst` says what each leaves out.
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`, rerun with the pieces of a long gap at commit f99f08b). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (20 tests and 30 planted model faults, `make cmodel-test`).
-- The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 131 ODDRX1F outputs, TXD and TX_CTL among them (`make io-cells`, in CI, 248 of 269 pins with I/O-cell registers at commit dc68c8e).
+- The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 131 ODDRX1F outputs, TXD and TX_CTL among them (`make io-cells`, in CI, 248 of 269 pins with I/O-cell registers at commit 9fe5aeb, the RTL of ce583f2).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
 - The downstream tunnel runs on a display without line starts (idle, or stopped with the SoC clock running): the merger cuts the endless gap into pieces of 4,096 words with at least 41 idle words before each boundary, the request of a new epoch goes in the first free slot once its grant has arrived, and a far end that dropped a bad header parses again after 40 idle words (`doc/tunnel.rst`, "Words and gaps"). The C++ model follows the same rules. The fragmenter bench (five new cases, eight planted faults), the model tests (two new tests, eight planted faults) and the top-level scenarios `idle_display_powerup`, `idle_display_lost_request` and `idle_display_header_error` check it; the first two fail on the RTL before the change (link 2 stuck in RESYNC epoch 2 at power-up, no second request after a lost one for 1 ms).
 - A reset of either side of a `cdc_pulse` alone no longer gives a false pulse, so a clk_eth reset after a camera restart restarts no camera and a clk_q or clk_eth reset after an SRAM parity error sets no parity interrupt. Every toggle crossing of the hub was checked for the same case (`doc/crossings_lib.rst`). The library bench resets each side alone and both together after odd and even counts (five planted faults), and the top-level scenarios `reset_eth_after_camera_restart`, `reset_q_after_parity_error` and `reset_eth_after_parity_error` fail on the RTL before the change.
+- A frame that the MAC transmitter released before a FIFO restart counts as delivered and not as lost to the restart (`doc/reassembler.rst`, "Retire and credits" and "FIFO restart"). Each class keeps a release count in clk_eth without reset, which crosses to pclk_cam_n in Gray code and decides when a retire entry leaves; a restart splits its waiting frames when `wr_in_reset` falls, after the count is final. The top-level scenario `reset_eth_after_delivery` (clk_eth reset 0.5 us after a 1,500-byte frame left the pins, classes 0 and 1) fails on the RTL before the change (frames delivered 5 to 5, lost to a FIFO restart 0 to 1) and passes now, as does its control 4.75 us after the frame; the listed miss of `reset_eth_after_parity_error` (frames counted twice after a clk_eth reset) came from the same defect and is gone. The reassembler bench adds `eth_reset_after_release` (40 resets 0 to 400 clk_eth after a release) and a delivery-time bound for every frame, 18 cases pass and 12 planted faults are caught (commits 525fc44 and 102b7a3). A `release_count` monitor in every RTL scenario checks that released frames not yet accounted never exceed the waiting entries. The other users of the frame FIFO take only space decisions from its release pointer.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
-- Top-level smoke scenarios (`make top-smoke`, commit dc68c8e, 25 scenarios and 24 selftests): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender) except in the listed misses, video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Three failing checks in two scenarios are listed misses (known issues).
-- Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-04.md`, binary of commit dc68c8e, the last RTL): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 359.2 to 359.9 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
-- The smoke test on the synthesized netlist (`make top-netlist`, commit dc68c8e, 14 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times are removed.
-- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit dc68c8e): 94.9% (3,562 of 3,755 lines), above the 90% bar.
-- The four-state run in Icarus (`make top-fourstate`, commit dc68c8e) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
-- Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, and every seed of runs 17 and 18 in `runs/pnr-06.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
-- Hold: no violation on any seed of runs 17 and 18 (`runs/pnr-06.md`, 82,406 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
-- Crossings: the post-route check passes on every seed of runs 17 and 18 (1,486 paths). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.63 ns against 7.0 ns (run 18).
+- Top-level smoke scenarios (`make top-smoke`, commit 72ac712, 27 scenarios and 24 selftests, 10 min 42 s beside the coverage and netlist runs): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender) except in the listed misses, video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Two failing checks in one scenario are listed misses (known issues).
+- Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-04.md`, binary of commit dc68c8e, before the release count, and not rerun since): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 359.2 to 359.9 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
+- The smoke test on the synthesized netlist (`make top-netlist`, commit 72ac712, 12 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times and the three `release_count` lines, which need the RTL's hierarchy, are removed.
+- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 72ac712): 94.9% (3,565 of 3,758 lines), above the 90% bar.
+- The four-state run in Icarus (`make top-fourstate`, commit ca4e1cf, RTL of ce583f2) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
+- Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, every seed of runs 17 and 18 in `runs/pnr-06.md` and of run 19 in `runs/pnr-07.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
+- Hold: no violation on any seed of run 19 (`runs/pnr-07.md`, 82,256 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
+- Crossings: the post-route check passes on every seed of run 19 (1,534 paths, 48 of them the release-count Gray bits at up to 1.01 ns against 8.0 ns). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.93 ns against 7.0 ns (run 19).
 - CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit e22b834 in 16 minutes 36 seconds on a quiet machine, and at 6f61603 in 20 minutes 13 seconds while four full-length simulations shared it; both are after the last RTL change.
 
 ### Open
 
-- Full-device timing (`runs/pnr-06.md`, run 18 at commit dc68c8e): 43,648 LUT4 (CCU2C counted as two), 32,756 flip-flops and 69 EBR. No seed meets every clock. clk_pix and rgmii1_rxc meet their targets on every seed (clk_pix 78.5 to 81.9 MHz), clk_eth and rgmii2_rxc on seed 4 only (127.5 and 127.9 MHz; clk_eth 113.0 to 118.5 and rgmii2_rxc 102.0 to 121.5 on the others), clk_q on seed 2 only (85.6; 76.8 to 80.1 on the others), and rgmii0_rxc on seed 1 only (134.2; 114.1 to 120.5). The remaining paths are inside each link's MAC receiver, between the queue manager's RX input stages of different links, and in the MAC transmitter's pause count, each mostly routing; the next fixes are named in `runs/pnr-05.md`. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed, every global net is routed, and hold shows no violation.
+- Full-device timing (`runs/pnr-07.md`, run 19 at commit 9fe5aeb, the RTL of ce583f2): 43,714 LUT4 (CCU2C counted as two), 32,804 flip-flops and 69 EBR. No seed meets every clock; seed 4 misses only rgmii2_rxc (123.0 MHz). clk_pix (79.0 to 81.1 MHz), rgmii0_rxc and the camera clocks meet their targets on every seed, clk_eth on seed 4 only (125.2; 119.0 to 122.2 on the others), clk_q on seeds 3 and 4 (83.4 and 86.8; 78.4 and 80.7 on the others), rgmii1_rxc on seeds 2 to 4 (118.0 on seed 1) and rgmii2_rxc on seeds 1 and 2 (122.0 and 123.0 on the others). The remaining paths are inside each link's MAC receiver, between the queue manager's RX input stages of different links, and in the MAC transmitter's pause count, each mostly routing; the next fixes are named in `runs/pnr-05.md`. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed, every global net is routed, and hold shows no violation.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
 - The release run (`make release` from one commit) has not been made, because timing is not closed.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
@@ -83,13 +84,13 @@ Each unit synthesized and placed out of context, per instance (TRELLIS_COMB afte
 | RGMII MAC receiver and transmitter | 1,776 | 2,000 | 4 | 4 | `doc/mac_tx.rst` |
 | Queue manager and SRAM controller | 4,880 (before the registered boundaries) | 5,000 | 9 | 14 | `doc/queue_manager.rst` |
 | Fragmenter and video merger | 3,556 (LUT4), 5,498 TRELLIS_COMB (commit dc68c8e) | 3,600 | 6 | 6 | `doc/fragmenter.rst` |
-| Separator and reassembler, two classes | 4,846 | 4,800 | 9 | 12 | `doc/reassembler.rst` |
-| Separator and reassembler, three classes | 6,349 | 5,280 | 13 | 13 | later change |
+| Separator and reassembler, two classes | 4,905 (reassembler at ce583f2, separator from its earlier run) | 4,800 | 9 | 12 | `doc/reassembler.rst` |
+| Separator and reassembler, three classes | 6,441 (reassembler at ce583f2, separator from its earlier run) | 5,280 | 13 | 13 | later change |
 | Camera transmitter (the capture stage is not counted) | 340 | 1,600 | 0 | 4 | `doc/camera_path.rst` |
 | Link supervisor | 560 | 600 | 0 | 1 | `doc/supervisor.rst` |
 | Register bus and blocks | 3,988 | 2,400 | 0 | 2 | `doc/register_bus.rst` |
 
-Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 95.1 to 102.3 MHz on clk_pix at commit dc68c8e (target 99, three of four seeds meet it), reassembler 176.3 and 180.4 MHz on clk_eth and 65.4 and 66.5 MHz on pclk_cam (targets 167 and 56). The whole design synthesizes to 30,857 LUT4 and 6,257 CCU2C (43,371 LUT4 with CCU2C counted as two), 32,625 flip-flops and 69 DP16KD (run 15). The display receivers and the aligner are given in `doc/display_rx.rst`.
+Out of context, on at least two seeds each: MAC transmitter 168.4 to 209.5 MHz on clk_eth and 267.0 to 285.2 MHz on rxc (target 167), MAC receiver 169.7 to 202.6 MHz (target 167), register bus 170.5 and 177.3 MHz (target 167), queue manager 101.4 to 116.6 MHz on clk_q over six seeds (target 111, three seeds meet it), fragmenter 95.1 to 102.3 MHz on clk_pix at commit dc68c8e (target 99, three of four seeds meet it), reassembler 178.3 to 187.6 MHz on clk_eth and 61.0 to 64.8 MHz on pclk_cam over four seeds at commit ce583f2 (targets 167 and 56). The whole design synthesizes to 30,857 LUT4 and 6,257 CCU2C (43,371 LUT4 with CCU2C counted as two), 32,625 flip-flops and 69 DP16KD (run 15). The display receivers and the aligner are given in `doc/display_rx.rst`.
 
 ### Known issues
 
@@ -98,12 +99,12 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - Release timing rule not met, as above. The floorplan made timing worse and is not used in the release flow.
 - Boundaries that still have logic on one side: the fragmenter's start decision is one late select in front of its output register, and no cycle came out of its video delay line (`doc/fragmenter.rst`); the separator's message FIFO read port (data from LUT RAM, valid from a pointer compare); the queue manager's decoded `pf_valid` and `pf_commit`; the top level's link-state compare. The boundary rule was checked by reading, not by a tool.
 - Out of context the queue manager is below its 111 MHz target on three of six seeds, and the fragmenter below 99 MHz on one of four (95.1 MHz at dc68c8e). Both limits are inside the unit (the write grant, the start decision). The display receiver's and the supervisor's last changes were checked by their benches and the full-device runs but not placed out of context alone, and their planted-fault runs were not repeated.
-- The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,846 LUTs against their 4,800 with two classes. The fragmenter takes 5,498 TRELLIS_COMB when carries count as two.
+- The register bus and its blocks take 3,988 LUTs against the 2,400 of the budget, and their flip-flops doubled with the registered boundaries. About 4,680 readable bits set the size. Separator and reassembler take 4,905 LUTs against their 4,800 with two classes (ce583f2), and with three classes clk_eth is 164.9 MHz on one of four seeds against 167. The fragmenter takes 5,498 TRELLIS_COMB when carries count as two.
 - The first read of a camera-domain register after that domain's reset can answer BUSY, now up to 16 ns past the read window; the host reads again (`doc/register_bus.rst`). The camera ports keep two clk_eth cycles of margin in normal operation.
 - Every SRAM, RGMII, serializer, deserializer and board figure in `doc/io_timing.rst` is assumed, the hold check's 0.3 ns skew and its I/O-cell figures are assumed, and the data-sheet tables were not typed in. The hold check treats registers on opposite edges as one edge, and does not check the transfer between an edge clock and its divided clock inside the 7:1 gearboxes.
 - The global routing script relies on nextpnr treating DCCA cells alike apart from their connections and site, and on the order in which 0.11.1 takes them; it checks its own result after routing. Its line-to-LSR findings come from one tile.
 - After two flushes in a row with a lost acknowledge, or a sender reset, frames lost at the first flush are counted by neither end, and a receiver reset counts again the frames of that epoch delivered before the reset (`doc/tunnel.rst`). The top-level allowance for this is limited to the first resync after the reset.
-- A restart of a class FIFO that the MAC transmitter sees within two cycles after it loaded a frame's last byte counts that frame as lost to the restart although it was sent, and a clk_eth reset in the half cycle after a release cuts a released frame at the pins (`doc/mac_tx.rst`). The transmitter's `paused` flag reads high for one cycle after every clk_eth reset.
+- A pclk_cam_n reset whose FIFO restart the MAC transmitter sees within two cycles after it loaded a frame's last byte lets that frame go out whole while the module counts it as lost at the flush, and a clk_eth reset in the cycle after that load counts the frame as lost to the restart and can cut its last byte at the pins (`doc/mac_tx.rst`). The transmitter's `paused` flag reads high for one cycle after every clk_eth reset.
 - A prefetch FIFO commit offered in the first cycle of a restart is taken and its frame lost (R30); such a restart only comes with a clk_pix reset, which flushes every link.
 - A corrupted SRAM header that keeps its identity bits and its cell count passes the check with a wrong length (the far end's FCS check then drops the frame). `QM_FREE_CELLS` counts the cells the links hold, not the free list. Under load the specification gives no bound for the wait before a dropped frame's walk.
 - The Murphi accounting runs have one class, no restarts and no liveness check; the descriptor-pipeline model uses a retry bound of two and faults on queue 0 only. Each model takes four to seven minutes under a load of 30 or more, so the five-minute limit holds only on a quiet machine.
@@ -112,7 +113,8 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - The next-pointer table takes 7 EBRs where the plan has 6, because the 6-block split missed timing. The supervisor uses 560 of its 600 LUTs.
 - The C++ model gives 315.5 to 326.0 Mb/s for 1045-byte frames with a 48-credit window, not the 274 to 278 Mb/s of the review's case. The 1522/200 mix still misses the bar at 276.9 Mb/s, which is why the window is 72.
 - Primitive behaviours that are assumptions of our simulation models (PHASESEL coding, the 7:1 bit order, the DELAYF and DELAYG taps, the BB buffer, and the DP16KD, MULT18X18D and TRELLIS_IO models of the netlist run) are listed in `doc/sim_models.rst`.
-- Two findings of the reset scenarios are listed misses and not mended: a runt or an oversize frame that arrives while its RX FIFO restarts after a clk_q reset is abandoned by the MAC receiver without a count, and after a clk_eth reset with upstream traffic unpaused the far end counts again as lost at the flush frames that the reassembled-frame FIFO restart already counted (8 counted where 6 are missing at commit dc68c8e). The specification does not say which counter the first belongs to.
+- A finding of the reset scenarios is a listed miss and not mended: a runt or an oversize frame that arrives while its RX FIFO restarts after a clk_q reset is abandoned by the MAC receiver without a count. The specification does not say which counter it belongs to.
+- The release count: a restart's split waits for `wr_in_reset` to fall, which rests on the restart handshake outlasting the count's crossing (at least eleven pclk_cam_n edges against four, derived in `doc/reassembler.rst`); simulation shows it through the `release_count` monitor but has no metastability. The count assumes the MAC transmitter releases each frame exactly once and in FIFO order. The reassembler bench's reader releases at least 48 clk_eth apart, so no restart finds two released frames not yet accounted, and the top-level case tests one gap per class with one frame size. The full-length runs and the C++ model were not rerun on this RTL; the model has no reset of the read side alone.
 - The reassembler bench's `bit_errors` case no longer loses every fragment of a frame to its bit errors since the request of a new epoch moved earlier, so its `dropped_missing` coverage goal is a listed miss; `pcam_reset` still reaches that count.
 - Displays without line starts: the quiet run before a piece boundary trusts the display receiver's lookahead to agree with the DE and HS edges, and a mismatch (for example around a realignment) is not tested. A stopped display that holds DE high leaves no blank word, so its tunnel carries nothing and nothing flushes the link until DE falls (`doc/tunnel.rst`); no bench holds DE or HS high on a stopped display. The merger takes a line start from the HS rising edge, which matches the display receiver's lookahead only with the top level's HS_ACTIVE of 1; a build with active-low HS would disagree (found by reading, not run). On such a display a lost credit message comes again only after eight pieces (442 us), because a boundary counts as one of the refresh's eight line starts. The C++ model keeps its piece count through a clk_pix reset where the RTL restarts it. `idle_display_header_error` cannot show a hub that leaves no quiet run, because at any load the far end takes the hub leaves 40 idle words in a row by chance (at most 1,049 words apart). The planted model fault that keeps the held count through LEARN is now caught only by the seed of `hub_restart_alone_held_frames`.
 - A camera that never raises line valid is not supported: the upstream tunnel has no pieces, so a lost flush request or unchanged credit message is not sent again and one bad header stops the upstream until line valid rises (`doc/interface.rst`). A module's own flush request can wait for the next camera line when it sent an acknowledge earlier in the same gap.
