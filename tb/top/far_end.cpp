@@ -1111,6 +1111,19 @@ extern "C" int tb_ser_mid_fragment(int link) { return ends[link].module->receive
 // DPI: DESERIALIZER PORT
 // Called at each rising PCLK edge: the word on the pins is captured at this edge, and the
 // word returned is driven from the next falling edge.
+namespace {
+
+// The module sends one good upstream frame under the next tag of its class
+uint64_t send_upstream(FarEnd& end, int link, int cls, int size) {
+    Stream& stream = board.streams[kUp][link][cls];
+    uint64_t tag = stream.next_tag++;
+    stream.sizes[tag] = size;
+    end.module->send_frame(make_frame(kUp, link, cls, tag, size, Kind::good), cls, tag);
+    return tag;
+}
+
+}  // namespace
+
 extern "C" int tb_camera_edge(int link, int64_t cam_edge, int64_t now_ps) {
     FarEnd& end = ends[link];
     if (end.driven_valid && end.des_locked) {
@@ -1128,13 +1141,7 @@ extern "C" int tb_camera_edge(int link, int64_t cam_edge, int64_t now_ps) {
 
     // upstream traffic starts here, at the module's own port
     Pattern pattern;
-    while (end.up_source.take(now, pattern)) {
-        Stream& stream = board.streams[kUp][link][pattern.cls];
-        uint64_t tag = stream.next_tag++;
-        stream.sizes[tag] = pattern.size;
-        end.module->send_frame(make_frame(kUp, link, pattern.cls, tag, pattern.size, Kind::good), pattern.cls,
-                               tag);
-    }
+    while (end.up_source.take(now, pattern)) send_upstream(end, link, pattern.cls, pattern.size);
 
     vireo::CameraWord raw = end.camera->word();
     if (raw.lv) {
@@ -1613,17 +1620,14 @@ extern "C" int tb_lost_eof_pending(int link, int64_t now_ps) {
 // The module sends one good frame of the class, and the transmit pins are watched for it.
 extern "C" int tb_send_upstream(int link, int cls, int size, int64_t now_ps) {
     FarEnd& end = ends[link];
-    Stream& stream = board.streams[kUp][link][cls];
-    uint64_t tag = stream.next_tag++;
-    stream.sizes[tag] = size;
+    end.module->advance(ticks(now_ps));
+    uint64_t tag = send_upstream(end, link, cls, size);
     WatchedFrame& watched = watched_frames[link];
     watched = WatchedFrame();
     watched.armed = true;
     watched.cls = cls;
     watched.tag = tag;
     watched.size = size;
-    end.module->advance(ticks(now_ps));
-    end.module->send_frame(make_frame(kUp, link, cls, tag, size, Kind::good), cls, tag);
     return int(tag);
 }
 
