@@ -41,14 +41,21 @@ def main():
         status, seconds = int(fields[0]), int(fields[1])
         failed |= status != 0
         print(f"| {step} | {'PASS' if status == 0 else f'FAIL ({status})'} | {seconds / 60:.1f} |")
-        logs[step] = log_file
-    for step, log_file in logs.items():
+        logs[step] = (log_file, status)
+    for step, (log_file, status) in logs.items():
         pattern = re.compile(QUOTED.get(step, r"^(PASS|FAIL)"))
-        lines = [line.rstrip() for line in log_file.read_text(errors="replace").splitlines() if pattern.search(line)]
+        text = log_file.read_text(errors="replace").splitlines()
+        lines = [line.rstrip() for line in text if pattern.search(line)]
         print(f"\n## {step}\n")
         print("```")
         print("\n".join(lines[-60:]) if lines else "(no quoted line in the log)")
         print("```")
+        if status != 0:
+            # a failed step also quotes the end of its log, where make names the stage that stopped it
+            print(f"\nLast lines of {log_file.name}:\n")
+            print("```")
+            print("\n".join(line.rstrip() for line in text[-15:]))
+            print("```")
     print(f"\nrelease: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

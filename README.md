@@ -18,14 +18,16 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models (rumur), the descriptor-pipeline model with header faults, and the planted protocol bugs |
+| `make model` | both Murphi models (rumur, Debian's package `rumur`), the descriptor-pipeline model with header faults, and the planted protocol bugs |
 | `make model-runs` | the C++ model's throughput and loss sweeps (runs/model-throughput.md) |
 | `make full` | place and route on seeds 1 to 4 with the global routing script, the crossing, hold and region checks, summary, bitstream of seed 1 and placement picture; passes only when seed 1 and one other seed meet every clock. `FLOORPLAN=on` places with the regions of `doc/floorplan.rst` |
 | `make top-long` | the full-length 720p60 runs (`tests/cases/top/long/`), about two hours each, run side by side |
 | `make top-fourstate`, `make top-coverage` | the Icarus reset run with its planted X and Z, and line coverage of the RTL over the smoke scenarios (fails below 90%) |
 | `make top-netlist` | the smoke scenarios R12 and reset_clk_cam on the netlist that Yosys writes (14 minutes from a clean build on a quiet machine, about 50 on a loaded one) |
 | `make floorplan-test`, `make globals-test` | the region check and the global routing script on small designs, with their bad inputs (about 15 minutes together) |
-| `make release` | every check above from one commit, with a summary in `build/release/summary.md` |
+| `make release` | a new record in `build/release`: the commit, the steps of `make release-runs` below, and a summary in `build/release/summary.md`; fails when a step failed or the checkout had uncommitted changes |
+| `make release-runs` | every step of the release into `build/release` without the summary (`make test` first, then `full`, `top-long`, `top-coverage`, `top-fourstate`, `top-netlist`, `model` and `flow-checks` side by side); fails when a step failed |
+| `make release-STEP` | one of those steps alone, for example `make release-top-netlist`, its log and exit status in `build/release` |
 | `make pins` | regenerate `constraints/hub.lpf` and the tables of `doc/pins.rst` from the Trellis database |
 
 `build/` holds every product. It can be a link to a cache folder, and each stage is redone when the content of its inputs changes.
