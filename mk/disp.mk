@@ -25,13 +25,13 @@ disp-lint:
 # TESTBENCH
 $(DISP_BUILD)/models.txt: FORCE
 	@mkdir -p $(@D)
-	@for prim in $(DISP_PRIMS); do \
+	@tmp=$@.$$$$.new; \
+	for prim in $(DISP_PRIMS); do \
 	    file=$$(grep -l -E "^\s*module\s+$$prim\b" $(DISP_MODELS) /dev/null | head -1); \
-	    [[ -n $$file ]] || { echo "disp: no simulation model of $$prim in sim/ecp5 or $(DISP_STANDIN)"; exit 1; }; \
+	    [[ -n $$file ]] || { echo "disp: no simulation model of $$prim in sim/ecp5 or $(DISP_STANDIN)"; rm -f $$tmp; exit 1; }; \
 	    echo "$$prim $$file"; \
-	done > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	done > $$tmp; \
+	cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
 	@cat $@
 
 $(DISP_BUILD)/obj/tb_display: $(DISP_BUILD)/models.txt $(DISP_RTL) $(DISP_TB)

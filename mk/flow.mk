@@ -19,23 +19,21 @@ tools-check:
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp is written to a file named after its own shell and renamed over the stamp only when
+# the content differs, so makes running side by side in one build folder (the release steps) never
+# move or delete each other's file, and an unchanged stamp keeps its date.
 $(BUILD)/stamps/rtl.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RTL_FILES) rtl/files.f mk/flow.mk | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@tmp=$@.$$$$.new; sha256sum $(RTL_FILES) rtl/files.f mk/flow.mk | sha256sum > $$tmp; \
+	cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
 
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(@D)
-	@echo "$(FLOORPLAN)" > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@tmp=$@.$$$$.new; echo "$(FLOORPLAN)" > $$tmp; cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
 
 $(BUILD)/stamps/lpf.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LPF) | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@tmp=$@.$$$$.new; sha256sum $(LPF) | sha256sum > $$tmp; cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
 
 FORCE:
 
