@@ -4,7 +4,9 @@ from pathlib import Path
 
 # Lines of each step's log that the release record quotes.
 QUOTED = {
-    "test": r"^make test: |^\d+ passed, \d+ failed|^rtl/ line|^FAIL",
+    # the named verdict lines only: the bare "N passed, M failed" lines of make test include the
+    # bad-input runs of the checks, whose failures are the expected result
+    "test": r"^make test: |listed miss|^[a-z][a-z -]*: .*(pass|fail|caught)|^F\d+: |^FAIL",
     "full": r"^\| |^full: |FAIL",
     "top-long": r"^(PASS|FAIL) |^\d+ passed, \d+ failed|Mb/s|recovered",
     "top-coverage": r"^rtl/ line coverage",

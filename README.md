@@ -24,7 +24,7 @@ Outside CI:
 | `make top-long` | the full-length 720p60 runs (`tests/cases/top/long/`), about two hours each, run side by side |
 | `make top-fourstate`, `make top-coverage` | the Icarus reset run with its planted X and Z, and line coverage of the RTL over the smoke scenarios (fails below 90%) |
 | `make top-netlist` | the smoke scenarios R12 and reset_clk_cam on the netlist that Yosys writes (14 minutes from a clean build on a quiet machine, about 50 on a loaded one) |
-| `make floorplan-test`, `make globals-test` | the region check and the global routing script on small designs, with their bad inputs (about 15 minutes together) |
+| `make floorplan-test`, `make globals-test` | the region check and the global routing script on small designs, with their bad inputs (2.6 minutes together in `runs/release-01.md`) |
 | `make release` | a new record in `build/release`: the commit, the steps of `make release-runs` below, and a summary in `build/release/summary.md`; fails when a step failed or the checkout had uncommitted changes |
 | `make release-runs` | every step of the release into `build/release` without the summary (`make test` first, then `full`, `top-long`, `top-coverage`, `top-fourstate`, `top-netlist`, `model` and `flow-checks` side by side); fails when a step failed |
 | `make release-STEP` | one of those steps alone, for example `make release-top-netlist`, its log and exit status in `build/release` |
@@ -52,7 +52,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 
 - Specification of every unit with its ports, the clock and reset plans (with the routed clock networks and each reset's sources and release), every clock crossing with its bound, the tunnel format to the bit, the queue manager with its header retries, the reassembler (`doc/reassembler.rst`), the MAC transmitter with PAUSE (`doc/mac_tx.rst`), the register map, the floorplan (`doc/floorplan.rst`) and the external interface budgets (`doc/io_timing.rst`). Every document cites only the project's own documents.
 - Review rows R20 to R24 (the upstream specification, read before its RTL), R25 to R29 (the landed design), R30 to R31 (the registered unit boundaries, read by an engineer who did not make them) and R32 to R33 (the pieces of a long downstream gap and the one-sided resets of `cdc_pulse`, read the same way) in `doc/design_review.rst`, each with its fix or decision and its test.
-- The protocol models as built pass whole (`make model` at commit 12cc2ef, 15 minutes 52 seconds, with four full-length simulations on the machine; rumur from Debian's package). The tunnel model, with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, explores 2,090,028 states downstream with two classes (121 s) and 2,151,586 upstream (129 s), and the accounting runs 2,185,590 and 4,132,346 states (18 s and 37 s); all eight planted bugs are reported. The descriptor-pipeline model with the frame cell table and the bounded header retry explores 618,354 states (211 s) and, with header faults, 1,408,391 states (40 s); its three planted bugs are reported. Each run is inside its five-minute limit. `doc/tunnel_model.rst` says what each leaves out.
+- The protocol models as built pass whole (`make model` in release run 1 at commit d866337, `runs/release-01.md`, 15.7 minutes beside the other release steps; rumur from Debian's package). The tunnel model, with the resync bodies' last-seen numbers and the sender's count of frames lost at a flush, explores 2,090,028 states downstream with two classes (151 s) and 2,151,586 upstream (270 s), and the accounting runs 2,185,590 and 4,132,346 states (37 s and 56 s); all eight planted bugs are reported. The descriptor-pipeline model with the frame cell table and the bounded header retry explores 618,354 states (253 s) and, with header faults, 1,408,391 states (69 s); its three planted bugs are reported. Each run is inside its five-minute limit. `doc/tunnel_model.rst` says what each leaves out.
 - The bit-exact C++ model of both tunnel ends meets both bars with the 72-credit window: 355.9 Mb/s downstream (64-byte frames) and 97.5 Mb/s upstream (71-byte frames) at the worst size and raster phase (`runs/model-throughput.md`, rerun with the pieces of a long gap at commit f99f08b). It names the last frame seen after a receiver's own reset by the specification's rule, as the reassembler now does (20 tests and 30 planted model faults, `make cmodel-test`).
 - The pin plan is generated from the Trellis database, uses 294 of 365 pins, and its check rejects 44 bad inputs (`doc/pins.rst`, `constraints/hub.lpf`). Every clocked pin register is in its I/O cell: the 36 SRAM DQ pins with their output, tristate and input registers, the 42 deserializer inputs, the 15 RGMII inputs (IDDRX1F behind a 39-tap delay cell) and 131 ODDRX1F outputs, TXD and TX_CTL among them (`make io-cells`, in CI, 248 of 269 pins with I/O-cell registers at commit 9fe5aeb, the RTL of ce583f2).
 - Built and integrated in the top on all three links, each with its own bench and planted faults: display receivers and aligner, RGMII receivers, queue manager with its RX input stages and the SRAM pins in I/O cells, fragmenter and merger with the hub link controller, separator, reassembler, MAC transmitter with PAUSE sent and honoured (a received PAUSE is timed in rxc and survives a clk_eth reset), camera capture and transmitters, link supervisors, the SPI register bus with a register block in every domain, and the clock-crossing library. The boundaries that limited the full device now leave a flop and enter a flop: the class FIFO ports of the MAC transmitter, the queue manager's list select and ports, the inputs of every register block, the register bus tree and the supervisors' local bus. The boundaries that still have logic on one side are listed under known issues.
@@ -61,10 +61,10 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - A frame that the MAC transmitter released before a FIFO restart counts as delivered and not as lost to the restart (`doc/reassembler.rst`, "Retire and credits" and "FIFO restart"). Each class keeps a release count in clk_eth without reset, which crosses to pclk_cam_n in Gray code and decides when a retire entry leaves; a restart splits its waiting frames when `wr_in_reset` falls, after the count is final. The top-level scenario `reset_eth_after_delivery` (clk_eth reset 0.5 us after a 1,500-byte frame left the pins, classes 0 and 1) fails on the RTL before the change (frames delivered 5 to 5, lost to a FIFO restart 0 to 1) and passes now, as does its control 4.75 us after the frame; the listed miss of `reset_eth_after_parity_error` (frames counted twice after a clk_eth reset) came from the same defect and is gone. The reassembler bench adds `eth_reset_after_release` (40 resets 0 to 400 clk_eth after a release) and a delivery-time bound for every frame, 18 cases pass and 12 planted faults are caught (commits 525fc44 and 102b7a3). A `release_count` monitor in every RTL scenario checks that released frames not yet accounted never exceed the waiting entries. The other users of the frame FIFO take only space decisions from its release pointer.
 - A header whose parity error persists (a stuck SRAM bit) is fetched four times, then its frame is dropped, counted and its cells freed, so the queue goes on. Six queue-manager bench cases and the top-level `stuck_header` scenario, written from the specification by an engineer who did not write the RTL, check it, and 15 planted faults are caught.
 - Top-level smoke scenarios (`make top-smoke`, commit 72ac712, 27 scenarios and 24 selftests, 10 min 42 s beside the coverage and netlist runs): frames cross both directions on all three links, intact, in order and counted. Downstream and upstream accounting is exact (every frame the hub accepted is delivered, or counted dropped at the receiver, or counted lost at the flush by its sender) except in the listed misses, video leaves every serializer port exactly 48 clk_pix after the display pins on every line and through every event, and every camera start lies in the delay window of `doc/camera_path.rst`. `overlap_recovery` recovers a serializer lock loss on link 0 and a camera clock stop on link 2 that overlap, with only those links flushed. Two failing checks in one scenario are listed misses (known issues).
-- Full-length runs at 720p60 with a partner that obeys PAUSE (`runs/long-04.md`, binary of commit dc68c8e, before the release count, and not rerun since): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.7 to 381.9 Mb/s down and 116.9 to 117.2 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 359.2 to 359.9 and 93.9 to 96.0 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
-- The smoke test on the synthesized netlist (`make top-netlist`, commit 72ac712, 12 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times and the three `release_count` lines, which need the RTL's hierarchy, are removed.
-- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 72ac712): 94.9% (3,565 of 3,758 lines), above the 90% bar.
-- The four-state run in Icarus (`make top-fourstate`, commit ca4e1cf, RTL of ce583f2) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
+- Full-length runs at 720p60 with a partner that obeys PAUSE (release run 1 at commit d866337, the RTL of ce583f2, `runs/release-01.md`): all four cases pass. R1 (1045-byte frames down at line rate) carries 381.5 to 381.9 Mb/s down and 117.1 to 117.3 Mb/s up a link, and R1_min64 (64-byte frames down, 71-byte frames up, the model's worst sizes) 358.1 to 358.3 and 93.9 to 96.1 Mb/s, over 35 ms, each with every frame intact, in order and once, no RX FIFO or queue-limit drop, every pixel checked and all credits back after the drain. `mode_1080` switches display 1 to 1080p30 with the partner paused, no frame lost and every pixel at its 48 clk_pix delay. `recover` stops link 2's camera clock for 1.2 camera frames and loses link 0's serializer lock for 1.2 display frames, overlapping: link 0 recovered 57.5 us and link 2 1,195 us after the cause went away (bounds 16.7 ms and 33.3 ms), only those links resynced, and every pixel was checked.
+- The smoke test on the synthesized netlist (`make top-netlist`, commit 72ac712, 12 minutes): R12 and reset_clk_cam pass, and their 44 and 47 check lines are the same as in the RTL run of the same commit once the times and the three `release_count` lines, which need the RTL's hierarchy, are removed. Both pass again in release run 1 (commit d866337, 25 minutes beside the other steps), where the lines were not compared.
+- Line coverage of the RTL that the top instantiates, over the smoke scenarios (`make top-coverage`, commit 72ac712, and again in release run 1 at d866337): 94.9% (3,565 of 3,758 lines), above the 90% bar.
+- The four-state run in Icarus (`make top-fourstate`, commit ca4e1cf, RTL of ce583f2, and again in release run 1 at d866337) passes: no control output of the top is X or Z after reset, and a planted X and a planted Z are each rejected.
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, every seed of runs 17 and 18 in `runs/pnr-06.md` and of run 19 in `runs/pnr-07.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
 - Hold: no violation on any seed of run 19 (`runs/pnr-07.md`, 82,256 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
 - Crossings: the post-route check passes on every seed of run 19 (1,534 paths, 48 of them the release-count Gray bits at up to 1.01 ns against 8.0 ns). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.93 ns against 7.0 ns (run 19).
@@ -74,7 +74,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 
 - Full-device timing (`runs/pnr-07.md`, run 19 at commit 9fe5aeb, the RTL of ce583f2): 43,714 LUT4 (CCU2C counted as two), 32,804 flip-flops and 69 EBR. No seed meets every clock; seed 4 misses only rgmii2_rxc (123.0 MHz). clk_pix (79.0 to 81.1 MHz), rgmii0_rxc and the camera clocks meet their targets on every seed, clk_eth on seed 4 only (125.2; 119.0 to 122.2 on the others), clk_q on seeds 3 and 4 (83.4 and 86.8; 78.4 and 80.7 on the others), rgmii1_rxc on seeds 2 to 4 (118.0 on seed 1) and rgmii2_rxc on seeds 1 and 2 (122.0 and 123.0 on the others). The remaining paths are inside each link's MAC receiver, between the queue manager's RX input stages of different links, and in the MAC transmitter's pause count, each mostly routing; the next fixes are named in `runs/pnr-05.md`. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed, every global net is routed, and hold shows no violation.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
-- The release run (`make release` from one commit) has not been made, because timing is not closed.
+- Release run 1 (`make release` in a clean clone at commit d866337, `runs/release-01.md`, 107 minutes) fails: `full` misses the release timing rule, with the figures of run 19 reproduced exactly from a clean build (the same Fmax on every seed and the same placement). The other seven steps pass: `make test`, the full-length runs, coverage, the four-state run, the netlist smoke, the protocol models and the floorplan and global-routing checks. `make release-runs` and each `make release-STEP` run the steps without the summary; each makes its own record folder and fails when its step fails.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
 ### Unit resources against the estimates
@@ -116,7 +116,7 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - The C++ model gives 315.5 to 326.0 Mb/s for 1045-byte frames with a 48-credit window, not the 274 to 278 Mb/s of the review's case. The 1522/200 mix still misses the bar at 276.9 Mb/s, which is why the window is 72.
 - Primitive behaviours that are assumptions of our simulation models (PHASESEL coding, the 7:1 bit order, the DELAYF and DELAYG taps, the BB buffer, and the DP16KD, MULT18X18D and TRELLIS_IO models of the netlist run) are listed in `doc/sim_models.rst`.
 - A finding of the reset scenarios is a listed miss and not mended: a runt or an oversize frame that arrives while its RX FIFO restarts after a clk_q reset is abandoned by the MAC receiver without a count. The specification does not say which counter it belongs to.
-- The release count: a restart's split waits for `wr_in_reset` to fall, which rests on the restart handshake outlasting the count's crossing (at least eleven pclk_cam_n edges against four, derived in `doc/reassembler.rst`); simulation shows it through the `release_count` monitor but has no metastability. The count assumes the MAC transmitter releases each frame exactly once and in FIFO order. The reassembler bench's reader releases at least 48 clk_eth apart, so no restart finds two released frames not yet accounted, and the top-level case tests one gap per class with one frame size. The full-length runs and the C++ model were not rerun on this RTL; the model has no reset of the read side alone.
+- The release count: a restart's split waits for `wr_in_reset` to fall, which rests on the restart handshake outlasting the count's crossing (at least eleven pclk_cam_n edges against four, derived in `doc/reassembler.rst`); simulation shows it through the `release_count` monitor but has no metastability. The count assumes the MAC transmitter releases each frame exactly once and in FIFO order. The reassembler bench's reader releases at least 48 clk_eth apart, so no restart finds two released frames not yet accounted, and the top-level case tests one gap per class with one frame size. The C++ model was not rerun on this RTL and has no reset of the read side alone. In the full-length runs on this RTL (`runs/release-01.md`) R1_min64 carries 1.1 to 1.8 Mb/s less downstream than on the RTL before the count (`runs/long-04.md`), still above the bar; the cause was not traced.
 - The reassembler bench's `bit_errors` case no longer loses every fragment of a frame to its bit errors since the request of a new epoch moved earlier, so its `dropped_missing` coverage goal is a listed miss; `pcam_reset` still reaches that count.
 - Displays without line starts: the quiet run before a piece boundary trusts the display receiver's lookahead to agree with the DE and HS edges, and a mismatch (for example around a realignment) is not tested. A stopped display that holds DE high leaves no blank word, so its tunnel carries nothing and nothing flushes the link until DE falls (`doc/tunnel.rst`); no bench holds DE or HS high on a stopped display. The merger takes a line start from the HS rising edge, which matches the display receiver's lookahead only with the top level's HS_ACTIVE of 1; a build with active-low HS would disagree (found by reading, not run). On such a display a lost credit message comes again only after eight pieces (442 us), because a boundary counts as one of the refresh's eight line starts. The C++ model keeps its piece count through a clk_pix reset where the RTL restarts it. `idle_display_header_error` cannot show a hub that leaves no quiet run, because at any load the far end takes the hub leaves 40 idle words in a row by chance (at most 1,049 words apart). The planted model fault that keeps the held count through LEARN is now caught only by the seed of `hub_restart_alone_held_frames`.
 - A camera that never raises line valid is not supported: the upstream tunnel has no pieces, so a lost flush request or unchanged credit message is not sent again and one bad header stops the upstream until line valid rises (`doc/interface.rst`). A module's own flush request can wait for the next camera line when it sent an acknowledge earlier in the same gap.
@@ -125,3 +125,4 @@ Each of these is a missed target, a failing check or a weakness found by a bench
 - TXC now runs through a clk_eth reset and follows clk_eth90 while PLL UR is out of lock, where the reset used to hold it low.
 - The register-bus bench always holds CS_N high for at least 50 ns and does not check MISO during a write, and no document gives a minimum time from CS_N falling to the first SCK rise (an edge seen while the synchronized CS_N is still high is lost).
 - In the top-level checks a link that never drains also fails the `credits` check of the other two links, because the drain settles the three together.
+- `make release-runs` runs seven steps side by side in one build folder after `make test`. Their `make -n` command lists share nothing that `make test` does not build first, so none of them writes a product that another reads; a step that has to rebuild such a product because `make test` failed, or a later makefile change that gives two steps a common product, could still race. The content stamps are safe to run side by side.
