@@ -43,6 +43,6 @@ $(addprefix release-,$(RELEASE_ALL)): release-%:
 	echo "release-$*: exit $$status, log in $(RELEASE_DIR)/$*.log"; \
 	exit $$status
 
-# the floorplan and global-routing checks place small designs, about fifteen minutes together
+# the floorplan and global-routing checks place small designs (2.6 minutes together in runs/release-01.md)
 .PHONY: flow-checks
 flow-checks: floorplan-test globals-test
