@@ -74,7 +74,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 
 - Full-device timing (`runs/pnr-07.md`, run 19 at commit 9fe5aeb, the RTL of ce583f2): 43,714 LUT4 (CCU2C counted as two), 32,804 flip-flops and 69 EBR. No seed meets every clock; seed 4 misses only rgmii2_rxc (123.0 MHz). clk_pix (79.0 to 81.1 MHz), rgmii0_rxc and the camera clocks meet their targets on every seed, clk_eth on seed 4 only (125.2; 119.0 to 122.2 on the others), clk_q on seeds 3 and 4 (83.4 and 86.8; 78.4 and 80.7 on the others), rgmii1_rxc on seeds 2 to 4 (118.0 on seed 1) and rgmii2_rxc on seeds 1 and 2 (122.0 and 123.0 on the others). The remaining paths are inside each link's MAC receiver, between the queue manager's RX input stages of different links, and in the MAC transmitter's pause count, each mostly routing; the next fixes are named in `runs/pnr-05.md`. The release rule (seed 1 and one other seed meet every clock) is not met. The crossing check passes on every seed, every global net is routed, and hold shows no violation.
 - The floorplan holds (no cell outside its region on any seed) but makes every clock but rxc slower, so the release flow places without it (`runs/pnr-05.md`, run 13).
-- Release run 1 (`make release` in a clean clone at commit d866337, `runs/release-01.md`, 107 minutes) fails: `full` misses the release timing rule, with the figures of run 19 reproduced exactly from a clean build (the same Fmax on every seed and the same placement). The other seven steps pass: `make test`, the full-length runs, coverage, the four-state run, the netlist smoke, the protocol models and the floorplan and global-routing checks. `make release-runs` and each `make release-STEP` run the steps without the summary; each makes its own record folder and fails when its step fails.
+- Release run 1 (`make release` in a clean clone at commit d866337, `runs/release-01.md`, 107 minutes) fails: `full` misses the release timing rule, with the figures of run 19 reproduced exactly from a clean build (the same Fmax, hold and crossing figures on every seed and the same seed 1 placement picture). The other seven steps pass: `make test`, the full-length runs, coverage, the four-state run, the netlist smoke, the protocol models and the floorplan and global-routing checks. `make release-runs` and each `make release-STEP` run the steps without the summary; each makes its own record folder and fails when its step fails.
 - Later change (a third class): the reassembler elaborates and synthesizes with three classes and 96 credits (13 EBR, inside the 13 allowed), but separator and reassembler take 6,349 LUTs against the 5,280 allowed, and the frame word format carries one class bit. The rest of the hub (fragmenter, queue manager, MAC) is not changed for a third class.
 
 ### Unit resources against the estimates
