@@ -23,15 +23,16 @@ disp-lint:
 	iverilog -g2012 -o /dev/null tb/disp/ooc_iddr71b.sv $(DISP_RTL)
 
 # TESTBENCH
+# one line "primitive file" for each primitive of the testbench, or an error naming a missing model
+DISP_MODEL_LIST = for prim in $(DISP_PRIMS); do \
+	    file=$$(grep -l -E "^\s*module\s+$$prim\b" $(DISP_MODELS) /dev/null | head -1 || true); \
+	    [[ -n $$file ]] || { echo "disp: no simulation model of $$prim in sim/ecp5 or $(DISP_STANDIN)" >&2; exit 1; }; \
+	    echo "$$prim $$file"; \
+	done
+
 $(DISP_BUILD)/models.txt: FORCE
 	@mkdir -p $(@D)
-	@tmp=$@.$$$$.new; \
-	for prim in $(DISP_PRIMS); do \
-	    file=$$(grep -l -E "^\s*module\s+$$prim\b" $(DISP_MODELS) /dev/null | head -1); \
-	    [[ -n $$file ]] || { echo "disp: no simulation model of $$prim in sim/ecp5 or $(DISP_STANDIN)"; rm -f $$tmp; exit 1; }; \
-	    echo "$$prim $$file"; \
-	done > $$tmp; \
-	cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
+	@$(call write_if_changed,$(DISP_MODEL_LIST))
 	@cat $@
 
 $(DISP_BUILD)/obj/tb_display: $(DISP_BUILD)/models.txt $(DISP_RTL) $(DISP_TB)

@@ -19,21 +19,24 @@ tools-check:
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stamp is written to a file named after its own shell and renamed over the stamp only when
-# the content differs, so makes running side by side in one build folder (the release steps) never
-# move or delete each other's file, and an unchanged stamp keeps its date.
+# $(call write_if_changed,COMMAND) in a recipe writes COMMAND's output to a file named after the
+# recipe's own shell and renames it over the target only when the content differs, so makes running
+# side by side in one build folder (the release steps) never move or delete each other's file, and
+# an unchanged target keeps its date. If COMMAND fails the shell stops there, and the temporary
+# file is removed on every exit.
+write_if_changed = tmp=$@.$$$$.new; trap 'rm -f "$$tmp"' EXIT; { $(1); } > $$tmp; cmp -s $$tmp $@ || mv $$tmp $@
+
 $(BUILD)/stamps/rtl.sha: FORCE
 	@mkdir -p $(@D)
-	@tmp=$@.$$$$.new; sha256sum $(RTL_FILES) rtl/files.f mk/flow.mk | sha256sum > $$tmp; \
-	cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
+	@$(call write_if_changed,sha256sum $(RTL_FILES) rtl/files.f mk/flow.mk | sha256sum)
 
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(@D)
-	@tmp=$@.$$$$.new; echo "$(FLOORPLAN)" > $$tmp; cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
+	@$(call write_if_changed,echo "$(FLOORPLAN)")
 
 $(BUILD)/stamps/lpf.sha: FORCE
 	@mkdir -p $(@D)
-	@tmp=$@.$$$$.new; sha256sum $(LPF) | sha256sum > $$tmp; cmp -s $$tmp $@ || mv $$tmp $@; rm -f $$tmp
+	@$(call write_if_changed,sha256sum $(LPF) | sha256sum)
 
 FORCE:
 

@@ -18,7 +18,7 @@ MAC_TX_TB_VERILATOR_FLAGS := --binary --timing -j 0 -Wno-fatal --timescale 1ns/1
 # rebuild when MAC_TX_TB_RTL names another file
 $(MAC_TX_TB_BUILD)/rtl_path: mac-tx-rtl-path
 	@mkdir -p $(@D)
-	@echo "$(abspath $(MAC_TX_TB_RTL))" | cmp -s - $@ || echo "$(abspath $(MAC_TX_TB_RTL))" > $@
+	@$(call write_if_changed,echo "$(abspath $(MAC_TX_TB_RTL))")
 
 $(MAC_TX_TB_BUILD)/sim/Vtb_mac_tx: $(MAC_TX_TB_RTL) $(MAC_TX_TB_LIB) $(MAC_TX_TB_TB) mk/mac_tx_tb.mk $(MAC_TX_TB_BUILD)/rtl_path
 	@mkdir -p $(MAC_TX_TB_BUILD)
