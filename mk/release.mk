@@ -28,10 +28,6 @@ release-runs:
 	status=0; \
 	$(RELEASE_MAKE) release-test || status=1; \
 	$(RELEASE_MAKE) -k -j6 $(addprefix release-,$(RELEASE_STEPS)) || status=1; \
-	for step in $(RELEASE_ALL); do \
-	    read -r rc seconds < $(RELEASE_DIR)/$$step.rc || { echo "release-runs: no result for $$step"; status=1; continue; }; \
-	    echo "release-runs: $$step exit $$rc after $$(( seconds / 60 )) min"; \
-	done; \
 	exit $$status
 
 # Only the release's own steps have a target here: any other name fails with make's "No rule".
