@@ -68,7 +68,7 @@ Each figure below names the run record in `runs/` or the make target and commit 
 - Every global clock and reset net is routed to every load in the full device (`scripts/globals.py`, `runs/pnr-05.md`, every seed of runs 17 and 18 in `runs/pnr-06.md` and of run 19 in `runs/pnr-07.md`). Every earlier run left seven of them unrouted without a message from nextpnr, so every earlier bitstream was broken.
 - Hold: no violation on any seed of run 19 (`runs/pnr-07.md`, 82,256 endpoints on each seed, worst slack 0.016 ns) with an assumed 0.3 ns clock skew, I/O-cell registers included.
 - Crossings: the post-route check passes on every seed of run 19 (1,534 paths, 48 of them the release-count Gray bits at up to 1.01 ns against 8.0 ns). It traces a net back through a DCCA to the flop behind it and fails on any driver cell it cannot classify, with bad inputs for both in `tests/cases/crossings`. The TXC gearboxes have no reset, so no crossing lies behind the global resets, and the five crossings that end in I/O cells (clk_q into the SRAM clock and OE_N gearboxes) are bounded in the routed design on every seed, the tightest at 2.93 ns against 7.0 ns (run 19).
-- CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit 79d9b7c in 18 minutes 41 seconds, after the last makefile change; the commits after it change only this README.
+- CI (`bash .ci/run` in a clean clone with an empty HOME) passed at commit c1e1ec2 in 18 minutes 31 seconds, after the last makefile change; the commit after it changes only this line.
 
 ### Open
 
